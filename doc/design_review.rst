@@ -1,0 +1,227 @@
+============================
+Eucalyptus-CRE design review
+============================
+
+The architecture plan of the engine was reviewed against the requirements before design work
+began, by reviewers who had no part in it. Each fault below was shown with a concrete failing case.
+The first table holds the review's findings. The second holds later changes to the architecture,
+each with the case that called for it. Bench runs are named by their plusargs, and ``make model``
+runs the protocol models.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 32 24
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - R1
+     - high
+     - A freed slot is reused exactly 63 allocations later and gets its old epoch back. Its first
+       contribution finds an inactive slot with the same epoch and is dropped as stale, and so are the
+       rest, so the chunk never completes and the slot and quota are lost.
+     - The grant opens the slot. The top sends {slot, epoch, tenant} and the slice writes {open,
+       tenant, epoch, no arrivals}. A contribution is accepted only by an open slot with its tenant
+       and epoch.
+     - Slot lifecycle model with the epoch wrap. ``+test=review``, reuse of one slot across the epoch
+       wrap.
+   * - R2
+     - high
+     - After a core reset alone, a contribution with a pre-reset handle finds a swept slot with
+       another epoch, takes it as reclaimed, completes it and returns it, while the never-used counter
+       issues the same slot. Two chunks share the slot and the tenant's count underflows.
+     - Slots open only at a grant. Handles granted before a core reset are void and ingress discards
+       them. The residual aliasing of a straggler with a reissued {slot, epoch} is a stated limit.
+     - ``+test=resets``, core reset alone in mid-traffic followed by stale-handle contributions,
+       which are dropped and counted with no slot issued twice.
+   * - R3
+     - high
+     - Collective 9 is disabled or moved to another pool while slot 40 holds two of its four
+       arrivals. The rest fail the lookup, the slot never completes, and the pool and quota lose it.
+       A change of P or format in mid-chunk breaks the sum.
+     - The enable bit and the pool are checked only at the grant. The tenant is fixed at the open,
+       and P and the format by the first contribution, in the metadata. An APB abort closes and
+       returns a slot. The bitmap must not change under open chunks.
+     - ``+test=review``, disable, move and change of P of a collective with open chunks, which
+       finish, and an abort of a stuck slot.
+   * - R4
+     - high
+     - Tenants 1 and 2 sit at a negative deficit while tenant 6, with quota 0, is retried every
+       cycle. No cycle has every request refused for deficit, so no quantum is ever added and tenants
+       1 and 2 starve. Idle tenants build unbounded credit.
+     - The refill happens in any cycle with no grant in which some request was refused for deficit
+       alone. A deficit saturates at its quantum.
+     - ``+test=review``, a quota-0 tenant retried every cycle, and the shares of several tenants
+       measured against their quanta.
+   * - R5
+     - medium
+     - A request {tenant 3, collective 9} for a collective of tenant 5 charges tenant 3's quota, but
+       the completion releases tenant 5's, which underflows.
+     - The quota is released to the tenant recorded at the open. A contribution whose table tenant
+       differs is dropped and counted, and the stuck slot is freed by an abort. The request shadow
+       holds no tenant, because it would cost about 6,000 cells, a third of the top.
+     - ``+test=review``, a mismatched request tenant, with the counters checked and the open counts
+       unchanged after the abort.
+   * - R6
+     - high
+     - Slot 9 completes with P = 2. The scrubber sees it dirty in cycle 202 and zeroes idle banks 0, 1
+       and 3 before the completing contribution reads bank 3 in cycle 203, so result beat 3 loses the
+       earlier sums.
+     - A completing slot is marked dirty only after its last possible write-back, 8 cycles after its
+       beat 0 read for FP32 and 12 for BF16.
+     - Slice pipeline model with the scrubber. ``+test=workload``, completions under scrubber
+       activity.
+   * - R7
+     - high
+     - The result header carries the collective, but no tag, metadata word or return path holds it,
+       and the 640-bit crossbar leaves only 3 spare tag bits.
+     - The tag fields are spread over the beats, and the result header comes from the completing
+       contribution (see R14).
+     - Every bench run checks each result header field against the reference model.
+   * - R8
+     - medium
+     - A collective's chunks all use its home slice, so one collective runs at one beat per cycle
+       while three slices idle.
+     - None. A pool is one slice by design. Software spreads collectives over the pools, and the
+       interface specification and integration notes say so.
+     - ``+test=workload`` spreads collectives over the four pools, and records the rate of one
+       collective alone.
+   * - R9
+     - medium
+     - A BF16 contribution followed by FP32 ones locks the FP32 stream into a six-cycle period for
+       four beats, because later beats stall one at a time against BF16 write-backs.
+     - A contribution starts only when none of its four reads meets a write-back, and its beats then
+       run without a stall.
+     - Slice pipeline model. ``+test=workload``, a mixed-format stream with its rate checked.
+   * - R10
+     - high (not a fault)
+     - The clock insertion delay was counted into the 613 ps output budgets, which then came out
+       130 ps short.
+     - None. Port budgets count from the mean clock arrival at the registers, so the insertion delay
+       cancels. What remains is each port register's skew from the mean, which the clock check
+       bounds, so the port registers of every edge are balanced.
+     - Sign-off timing and clock checks at every corner.
+   * - R11
+     - high
+     - The single-cycle arbitration loop has about 26 gate levels (tenant select, conditions, the
+       four-lane chain, charge decode and the 12-bit deficit update), about 800 ps in SLVT against
+       about 795 ps available, with nothing left for the kit update.
+     - The eligibility bits are registered, the deficit and quota arithmetic moves to the cycle after
+       the decision, and a tenant or slice granted in one cycle is not granted in the next. The loop
+       keeps at least 40 ps of slack at SS in the frozen design.
+     - Placed and signed-off timing of the arbitration loop, recorded in runs/.
+   * - R12
+     - high
+     - With every link a FIFO and uniform destinations, head-of-line blocking caps a 4x4
+       input-queued switch at about 0.655 per output, about 2.6 beats per cycle for the block.
+     - The packet buffer keeps a queue per slice and sends slice i's contributions on link i when it
+       can (interface rule). The crossbar carries the rest.
+     - ``+test=workload`` measures the FP32 and BF16 rates under that rule, and records the rate of
+       uniform destinations.
+   * - R13
+     - medium
+     - At four grants per cycle the prefetch refills alone take every free-list SRAM cycle, and
+       completions add 0.125 to 0.25 writes per cycle, so the push buffers overflow within 32 cycles.
+     - A returned slot goes straight into its pool's prefetch buffer when that has room, and each
+       prefetch buffer holds two words. Since a slice is not granted in consecutive cycles (R11), the
+       port carries at most 0.5 reads and 0.25 writes per cycle.
+     - ``+test=review``, bursts of four grants per cycle with completions, with no busy refusal while
+       free slots exist beyond the refill latency.
+
+Later changes
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 32 24
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - R14
+     - high
+     - The tag of the plan carries {collective, P} with beat 1 beside 22 bits in every beat, which is
+       37 bits in a 32-bit tag. A BF16 first contribution that completes (P = 1) also needs P at its
+       decision in cycle t + 1, while its beat 1 leaves the input FIFO only in t + 2.
+     - P goes in beat 0 and the collective in beat 1, each beside the 22 common bits.
+     - Every bench run checks the result headers. ``+test=review``, P = 1 chunks in both formats.
+   * - R15
+     - high
+     - The plan's input buffer holds two whole contributions. With four beats kept free for the
+       ready loop, ready falls as soon as one contribution waits beside the one being read, so the
+       next contribution is not complete when the current one ends its reads and a slice cannot take
+       one beat per cycle.
+     - The input FIFO holds three contributions (12 beats): four being read, four waiting and four
+       for the loop.
+     - ``+test=workload``, FP32 rate per lane of at least 0.975.
+   * - R16
+     - high
+     - Both sides of every slice port are registered, so a sender sees the receiver's ready two
+       cycles late and its own valid reaches the receiver two cycles late. A usual valid/ready
+       handshake across the boundary either needs logic between the flops or drops up to four
+       transfers into a full buffer.
+     - ``in_ready``, ``out_ready`` and ``free_ready`` follow the four-transfer rule. The receiver takes
+       every transfer, and its ready is high only while four more fit.
+     - ``+test=workload`` with egress stops, and every bench run checks that no beat or return is
+       lost.
+   * - R17
+     - medium
+     - ``result_ready`` is captured into a port flop and ``result_valid`` comes from a flop. A beat that
+       is offered while egress lowers ready cannot be held back without a path from the pin to the
+       output flops inside the 470 ps budget.
+     - ``result_ready`` is a stop request. The engine sends no new beat from the second cycle after it
+       samples 0, and egress absorbs up to two beats.
+     - ``+test=workload`` with random egress stops, which accepts every beat.
+   * - R18
+     - high
+     - The command port has no ready, and the slice's metadata port is shared with contributions, which
+       use it in cycles t and t + 2. Grants to one slice in every cycle, with aborts among them, fill
+       any command queue.
+     - The top sends at most one command to a slice in any two consecutive cycles and has at most one
+       abort outstanding per slice. A queue of four then never overflows.
+     - ``+test=review``, bursts of grants and aborts to one slice, with the bench checking the queue.
+   * - R19
+     - high
+     - A contribution completes slot 7, reading its metadata in cycle t and writing it closed in
+       t + 2, and returns the slot. An abort of slot 7 reads the word in t + 1, finds it open, writes
+       it closed in t + 3 and returns slot 7 again. The slot then stands twice in the free list.
+     - An abort reads the metadata only when no started contribution has a metadata write to come,
+       and no contribution starts between an abort's read and its write.
+     - Slice pipeline model with an abort. ``+test=review``, aborts against completing contributions.
+   * - R20
+     - medium
+     - The plan lets deficits go negative without a bound. A tenant holding 256 open BF16 chunks of 64
+       participants is charged 256 x 63 x 8 = 129,024 after its last grant, and a wrapping register
+       would turn that debt into credit.
+     - The deficit is 12 bits signed and saturates at -2048. Debt beyond 2048 adder cycles is
+       forgiven.
+     - ``+test=review``, a tenant driven to the floor and back.
+   * - R21
+     - high
+     - An APB access waits for ``ack`` when a core reset clears the core side. Nothing would answer the
+       access, and a core side that came back with ``req`` still high would perform it a second time.
+     - The APB side ends a waiting access with ``apb_pslverr`` as soon as its copy of ``core_ready``
+       reads 0, and the sweeps hold ``core_ready`` low for at least 256 cycles, far longer than that
+       copy needs.
+     - ``+test=resets``, a core reset in each cycle of an APB access, and an access in the first
+       cycle after each reset.
+   * - R22
+     - low
+     - A chunk with P = 1 completes with every contribution. The 8-beat result FIFO then holds the
+       results of two contributions, and a third must wait, so the slice runs below full rate.
+     - None. P = 1 is a copy rather than a reduction, and a deeper FIFO costs 640 flops per slice.
+     - ``+test=review``, P = 1 chunks, which complete correctly at a lower rate.
+   * - R23
+     - medium
+     - The slice spaces the beats of a contribution by the format in its tag, but the chunk's format
+       is fixed by its first contribution. A format change in mid-chunk mixes the two.
+     - None in hardware. The format and the tenant of a collective must not change while it has open
+       chunks (interface rule).
+     - Not tested, as the rule is the software's.

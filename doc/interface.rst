@@ -1,0 +1,931 @@
+========================
+Eucalyptus-CRE interface
+========================
+
+This document specifies what is seen at the ports and registers of ``cre_top`` and ``cre_slice``.
+The engine takes contributions of 64 bytes on four contribution links, adds the contributions of
+each chunk in a slot, and sends each sum on one of four result links. A scheduler port grants the
+slots, and an APB port on its own clock holds the configuration. The operation behind the ports is
+described in the specification.
+
+All ports of the core domain are synchronous to the rising edge of ``clk``. A transfer on a
+valid/ready pair happens at a clock edge at which both are 1. Bit numbering is little-endian, and a
+field written [h:l] of a bus is counted from the bus's bit 0.
+
+
+Top ports
+=========
+
+The top has one parameter, ``LANES`` (FP32 adder lanes per slice, 2 or 4, default 4), which it passes
+to every slice. Every port is driven from or captured by a flop next to its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 7 10 7 44
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``contrib_valid``
+     - in
+     - 4
+     - ``clk``
+     - south
+     - beat valid, bit i for link i
+   * - ``contrib_ready``
+     - out
+     - 4
+     - ``clk``
+     - south
+     - beat ready, bit i for link i
+   * - ``contrib_data``
+     - in
+     - 512
+     - ``clk``
+     - south
+     - beat data, ``[128*i +: 128]`` for link i
+   * - ``contrib_header``
+     - in
+     - 128
+     - ``clk``
+     - south
+     - contribution header, ``[32*i +: 32]`` for link i
+   * - ``result_valid``
+     - out
+     - 4
+     - ``clk``
+     - north
+     - result beat valid, bit i for link i
+   * - ``result_ready``
+     - in
+     - 4
+     - ``clk``
+     - north
+     - stop request when 0, bit i for link i
+   * - ``result_data``
+     - out
+     - 512
+     - ``clk``
+     - north
+     - result beat data, ``[128*i +: 128]`` for link i
+   * - ``result_header``
+     - out
+     - 128
+     - ``clk``
+     - north
+     - result header, ``[32*i +: 32]`` for link i
+   * - ``sched_req_valid``
+     - in
+     - 4
+     - ``clk``
+     - south
+     - request valid, bit i for lane i
+   * - ``sched_req_ready``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - ready for all four lanes
+   * - ``sched_req_tenant``
+     - in
+     - 20
+     - ``clk``
+     - south
+     - tenant, ``[5*i +: 5]`` for lane i
+   * - ``sched_req_collective``
+     - in
+     - 32
+     - ``clk``
+     - south
+     - collective, ``[8*i +: 8]`` for lane i
+   * - ``sched_gnt_valid``
+     - out
+     - 4
+     - ``clk``
+     - south
+     - answer valid, bit i for lane i
+   * - ``sched_gnt_status``
+     - out
+     - 8
+     - ``clk``
+     - south
+     - answer status, ``[2*i +: 2]`` for lane i
+   * - ``sched_gnt_handle``
+     - out
+     - 64
+     - ``clk``
+     - south
+     - granted handle, ``[16*i +: 16]`` for lane i
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - west
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - async
+     - west
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``apb_pclk``
+     - west
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_pclk``
+     - west
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_pclk``
+     - west
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_pclk``
+     - west
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_pclk``
+     - west
+     - end of the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_pclk``
+     - west
+     - access refused
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 1 in scan modes
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - 1 while shifting
+   * - ``scan_in``
+     - in
+     - 20
+     - ``clk``
+     - west
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - ``clk``
+     - west
+     - chain outputs, 0 in the RTL
+
+Contribution links
+------------------
+
+A contribution is four beats sent in order, beat 0 to beat 3, on one link. The sender keeps
+``contrib_valid[i]`` high from beat 0 until beat 3 has transferred, so the beats of one contribution
+are separated only by cycles in which ``contrib_ready[i]`` is 0. Every beat carries the same header
+apart from its beat field, which counts 0 to 3. Beat k holds elements 4k to 4k + 3 (FP32, element j
+of the beat at bits ``[32*j +: 32]``) or elements 8k to 8k + 7 (BF16, element j at ``[16*j +: 16]``).
+
+``contrib_ready[i]`` comes from a flop and does not depend on ``contrib_valid[i]``. It may fall in any
+cycle, and a beat that has transferred is never refused. A contribution may be sent on any link,
+and the header's slice field selects the slice.
+
+Result links
+------------
+
+``result_valid[i]``, ``result_data`` and ``result_header`` come from flops. Egress takes every beat that
+has ``result_valid[i]`` = 1. ``result_ready[i]`` is captured into a flop and acts as a stop request.
+When the engine samples ``result_ready[i]`` = 0 at an edge, it sends no new beat on link i from the
+second cycle after that edge, until it samples 1 again. Egress must therefore absorb up to two beats
+after it lowers ``result_ready[i]``, the beat of the cycle in which it lowers it and the beat of the
+next cycle.
+
+A result is four beats, beat 0 to beat 3, in consecutive cycles unless a stop intervenes. Beat k
+holds the elements of beat k of the chunk in the layout of the contribution links. Results of
+different chunks may leave in any order and on any link, and the header's slice field names the
+slice that produced the result.
+
+Scheduler
+---------
+
+A request on lane i transfers at an edge where ``sched_req_valid[i]`` and ``sched_req_ready`` are both
+1. ``sched_req_ready`` is 1 while the core is ready and 0 otherwise. Each request that transfers at
+edge n gets exactly one answer on lane i, in the cycle that begins at edge n + 3. In that cycle
+``sched_gnt_valid[i]`` is 1 and ``sched_gnt_status[2*i +: 2]`` and ``sched_gnt_handle[16*i +: 16]`` hold
+the answer. The handle is 0 unless the request is granted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - status
+     - name
+     - meaning
+   * - 0
+     - granted
+     - a slot is opened for the request's tenant and its handle is returned
+   * - 1
+     - deficit
+     - the collective is enabled, the tenant is below its quota, the slice is eligible and no lane
+       ahead took the same slice or tenant, but the tenant's deficit is not positive
+   * - 2
+     - busy
+     - the tenant is at its quota, the pool has no free slot, the slice or the tenant was granted
+       in the previous cycle, or a lane ahead in this cycle's order took the same slice or tenant
+   * - 3
+     - disabled
+     - the collective is not enabled
+
+When several reasons hold, status 3 is given before 2, and 2 before 1. The request's tenant is the
+one charged, counted against its quota, and recorded at the open. The engine does not compare it
+with the collective's tenant in the table (see Contention and ordering).
+
+Every request that transfers is answered, including requests to the same tenant or slice in one
+cycle. At most one lane per tenant and at most one lane per slice is granted in a cycle, and a
+tenant or slice granted in one cycle is refused as busy in the next. Among lanes that conflict, the
+first in a rotating order wins, and each lane comes first in one cycle out of four.
+
+APB port
+--------
+
+The APB port follows APB3 with wait states (``apb_pready``) and errors (``apb_pslverr``). An access
+ends in the access-phase cycle in which ``apb_pready`` is 1. ``apb_prdata`` is valid in that cycle of a
+read and is 0 for writes and for accesses that end with an error. ``apb_paddr[1:0]`` is ignored.
+
+An access to a core register crosses to the core clock and back, so it ends after several wait
+states. Their number depends on the phase between the clocks and, for the table and bitmap, on the
+lookup turn, and the requester must accept any number. The ``STATUS`` register is held in the APB
+domain and answers without a crossing.
+
+An access ends with ``apb_pslverr`` = 1, no effect and read data 0 when its address is not in the
+register map, or when it is an access to a core register while the core is not ready. The APB side
+knows the core is not ready from a synchronized copy of ``core_ready``, and it also ends an access that
+is waiting for the core as soon as that copy reads 0.
+
+Test ports
+----------
+
+``test_mode`` is 0 in functional operation and 1 in the scan modes, where it also connects each reset
+pin straight to the reset of its domain. ``scan_en`` is 1 while the chains shift. There are twenty
+chains: top chains 0 to 3 on ``scan_in[3:0]`` and ``scan_out[3:0]``, and the four chains of slice i on
+``scan_in[4+4*i +: 4]`` and ``scan_out[4+4*i +: 4]``.
+
+
+Register map
+============
+
+Registers are 32 bits wide at byte addresses. Bits not listed read 0 and are ignored on write. A
+write to a read-only register is ignored and ends without an error, and a read of ``ABORT`` returns 0.
+Every register except ``STATUS`` is in the core domain and is cleared by the core reset. Index c runs
+over collectives 0 to 255, t over tenants 0 to 31 and p over pools 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 60
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000 + 8c
+     - ``BITMAP_LO[c]``
+     - rw
+     - participants 31 to 0 of collective c. A write goes to a staging register, a read returns the
+       SRAM word.
+   * - 0x004 + 8c
+     - ``BITMAP_HI[c]``
+     - rw
+     - participants 63 to 32. A write writes the SRAM word {written value, staging register}.
+   * - 0x800 + 4c
+     - ``COLL[c]``
+     - rw
+     - [0] enable, [2:1] pool, [3] format (0 FP32, 1 BF16), [8:4] tenant, [15:9] P
+   * - 0xC00 + 16t
+     - ``QUOTA[t]``
+     - rw
+     - [8:0] slot quota of tenant t
+   * - 0xC04 + 16t
+     - ``QUANTUM[t]``
+     - rw
+     - [9:0] deficit quantum of tenant t
+   * - 0xC08 + 16t
+     - ``OPEN[t]``
+     - ro
+     - [8:0] slots open for tenant t
+   * - 0xC0C + 16t
+     - ``DEFICIT[t]``
+     - ro
+     - [11:0] deficit of tenant t, two's complement, not sign-extended
+   * - 0xE00
+     - ``CNT_NONMEMBER``
+     - rc
+     - [15:0] contributions from non-members
+   * - 0xE04
+     - ``CNT_CLOSED``
+     - rc
+     - [15:0] drop events of code 1
+   * - 0xE08
+     - ``CNT_EPOCH``
+     - rc
+     - [15:0] drop events of code 2
+   * - 0xE0C
+     - ``CNT_TENANT``
+     - rc
+     - [15:0] drop events of code 3
+   * - 0xE10
+     - ``CNT_ABORT_CLOSED``
+     - rc
+     - [15:0] events of code 4
+   * - 0xE40 + 4p
+     - ``FREE[p]``
+     - ro
+     - [8:0] free slots of pool p
+   * - 0xF00
+     - ``ABORT``
+     - wo
+     - [7:0] slot, [9:8] slice. A write issues an abort command.
+   * - 0xF04
+     - ``STATUS``
+     - ro
+     - [0] core ready
+
+The counters (rc) count up to 0xFFFF and stay there. Any write to a counter clears it, whatever
+the data.
+
+Collective configuration
+------------------------
+
+``COLL[c]`` and the bitmap words are held in SRAM, and ``COLL[c]`` also in a flop shadow of the enable,
+pool and format bits that the request path reads. A write to ``COLL[c]`` updates both in the same
+cycle. P must be 1 to 64. A chunk of a collective whose P is 0 or above 64 never completes, and its
+slot must be freed with an abort.
+
+A bitmap word is written with two accesses, ``BITMAP_LO[c]`` and then ``BITMAP_HI[c]``. The staging
+register is shared by all collectives, so a write to ``BITMAP_HI[c]`` takes the low half from the last
+write to any ``BITMAP_LO``. Bit n of the 64-bit word is 1 when participant n is a member.
+
+Tenant configuration
+--------------------
+
+A grant needs the tenant's open count below ``QUOTA[t]``, which is compared as written and is
+meaningful up to 256. ``QUANTUM[t]`` is 0 to 1023. The deficit is refilled by the quantum in a
+cycle with no grant in which a request was refused for deficit alone, and it never rises above the
+quantum. After a core reset quota, quantum and deficit are 0, so a tenant is refused as busy until
+its quota is written, and as deficit until its quantum is written and one refill has happened.
+
+``FREE[p]`` counts the slots of pool p that are not open or on their way back, which is 256 minus
+the slots granted and not yet returned. It reads 256 for every pool once the core is ready.
+
+Abort
+-----
+
+A write to ``ABORT`` asks for an abort of the given slot in the given slice. The access ends when the
+abort command is issued to the slice, which may take several core cycles while commands to that
+slice are spaced out. The slice closes the slot if it is open, with any tenant and epoch, and returns
+it to its pool, which releases one quota of the tenant recorded at the open. An abort of a slot that
+is not open changes nothing and raises event 4 (``CNT_ABORT_CLOSED``).
+
+
+Formats
+=======
+
+Handle
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [5:0]
+     - epoch, 1 to 63 (0 is never issued)
+   * - [13:6]
+     - slot
+   * - [15:14]
+     - slice
+
+Contribution header
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [1:0]
+     - beat
+   * - [7:2]
+     - participant
+   * - [13:8]
+     - epoch
+   * - [21:14]
+     - slot
+   * - [23:22]
+     - slice
+   * - [31:24]
+     - collective
+
+Bits [23:8] are the handle.
+
+Result header
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [1:0]
+     - beat
+   * - [2]
+     - format, 0 FP32 and 1 BF16
+   * - [7:3]
+     - 0
+   * - [13:8]
+     - epoch
+   * - [21:14]
+     - slot
+   * - [23:22]
+     - slice
+   * - [31:24]
+     - collective
+
+The epoch, slot, collective and format are those of the contribution that completed the chunk.
+
+Element formats
+---------------
+
+FP32 and BF16 follow IEEE 754 binary32 and the upper half of binary32. The addition is specified in
+the specification, Arithmetic. In short, subnormal inputs and results are flushed to zero of the
+same sign, rounding is to nearest even, every NaN result is the quiet NaN 0x7FC00000 (FP32) or 0x7FC0
+(BF16), and a BF16 sum is rounded from the FP32 sum of the two widened values.
+
+Crossbar tag
+------------
+
+The tag travels with every beat from the top to a slice on ``in_tag``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - beats
+   * - [1:0]
+     - beat
+     - every beat
+   * - [9:2]
+     - slot
+     - every beat
+   * - [15:10]
+     - epoch
+     - every beat
+   * - [20:16]
+     - tenant
+     - every beat
+   * - [21]
+     - format, 0 FP32 and 1 BF16
+     - every beat
+   * - [28:22]
+     - P, 1 to 64
+     - beat 0
+   * - [31:29]
+     - 0
+     - beat 0
+   * - [29:22]
+     - collective
+     - beat 1
+   * - [31:30]
+     - 0
+     - beat 1
+   * - [31:22]
+     - 0
+     - beats 2 and 3
+
+The tenant, format and P come from the collective table, the slot and epoch from the header.
+
+Collective table and metadata words
+-----------------------------------
+
+These words are internal, but the register contents and the drop events follow from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - collective table (256x64)
+     - [0], [2:1], [3], [8:4], [15:9], [63:16]
+     - enable, pool, format, tenant, P, 0
+   * - participant bitmap (256x64)
+     - [n]
+     - participant n is a member
+   * - slot metadata (256x32)
+     - [0], [5:1], [11:6], [18:12], [25:19], [26], [31:27]
+     - open, tenant, epoch, arrivals (0 to 64), P, format, 0
+
+
+Slice ports
+===========
+
+``cre_slice`` has the parameter ``LANES`` and the ports below. Every input is captured by a flop at the
+slice pin and every output is driven by a flop. The top registers both sides of every port, so
+there are two register stages in each direction between a slice and the logic of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 7 62
+
+   * - port
+     - dir
+     - width
+     - edge
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - reset from the top's core synchronizer, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - south
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - south
+     - the slice's four chains, ``scan_out`` 0 in the RTL
+   * - ``in_valid``
+     - in
+     - 1
+     - south
+     - crossbar beat valid
+   * - ``in_data``
+     - in
+     - 128
+     - south
+     - beat data, layout of the contribution links
+   * - ``in_tag``
+     - in
+     - 32
+     - south
+     - crossbar tag
+   * - ``in_ready``
+     - out
+     - 1
+     - south
+     - flow control, four-transfer rule
+   * - ``cmd_valid``
+     - in
+     - 1
+     - south
+     - command valid
+   * - ``cmd_abort``
+     - in
+     - 1
+     - south
+     - 0 open, 1 abort
+   * - ``cmd_slot``
+     - in
+     - 8
+     - south
+     - slot
+   * - ``cmd_epoch``
+     - in
+     - 6
+     - south
+     - epoch of an open
+   * - ``cmd_tenant``
+     - in
+     - 5
+     - south
+     - tenant of an open
+   * - ``free_valid``
+     - out
+     - 1
+     - south
+     - slot return valid
+   * - ``free_slot``
+     - out
+     - 8
+     - south
+     - returned slot
+   * - ``free_tenant``
+     - out
+     - 5
+     - south
+     - tenant recorded at the slot's open
+   * - ``free_ready``
+     - in
+     - 1
+     - south
+     - flow control, four-transfer rule
+   * - ``event_valid``
+     - out
+     - 1
+     - south
+     - one event per dropped contribution or empty abort
+   * - ``event_code``
+     - out
+     - 3
+     - south
+     - event code
+   * - ``out_valid``
+     - out
+     - 1
+     - north
+     - result beat valid
+   * - ``out_data``
+     - out
+     - 128
+     - north
+     - result beat data
+   * - ``out_header``
+     - out
+     - 32
+     - north
+     - result header with [23:22] = 0
+   * - ``out_ready``
+     - in
+     - 1
+     - north
+     - flow control, four-transfer rule
+
+Four-transfer rule
+------------------
+
+The crossbar word (``in_*``), the slot return (``free_*``) and the result (``out_*``) use one rule. The
+receiver takes every transfer whose valid is 1 at its input flop. Its ready comes from a flop and is
+1 only while its buffer has room for at least four more transfers beyond those it has already
+accepted. The sender sends only in cycles in which its registered copy of ready is 1. The loop
+through the two register stages each way is four cycles, so the four places cover every transfer
+in flight.
+
+The top sends a contribution's four beats to a slice in consecutive cycles unless its copy of
+``in_ready`` falls. A slice sends the four beats of a result in consecutive cycles unless its copy of
+``out_ready`` falls.
+
+Commands
+--------
+
+A command is one cycle with ``cmd_valid`` = 1. There is no ready. The top sends at most one command to
+a slice in any two consecutive cycles and has at most one abort outstanding per slice, and the
+slice's queue of four commands then never overflows. An open (``cmd_abort`` = 0) opens ``cmd_slot`` for
+``cmd_tenant`` with ``cmd_epoch`` and no arrivals. An abort (``cmd_abort`` = 1) uses ``cmd_slot`` only and
+closes the slot as described under Abort. Commands take effect in the order sent. The top sends an
+open only for a slot that its pool holds as free, and sends no command while the core is not ready.
+
+Slot return and events
+----------------------
+
+The slice returns {``free_slot``, ``free_tenant``} once for each completed chunk and once for each
+aborted open slot. ``event_valid`` is 1 for one cycle for each event, with no flow control, and the top
+counts every event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - code
+     - event
+   * - 1
+     - contribution dropped because its slot is closed
+   * - 2
+     - contribution dropped because its slot is open with another epoch
+   * - 3
+     - contribution dropped because its slot is open with its epoch but another tenant
+   * - 4
+     - abort of a slot that is not open
+
+Rates
+-----
+
+A slice adds ``LANES`` elements per cycle. At four lanes it accepts one FP32 beat per cycle or one
+BF16 beat every two cycles, so the block takes four FP32 beats or two BF16 beats per cycle when the
+four slices are busy. A collective belongs to one pool and runs at most at one slice's rate.
+
+
+Contention and ordering
+=======================
+
+The table gives the outcome wherever requests can meet on one address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - two contributions to one slot
+     - They start in the slice one after the other, at least four cycles apart. The second reads the
+       metadata word written by the first, and reads each bank after the first's write-back to it or
+       takes that write-back's value through the bypass. Both are counted in the arrivals and the sum
+       is formed in start order. Contributions to one slice from different links start in the order
+       of the slice input's round robin, which the interface leaves free, so the rounding of the sum
+       may differ between runs.
+   * - a read and a write-back in one bank
+     - The write-back is never delayed. A contribution whose read would meet a write-back in the
+       same bank and cycle does not start, and starts in a later cycle in which none of its four
+       reads meets one. Once started, its beats read without a stall.
+   * - the scrubber against a first contribution
+     - The scrubber writes a bank only in a cycle in which the bank is neither read nor written. A
+       first contribution clears its slot's dirty bit when it starts, before its first write, and the
+       scrubber writes the slot no more. Any scrub write to the slot therefore lands before the first
+       contribution's write-backs, and the chunk starts from the first contribution's data.
+   * - an open queued against a contribution
+     - A contribution whose slot has a command queued or in progress does not start until the command
+       has written the metadata, so it is judged against the new open. Contributions to other slots
+       are not held back. An open is always queued before the first contribution that carries its
+       handle can reach the slice.
+   * - four requests for one tenant or one slice in a cycle
+     - At most one is granted, the first in the cycle's rotating lane order that meets every
+       condition. The others are answered busy, or disabled when their collective is not enabled.
+   * - a grant and a slot return for one pool, or a return and a refill, in one cycle
+     - All take effect. The returned slot is in the pool's count from the next cycle.
+   * - a grant and a quota release for one tenant in one cycle
+     - Both take effect and the open count is unchanged.
+   * - a lookup charge and a grant charge for one tenant in one cycle
+     - Both are charged.
+   * - a lookup charge in a cycle with a refill
+     - Both take effect. Whether the charge is applied before or after the refill's limit at the
+       quantum is left free.
+   * - an APB write to a collective in traffic
+     - The SRAM word and the shadow change in one cycle. Requests decided before that cycle use the
+       old enable, pool and format, and later ones the new. Contributions looked up before it use the
+       old tenant, P and format, and later ones the new. An open chunk keeps the tenant of its open
+       and the P and format of its first contribution, so changing enable, pool or P lets it finish.
+       If the tenant changes, the chunk's later contributions are dropped with event 3 and the slot
+       must be aborted.
+   * - an APB access to the table or bitmap against lookups
+     - The access takes one cycle of the SRAM port, and the link whose turn it was waits for its
+       next turn, four cycles later.
+   * - an APB write to ``QUOTA`` or ``QUANTUM`` in traffic
+     - The new quota applies from the next eligibility update. Lowering a quota below the open count
+       closes no slot and refuses new requests as busy until enough slots return. A new quantum
+       applies at the next refill.
+   * - an abort against a contribution in flight to the same slot
+     - The slice orders them at the metadata port. A contribution that started before the abort is
+       judged on the slot as it was, and the abort then reads the word that contribution wrote. A
+       contribution that starts after the abort finds the slot closed and is dropped with event 1.
+       If the earlier contribution completed the chunk, its result is sent and the slot returned, and
+       the abort finds the slot closed and raises event 4. The slot is returned exactly once.
+   * - an abort against a free slot or a slot being opened
+     - Commands to a slice take effect in order. An abort that reaches the slice before the slot's
+       open raises event 4 and the open then proceeds. An abort after the open closes the slot.
+   * - two APB aborts
+     - The second access waits until the first abort has been issued.
+   * - an event and a counter clear in one cycle
+     - The order is free. The event is either counted after the clear or lost with it.
+   * - results of several slices for the result links
+     - Each link takes whole results, round robin over the slices with a result waiting. The order of
+       results from different slices is free.
+
+
+Resets
+======
+
+The engine has two resets, ``rst_n`` for the core domain and ``apb_presetn`` for the APB domain. Either
+may be asserted at any time, alone or overlapping the other, and each is asserted asynchronously and
+released through a two-flop synchronizer in its own domain.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - reset
+     - minimum low time
+     - reason
+   * - ``rst_n``
+     - 16 ``clk`` cycles, with ``clk`` running
+     - One edge with the reset asserted clears every core flop of both levels, because the
+       synchronizers of the top and of each slice assert at once and every other flop resets
+       synchronously. The core half of the configuration handshake is cleared with them. An SRAM
+       access issued at that edge completes in the macro, and the sweeps after the release remove its
+       effect. Sixteen cycles give a wide margin over that one edge.
+   * - ``apb_presetn``
+     - 4 ``apb_pclk`` cycles, with ``apb_pclk`` running
+     - One edge clears the APB half of the handshake and lowers ``req``. The core half sees ``req`` low
+       within four ``clk`` cycles (3.8 ns) and lowers ``ack``, and the APB side's synchronizers of
+       ``ack`` and ``core_ready`` then hold settled values when the reset is released. Four cycles
+       (40 ns) cover this with margin. ``clk`` must run, or ``rst_n`` be low, during an APB reset.
+
+The synchronizers add two cycles of their own clock to each release. A slice's reset is released
+two ``clk`` cycles after the top's. In ``test_mode`` the synchronizers are bypassed and each reset
+follows its pin.
+
+Core reset alone
+----------------
+
+A core reset loses all core state: the collective table, bitmap, quotas, quanta, deficits, open
+counts, counters, free lists and epoch counters, every open slot, and everything in flight. After
+the release the slices write every metadata word closed with epoch 0 and the top writes zero to every
+word of the collective table and bitmap, all in 256 cycles. ``core_ready`` rises when every sweep has
+ended. The free lists start from the never-used counters and the epoch counters restart, so the
+handles granted after the reset repeat those granted before it.
+
+Handles granted before a core reset are void, and ingress must discard them. A contribution that
+still carries one finds its slot closed, or opened for another chunk, and is dropped and counted,
+unless it meets a reissued handle with the same tenant (see the integration notes).
+
+The APB side is not reset. An APB access in flight when the core reset is asserted either completes
+before the reset takes effect or ends with ``apb_pslverr``. Its effect on core state is lost either way.
+The sweeps keep ``core_ready`` low for at least 256 cycles (241 ns), far longer than the two
+``apb_pclk`` cycles (20 ns) in which the APB side sees it fall, so no access can reach the core after a
+reset that the APB side has not seen.
+
+APB reset alone
+---------------
+
+An APB reset returns the APB half of the handshake to idle. The core half completes the access in
+flight or never starts it, and performs a write at most once. All core state and traffic are
+unaffected, and so are the collective table, bitmap, quotas, quanta and counters. An abort that was
+already passed to the core is issued.
+
+Ports during and after a reset
+------------------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - behaviour
+   * - ``contrib_ready``, ``sched_req_ready``
+     - 0 from the first ``clk`` edge after ``rst_n`` falls until the sweeps have ended, at least 256
+       cycles after the release. A beat or request that transfers at the edge where the reset takes
+       effect is lost.
+   * - ``result_valid``, ``sched_gnt_valid``
+     - 0 from the first ``clk`` edge after ``rst_n`` falls. Results and answers in flight are lost.
+   * - APB, core register, core in reset or sweeping
+     - The access ends with ``apb_pslverr`` = 1, no effect and read data 0. ``STATUS`` reads 0.
+   * - APB, during the APB reset
+     - ``apb_pready`` and ``apb_pslverr`` are 0 and no access is taken. An access that starts in the
+       first cycles after ``apb_presetn`` rises is held with ``apb_pready`` = 0 until the APB
+       synchronizer releases, two ``apb_pclk`` edges after the rise, and is then served.
+   * - slice ``in_ready``
+     - 0 in reset and until the slice's metadata sweep ends.
+   * - slice ``out_valid``, ``free_valid``, ``event_valid``
+     - 0 from the first ``clk`` edge of the slice's reset.
+   * - slice commands
+     - The top sends none while the core is not ready.
+
+The first transfer after a reset needs nothing special. A beat or request presented in the first
+cycle in which its ready is 1 is taken, and an APB access that starts in the first cycle after
+``STATUS`` reads 1 is served normally. After a core reset each tenant is refused as deficit once before
+its first grant (see Tenant configuration).
+
+
+Rules for the sender
+====================
+
+The engine relies on the following rules, which ingress and the configuring software must keep.
+
+- Handles granted before a core reset are void and must be discarded by ingress.
+- For full rate, slice i's contributions go on link i whenever possible. The crossbar carries the
+  rest with head-of-line blocking on each link.
+- Collectives must be spread over the four pools, because one collective runs at one slice's rate.
+- The participant bitmap of a collective must not change while it has open chunks. A removed
+  participant's contributions are dropped as non-members and the chunk must be aborted.
+- The tenant and format of a collective must not change while it has open chunks.
+- Each chunk receives exactly P contributions, one per member participant, four beats each, with one
+  handle. A contribution beyond P finds the slot closed or reopened and is dropped.
+- After an abort, ingress discards the remaining contributions of the aborted chunk.

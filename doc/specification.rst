@@ -1,0 +1,554 @@
+=============================
+Eucalyptus-CRE specification
+=============================
+
+Eucalyptus-CRE is the collective reduction engine of one pipeline half of the fabric switch.
+Ingress sends contributions of 64 bytes, each carrying a slot handle that the engine granted
+earlier. The engine adds the contributions of one chunk in a slot of on-chip SRAM, and when the
+last participant has arrived it sends the sum to egress and frees the slot. Up to 32 tenants share
+the engine, each under a slot quota and a deficit round-robin share of the adder cycles.
+
+The block is built in ASAP7 for a 943 ps clock (1.06 GHz) at the SS corner. It has two levels. The
+top, ``cre_top``, holds the request path and arbiter, the slot allocator, the collective lookup,
+a 4x4 crossbar, the result merge and the configuration registers. The partition ``cre_slice`` holds
+four slot banks, the slot metadata and ``LANES`` FP32 adder lanes, and is hardened once and placed
+four times (``u_slice0`` to ``u_slice3``).
+
+The ports, registers, formats and the outcome of every collision that software or a testbench
+can see are given in the interface specification. This document gives the operation, the pipeline,
+the memories, the clocks, the floorplan and the derivation of the main sizes and margins.
+
+
+Operation
+=========
+
+Slots, handles and chunks
+-------------------------
+
+Each slice owns 256 slots, and each slot holds one chunk of 64 bytes, stored as four 128-bit beats
+in the same word of four banks (beat k in bank k). A chunk is 16 FP32 or 32 BF16 elements. The slots
+of slice p form pool p, and a collective belongs to one pool.
+
+A scheduler request names a tenant and a collective. A grant returns a 16-bit handle {slice, slot,
+epoch} and sends an open command to the slice, which records the slot as open for that tenant and
+epoch. Ingress stamps the handle on all P contributions of the chunk, where P is the collective's
+participant count. Each contribution is four beats on one contribution link. When the slice has
+accepted P contributions for the slot, it sends the sum as one result of four beats, closes the
+slot and returns it to its pool. The epoch is a 6-bit per-pool counter that skips zero, so a
+contribution that arrives after its chunk has ended finds a closed slot, or one opened with another
+epoch, and is dropped and counted.
+
+Request path and arbiter
+------------------------
+
+The request path has four register stages. The request port flops take up to four requests per
+cycle (one per lane). The second stage looks the collective up in a flop shadow of the collective
+table (enable, pool and format for each of 256 collectives). The third stage is the arbiter's
+decision. The fourth stage is the grant port flops, which hold the status and the handle, taken
+from the pool's prefetch buffer and epoch counter. The answer to a request leaves the grant port
+exactly three cycles after the request was registered.
+
+The arbiter is a single-cycle loop over registered eligibility bits. A 2-bit pointer gives the lane
+order of each cycle (pointer, pointer + 1, and so on) and advances by one every cycle. Lane i is
+granted when its collective is enabled, its tenant and its pool's slice are eligible, and no lane
+ahead of it in this cycle's order was granted the same slice or the same tenant.
+
+A tenant is eligible when its open slot count is below its quota, its deficit is positive, and it
+was not granted in the previous cycle. A slice is eligible when its pool's prefetch buffer holds a
+slot and the slice was not sent a command (open or abort) in the previous cycle. The arithmetic that
+a grant causes is done in the cycle after the decision: the tenant's open count rises by one, its
+deficit falls by 4 (FP32) or 8 (BF16), a slot leaves the prefetch buffer, the pool's epoch counter
+advances, and the open command {slot, epoch, tenant} goes to the slice. The eligibility bits are
+computed from the updated counts and registered, and the rule that a tenant or slice granted in one
+cycle is not granted in the next covers the cycle in which they are not yet updated. No counter
+update therefore sits in the arbitration loop, and no decision can miss an earlier grant.
+
+A refused request gets one of three reasons, taken in this order of precedence: disabled (the
+collective is not enabled), busy (the tenant is at its quota, the pool has no free slot, the slice
+or tenant was granted in the previous cycle, or a lane ahead took the same slice or tenant), and
+deficit (the request would have been granted but for a deficit that is not positive).
+
+Deficit round robin
+-------------------
+
+Each tenant has a quantum (10 bits) and a signed 12-bit deficit. A grant charges the tenant one
+contribution's adder cycles, 4 for FP32 and 8 for BF16. Every further contribution of a chunk is
+charged to the table's tenant at its lookup, which is every member contribution except the one of
+the collective's lowest-numbered member. The deficit saturates at -2048.
+
+In a cycle with no grant in which at least one request was refused for deficit alone, every
+tenant's deficit becomes the smaller of its deficit plus its quantum and its quantum. An idle tenant
+therefore holds at most one quantum of credit, and no combination of requests can keep the refill
+from happening while some tenant is held back by its deficit. After reset every deficit, quota and
+quantum is zero, so software must program quotas and quanta before traffic, and each tenant is
+refused once for deficit before its first grant.
+
+A slot's quota is released, to the tenant recorded at its open, when the slice returns the slot.
+
+Slot allocator
+--------------
+
+Each pool has a prefetch buffer of eight slot numbers and a push buffer of four, both in flops, a
+never-used counter (0 to 256), an epoch counter, and a FIFO list of words in the 256x32 free-list
+SRAM. Pool p owns words 64p to 64p + 63, and each word holds four 8-bit slot numbers.
+
+A returned slot goes straight into the prefetch buffer when that has room and the pool's SRAM list
+and push buffer are empty. Otherwise it goes into the push buffer. A full push buffer is written to
+the SRAM as one word, or moved into the prefetch buffer when that has four free places and the SRAM
+list is empty. The prefetch buffer reads a word from the SRAM whenever it has at least four free
+places. Slots not used since reset come from the never-used counter, one per cycle, when the SRAM
+list and the push buffer are empty, so the SRAM needs no clearing.
+
+The SRAM has one port. Its cycles go round robin over the four pools that ask for one, and within a
+pool a push-buffer write goes ahead of a prefetch read. A return and a refill in the same cycle both
+take effect.
+
+Contribution path
+-----------------
+
+Each contribution link has port flops and a beat FIFO. Beat 0 of each contribution is looked up in
+the collective table (tenant, P, format) and the participant bitmap (membership of the
+participant). Both are 256x64 single-port SRAMs, read once per contribution, and the links take the
+read port in fixed turn (link n in cycles where the cycle count modulo 4 is n), so one read per
+cycle serves full rate. An APB access to either SRAM takes one cycle of the port from the lookup
+turn. A contribution from a participant that is not a member is accepted and discarded and counted
+as non-member.
+
+The lookup does not check the enable bit or the pool, so a collective that is disabled or moved to
+another pool lets its open chunks finish. The slice number is taken from the header. The tag sent
+with each beat holds the slot and epoch from the header and the tenant and format from the table.
+P, also from the table, goes in beat 0 and the collective in beat 1 (see the interface specification, Crossbar tag).
+
+The crossbar forwards 160-bit words ({data, tag}). Each slice input takes one whole contribution at
+a time, round robin over the links whose head contribution is for it, with head-of-line blocking on
+each link. The top registers both sides of every slice port, so every crossing of a partition
+boundary runs from flop to flop.
+
+The merge gives each result link whole results of four beats from any slice, round robin over the
+slices with a result waiting. A slice's result goes to one link at a time, and results of different
+chunks may leave in any order.
+
+Slice pipeline
+--------------
+
+**Input and start.** Contributions wait in a 12-beat input FIFO (three whole contributions). The
+head contribution, once all four beats are present, starts in cycle t only when all of the
+following hold:
+
+- None of its bank reads meets a write-back scheduled in the same bank and cycle. Beat k reads bank
+  k in cycle t + k*s, where s is the number of adder passes per beat (1 for FP32 and 2 for BF16 at
+  four lanes, twice that at two lanes).
+- No command for its slot is queued or in progress.
+- The metadata port is free in cycle t for the read and in cycle t + 2 for the write.
+- When the contribution may complete, the result FIFO has room for four more beats, counting the
+  room already promised to contributions in flight.
+
+A contribution that starts then reads its banks without a stall.
+
+**Metadata.** Each slot has a 32-bit metadata word with the fields open, tenant, epoch, arrivals,
+P and format. Beat 0 reads it in cycle t, the decision is made in cycle t + 1 and the word is
+written in cycle t + 2. Contributions to one slot start at least four cycles apart, so the next one
+reads the written value without a bypass. A contribution is accepted when the slot is open with the
+tenant and epoch of the tag. An accepted contribution that finds no arrivals is the first: it takes
+P and the format from its tag and writes them. It completes the chunk when arrivals + 1 equals P. A
+dropped contribution reads its banks but never writes them, and raises one event with its reason
+(closed, epoch mismatch, tenant mismatch).
+
+**Read-modify-write.** For each beat the bank is read in cycle t_k, and the operand register is
+loaded in t_k + 1 with the bank word, or with the value of a write-back to the same slot and bank
+still in flight, or with -0 for a first contribution. Three stages of FP32 addition in ``LANES``
+lanes follow, and the sum is written back in t_k + 4 + passes, which is t_k + 5 for FP32 at four
+lanes. In a stream of FP32 beats the read and the write-back are therefore always in different
+banks. BF16 elements are widened to FP32 and added in two passes at four lanes, with the write-back
+in t_k + 6.
+
+**Completion.** The contribution that completes the chunk sends its four sums to the result FIFO
+instead of the banks, writes the metadata word closed, and returns {slot, tenant} to the top on the
+free channel. The result header comes from that contribution's tag.
+
+**Scrubber.** A 256-bit dirty vector marks slots whose banks may hold stale sums, and is all ones
+after reset. In any cycle in which a bank is neither read nor written, the scrubber writes zero to
+that bank's word of the lowest-numbered dirty slot. A slot's bit clears when all four of its banks
+are zero. A first contribution clears its slot's bit when it starts, before its first write, and the
+scrubber never writes a slot after its bit has cleared. A completed slot is marked dirty only after
+its last write-back can have happened, 8 cycles after its beat 0 read for FP32 and 12 for BF16.
+
+**Commands.** Open and abort commands wait in a four-entry queue and are served in order. An open
+writes the word {open, tenant, epoch, no arrivals}. An abort reads the word and, when the slot is
+open with any tenant and epoch, writes it closed two cycles later and returns the slot with the
+tenant recorded at its open. An abort of a closed slot changes nothing and raises event 4. An abort
+reads the word only when no started contribution still has a metadata write to come, and no
+contribution starts between an abort's read and its write, so a slot is returned exactly once when
+an abort meets a completing contribution. An aborted slot is marked dirty 12 cycles after the
+abort's write, by which time every contribution accepted before the abort has written back.
+
+**Reuse.** The dirty marking of a completed or aborted slot must come before the first
+contribution of the slot's next chunk starts. The shortest path from a slot's return to that start
+passes the free channel's two registers, the allocator, the eligibility register, the arbiter, the
+grant port, ingress, the contribution port, the lookup, the crossbar, the slice port registers and
+the input FIFO, which is well over the 12 cycles of the marking. For the same reason an open command
+always reaches the slice's queue before the first contribution that carries its handle.
+
+**Reset sweep.** After the core reset the slice writes all 256 metadata words closed with epoch 0,
+one per cycle, and ``in_ready`` stays low until the sweep ends.
+
+Arithmetic
+----------
+
+FP32 addition rounds to nearest even. Subnormal inputs are taken as zero of the same sign, and a
+subnormal result becomes zero of the same sign. A NaN input, or the sum of +inf and -inf, gives the
+quiet NaN 0x7FC00000, and overflow gives infinity with the sign of the result. The sum of two zeros
+is +0 unless both are -0. A first contribution is added to -0, so the slot takes the contribution
+itself after the flush and NaN rules.
+
+A BF16 element is widened exactly to FP32, added to the slot's element widened the same way, and
+the FP32 sum (rounded, flushed and with the NaN rule) is rounded to nearest even to BF16. The
+double rounding is part of the definition. A NaN stays the quiet BF16 NaN 0x7FC0, and a rounding
+that overflows gives infinity. A slot holds BF16 as eight elements per 128-bit bank word.
+
+Sums are formed in the order in which contributions start in the slice. Contributions to one slot
+that arrive on different links may start in either order, so the rounding of a sum can depend on
+arrival timing, and the reference model follows the slice's start order.
+
+Configuration path
+------------------
+
+The APB registers live in the APB domain. An access to a core register crosses to the core domain
+through a four-phase handshake. The APB side captures address, write data and direction in holding
+flops and raises ``req``. The core side synchronizes ``req`` with a two-flop synchronizer and, on its
+rising edge and while the core is ready, performs the access once, captures read data in a holding
+flop and raises ``ack``. The APB side synchronizes ``ack``, completes the transfer with ``apb_pready``,
+and lowers ``req``. The core side lowers ``ack`` when the synchronized ``req`` is low, and the APB side
+starts a new request only when its synchronized ``ack`` is low.
+
+Only ``req``, ``ack`` and ``core_ready`` cross through synchronizers. The holding flops stay stable
+while the handshake that qualifies them is high, and every path from a holding flop to the other
+domain is bounded by a maximum delay of one core period (943 ps).
+
+A collective write goes to the SRAM table and the flop shadow in the same cycle. A bitmap word is
+written in two accesses, the low half into a staging register and then the high half, which writes
+the whole SRAM word. An abort written over APB is held until the command logic issues it, and the
+APB access ends after that.
+
+
+Resets and initialization
+=========================
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer
+(``cre_reset_sync``). Inside the design the reset is synchronous and active high, so every flop
+other than the synchronizers' own can be a plain scan flop. In test mode the synchronizer is
+bypassed and the reset follows the pin. The top drives each slice's ``rst_n`` from its own core
+synchronizer, and the slice synchronizes it again, so a slice leaves reset two cycles after the top.
+
+After the core reset is released, the slices sweep their metadata and the top writes zero to all
+256 words of the collective table and the participant bitmap, in 256 cycles and in parallel.
+``core_ready`` rises when every sweep has ended. Until then the contribution and request ports are not
+ready and every APB access to a core register ends with an error.
+
+The minimum length of each reset with its reason, what a reset of one domain alone does, and what
+the ports show during and after a reset are given in the interface specification, Resets.
+
+
+Memories
+========
+
+Every SRAM is a single-port kit macro behind a wrapper in ``rtl/common``. A read in cycle n gives its
+data in cycle n + 1. Read data is not used in a cycle that follows a cycle without an access or with
+a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instance
+     - wrapper
+     - macro and size
+     - use
+   * - ``cre_slice``
+     - ``u_bank0`` to ``u_bank3``
+     - ``cre_sram_256x128``
+     - ``fakeram_256x128``, 16.72 x 84 um
+     - slot banks, beat k in bank k
+   * - ``cre_slice``
+     - ``u_meta``
+     - ``cre_sram_256x32``
+     - ``fakeram7_256x32``, 8.36 x 42 um
+     - slot metadata
+   * - ``cre_top``
+     - ``u_coll_table``
+     - ``cre_sram_256x64``
+     - ``fakeram_256x64``, 16.72 x 42 um
+     - collective table
+   * - ``cre_top``
+     - ``u_bitmap``
+     - ``cre_sram_256x64``
+     - ``fakeram_256x64``, 16.72 x 42 um
+     - participant bitmap
+   * - ``cre_top``
+     - ``u_free_list``
+     - ``cre_sram_256x32``
+     - ``fakeram7_256x32``, 8.36 x 42 um
+     - free lists, 64 words per pool
+
+The block has 23 macros in all: five in each slice and three at the top. Inside each wrapper the
+macro instance is ``u_ram``. The kit's behavioural model of these macros ORs write data into the
+word, so the testbench uses its own plain models. The macros have only a typical timing view, so
+all figures that depend on them are estimates.
+
+
+Clocks, clock gating and scan
+=============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``core_clk``
+     - ``clk``
+     - 943 ps in ``func``, 10 ns in ``shift``
+     - both levels, except the APB registers and the APB half of the handshake
+   * - ``apb_clk``
+     - ``apb_pclk``
+     - 10 ns in both modes
+     - APB registers and the APB half of the handshake, asynchronous to ``core_clk``
+
+Every register bank wider than about eight bits that holds data between pipeline stages has an
+integrated clock gate (``cre_clock_gate`` around ``ICGx1_ASAP7_75t_R``), enabled by the valid of its
+stage. The gate's test enable is driven by ``scan_en`` so that every flop shifts.
+
+Each crossing uses ``cre_sync2``, a two-flop synchronizer for independent single-bit signals. The
+crossings are ``req`` into the core domain, ``ack`` and ``core_ready`` into the APB domain, and the two
+resets into their synchronizers.
+
+The design has two modes. In ``func`` the core clock runs at 943 ps and ``test_mode`` and ``scan_en``
+are low. In ``shift``, ``test_mode`` and ``scan_en`` are high and both clocks run at 100 MHz. Scan
+flops replace the flops after synthesis, in twenty chains: four at the top on ``scan_in[3:0]`` and
+``scan_out[3:0]``, and four in slice i on ``scan_in[4+4*i +: 4]`` and ``scan_out[4+4*i +: 4]``. The APB
+flops head top chain 3, and a lockup latch sits where that chain enters the core domain. The RTL
+ties the scan outputs low.
+
+
+Floorplan
+=========
+
+Slice
+-----
+
+The slice is about 84 um wide and 201 um tall. The four banks stand in two columns against the west
+and east edges, banks 0 and 1 on the west side, flipped so that their pins face the centre, and
+banks 2 and 3 on the east side. The metadata macro sits at the south end of the centre channel,
+beside the input FIFO. The datapath runs from south to north in the centre channel, which is about
+47 um wide once the macro halos are taken off. The contribution inputs, the commands, the free
+return, the events, the clock, reset and scan pins are on the south edge, and the result outputs
+on the north edge. Signal pins are on M5. Signals route on M1 to M6, and the supply uses M5 and M6
+straps with its pins on M6.
+
+Top
+---
+
+The top is about 386 um wide and 276 um tall. The four slices stand in a row with 10 um plain
+channels between them and at both ends. A south strip of 52 um holds the contribution and scheduler
+port flops, the lookup, the arbiter, the allocator and the crossbar, with the three top macros at
+its west end next to the APB logic. Link i and slice i are aligned. A north strip of 23 um holds the
+merge and the result port flops. The contribution and scheduler ports are on the south edge, the
+result ports on the north edge, and APB, scan, clocks and resets on the west edge. Top signals
+route on M1 to M7 and over the slices on M7 only. M8 and M9 carry power only, and the grid is fed on
+M9 at a pitch of about 40 um.
+
+
+Derived sizes and margins
+=========================
+
+The figures in this section are estimates until the first synthesis and placement, and runs/
+records the measured values.
+
+Input FIFO of the slice
+-----------------------
+
+The crossbar word, the result port and the free return use the same flow-control rule. Every
+transfer sent with valid high is taken by the receiver, whose ready comes from a flop and is high
+only while its buffer has room for four more transfers beyond those already accepted. The sender
+sends only while its registered copy of ready is high. Between the top and a slice there are two
+register stages in each direction (the slice's pin flop and the top's flop on the other side), so
+the loop from a full buffer back to the sender is four cycles, and up to four transfers are in
+flight when ready falls.
+
+Full rate needs the next contribution complete in the FIFO while the current one is read, because a
+contribution starts only with all four beats present. The FIFO therefore holds 4 beats being read,
+4 beats waiting and 4 beats of flight, which is 12 beats or three whole contributions.
+
+Result FIFO
+-----------
+
+A contribution that may complete starts only when the result FIFO has room for its four beats, so
+the FIFO must hold the results promised to contributions in flight. An FP32 contribution that starts
+in cycle t writes its result beats into the FIFO in cycles t + 5 to t + 8, and the last one leaves no
+earlier than t + 9, while the next contribution to the slice starts at t + 4. When at most every
+other contribution completes (P of 2 or more), no more than two results are promised at once, so the
+FIFO holds 8 beats. A chunk with P = 1 completes with every contribution, and the slice then runs
+below full rate, because a third result must wait for the first to leave. The FIFO also absorbs the
+merge's round robin and egress stops. The slice's ``out_ready`` follows the four-transfer rule at the
+top's merge input, so the slice FIFO needs no room of its own for flight.
+
+Command queue
+-------------
+
+The command port has no ready. The arbiter does not grant a slice in two consecutive cycles, and
+an abort is not issued to a slice in the cycle after a command, so commands arrive at most once in
+two cycles, with at most one abort outstanding per slice. A contribution holds the metadata port for
+its read in cycle t and its write in t + 2, and contributions start at least four cycles apart, so
+of any two consecutive cycles at least one is free for a command. An open needs one port cycle and
+is served within two cycles. An abort needs its read and its write two cycles apart, which delays
+the next command by at most four cycles. The queue therefore never holds more than three commands,
+and four entries give one entry of margin. The testbench checks that the queue never overflows.
+
+Prefetch buffer and free-list port
+----------------------------------
+
+A pool is granted a slot at most every other cycle, so it consumes at most half a slot per cycle.
+The free-list SRAM port serves each pool at least once in four cycles, and one read brings four
+slots, which is twice the largest demand. A slice completes at most one FP32 contribution every four
+cycles, so it returns at most a quarter of a slot per cycle, and its push buffer is written at most
+once in sixteen cycles. With all four pools at their peak the port carries at most 0.5 reads and
+0.25 writes per cycle, 0.75 of its capacity.
+
+The prefetch buffer asks for a word when it has four free places, that is with four slots or fewer
+left. The word arrives within five cycles (up to four to the pool's turn and one for the read), in
+which the pool can be granted at most three slots, so the buffer does not run dry while the pool's
+list holds words. Eight places are the four that the landing word fills and four held during the
+wait. When the pool's turn goes to its own push-buffer write first, the read waits up to four more
+cycles, and one grant can find the buffer empty and be refused as busy. That happens at most once
+for each push-buffer write.
+
+Deficit width
+-------------
+
+A deficit never exceeds its quantum, at most 1023, and a refill adds at most 1023 to it, so the
+largest intermediate value is 2046. The negative side must hold the debt that a tenant builds after
+its deficit turns non-positive, because the chunks it already holds keep being charged at lookup. A
+signed 12-bit deficit holds both, with debts down to 2048 adder cycles, that is 256 BF16 or 512
+FP32 contributions. A larger debt saturates at -2048 and the excess is forgiven. With quantum Q, a
+tenant at the floor becomes eligible again after 2048 / Q + 1 refills (rounded down before the
+addition), which bounds how long one burst can hold it back.
+
+Epoch width
+-----------
+
+The handle has six epoch bits, and epoch 0 is never issued, so a pool's counter repeats every 63
+grants. A contribution that arrives after its chunk ended is dropped unless the pool has granted a
+multiple of 63 slots since, the same slot came back, and the new chunk has the same tenant. With at
+most one grant per pool every other cycle, a pool's epoch comes round again no sooner than 126 cycles
+(119 ns) later. This residual
+aliasing is a limit of the design, and the integration notes state the rule that keeps stragglers
+out.
+
+Slice outline
+-------------
+
+The slice is estimated at 24,000 cells. At an average cell area of about 0.13 um2 the cells take
+about 3,100 um2. The macros take 4 x (16.72 x 84) + 8.36 x 42 = 5,618 + 351 = 5,970 um2. At the
+starting utilization of 54 % the area is (3,100 + 5,970) / 0.54 = 16,800 um2. At 2.4 tall to 1
+wide the width is the square root of 16,800 / 2.4, which is 83.7 um, and the height is 2.4 x 83.7 =
+200.8 um. Rounded, the outline is 84 x 201 um, an area of 16,884 um2 at 53.7 % utilization. Two
+stacked banks take 168 um of the 201 um height, and the two bank columns leave a centre channel of
+84 - 2 x 16.72 = 50.6 um before halos. The outline is fixed at RTL freeze from the measured cell
+area.
+
+``LANES`` (2 to 4, planned 4) is set after the first synthesis to the value that brings the slice
+nearest 24,000 cells.
+
+Top outline
+-----------
+
+The top is estimated at 18,000 cells, about 2,330 um2, with macros of 2 x (16.72 x 42) + 8.36 x 42 =
+1,756 um2. Its outline follows from the slices.
+
+- The height is the south strip, the slice and the north strip, 52 + 201 + 23 = 276 um. The south
+  strip is the 42 um height of the 256x64 macros with 5 um of halo above and below. The north strip
+  holds the merge and the result registers.
+- The row of four slices with three 10 um channels is 4 x 84 + 3 x 10 = 366 um wide.
+- At 1.4 wide to 1 tall the width is 1.4 x 276 = 386 um, which leaves a 10 um channel at each end.
+
+The outline is about 386 x 276 um (106,500 um2), of which the slices take 63 %. The whole block is
+estimated at 4 x 24,000 + 18,000 = 114,000 cells and 23 macros.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers, so the insertion delay of
+the clock tree cancels. What is left of the period after the budget and the 28 ps of setup
+uncertainty covers the register's clock-to-output or setup, its skew from the mean and the wire to
+the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - budget, in and out
+     - left in the period
+   * - contribution links
+     - south
+     - 425 ps
+     - 943 - 425 - 28 = 490 ps
+   * - result links
+     - north
+     - 470 ps
+     - 943 - 470 - 28 = 445 ps
+   * - scheduler
+     - south
+     - 613 ps
+     - 943 - 613 - 28 = 302 ps
+   * - APB
+     - west
+     - 5 ns against ``apb_clk``
+     - 10,000 - 5,000 - 28 = 4,972 ps
+   * - every port in ``shift``
+     - all
+     - 5 ns
+     - 4,972 ps
+
+The scheduler ports are the tightest at about 300 ps, so their flops sit at the south edge next to
+their pins. The port registers of every edge are balanced against the mean of the tree, within the
+bound of the sign-off clock check, because their skew from the mean takes from the same 300 ps. A
+port register that is late against the mean also loses hold margin on its input path, whose minimum
+delay is zero.
+
+SRAM timing
+-----------
+
+The macros' clock-to-output is 218 ps and their setup 50 ps in the typical view, which with the
+10 % derate become 240 ps and 55 ps. A path from a bank read to the operand register keeps
+943 - 28 - 240 = 675 ps for the bank select, the bypass multiplexer, the wire and the register's
+setup. The metadata read to the accept decision has the same 675 ps. A path into a macro pin keeps
+943 - 28 - 55 = 860 ps for the launch and the wire.
+
+The arbitration loop and the bank multiplexer into the operand register are the expected critical
+paths.
+
+IR drop
+-------
+
+The static IR drop must stay within 3 % per rail, and the drops of the two levels add. The budget
+is split 1.0 % in a slice and 2.0 % at the top. The top's grid carries the current of all four
+slices and its own over the whole die, from the M9 feed points, while a slice's M5 and M6 straps
+only spread the current from its M6 pins over 84 x 201 um, so the top takes the larger share. The
+analysis uses 2.0 mW per 256x128, 1.2 mW per 256x64 and 0.8 mW per 256x32 at full access, which is
+8.8 mW of macro power in each slice and 3.2 mW at the top.
+
+Kit update margin
+-----------------
+
+The kit update will ban AOI and OAI cells of five or more inputs and all full-adder and majority
+cells, and will add 12 % capacitance on M1 to M3 and 6 % on M4 and M5. The paths dominated by
+lower-metal wire are the arbitration loop, the crossbar and the bank multiplexer. On those paths the
+lower-metal wire is estimated to carry about a third of the delay, about 300 ps of a 900 ps path.
+Twelve percent of that is 36 ps, and the M4 and M5 share adds a few more, so the frozen design keeps
+at least 40 ps of setup slack at SS on those paths. Each synthesis counts the banned cells at each
+level, so that the ECO's replacements stay within 10 % of instances, about 2,400 in a slice and
+1,800 at the top at the estimated sizes.
+
+SLVT cells are held to at most 32 % of the cells at each level.

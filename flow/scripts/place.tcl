@@ -1,0 +1,49 @@
+set level $::env(LEVEL)
+set out_dir $::env(OUT_DIR)
+source flow/scripts/libraries.tcl
+source flow/scripts/checks.tcl
+source flow/settings/$level.tcl
+
+read_db $out_dir/2_floorplan.odb
+foreach library [concat [corner_libraries SS] $macro_libraries $::env(BLOCK_LIBS)] {
+  read_liberty $library
+}
+set block [ord::get_db_block]
+source flow/scripts/rc.tcl
+read_constraints flow/sdc/$level.func.sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Cells are spread once without the pins, which then move next to their flops.
+global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
+source flow/scripts/$level.pins.tcl
+
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+source flow/scripts/scan_stitch.tcl
+
+# electrical repair and legal placement
+estimate_parasitics -placement
+repair_design
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# checks and timing at the slow corner
+check_macros
+check_supplies
+check_constrained
+estimate_parasitics -placement
+file mkdir $out_dir/reports
+set report $out_dir/reports/3_place_timing.txt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint \
+  -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area
+
+write_db $out_dir/3_place.odb
+write_verilog $out_dir/3_place.v

@@ -1,0 +1,195 @@
+# Chains are stitched after global placement, in the order of the placed flops. Each chain
+# takes one vertical strip of the core and runs through it in horizontal bands, alternating
+# direction. The SDFH output is inverted, so every stage inverts the shifted data.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set band_height [expr {10 * 0.27 * $dbu}]
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  return [$bterm getNet]
+}
+
+# The clock port that reaches a flop through clock gates and buffers.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|CKBUF)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+}
+
+proc serpentine {flops} {
+  global band_height
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / $band_height)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Cut flops into strips of the given sizes, west to east.
+proc strips {flops sizes} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set result {}
+  set start 0
+  foreach size $sizes {
+    lappend result [serpentine [lrange $sorted $start [expr {$start + $size - 1}]]]
+    incr start $size
+  }
+  return $result
+}
+
+# A chain must not end on the first stage of a synchronizer, whose only load is its
+# second stage.
+proc tidy_chain_end {chain} {
+  global scan_never_last
+  set last [expr {[llength $chain] - 1}]
+  while {$last > 0 && [string match $scan_never_last [[lindex $chain $last] getName]]} {
+    set item [lindex $chain $last]
+    set chain [lreplace $chain $last $last]
+    set chain [linsert $chain [expr {$last - 1}] $item]
+  }
+  return $chain
+}
+
+proc drive_port {name net} {
+  set port [port_net $name]
+  set driver ""
+  foreach iterm [$port getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    [[$driver getInst] findITerm A] connect $net
+  } else {
+    error "scan: $name is not driven by a buffer"
+  }
+}
+
+proc stitch {chain first_net port_out} {
+  set previous $first_net
+  foreach element $chain {
+    set master_name [[$element getMaster] getName]
+    if {[string match DLL* $master_name]} {
+      [$element findITerm D] connect $previous
+      set output [$element findITerm Q]
+    } else {
+      [$element findITerm SI] connect $previous
+      set output [$element findITerm QN]
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [ord::get_db_block] "scan_[$element getName]"]
+      $output connect $net
+    }
+    set previous $net
+  }
+  drive_port $port_out $previous
+}
+
+# flops by clock domain
+set domains {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend domains [clock_source [$inst findITerm CLK]] $inst
+  }
+}
+foreach domain [dict keys $domains] {
+  if {$domain ni [list clk $scan_head_clock]} {
+    error "scan: flops on an unknown clock ($domain)"
+  }
+}
+set core_flops [dict get $domains clk]
+set head_flops {}
+if {$scan_head_clock ne "" && [dict exists $domains $scan_head_clock]} {
+  set head_flops [serpentine [dict get $domains $scan_head_clock]]
+}
+
+# Chains are balanced over all flops. The last chain starts with the flops of the head
+# clock, then a lockup latch on that clock, then core flops.
+set total [expr {[llength $core_flops] + [llength $head_flops]}]
+set length [expr {($total + $scan_chains - 1) / $scan_chains}]
+set sizes {}
+for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+  lappend sizes $length
+}
+lappend sizes [expr {[llength $core_flops] - $length * ($scan_chains - 1)}]
+set chains [strips $core_flops $sizes]
+
+if {[llength $head_flops]} {
+  set last_head [lindex $head_flops end]
+  set lockup [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] scan_lockup]
+  [$lockup findITerm CLK] connect [[$last_head findITerm CLK] getNet]
+  lassign [$last_head getLocation] x y
+  $lockup setLocation $x $y
+  $lockup setPlacementStatus PLACED
+  set last [expr {$scan_chains - 1}]
+  lset chains $last [concat $head_flops [list $lockup] [lindex $chains $last]]
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set elements [tidy_chain_end [lindex $chains $chain]]
+  stitch $elements [port_net "scan_in\[$chain\]"] "scan_out\[$chain\]"
+  puts "scan: chain $chain has [llength $elements] elements"
+}
+
+# Hardened levels below take their chains from the next scan ports in instance order.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$inst findITerm scan_in\[0\]] eq "NULL"} {
+    continue
+  }
+  if {![regexp {(\d+)$} [$inst getName] -> index]} {
+    error "scan: cannot number [$inst getName]"
+  }
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [expr {$scan_chains * ($index + 1) + $chain}]
+    [$inst findITerm scan_in\[$chain\]] connect [port_net "scan_in\[$port\]"]
+    set output [$inst findITerm scan_out\[$chain\]]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_[$inst getName]_$chain"]
+      $output connect $net
+    }
+    drive_port "scan_out\[$port\]" $net
+  }
+}

@@ -1,0 +1,37 @@
+# synthesis
+set clock_period 943
+set blackbox_levels {cre_slice}
+
+# floorplan
+set core_utilization 0.54
+set aspect_width_to_height 1.4
+set core_margin 1.08
+set slice_channel 10.0
+set north_strip_share 0.3
+set macro_halo 2.16
+set pin_layer_horizontal_edges M5
+set pin_layer_vertical_edges M6
+set pin_sides {
+  south {contrib_* sched_*}
+  north {result_*}
+  west {apb_* clk rst_n test_mode scan_en scan_in* scan_out*}
+}
+
+# power grid
+set pdn_top_layer M9
+set pdn_pin_layer M9
+set pdn_strap_pitch 5.4
+set pdn_feed_pitch 40.0
+
+# placement
+set place_density 0.62
+set max_utilization 0.70
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# scan
+set scan_chains 4
+set scan_head_clock apb_pclk
+set scan_never_last {*meta*}

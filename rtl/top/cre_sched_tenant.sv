@@ -1,0 +1,153 @@
+module cre_sched_tenant (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic [31:0] tenant_grant,
+  input  logic [31:0] tenant_wide,
+  input  logic        refill,
+  input  logic        charge_valid,
+  input  logic [4:0]  charge_tenant,
+  input  logic        charge_format,
+  input  logic [3:0]  free_valid,
+  input  logic [19:0] free_tenant,
+  input  logic [4:0]  cfg_tenant_index,
+  input  logic        cfg_quota_we,
+  input  logic        cfg_quantum_we,
+  input  logic [9:0]  cfg_tenant_wdata,
+  output logic [8:0]  cfg_quota,
+  output logic [9:0]  cfg_quantum,
+  output logic [8:0]  cfg_open,
+  output logic [11:0] cfg_deficit,
+  output logic [31:0] room_next,
+  output logic [31:0] credit_next
+);
+
+  // lookup charges arrive from the table read, so they take one register first
+  logic       charge_pending;
+  logic [4:0] charge_owner;
+  logic       charge_wide;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      charge_pending <= 1'b0;
+    end else begin
+      charge_pending <= charge_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    charge_owner <= charge_tenant;
+    charge_wide <= charge_format;
+  end
+
+  logic [287:0] quota_flat;
+  logic [319:0] quantum_flat;
+  logic [287:0] open_flat;
+  logic [383:0] deficit_flat;
+
+  for (genvar t = 0; t < 32; t++) begin : g_tenant
+    logic        quota_clk;
+    logic        quantum_clk;
+    logic        count_clk;
+    logic [8:0]  quota;
+    logic [9:0]  quantum;
+    logic [8:0]  open;
+    logic [11:0] deficit;
+
+    // quota and quantum
+    cre_clock_gate u_quota_gate (
+      .clk         (clk),
+      .enable      (rst | (cfg_quota_we & (cfg_tenant_index == t))),
+      .test_enable (scan_en),
+      .gated_clk   (quota_clk)
+    );
+
+    always_ff @(posedge quota_clk) begin
+      if (rst) begin
+        quota <= '0;
+      end else begin
+        quota <= cfg_tenant_wdata[8:0];
+      end
+    end
+
+    cre_clock_gate u_quantum_gate (
+      .clk         (clk),
+      .enable      (rst | (cfg_quantum_we & (cfg_tenant_index == t))),
+      .test_enable (scan_en),
+      .gated_clk   (quantum_clk)
+    );
+
+    always_ff @(posedge quantum_clk) begin
+      if (rst) begin
+        quantum <= '0;
+      end else begin
+        quantum <= cfg_tenant_wdata;
+      end
+    end
+
+    // slot returns of this tenant
+    logic [2:0] release_count;
+
+    always_comb begin
+      release_count = '0;
+      for (int p = 0; p < 4; p++) begin
+        release_count = release_count + 3'(free_valid[p] & (free_tenant[5*p +: 5] == t));
+      end
+    end
+
+    // open count, never below zero
+    logic [10:0] open_sum;
+    logic [8:0]  open_update;
+
+    assign open_sum = {2'b00, open} + {10'd0, tenant_grant[t]} - {8'd0, release_count};
+    assign open_update = open_sum[10] ? 9'd0 : open_sum[8:0];
+
+    // deficit charge and refill, saturating at -2048
+    logic        charge_hit;
+    logic [4:0]  charge_amount;
+    logic [11:0] refilled;
+    logic [11:0] deficit_base;
+    logic [12:0] difference;
+    logic [11:0] deficit_update;
+
+    assign charge_hit = charge_pending & (charge_owner == t);
+    assign charge_amount = (tenant_grant[t] ? (tenant_wide[t] ? 5'd8 : 5'd4) : 5'd0)
+                         + (charge_hit ? (charge_wide ? 5'd8 : 5'd4) : 5'd0);
+    assign refilled = deficit[11] ? deficit + {2'b00, quantum} : {2'b00, quantum};
+    assign deficit_base = refill ? refilled : deficit;
+    assign difference = {deficit_base[11], deficit_base} - {8'd0, charge_amount};
+    assign deficit_update = (difference[12] & ~difference[11]) ? 12'h800 : difference[11:0];
+
+    cre_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (rst | tenant_grant[t] | (release_count != 3'd0) | charge_hit | refill),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (rst) begin
+        open <= '0;
+        deficit <= '0;
+      end else begin
+        open <= open_update;
+        deficit <= deficit_update;
+      end
+    end
+
+    assign room_next[t] = open_update < quota;
+    assign credit_next[t] = ~deficit_update[11] & (deficit_update != 12'd0);
+
+    assign quota_flat[9*t +: 9] = quota;
+    assign quantum_flat[10*t +: 10] = quantum;
+    assign open_flat[9*t +: 9] = open;
+    assign deficit_flat[12*t +: 12] = deficit;
+  end
+
+  // register view
+  assign cfg_quota = quota_flat[9*cfg_tenant_index +: 9];
+  assign cfg_quantum = quantum_flat[10*cfg_tenant_index +: 10];
+  assign cfg_open = open_flat[9*cfg_tenant_index +: 9];
+  assign cfg_deficit = deficit_flat[12*cfg_tenant_index +: 12];
+
+endmodule

@@ -1,0 +1,854 @@
+`timescale 1ns/1ps
+
+module cre_tb;
+  import cre_ref_pkg::*;
+
+  localparam int LANES = 4;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int APB_RESET_CYCLES = 4;
+
+  localparam logic [11:0] ADDRESS_COLL = 12'h800;
+  localparam logic [11:0] ADDRESS_QUOTA = 12'hc00;
+  localparam logic [11:0] ADDRESS_QUANTUM = 12'hc04;
+  localparam logic [11:0] ADDRESS_OPEN = 12'hc08;
+  localparam logic [11:0] ADDRESS_DEFICIT = 12'hc0c;
+  localparam logic [11:0] ADDRESS_NONMEMBER = 12'he00;
+  localparam logic [11:0] ADDRESS_CLOSED = 12'he04;
+  localparam logic [11:0] ADDRESS_EPOCH = 12'he08;
+  localparam logic [11:0] ADDRESS_TENANT = 12'he0c;
+  localparam logic [11:0] ADDRESS_ABORT_CLOSED = 12'he10;
+  localparam logic [11:0] ADDRESS_FREE = 12'he40;
+  localparam logic [11:0] ADDRESS_ABORT = 12'hf00;
+  localparam logic [11:0] ADDRESS_STATUS = 12'hf04;
+
+  // clocks and resets
+
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_presetn = 1'b0;
+  real period_ns = 0.943;
+
+  initial begin
+    real high;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high) clk = 1'b1;
+      #(high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever #5.0 apb_pclk = ~apb_pclk;
+  end
+
+  // design ports
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = 12'd0;
+  logic [31:0] apb_pwdata = 32'd0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic [3:0] contrib_valid = 4'd0;
+  logic [3:0] contrib_ready;
+  logic [511:0] contrib_data = 512'd0;
+  logic [127:0] contrib_header = 128'd0;
+
+  logic [3:0] result_valid;
+  logic [3:0] result_ready = 4'hf;
+  logic [511:0] result_data;
+  logic [127:0] result_header;
+
+  logic [3:0] sched_req_valid = 4'd0;
+  logic sched_req_ready;
+  logic [19:0] sched_req_tenant = 20'd0;
+  logic [31:0] sched_req_collective = 32'd0;
+  logic [3:0] sched_gnt_valid;
+  logic [7:0] sched_gnt_status;
+  logic [63:0] sched_gnt_handle;
+
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = 20'd0;
+  logic [19:0] scan_out;
+
+  cre_top dut (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .apb_pclk             (apb_pclk),
+    .apb_presetn          (apb_presetn),
+    .apb_psel             (apb_psel),
+    .apb_penable          (apb_penable),
+    .apb_pwrite           (apb_pwrite),
+    .apb_paddr            (apb_paddr),
+    .apb_pwdata           (apb_pwdata),
+    .apb_prdata           (apb_prdata),
+    .apb_pready           (apb_pready),
+    .apb_pslverr          (apb_pslverr),
+    .contrib_valid        (contrib_valid),
+    .contrib_ready        (contrib_ready),
+    .contrib_data         (contrib_data),
+    .contrib_header       (contrib_header),
+    .result_valid         (result_valid),
+    .result_ready         (result_ready),
+    .result_data          (result_data),
+    .result_header        (result_header),
+    .sched_req_valid      (sched_req_valid),
+    .sched_req_ready      (sched_req_ready),
+    .sched_req_tenant     (sched_req_tenant),
+    .sched_req_collective (sched_req_collective),
+    .sched_gnt_valid      (sched_gnt_valid),
+    .sched_gnt_status     (sched_gnt_status),
+    .sched_gnt_handle     (sched_gnt_handle),
+    .test_mode            (test_mode),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out)
+  );
+
+  // bench state
+
+  cre_model model = new();
+  string test_name = "directed";
+  int seed = 1;
+  int now = 0;
+  bit armed = 1'b0;
+  int bench_errors = 0;
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  // contribution links
+
+  typedef struct {
+    logic [31:0] header;
+    logic [511:0] data;
+    int gap;
+    int owner;
+  } contribution_t;
+
+  contribution_t link_queue [4][$];
+  contribution_t link_current [4];
+  bit link_busy [4] = '{default: 1'b0};
+  int link_beat [4] = '{default: 0};
+  int link_beats [4] = '{default: 0};
+  int link_last_accept [4] = '{default: 0};
+  int link_first_accept [4] = '{default: 0};
+  int beats_total = 0;
+  int owner_count = 0;
+  int accept_cycle [int];
+
+  // scheduler lanes
+
+  typedef struct {
+    int id;
+    int tenant;
+    int collective;
+    int gap;
+    int cycle;
+  } request_t;
+
+  request_t lane_queue [4][$];
+  request_t lane_current [4];
+  bit lane_busy [4] = '{default: 1'b0};
+  request_t lane_pending [4][$];
+  int request_count = 0;
+  int answer_status [int];
+  logic [15:0] answer_handle [int];
+  int grant_latency = -1;
+
+  // result links
+
+  logic [31:0] result_headers [4][4];
+  logic [127:0] result_beats [4][4];
+  int result_next [4] = '{default: 0};
+  bit ready_seen [4][8] = '{default: '{default: 1'b1}};
+  int ready_low_percent = 0;
+  int ready_low_left [4] = '{default: 0};
+  int results_total = 0;
+
+  // reset tracking at the core clock
+  int core_low_edges = 0;
+  int since_release = 1000;
+
+  function automatic bit core_blocked();
+    return core_low_edges >= 2 || (core_low_edges == 0 && since_release <= SWEEP_CYCLES);
+  endfunction
+
+  // every sampled edge of the core clock
+
+  always @(posedge clk) begin
+    bit valid [4];
+    int status [4];
+    logic [15:0] handle [4];
+    int tenant [4];
+    int collective [4];
+    bit any_answer;
+    logic [127:0] beats [4];
+
+    now = now + 1;
+
+    if (!rst_n) begin
+      core_low_edges = core_low_edges + 1;
+      since_release = 0;
+    end else begin
+      core_low_edges = 0;
+      since_release = since_release + 1;
+    end
+
+    if (armed && core_blocked()) begin
+      if (contrib_ready !== 4'd0)
+        fail($sformatf("contrib_ready %b while the core is in reset or sweeping", contrib_ready));
+      if (sched_req_ready !== 1'b0)
+        fail("sched_req_ready while the core is in reset or sweeping");
+      if (result_valid !== 4'd0)
+        fail($sformatf("result_valid %b while the core is in reset or sweeping", result_valid));
+      if (sched_gnt_valid !== 4'd0)
+        fail($sformatf("sched_gnt_valid %b while the core is in reset or sweeping", sched_gnt_valid));
+    end
+
+    if (!rst_n) begin
+      flush_core();
+    end else begin
+      // accepted contribution beats
+      for (int i = 0; i < 4; i++) begin
+        if (link_busy[i] && contrib_valid[i] && contrib_ready[i] === 1'b1) begin
+          link_beats[i]++;
+          beats_total++;
+          link_last_accept[i] = now;
+          if (link_beat[i] == 0)
+            link_first_accept[i] = now;
+          link_beat[i]++;
+          if (link_beat[i] == 4) begin
+            for (int k = 0; k < 4; k++)
+              beats[k] = link_current[i].data[128*k +: 128];
+            accept_cycle[link_current[i].owner] = now;
+            model.now = now;
+            model.contribution(i, link_current[i].header, beats, link_current[i].owner);
+            link_busy[i] = 1'b0;
+          end
+        end
+      end
+
+      // result beats, taken whenever valid
+      for (int i = 0; i < 4; i++) begin
+        if (result_valid[i] === 1'b1) begin
+          if (!ready_seen[i][(now - 2) % 8])
+            fail($sformatf("result beat on link %0d two cycles after result_ready was sampled low", i));
+          if (int'(result_header[32*i +: 2]) != result_next[i])
+            fail($sformatf("result beat %0d on link %0d, expected beat %0d", result_header[32*i +: 2], i,
+                           result_next[i]));
+          result_headers[i][result_next[i]] = result_header[32*i +: 32];
+          result_beats[i][result_next[i]] = result_data[128*i +: 128];
+          result_next[i] = (result_next[i] + 1) % 4;
+          if (result_next[i] == 0) begin
+            model.now = now;
+            model.result(i, result_headers[i], result_beats[i]);
+            results_total++;
+          end
+        end else if (result_valid[i] !== 1'b0 && armed) begin
+          fail($sformatf("result_valid[%0d] is unknown", i));
+        end else if (result_next[i] != 0) begin
+          bit stopped;
+          stopped = 0;
+          for (int back = 1; back <= 6; back++)
+            stopped |= !ready_seen[i][(now - back) % 8];
+          if (!stopped)
+            fail($sformatf("gap inside a result on link %0d without a stop", i));
+        end
+        ready_seen[i][now % 8] = result_ready[i];
+      end
+
+      // requests taken and answers due
+      any_answer = 0;
+      for (int i = 0; i < 4; i++) begin
+        valid[i] = 0;
+        status[i] = 0;
+        handle[i] = 16'd0;
+        tenant[i] = 0;
+        collective[i] = 0;
+        if (lane_busy[i] && sched_req_valid[i] && sched_req_ready === 1'b1) begin
+          lane_current[i].cycle = now;
+          lane_pending[i].push_back(lane_current[i]);
+          lane_busy[i] = 1'b0;
+        end
+        if (sched_gnt_valid[i] === 1'b1) begin
+          if (lane_pending[i].size() == 0 || lane_pending[i][0].cycle != now - 4) begin
+            fail($sformatf("answer on lane %0d with no request registered four edges before", i));
+          end else begin
+            request_t request;
+            request = lane_pending[i].pop_front();
+            valid[i] = 1;
+            status[i] = int'(sched_gnt_status[2*i +: 2]);
+            handle[i] = sched_gnt_handle[16*i +: 16];
+            tenant[i] = request.tenant;
+            collective[i] = request.collective;
+            answer_status[request.id] = status[i];
+            answer_handle[request.id] = handle[i];
+            if (grant_latency < 0)
+              grant_latency = now - 1 - request.cycle;
+            any_answer = 1;
+          end
+        end else if (sched_gnt_valid[i] !== 1'b0 && armed) begin
+          fail($sformatf("sched_gnt_valid[%0d] is unknown", i));
+        end
+        if (lane_pending[i].size() != 0 && lane_pending[i][0].cycle <= now - 4) begin
+          request_t lost;
+          lost = lane_pending[i].pop_front();
+          fail($sformatf("no answer on lane %0d for the request registered at edge %0d", i, lost.cycle));
+          answer_status[lost.id] = -1;
+        end
+      end
+      if (any_answer)
+        model.answers(now, valid, status, handle, tenant, collective);
+      model.tick(now);
+    end
+
+    drive_links();
+    drive_lanes();
+    drive_result_ready();
+  end
+
+  // a core reset voids every handle, request and partial result
+  task automatic flush_core();
+    foreach (lane_queue[i, j])
+      answer_status[lane_queue[i][j].id] = -1;
+    for (int i = 0; i < 4; i++) begin
+      link_queue[i].delete();
+      link_busy[i] = 1'b0;
+      link_beat[i] = 0;
+      lane_queue[i].delete();
+      if (lane_busy[i])
+        answer_status[lane_current[i].id] = -1;
+      lane_busy[i] = 1'b0;
+      while (lane_pending[i].size() != 0) begin
+        request_t lost;
+        lost = lane_pending[i].pop_front();
+        answer_status[lost.id] = -1;
+      end
+      result_next[i] = 0;
+    end
+  endtask
+
+  task automatic drive_links();
+    logic [3:0] valid_next;
+    for (int i = 0; i < 4; i++) begin
+      if (!link_busy[i] && link_queue[i].size() != 0 && rst_n) begin
+        if (link_queue[i][0].gap > 0) begin
+          link_queue[i][0].gap--;
+        end else begin
+          link_current[i] = link_queue[i].pop_front();
+          link_busy[i] = 1'b1;
+          link_beat[i] = 0;
+        end
+      end
+      valid_next[i] = link_busy[i];
+      if (link_busy[i]) begin
+        contrib_data[128*i +: 128] <= link_current[i].data[128*link_beat[i] +: 128];
+        contrib_header[32*i +: 32] <= {link_current[i].header[31:2], 2'(link_beat[i])};
+      end
+    end
+    contrib_valid <= valid_next;
+  endtask
+
+  task automatic drive_lanes();
+    logic [3:0] valid_next;
+    for (int i = 0; i < 4; i++) begin
+      if (!lane_busy[i] && lane_queue[i].size() != 0 && rst_n) begin
+        if (lane_queue[i][0].gap > 0) begin
+          lane_queue[i][0].gap--;
+        end else begin
+          lane_current[i] = lane_queue[i].pop_front();
+          lane_busy[i] = 1'b1;
+        end
+      end
+      valid_next[i] = lane_busy[i];
+      if (lane_busy[i]) begin
+        sched_req_tenant[5*i +: 5] <= 5'(lane_current[i].tenant);
+        sched_req_collective[8*i +: 8] <= 8'(lane_current[i].collective);
+      end
+    end
+    sched_req_valid <= valid_next;
+  endtask
+
+  task automatic drive_result_ready();
+    logic [3:0] ready_next;
+    for (int i = 0; i < 4; i++) begin
+      if (ready_low_left[i] > 0) begin
+        ready_low_left[i]--;
+        ready_next[i] = 1'b0;
+      end else if (ready_low_percent > 0 && $urandom_range(0, 99) < ready_low_percent) begin
+        ready_low_left[i] = $urandom_range(0, 12);
+        ready_next[i] = 1'b0;
+      end else begin
+        ready_next[i] = 1'b1;
+      end
+    end
+    result_ready <= ready_next;
+  endtask
+
+  // bench actions
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic int request(int lane, int tenant, int collective, int gap = 0);
+    request_t item;
+    item.id = request_count++;
+    item.tenant = tenant;
+    item.collective = collective;
+    item.gap = gap;
+    item.cycle = 0;
+    lane_queue[lane].push_back(item);
+    return item.id;
+  endfunction
+
+  task automatic wait_answer(int id, output int status, output logic [15:0] handle);
+    int waited;
+    waited = 0;
+    while (!answer_status.exists(id)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("request %0d was never answered", id));
+        status = -1;
+        handle = 16'd0;
+        return;
+      end
+    end
+    status = answer_status[id];
+    handle = answer_handle.exists(id) ? answer_handle[id] : 16'd0;
+    answer_status.delete(id);
+    if (answer_handle.exists(id))
+      answer_handle.delete(id);
+  endtask
+
+  // asks until granted; -1 when disabled, voided by a reset or never granted
+  task automatic grant(int lane, int tenant, int collective, output int handle, input int tries = 400);
+    int status;
+    logic [15:0] answer;
+    handle = -1;
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      wait_answer(request(lane, tenant, collective), status, answer);
+      if (status == STATUS_GRANTED) begin
+        handle = int'(answer);
+        return;
+      end
+      if (status == STATUS_DISABLED || status < 0)
+        return;
+      cycles($urandom_range(0, 3));
+    end
+  endtask
+
+  function automatic logic [31:0] contribution_header(int collective, int handle, int participant);
+    return {8'(collective), 16'(handle), 6'(participant), 2'd0};
+  endfunction
+
+  function automatic int send(int link, int collective, int handle, int participant, logic [511:0] data,
+                              int gap = 0);
+    contribution_t item;
+    item.header = contribution_header(collective, handle, participant);
+    item.data = data;
+    item.gap = gap;
+    item.owner = owner_count++;
+    link_queue[link].push_back(item);
+    return item.owner;
+  endfunction
+
+  function automatic bit links_idle();
+    for (int i = 0; i < 4; i++)
+      if (link_busy[i] || link_queue[i].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit lanes_idle();
+    for (int i = 0; i < 4; i++)
+      if (lane_busy[i] || lane_queue[i].size() != 0 || lane_pending[i].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_links_idle(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!links_idle()) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail("contribution links did not drain");
+        return;
+      end
+    end
+  endtask
+
+  // everything sent has been taken, answered and delivered
+  task automatic wait_quiet(int settle = 48, int limit = 30000);
+    int waited;
+    waited = 0;
+    while (!links_idle() || !lanes_idle() || model.outstanding_results() != 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("traffic did not drain: %0d results outstanding", model.outstanding_results()));
+        return;
+      end
+    end
+    cycles(settle);
+    model.commit_all_charges();
+  endtask
+
+  // data
+
+  function automatic logic [511:0] random_data(logic format);
+    logic [511:0] data;
+    for (int e = 0; e < 16; e++)
+      data[32*e +: 32] = random_fp32($urandom);
+    if (format) begin
+      for (int e = 0; e < 32; e++)
+        if ($urandom_range(0, 3) == 0)
+          data[16*e +: 16] = {1'b0, 8'(123 + $urandom_range(0, 8)), 7'($urandom)};
+    end
+    return data;
+  endfunction
+
+  // values n * 2^s with a scale per element, so that sums are exact in any order
+  function automatic logic [31:0] exact_fp32(int n, int scale);
+    int magnitude;
+    int top;
+    logic [31:0] value;
+    if (n == 0)
+      return $urandom_range(0, 1) ? 32'h8000_0000 : 32'd0;
+    magnitude = n < 0 ? -n : n;
+    top = 0;
+    for (int b = 0; b < 8; b++)
+      if ((magnitude >> b) & 1)
+        top = b;
+    value[31] = n < 0;
+    value[30:23] = 8'(127 + scale + top);
+    value[22:0] = 23'((magnitude << (23 - top)) & 32'h7f_ffff);
+    return value;
+  endfunction
+
+  function automatic logic [511:0] exact_data(logic format, int scale_seed);
+    logic [511:0] data;
+    logic [31:0] value;
+    int scale;
+    if (format) begin
+      for (int e = 0; e < 32; e++) begin
+        scale = ((scale_seed * 7 + e * 13) % 61) - 30;
+        value = exact_fp32($urandom_range(0, 30) - 15, scale);
+        data[16*e +: 16] = value[31:16];
+      end
+    end else begin
+      for (int e = 0; e < 16; e++) begin
+        scale = ((scale_seed * 7 + e * 13) % 101) - 50;
+        data[32*e +: 32] = exact_fp32($urandom_range(0, 30) - 15, scale);
+      end
+    end
+    return data;
+  endfunction
+
+  // apb master
+
+  bit apb_busy = 1'b0;
+  int apb_accesses = 0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit completed);
+    int waits;
+    while (apb_busy)
+      @(posedge apb_pclk);
+    apb_busy = 1'b1;
+    completed = 1'b0;
+    slverr = 1'b0;
+    rdata = 32'd0;
+    @(posedge apb_pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge apb_pclk);
+    if (apb_presetn) begin
+      apb_penable <= 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge apb_pclk);
+        if (!apb_presetn)
+          break;
+        if (apb_pready === 1'b1) begin
+          rdata = apb_prdata;
+          slverr = apb_pslverr;
+          completed = 1'b1;
+          if (apb_pslverr === 1'bx)
+            fail($sformatf("apb_pslverr unknown at address %h", address));
+          break;
+        end
+        if (apb_pready !== 1'b0)
+          fail($sformatf("apb_pready unknown at address %h", address));
+        if (++waits > 300) begin
+          fail($sformatf("APB %s at %h never completed", write ? "write" : "read", address));
+          break;
+        end
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_accesses++;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    apb_access(1'b1, address, data, rdata, slverr, completed);
+    if (!completed || slverr)
+      fail($sformatf("APB write %h to %h ended with pslverr %0d, completed %0d", data, address, slverr, completed));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    bit completed;
+    apb_access(1'b0, address, 32'd0, data, slverr, completed);
+    if (!completed || slverr)
+      fail($sformatf("APB read of %h ended with pslverr %0d, completed %0d", address, slverr, completed));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s at %h reads %h, expected %h", what, address, data & mask, expected & mask));
+  endtask
+
+  // configuration through the model
+
+  task automatic set_collective(int c, bit enable, int pool, bit format, int tenant, int participants);
+    logic [31:0] word;
+    word = {16'd0, 7'(participants), 5'(tenant), format, 2'(pool), enable};
+    apb_write(ADDRESS_COLL + 12'(4 * c), word);
+    model.write_collective(c, word);
+  endtask
+
+  task automatic set_bitmap(int c, logic [63:0] members);
+    apb_write(12'(8 * c), members[31:0]);
+    apb_write(12'(8 * c + 4), members[63:32]);
+    model.bitmap[c] = members;
+  endtask
+
+  task automatic set_tenant(int t, int quota, int quantum);
+    apb_write(ADDRESS_QUOTA + 12'(16 * t), 32'(quota));
+    apb_write(ADDRESS_QUANTUM + 12'(16 * t), 32'(quantum));
+    model.quota[t] = quota;
+    model.quantum[t] = quantum;
+  endtask
+
+  task automatic abort_slot(int slice, int slot);
+    apb_write(ADDRESS_ABORT, {22'd0, 2'(slice), 8'(slot)});
+    model.now = now;
+    model.abort(slice, slot);
+  endtask
+
+  task automatic check_counters(bit clear = 1'b1);
+    apb_expect(ADDRESS_NONMEMBER, 32'(model.count_nonmember), 32'hffff, "non-member counter");
+    apb_expect(ADDRESS_CLOSED, 32'(model.count_closed), 32'hffff, "closed-slot counter");
+    apb_expect(ADDRESS_EPOCH, 32'(model.count_epoch), 32'hffff, "epoch counter");
+    apb_expect(ADDRESS_TENANT, 32'(model.count_tenant), 32'hffff, "tenant counter");
+    apb_expect(ADDRESS_ABORT_CLOSED, 32'(model.count_abort_closed), 32'hffff, "closed-abort counter");
+    if (clear) begin
+      apb_write(ADDRESS_NONMEMBER, 32'd0);
+      apb_write(ADDRESS_CLOSED, 32'd0);
+      apb_write(ADDRESS_EPOCH, 32'd0);
+      apb_write(ADDRESS_TENANT, 32'd0);
+      apb_write(ADDRESS_ABORT_CLOSED, 32'd0);
+      model.clear_counters();
+    end
+  endtask
+
+  task automatic check_free();
+    for (int p = 0; p < 4; p++)
+      apb_expect(ADDRESS_FREE + 12'(4 * p), 32'(model.free_exact(p)), 32'h1ff, $sformatf("free slots of pool %0d", p));
+  endtask
+
+  task automatic check_tenant(int t);
+    logic [31:0] data;
+    int deficit;
+    apb_expect(ADDRESS_OPEN + 12'(16 * t), 32'(model.open_exact(t)), 32'h1ff, $sformatf("open slots of tenant %0d", t));
+    apb_read(ADDRESS_DEFICIT + 12'(16 * t), data);
+    deficit = int'({{20{data[11]}}, data[11:0]});
+    if (deficit < model.low_bound(t) || deficit > model.high_bound(t))
+      fail($sformatf("deficit of tenant %0d reads %0d, expected %0d to %0d", t, deficit, model.low_bound(t),
+                     model.high_bound(t)));
+    model.set_deficit(t, deficit);
+  endtask
+
+  task automatic check_state(int tenants_mask = 32'hffff_ffff);
+    check_counters();
+    check_free();
+    for (int t = 0; t < 32; t++)
+      if ((tenants_mask >> t) & 1)
+        check_tenant(t);
+  endtask
+
+  // resets
+
+  task automatic core_reset(int length = CORE_RESET_CYCLES);
+    @(posedge clk);
+    #(period_ns * $urandom_range(10, 90) / 100.0);
+    rst_n = 1'b0;
+    model.reset_core();
+    #(period_ns * length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(int length = APB_RESET_CYCLES);
+    #($urandom_range(100, 9900) / 1000.0);
+    apb_presetn = 1'b0;
+    #(10.0 * length);
+    apb_presetn = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    bit slverr;
+    bit completed;
+    int waited;
+    waited = 0;
+    while (sched_req_ready !== 1'b1 || contrib_ready !== 4'hf) begin
+      @(posedge clk);
+      if (++waited > 2000) begin
+        fail("the core never became ready");
+        return;
+      end
+    end
+    if (since_release <= SWEEP_CYCLES)
+      fail($sformatf("the core was ready %0d cycles after reset, before its sweeps could end", since_release));
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      apb_access(1'b0, ADDRESS_STATUS, 32'd0, data, slverr, completed);
+      if (completed && !slverr && data[0])
+        return;
+    end
+    fail("STATUS never read core ready");
+  endtask
+
+  task automatic initial_reset();
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    #50.0;
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    armed = 1'b1;
+    wait_core_ready();
+  endtask
+
+  function automatic int member_list(int collective, ref int members [$]);
+    members.delete();
+    for (int n = 0; n < 64; n++)
+      if (model.bitmap[collective][n])
+        members.push_back(n);
+    return members.size();
+  endfunction
+
+  // the first count members of the collective contribute, on one link or spread with exact data
+  task automatic send_chunk(int collective, int handle, int count, int link = -1, bit exact = 1'b0, int gap = 0);
+    int members [$];
+    int scale_seed;
+    logic format;
+    void'(member_list(collective, members));
+    format = model.coll_format[collective];
+    scale_seed = $urandom_range(0, 1000);
+    if (link < 0)
+      exact = 1'b1;
+    for (int k = 0; k < count && k < members.size(); k++)
+      void'(send(link >= 0 ? link : $urandom_range(0, 3), collective, handle, members[k],
+                 exact ? exact_data(format, scale_seed) : random_data(format), gap));
+  endtask
+
+  task automatic open_chunk(int lane, int tenant, int collective, output int handle);
+    grant(lane, tenant, collective, handle);
+    if (handle < 0)
+      fail($sformatf("tenant %0d was never granted a slot of collective %0d", tenant, collective));
+  endtask
+
+  // throughput over a window of accepted beats
+  task automatic measure(int warmup, int window, output real rate);
+    int start_beats;
+    cycles(warmup);
+    start_beats = beats_total;
+    cycles(window);
+    rate = real'(beats_total - start_beats) / real'(window);
+  endtask
+
+  `include "directed.svh"
+  `include "review.svh"
+  `include "models.svh"
+  `include "reset.svh"
+  `include "random.svh"
+  `include "workload.svh"
+
+  // watchdog
+
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us))
+      limit_us = 400;
+    #(limit_us * 1000.0);
+    $display("watchdog: no verdict after %0d us at cycle %0d", limit_us, now);
+    $display("BENCH FAIL");
+    $error("watchdog expired");
+    $finish;
+  end
+
+  // main
+
+  initial begin
+    int failures;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model.context_name = test_name;
+
+    failures = fp_known_values(0);
+    if (failures != 0)
+      model.errors += failures;
+
+    initial_reset();
+
+    case (test_name)
+      "directed": test_directed();
+      "review": test_review();
+      "models": test_models();
+      "reset": test_reset();
+      "random": test_random();
+      "workload": test_workload();
+      "uniform": test_uniform();
+      "mixed": test_mixed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("cycles %0d, contributions %0d, results %0d, grants %0d, refusals %0d/%0d/%0d, refills %0d, APB accesses %0d",
+             now, model.contribution_count, model.results, model.chunk_count, model.refusals[1], model.refusals[2],
+             model.refusals[3], model.refills, apb_accesses);
+    if (model.errors != 0) begin
+      $display("%0d mismatches", model.errors);
+      $display("BENCH FAIL");
+      $error("%0d mismatches", model.errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,377 @@
+// a core reset between cases, so that each starts from swept tables
+
+task automatic fresh_start();
+  core_reset();
+  wait_core_ready();
+endtask
+
+// grants of one tenant and collective, issued every other cycle on one lane, until count are held
+task automatic hold_slots(int lane, int tenant, int collective, int count, ref int handles [$]);
+  int ids [$];
+  int status;
+  logic [15:0] handle;
+  int attempts;
+  attempts = 0;
+  while (handles.size() < count && attempts < 20) begin
+    ids.delete();
+    for (int k = handles.size(); k < count; k++)
+      ids.push_back(request(lane, tenant, collective, 1));
+    foreach (ids[k]) begin
+      wait_answer(ids[k], status, handle);
+      if (status == STATUS_GRANTED)
+        handles.push_back(int'(handle));
+    end
+    attempts++;
+  end
+  if (handles.size() != count)
+    fail($sformatf("held %0d slots, wanted %0d", handles.size(), count));
+endtask
+
+// R1 and R6: one slot reused across the epoch wrap, scrubbed between uses
+task automatic review_epoch_wrap();
+  int held [$];
+  int chunk;
+  int first_slot;
+  int seen [int];
+  bit repeated;
+
+  set_bitmap(90, 64'h3);
+  set_collective(90, 1'b1, 1, 1'b0, 1, 2);
+  set_bitmap(91, 64'h1);
+  set_collective(91, 1'b1, 1, 1'b0, 2, 1);
+  set_tenant(1, 4, 1023);
+  set_tenant(2, 256, 1023);
+  hold_slots(0, 2, 91, 255, held);
+  wait_quiet();
+  check_free();
+
+  first_slot = -1;
+  repeated = 0;
+  for (int reuse = 0; reuse < 70; reuse++) begin
+    open_chunk(1, 1, 90, chunk);
+    if (first_slot < 0)
+      first_slot = (chunk >> 6) & 255;
+    if (((chunk >> 6) & 255) != first_slot)
+      fail($sformatf("with one free slot the pool granted slot %0d, then %0d", first_slot, (chunk >> 6) & 255));
+    if (seen.exists(chunk & 16'hffff))
+      repeated = 1;
+    seen[chunk & 16'hffff] = reuse;
+    send_chunk(90, chunk, 1, reuse % 4);
+    void'(send(reuse % 4, 90, chunk, 1, random_data(1'b0), 3 + reuse % 5));
+    wait_quiet(4);
+  end
+  if (!repeated)
+    fail("the single free slot never came back with an epoch it had before");
+  check_state(32'h6);
+endtask
+
+// R2: a core reset in mid-traffic, then stale handles
+task automatic review_stale_handles();
+  int handles [$];
+  int chunk;
+  int stale;
+
+  for (int p = 0; p < 4; p++) begin
+    set_bitmap(92 + p, 64'h3);
+    set_collective(92 + p, 1'b1, p, 1'b0, 3 + p, 2);
+    set_tenant(3 + p, 16, 1023);
+  end
+  for (int round = 0; round < 3; round++) begin
+    for (int p = 0; p < 4; p++) begin
+      open_chunk(p, 3 + p, 92 + p, chunk);
+      handles.push_back(chunk);
+      send_chunk(92 + p, chunk, 1, p);
+    end
+  end
+  for (int p = 0; p < 4; p++) begin
+    open_chunk(p, 3 + p, 92 + p, chunk);
+    send_chunk(92 + p, chunk, 2, p, 1'b0, 2);
+  end
+  cycles(12);
+  core_reset();
+  wait_core_ready();
+  check_state(32'h78);
+  for (int p = 0; p < 4; p++)
+    apb_expect(ADDRESS_COLL + 12'(4 * (92 + p)), 32'd0, 32'hffff, "swept collective");
+
+  for (int p = 0; p < 4; p++) begin
+    set_bitmap(92 + p, 64'h3);
+    set_collective(92 + p, 1'b1, p, 1'b0, 3 + p, 2);
+    set_tenant(3 + p, 16, 1023);
+  end
+  stale = 0;
+  foreach (handles[k]) begin
+    void'(send(k % 4, 92 + (handles[k] >> 14), handles[k], 1, random_data(1'b0)));
+    stale++;
+  end
+  wait_quiet();
+  if (model.count_closed != stale)
+    fail("stale contributions were not all expected to be dropped as closed");
+  check_state(32'h78);
+
+  for (int round = 0; round < 4; round++) begin
+    for (int p = 0; p < 4; p++) begin
+      open_chunk(p, 3 + p, 92 + p, chunk);
+      send_chunk(92 + p, chunk, 2, p);
+    end
+  end
+  wait_quiet();
+  check_state(32'h78);
+endtask
+
+// R3: disable, move and change P of a collective with open chunks; abort of a stuck slot
+task automatic review_reconfigure();
+  int first;
+  int second;
+  int third;
+  int status;
+  logic [15:0] handle;
+  int members [$];
+
+  set_bitmap(93, 64'h7);
+  set_collective(93, 1'b1, 2, 1'b0, 4, 3);
+  set_tenant(4, 8, 500);
+  open_chunk(0, 4, 93, first);
+  open_chunk(1, 4, 93, second);
+  void'(member_list(93, members));
+  void'(send(0, 93, first, 0, random_data(1'b0)));
+  void'(send(1, 93, second, 0, random_data(1'b0)));
+  wait_quiet();
+
+  set_collective(93, 1'b0, 2, 1'b0, 4, 3);
+  wait_answer(request(2, 4, 93), status, handle);
+  if (status != STATUS_DISABLED)
+    fail($sformatf("disabled collective answered %0d", status));
+  void'(send(0, 93, first, 1, random_data(1'b0)));
+  void'(send(1, 93, second, 1, random_data(1'b0)));
+  wait_quiet();
+
+  set_collective(93, 1'b1, 3, 1'b0, 4, 3);
+  void'(send(0, 93, first, 2, random_data(1'b0)));
+  wait_quiet();
+  set_collective(93, 1'b1, 3, 1'b0, 4, 5);
+  void'(send(1, 93, second, 2, random_data(1'b0)));
+  wait_quiet();
+
+  set_bitmap(93, 64'h1f);
+  open_chunk(2, 4, 93, third);
+  if ((third >> 14) != 3)
+    fail($sformatf("moved collective granted in slice %0d", third >> 14));
+  send_chunk(93, third, 2, 3);
+  wait_quiet();
+  check_state(32'h10);
+  abort_slot(third >> 14, (third >> 6) & 255);
+  cycles(40);
+  void'(send(3, 93, third, 3, random_data(1'b0)));
+  wait_quiet();
+  check_state(32'h10);
+endtask
+
+// R4: a quota-0 tenant retried every cycle while two tenants sit below zero
+task automatic review_starvation();
+  int ids [3][$];
+  int status;
+  logic [15:0] handle;
+  int grants [3];
+
+  set_bitmap(94, 64'h1);
+  set_collective(94, 1'b1, 0, 1'b0, 1, 1);
+  set_bitmap(95, 64'h1);
+  set_collective(95, 1'b1, 1, 1'b0, 2, 1);
+  set_bitmap(96, 64'h1);
+  set_collective(96, 1'b1, 2, 1'b0, 6, 1);
+  set_bitmap(97, 64'h3);
+  set_collective(97, 1'b1, 3, 1'b0, 1, 2);
+  set_bitmap(98, 64'h3);
+  set_collective(98, 1'b1, 3, 1'b0, 2, 2);
+  set_tenant(1, 256, 8);
+  set_tenant(2, 256, 24);
+  set_tenant(6, 0, 100);
+
+  // lookup charges of dropped contributions push both deficits below zero
+  for (int k = 0; k < 40; k++) begin
+    void'(send(k % 4, 97, (3 << 14) | (250 << 6) | 9, 1, random_data(1'b0)));
+    void'(send((k + 1) % 4, 98, (3 << 14) | (251 << 6) | 9, 1, random_data(1'b0)));
+  end
+  wait_quiet();
+  check_tenant(1);
+  check_tenant(2);
+
+  for (int k = 0; k < 300; k++) begin
+    ids[0].push_back(request(0, 1, 94));
+    ids[1].push_back(request(1, 2, 95));
+    ids[2].push_back(request(2, 6, 96));
+  end
+  grants = '{0, 0, 0};
+  for (int lane = 0; lane < 3; lane++) begin
+    foreach (ids[lane][k]) begin
+      wait_answer(ids[lane][k], status, handle);
+      if (status == STATUS_GRANTED)
+        grants[lane]++;
+      if (lane == 2 && status != STATUS_BUSY)
+        fail($sformatf("tenant with quota 0 answered %0d", status));
+    end
+  end
+  $display("R4 shares: tenant 1 (quantum 8) %0d grants, tenant 2 (quantum 24) %0d grants, tenant 6 (quota 0) %0d",
+           grants[0], grants[1], grants[2]);
+  if (grants[0] < 10 || grants[1] < 10)
+    fail("a tenant below zero starved behind a tenant at quota");
+  if (grants[1] < grants[0])
+    fail("the tenant with the larger quantum got fewer grants");
+  wait_quiet();
+  check_state(32'h46);
+endtask
+
+// R5: a request names another tenant's collective
+task automatic review_tenant_mismatch();
+  int chunk;
+
+  set_bitmap(99, 64'h3);
+  set_collective(99, 1'b1, 0, 1'b0, 5, 2);
+  set_tenant(3, 4, 200);
+  set_tenant(5, 4, 200);
+  open_chunk(0, 3, 99, chunk);
+  send_chunk(99, chunk, 2, 1);
+  wait_quiet();
+  check_state(32'h28);
+  abort_slot(chunk >> 14, (chunk >> 6) & 255);
+  cycles(40);
+  wait_quiet();
+  check_state(32'h28);
+endtask
+
+// R6 and R7: completions while the scrubber clears every slot after reset; all header fields
+task automatic review_scrub_after_reset();
+  int chunk;
+  int collective;
+
+  for (int p = 0; p < 4; p++) begin
+    set_bitmap(200 + p, 64'h8000_0000_0000_0001);
+    set_collective(200 + p, 1'b1, p, p[0], 8 + p, 2);
+    set_bitmap(252 + p, 64'h6);
+    set_collective(252 + p, 1'b1, p, !p[0], 12 + p, 2);
+    set_tenant(8 + p, 64, 1023);
+    set_tenant(12 + p, 64, 1023);
+  end
+  for (int round = 0; round < 16; round++) begin
+    for (int p = 0; p < 4; p++) begin
+      collective = round % 2 ? 252 + p : 200 + p;
+      open_chunk(p, model.coll_tenant[collective], collective, chunk);
+      send_chunk(collective, chunk, 1, p, 1'b0, round % 3);
+      void'(send(p, collective, chunk, collective >= 252 ? 2 : 63, random_data(model.coll_format[collective]),
+                 round % 7));
+    end
+  end
+  wait_quiet();
+  check_state(32'hff00);
+endtask
+
+// R8: one collective alone runs at one slice's rate
+task automatic review_one_collective();
+  int chunk;
+  real rate;
+
+  set_bitmap(100, 64'hf);
+  set_collective(100, 1'b1, 0, 1'b0, 20, 4);
+  set_tenant(20, 64, 1023);
+  fork
+    begin
+      for (int k = 0; k < 60; k++) begin
+        while (link_queue[0].size() > 12)
+          @(posedge clk);
+        open_chunk(0, 20, 100, chunk);
+        send_chunk(100, chunk, 4, 0);
+      end
+    end
+    begin
+      measure(60, 400, rate);
+    end
+  join
+  wait_quiet();
+  $display("FIGURE one_collective_beats_per_cycle %.3f", rate);
+  if (rate < 0.9 * LANES / 4.0)
+    fail($sformatf("one collective ran at %.3f beats per cycle", rate));
+endtask
+
+// R13: grants every cycle on four lanes with completions, through exhaustion of the never-used slots
+task automatic review_grant_burst();
+  int granted [4];
+  int start;
+  int lanes_done;
+  int status;
+  logic [15:0] handle;
+
+  for (int t = 1; t <= 16; t++)
+    set_tenant(t, 256, 1023);
+  for (int p = 0; p < 4; p++) begin
+    for (int k = 0; k < 4; k++) begin
+      set_bitmap(110 + 4 * p + k, 64'h1);
+      set_collective(110 + 4 * p + k, 1'b1, p, 1'b0, 1 + 4 * p + k, 1);
+    end
+  end
+
+  // a refusal for deficit refills every tenant first
+  wait_answer(request(0, 1, 110), status, handle);
+  if (status == STATUS_GRANTED)
+    send_chunk(110, handle, 1, 0);
+  wait_quiet();
+
+  granted = '{0, 0, 0, 0};
+  start = now;
+  lanes_done = 0;
+  for (int lane = 0; lane < 4; lane++) begin
+    automatic int i = lane;
+    fork
+      begin
+        int lane_ids [$];
+        int lane_status;
+        logic [15:0] lane_handle;
+        for (int k = 0; k < 900; k++)
+          lane_ids.push_back(request(i, 1 + 4 * i + k % 4, 110 + 4 * i + k % 4));
+        foreach (lane_ids[k]) begin
+          wait_answer(lane_ids[k], lane_status, lane_handle);
+          if (lane_status == STATUS_GRANTED) begin
+            granted[i]++;
+            send_chunk(110 + 4 * i + k % 4, int'(lane_handle), 1, i);
+          end
+        end
+        lanes_done++;
+      end
+    join_none
+  end
+  wait (lanes_done == 4);
+  $display("FIGURE burst_grants_per_cycle %.3f", real'(granted[0] + granted[1] + granted[2] + granted[3]) /
+           real'(now - start));
+  $display("R13: grants per pool %0d %0d %0d %0d, unexplained refusals %0d", granted[0], granted[1], granted[2],
+           granted[3], model.unexplained_busy);
+  if (granted[0] < 300)
+    fail("pool 0 took fewer than 300 grants in the burst");
+  wait_quiet();
+  check_free();
+endtask
+
+task automatic test_review();
+  $display("case R1 R6: epoch wrap");
+  review_epoch_wrap();
+  fresh_start();
+  $display("case R2: stale handles");
+  review_stale_handles();
+  fresh_start();
+  $display("case R3: reconfiguration");
+  review_reconfigure();
+  fresh_start();
+  $display("case R4: starvation");
+  review_starvation();
+  fresh_start();
+  $display("case R5: tenant mismatch");
+  review_tenant_mismatch();
+  fresh_start();
+  $display("case R6 R7: scrubber after reset");
+  review_scrub_after_reset();
+  fresh_start();
+  $display("case R8: one collective");
+  review_one_collective();
+  fresh_start();
+  $display("case R13: grant burst");
+  review_grant_burst();
+endtask
