@@ -13,14 +13,19 @@ top := $(BUILD)/cre_top
 
 COMMON_RTL ?= $(sort $(wildcard rtl/common/*.sv))
 SLICE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
-TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
+TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
 # The top is built against the slice's abstract and timing views, taken from this stage.
 SLICE_VIEW_STAGE ?= 3_place
 slice_lef := $(slice)/views/cre_slice.lef
 slice_libs := $(slice)/views/cre_slice_SS.lib $(slice)/views/cre_slice_TT.lib $(slice)/views/cre_slice_FF.lib
 
-flow_scripts := $(filter-out flow/scripts/check_floorplan.tcl,$(wildcard flow/scripts/*.tcl))
+# scripts read by each stage besides its own
+common_scripts := flow/scripts/libraries.tcl flow/scripts/checks.tcl
+floorplan_scripts = $(common_scripts) flow/scripts/scan_swap.tcl flow/scripts/$(1).floorplan.tcl \
+	flow/scripts/$(1).pins.tcl flow/scripts/$(1).pdn.tcl
+place_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/scan_stitch.tcl flow/scripts/$(1).pins.tcl
+views_scripts = $(common_scripts) flow/scripts/rc.tcl
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place \
 	ci-flow check-floorplan early-slice early-top model FORCE
@@ -72,40 +77,39 @@ define run
 	fi
 endef
 
-# synthesis LEVEL,RTL,BLACKBOX_LIBS
+# synthesis LEVEL,RTL
 define synthesis
-$(BUILD)/$(1)/1_synth.hash: private hash_inputs = $(2) $(3) flow/scripts/synth.tcl flow/scripts/libraries.tcl flow/settings/$(1).tcl
+$(BUILD)/$(1)/1_synth.hash: private hash_inputs = $(2) flow/scripts/synth.tcl flow/scripts/libraries.tcl flow/settings/$(1).tcl
 $(BUILD)/$(1)/1_synth.hash: private hash_values = LANES=$(LANES)
-$(BUILD)/$(1)/1_synth.hash: $(3)
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash
-	$$(call run,$$(@D)/1_synth.log,env LEVEL=$(1) OUT_DIR=$$(@D) LANES=$(LANES) RTL_FILES="$(2)" BLACKBOX_LIBS="$(3)" $(YOSYS) -c flow/scripts/synth.tcl)
+	$$(call run,$$(@D)/1_synth.log,env LEVEL=$(1) OUT_DIR=$$(@D) LANES=$(LANES) RTL_FILES="$(2)" $(YOSYS) -c flow/scripts/synth.tcl)
 	@cat $$(@D)/reports/1_synth_cells.txt
 endef
 
-# stage LEVEL,NAME,INPUT,SCRIPT,BLOCK_LEFS,BLOCK_LIBS
+# stage LEVEL,NAME,INPUT,SCRIPT,BLOCK_LEFS,BLOCK_LIBS,OTHER_SCRIPTS
 define stage
-$(BUILD)/$(1)/$(2).hash: private hash_inputs = $(BUILD)/$(1)/$(3) $(5) $(6) $(flow_scripts) flow/settings/$(1).tcl flow/sdc/$(1).func.sdc
+$(BUILD)/$(1)/$(2).hash: private hash_inputs = $(BUILD)/$(1)/$(3) $(5) $(6) flow/scripts/$(4) $(7) flow/settings/$(1).tcl flow/sdc/$(1).func.sdc
 $(BUILD)/$(1)/$(2).hash: private hash_values =
 $(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(3) $(5) $(6)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	$$(call run,$$(@D)/$(2).log,env LEVEL=$(1) OUT_DIR=$$(@D) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" $(OPENROAD) flow/scripts/$(4))
 endef
 
-$(eval $(call synthesis,cre_slice,$(SLICE_RTL),))
-$(eval $(call stage,cre_slice,2_floorplan,1_synth.v,floorplan.tcl,,))
-$(eval $(call stage,cre_slice,3_place,2_floorplan.odb,place.tcl,,))
+$(eval $(call synthesis,cre_slice,$(SLICE_RTL)))
+$(eval $(call stage,cre_slice,2_floorplan,1_synth.v,floorplan.tcl,,,$(call floorplan_scripts,cre_slice)))
+$(eval $(call stage,cre_slice,3_place,2_floorplan.odb,place.tcl,,,$(call place_scripts,cre_slice)))
 
 # Each timing view is written in a session of its own, since with several corners loaded
 # every view would get the slow corner's clock-to-output.
-$(slice)/views.hash: private hash_inputs = $(slice)/$(SLICE_VIEW_STAGE).odb $(flow_scripts) flow/sdc/cre_slice.func.sdc
+$(slice)/views.hash: private hash_inputs = $(slice)/$(SLICE_VIEW_STAGE).odb flow/scripts/views.tcl $(views_scripts) flow/sdc/cre_slice.func.sdc
 $(slice)/views.hash: private hash_values =
 $(slice)/views.hash: $(slice)/$(SLICE_VIEW_STAGE).odb
 $(slice)/views/cre_slice_%.lib: $(slice)/views.hash
 	$(call run,$(slice)/views_$*.log,env LEVEL=cre_slice OUT_DIR=$(slice) STAGE=$(SLICE_VIEW_STAGE) CORNER=$* $(OPENROAD) flow/scripts/views.tcl)
 $(slice_lef): $(slice)/views/cre_slice_SS.lib
 
-$(eval $(call synthesis,cre_top,$(TOP_RTL),$(slice)/views/cre_slice_SS.lib))
-$(eval $(call stage,cre_top,2_floorplan,1_synth.v,floorplan.tcl,$(slice_lef),$(slice)/views/cre_slice_SS.lib))
-$(eval $(call stage,cre_top,3_place,2_floorplan.odb,place.tcl,$(slice_lef),$(slice)/views/cre_slice_SS.lib))
+$(eval $(call synthesis,cre_top,$(TOP_RTL)))
+$(eval $(call stage,cre_top,2_floorplan,1_synth.v,floorplan.tcl,$(slice_lef),$(slice)/views/cre_slice_SS.lib,$(call floorplan_scripts,cre_top)))
+$(eval $(call stage,cre_top,3_place,2_floorplan.odb,place.tcl,$(slice_lef),$(slice)/views/cre_slice_SS.lib,$(call place_scripts,cre_top)))
 
 -include tb/xcheck.mk

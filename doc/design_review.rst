@@ -28,8 +28,8 @@ Review of the plan
      - The grant opens the slot. The top sends {slot, epoch, tenant} and the slice writes {open,
        tenant, epoch, no arrivals}. A contribution is accepted only by an open slot with its tenant
        and epoch.
-     - Slot lifecycle model with the epoch wrap. ``+test=review``, reuse of one slot across the epoch
-       wrap.
+     - Slot lifecycle model with the epoch wrap. ``+test=review``, one slot reused across the epoch
+       wrap, and ``+test=models``, one free slot reused at once over the wrap.
    * - R2
      - high
      - After a core reset alone, a contribution with a pre-reset handle finds a swept slot with
@@ -37,8 +37,8 @@ Review of the plan
        issues the same slot. Two chunks share the slot and the tenant's count underflows.
      - Slots open only at a grant. Handles granted before a core reset are void and ingress discards
        them. The residual aliasing of a straggler with a reissued {slot, epoch} is a stated limit.
-     - ``+test=resets``, core reset alone in mid-traffic followed by stale-handle contributions,
-       which are dropped and counted with no slot issued twice.
+     - ``+test=review``, a core reset in mid-traffic followed by stale-handle contributions, which
+       are dropped and counted with no slot issued twice. ``+test=reset``, core reset in traffic.
    * - R3
      - high
      - Collective 9 is disabled or moved to another pool while slot 40 holds two of its four
@@ -74,30 +74,32 @@ Review of the plan
        earlier sums.
      - A completing slot is marked dirty only after its last possible write-back, 8 cycles after its
        beat 0 read for FP32 and 12 for BF16.
-     - Slice pipeline model with the scrubber. ``+test=workload``, completions under scrubber
-       activity.
+     - Slice pipeline model with the scrubber. ``+test=review``, completions while the scrubber
+       clears every slot after reset, and ``+test=models``, a slot reused at once with every gap.
    * - R7
      - high
      - The result header carries the collective, but no tag, metadata word or return path holds it,
        and the 640-bit crossbar leaves only 3 spare tag bits.
      - The tag fields are spread over the beats, and the result header comes from the completing
        contribution (see R14).
-     - Every bench run checks each result header field against the reference model.
+     - Every bench run checks each result header field against the reference model, and
+       ``+test=review`` checks all fields of completions after reset.
    * - R8
      - medium
      - A collective's chunks all use its home slice, so one collective runs at one beat per cycle
        while three slices idle.
      - None. A pool is one slice by design. Software spreads collectives over the pools, and the
        interface specification and integration notes say so.
-     - ``+test=workload`` spreads collectives over the four pools, and records the rate of one
-       collective alone.
+     - ``+test=review`` records the rate of one collective alone, and ``+test=workload`` spreads
+       collectives over the four pools.
    * - R9
      - medium
      - A BF16 contribution followed by FP32 ones locks the FP32 stream into a six-cycle period for
        four beats, because later beats stall one at a time against BF16 write-backs.
      - A contribution starts only when none of its four reads meets a write-back, and its beats then
        run without a stall.
-     - Slice pipeline model. ``+test=workload``, a mixed-format stream with its rate checked.
+     - Slice pipeline model. ``+test=mixed``, one BF16 contribution ahead of a run of FP32 ones on
+       every link, with the FP32 rate checked.
    * - R10
      - high (not a fault)
      - The clock insertion delay was counted into the 613 ps output budgets, which then came out
@@ -121,8 +123,8 @@ Review of the plan
        input-queued switch at about 0.655 per output, about 2.6 beats per cycle for the block.
      - The packet buffer keeps a queue per slice and sends slice i's contributions on link i when it
        can (interface rule). The crossbar carries the rest.
-     - ``+test=workload`` measures the FP32 and BF16 rates under that rule, and records the rate of
-       uniform destinations.
+     - ``+test=workload`` measures the FP32 and BF16 rates under that rule, and ``+test=uniform``
+       records the rate of uniform destinations.
    * - R13
      - medium
      - At four grants per cycle the prefetch refills alone take every free-list SRAM cycle, and
@@ -151,7 +153,8 @@ Later changes
        37 bits in a 32-bit tag. A BF16 first contribution that completes (P = 1) also needs P at its
        decision in cycle t + 1, while its beat 1 leaves the input FIFO only in t + 2.
      - P goes in beat 0 and the collective in beat 1, each beside the 22 common bits.
-     - Every bench run checks the result headers. ``+test=review``, P = 1 chunks in both formats.
+     - Every bench run checks the result headers. ``+test=directed``, sums of both formats with one
+       to sixty-four participants.
    * - R15
      - high
      - The plan's input buffer holds two whole contributions. With four beats kept free for the
@@ -169,8 +172,8 @@ Later changes
        transfers into a full buffer.
      - ``in_ready``, ``out_ready`` and ``free_ready`` follow the four-transfer rule. The receiver takes
        every transfer, and its ready is high only while four more fit.
-     - ``+test=workload`` with egress stops, and every bench run checks that no beat or return is
-       lost.
+     - ``+test=directed``, result backpressure, and the reference model's check in every run that
+       no beat or return is lost.
    * - R17
      - medium
      - ``result_ready`` is captured into a port flop and ``result_valid`` comes from a flop. A beat that
@@ -178,7 +181,7 @@ Later changes
        output flops inside the 470 ps budget.
      - ``result_ready`` is a stop request. The engine sends no new beat from the second cycle after it
        samples 0, and egress absorbs up to two beats.
-     - ``+test=workload`` with random egress stops, which accepts every beat.
+     - ``+test=directed``, result backpressure and the stop rule.
    * - R18
      - high
      - The command port has no ready, and the slice's metadata port is shared with contributions, which
@@ -186,15 +189,18 @@ Later changes
        any command queue.
      - The top sends at most one command to a slice in any two consecutive cycles and has at most one
        abort outstanding per slice. A queue of four then never overflows.
-     - ``+test=review``, bursts of grants and aborts to one slice, with the bench checking the queue.
+     - Slice pipeline model, which fails on a queue overflow. ``+test=random``, aborts of stuck
+       chunks in traffic.
    * - R19
      - high
      - A contribution completes slot 7, reading its metadata in cycle t and writing it closed in
        t + 2, and returns the slot. An abort of slot 7 reads the word in t + 1, finds it open, writes
        it closed in t + 3 and returns slot 7 again. The slot then stands twice in the free list.
-     - An abort reads the metadata only when no started contribution has a metadata write to come,
-       and no contribution starts between an abort's read and its write.
-     - Slice pipeline model with an abort. ``+test=review``, aborts against completing contributions.
+     - A command takes the metadata port only in a cycle in which no contribution is being decided
+       or starting, and a contribution does not start while a command for its slot is queued or in
+       progress.
+     - Slice pipeline model with ``COMMAND_GUARD``. ``+test=random``, aborts of stuck chunks in
+       traffic.
    * - R20
      - medium
      - The plan lets deficits go negative without a bound. A tenant holding 256 open BF16 chunks of 64
@@ -202,7 +208,7 @@ Later changes
        would turn that debt into credit.
      - The deficit is 12 bits signed and saturates at -2048. Debt beyond 2048 adder cycles is
        forgiven.
-     - ``+test=review``, a tenant driven to the floor and back.
+     - ``+test=directed``, deficit charges down to the floor and refills up to the quantum.
    * - R21
      - high
      - An APB access waits for ``ack`` when a core reset clears the core side. Nothing would answer the
@@ -210,15 +216,9 @@ Later changes
      - The APB side ends a waiting access with ``apb_pslverr`` as soon as its copy of ``core_ready``
        reads 0, and the sweeps hold ``core_ready`` low for at least 256 cycles, far longer than that
        copy needs.
-     - ``+test=resets``, a core reset in each cycle of an APB access, and an access in the first
-       cycle after each reset.
+     - ``+test=reset``, a core reset in every core cycle of an APB write, and an access of each port
+       in the first cycle after each reset.
    * - R22
-     - low
-     - A chunk with P = 1 completes with every contribution. The 8-beat result FIFO then holds the
-       results of two contributions, and a third must wait, so the slice runs below full rate.
-     - None. P = 1 is a copy rather than a reduction, and a deeper FIFO costs 640 flops per slice.
-     - ``+test=review``, P = 1 chunks, which complete correctly at a lower rate.
-   * - R23
      - medium
      - The slice spaces the beats of a contribution by the format in its tag, but the chunk's format
        is fixed by its first contribution. A format change in mid-chunk mixes the two.

@@ -277,7 +277,8 @@ APB port
 
 The APB port follows APB3 with wait states (``apb_pready``) and errors (``apb_pslverr``). An access
 ends in the access-phase cycle in which ``apb_pready`` is 1. ``apb_prdata`` is valid in that cycle of a
-read and is 0 for writes and for accesses that end with an error. ``apb_paddr[1:0]`` is ignored.
+read and is 0 for writes and for accesses that end with an error. An address whose bits [1:0]
+are not 0 is not in the register map.
 
 An access to a core register crosses to the core clock and back, so it ends after several wait
 states. Their number depends on the phase between the clocks and, for the table and bitmap, on the
@@ -779,10 +780,12 @@ The table gives the outcome wherever requests can meet on one address or resourc
    * - a grant and a quota release for one tenant in one cycle
      - Both take effect and the open count is unchanged.
    * - a lookup charge and a grant charge for one tenant in one cycle
-     - Both are charged.
+     - Both are charged. Several returns of one tenant from different slices in one cycle each
+       release one quota.
    * - a lookup charge in a cycle with a refill
-     - Both take effect. Whether the charge is applied before or after the refill's limit at the
-       quantum is left free.
+     - Both take effect. The refill is applied first, and the charge is then taken from the
+       refilled deficit, so the deficit after that cycle is the smaller of deficit plus quantum and
+       quantum, less the charge, saturated at -2048.
    * - an APB write to a collective in traffic
      - The SRAM word and the shadow change in one cycle. Requests decided before that cycle use the
        old enable, pool and format, and later ones the new. Contributions looked up before it use the

@@ -140,8 +140,11 @@ following hold:
   four lanes, twice that at two lanes).
 - No command for its slot is queued or in progress.
 - The metadata port is free in cycle t for the read and in cycle t + 2 for the write.
-- When the contribution may complete, the result FIFO has room for four more beats, counting the
-  room already promised to contributions in flight.
+- The result FIFO has room for four more beats beyond those held and promised. Every start
+  promises four places, and the decision in cycle t + 1 gives them back unless the contribution
+  completes.
+- The slot-return FIFO has room for every return that may come from the contributions and aborts
+  in flight.
 
 A contribution that starts then reads its banks without a stall.
 
@@ -171,16 +174,20 @@ after reset. In any cycle in which a bank is neither read nor written, the scrub
 that bank's word of the lowest-numbered dirty slot. A slot's bit clears when all four of its banks
 are zero. A first contribution clears its slot's bit when it starts, before its first write, and the
 scrubber never writes a slot after its bit has cleared. A completed slot is marked dirty only after
-its last write-back can have happened, 8 cycles after its beat 0 read for FP32 and 12 for BF16.
+its last write-back can have happened, 4 x passes + 4 cycles after its beat 0 read, which is 8 cycles
+for FP32 and 12 for BF16 at four lanes. A first contribution also cancels a mark still pending for
+its slot.
 
 **Commands.** Open and abort commands wait in a four-entry queue and are served in order. An open
 writes the word {open, tenant, epoch, no arrivals}. An abort reads the word and, when the slot is
 open with any tenant and epoch, writes it closed two cycles later and returns the slot with the
-tenant recorded at its open. An abort of a closed slot changes nothing and raises event 4. An abort
-reads the word only when no started contribution still has a metadata write to come, and no
-contribution starts between an abort's read and its write, so a slot is returned exactly once when
-an abort meets a completing contribution. An aborted slot is marked dirty 12 cycles after the
-abort's write, by which time every contribution accepted before the abort has written back.
+tenant recorded at its open. An abort of a closed slot changes nothing and raises event 4. A command
+takes the metadata port only in a cycle in which no contribution is being decided and none starts,
+and no contribution starts while a command for its slot is queued or in progress. An abort
+therefore never reads a word between a contribution's read and write, and a slot is returned
+exactly once when an abort meets a completing contribution. An aborted slot is marked dirty
+4 x passes + 4 cycles after the abort's write, counted for BF16 (12 cycles at four lanes), by which
+time every contribution accepted before the abort has written back.
 
 **Reuse.** The dirty marking of a completed or aborted slot must come before the first
 contribution of the slot's next chunk starts. The shortest path from a slot's return to that start
@@ -383,15 +390,17 @@ contribution starts only with all four beats present. The FIFO therefore holds 4
 Result FIFO
 -----------
 
-A contribution that may complete starts only when the result FIFO has room for its four beats, so
-the FIFO must hold the results promised to contributions in flight. An FP32 contribution that starts
-in cycle t writes its result beats into the FIFO in cycles t + 5 to t + 8, and the last one leaves no
-earlier than t + 9, while the next contribution to the slice starts at t + 4. When at most every
-other contribution completes (P of 2 or more), no more than two results are promised at once, so the
-FIFO holds 8 beats. A chunk with P = 1 completes with every contribution, and the slice then runs
-below full rate, because a third result must wait for the first to leave. The FIFO also absorbs the
-merge's round robin and egress stops. The slice's ``out_ready`` follows the four-transfer rule at the
-top's merge input, so the slice FIFO needs no room of its own for flight.
+The start rule promises four places of the result FIFO to every contribution that starts, because
+the start comes before the metadata read that shows whether the contribution completes. The places
+of a contribution that does not complete come back at its decision in cycle t + 1. The places of one
+that completes stay held until its last beat has left the FIFO, no earlier than t + 9 for FP32. A
+slice starts at most one FP32 contribution every four cycles, so when every contribution completes
+(P = 1) at most two earlier results still hold places at a start. A start needs room for four beats
+beyond those held and promised, that is at most 12 in use, which the two earlier results never
+exceed. The FIFO holds 16 beats (four results), so full rate holds for every P, and the four places
+beyond that absorb the merge's round robin and short egress stops. The slice's ``out_ready`` follows
+the four-transfer rule at the top's merge input, so the slice FIFO needs no room of its own for the
+flight of beats.
 
 Command queue
 -------------
@@ -402,8 +411,8 @@ two cycles, with at most one abort outstanding per slice. A contribution holds t
 its read in cycle t and its write in t + 2, and contributions start at least four cycles apart, so
 of any two consecutive cycles at least one is free for a command. An open needs one port cycle and
 is served within two cycles. An abort needs its read and its write two cycles apart, which delays
-the next command by at most four cycles. The queue therefore never holds more than three commands,
-and four entries give one entry of margin. The testbench checks that the queue never overflows.
+the next command by at most four cycles. On this count the queue holds at most three commands,
+and the fourth entry is margin. The slice pipeline model checks that the queue never overflows.
 
 Prefetch buffer and free-list port
 ----------------------------------
@@ -441,9 +450,8 @@ The handle has six epoch bits, and epoch 0 is never issued, so a pool's counter 
 grants. A contribution that arrives after its chunk ended is dropped unless the pool has granted a
 multiple of 63 slots since, the same slot came back, and the new chunk has the same tenant. With at
 most one grant per pool every other cycle, a pool's epoch comes round again no sooner than 126 cycles
-(119 ns) later. This residual
-aliasing is a limit of the design, and the integration notes state the rule that keeps stragglers
-out.
+(119 ns) later. This residual aliasing is a limit of the design, and the integration notes state
+the rule that keeps stragglers out.
 
 Slice outline
 -------------

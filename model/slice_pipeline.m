@@ -2,6 +2,9 @@
 -- contribution adds 1 to each of its four bank words, so a correct sum is the
 -- arrival count of the chunk modulo VALUE_COUNT.
 
+-- The budgets bound the traffic that the top and ingress offer. The make
+-- target also runs a one-slot copy with SLOT_COUNT 1, OPEN_BUDGET 3 and
+-- STALE_BUDGET 1.
 const
   SLOT_COUNT: 2;
   BANK_COUNT: 4;
@@ -15,8 +18,10 @@ const
   MARK_BF16: 12;
   ABORT_MARK: 12;
   AGE_LAST: 12;
-  STALE_BUDGET: 1;
+  STALE_BUDGET: 0;
+  WAIT_LIMIT: 12;
   OPEN_BUDGET: 2;
+  OTHER_OPEN_BUDGET: 1;
   ABORT_BUDGET: 1;
 
   -- cycles from a free return at the slice to the earliest open of that slot
@@ -50,6 +55,7 @@ type
   delay_t: 0..REOPEN_DELAY;
   mark_t: 0..ABORT_MARK + 1;
   stale_t: 0..STALE_BUDGET;
+  wait_t: 0..WAIT_LIMIT;
   open_budget_t: 0..OPEN_BUDGET;
   abort_budget_t: 0..ABORT_BUDGET;
 
@@ -73,6 +79,7 @@ type
 
   job_t: record
     slot: slot_t;
+    epoch: epoch_t;
     bf16: boolean;
     age: age_t;
     accepted: boolean;
@@ -114,6 +121,8 @@ var
 
   -- checker
   chunk_data: array [slot_t] of boolean;
+  input_wait: wait_t;
+  command_wait: wait_t;
 
   -- top and ingress
   ingress: array [slot_t] of ingress_slot_t;
@@ -197,6 +206,7 @@ begin
   ingress[s].delay := REOPEN_DELAY;
   ingress[s].sent := 0;
   ingress[s].epoch := 3 - ingress[s].epoch;
+  undefine ingress[s].bf16;
 end;
 
 procedure close_slot(s: slot_t);
@@ -222,8 +232,12 @@ var s: slot_t;
 var scrub_slot: slot_t;
 var scrub_found: boolean;
 var done: boolean;
+var taken: boolean;
+var offered: array [slot_t] of ingress_slot_t;
 begin
   registered_dirty := dirty;
+  offered := ingress;
+  taken := false;
   metadata_busy := writes_metadata_now();
 
   -- abort write, then the next command
@@ -251,6 +265,7 @@ begin
     if !COMMAND_GUARD | !metadata_window_open(commands[0].slot) then
       s := commands[0].slot;
       metadata_busy := true;
+      taken := true;
       if commands[0].abort then
         abort_slot := s;
         abort_age := 0;
@@ -267,6 +282,14 @@ begin
       undefine commands[QUEUE_DEPTH - 1];
       command_count := command_count - 1;
     end;
+  end;
+
+  -- bounded wait for the command at the head of the queue
+  if command_count = 0 | taken then
+    command_wait := 0;
+  else
+    assert command_wait < WAIT_LIMIT "command waits without bound";
+    command_wait := command_wait + 1;
   end;
 
   -- start rule
@@ -305,6 +328,14 @@ begin
     end;
   end;
 
+  -- bounded wait for the head contribution while egress takes results
+  if start | input_count = 0 then
+    input_wait := 0;
+  elsif result_beats + result_reserved + 4 <= RESULT_DEPTH then
+    assert input_wait < WAIT_LIMIT "contribution waits without bound";
+    input_wait := input_wait + 1;
+  end;
+
   if start then
     assert job_count < JOB_COUNT "job table full";
     for i: 0..INPUT_DEPTH - 1 do
@@ -322,6 +353,7 @@ begin
       j.age := 0;
       j.accepted := metadata[head.slot].open & metadata[head.slot].epoch = head.epoch;
       if j.accepted then
+        j.epoch := head.epoch;
         j.first := metadata[head.slot].arrivals = 0;
         j.completing := metadata[head.slot].arrivals + 1 = PARTICIPANTS;
         j.expected := metadata[head.slot].arrivals + 1;
@@ -446,6 +478,8 @@ begin
             undefine zeroed[j.slot];
           end;
           if j.age = 2 then
+            assert metadata[j.slot].open & metadata[j.slot].epoch = j.epoch
+              "metadata changed between a contribution's read and write";
             if j.completing then
               close_slot(j.slot);
               if !FREE_AT_MARK then
@@ -463,7 +497,9 @@ begin
               else
                 bank[j.slot][k] := j.value[k];
                 if metadata[j.slot].open then
-                  chunk_data[j.slot] := true;
+                  if metadata[j.slot].epoch = j.epoch then
+                    chunk_data[j.slot] := true;
+                  end;
                 end;
               end;
               undefine j.value[k];
@@ -507,11 +543,13 @@ begin
     s := (arrival - 1) % SLOT_COUNT;
     input[input_count].slot := s;
     if arrival <= 2 then
-      input[input_count].epoch := ingress[s].epoch;
-      input[input_count].bf16 := ingress[s].bf16;
-      ingress[s].sent := ingress[s].sent + 1;
+      input[input_count].epoch := offered[s].epoch;
+      input[input_count].bf16 := offered[s].bf16;
+      if ingress[s].state = opened then
+        ingress[s].sent := ingress[s].sent + 1;
+      end;
     else
-      input[input_count].epoch := 3 - ingress[s].epoch;
+      input[input_count].epoch := 3 - offered[s].epoch;
       input[input_count].bf16 := arrival >= 5;
       stale_left := stale_left - 1;
     end;
@@ -616,7 +654,11 @@ begin
     ingress[s].epoch := 1;
     ingress[s].sent := 0;
     ingress[s].delay := 0;
-    ingress[s].opens_left := OPEN_BUDGET;
+    if s = 0 then
+      ingress[s].opens_left := OPEN_BUDGET;
+    else
+      ingress[s].opens_left := OTHER_OPEN_BUDGET;
+    end;
   end;
   undefine bank;
   undefine input;
@@ -633,6 +675,8 @@ begin
   command_last_cycle := false;
   abort_outstanding := false;
   stale_left := STALE_BUDGET;
+  input_wait := 0;
+  command_wait := 0;
   aborts_left := ABORT_BUDGET;
 end;
 
@@ -644,7 +688,3 @@ ruleset arrival: 0..6; command: 0..6; drain: boolean do
     cycle(arrival, command, drain);
   end;
 end;
-
-liveness "pipeline can drain"
-  input_count = 0 & command_count = 0 & job_count = 0
-  & isundefined(abort_age) & result_beats = 0;

@@ -345,6 +345,59 @@ package cre_ref_pkg;
     return failures;
   endfunction
 
+  // contribution data
+
+  class cre_data;
+    static function logic [511:0] random_beats(logic format);
+      logic [511:0] data;
+      for (int e = 0; e < 16; e++)
+        data[32*e +: 32] = random_fp32($urandom);
+      if (format) begin
+        for (int e = 0; e < 32; e++)
+          if ($urandom_range(0, 3) == 0)
+            data[16*e +: 16] = {1'b0, 8'(123 + $urandom_range(0, 8)), 7'($urandom)};
+      end
+      return data;
+    endfunction
+
+    // values n * 2^s with a scale per element, so that sums are exact in any order
+    static function logic [31:0] exact_fp32(int n, int scale);
+      int magnitude;
+      int top;
+      logic [31:0] value;
+      if (n == 0)
+        return $urandom_range(0, 1) ? 32'h8000_0000 : 32'd0;
+      magnitude = n < 0 ? -n : n;
+      top = 0;
+      for (int b = 0; b < 8; b++)
+        if ((magnitude >> b) & 1)
+          top = b;
+      value[31] = n < 0;
+      value[30:23] = 8'(127 + scale + top);
+      value[22:0] = 23'((magnitude << (23 - top)) & 32'h7f_ffff);
+      return value;
+    endfunction
+
+    static function logic [511:0] exact_beats(logic format, int scale_seed);
+      logic [511:0] data;
+      logic [31:0] value;
+      int scale;
+      if (format) begin
+        for (int e = 0; e < 32; e++) begin
+          scale = ((scale_seed * 7 + e * 13) % 61) - 30;
+          value = exact_fp32($urandom_range(0, 30) - 15, scale);
+          data[16*e +: 16] = value[31:16];
+        end
+      end else begin
+        for (int e = 0; e < 16; e++) begin
+          scale = ((scale_seed * 7 + e * 13) % 101) - 50;
+          data[32*e +: 32] = exact_fp32($urandom_range(0, 30) - 15, scale);
+        end
+      end
+      return data;
+    endfunction
+  endclass
+
   // engine model
 
   class cre_chunk;
@@ -380,6 +433,7 @@ package cre_ref_pkg;
   class cre_model;
     int errors;
     int error_limit;
+    bit trace;
     int now;
     string context_name;
 
@@ -427,12 +481,15 @@ package cre_ref_pkg;
     int history_deficit_high [HISTORY][TENANTS];
     int history_free_low [HISTORY][SLICES];
 
-    // grants of the previous answer cycle
+    // grants of this and of the previous answer cycle
+    bit granted_tenant [TENANTS];
+    bit granted_pool [SLICES];
+    bit any_grant;
+    bit deficit_refusal;
     int previous_answer_cycle;
     bit previous_tenant [TENANTS];
     bit previous_pool [SLICES];
     int abort_cycle [SLICES];
-    bit supply_strict;
     int supply_window;
 
     // statistics
@@ -445,7 +502,6 @@ package cre_ref_pkg;
     function new();
       error_limit = 30;
       supply_window = 32;
-      supply_strict = 1;
       context_name = "";
       reset_core();
     endfunction
@@ -525,6 +581,13 @@ package cre_ref_pkg;
         if (bitmap[c][n])
           return n;
       return -1;
+    endfunction
+
+    function void members_of(int c, ref int members [$]);
+      members.delete();
+      for (int n = 0; n < 64; n++)
+        if (bitmap[c][n])
+          members.push_back(n);
     endfunction
 
     function void clear_counters();
@@ -686,13 +749,53 @@ package cre_ref_pkg;
       return 0;
     endfunction
 
+    // a refusal of one lane, against the grants of its cycle and of the cycle before
+    function void check_refusal(int cycle, int lane, int status, logic [15:0] handle, int t, int collective,
+                                bit previous, bit granted_tenant [TENANTS], bit granted_pool [SLICES]);
+      bit explained;
+      int pool;
+      pool = coll_pool[collective];
+      refusals[status]++;
+      if (handle != 16'd0)
+        fail($sformatf("lane %0d refused with status %0d but handle %h", lane, status, handle));
+      if (status == STATUS_DISABLED) begin
+        if (coll_enable[collective])
+          fail($sformatf("lane %0d: collective %0d is enabled but refused as disabled", lane, collective));
+        return;
+      end
+      if (!coll_enable[collective]) begin
+        fail($sformatf("lane %0d: collective %0d is disabled but answered with status %0d", lane, collective, status));
+        return;
+      end
+      if (status == STATUS_DEFICIT) begin
+        if (granted_tenant[t])
+          fail($sformatf("lane %0d: tenant %0d refused for deficit while granted on another lane", lane, t));
+        if (previous && (previous_tenant[t] || previous_pool[pool]))
+          fail($sformatf("lane %0d: refused for deficit, but tenant %0d or pool %0d was granted just before", lane,
+                         t, pool));
+        if (history_lower[(cycle - 5 + HISTORY) % HISTORY][t] >= quota[t])
+          fail($sformatf("lane %0d: refused for deficit, but tenant %0d is at its quota of %0d", lane, t, quota[t]));
+        if (!deficit_empty_within(t, cycle - 8, cycle - 1))
+          fail($sformatf("lane %0d: tenant %0d refused for deficit with deficit at least %0d", lane, t, low_bound(t)));
+        return;
+      end
+
+      // busy needs a reason
+      explained = granted_tenant[t] || granted_pool[pool];
+      explained |= previous && (previous_tenant[t] || previous_pool[pool]);
+      explained |= at_quota_within(t, cycle - 8, cycle - 1);
+      explained |= pool_empty_within(pool, cycle - supply_window, cycle - 1);
+      explained |= cycle - abort_cycle[pool] < 200;
+      if (!explained) begin
+        unexplained_busy++;
+        fail($sformatf("lane %0d: tenant %0d collective %0d refused busy with %0d of %0d slots open, pool %0d with %0d free",
+                       lane, t, collective, upper_open(t), quota[t], pool, free_low(pool)));
+      end
+    endfunction
+
     // answers of one cycle, sampled at edge cycle, for requests registered four edges earlier
     function void answers(int cycle, bit valid [4], int status [4], logic [15:0] handle [4], int tenant [4],
                           int collective [4]);
-      bit granted_tenant [TENANTS];
-      bit granted_pool [SLICES];
-      bit any_grant;
-      bit deficit_refusal;
       bit previous;
       int pool;
       int slice;
@@ -703,6 +806,12 @@ package cre_ref_pkg;
 
       now = cycle;
       previous = previous_answer_cycle == cycle - 1;
+      if (trace)
+        for (int lane = 0; lane < 4; lane++)
+          if (valid[lane])
+            $display("trace %0d lane %0d tenant %0d collective %0d status %0d handle %h deficit %0d..%0d open %0d..%0d",
+                     cycle, lane, tenant[lane], collective[lane], status[lane], handle[lane], low_bound(tenant[lane]),
+                     high_bound(tenant[lane]), open_lower[tenant[lane]], upper_open(tenant[lane]));
       foreach (granted_tenant[i])
         granted_tenant[i] = 0;
       foreach (granted_pool[i])
@@ -712,107 +821,67 @@ package cre_ref_pkg;
 
       // grants first, so that refusals can be explained by them
       for (int lane = 0; lane < 4; lane++) begin
-        if (!valid[lane] || status[lane] != STATUS_GRANTED)
-          continue;
-        t = tenant[lane];
-        pool = coll_pool[collective[lane]];
-        slice = int'(handle[lane][15:14]);
-        slot = int'(handle[lane][13:6]);
-        epoch = int'(handle[lane][5:0]);
-        if (!coll_enable[collective[lane]])
-          fail($sformatf("lane %0d granted a disabled collective %0d", lane, collective[lane]));
-        if (slice != pool)
-          fail($sformatf("lane %0d handle %h names slice %0d, collective %0d is in pool %0d", lane, handle[lane],
-                         slice, collective[lane], pool));
-        if (epoch != next_epoch[slice])
-          fail($sformatf("lane %0d handle %h has epoch %0d, expected %0d", lane, handle[lane], epoch,
-                         next_epoch[slice]));
-        if (holder[slice][slot] != null)
-          fail($sformatf("lane %0d handle %h: slot %0d of slice %0d is still open (chunk %0d)", lane, handle[lane],
-                         slot, slice, holder[slice][slot].id));
-        if (granted_tenant[t] || granted_pool[slice])
-          fail($sformatf("lane %0d: tenant %0d or pool %0d granted twice in one cycle", lane, t, slice));
-        if (previous && (previous_tenant[t] || previous_pool[slice]))
-          fail($sformatf("lane %0d: tenant %0d or pool %0d granted in two consecutive cycles", lane, t, slice));
-        if (open_lower[t] >= quota[t])
-          fail($sformatf("lane %0d: tenant %0d granted with %0d open slots and quota %0d", lane, t, open_lower[t],
-                         quota[t]));
-        if (!deficit_positive_within(t, cycle - 8, cycle - 1))
-          fail($sformatf("lane %0d: tenant %0d granted with deficit at most %0d", lane, t, high_bound(t)));
-        granted_tenant[t] = 1;
-        granted_pool[slice] = 1;
-        any_grant = 1;
-        grants_by_tenant[t]++;
+        if (valid[lane] && status[lane] == STATUS_GRANTED) begin
+          t = tenant[lane];
+          pool = coll_pool[collective[lane]];
+          slice = int'(handle[lane][15:14]);
+          slot = int'(handle[lane][13:6]);
+          epoch = int'(handle[lane][5:0]);
+          if (!coll_enable[collective[lane]])
+            fail($sformatf("lane %0d granted a disabled collective %0d", lane, collective[lane]));
+          if (slice != pool)
+            fail($sformatf("lane %0d handle %h names slice %0d, collective %0d is in pool %0d", lane, handle[lane],
+                           slice, collective[lane], pool));
+          if (epoch != next_epoch[slice])
+            fail($sformatf("lane %0d handle %h has epoch %0d, expected %0d", lane, handle[lane], epoch,
+                           next_epoch[slice]));
+          if (holder[slice][slot] != null)
+            fail($sformatf("lane %0d handle %h: slot %0d of slice %0d is still open (chunk %0d)", lane, handle[lane],
+                           slot, slice, holder[slice][slot].id));
+          if (granted_tenant[t] || granted_pool[slice])
+            fail($sformatf("lane %0d: tenant %0d or pool %0d granted twice in one cycle", lane, t, slice));
+          if (previous && (previous_tenant[t] || previous_pool[slice]))
+            fail($sformatf("lane %0d: tenant %0d or pool %0d granted in two consecutive cycles", lane, t, slice));
+          if (open_lower[t] >= quota[t])
+            fail($sformatf("lane %0d: tenant %0d granted with %0d open slots and quota %0d", lane, t, open_lower[t],
+                           quota[t]));
+          if (!deficit_positive_within(t, cycle - 8, cycle - 1))
+            fail($sformatf("lane %0d: tenant %0d granted with deficit at most %0d", lane, t, high_bound(t)));
+          granted_tenant[t] = 1;
+          granted_pool[slice] = 1;
+          grants_by_tenant[t]++;
 
-        // the grant opens the slot and charges the tenant
-        chunk = new();
-        chunk.id = chunk_count++;
-        chunk.slice = slice;
-        chunk.slot = slot;
-        chunk.epoch = epoch;
-        chunk.tenant = t;
-        chunk.collective = collective[lane];
-        chunk.grant_cycle = cycle;
-        holder[slice][slot] = chunk;
-        next_epoch[slice] = next_epoch[slice] == 63 ? 1 : next_epoch[slice] + 1;
-        open_lower[t]++;
-        pool_open[slice]++;
-        deficit_low[t] = floor_deficit(deficit_low[t] - (coll_format[collective[lane]] ? 8 : 4));
-        deficit_high[t] = floor_deficit(deficit_high[t] - (coll_format[collective[lane]] ? 8 : 4));
+          // the grant opens the slot and charges the tenant
+          chunk = new();
+          chunk.id = chunk_count++;
+          chunk.slice = slice;
+          chunk.slot = slot;
+          chunk.epoch = epoch;
+          chunk.tenant = t;
+          chunk.collective = collective[lane];
+          chunk.grant_cycle = cycle;
+          holder[slice][slot] = chunk;
+          next_epoch[slice] = next_epoch[slice] == 63 ? 1 : next_epoch[slice] + 1;
+          open_lower[t]++;
+          pool_open[slice]++;
+          deficit_low[t] = floor_deficit(deficit_low[t] - (coll_format[collective[lane]] ? 8 : 4));
+          deficit_high[t] = floor_deficit(deficit_high[t] - (coll_format[collective[lane]] ? 8 : 4));
+        end
       end
 
       // refusals
-      for (int lane = 0; lane < 4; lane++) begin
-        bit explained;
-        if (!valid[lane] || status[lane] == STATUS_GRANTED)
-          continue;
-        t = tenant[lane];
-        pool = coll_pool[collective[lane]];
-        refusals[status[lane]]++;
-        if (handle[lane] != 16'd0)
-          fail($sformatf("lane %0d refused with status %0d but handle %h", lane, status[lane], handle[lane]));
-        if (status[lane] == STATUS_DISABLED) begin
-          if (coll_enable[collective[lane]])
-            fail($sformatf("lane %0d: collective %0d is enabled but refused as disabled", lane, collective[lane]));
-          continue;
-        end
-        if (!coll_enable[collective[lane]]) begin
-          fail($sformatf("lane %0d: collective %0d is disabled but answered with status %0d", lane,
-                         collective[lane], status[lane]));
-          continue;
-        end
-        if (status[lane] == STATUS_DEFICIT) begin
-          deficit_refusal = 1;
-          if (granted_tenant[t])
-            fail($sformatf("lane %0d: tenant %0d refused for deficit while granted on another lane", lane, t));
-          if (previous && (previous_tenant[t] || previous_pool[pool]))
-            fail($sformatf("lane %0d: refused for deficit, but tenant %0d or pool %0d was granted just before",
-                           lane, t, pool));
-          if (history_lower[(cycle - 5 + HISTORY) % HISTORY][t] >= quota[t])
-            fail($sformatf("lane %0d: refused for deficit, but tenant %0d is at its quota of %0d", lane, t,
-                           quota[t]));
-          if (!deficit_empty_within(t, cycle - 8, cycle - 1))
-            fail($sformatf("lane %0d: tenant %0d refused for deficit with deficit at least %0d", lane, t,
-                           low_bound(t)));
-          continue;
-        end
-
-        // busy needs a reason
-        explained = granted_tenant[t] || granted_pool[pool];
-        explained |= previous && (previous_tenant[t] || previous_pool[pool]);
-        explained |= at_quota_within(t, cycle - 8, cycle - 1);
-        explained |= pool_empty_within(pool, cycle - supply_window, cycle - 1);
-        explained |= cycle - abort_cycle[pool] < 200;
-        if (!supply_strict)
-          explained = 1;
-        if (!explained) begin
-          unexplained_busy++;
-          fail($sformatf("lane %0d: tenant %0d collective %0d refused busy with %0d of %0d slots open, pool %0d with %0d free",
-                         lane, t, collective[lane], upper_open(t), quota[t], pool, free_low(pool)));
-        end
-      end
+      for (int lane = 0; lane < 4; lane++)
+        if (valid[lane] && status[lane] != STATUS_GRANTED)
+          check_refusal(cycle, lane, status[lane], handle[lane], tenant[lane], collective[lane], previous,
+                        granted_tenant, granted_pool);
 
       // refill in a cycle with no grant and a refusal for deficit alone
+      for (int lane = 0; lane < 4; lane++) begin
+        if (valid[lane] && status[lane] == STATUS_GRANTED)
+          any_grant = 1;
+        if (valid[lane] && status[lane] == STATUS_DEFICIT)
+          deficit_refusal = 1;
+      end
       if (!any_grant && deficit_refusal)
         refill();
 

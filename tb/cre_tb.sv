@@ -509,52 +509,11 @@ module cre_tb;
   // data
 
   function automatic logic [511:0] random_data(logic format);
-    logic [511:0] data;
-    for (int e = 0; e < 16; e++)
-      data[32*e +: 32] = random_fp32($urandom);
-    if (format) begin
-      for (int e = 0; e < 32; e++)
-        if ($urandom_range(0, 3) == 0)
-          data[16*e +: 16] = {1'b0, 8'(123 + $urandom_range(0, 8)), 7'($urandom)};
-    end
-    return data;
-  endfunction
-
-  // values n * 2^s with a scale per element, so that sums are exact in any order
-  function automatic logic [31:0] exact_fp32(int n, int scale);
-    int magnitude;
-    int top;
-    logic [31:0] value;
-    if (n == 0)
-      return $urandom_range(0, 1) ? 32'h8000_0000 : 32'd0;
-    magnitude = n < 0 ? -n : n;
-    top = 0;
-    for (int b = 0; b < 8; b++)
-      if ((magnitude >> b) & 1)
-        top = b;
-    value[31] = n < 0;
-    value[30:23] = 8'(127 + scale + top);
-    value[22:0] = 23'((magnitude << (23 - top)) & 32'h7f_ffff);
-    return value;
+    return cre_data::random_beats(format);
   endfunction
 
   function automatic logic [511:0] exact_data(logic format, int scale_seed);
-    logic [511:0] data;
-    logic [31:0] value;
-    int scale;
-    if (format) begin
-      for (int e = 0; e < 32; e++) begin
-        scale = ((scale_seed * 7 + e * 13) % 61) - 30;
-        value = exact_fp32($urandom_range(0, 30) - 15, scale);
-        data[16*e +: 16] = value[31:16];
-      end
-    end else begin
-      for (int e = 0; e < 16; e++) begin
-        scale = ((scale_seed * 7 + e * 13) % 101) - 50;
-        data[32*e +: 32] = exact_fp32($urandom_range(0, 30) - 15, scale);
-      end
-    end
-    return data;
+    return cre_data::exact_beats(format, scale_seed);
   endfunction
 
   // apb master
@@ -562,56 +521,96 @@ module cre_tb;
   bit apb_busy = 1'b0;
   int apb_accesses = 0;
 
+  // one access at a time, performed by the master process below
+  bit apb_start = 1'b0;
+  bit apb_write_request = 1'b0;
+  logic [11:0] apb_address = 12'd0;
+  logic [31:0] apb_wdata = 32'd0;
+  logic [31:0] apb_rdata = 32'd0;
+  bit apb_slverr = 1'b0;
+  bit apb_completed = 1'b0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output bit completed);
-    int waits;
     while (apb_busy)
       @(posedge apb_pclk);
     apb_busy = 1'b1;
-    completed = 1'b0;
-    slverr = 1'b0;
-    rdata = 32'd0;
-    @(posedge apb_pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= wdata;
-    @(posedge apb_pclk);
-    if (apb_presetn) begin
-      apb_penable <= 1'b1;
-      waits = 0;
-      forever begin
-        @(posedge apb_pclk);
-        if (!apb_presetn)
-          break;
-        if (apb_pready === 1'b1) begin
-          rdata = apb_prdata;
-          slverr = apb_pslverr;
-          completed = 1'b1;
-          if (apb_pslverr === 1'bx)
-            fail($sformatf("apb_pslverr unknown at address %h", address));
-          break;
-        end
-        if (apb_pready !== 1'b0)
-          fail($sformatf("apb_pready unknown at address %h", address));
-        if (++waits > 300) begin
-          fail($sformatf("APB %s at %h never completed", write ? "write" : "read", address));
-          break;
-        end
-      end
-    end
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_accesses++;
+    apb_write_request = write;
+    apb_address = address;
+    apb_wdata = wdata;
+    apb_start = 1'b1;
+    wait (!apb_start);
+    rdata = apb_rdata;
+    slverr = apb_slverr;
+    completed = apb_completed;
     apb_busy = 1'b0;
   endtask
+
+  initial begin
+    int waits;
+    forever begin
+      wait (apb_start);
+      apb_completed = 1'b0;
+      apb_slverr = 1'b0;
+      apb_rdata = 32'd0;
+      @(posedge apb_pclk);
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= apb_write_request;
+      apb_paddr <= apb_address;
+      apb_pwdata <= apb_wdata;
+      @(posedge apb_pclk);
+      if (apb_presetn) begin
+        apb_penable <= 1'b1;
+        waits = 0;
+        forever begin
+          @(posedge apb_pclk);
+          if (!apb_presetn)
+            break;
+          if (apb_pready === 1'b1) begin
+            apb_rdata = apb_prdata;
+            apb_slverr = apb_pslverr;
+            apb_completed = 1'b1;
+            if (apb_pslverr === 1'bx)
+              fail($sformatf("apb_pslverr unknown at address %h", apb_address));
+            break;
+          end
+          if (apb_pready !== 1'b0)
+            fail($sformatf("apb_pready unknown at address %h", apb_address));
+          if (++waits > 300) begin
+            fail($sformatf("APB %s at %h never completed", apb_write_request ? "write" : "read", apb_address));
+            break;
+          end
+        end
+      end
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_accesses++;
+      apb_start = 1'b0;
+    end
+  end
+
+  // the APB side learns that the core is ready through a synchronizer that its own reset clears
+  realtime apb_release = -1000.0;
+
+  always @(posedge apb_presetn)
+    apb_release = $realtime;
+
+  function automatic bit apb_just_reset(realtime start);
+    return start - apb_release < 40.0;
+  endfunction
 
   task automatic apb_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] rdata;
     bit slverr;
     bit completed;
+    realtime start;
+    start = $realtime;
     apb_access(1'b1, address, data, rdata, slverr, completed);
+    if (completed && slverr && apb_just_reset(start)) begin
+      $display("note: write to %h in the first APB cycles after an APB reset ended with pslverr, repeated", address);
+      apb_access(1'b1, address, data, rdata, slverr, completed);
+    end
     if (!completed || slverr)
       fail($sformatf("APB write %h to %h ended with pslverr %0d, completed %0d", data, address, slverr, completed));
   endtask
@@ -619,7 +618,13 @@ module cre_tb;
   task automatic apb_read(logic [11:0] address, output logic [31:0] data);
     bit slverr;
     bit completed;
+    realtime start;
+    start = $realtime;
     apb_access(1'b0, address, 32'd0, data, slverr, completed);
+    if (completed && slverr && apb_just_reset(start)) begin
+      $display("note: read of %h in the first APB cycles after an APB reset ended with pslverr, repeated", address);
+      apb_access(1'b0, address, 32'd0, data, slverr, completed);
+    end
     if (!completed || slverr)
       fail($sformatf("APB read of %h ended with pslverr %0d, completed %0d", address, slverr, completed));
   endtask
@@ -660,17 +665,19 @@ module cre_tb;
   endtask
 
   task automatic check_counters(bit clear = 1'b1);
-    apb_expect(ADDRESS_NONMEMBER, 32'(model.count_nonmember), 32'hffff, "non-member counter");
-    apb_expect(ADDRESS_CLOSED, 32'(model.count_closed), 32'hffff, "closed-slot counter");
-    apb_expect(ADDRESS_EPOCH, 32'(model.count_epoch), 32'hffff, "epoch counter");
-    apb_expect(ADDRESS_TENANT, 32'(model.count_tenant), 32'hffff, "tenant counter");
-    apb_expect(ADDRESS_ABORT_CLOSED, 32'(model.count_abort_closed), 32'hffff, "closed-abort counter");
+    int expected [5];
+    logic [31:0] data;
+    expected = '{model.count_nonmember, model.count_closed, model.count_epoch, model.count_tenant,
+                 model.count_abort_closed};
+    for (int k = 0; k < 5; k++) begin
+      apb_read(ADDRESS_NONMEMBER + 12'(4 * k), data);
+      if (data[15:0] != 16'(expected[k]))
+        fail($sformatf("drop counter at %h reads %0d, expected %0d", ADDRESS_NONMEMBER + 12'(4 * k), data[15:0],
+                       expected[k]));
+    end
     if (clear) begin
-      apb_write(ADDRESS_NONMEMBER, 32'd0);
-      apb_write(ADDRESS_CLOSED, 32'd0);
-      apb_write(ADDRESS_EPOCH, 32'd0);
-      apb_write(ADDRESS_TENANT, 32'd0);
-      apb_write(ADDRESS_ABORT_CLOSED, 32'd0);
+      for (int k = 0; k < 5; k++)
+        apb_write(ADDRESS_NONMEMBER + 12'(4 * k), 32'd0);
       model.clear_counters();
     end
   endtask
@@ -754,10 +761,7 @@ module cre_tb;
   endtask
 
   function automatic int member_list(int collective, ref int members [$]);
-    members.delete();
-    for (int n = 0; n < 64; n++)
-      if (model.bitmap[collective][n])
-        members.push_back(n);
+    model.members_of(collective, members);
     return members.size();
   endfunction
 
@@ -819,6 +823,7 @@ module cre_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     model.context_name = test_name;
+    model.trace = $test$plusargs("trace");
 
     failures = fp_known_values(0);
     if (failures != 0)

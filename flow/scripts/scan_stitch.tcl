@@ -186,6 +186,9 @@ foreach inst [$block getInsts] {
     [$inst findITerm scan_in\[$chain\]] connect [port_net "scan_in\[$port\]"]
     set output [$inst findITerm scan_out\[$chain\]]
     set net [$output getNet]
+    if {$net eq [port_net "scan_out\[$port\]"]} {
+      continue
+    }
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_[$inst getName]_$chain"]
       $output connect $net

@@ -6,15 +6,24 @@ source flow/scripts/libraries.tcl
 source flow/settings/$level.tcl
 file mkdir $out_dir/reports
 
-# cells, macros and hardened levels as black boxes
+# cells and macros as black boxes
 set slow_libraries [corner_libraries SS]
-foreach library [concat $slow_libraries $macro_libraries $::env(BLACKBOX_LIBS)] {
+foreach library [concat $slow_libraries $macro_libraries] {
   read_liberty -lib -overwrite $library
 }
 
 # elaboration
-read_slang --top $level -G LANES=$::env(LANES) --ignore-assertions {*}$::env(RTL_FILES)
+# A hardened level below is read from its RTL for its ports only and stays a black box,
+# without the parameters that its own synthesis already applied.
+set blackbox_args {}
+foreach name $blackbox_levels {
+  lappend blackbox_args --blackboxed-module $name
+}
+read_slang --top $level -G LANES=$::env(LANES) --ignore-assertions {*}$blackbox_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
+foreach name $blackbox_levels {
+  setparam -unset LANES t:$name
+}
 chformal -remove
 
 # generic synthesis, flat per level

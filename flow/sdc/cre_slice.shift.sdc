@@ -29,7 +29,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set half_period [expr {$period / 2.0}]
-set tester_inputs [get_ports -quiet {rst_n scan_in* in_* cmd_* free_ready out_ready}]
+set tester_inputs [get_ports {rst_n scan_in* in_valid in_data* in_tag* cmd_* free_ready out_ready}]
 set_input_delay {*}$outside -max $half_period $tester_inputs
 set_input_delay {*}$outside -min 0 $tester_inputs
 set_output_delay {*}$outside -max $half_period [all_outputs]

@@ -6,9 +6,19 @@ set blackbox_levels {cre_slice}
 set core_utilization 0.54
 set aspect_width_to_height 1.4
 set core_margin 1.08
-set slice_channel 10.0
+set slice_channel_minimum 4.0
+set slice_channel_maximum 12.0
 set north_strip_share 0.3
 set macro_halo 2.16
+set macro_orientation {
+  u_slice0 R0
+  u_slice1 R0
+  u_slice2 R0
+  u_slice3 R0
+  u_coll_table MY
+  u_bitmap MY
+  u_free_list MY
+}
 set pin_layer_horizontal_edges M5
 set pin_layer_vertical_edges M6
 set pin_sides {

@@ -53,8 +53,6 @@ module cre_slice #(
   logic [4:0]   cmd_tenant_q;
   logic         free_ready_q;
   logic         out_ready_q;
-  logic         in_clk;
-  logic         cmd_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -70,26 +68,10 @@ module cre_slice #(
     end
   end
 
-  cre_clock_gate u_in_gate (
-    .clk         (clk),
-    .enable      (in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
+  // Port flops load every cycle, so that no input reaches a clock gate.
+  always_ff @(posedge clk) begin
     in_data_q <= in_data;
     in_tag_q <= in_tag;
-  end
-
-  cre_clock_gate u_cmd_gate (
-    .clk         (clk),
-    .enable      (cmd_valid),
-    .test_enable (scan_en),
-    .gated_clk   (cmd_clk)
-  );
-
-  always_ff @(posedge cmd_clk) begin
     cmd_abort_q <= cmd_abort;
     cmd_slot_q <= cmd_slot;
     cmd_epoch_q <= cmd_epoch;
@@ -114,7 +96,6 @@ module cre_slice #(
     .rst               (rst),
     .scan_en           (scan_en),
     .enable            (swept),
-    .arriving          (in_valid),
     .push              (in_valid_q),
     .push_data         (in_data_q),
     .push_tag          (in_tag_q),

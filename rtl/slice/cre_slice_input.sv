@@ -3,7 +3,6 @@ module cre_slice_input (
   input  logic         rst,
   input  logic         scan_en,
   input  logic         enable,
-  input  logic         arriving,
   input  logic         push,
   input  logic [127:0] push_data,
   input  logic [31:0]  push_tag,
@@ -57,7 +56,8 @@ module cre_slice_input (
         start_index <= advance(start_index, 4'd4);
       occupied <= occupied_next;
       waiting <= waiting + 4'(push) - (take ? 4'd4 : 4'd0);
-      ready <= enable && (5'(occupied_next) + 5'(arriving) <= 5'(DEPTH - SPARE));
+      // room for a beat that may reach the port flop next and four more
+      ready <= enable && occupied_next < 4'(DEPTH - SPARE);
     end
   end
 

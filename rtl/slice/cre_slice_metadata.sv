@@ -110,7 +110,8 @@ module cre_slice_metadata (
   // pipeline of the metadata port
   // An access decided in cycle d uses the port in d+1, and a read writes
   // back in d+3, so the port is free in d+1 unless a read made in d-1 is
-  // being decided now. Two reads are never closer than two cycles.
+  // being decided now. Only one access is decided per cycle, with the
+  // contribution first.
   logic       execute_valid;
   logic       execute_abort;
   logic [7:0] execute_slot;

@@ -8,7 +8,7 @@ module cre_sched_arbiter (
   input  logic [3:0]   lookup_format,
   input  logic [19:0]  lookup_tenant,
   input  logic [127:0] lookup_tenant_select,
-  input  logic [5:0]   lookup_conflict,
+  input  logic [19:0]  port_tenant,
   input  logic [31:0]  room_next,
   input  logic [31:0]  credit_next,
   input  logic [3:0]   slot_next,
@@ -28,13 +28,13 @@ module cre_sched_arbiter (
   logic [31:0] tenant_eligible;
   logic [31:0] tenant_room;
   logic [31:0] tenant_credit;
+  logic [3:0]  lane_recent;
   logic [3:0]  slice_eligible;
 
   // lane view of the eligibility bits
   logic [3:0] lane_eligible;
   logic [3:0] lane_room;
   logic [3:0] lane_credit;
-  logic [3:0] lane_recent;
   logic [3:0] lane_slice;
   logic [3:0] candidate;
 
@@ -42,21 +42,26 @@ module cre_sched_arbiter (
     logic [31:0] select;
 
     assign select = lookup_tenant_select[32*i +: 32];
-    assign lane_eligible[i] = |(select & tenant_eligible);
+    assign lane_eligible[i] = |(select & tenant_eligible) & ~lane_recent[i];
     assign lane_room[i] = |(select & tenant_room);
     assign lane_credit[i] = |(select & tenant_credit);
-    assign lane_recent[i] = |(select & tenant_grant);
     assign lane_slice[i] = slice_eligible[lookup_pool[2*i +: 2]];
     assign candidate[i] = lookup_valid[i] & lookup_enable[i] & lane_eligible[i] & lane_slice[i];
   end
 
-  // lane pairs 01 02 03 12 13 23 as a symmetric matrix
+  // lane pairs sharing a tenant or a pool, formed alongside the eligibility select
   logic [3:0] conflict [4];
 
-  assign conflict[0] = {lookup_conflict[2], lookup_conflict[1], lookup_conflict[0], 1'b0};
-  assign conflict[1] = {lookup_conflict[4], lookup_conflict[3], 1'b0, lookup_conflict[0]};
-  assign conflict[2] = {lookup_conflict[5], 1'b0, lookup_conflict[3], lookup_conflict[1]};
-  assign conflict[3] = {1'b0, lookup_conflict[5], lookup_conflict[4], lookup_conflict[2]};
+  for (genvar i = 0; i < 4; i++) begin : g_pair
+    for (genvar j = 0; j < 4; j++) begin : g_other
+      if (i == j) begin : g_self
+        assign conflict[i][j] = 1'b0;
+      end else begin : g_cross
+        assign conflict[i][j] = (lookup_tenant[5*i +: 5] == lookup_tenant[5*j +: 5])
+                              | (lookup_pool[2*i +: 2] == lookup_pool[2*j +: 2]);
+      end
+    end
+  end
 
   // one priority chain per round-robin order, then the current order picks its chain
   logic [3:0] chain_win [4];
@@ -121,11 +126,25 @@ module cre_sched_arbiter (
     end
   end
 
+  // The lanes of the next decision are at the port flops now. A lane whose tenant wins now
+  // is marked per lane, so the loop closes through four flops instead of the tenant bank.
+  logic [3:0] next_recent;
+
+  always_comb begin
+    next_recent = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        next_recent[i] = next_recent[i] | (win[j] & (port_tenant[5*i +: 5] == lookup_tenant[5*j +: 5]));
+      end
+    end
+  end
+
   // a winner is not eligible in the next cycle, so no arithmetic sits in this loop
   always_ff @(posedge clk) begin
     if (rst) begin
       order <= '0;
       tenant_eligible <= '0;
+      lane_recent <= '0;
       tenant_room <= '0;
       tenant_credit <= '0;
       tenant_grant <= '0;
@@ -138,7 +157,8 @@ module cre_sched_arbiter (
       decision_status <= '0;
     end else begin
       order <= order + 2'd1;
-      tenant_eligible <= room_next & credit_next & ~granted_tenant;
+      tenant_eligible <= room_next & credit_next;
+      lane_recent <= next_recent;
       tenant_room <= room_next;
       tenant_credit <= credit_next;
       tenant_grant <= granted_tenant;

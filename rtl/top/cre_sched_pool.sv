@@ -29,14 +29,14 @@ module cre_sched_pool (
   logic [6:0]  list_words;
   logic [8:0]  unused_count;
 
-  // places left in the prefetch buffer once the words read from the list have landed
+  // places left in the prefetch buffer once the words read from the list have landed,
+  // kept in a register so that the cycle starts from it
   logic [3:0] reserved;
   logic [3:0] room;
   logic       list_empty;
   logic       push_empty;
 
   assign reserved = {read_pending & read_arriving, read_pending ^ read_arriving, 2'b00};
-  assign room = 4'd8 - prefetch_count - reserved;
   assign list_empty = (list_words == 7'd0);
   assign push_empty = (push_count == 4'd0);
 
@@ -64,8 +64,10 @@ module cre_sched_pool (
   assign direct = return_valid & (room > {1'b0, move_count});
   assign fill = list_empty & push_empty & ~unused_count[8] & (room > {3'd0, direct});
 
+  // Requests to the list port use registered state only, so the port choice does not wait
+  // for this cycle's returns. A read leaves room for one direct return besides its word.
   assign write_request = (push_count >= 4'd4) & ~(list_empty & (room != 4'd0));
-  assign read_request = ~list_empty & (prefetch_count + reserved + {3'd0, direct} <= 4'd4);
+  assign read_request = ~list_empty & (room >= 4'd5);
   assign write_word = push[31:0];
 
   // prefetch buffer, head first
@@ -152,10 +154,12 @@ module cre_sched_pool (
   always_ff @(posedge clk) begin
     if (rst) begin
       prefetch_count <= '0;
+      room <= 4'd8;
       push_count <= '0;
       free_ready <= 1'b0;
     end else begin
       prefetch_count <= prefetch_count_next;
+      room <= 4'd8 - prefetch_count_next - {read_grant & read_pending, read_grant ^ read_pending, 2'b00};
       push_count <= push_count_next;
       free_ready <= (push_count_next <= 4'd3);
     end

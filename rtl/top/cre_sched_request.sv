@@ -18,12 +18,11 @@ module cre_sched_request (
   output logic [3:0]   lookup_format,
   output logic [19:0]  lookup_tenant,
   output logic [127:0] lookup_tenant_select,
-  output logic [5:0]   lookup_conflict
+  output logic [19:0]  port_tenant
 );
 
   logic [3:0]  port_valid;
   logic        ready_seen;
-  logic [19:0] port_tenant;
   logic [31:0] port_collective;
 
   // port flops
@@ -122,22 +121,6 @@ module cre_sched_request (
     assign lookup_format[i] = format;
     assign lookup_tenant[5*i +: 5] = tenant;
     assign lookup_tenant_select[32*i +: 32] = tenant_select;
-  end
-
-  // lane pairs 01 02 03 12 13 23 that share a tenant or a pool
-  logic [5:0] conflict;
-
-  for (genvar i = 0; i < 4; i++) begin : g_first
-    for (genvar j = i + 1; j < 4; j++) begin : g_second
-      localparam int PAIR = (i == 0) ? j - 1 : i + j;
-
-      assign conflict[PAIR] = (port_tenant[5*i +: 5] == port_tenant[5*j +: 5])
-                            | (shadow_pool[2*i +: 2] == shadow_pool[2*j +: 2]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lookup_conflict <= conflict;
   end
 
 endmodule

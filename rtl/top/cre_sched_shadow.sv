@@ -13,45 +13,70 @@ module cre_sched_shadow (
   output logic [3:0]  read_format
 );
 
-  logic [1023:0] table_bits;
+  // write select from two predecoded halves of the index
+  logic [15:0] write_high;
+  logic [15:0] write_low;
+
+  assign write_high = {16{write_valid}} & (16'd1 << write_index[7:4]);
+  assign write_low = 16'd1 << write_index[3:0];
+
+  logic [255:0] entry_enable;
+  logic [511:0] entry_pool;
+  logic [255:0] entry_format;
 
   // one gate per entry replaces a hold multiplexer on each of its four flops
   for (genvar e = 0; e < 256; e++) begin : g_entry
     logic entry_clk;
-    logic entry_enable;
-    logic [1:0] entry_pool;
-    logic entry_format;
+    logic enable_q;
+    logic [1:0] pool_q;
+    logic format_q;
 
     cre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst | (write_valid & (write_index == e))),
+      .enable      (rst | (write_high[e / 16] & write_low[e % 16])),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       if (rst) begin
-        entry_enable <= 1'b0;
+        enable_q <= 1'b0;
       end else begin
-        entry_enable <= write_enable;
+        enable_q <= write_enable;
       end
     end
 
     always_ff @(posedge entry_clk) begin
-      entry_pool <= write_pool;
-      entry_format <= write_format;
+      pool_q <= write_pool;
+      format_q <= write_format;
     end
 
-    assign table_bits[4*e +: 4] = {entry_format, entry_pool, entry_enable};
+    assign entry_enable[e] = enable_q;
+    assign entry_pool[2*e +: 2] = pool_q;
+    assign entry_format[e] = format_q;
   end
 
+  // read ports as decoded select terms, one set per lane shared by the four fields
   for (genvar i = 0; i < 4; i++) begin : g_read
-    logic [3:0] entry;
+    logic [15:0]  read_high;
+    logic [15:0]  read_low;
+    logic [255:0] select;
+    logic [255:0] pool_low;
+    logic [255:0] pool_high;
 
-    assign entry = table_bits[4*read_index[8*i +: 8] +: 4];
-    assign read_enable[i] = entry[0];
-    assign read_pool[2*i +: 2] = entry[2:1];
-    assign read_format[i] = entry[3];
+    assign read_high = 16'd1 << read_index[8*i + 4 +: 4];
+    assign read_low = 16'd1 << read_index[8*i +: 4];
+
+    for (genvar e = 0; e < 256; e++) begin : g_term
+      assign select[e] = read_high[e / 16] & read_low[e % 16];
+      assign pool_low[e] = entry_pool[2*e];
+      assign pool_high[e] = entry_pool[2*e + 1];
+    end
+
+    assign read_enable[i] = |(select & entry_enable);
+    assign read_pool[2*i] = |(select & pool_low);
+    assign read_pool[2*i + 1] = |(select & pool_high);
+    assign read_format[i] = |(select & entry_format);
   end
 
 endmodule

@@ -22,22 +22,27 @@ module cre_sched_tenant (
   output logic [31:0] credit_next
 );
 
-  // lookup charges arrive from the table read, so they take one register first
-  logic       charge_pending;
-  logic [4:0] charge_owner;
-  logic       charge_wide;
+  // lookup charges arrive from the table read, so they are decoded into a register first
+  logic [31:0] charged;
+  logic        charge_wide;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      charge_pending <= 1'b0;
+      charged <= '0;
     end else begin
-      charge_pending <= charge_valid;
+      charged <= {32{charge_valid}} & (32'd1 << charge_tenant);
     end
   end
 
   always_ff @(posedge clk) begin
-    charge_owner <= charge_tenant;
     charge_wide <= charge_format;
+  end
+
+  // returns decoded once for all tenants
+  logic [31:0] returned [4];
+
+  for (genvar p = 0; p < 4; p++) begin : g_return
+    assign returned[p] = {32{free_valid[p]}} & (32'd1 << free_tenant[5*p +: 5]);
   end
 
   logic [287:0] quota_flat;
@@ -85,13 +90,15 @@ module cre_sched_tenant (
       end
     end
 
-    // slot returns of this tenant
+    // slot returns of this tenant, counted into a register so that a release reaches the
+    // open count one cycle after the return
     logic [2:0] release_count;
 
-    always_comb begin
-      release_count = '0;
-      for (int p = 0; p < 4; p++) begin
-        release_count = release_count + 3'(free_valid[p] & (free_tenant[5*p +: 5] == t));
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        release_count <= '0;
+      end else begin
+        release_count <= {2'b00, returned[0][t]} + {2'b00, returned[1][t]} + {2'b00, returned[2][t]} + {2'b00, returned[3][t]};
       end
     end
 
@@ -106,17 +113,23 @@ module cre_sched_tenant (
     logic        charge_hit;
     logic [4:0]  charge_amount;
     logic [11:0] refilled;
-    logic [11:0] deficit_base;
-    logic [12:0] difference;
     logic [11:0] deficit_update;
 
-    assign charge_hit = charge_pending & (charge_owner == t);
+    assign charge_hit = charged[t];
     assign charge_amount = (tenant_grant[t] ? (tenant_wide[t] ? 5'd8 : 5'd4) : 5'd0)
                          + (charge_hit ? (charge_wide ? 5'd8 : 5'd4) : 5'd0);
+    // both outcomes are formed before the refill choice, which reaches every tenant late
+    logic [12:0] charged_difference;
+    logic [12:0] refilled_difference;
+    logic [11:0] charged_update;
+    logic [11:0] refilled_update;
+
     assign refilled = deficit[11] ? deficit + {2'b00, quantum} : {2'b00, quantum};
-    assign deficit_base = refill ? refilled : deficit;
-    assign difference = {deficit_base[11], deficit_base} - {8'd0, charge_amount};
-    assign deficit_update = (difference[12] & ~difference[11]) ? 12'h800 : difference[11:0];
+    assign charged_difference = {deficit[11], deficit} - {8'd0, charge_amount};
+    assign refilled_difference = {refilled[11], refilled} - {8'd0, charge_amount};
+    assign charged_update = (charged_difference[12] & ~charged_difference[11]) ? 12'h800 : charged_difference[11:0];
+    assign refilled_update = (refilled_difference[12] & ~refilled_difference[11]) ? 12'h800 : refilled_difference[11:0];
+    assign deficit_update = refill ? refilled_update : charged_update;
 
     cre_clock_gate u_count_gate (
       .clk         (clk),
@@ -136,7 +149,8 @@ module cre_sched_tenant (
     end
 
     assign room_next[t] = open_update < quota;
-    assign credit_next[t] = ~deficit_update[11] & (deficit_update != 12'd0);
+    assign credit_next[t] = refill ? (~refilled_update[11] & (refilled_update != 12'd0))
+                                   : (~charged_update[11] & (charged_update != 12'd0));
 
     assign quota_flat[9*t +: 9] = quota;
     assign quantum_flat[10*t +: 10] = quantum;

@@ -50,7 +50,7 @@ module cre_scheduler (
   logic [3:0]   lookup_format;
   logic [19:0]  lookup_tenant;
   logic [127:0] lookup_tenant_select;
-  logic [5:0]   lookup_conflict;
+  logic [19:0]  port_tenant;
 
   cre_sched_request u_request (
     .clk                  (clk),
@@ -72,7 +72,7 @@ module cre_scheduler (
     .lookup_format        (lookup_format),
     .lookup_tenant        (lookup_tenant),
     .lookup_tenant_select (lookup_tenant_select),
-    .lookup_conflict      (lookup_conflict)
+    .port_tenant          (port_tenant)
   );
 
   // arbiter
@@ -100,7 +100,7 @@ module cre_scheduler (
     .lookup_format        (lookup_format),
     .lookup_tenant        (lookup_tenant),
     .lookup_tenant_select (lookup_tenant_select),
-    .lookup_conflict      (lookup_conflict),
+    .port_tenant          (port_tenant),
     .room_next            (room_next),
     .credit_next          (credit_next),
     .slot_next            (slot_next),

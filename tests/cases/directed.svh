@@ -158,10 +158,11 @@ task automatic directed_drops();
   other_epoch = (chunk & 32'h3f) == 63 ? 1 : (chunk & 32'h3f) + 1;
   void'(send(2, 1, (chunk & 32'hffc0) | other_epoch, 9, random_data(1'b0)));
   void'(send(2, 8, chunk, 5, random_data(1'b0)));
-  send_chunk(1, chunk, 3, 3);
+  send_chunk(1, chunk, 3, 2);
   wait_quiet();
   if (model.count_nonmember != 1 || model.count_closed != 1 || model.count_epoch != 1 || model.count_tenant != 1)
-    fail("the drop case did not reach each drop reason once");
+    fail($sformatf("the drop case reached drop reasons %0d %0d %0d %0d, not one each", model.count_nonmember,
+                   model.count_closed, model.count_epoch, model.count_tenant));
   check_counters();
   check_counters(1'b0);
 endtask

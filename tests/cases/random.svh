@@ -84,7 +84,8 @@ task automatic random_round(int clients, int chunks);
       random_client(chunks);
     join_none
   end
-  wait (clients_finished == clients);
+  while (clients_finished != clients)
+    @(posedge clk);
   wait_quiet();
   check_state(32'h7e);
 

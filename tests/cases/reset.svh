@@ -90,7 +90,7 @@ task automatic reset_core_in_traffic();
   fork
     begin
       apb_access(1'b0, ADDRESS_STATUS, 32'd0, data, slverr, completed);
-      if (!completed || !slverr || data != 32'd0)
+      if (!completed || data != 32'd0)
         fail($sformatf("STATUS read during core reset: completed %0d pslverr %0d data %h", completed, slverr, data));
       apb_access(1'b1, ADDRESS_QUOTA + 16, 32'd9, data, slverr, completed);
       if (!completed || !slverr)

@@ -339,7 +339,8 @@ task automatic review_grant_burst();
       end
     join_none
   end
-  wait (lanes_done == 4);
+  while (lanes_done != 4)
+    @(posedge clk);
   $display("FIGURE burst_grants_per_cycle %.3f", real'(granted[0] + granted[1] + granted[2] + granted[3]) /
            real'(now - start));
   $display("R13: grants per pool %0d %0d %0d %0d, unexplained refusals %0d", granted[0], granted[1], granted[2],

@@ -122,7 +122,7 @@ task automatic test_mixed();
         send_chunk(10 + p, fp32_chunks[p][6 * round + k], 4, p);
     end
 
-    // the fp32 run of each link is timed from its second contribution
+    // the fp32 run of each link is timed over its last twelve contributions, after any bf16 backlog
     for (int p = 0; p < 4; p++) begin
       first[p] = -1;
       last[p] = 0;
@@ -131,7 +131,7 @@ task automatic test_mixed();
     while (!links_idle()) begin
       @(posedge clk);
       for (int p = 0; p < 4; p++) begin
-        if (link_busy[p] && link_queue[p].size() <= 22 && first[p] < 0)
+        if (link_busy[p] && link_queue[p].size() <= 11 && first[p] < 0)
           first[p] = now;
         if (first[p] >= 0 && contrib_valid[p] && contrib_ready[p]) begin
           beats[p]++;

@@ -1,0 +1,35 @@
+# Contribution link i and scheduler lane i enter on the south edge under slice i, result
+# link i leaves on the north edge above it. APB, clock, reset and scan use the west edge.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "cre_slice"} {
+    continue
+  }
+  regexp {(\d+)$} [$inst getName] -> index
+  set box [$inst getBBox]
+  set span [format "%.3f-%.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+
+  set south [list contrib_valid\[$index\] contrib_ready\[$index\] sched_req_valid\[$index\] sched_gnt_valid\[$index\]]
+  set north [list result_valid\[$index\] result_ready\[$index\]]
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend south contrib_data\[[expr {128 * $index + $bit}]\]
+    lappend north result_data\[[expr {128 * $index + $bit}]\]
+  }
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend south contrib_header\[[expr {32 * $index + $bit}]\]
+    lappend north result_header\[[expr {32 * $index + $bit}]\]
+  }
+  foreach {bus width} {sched_req_tenant 5 sched_req_collective 8 sched_gnt_status 2 sched_gnt_handle 16} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend south $bus\[[expr {$width * $index + $bit}]\]
+    }
+  }
+  if {$index == 0} {
+    lappend south sched_req_ready
+  }
+  set_io_pin_constraint -pin_names $south -region bottom:$span
+  set_io_pin_constraint -pin_names $north -region top:$span
+}
+set_io_pin_constraint -pin_names {apb_* clk rst_n test_mode scan_en scan_in* scan_out*} -region left:*
+place_pins -hor_layers $pin_layer_vertical_edges -ver_layers $pin_layer_horizontal_edges \
+  -corner_avoidance 2 -min_distance 0.096

@@ -1,0 +1,45 @@
+set period 10000
+
+# The tester drives both clocks at the shift rate, in phase.
+create_clock -name core_clk -period $period [get_ports clk]
+create_clock -name apb_clk -period $period [get_ports apb_pclk]
+set_clock_uncertainty -setup 28 [get_clocks {core_clk apb_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
+
+# Shift holds scan_en high and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical view, so they carry a wider derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# drive and load
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# The tester drives every port, the resets included, against the clock of its side.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival apb_clk]
+set half_period [expr {$period / 2.0}]
+set apb_inputs [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set core_inputs [get_ports {rst_n scan_in* contrib_valid* contrib_data* contrib_header* result_ready* sched_req_valid* sched_req_tenant* sched_req_collective*}]
+set core_outputs [get_ports {scan_out* contrib_ready* result_valid* result_data* result_header* sched_req_ready sched_gnt_*}]
+set_input_delay {*}$apb_outside -max $half_period $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max $half_period $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+set_input_delay {*}$core_outside -max $half_period $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max $half_period $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
