@@ -93,11 +93,12 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "cre_slice"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings/cre_top.tcl",
     "sdc": [
       "flow/sdc/cre_top.func.sdc"
     ]

@@ -86,7 +86,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings/cre_slice.tcl",
     "sdc": [
       "flow/sdc/cre_slice.func.sdc"
     ]

@@ -88,7 +88,7 @@ block's own synchronizers.
 
 The resets may be applied alone or together. After the core reset is released the block sweeps
 its memories for 256 cycles, and the contribution and request ports stay not ready until
-``STATUS[0]`` reads 1. An APB reset alone leaves the configuration and traffic untouched. A core reset
+``STATUS[0]`` reads 1, which took 345 cycles in simulation. An APB reset alone leaves the configuration and traffic untouched. A core reset
 alone loses all configuration and voids every handle granted before it. During scan shift
 ``test_mode`` connects the reset pins straight to the flops, so both must be held high while the
 chains shift.
@@ -140,7 +140,8 @@ The minimum input delay is 0 for every port. ``test_mode`` is static in each mod
 
 The scheduler answers every accepted request exactly three cycles after the edge at which the
 request was registered. Egress must take every result beat and absorb two more beats after it
-lowers ``result_ready``.
+lowers ``result_ready``. The APB master must accept any number of wait states. An access to a core
+register takes 5 in simulation, and an access to ``ABORT`` lasts until the abort is issued.
 
 
 Software and ingress rules
@@ -161,6 +162,8 @@ granted. The ingress scheduler must retry a request that is refused for deficit 
 Traffic
 -------
 
+- The block is built with two adder lanes per slice. A slice takes one FP32 beat every two cycles
+  or one BF16 beat every four, and the block four times that.
 - A collective uses the slots of one pool (one slice) and runs at most at one slice's rate, so the
   collectives must be spread over the four pools for the block's full rate.
 - For full rate the packet buffer keeps a queue per slice and sends slice i's contributions on link
@@ -168,7 +171,8 @@ Traffic
 - Each chunk receives exactly P contributions, one per member participant, with the handle of its
   grant.
 - Handles granted before a core reset are void and must be discarded, together with every
-  contribution that carries one.
+  contribution that carries one. The epoch counters restart after the reset, so the engine cannot
+  tell such a contribution from one of a reissued handle.
 
 Configuration changes
 ---------------------
@@ -198,7 +202,7 @@ Residual aliasing
 
 A contribution that arrives after its chunk has ended is dropped as long as its {slot, epoch} has
 not been issued again. Each pool's epoch counter repeats after 63 grants, which take at least 126
-cycles (119 ns). A straggler that is held longer than that, and then meets its slot reissued with the
-same epoch to the same tenant, is added to the new chunk, and the engine cannot tell it apart. The
-packet buffer must therefore never send a contribution after its chunk has completed or been
-aborted, and must never hold one across a core reset.
+cycles (119 ns). A straggler held while its pool makes 62 further grants can meet its slot reissued
+with the same epoch by the next one, and when the new chunk has the same tenant it is added to that
+chunk. The engine cannot tell it apart. The packet buffer must therefore never send a contribution
+after its chunk has completed or been aborted, and must never hold one across a core reset.

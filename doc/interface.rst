@@ -16,8 +16,8 @@ field written [h:l] of a bus is counted from the bus's bit 0.
 Top ports
 =========
 
-The top has one parameter, ``LANES`` (FP32 adder lanes per slice, 2 or 4, default 4), which it passes
-to every slice. Every port is driven from or captured by a flop next to its pin.
+The top has one parameter, ``LANES`` (FP32 adder lanes per slice, 2 or 4), which it passes to every
+slice. The block is built with ``LANES`` = 2. Every port is driven from or captured by a flop next to its pin.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,9 @@ of the beat at bits ``[32*j +: 32]``) or elements 8k to 8k + 7 (BF16, element j 
 
 ``contrib_ready[i]`` comes from a flop and does not depend on ``contrib_valid[i]``. It may fall in any
 cycle, and a beat that has transferred is never refused. A contribution may be sent on any link,
-and the header's slice field selects the slice.
+and the header's slice field selects the slice. The engine frames contributions by the header's
+beat field, and a beat whose number is not the one expected next on its link is accepted and
+discarded.
 
 Result links
 ------------
@@ -281,9 +283,10 @@ read and is 0 for writes and for accesses that end with an error. An address who
 are not 0 is not in the register map.
 
 An access to a core register crosses to the core clock and back, so it ends after several wait
-states. Their number depends on the phase between the clocks and, for the table and bitmap, on the
-lookup turn, and the requester must accept any number. The ``STATUS`` register is held in the APB
-domain and answers without a crossing.
+states (5 in simulation, see the specification, Configuration path). Their number depends on the
+phase between the clocks, on the lookup turn for the table and bitmap, and on the issue of the
+abort for ``ABORT``, and the requester must accept any number. The ``STATUS`` register is held in the
+APB domain and answers without a crossing, with 2 wait states.
 
 An access ends with ``apb_pslverr`` = 1, no effect and read data 0 when its address is not in the
 register map, or when it is an access to a core register while the core is not ready. The APB side
@@ -378,7 +381,7 @@ over collectives 0 to 255, t over tenants 0 to 31 and p over pools 0 to 3.
      - [0] core ready
 
 The counters (rc) count up to 0xFFFF and stay there. Any write to a counter clears it, whatever
-the data.
+the data. Events in the cycle of the clear are kept and counted after it.
 
 Collective configuration
 ------------------------
@@ -654,7 +657,7 @@ there are two register stages in each direction between a slice and the logic of
      - in
      - 1
      - south
-     - flow control, four-transfer rule
+     - flow control, four-transfer rule with five places
    * - ``event_valid``
      - out
      - 1
@@ -694,7 +697,9 @@ receiver takes every transfer whose valid is 1 at its input flop. Its ready come
 1 only while its buffer has room for at least four more transfers beyond those it has already
 accepted. The sender sends only in cycles in which its registered copy of ready is 1. The loop
 through the two register stages each way is four cycles, so the four places cover every transfer
-in flight.
+in flight. Two receivers keep one place more. The slice's ``in_ready`` is 1 only while the input
+FIFO's next occupancy is at most 7 of its 12 beats, and the top's ``free_ready`` is 1 only while the
+pool can take five more returns. A sender that follows the rule is unaffected.
 
 The top sends a contribution's four beats to a slice in consecutive cycles unless its copy of
 ``in_ready`` falls. A slice sends the four beats of a result in consecutive cycles unless its copy of
@@ -735,15 +740,52 @@ counts every event.
 Rates
 -----
 
-A slice adds ``LANES`` elements per cycle. At four lanes it accepts one FP32 beat per cycle or one
-BF16 beat every two cycles, so the block takes four FP32 beats or two BF16 beats per cycle when the
-four slices are busy. A collective belongs to one pool and runs at most at one slice's rate.
+A slice adds ``LANES`` elements per cycle, so it accepts one FP32 beat every 4 / ``LANES`` cycles
+and one BF16 beat every 8 / ``LANES`` cycles. The block takes four times a slice's rate when the four
+slices are busy. A collective belongs to one pool and runs at most at one slice's rate. The table
+gives the rates in beats per cycle, with the figures measured in simulation over a fixed window,
+which can come out slightly above the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - format
+     - slice limit
+     - slice measured
+     - block limit
+   * - 2
+     - FP32
+     - 0.5
+     - 0.5017
+     - 2
+   * - 2
+     - BF16
+     - 0.25
+     - 0.2512
+     - 1
+   * - 4
+     - FP32
+     - 1
+     - 1.0000
+     - 4
+   * - 4
+     - BF16
+     - 0.5
+     - 0.5017
+     - 2
+
+Through the whole block at four lanes, with slice i's contributions on link i, the workload
+measures 3.985 FP32 beats per cycle, 2.06 BF16 beats per cycle and 3.98 FP32 beats per cycle when
+every chunk has P = 1. With uniform destinations over the links, head-of-line blocking in the
+crossbar holds the block to 2.15 to 2.29 beats per cycle.
 
 
 Contention and ordering
 =======================
 
-The table gives the outcome wherever requests can meet on one address or resource.
+The table gives the outcome wherever requests can meet on one address or resource. Cycle figures
+of the scheduler and the slice pipeline are those of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +794,8 @@ The table gives the outcome wherever requests can meet on one address or resourc
    * - case
      - outcome
    * - two contributions to one slot
-     - They start in the slice one after the other, at least four cycles apart. The second reads the
+     - They start in the slice one after the other. Any two starts in a slice are at least 4s cycles
+       apart, where s is the first contribution's number of passes per beat. The second reads the
        metadata word written by the first, and reads each bank after the first's write-back to it or
        takes that write-back's value through the bypass. Both are counted in the arrivals and the sum
        is formed in start order. Contributions to one slice from different links start in the order
@@ -764,55 +807,67 @@ The table gives the outcome wherever requests can meet on one address or resourc
        reads meets one. Once started, its beats read without a stall.
    * - the scrubber against a first contribution
      - The scrubber writes a bank only in a cycle in which the bank is neither read nor written. A
-       first contribution clears its slot's dirty bit when it starts, before its first write, and the
-       scrubber writes the slot no more. Any scrub write to the slot therefore lands before the first
-       contribution's write-backs, and the chunk starts from the first contribution's data.
-   * - an open queued against a contribution
-     - A contribution whose slot has a command queued or in progress does not start until the command
-       has written the metadata, so it is judged against the new open. Contributions to other slots
-       are not held back. An open is always queued before the first contribution that carries its
-       handle can reach the slice.
+       first contribution clears its slot's dirty bit two cycles after its metadata read, before its
+       first write-back, and the scrubber writes the slot no more. Any scrub write to the slot
+       therefore lands before the first contribution's write-backs, and the chunk starts from the
+       first contribution's data.
+   * - a pending dirty mark against a reissued slot
+     - A completed or aborted slot is marked dirty some cycles after its return. When the slot is
+       granted again and its next first contribution comes before the mark, that contribution
+       cancels the mark, and the new chunk's data is kept.
+   * - a command against a contribution to the same slot
+     - A contribution does not start while a command for its slot is in the slice's command input
+       flop, in its queue or being served, so it is judged against the slot as the command leaves
+       it. A command is not served while a contribution to its slot is between its metadata read
+       and write. Contributions to other slots are not held back, and contributions go ahead of
+       commands at the metadata port. An open is always queued before the first contribution that
+       carries its handle can reach the slice.
+   * - an abort against a contribution in flight to the same slot
+     - A contribution that started before the abort is judged on the slot as it was, and the abort
+       then reads the word that contribution wrote. A contribution that starts after the abort
+       finds the slot closed and is dropped with event 1. If the earlier contribution completed the
+       chunk, its result is sent and the slot returned, and the abort finds the slot closed and
+       raises event 4. The slot is returned exactly once.
+   * - an abort against a free slot or a slot being opened
+     - Commands to a slice take effect in order. An abort that reaches the slice before the slot's
+       open raises event 4 and the open then proceeds. An abort after the open closes the slot. An
+       abort raised in cycle a holds its slice out of arbitration in cycles a + 1 to a + 4.
    * - four requests for one tenant or one slice in a cycle
      - At most one is granted, the first in the cycle's rotating lane order that meets every
        condition. The others are answered busy, or disabled when their collective is not enabled.
+       The granted tenant and slice are refused as busy in the next cycle.
    * - a grant and a slot return for one pool, or a return and a refill, in one cycle
-     - All take effect. The returned slot is in the pool's count from the next cycle.
+     - All take effect. A return that reaches the scheduler in cycle x can be granted by the
+       decision in cycle x + 1.
    * - a grant and a quota release for one tenant in one cycle
-     - Both take effect and the open count is unchanged.
+     - Both take effect. The release counts from the decision in cycle x + 2 for a return that
+       reaches the scheduler in cycle x.
    * - a lookup charge and a grant charge for one tenant in one cycle
-     - Both are charged. Several returns of one tenant from different slices in one cycle each
-       release one quota.
+     - Both are charged. A lookup charge in cycle x counts from the decision in x + 2. Several
+       returns of one tenant from different slices in one cycle each release one quota.
    * - a lookup charge in a cycle with a refill
      - Both take effect. The refill is applied first, and the charge is then taken from the
        refilled deficit, so the deficit after that cycle is the smaller of deficit plus quantum and
-       quantum, less the charge, saturated at -2048.
+       quantum, less the charge, saturated at -2048. A refill counts from the second decision after
+       the one that caused it.
    * - an APB write to a collective in traffic
-     - The SRAM word and the shadow change in one cycle. Requests decided before that cycle use the
-       old enable, pool and format, and later ones the new. Contributions looked up before it use the
-       old tenant, P and format, and later ones the new. An open chunk keeps the tenant of its open
-       and the P and format of its first contribution, so changing enable, pool or P lets it finish.
-       If the tenant changes, the chunk's later contributions are dropped with event 3 and the slot
-       must be aborted.
+     - The SRAM word and the shadow change in one cycle w. Requests registered at the end of cycle w
+       or later use the new enable, pool and format, and earlier ones the old. Contributions looked
+       up before the write use the old tenant, P and format, and later ones the new. An open chunk
+       keeps the tenant of its open and the P of its first contribution, so changing enable, pool
+       or P lets it finish. If the tenant changes, the chunk's later contributions are dropped with
+       event 3 and the slot must be aborted. A format change is a software error (see Limits).
    * - an APB access to the table or bitmap against lookups
      - The access takes one cycle of the SRAM port, and the link whose turn it was waits for its
        next turn, four cycles later.
    * - an APB write to ``QUOTA`` or ``QUANTUM`` in traffic
-     - The new quota applies from the next eligibility update. Lowering a quota below the open count
-       closes no slot and refuses new requests as busy until enough slots return. A new quantum
-       applies at the next refill.
-   * - an abort against a contribution in flight to the same slot
-     - The slice orders them at the metadata port. A contribution that started before the abort is
-       judged on the slot as it was, and the abort then reads the word that contribution wrote. A
-       contribution that starts after the abort finds the slot closed and is dropped with event 1.
-       If the earlier contribution completed the chunk, its result is sent and the slot returned, and
-       the abort finds the slot closed and raises event 4. The slot is returned exactly once.
-   * - an abort against a free slot or a slot being opened
-     - Commands to a slice take effect in order. An abort that reaches the slice before the slot's
-       open raises event 4 and the open then proceeds. An abort after the open closes the slot.
+     - A quota written in cycle w counts from the decision in w + 2. Lowering a quota below the open
+       count closes no slot and refuses new requests as busy until enough slots return. A new
+       quantum applies at the next refill.
    * - two APB aborts
      - The second access waits until the first abort has been issued.
    * - an event and a counter clear in one cycle
-     - The order is free. The event is either counted after the clear or lost with it.
+     - The clear keeps the events of that cycle, and the counter afterwards holds their number.
    * - results of several slices for the result links
      - Each link takes whole results, round robin over the slices with a result waiting. The order of
        results from different slices is free.
@@ -860,12 +915,13 @@ A core reset loses all core state: the collective table, bitmap, quotas, quanta,
 counts, counters, free lists and epoch counters, every open slot, and everything in flight. After
 the release the slices write every metadata word closed with epoch 0 and the top writes zero to every
 word of the collective table and bitmap, all in 256 cycles. ``core_ready`` rises when every sweep has
-ended. The free lists start from the never-used counters and the epoch counters restart, so the
-handles granted after the reset repeat those granted before it.
+ended. The free lists start from the never-used counters and the epoch counters restart at 1, so
+the handles granted after the reset repeat those granted before it.
 
-Handles granted before a core reset are void, and ingress must discard them. A contribution that
-still carries one finds its slot closed, or opened for another chunk, and is dropped and counted,
-unless it meets a reissued handle with the same tenant (see the integration notes).
+Handles granted before a core reset are void, and ingress must discard them (see Limits). A
+contribution that still carries one is dropped and counted only when its {slot, epoch, tenant}
+differs from that of every open chunk. One that meets its handle reissued to the same tenant is
+added to the new chunk.
 
 The APB side is not reset. An APB access in flight when the core reset is asserted either completes
 before the reset takes effect or ends with ``apb_pslverr``. Its effect on core state is lost either way.
@@ -917,12 +973,35 @@ cycle in which its ready is 1 is taken, and an APB access that starts in the fir
 its first grant (see Tenant configuration).
 
 
+Limits
+======
+
+The engine tells the chunks of a slot apart only by epoch and tenant. It cannot detect the three
+cases below, and the rules that keep them out belong to ingress and software.
+
+A contribution held back while its pool makes 62 further grants can meet its {slot, epoch}
+reissued by the next grant. If the new chunk has the same tenant, the contribution is accepted into
+it. A contribution must therefore never be sent after its chunk has completed or been aborted.
+
+A core reset restarts every epoch counter at 1, so the first grants after the reset repeat handles
+granted before it. A contribution with a pre-reset handle that meets the same handle reissued to
+the same tenant is accepted. Ingress must discard every handle granted before a core reset, with
+every contribution that carries one.
+
+The slice adds and spaces each contribution in the format of its tag, and keeps the tenant of the
+open. A change of a collective's format or tenant while it has open chunks therefore mixes formats
+in one sum or drops the later contributions. Software must not make either change under open
+chunks.
+
+
 Rules for the sender
 ====================
 
 The engine relies on the following rules, which ingress and the configuring software must keep.
 
 - Handles granted before a core reset are void and must be discarded by ingress.
+- A contribution is never sent after its chunk has completed or been aborted. After an abort,
+  ingress discards the remaining contributions of the aborted chunk.
 - For full rate, slice i's contributions go on link i whenever possible. The crossbar carries the
   rest with head-of-line blocking on each link.
 - Collectives must be spread over the four pools, because one collective runs at one slice's rate.
@@ -931,4 +1010,3 @@ The engine relies on the following rules, which ingress and the configuring soft
 - The tenant and format of a collective must not change while it has open chunks.
 - Each chunk receives exactly P contributions, one per member participant, four beats each, with one
   handle. A contribution beyond P finds the slot closed or reopened and is dropped.
-- After an abort, ingress discards the remaining contributions of the aborted chunk.

@@ -12,7 +12,7 @@ The block is built in ASAP7 for a 943 ps clock (1.06 GHz) at the SS corner. It h
 top, ``cre_top``, holds the request path and arbiter, the slot allocator, the collective lookup,
 a 4x4 crossbar, the result merge and the configuration registers. The partition ``cre_slice`` holds
 four slot banks, the slot metadata and ``LANES`` FP32 adder lanes, and is hardened once and placed
-four times (``u_slice0`` to ``u_slice3``).
+four times (``u_slice0`` to ``u_slice3``). The block is built with ``LANES`` = 2.
 
 The ports, registers, formats and the outcome of every collision that software or a testbench
 can see are given in the interface specification. This document gives the operation, the pipeline,
@@ -48,6 +48,24 @@ decision. The fourth stage is the grant port flops, which hold the status and th
 from the pool's prefetch buffer and epoch counter. The answer to a request leaves the grant port
 exactly three cycles after the request was registered.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - request path
+   * - R
+     - request at the port, registered at the end of the cycle
+   * - R + 1
+     - shadow lookup, registered
+   * - R + 2
+     - arbitration from registered eligibility bits, decision registered
+   * - R + 3
+     - slot taken from the prefetch buffer, epoch counter advanced, open count raised, deficit
+       charged or refilled, grant port flops and command flops loaded
+   * - R + 4
+     - answer at the grant port, open command on its way to the slice
+
 The arbiter is a single-cycle loop over registered eligibility bits. A 2-bit pointer gives the lane
 order of each cycle (pointer, pointer + 1, and so on) and advances by one every cycle. Lane i is
 granted when its collective is enabled, its tenant and its pool's slice are eligible, and no lane
@@ -56,17 +74,47 @@ ahead of it in this cycle's order was granted the same slice or the same tenant.
 A tenant is eligible when its open slot count is below its quota, its deficit is positive, and it
 was not granted in the previous cycle. A slice is eligible when its pool's prefetch buffer holds a
 slot and the slice was not sent a command (open or abort) in the previous cycle. The arithmetic that
-a grant causes is done in the cycle after the decision: the tenant's open count rises by one, its
-deficit falls by 4 (FP32) or 8 (BF16), a slot leaves the prefetch buffer, the pool's epoch counter
-advances, and the open command {slot, epoch, tenant} goes to the slice. The eligibility bits are
-computed from the updated counts and registered, and the rule that a tenant or slice granted in one
-cycle is not granted in the next covers the cycle in which they are not yet updated. No counter
-update therefore sits in the arbitration loop, and no decision can miss an earlier grant.
+a grant causes is done in the cycle after the decision, and the eligibility bits are computed from
+the updated counts and registered. The rule that a tenant or slice granted in one cycle is not
+granted in the next covers the cycle in which they are not yet updated. No counter update therefore
+sits in the arbitration loop, and no decision can miss an earlier grant.
+
+The same rule limits the grant rate. Four grants in one cycle are possible only in alternate
+cycles, and the sustained rate is about two grants per cycle (1.74 measured in bursts of four
+requests per cycle with completions). A chunk needs one grant, and the block completes at most one
+chunk per cycle (P = 1, FP32, four lanes), so two grants per cycle are enough.
 
 A refused request gets one of three reasons, taken in this order of precedence: disabled (the
 collective is not enabled), busy (the tenant is at its quota, the pool has no free slot, the slice
 or tenant was granted in the previous cycle, or a lane ahead took the same slice or tenant), and
 deficit (the request would have been granted but for a deficit that is not positive).
+
+Other inputs reach the decisions after the delays below, measured on the RTL. A decision in cycle
+R + 2 decides the requests registered at the end of cycle R.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - input in cycle x
+     - first decision that sees it
+   * - slot return from a slice
+     - x + 1 (the slot can be granted)
+   * - quota release of that return
+     - x + 2
+   * - lookup charge
+     - x + 2
+   * - write of ``QUOTA``
+     - x + 2
+   * - refill decided in cycle x
+     - x + 2
+   * - write of ``COLL`` (shadow)
+     - requests registered at the end of cycle x or later
+
+An abort raised by the configuration path in cycle a holds its slice out of arbitration in cycles
+a + 1 to a + 4. The scheduler accepts the abort in cycle a + 3 and the abort command leaves it in
+cycle a + 4, so an open decided just before still reaches the slice at least two cycles ahead of the
+abort.
 
 Deficit round robin
 -------------------
@@ -77,93 +125,156 @@ charged to the table's tenant at its lookup, which is every member contribution 
 the collective's lowest-numbered member. The deficit saturates at -2048.
 
 In a cycle with no grant in which at least one request was refused for deficit alone, every
-tenant's deficit becomes the smaller of its deficit plus its quantum and its quantum. An idle tenant
-therefore holds at most one quantum of credit, and no combination of requests can keep the refill
-from happening while some tenant is held back by its deficit. After reset every deficit, quota and
-quantum is zero, so software must program quotas and quanta before traffic, and each tenant is
-refused once for deficit before its first grant.
+tenant's deficit becomes the smaller of its deficit plus its quantum and its quantum. A charge in the
+same cycle is taken from the refilled value. An idle tenant therefore holds at most one quantum of
+credit, and no combination of requests can keep the refill from happening while some tenant is held
+back by its deficit. After reset every deficit, quota and quantum is zero, so software must program
+quotas and quanta before traffic, and each tenant is refused once for deficit before its first grant.
+
+The shares follow the quanta only loosely. A tenant is refused as busy in the cycle after its
+grant, and when that cycle has no grant and some other request is refused for deficit, it triggers
+a refill. Refills are therefore more frequent than the exhaustion of every deficit would make them.
+With a quota-0 tenant retried every cycle, two tenants of quanta 12 and 36 received 1143 and 1497
+grants, a ratio of 1.31 to 1 for quanta of 1 to 3. No tenant starves.
 
 A slot's quota is released, to the tenant recorded at its open, when the slice returns the slot.
 
 Slot allocator
 --------------
 
-Each pool has a prefetch buffer of eight slot numbers and a push buffer of four, both in flops, a
+Each pool has a prefetch buffer of eight slot numbers and a push buffer of eight, both in flops, a
 never-used counter (0 to 256), an epoch counter, and a FIFO list of words in the 256x32 free-list
-SRAM. Pool p owns words 64p to 64p + 63, and each word holds four 8-bit slot numbers.
+SRAM. Pool p owns words 64p to 64p + 63, and each word holds four 8-bit slot numbers. The epoch
+counter starts at 1 and skips 0.
 
-A returned slot goes straight into the prefetch buffer when that has room and the pool's SRAM list
-and push buffer are empty. Otherwise it goes into the push buffer. A full push buffer is written to
-the SRAM as one word, or moved into the prefetch buffer when that has four free places and the SRAM
-list is empty. The prefetch buffer reads a word from the SRAM whenever it has at least four free
-places. Slots not used since reset come from the never-used counter, one per cycle, when the SRAM
-list and the push buffer are empty, so the SRAM needs no clearing.
+A returned slot goes into the prefetch buffer whenever that has room, and otherwise into the push
+buffer. The push buffer is written to the SRAM list one word at a time. When the list is empty and
+the prefetch buffer has room, the push buffer moves into the prefetch buffer instead, up to four
+slots per cycle and also when it holds fewer than four. The prefetch buffer reads a word from the
+list when it has five free places, four for the word and one for a return in the same cycle. Slots
+not used since reset come from the never-used counter, one per cycle, when the list and the push
+buffer are empty, so the SRAM needs no clearing.
+
+The pool's ``free_ready`` is 1 while the push buffer has five free places. A return can still arrive
+in each of the five cycles after the cycle that sets the ready flop, across the two register stages
+in each direction, so five places are kept rather than the four of the slice's other ports.
 
 The SRAM has one port. Its cycles go round robin over the four pools that ask for one, and within a
-pool a push-buffer write goes ahead of a prefetch read. A return and a refill in the same cycle both
-take effect.
+pool a push-buffer write goes ahead of a prefetch read. The requests are formed from registered
+state only. A return and a refill in the same cycle both take effect.
 
 Contribution path
 -----------------
 
-Each contribution link has port flops and a beat FIFO. Beat 0 of each contribution is looked up in
-the collective table (tenant, P, format) and the participant bitmap (membership of the
-participant). Both are 256x64 single-port SRAMs, read once per contribution, and the links take the
-read port in fixed turn (link n in cycles where the cycle count modulo 4 is n), so one read per
-cycle serves full rate. An APB access to either SRAM takes one cycle of the port from the lookup
-turn. A contribution from a participant that is not a member is accepted and discarded and counted
-as non-member.
+Each contribution link has port flops, a beat FIFO of eight beats and a queue of four contributions
+that holds each contribution's header and lookup result. The link frames contributions by the
+header's beat field. A beat whose number is not the one expected is accepted and discarded, which
+after a core reset removes the tail of a contribution that the reset cut.
+
+Beat 0 of each contribution is looked up in the collective table (tenant, P, format) and the
+participant bitmap (membership of the participant). Both are 256x64 single-port SRAMs, read once
+per contribution, and the links take the read port in fixed turn (link n in cycles where the cycle
+count modulo 4 is n), so one read per cycle serves full rate. An APB access to either SRAM takes
+one cycle of the port from the lookup turn. A contribution from a participant that is not a member
+is accepted and discarded and counted as non-member.
 
 The lookup does not check the enable bit or the pool, so a collective that is disabled or moved to
 another pool lets its open chunks finish. The slice number is taken from the header. The tag sent
 with each beat holds the slot and epoch from the header and the tenant and format from the table.
-P, also from the table, goes in beat 0 and the collective in beat 1 (see the interface specification, Crossbar tag).
+P, also from the table, goes in beat 0 and the collective in beat 1 (see the interface
+specification, Crossbar tag).
 
 The crossbar forwards 160-bit words ({data, tag}). Each slice input takes one whole contribution at
 a time, round robin over the links whose head contribution is for it, with head-of-line blocking on
 each link. The top registers both sides of every slice port, so every crossing of a partition
 boundary runs from flop to flop.
 
-The merge gives each result link whole results of four beats from any slice, round robin over the
+A beat 0 that transfers at the contribution port at the end of cycle 0 is in the link FIFO at the
+end of cycle 1. Its lookup read waits 0 to 3 cycles for the link's turn, the crossbar sends it in
+one of cycles 4 to 7, and ``in_valid`` is 1 at the slice pin from the end of cycle 5 to 8.
+
+Result path
+-----------
+
+The top captures each slice's result beats in a merge buffer of eight beats (two results). The
+merge gives each result link whole results of four beats from any slice, round robin over the
 slices with a result waiting. A slice's result goes to one link at a time, and results of different
-chunks may leave in any order.
+chunks may leave in any order. Result beat 0 is on the result port three cycles after beat 3 of the
+same result is at the slice pins.
 
 Slice pipeline
 --------------
 
-**Input and start.** Contributions wait in a 12-beat input FIFO (three whole contributions). The
-head contribution, once all four beats are present, starts in cycle t only when all of the
-following hold:
+**Input and start.** Contributions wait in a 12-beat input FIFO (three whole contributions). Let s
+be the number of adder passes per beat, 1 for FP32 and 2 for BF16 at four lanes, and 2 and 4 at two
+lanes. The head contribution, once all four beats are present, starts in cycle t only when all of
+the following hold:
 
+- At least 4s cycles have passed since the previous start, with s of the previous contribution, so
+  every beat of that contribution has entered the adders (start spacing rule).
 - None of its bank reads meets a write-back scheduled in the same bank and cycle. Beat k reads bank
-  k in cycle t + k*s, where s is the number of adder passes per beat (1 for FP32 and 2 for BF16 at
-  four lanes, twice that at two lanes).
-- No command for its slot is queued or in progress.
+  k in cycle t + k*s.
+- No command for its slot is in the command input flop, in the queue or being served.
 - The metadata port is free in cycle t for the read and in cycle t + 2 for the write.
-- The result FIFO has room for four more beats beyond those held and promised. Every start
-  promises four places, and the decision in cycle t + 1 gives them back unless the contribution
+- The result FIFO has room for four more beats beyond those held and reserved. Every start
+  reserves four places, and the decision in cycle t + 1 releases them unless the contribution
   completes.
 - The slot-return FIFO has room for every return that may come from the contributions and aborts
   in flight.
 
-A contribution that starts then reads its banks without a stall.
+The rule is evaluated in cycle t - 1 from registers, and the decision is registered. A contribution
+that starts then reads its banks without a stall. The steps of one contribution follow, with t_k =
+t + k*s the read of beat k and p the pass (0 to s - 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cycle
+     - step
+   * - t - 1
+     - start rule evaluated, decision registered
+   * - t
+     - metadata read, beat 0 reads bank 0
+   * - t + 1
+     - accept, first and complete decided, operand register of beat 0 loaded
+   * - t + 2
+     - metadata written (not for a drop), event, free-return entry and result header pushed, dirty
+       bit of a first contribution cleared
+   * - t + 3
+     - ``event_valid`` at the slice pin
+   * - t + 4
+     - ``free_valid`` at the slice pin
+   * - t_k + 2 + p to t_k + 4 + p
+     - adder stages of pass p of beat k
+   * - t_k + 4 + s
+     - write-back of beat k, or its push into the result FIFO
+   * - t + 4s
+     - earliest next start
+   * - t + 4s + 4
+     - dirty mark of a completed slot
 
 **Metadata.** Each slot has a 32-bit metadata word with the fields open, tenant, epoch, arrivals,
-P and format. Beat 0 reads it in cycle t, the decision is made in cycle t + 1 and the word is
-written in cycle t + 2. Contributions to one slot start at least four cycles apart, so the next one
-reads the written value without a bypass. A contribution is accepted when the slot is open with the
-tenant and epoch of the tag. An accepted contribution that finds no arrivals is the first: it takes
-P and the format from its tag and writes them. It completes the chunk when arrivals + 1 equals P. A
-dropped contribution reads its banks but never writes them, and raises one event with its reason
-(closed, epoch mismatch, tenant mismatch).
+P and format. The start spacing rule keeps any two starts at least four cycles apart, so a
+contribution reads the word that the one before it wrote in cycle t + 2, without a bypass. A
+contribution is accepted when the slot is open with the tenant and epoch of the tag. An accepted
+contribution that finds no arrivals is the first: it takes P and the format from its tag and writes
+them. It completes the chunk when arrivals + 1 equals P. A close, by completion or abort, clears
+only the open bit. A dropped contribution reads its banks but writes neither the banks nor the
+metadata, and raises one event with its reason (closed, epoch mismatch, tenant mismatch).
+
+Every contribution is spaced and added in the format of its own tag, and the result header takes
+the format of the completing contribution's tag. The stored format is not read back. A format
+change under open chunks would mix the two, and the rule that the format does not change then is
+the software's.
 
 **Read-modify-write.** For each beat the bank is read in cycle t_k, and the operand register is
 loaded in t_k + 1 with the bank word, or with the value of a write-back to the same slot and bank
 still in flight, or with -0 for a first contribution. Three stages of FP32 addition in ``LANES``
-lanes follow, and the sum is written back in t_k + 4 + passes, which is t_k + 5 for FP32 at four
-lanes. In a stream of FP32 beats the read and the write-back are therefore always in different
-banks. BF16 elements are widened to FP32 and added in two passes at four lanes, with the write-back
-in t_k + 6.
+lanes follow for each pass, and the sum is written back in t_k + 4 + s. For FP32 this is t_k + 5 at
+four lanes and t_k + 6 at two. BF16 elements are widened to FP32 and added in 2 passes at four lanes
+and 4 at two, with the write-back in t_k + 6 and t_k + 8. In a stream of FP32 beats at four lanes the
+read and the write-back are always in different banks.
 
 **Completion.** The contribution that completes the chunk sends its four sums to the result FIFO
 instead of the banks, writes the metadata word closed, and returns {slot, tenant} to the top on the
@@ -172,32 +283,45 @@ free channel. The result header comes from that contribution's tag.
 **Scrubber.** A 256-bit dirty vector marks slots whose banks may hold stale sums, and is all ones
 after reset. In any cycle in which a bank is neither read nor written, the scrubber writes zero to
 that bank's word of the lowest-numbered dirty slot. A slot's bit clears when all four of its banks
-are zero. A first contribution clears its slot's bit when it starts, before its first write, and the
-scrubber never writes a slot after its bit has cleared. A completed slot is marked dirty only after
-its last write-back can have happened, 4 x passes + 4 cycles after its beat 0 read, which is 8 cycles
-for FP32 and 12 for BF16 at four lanes. A first contribution also cancels a mark still pending for
-its slot.
+are zero. A first contribution clears its slot's bit in cycle t + 2, before its first write-back,
+and the scrubber never writes a slot after its bit has cleared.
 
-**Commands.** Open and abort commands wait in a four-entry queue and are served in order. An open
-writes the word {open, tenant, epoch, no arrivals}. An abort reads the word and, when the slot is
-open with any tenant and epoch, writes it closed two cycles later and returns the slot with the
-tenant recorded at its open. An abort of a closed slot changes nothing and raises event 4. A command
-takes the metadata port only in a cycle in which no contribution is being decided and none starts,
-and no contribution starts while a command for its slot is queued or in progress. An abort
-therefore never reads a word between a contribution's read and write, and a slot is returned
-exactly once when an abort meets a completing contribution. An aborted slot is marked dirty
-4 x passes + 4 cycles after the abort's write, counted for BF16 (12 cycles at four lanes), by which
-time every contribution accepted before the abort has written back.
+A completed slot is marked dirty in cycle t + 4s + 4, after its last write-back can have happened.
+That is 8 cycles after the beat 0 read for FP32 and 12 for BF16 at four lanes, and 12 and 20 at two
+lanes. An aborted slot is marked dirty 4 x (BF16 passes) + 4 cycles after the abort's metadata
+write, 12 cycles at four lanes and 20 at two, by which time every contribution accepted before the
+abort has written back.
 
-**Reuse.** The dirty marking of a completed or aborted slot must come before the first
-contribution of the slot's next chunk starts. The shortest path from a slot's return to that start
-passes the free channel's two registers, the allocator, the eligibility register, the arbiter, the
-grant port, ingress, the contribution port, the lookup, the crossbar, the slice port registers and
-the input FIFO, which is well over the 12 cycles of the marking. For the same reason an open command
-always reaches the slice's queue before the first contribution that carries its handle.
+A slot can be returned, granted again and receive its next first contribution before a mark that
+is still pending for it. The first contribution therefore cancels a pending mark for its slot, so the
+mark cannot zero the new chunk's data.
+
+**Commands.** Commands pass an input flop and wait in a four-entry queue, and are served in order.
+An open decided in cycle d writes the word {open, tenant, epoch, no arrivals} in d + 1. An abort
+decided in d reads the word in d + 1, decides in d + 2 and writes in d + 3. When the slot is open,
+with any tenant and epoch, the abort writes it closed and pushes the return, with the tenant
+recorded at the open, at its write. An abort of a closed slot changes nothing and raises event 4.
+An abort is decided only when the slot-return FIFO has room.
+
+Contributions go ahead of commands at the metadata port. A command is decided only in a cycle in
+which no contribution starts and none is being decided. A contribution does not start while a
+command for its slot is in the input flop, in the queue or being served. A command decided in cycle
+t would read the word in t + 1, between the contribution's read and write, but such a command was
+already in the flop or the queue in cycle t - 1 and held the start. The two rules together keep
+commands and contributions to one slot apart in both directions.
+No command reads a word between a contribution's read and write, no contribution reads a word that
+a command is about to change, and a slot is returned exactly once when an abort meets a completing
+contribution.
+
+**Reuse.** An open command always reaches the slice's queue before the first contribution that
+carries its handle, because the handle passes the grant port, ingress, the contribution port, the
+lookup, the crossbar and the slice port registers, which is longer than the command's two register
+stages.
 
 **Reset sweep.** After the core reset the slice writes all 256 metadata words closed with epoch 0,
-one per cycle, and ``in_ready`` stays low until the sweep ends.
+one per cycle, and ``in_ready`` stays low until the sweep ends. In simulation ``in_ready`` rises 259
+cycles after the release of ``rst_n``.
+
 
 Arithmetic
 ----------
@@ -234,8 +358,13 @@ domain is bounded by a maximum delay of one core period (943 ps).
 
 A collective write goes to the SRAM table and the flop shadow in the same cycle. A bitmap word is
 written in two accesses, the low half into a staging register and then the high half, which writes
-the whole SRAM word. An abort written over APB is held until the command logic issues it, and the
-APB access ends after that.
+the whole SRAM word. One staging register serves all collectives. An abort written over APB is
+held until the scheduler issues it, and the APB access ends after that.
+
+An access to a core register takes 7 ``apb_pclk`` cycles, which is 5 wait states, in simulation.
+``STATUS`` is answered in the APB domain, and a ``STATUS`` access or an access refused because the core
+is not ready takes 4 cycles (2 wait states). An access to ``ABORT`` lasts until the abort is issued,
+and an access to the table or bitmap can wait for the lookup turn, so both may take longer.
 
 
 Resets and initialization
@@ -249,7 +378,8 @@ synchronizer, and the slice synchronizes it again, so a slice leaves reset two c
 
 After the core reset is released, the slices sweep their metadata and the top writes zero to all
 256 words of the collective table and the participant bitmap, in 256 cycles and in parallel.
-``core_ready`` rises when every sweep has ended. Until then the contribution and request ports are not
+``core_ready`` rises when the top's sweep has ended and ``in_ready`` has been seen from every slice,
+345 cycles after the release of ``rst_n`` in simulation. Until then the contribution and request ports are not
 ready and every APB access to a core register ends with an error.
 
 The minimum length of each reset with its reason, what a reset of one domain alone does, and what
@@ -369,8 +499,43 @@ M9 at a pitch of about 40 um.
 Derived sizes and margins
 =========================
 
-The figures in this section are estimates until the first synthesis and placement, and runs/
-records the measured values.
+The buffer sizes below are derived for four lanes, the faster setting, and hold at two. The areas
+are estimates until placement, and runs/ records the measured values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - level
+     - buffer
+     - size
+   * - slice
+     - input FIFO
+     - 12 beats
+   * - slice
+     - result FIFO
+     - 16 beats, with a FIFO of 4 result headers
+   * - slice
+     - slot-return FIFO
+     - 4 returns
+   * - slice
+     - command queue
+     - 4 commands, behind the command input flop
+   * - top
+     - beat FIFO of each contribution link
+     - 8 beats
+   * - top
+     - contribution queue of each link
+     - 4 contributions
+   * - top
+     - merge buffer of each slice
+     - 8 beats
+   * - top
+     - prefetch buffer of each pool
+     - 8 slots
+   * - top
+     - push buffer of each pool
+     - 8 slots
 
 Input FIFO of the slice
 -----------------------
@@ -385,52 +550,63 @@ flight when ready falls.
 
 Full rate needs the next contribution complete in the FIFO while the current one is read, because a
 contribution starts only with all four beats present. The FIFO therefore holds 4 beats being read,
-4 beats waiting and 4 beats of flight, which is 12 beats or three whole contributions.
+4 beats waiting and 4 beats of flight, which is 12 beats or three whole contributions. The slice
+keeps one place more than the rule asks: ``in_ready`` is 1 while the next occupancy is at most 7,
+which leaves room for a beat that may already be at the pin flop and four more. The workload still
+measures 1.0000 FP32 beats per cycle per slice at four lanes.
 
 Result FIFO
 -----------
 
-The start rule promises four places of the result FIFO to every contribution that starts, because
+The start rule reserves four places of the result FIFO for every contribution that starts, because
 the start comes before the metadata read that shows whether the contribution completes. The places
-of a contribution that does not complete come back at its decision in cycle t + 1. The places of one
-that completes stay held until its last beat has left the FIFO, no earlier than t + 9 for FP32. A
-slice starts at most one FP32 contribution every four cycles, so when every contribution completes
+of a contribution that does not complete are released at its decision in cycle t + 1. The places of
+one that completes stay held until its last beat has left the FIFO, no earlier than t + 9 for FP32.
+A slice starts at most one FP32 contribution every four cycles, so when every contribution completes
 (P = 1) at most two earlier results still hold places at a start. A start needs room for four beats
-beyond those held and promised, that is at most 12 in use, which the two earlier results never
+beyond those held and reserved, that is at most 12 in use, which the two earlier results never
 exceed. The FIFO holds 16 beats (four results), so full rate holds for every P, and the four places
 beyond that absorb the merge's round robin and short egress stops. The slice's ``out_ready`` follows
 the four-transfer rule at the top's merge input, so the slice FIFO needs no room of its own for the
-flight of beats.
+flight of beats. Each result has one header, so the header FIFO holds four.
 
-Command queue
--------------
+Slot-return FIFO and command queue
+----------------------------------
+
+A slot is returned by a completing contribution or by an abort of an open slot. A start and an abort
+decision each need room in the four-entry slot-return FIFO for every return that the contributions
+and the abort already in flight may push, so the FIFO never overflows while ``free_ready`` is low.
 
 The command port has no ready. The arbiter does not grant a slice in two consecutive cycles, and
 an abort is not issued to a slice in the cycle after a command, so commands arrive at most once in
 two cycles, with at most one abort outstanding per slice. A contribution holds the metadata port for
-its read in cycle t and its write in t + 2, and contributions start at least four cycles apart, so
-of any two consecutive cycles at least one is free for a command. An open needs one port cycle and
-is served within two cycles. An abort needs its read and its write two cycles apart, which delays
-the next command by at most four cycles. On this count the queue holds at most three commands,
-and the fourth entry is margin. The slice pipeline model checks that the queue never overflows.
+its read in cycle t and its write in t + 2, and starts are at least four cycles apart, so of any two
+consecutive cycles at least one is free for a command. An open needs one port cycle and is served
+within two cycles. An abort needs its read and its write two cycles apart, which delays the next
+command by at most four cycles. On this count the queue holds at most three commands, and the fourth
+entry is margin. The slice pipeline model checks that the queue never overflows.
 
-Prefetch buffer and free-list port
-----------------------------------
+Prefetch and push buffers
+-------------------------
 
-A pool is granted a slot at most every other cycle, so it consumes at most half a slot per cycle.
-The free-list SRAM port serves each pool at least once in four cycles, and one read brings four
-slots, which is twice the largest demand. A slice completes at most one FP32 contribution every four
-cycles, so it returns at most a quarter of a slot per cycle, and its push buffer is written at most
-once in sixteen cycles. With all four pools at their peak the port carries at most 0.5 reads and
-0.25 writes per cycle, 0.75 of its capacity.
+A pool is granted a slot at most every other cycle, so it consumes at most half a slot per cycle. A
+slice completes at most one FP32 contribution every four cycles, so it returns at most a quarter of a
+slot per cycle. A return goes into the prefetch buffer whenever that has room, so a slot passes the
+free-list SRAM only when it finds the prefetch buffer full, and a pool whose grants keep pace with
+its returns does not use the port at all. Sending every return through the port as well would cost
+each slot a quarter of a write and a quarter of a read, and the single port then saturates at two
+grants per cycle and starves the refill reads. With all four pools at their peak the port carries
+at most 0.5 reads and 0.25 writes per cycle, 0.75 of its capacity.
 
-The prefetch buffer asks for a word when it has four free places, that is with four slots or fewer
-left. The word arrives within five cycles (up to four to the pool's turn and one for the read), in
-which the pool can be granted at most three slots, so the buffer does not run dry while the pool's
-list holds words. Eight places are the four that the landing word fills and four held during the
-wait. When the pool's turn goes to its own push-buffer write first, the read waits up to four more
-cycles, and one grant can find the buffer empty and be refused as busy. That happens at most once
-for each push-buffer write.
+The prefetch buffer asks for a word when it has five free places, that is with three slots or fewer
+left. Eight places are the four that the landing word fills, one for a return that lands in the same
+cycle and the three slots that the pool can be granted while the read waits for its turn at the
+port. When the pool's turn goes to its own push-buffer write first, the read waits longer, and one
+grant can find the buffer empty and be refused as busy.
+
+The push buffer holds two words. One word waits for the port while returns keep arriving, and
+``free_ready`` needs five free places (see Slot allocator), so a buffer of one word could never raise
+ready. Ready is 1 while the buffer holds at most three slots.
 
 Deficit width
 -------------
@@ -447,16 +623,16 @@ Epoch width
 -----------
 
 The handle has six epoch bits, and epoch 0 is never issued, so a pool's counter repeats every 63
-grants. A contribution that arrives after its chunk ended is dropped unless the pool has granted a
-multiple of 63 slots since, the same slot came back, and the new chunk has the same tenant. With at
-most one grant per pool every other cycle, a pool's epoch comes round again no sooner than 126 cycles
-(119 ns) later. This residual aliasing is a limit of the design, and the integration notes state
-the rule that keeps stragglers out.
+grants. A contribution that arrives after its chunk ended is dropped unless its pool has made 62
+further grants, the next grant reissues the same slot with the same epoch, and the new chunk has the
+same tenant. With at most one grant per pool every other cycle, a pool's epoch comes round again no
+sooner than 126 cycles (119 ns) later. This residual aliasing is a limit of the design, and the
+interface specification (Limits) states the rule that keeps stragglers out.
 
 Slice outline
 -------------
 
-The slice is estimated at 24,000 cells. At an average cell area of about 0.13 um2 the cells take
+The slice was estimated at 24,000 cells. At an average cell area of about 0.13 um2 the cells take
 about 3,100 um2. The macros take 4 x (16.72 x 84) + 8.36 x 42 = 5,618 + 351 = 5,970 um2. At the
 starting utilization of 54 % the area is (3,100 + 5,970) / 0.54 = 16,800 um2. At 2.4 tall to 1
 wide the width is the square root of 16,800 / 2.4, which is 83.7 um, and the height is 2.4 x 83.7 =
@@ -465,14 +641,15 @@ stacked banks take 168 um of the 201 um height, and the two bank columns leave a
 84 - 2 x 16.72 = 50.6 um before halos. The outline is fixed at RTL freeze from the measured cell
 area.
 
-``LANES`` (2 to 4, planned 4) is set after the first synthesis to the value that brings the slice
-nearest 24,000 cells.
+The project synthesis (``flow/scripts/synth.tcl``) maps the slice to 25,273 cells at ``LANES`` = 2
+and 28,976 cells at ``LANES`` = 4. ``LANES`` is set to 2, the value nearest the estimate of 24,000
+cells.
 
 Top outline
 -----------
 
 The top is estimated at 18,000 cells, about 2,330 um2, with macros of 2 x (16.72 x 42) + 8.36 x 42 =
-1,756 um2. Its outline follows from the slices.
+1,756 um2. Its outline follows from the slices. The top's measured cell count is recorded in runs/.
 
 - The height is the south strip, the slice and the north strip, 52 + 201 + 23 = 276 um. The south
   strip is the 42 um height of the 256x64 macros with 5 um of halo above and below. The north strip
@@ -480,7 +657,7 @@ The top is estimated at 18,000 cells, about 2,330 um2, with macros of 2 x (16.72
 - The row of four slices with three 10 um channels is 4 x 84 + 3 x 10 = 366 um wide.
 - At 1.4 wide to 1 tall the width is 1.4 x 276 = 386 um, which leaves a 10 um channel at each end.
 
-The outline is about 386 x 276 um (106,500 um2), of which the slices take 63 %. The whole block is
+The outline is about 386 x 276 um (106,500 um2), of which the slices take 63 %. The whole block was
 estimated at 4 x 24,000 + 18,000 = 114,000 cells and 23 macros.
 
 Port budgets

@@ -35,6 +35,11 @@ load_ff = 10
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# the bench runs the slice inside the whole top, which holds the table macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]

@@ -401,23 +401,23 @@ package cre_ref_pkg;
   // engine model
 
   class cre_chunk;
-    int id;
-    int slice;
-    int slot;
-    int epoch;
-    int tenant;
-    int collective;
-    int grant_cycle;
-    int arrivals;
-    int participants;
-    logic format;
-    logic [127:0] sum [4];
-    int last_collective;
-    bit done;
-    bit delivered;
-    bit aborted;
-    int release_cycle;
-    int link_mask;
+    int id = 0;
+    int slice = 0;
+    int slot = 0;
+    int epoch = 0;
+    int tenant = 0;
+    int collective = 0;
+    int grant_cycle = 0;
+    int arrivals = 0;
+    int participants = 0;
+    logic format = 0;
+    logic [127:0] sum [4] = '{default: 128'd0};
+    int last_collective = 0;
+    bit done = 0;
+    bit delivered = 0;
+    bit aborted = 0;
+    int release_cycle = 0;
+    int link_mask = 0;
     int charges [$];
 
     function int handle();
@@ -431,11 +431,11 @@ package cre_ref_pkg;
   } charge_t;
 
   class cre_model;
-    int errors;
-    int error_limit;
-    bit trace;
-    int now;
-    string context_name;
+    int errors = 0;
+    int error_limit = 0;
+    bit trace = 0;
+    int now = 0;
+    string context_name = "";
 
     // configuration as written over APB
     bit coll_enable [COLLECTIVES];
@@ -452,8 +452,8 @@ package cre_ref_pkg;
     cre_chunk holder [SLICES][SLOTS];
     cre_chunk awaiting [int][$];
     cre_chunk released [$];
-    int chunk_count;
-    int contribution_count;
+    int chunk_count = 0;
+    int contribution_count = 0;
 
     // drop and abort counters since the last clear
     int count_nonmember;
@@ -482,22 +482,22 @@ package cre_ref_pkg;
     int history_free_low [HISTORY][SLICES];
 
     // grants of this and of the previous answer cycle
-    bit granted_tenant [TENANTS];
-    bit granted_pool [SLICES];
-    bit any_grant;
-    bit deficit_refusal;
-    int previous_answer_cycle;
+    bit granted_tenant [TENANTS] = '{default: 1'b0};
+    bit granted_pool [SLICES] = '{default: 1'b0};
+    bit any_grant = 0;
+    bit deficit_refusal = 0;
+    int previous_answer_cycle = 0;
     bit previous_tenant [TENANTS];
     bit previous_pool [SLICES];
     int abort_cycle [SLICES];
-    int supply_window;
+    int supply_window = 0;
 
     // statistics
-    int grants_by_tenant [TENANTS];
-    int refusals [4];
-    int refills;
-    int results;
-    int unexplained_busy;
+    int grants_by_tenant [TENANTS] = '{default: 0};
+    int refusals [4] = '{default: 0};
+    int refills = 0;
+    int results = 0;
+    int unexplained_busy = 0;
 
     function new();
       error_limit = 30;

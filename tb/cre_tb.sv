@@ -3,7 +3,7 @@
 module cre_tb;
   import cre_ref_pkg::*;
 
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int SWEEP_CYCLES = 256;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int APB_RESET_CYCLES = 4;
@@ -433,7 +433,7 @@ module cre_tb;
       answer_handle.delete(id);
   endtask
 
-  // asks until granted; -1 when disabled, voided by a reset or never granted
+  // asks until granted, giving -1 when disabled, voided by a reset or never granted
   task automatic grant(int lane, int tenant, int collective, output int handle, input int tries = 400);
     int status;
     logic [15:0] answer;

@@ -62,7 +62,7 @@ module cre_sched_tenant (
     // quota and quantum
     cre_clock_gate u_quota_gate (
       .clk         (clk),
-      .enable      (rst | (cfg_quota_we & (cfg_tenant_index == t))),
+      .enable      (rst | (cfg_quota_we & (cfg_tenant_index == 5'(t)))),
       .test_enable (scan_en),
       .gated_clk   (quota_clk)
     );
@@ -77,7 +77,7 @@ module cre_sched_tenant (
 
     cre_clock_gate u_quantum_gate (
       .clk         (clk),
-      .enable      (rst | (cfg_quantum_we & (cfg_tenant_index == t))),
+      .enable      (rst | (cfg_quantum_we & (cfg_tenant_index == 5'(t)))),
       .test_enable (scan_en),
       .gated_clk   (quantum_clk)
     );
@@ -113,23 +113,17 @@ module cre_sched_tenant (
     logic        charge_hit;
     logic [4:0]  charge_amount;
     logic [11:0] refilled;
+    logic [11:0] deficit_base;
+    logic [12:0] difference;
     logic [11:0] deficit_update;
 
     assign charge_hit = charged[t];
     assign charge_amount = (tenant_grant[t] ? (tenant_wide[t] ? 5'd8 : 5'd4) : 5'd0)
                          + (charge_hit ? (charge_wide ? 5'd8 : 5'd4) : 5'd0);
-    // both outcomes are formed before the refill choice, which reaches every tenant late
-    logic [12:0] charged_difference;
-    logic [12:0] refilled_difference;
-    logic [11:0] charged_update;
-    logic [11:0] refilled_update;
-
     assign refilled = deficit[11] ? deficit + {2'b00, quantum} : {2'b00, quantum};
-    assign charged_difference = {deficit[11], deficit} - {8'd0, charge_amount};
-    assign refilled_difference = {refilled[11], refilled} - {8'd0, charge_amount};
-    assign charged_update = (charged_difference[12] & ~charged_difference[11]) ? 12'h800 : charged_difference[11:0];
-    assign refilled_update = (refilled_difference[12] & ~refilled_difference[11]) ? 12'h800 : refilled_difference[11:0];
-    assign deficit_update = refill ? refilled_update : charged_update;
+    assign deficit_base = refill ? refilled : deficit;
+    assign difference = {deficit_base[11], deficit_base} - {8'd0, charge_amount};
+    assign deficit_update = (difference[12] & ~difference[11]) ? 12'h800 : difference[11:0];
 
     cre_clock_gate u_count_gate (
       .clk         (clk),
@@ -149,8 +143,7 @@ module cre_sched_tenant (
     end
 
     assign room_next[t] = open_update < quota;
-    assign credit_next[t] = refill ? (~refilled_update[11] & (refilled_update != 12'd0))
-                                   : (~charged_update[11] & (charged_update != 12'd0));
+    assign credit_next[t] = ~deficit_update[11] & (deficit_update != 12'd0);
 
     assign quota_flat[9*t +: 9] = quota;
     assign quantum_flat[10*t +: 10] = quantum;

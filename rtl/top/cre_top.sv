@@ -1,6 +1,4 @@
-module cre_top #(
-  parameter int LANES = 4
-) (
+module cre_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -406,9 +404,7 @@ module cre_top #(
   );
 
   // slices
-  cre_slice #(
-    .LANES (LANES)
-  ) u_slice0 (
+  cre_slice u_slice0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
@@ -436,9 +432,7 @@ module cre_top #(
     .out_ready   (out_ready[0])
   );
 
-  cre_slice #(
-    .LANES (LANES)
-  ) u_slice1 (
+  cre_slice u_slice1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
@@ -466,9 +460,7 @@ module cre_top #(
     .out_ready   (out_ready[1])
   );
 
-  cre_slice #(
-    .LANES (LANES)
-  ) u_slice2 (
+  cre_slice u_slice2 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
@@ -496,9 +488,7 @@ module cre_top #(
     .out_ready   (out_ready[2])
   );
 
-  cre_slice #(
-    .LANES (LANES)
-  ) u_slice3 (
+  cre_slice u_slice3 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),

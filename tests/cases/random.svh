@@ -22,7 +22,7 @@ task automatic random_configure();
   end
 endtask
 
-// one client: grant, contributions on one link or spread, now and then a stray or a stuck chunk
+// one client grants and sends on one link or spread, now and then with a stray or a stuck chunk
 task automatic random_client(int chunks);
   int collective;
   int tenant;

@@ -181,7 +181,7 @@ task automatic reset_during_transfer();
   measure_apb_write(length);
   $display("an APB write takes %0d core cycles", length);
 
-  // apb reset at every core cycle of an abort write: the abort happens at most once
+  // apb reset at every core cycle of an abort write, which may take effect at most once
   chunk = -1;
   for (int offset = 0; offset <= length + 2; offset++) begin
     if (chunk < 0) begin
@@ -219,7 +219,7 @@ task automatic reset_during_transfer();
   wait_quiet();
   check_state(32'h1e);
 
-  // core reset at every core cycle of a quota write: the write is lost or done, never half done
+  // core reset at every core cycle of a quota write, which is either lost or done
   for (int offset = 0; offset <= length + 2; offset += 2) begin
     fork
       apb_access(1'b1, ADDRESS_QUOTA + 32, 32'd7, data, slverr, completed);

@@ -27,7 +27,7 @@ task automatic hold_slots(int lane, int tenant, int collective, int count, ref i
     fail($sformatf("held %0d slots, wanted %0d", handles.size(), count));
 endtask
 
-// R1 and R6: one slot reused across the epoch wrap, scrubbed between uses
+// R1 and R6, one slot reused across the epoch wrap, scrubbed between uses
 task automatic review_epoch_wrap();
   int held [$];
   int chunk;
@@ -65,7 +65,7 @@ task automatic review_epoch_wrap();
   check_state(32'h6);
 endtask
 
-// R2: a core reset in mid-traffic, then stale handles
+// R2, a core reset in mid-traffic, then stale handles
 task automatic review_stale_handles();
   int handles [$];
   int chunk;
@@ -119,7 +119,7 @@ task automatic review_stale_handles();
   check_state(32'h78);
 endtask
 
-// R3: disable, move and change P of a collective with open chunks; abort of a stuck slot
+// R3, a collective with open chunks is disabled, moved and given another P, then a stuck slot is aborted
 task automatic review_reconfigure();
   int first;
   int second;
@@ -167,7 +167,7 @@ task automatic review_reconfigure();
   check_state(32'h10);
 endtask
 
-// R4: a quota-0 tenant retried every cycle while two tenants sit below zero
+// R4, a quota-0 tenant retried every cycle while two tenants sit below zero
 task automatic review_starvation();
   int ids [3][$];
   int status;
@@ -222,7 +222,7 @@ task automatic review_starvation();
   check_state(32'h46);
 endtask
 
-// R5: a request names another tenant's collective
+// R5, a request names another tenant's collective
 task automatic review_tenant_mismatch();
   int chunk;
 
@@ -240,7 +240,7 @@ task automatic review_tenant_mismatch();
   check_state(32'h28);
 endtask
 
-// R6 and R7: completions while the scrubber clears every slot after reset; all header fields
+// R6 and R7, completions while the scrubber clears every slot after reset, with every header field checked
 task automatic review_scrub_after_reset();
   int chunk;
   int collective;
@@ -266,7 +266,7 @@ task automatic review_scrub_after_reset();
   check_state(32'hff00);
 endtask
 
-// R8: one collective alone runs at one slice's rate
+// R8, one collective alone runs at one slice's rate
 task automatic review_one_collective();
   int chunk;
   real rate;
@@ -293,7 +293,7 @@ task automatic review_one_collective();
     fail($sformatf("one collective ran at %.3f beats per cycle", rate));
 endtask
 
-// R13: grants every cycle on four lanes with completions, through exhaustion of the never-used slots
+// R13, grants every cycle on four lanes with completions, through exhaustion of the never-used slots
 task automatic review_grant_burst();
   int granted [4];
   int start;

@@ -90,7 +90,7 @@ task automatic test_uniform();
   $display("FIGURE cycles %0d", now);
 endtask
 
-// R9: one bf16 contribution ahead of a run of fp32 ones on every link
+// R9, one bf16 contribution ahead of a run of fp32 ones on every link
 task automatic test_mixed();
   int fp32_chunks [4][$];
   int bf16_chunks [4][$];
