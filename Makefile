@@ -3,7 +3,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME PLATFORM_DIR
 
 BUILD ?= build
-LANES ?= 4
+LANES ?=
 YOSYS ?= yosys
 OPENROAD ?= openroad -threads 4 -no_init -exit
 SIGNOFF ?= signoff
@@ -113,3 +113,14 @@ $(eval $(call stage,cre_top,2_floorplan,1_synth.v,floorplan.tcl,$(slice_lef),$(s
 $(eval $(call stage,cre_top,3_place,2_floorplan.odb,place.tcl,$(slice_lef),$(slice)/views/cre_slice_SS.lib,$(call place_scripts,cre_top)))
 
 -include tb/xcheck.mk
+
+.PHONY: ci picture
+ci:
+	bash tests/ci.sh
+
+# The layout picture of the placed slice, rendered by KLayout from a DEF of the database.
+PYTHON_EXE ?= python3
+picture: $(slice)/3_place.odb
+	@mkdir -p $(slice)/picture doc/images
+	echo "read_db $<; write_def $(slice)/picture/3_place.def" | $(OPENROAD) > $(slice)/picture/def.log
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(slice)/picture/3_place.def doc/images/cre_slice_place.png 300 680 $(PLATFORM_DIR)/lef

@@ -5,8 +5,9 @@ Eucalyptus-CRE design review
 The architecture plan of the engine was reviewed against the requirements before design work
 began, by reviewers who had no part in it. Each fault below was shown with a concrete failing case.
 The first table holds the review's findings. The second holds later changes to the architecture,
-each with the case that called for it. Bench runs are named by their plusargs, and ``make model``
-runs the protocol models.
+each with the case that called for it, including the departures of the scheduler's RTL from the
+plan. The third holds the counterexamples of the protocol models. Bench runs are named by their
+plusargs, and ``make model`` runs the protocol models.
 
 Review of the plan
 ==================
@@ -57,7 +58,8 @@ Review of the plan
      - The refill happens in any cycle with no grant in which some request was refused for deficit
        alone. A deficit saturates at its quantum.
      - ``+test=review``, a quota-0 tenant retried every cycle, and the shares of several tenants
-       measured against their quanta.
+       measured against their quanta. No tenant starves, but the shares follow the quanta only
+       loosely (R27).
    * - R5
      - medium
      - A request {tenant 3, collective 9} for a collective of tenant 5 charges tenant 3's quota, but
@@ -73,7 +75,8 @@ Review of the plan
        and 3 before the completing contribution reads bank 3 in cycle 203, so result beat 3 loses the
        earlier sums.
      - A completing slot is marked dirty only after its last possible write-back, 8 cycles after its
-       beat 0 read for FP32 and 12 for BF16.
+       beat 0 read for FP32 and 12 for BF16 at four lanes, and 12 and 20 at two. A first
+       contribution cancels a mark still pending for its slot (M6).
      - Slice pipeline model with the scrubber. ``+test=review``, completions while the scrubber
        clears every slot after reset, and ``+test=models``, a slot reused at once with every gap.
    * - R7
@@ -123,15 +126,16 @@ Review of the plan
        input-queued switch at about 0.655 per output, about 2.6 beats per cycle for the block.
      - The packet buffer keeps a queue per slice and sends slice i's contributions on link i when it
        can (interface rule). The crossbar carries the rest.
-     - ``+test=workload`` measures the FP32 and BF16 rates under that rule, and ``+test=uniform``
-       records the rate of uniform destinations.
+     - ``+test=workload`` measures the FP32 and BF16 rates under that rule (3.985 FP32 beats per
+       cycle at four lanes), and ``+test=uniform`` records the rate of uniform destinations (2.15 to
+       2.29 beats per cycle).
    * - R13
      - medium
      - At four grants per cycle the prefetch refills alone take every free-list SRAM cycle, and
        completions add 0.125 to 0.25 writes per cycle, so the push buffers overflow within 32 cycles.
-     - A returned slot goes straight into its pool's prefetch buffer when that has room, and each
-       prefetch buffer holds two words. Since a slice is not granted in consecutive cycles (R11), the
-       port carries at most 0.5 reads and 0.25 writes per cycle.
+     - A returned slot goes straight into its pool's prefetch buffer whenever that has room, and
+       each prefetch buffer holds two words. Since a slice is not granted in consecutive cycles
+       (R11), the port carries at most 0.5 reads and 0.25 writes per cycle (see also R23).
      - ``+test=review``, bursts of four grants per cycle with completions, with no busy refusal while
        free slots exist beyond the refill latency.
 
@@ -171,7 +175,7 @@ Later changes
        handshake across the boundary either needs logic between the flops or drops up to four
        transfers into a full buffer.
      - ``in_ready``, ``out_ready`` and ``free_ready`` follow the four-transfer rule. The receiver takes
-       every transfer, and its ready is high only while four more fit.
+       every transfer, and its ready is high only while four more fit (five for ``free_ready``, R25).
      - ``+test=directed``, result backpressure, and the reference model's check in every run that
        no beat or return is lost.
    * - R17
@@ -199,8 +203,8 @@ Later changes
      - A command takes the metadata port only in a cycle in which no contribution is being decided
        or starting, and a contribution does not start while a command for its slot is queued or in
        progress.
-     - Slice pipeline model with ``COMMAND_GUARD``. ``+test=random``, aborts of stuck chunks in
-       traffic.
+     - Slice pipeline model with ``COMMAND_GUARD`` (M4 and M5). ``+test=random``, aborts of stuck
+       chunks in traffic.
    * - R20
      - medium
      - The plan lets deficits go negative without a bound. A tenant holding 256 open BF16 chunks of 64
@@ -225,3 +229,111 @@ Later changes
      - None in hardware. The format and the tenant of a collective must not change while it has open
        chunks (interface rule).
      - Not tested, as the rule is the software's.
+   * - R23
+     - medium
+     - The plan sends a returned slot to the prefetch buffer only while the pool's list and push
+       buffer are empty. In a burst every return then passes the single free-list port twice, as a
+       write and again as a read, the port saturates at two grants per cycle and the refill reads
+       starve.
+     - A return goes into the prefetch buffer whenever that has room, as R13 proposed, and only the
+       returns that find it full go through the list.
+     - ``+test=review``, bursts of four requests per cycle with completions, 1.74 grants per cycle
+       sustained.
+   * - R24
+     - high
+     - With ``free_ready`` keeping five places (R25), the plan's push buffer of one word (four slots)
+       can never raise ready, and the slices' returns stop.
+     - The push buffer holds eight slots. It is written to the list one word at a time, and moves
+       into the prefetch buffer, whole or in part, when the list is empty.
+     - ``+test=review``, bursts with completions. Every bench run checks that each slot comes back
+       to its pool.
+   * - R25
+     - high
+     - ``free_ready`` comes from a flop inside the scheduler. A return can still arrive in each of the
+       five cycles after the cycle that sets that flop, so under the four-transfer rule a fifth
+       return meets a full push buffer and is lost.
+     - ``free_ready`` is 1 only while the pool can take five more returns. The slice's side of the
+       rule is unchanged.
+     - Every bench run checks that no return is lost. ``+test=review``, bursts with completions.
+   * - R26
+     - low (not a fault)
+     - A slice and a tenant granted in one cycle are refused in the next (R11), so four grants in
+       one cycle happen only in alternate cycles, and the sustained rate is about two grants per
+       cycle.
+     - None. A chunk needs one grant, and the block completes at most one chunk per cycle (P = 1,
+       FP32, four lanes), so two grants per cycle are enough.
+     - ``+test=review``, bursts of four requests per cycle, 1.74 grants per cycle measured.
+   * - R27
+     - medium
+     - A tenant is refused as busy in the cycle after its grant. When no one is granted in that
+       cycle and another request is refused for deficit, the cycle triggers a refill, so refills
+       come far more often than the exhaustion of the deficits would bring them. With a quota-0
+       tenant retried every cycle, tenants of quanta 12 and 36 received 1143 and 1497 grants, a
+       ratio of 1.31 to 1 for 3 to 1.
+     - None yet. No tenant starves, which R4 requires, and the accuracy of the shares is an open
+       weakness.
+     - ``+test=review``, the shares of several tenants measured against their quanta.
+
+Protocol model counterexamples
+==============================
+
+The models and their results are described in the protocol model document. Every counterexample
+below is repeated by a bench case in ``+test=models``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 32 24
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - M1
+     - high
+     - A straggler held while its pool makes 62 further grants meets its {slot, epoch} reissued and
+       is accepted into the new chunk of the same tenant.
+     - None in hardware. It is a stated limit, and ingress never sends a contribution after its
+       chunk has ended.
+     - Slot lifecycle model, which finds it without ``ALIAS_GUARD``. ``+test=models``, a straggler
+       held across the epoch wrap of its pool.
+   * - M2
+     - high
+     - A handle granted before a core reset is reissued after it, because the epoch counters
+       restart, and a held contribution with that handle is accepted.
+     - Ingress discards every handle granted before a core reset (interface rule). A pre-reset
+       contribution is dropped as closed only when its {slot, epoch, tenant} differs from every
+       open chunk.
+     - Slot lifecycle model with ``RESET_STRAGGLER``. ``+test=models`` and ``+test=reset``,
+       contributions with pre-reset handles after a core reset.
+   * - M3
+     - high
+     - With no spacing between starts, a second contribution to one slot starts 3 cycles after the
+       first and reads residue.
+     - A contribution starts in cycle t only if t is at least the previous start plus 4s, with s the
+       previous contribution's passes per beat.
+     - Slice pipeline model with ``ISSUE_RULE``. ``+test=models``, contributions to one slot back to
+       back on one link.
+   * - M4
+     - high
+     - An abort that has left the queue and is being served no longer holds back a contribution to
+       its slot, which starts and reads the word before the abort has written it.
+     - A contribution waits while a command for its slot is in the input flop, queued or being
+       served.
+     - Slice pipeline model with ``COMMAND_GUARD``. ``+test=models``, an abort of a slot with a
+       contribution to it waiting.
+   * - M5
+     - high
+     - A command taken inside a contribution's window between metadata read and write sees the slot
+       still open, and a completing contribution and an abort return the slot twice.
+     - A command waits while a contribution to its slot is between its metadata read and write. The
+       slice gives contributions the metadata port first and blocks per slot (R19).
+     - Slice pipeline model with ``COMMAND_GUARD``. ``+test=models``, an abort meeting a completing
+       contribution.
+   * - M6
+     - high
+     - A delayed dirty mark, set after a fast reuse of the slot, zeroes the new chunk.
+     - A first contribution cancels a mark still pending for its slot. Returning the slot at its
+       mark would also do, and the model checks that variant.
+     - Slice pipeline model with ``FREE_AT_MARK``. ``+test=models``, a free slot reused at once with
+       every gap between contributions.

@@ -86,12 +86,12 @@ block's own synchronizers.
      - 4 ``apb_pclk`` cycles
      - ``apb_pclk`` running, and ``clk`` running or ``rst_n`` low
 
-The resets may be applied alone or together. After the core reset is released the block sweeps
-its memories for 256 cycles, and the contribution and request ports stay not ready until
-``STATUS[0]`` reads 1, which took 345 cycles in simulation. An APB reset alone leaves the configuration and traffic untouched. A core reset
-alone loses all configuration and voids every handle granted before it. During scan shift
-``test_mode`` connects the reset pins straight to the flops, so both must be held high while the
-chains shift.
+The resets may be applied alone or together. After the core reset is released the block sweeps its
+memories for 256 cycles, and the contribution and request ports stay not ready until ``STATUS[0]``
+reads 1, which took 345 cycles in simulation. An APB reset alone leaves the configuration and
+traffic untouched. A core reset alone loses all configuration and voids every handle granted before
+it. During scan shift ``test_mode`` connects the reset pins straight to the flops, so both must be
+held high while the chains shift.
 
 
 Port timing

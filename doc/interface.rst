@@ -16,8 +16,8 @@ field written [h:l] of a bus is counted from the bus's bit 0.
 Top ports
 =========
 
-The top has one parameter, ``LANES`` (FP32 adder lanes per slice, 2 or 4), which it passes to every
-slice. The block is built with ``LANES`` = 2. Every port is driven from or captured by a flop next to its pin.
+The top has no parameters. Its slices are built with ``LANES`` = 2 FP32 adder lanes (see Slice
+ports). Every port is driven from or captured by a flop next to its pin.
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +560,8 @@ These words are internal, but the register contents and the drop events follow f
 Slice ports
 ===========
 
-``cre_slice`` has the parameter ``LANES`` and the ports below. Every input is captured by a flop at the
+``cre_slice`` has the parameter ``LANES``, the number of FP32 adder lanes, which may be 2 or 4 and is
+2 (its default) in the block. Its ports are listed below. Every input is captured by a flop at the
 slice pin and every output is driven by a flop. The top registers both sides of every port, so
 there are two register stages in each direction between a slice and the logic of the top.
 
@@ -775,10 +776,11 @@ which can come out slightly above the limit.
      - 0.5017
      - 2
 
-Through the whole block at four lanes, with slice i's contributions on link i, the workload
-measures 3.985 FP32 beats per cycle, 2.06 BF16 beats per cycle and 3.98 FP32 beats per cycle when
-every chunk has P = 1. With uniform destinations over the links, head-of-line blocking in the
-crossbar holds the block to 2.15 to 2.29 beats per cycle.
+Through the whole block, with slice i's contributions on link i, the workload measures 1.998 FP32
+and 1.0 BF16 beats per cycle at two lanes. At four lanes it measures 3.985 FP32 beats per cycle,
+2.06 BF16 beats per cycle and 3.98 FP32 beats per cycle when every chunk has P = 1. With uniform
+destinations over the links, head-of-line blocking in the crossbar holds the block to 2.15 to 2.29
+beats per cycle.
 
 
 Contention and ordering

@@ -379,8 +379,8 @@ synchronizer, and the slice synchronizes it again, so a slice leaves reset two c
 After the core reset is released, the slices sweep their metadata and the top writes zero to all
 256 words of the collective table and the participant bitmap, in 256 cycles and in parallel.
 ``core_ready`` rises when the top's sweep has ended and ``in_ready`` has been seen from every slice,
-345 cycles after the release of ``rst_n`` in simulation. Until then the contribution and request ports are not
-ready and every APB access to a core register ends with an error.
+345 cycles after the release of ``rst_n`` in simulation. Until then the contribution and request
+ports are not ready and every APB access to a core register ends with an error.
 
 The minimum length of each reset with its reason, what a reset of one domain alone does, and what
 the ports show during and after a reset are given in the interface specification, Resets.
@@ -551,7 +551,7 @@ flight when ready falls.
 Full rate needs the next contribution complete in the FIFO while the current one is read, because a
 contribution starts only with all four beats present. The FIFO therefore holds 4 beats being read,
 4 beats waiting and 4 beats of flight, which is 12 beats or three whole contributions. The slice
-keeps one place more than the rule asks: ``in_ready`` is 1 while the next occupancy is at most 7,
+keeps one place more than the rule asks. Its ``in_ready`` is 1 while the next occupancy is at most 7,
 which leaves room for a beat that may already be at the pin flop and four more. The workload still
 measures 1.0000 FP32 beats per cycle per slice at four lanes.
 
@@ -623,11 +623,11 @@ Epoch width
 -----------
 
 The handle has six epoch bits, and epoch 0 is never issued, so a pool's counter repeats every 63
-grants. A contribution that arrives after its chunk ended is dropped unless its pool has made 62
-further grants, the next grant reissues the same slot with the same epoch, and the new chunk has the
-same tenant. With at most one grant per pool every other cycle, a pool's epoch comes round again no
-sooner than 126 cycles (119 ns) later. This residual aliasing is a limit of the design, and the
-interface specification (Limits) states the rule that keeps stragglers out.
+grants. A contribution that arrives after its chunk ended is dropped unless its pool has made at
+least 62 further grants, a later grant has reissued the same slot with the same epoch, and the new
+chunk has the same tenant. With at most one grant per pool every other cycle, a pool's epoch comes
+round again no sooner than 126 cycles (119 ns) later. This residual aliasing is a limit of the
+design, and the interface specification (Limits) states the rule that keeps stragglers out.
 
 Slice outline
 -------------

@@ -134,6 +134,9 @@ module cre_tb;
     logic [511:0] data;
     int gap;
     int owner;
+    int follow_lane;
+    int follow_index;
+    bit follow_handle;
   } contribution_t;
 
   contribution_t link_queue [4][$];
@@ -165,6 +168,7 @@ module cre_tb;
   int answer_status [int];
   logic [15:0] answer_handle [int];
   int grant_latency = -1;
+  logic [15:0] lane_grants [4][$];
 
   // result links
 
@@ -294,6 +298,8 @@ module cre_tb;
             collective[i] = request.collective;
             answer_status[request.id] = status[i];
             answer_handle[request.id] = handle[i];
+            if (status[i] == STATUS_GRANTED)
+              lane_grants[i].push_back(handle[i]);
             if (grant_latency < 0)
               grant_latency = now - 1 - request.cycle;
             any_answer = 1;
@@ -343,12 +349,20 @@ module cre_tb;
     logic [3:0] valid_next;
     for (int i = 0; i < 4; i++) begin
       if (!link_busy[i] && link_queue[i].size() != 0 && rst_n) begin
-        if (link_queue[i][0].gap > 0) begin
-          link_queue[i][0].gap--;
-        end else begin
-          link_current[i] = link_queue[i].pop_front();
-          link_busy[i] = 1'b1;
-          link_beat[i] = 0;
+        if (link_queue[i][0].follow_lane >= 0 &&
+            lane_grants[link_queue[i][0].follow_lane].size() > link_queue[i][0].follow_index) begin
+          if (link_queue[i][0].follow_handle)
+            link_queue[i][0].header[23:8] = lane_grants[link_queue[i][0].follow_lane][link_queue[i][0].follow_index];
+          link_queue[i][0].follow_lane = -1;
+        end
+        if (link_queue[i][0].follow_lane < 0) begin
+          if (link_queue[i][0].gap > 0) begin
+            link_queue[i][0].gap--;
+          end else begin
+            link_current[i] = link_queue[i].pop_front();
+            link_busy[i] = 1'b1;
+            link_beat[i] = 0;
+          end
         end
       end
       valid_next[i] = link_busy[i];
@@ -461,6 +475,25 @@ module cre_tb;
     item.data = data;
     item.gap = gap;
     item.owner = owner_count++;
+    item.follow_lane = -1;
+    item.follow_index = 0;
+    item.follow_handle = 1'b0;
+    link_queue[link].push_back(item);
+    return item.owner;
+  endfunction
+
+  // a contribution held at the head of its link until grant number index of the lane, then sent gap cycles later
+  // with the granted handle, or with its own handle when one is given
+  function automatic int send_on_grant(int link, int collective, int lane, int index, int handle, int participant,
+                                       logic [511:0] data, int gap = 0);
+    contribution_t item;
+    item.header = contribution_header(collective, handle < 0 ? 0 : handle, participant);
+    item.data = data;
+    item.gap = gap;
+    item.owner = owner_count++;
+    item.follow_lane = lane;
+    item.follow_index = index;
+    item.follow_handle = handle < 0;
     link_queue[link].push_back(item);
     return item.owner;
   endfunction

@@ -1,34 +1,63 @@
 #!/usr/bin/env bash
-# Runs every landing check in turn, logs each under build/ci/, and ends with the pass/fail count.
+# Landing checks: each step logs to build/ci/NAME.log, independent steps run side by side, and the
+# run ends with the pass/fail count. Steps share no output folder.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -f build/ci/*.rc
 
 step() {
     local name=$1
     shift
-    local log=build/ci/$name.log
     local start=$SECONDS
-    if "$@" >"$log" 2>&1; then
+    "$@" > "build/ci/$name.log" 2>&1
+    local rc=$?
+    echo "$rc $((SECONDS - start))" > "build/ci/$name.rc"
+}
+
+# signoff verdicts must be PARTIAL or better; FAIL and ERROR exit non-zero
+function_checks() {
+    signoff run "signoff/$1.toml" --out "build/ci/signoff-$1-function" --only lock,design,bench -j 2
+}
+
+mutants() {
+    signoff run signoff/cre_top.toml --out build/ci/signoff-cre_top-mutants --only mutants -j 5
+}
+
+slice_flow() {
+    make ci-flow \
+        && make check-floorplan \
+        && signoff run signoff/cre_slice.toml --out build/ci/signoff-cre_slice-early --early build/cre_slice/3_place.odb -j 2
+}
+
+top_early() {
+    make top-synth \
+        && signoff run signoff/cre_top.toml --out build/ci/signoff-cre_top-early --early build/cre_top/1_synth.v -j 2
+}
+
+step slice-function function_checks cre_slice &
+step top-function function_checks cre_top &
+step slice-flow slice_flow &
+step top-early top_early &
+step xcheck make xcheck &
+step top-mutants mutants &
+wait
+
+passed=0
+failed=0
+for rc_file in build/ci/*.rc; do
+    name=$(basename "$rc_file" .rc)
+    read -r rc seconds < "$rc_file"
+    if [ "$rc" = 0 ]; then
         passed=$((passed + 1))
-        echo "ci: $name passed ($((SECONDS - start)) s)"
+        echo "ci: $name passed in $seconds s"
+        grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' "build/ci/$name.log" | sed 's/^/    /'
     else
         failed=$((failed + 1))
-        failures="$failures $name"
-        echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 30 "$log" | sed 's/^/    /'
+        echo "ci: $name FAILED in $seconds s; last lines of build/ci/$name.log:"
+        tail -n 40 "build/ci/$name.log" | sed 's/^/    /'
     fi
-}
+done
 
-verdict() {
-    local config=$1
-    local out=$2
-    shift 2
-    signoff run "$config" --out "$out" "$@"
-}
-
-step slice-function verdict signoff/cre_slice.toml build/ci/signoff-slice --only lock,design,bench -j 4 &
-wait
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]

@@ -11,6 +11,10 @@ foreach library [concat [corner_libraries SS] $macro_libraries $::env(BLOCK_LIBS
 set block [ord::get_db_block]
 source flow/scripts/rc.tcl
 read_constraints flow/sdc/$level.func.sdc
+
+# Scan enable and test mode are left free during repair, so that their trees are buffered
+# and shift paths are repaired too. The report below holds them again, as sign-off does.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -20,6 +24,9 @@ source flow/scripts/$level.pins.tcl
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 source flow/scripts/scan_stitch.tcl
+
+# port buffers
+buffer_ports -inputs -outputs
 
 # electrical repair and legal placement
 estimate_parasitics -placement
@@ -31,6 +38,7 @@ check_placement -verbose
 global_connect
 
 # checks and timing at the slow corner
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 check_macros
 check_supplies
 check_constrained

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 set band_height [expr {10 * 0.27 * $dbu}]
+set scan_enable [$block findNet scan_en]
 
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
@@ -52,7 +53,7 @@ proc serpentine {flops} {
     lappend keyed [list $band $along $inst]
   }
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
   return $ordered
@@ -195,4 +196,59 @@ foreach inst [$block getInsts] {
     }
     drive_port "scan_out\[$port\]" $net
   }
+}
+
+# The scan enable reaches every scan flop and clock gate. It is buffered by location before
+# the electrical repair, which otherwise spends minutes on a net of thousands of pins and
+# leaves the long top of the tree to the port buffer. Each level gathers the pins of one
+# bin, from 5.4 um bins up, three times wider at each level, until a few buffers remain.
+proc buffer_by_location {net pins bin_size buffer_cell prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set bins {}
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend bins "[expr {$x / $bin_size}],[expr {$y / $bin_size}]" $iterm
+  }
+  set inputs {}
+  set index 0
+  dict for {bin members} $bins {
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set count [llength $members]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set output [odb::dbNet_create $block ${prefix}_${index}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [$buffer findITerm A]
+    incr index
+  }
+  return $inputs
+}
+
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+set pins $loads
+set bin_size 5.4
+set level 0
+while {[llength $pins] > 6} {
+  set pins [buffer_by_location $scan_enable $pins [expr {round($bin_size * $dbu)}] BUFx6f_ASAP7_75t_R scan_enable_$level]
+  puts "scan: scan enable level $level has [llength $pins] buffers"
+  set bin_size [expr {3 * $bin_size}]
+  incr level
 }

@@ -19,11 +19,13 @@ set blackbox_args {}
 foreach name $blackbox_levels {
   lappend blackbox_args --blackboxed-module $name
 }
-read_slang --top $level -G LANES=$::env(LANES) --ignore-assertions {*}$blackbox_args {*}$::env(RTL_FILES)
-hierarchy -check -top $level
-foreach name $blackbox_levels {
-  setparam -unset LANES t:$name
+# LANES comes from the RTL unless the make line gives another value for a trial
+set parameter_args {}
+if {$level eq "cre_slice" && $::env(LANES) ne ""} {
+  lappend parameter_args -G LANES=$::env(LANES)
 }
+read_slang --top $level {*}$parameter_args --ignore-assertions {*}$blackbox_args {*}$::env(RTL_FILES)
+hierarchy -check -top $level
 chformal -remove
 
 # generic synthesis, flat per level

@@ -73,6 +73,51 @@ task automatic directed_grants();
   check_state(32'h2);
 endtask
 
+// quota and quantum read back with mixed bits, and every tenant's deficit after refills
+
+task automatic directed_deficits(string what);
+  logic [31:0] data;
+  int deficit;
+  for (int t = 0; t < 32; t++) begin
+    apb_read(ADDRESS_DEFICIT + 12'(16 * t), data);
+    deficit = int'({{20{data[11]}}, data[11:0]});
+    if (deficit < model.low_bound(t) || deficit > model.high_bound(t))
+      fail($sformatf("%s: deficit of tenant %0d reads %0d, expected %0d to %0d", what, t, deficit, model.low_bound(t),
+                     model.high_bound(t)));
+    model.set_deficit(t, deficit);
+  end
+endtask
+
+task automatic directed_quanta();
+  int status;
+  logic [15:0] handle;
+  int tenants [4] = '{0, 2, 3, 4};
+  int quota [4] = '{247, 168, 85, 256};
+  int quantum [4] = '{1015, 8, 341, 682};
+
+  set_bitmap(29, 64'h1);
+  set_collective(29, 1'b1, 1, 1'b0, 29, 1);
+  set_tenant(29, 1, 0);
+  foreach (tenants[k]) begin
+    set_tenant(tenants[k], quota[k], quantum[k]);
+    apb_expect(ADDRESS_QUOTA + 12'(16 * tenants[k]), 32'(quota[k]), 32'h1ff, $sformatf("quota %0d", tenants[k]));
+    apb_expect(ADDRESS_QUANTUM + 12'(16 * tenants[k]), 32'(quantum[k]), 32'h3ff, $sformatf("quantum %0d", tenants[k]));
+  end
+
+  // a tenant with no quantum is refused for deficit, which refills every tenant
+  repeat (2) begin
+    wait_answer(request(1, 29, 29), status, handle);
+    if (status != STATUS_DEFICIT)
+      fail($sformatf("tenant with quota 1 and no quantum answered %0d, expected deficit", status));
+  end
+  wait_quiet();
+  directed_deficits("after two refills");
+
+  foreach (tenants[k])
+    set_tenant(tenants[k], 0, 0);
+  set_collective(29, 1'b0, 1, 1'b0, 29, 1);
+endtask
+
 // sums of both formats, special values, one to sixty-four participants
 
 task automatic directed_sums();
@@ -375,6 +420,7 @@ task automatic test_directed();
 
   directed_registers();
   directed_grants();
+  directed_quanta();
   directed_sums();
   directed_drops();
   directed_aborts();

@@ -351,6 +351,98 @@ task automatic review_grant_burst();
   check_free();
 endtask
 
+// every collective answers disabled after a core reset, and so do some written with the enable clear
+task automatic review_disabled_sweep();
+  int ids [$];
+  int written [4] = '{0, 98, 201, 255};
+  int status;
+  logic [15:0] handle;
+
+  for (int c = 0; c < 256; c++)
+    ids.push_back(request(c % 4, (7 * c) % 32, c));
+  foreach (ids[c]) begin
+    wait_answer(ids[c], status, handle);
+    if (status != STATUS_DISABLED)
+      fail($sformatf("collective %0d answered %0d after a core reset, expected disabled", c, status));
+  end
+
+  ids.delete();
+  foreach (written[k]) begin
+    set_collective(written[k], 1'b0, k, k[0], 6 + k, 2 + k);
+    ids.push_back(request(k, 6 + k, written[k]));
+  end
+  foreach (ids[k]) begin
+    wait_answer(ids[k], status, handle);
+    if (status != STATUS_DISABLED)
+      fail($sformatf("collective %0d written disabled answered %0d", written[k], status));
+  end
+endtask
+
+// R13 in depth, every slot of every pool held, filled, completed in an order of its own and granted again from the
+// free lists
+int deep_slot [4][256];
+int deep_holders = 0;
+
+task automatic deep_hold(int pool);
+  int handles [$];
+  hold_slots(pool, 24 + pool, 184 + pool, 256, handles);
+  foreach (handles[k]) begin
+    if (deep_slot[pool][(handles[k] >> 6) & 255] >= 0)
+      fail($sformatf("pool %0d granted slot %0d twice while it was held", pool, (handles[k] >> 6) & 255));
+    deep_slot[pool][(handles[k] >> 6) & 255] = handles[k];
+  end
+  deep_holders++;
+endtask
+
+task automatic deep_hold_all();
+  for (int p = 0; p < 4; p++)
+    for (int s = 0; s < 256; s++)
+      deep_slot[p][s] = -1;
+  deep_holders = 0;
+  for (int lane = 0; lane < 4; lane++) begin
+    automatic int p = lane;
+    fork
+      deep_hold(p);
+    join_none
+  end
+  while (deep_holders != 4)
+    @(posedge clk);
+  wait_quiet();
+  check_state(32'h0f00_0000);
+endtask
+
+task automatic review_deep_pools();
+  int status;
+  logic [15:0] handle;
+  int order_mask [4] = '{0, 255, 15, 240};
+
+  for (int p = 0; p < 4; p++) begin
+    set_bitmap(184 + p, 64'h3);
+    set_collective(184 + p, 1'b1, p, 1'b0, 24 + p, 2);
+    set_tenant(24 + p, 256, 1023);
+  end
+
+  // a refusal for deficit refills every tenant first
+  wait_answer(request(0, 24, 184), status, handle);
+  if (status != STATUS_DEFICIT)
+    fail($sformatf("first request after a core reset answered %0d, expected deficit", status));
+  deep_hold_all();
+
+  // Completions in ascending, descending and mixed slot orders leave each dirty slot the lowest one while the
+  // slots around it still hold a first contribution, so a scrub of a wrong slot shows in a sum.
+  for (int p = 0; p < 4; p++)
+    for (int s = 0; s < 256; s++)
+      void'(send(p, 184 + p, deep_slot[p][s], 0, random_data(1'b0)));
+  for (int p = 0; p < 4; p++)
+    for (int key = 0; key < 256; key++)
+      void'(send(p, 184 + p, deep_slot[p][key ^ order_mask[p]], 1, random_data(1'b0)));
+  wait_quiet();
+  check_state(32'h0f00_0000);
+
+  // all 256 slots of each pool now come back through its prefetch, push buffer and list words
+  deep_hold_all();
+endtask
+
 task automatic test_review();
   $display("case R1 R6: epoch wrap");
   review_epoch_wrap();
@@ -364,6 +456,8 @@ task automatic test_review();
   $display("case R4: starvation");
   review_starvation();
   fresh_start();
+  $display("case: disabled collectives after a core reset");
+  review_disabled_sweep();
   $display("case R5: tenant mismatch");
   review_tenant_mismatch();
   fresh_start();
@@ -375,4 +469,7 @@ task automatic test_review();
   fresh_start();
   $display("case R13: grant burst");
   review_grant_burst();
+  fresh_start();
+  $display("case R13: every slot of every pool twice");
+  review_deep_pools();
 endtask

@@ -1,0 +1,90 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup at the SS corner after placement with
+ideal clocks; hold, overflow and DRC come with the clock tree and routing, which no run has reached
+yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2, cells and macros)
+     - record
+   * - lanes-4
+     - cre_slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,803 + 5,969
+     - synthesis-lanes.rst
+   * - lanes-2
+     - cre_slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,411 + 5,969
+     - synthesis-lanes.rst
+   * - place-1
+     - cre_slice
+     - detailed placement (four lanes)
+     - -91.9
+     - -9,436
+     - not run
+     - not run
+     - not run
+     - 10,297 at 54%
+     - placement.rst
+   * - place-2
+     - cre_slice
+     - detailed placement (four lanes)
+     - +69.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,297 at 54%
+     - placement.rst
+   * - place-3
+     - cre_slice
+     - detailed placement
+     - +77.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,920 at 54%
+     - placement.rst
+   * - lanes-2-top
+     - cre_top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 10,081 + 1,756
+     - synthesis-lanes.rst
+   * - place-1-top
+     - cre_top
+     - detailed placement
+     - -1,039.6
+     - -188,401
+     - not run
+     - not run
+     - not run
+     - 93,235 at 80%
+     - placement.rst

@@ -1,0 +1,68 @@
+# Eucalyptus-CRE
+
+Eucalyptus-CRE is the multi-tenant collective reduction engine of one pipeline half of the fabric
+switch, built in ASAP7 for a 943 ps core clock (1.06 GHz). Ingress sends 64-byte FP32 or BF16
+contributions tagged with a slot handle that the engine granted; the engine adds the contributions
+of one chunk in on-chip SRAM and sends the sum to egress when the last participant has arrived.
+The top level `cre_top` holds the scheduler, the slot allocator, the contribution lookup, the
+crossbar and the merge. The partition `cre_slice`, hardened once and placed four times, holds the
+slot banks, the read-modify-write pipeline with its FP32 adder lanes and the lazy scrubber.
+
+![cre_slice after placement](doc/images/cre_slice_place.png)
+
+The specification is in `doc/` (reStructuredText): `specification.rst` (the plan, floorplan,
+clocking and the derivation of sizes and margins), `interface.rst` (ports, registers, formats and
+the outcome wherever requests meet), `integration.rst`, `design_review.rst` and `models.rst`.
+
+## Status
+
+The design is **not signed off**. The RTL is complete at full size and passes its testbench; the
+slice is placed within timing; the top is synthesized and placed but misses timing by about 1 ns
+on the merge's wires, and its cell count is over the size bar. Clock trees, routing, GDS and the
+whole sign-off runs are not done yet. Every figure below comes from commit `COMMIT` unless a run
+record says otherwise.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 13 of 13 runs | CI |
+| FP32 beats per cycle per lane (block) | at least 0.975 | 0.999 (1.998 for the block at 2 lanes) | bench `+test=workload` |
+| BF16 beats per cycle per lane (block) | at least 0.4875 | 0.500 (1.0 for the block) | bench `+test=workload` |
+| grant latency | at most 4 cycles | 3 cycles | bench `+test=workload` |
+| adder lanes per slice | 2 to 4, nearest 24,000 cells | 2 | runs/synthesis-lanes.rst |
+| cre_slice cells | about 24,000 | 25,136 (13.7% SLVT) | runs/synthesis-lanes.rst |
+| cre_top cells (slices excluded) | about 18,000; size bar 54,000 | 75,055 (6.6% SLVT), **over** | runs/synthesis-lanes.rst |
+| SLVT share per level | at most 32% | slice 13.7%, top 6.6% (synthesis) | runs/synthesis-lanes.rst |
+| banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 75, top 13 + 0 + 683 | runs/synthesis-lanes.rst |
+| cre_slice placed setup WNS at SS, 5% OCV, 28 ps | at least -47 ps | +77.6 ps, 54% utilization | runs/placement.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | **-1040 ps**, 80% utilization | runs/placement.rst |
+| protocol models (`make model`) | no error, under 5 min each | no error, 43 s and 27 s | doc/models.rst |
+| mutants (top bench) | 26 of 30, 14 of 20 | see runs/mutants.rst | runs/mutants.rst |
+| everything else in `signoff help checks` | pass | not run yet | |
+
+Open items are listed in `signoff/pending`.
+
+## Building and testing
+
+Tools: Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and the machine's
+`signoff` command, which is the project's sign-off; ASAP7 from the ORFS platform files under
+`$FLOW_HOME/platforms/asap7`. The protocol models need Debian's `rumur`.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs, side by side, `signoff run --only lock,design,bench` at both levels, the mutants of the
+top's bench, the flow through placement of `cre_slice` with `check-floorplan` and
+`signoff run --early` on the placed slice, the top's synthesis with `signoff run --early` on its
+netlist, and the four-state reset check in Icarus (`make xcheck`). Other targets:
+
+| target | what it builds |
+|---|---|
+| `make slice-place`, `make top-place` | synthesis, scan, floorplan and placement of each level, in `build/LEVEL/` |
+| `make slice-views` | the slice's LEF and Liberty views for the top |
+| `make model` | both Murphi models (outside CI) |
+| `make xcheck` | the four-state reset simulation |
+| `make picture` | the layout picture above |
+
+`build/` is the only output folder; each stage keeps its database and is redone when the content
+of its inputs changes.
