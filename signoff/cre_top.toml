@@ -89,3 +89,29 @@ sources.VSS = [
   ["M9", 6.08, 225.0], ["M9", 46.08, 225.0], ["M9", 86.08, 225.0], ["M9", 126.08, 225.0], ["M9", 166.08, 225.0], ["M9", 206.08, 225.0], ["M9", 246.08, 225.0], ["M9", 286.08, 225.0], ["M9", 326.08, 225.0], ["M9", 366.08, 225.0],
   ["M9", 6.08, 265.0], ["M9", 46.08, 265.0], ["M9", 86.08, 265.0], ["M9", 126.08, 265.0], ["M9", 166.08, 265.0], ["M9", 206.08, 265.0], ["M9", 246.08, 265.0], ["M9", 286.08, 265.0], ["M9", 326.08, 265.0], ["M9", 366.08, 265.0],
 ]
+
+# The functional mode budgets of the scan, clock and reset pins, which the specification gives
+# for the shift mode only: scan data and the slices' chains get half the period, like the
+# partition ports, and the clock and reset pins get the same driver as every other port.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4715]
+output_ns = [0.0, 0.4715]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"

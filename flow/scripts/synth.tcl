@@ -26,6 +26,9 @@ if {$level eq "cre_slice" && $::env(LANES) ne ""} {
 }
 read_slang --top $level {*}$parameter_args --ignore-assertions {*}$blackbox_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
+foreach name $blackbox_levels {
+  setparam -unset LANES t:$name
+}
 chformal -remove
 
 # generic synthesis, flat per level
