@@ -33,34 +33,34 @@ scan enable by location.
 cre_top
 -------
 
-The die is 406.08 x 290.52 um from four slices of 91.15 x 216.00 um with 7.86 um channels, a
+The die is 400.03 x 286.20 um from four slices of 89.42 x 211.68 um with 8.04 um channels, a
 south strip of 50.76 um and a north strip of 21.60 um. The strips hold 11,445 um2 of cells and
-1,756 um2 of macros, which is 79% utilization, far above the slice's 54%. Placement takes about
-35 minutes on four threads, most of it in repair.
+1,756 um2 of macros. The placer's own figure of 80% counts the four slices as cells; the strips
+alone are about 38% full, because the height of the top macros in the south strip and the 1.4 to
+1 outline set the die, not the cell area. Placement takes about 16 minutes on four threads.
 
 ::
 
-    worst slack max -1039.6
-    tns max -188400.6
-    Design area 93235 um^2 80% utilization.
+    worst slack max -1059.1
+    tns max -111663.4
+    Design area 89892 um^2 80% utilization.
 
 The worst paths all start at the read pointer of a beat FIFO and cross the die:
 
 ::
 
-    -1039.6  u_merge.g_buffer[3].u_buffer.read_pointer[0] -> result_data[384]
-     -988.3  u_merge.g_buffer[3].u_buffer.read_pointer[0] -> result_data[0]
-     -688.2  g_link[3].u_ingress.read_pointer[0] -> in_data[317] (slice 2 side)
-     -637.4  u_merge.g_buffer[3].u_buffer.read_pointer[1] -> result_header[126]
+    -1059.1 to -884  g_link[3].u_ingress.read_pointer[0] -> in_data (slice input registers)
+     -494            beat_data -> in_data
+     -437            u_merge.g_buffer[3].u_buffer.read_pointer -> result_data
 
-The pointer fans out to the 8:1 read multiplexer of 153 bits, and the selected word then travels
-from the east slice to the west result link through the merge's 4:1 link selection, about
-300 um of wire in one cycle (about 600 ps of buffered wire on its own). The crossbar has the same
-shape from the contribution links to the slice inputs. Repair cannot fix a path that is twice the
-period.
+The pointer fans out to the 8:1 read multiplexer of 160 bits, and the selected word then travels
+through the crossbar's 4:1 selection to a slice input register up to about 400 um away, in one
+cycle; the merge has the same shape from the slices to the result links. The paths are mostly
+repeaters along the wire, so repair cannot fix a path that is twice the period. An earlier
+placement of the same RTL on a die of 406.08 x 290.52 um read -1039.6 ps with the merge's
+``read_pointer -> result_data`` paths worst.
 
 The fix belongs in the RTL: each beat FIFO gets a registered head word, so that the crossbar and
 the merge select between flops, and the crossbar and the merge get one register stage for the
-wire across the die, with the link turn and the credit counts moved one cycle. The top strips also
-need more area: either a taller south strip or the buffers moved into the channels. Neither is
-done yet, so the top's placed timing is open.
+wire across the die, with the link turn and the credit counts moved one cycle. It is not done yet,
+so the top's placed timing is open.

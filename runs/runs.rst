@@ -86,5 +86,15 @@ yet.
      - not run
      - not run
      - not run
-     - 93,235 at 80%
+     - 93,235 (slices included)
+     - placement.rst
+   * - place-2-top
+     - cre_top
+     - detailed placement
+     - -1,059.1
+     - -111,663
+     - not run
+     - not run
+     - not run
+     - 89,892 (slices included), strips about 38%
      - placement.rst

@@ -12,6 +12,8 @@ proc fail {message} {
 }
 
 # utilization and outline
+# A hardened level below counts neither as cells nor as core, so that the top is held to the
+# utilization of its strips and channels.
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
@@ -20,6 +22,11 @@ set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+    set core_area [expr {$core_area - $area}]
+    lappend macros $inst
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -29,8 +36,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / $core_area}]
 puts [format "utilization %.3f (start %.2f, at most %.2f)" $utilization $core_utilization $max_utilization]
-if {$utilization < $core_utilization - 0.01 || $utilization > $max_utilization} {
-  fail [format "utilization %.3f outside %.2f to %.2f" $utilization $core_utilization $max_utilization]
+# An outline sized from the area starts at the given utilization. The top's outline follows
+# from its slices and channels instead, so it is held to the upper bound alone.
+set lowest [expr {[info exists aspect_height_to_width] ? $core_utilization - 0.01 : 0.0}]
+if {$utilization < $lowest || $utilization > $max_utilization} {
+  fail [format "utilization %.3f outside %.2f to %.2f" $utilization $lowest $max_utilization]
 }
 if {[info exists aspect_height_to_width]} {
   set aspect [expr {double([$core dy]) / [$core dx]}]
@@ -63,7 +73,7 @@ foreach inst $macros {
 dict for {pattern orientation} $macro_orientation {
   set found 0
   foreach inst $macros {
-    if {[string match *$pattern.* [$inst getName]]} {
+    if {[$inst getName] eq $pattern || [string match *$pattern.* [$inst getName]]} {
       incr found
       if {[$inst getOrient] ne $orientation} {
         fail "[$inst getName] is [$inst getOrient], not $orientation"

@@ -18,13 +18,13 @@ the outcome wherever requests meet), `integration.rst`, `design_review.rst` and 
 
 The design is **not signed off**. The RTL is complete at full size and passes its testbench; the
 slice is placed within timing; the top is synthesized and placed but misses timing by about 1 ns
-on the merge's wires, and its cell count is over the size bar. Clock trees, routing, GDS and the
-whole sign-off runs are not done yet. Every figure below comes from commit `COMMIT` unless a run
+on the crossbar's and merge's wires across the die, and its cell count is over the size bar. Clock trees, routing, GDS and the
+whole sign-off runs are not done yet. Every figure below comes from commit `c1f2428` unless a run
 record says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 13 of 13 runs | CI |
+| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 13 of 13 items | CI |
 | FP32 beats per cycle per lane (block) | at least 0.975 | 0.999 (1.998 for the block at 2 lanes) | bench `+test=workload` |
 | BF16 beats per cycle per lane (block) | at least 0.4875 | 0.500 (1.0 for the block) | bench `+test=workload` |
 | grant latency | at most 4 cycles | 3 cycles | bench `+test=workload` |
@@ -34,12 +34,20 @@ record says otherwise.
 | SLVT share per level | at most 32% | slice 13.7%, top 6.6% (synthesis) | runs/synthesis-lanes.rst |
 | banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 75, top 13 + 0 + 683 | runs/synthesis-lanes.rst |
 | cre_slice placed setup WNS at SS, 5% OCV, 28 ps | at least -47 ps | +77.6 ps, 54% utilization | runs/placement.rst |
-| cre_top placed setup WNS at SS | at least -47 ps | **-1040 ps**, 80% utilization | runs/placement.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | **-1059 ps** | runs/placement.rst |
 | protocol models (`make model`) | no error, under 5 min each | no error, 43 s and 27 s | doc/models.rst |
-| mutants (top bench) | 26 of 30, 14 of 20 | see runs/mutants.rst | runs/mutants.rst |
+| mutants (top bench) | 26 of 30, 14 of 20 | **24 of 30**, 16 of 20 | runs/mutants.rst |
 | everything else in `signoff help checks` | pass | not run yet | |
 
-Open items are listed in `signoff/pending`.
+Open items, with their figures in `signoff/pending` where the sign-off command judges them:
+
+- the top's placed timing, which needs a register stage in the crossbar and the merge and
+  registered heads on the beat FIFOs (runs/placement.rst);
+- the top's size, 75,055 cells against the size bar of 54,000;
+- six mutants in the all-module draw that change nothing seen at the ports (runs/mutants.rst);
+- the deficit round-robin shares, which follow the quanta only loosely (doc/design_review.rst);
+- clock trees, routing, GDS, the hand-off views, the whole sign-off runs at both levels, flat
+  timing, the scan shift simulation, coverage and the kit-update ECO, none of which has run yet.
 
 ## Building and testing
 
