@@ -113,6 +113,7 @@ $(eval $(call stage,cre_top,2_floorplan,1_synth.v,floorplan.tcl,$(slice_lef),$(s
 $(eval $(call stage,cre_top,3_place,2_floorplan.odb,place.tcl,$(slice_lef),$(slice)/views/cre_slice_SS.lib,$(call place_scripts,cre_top)))
 
 -include tb/xcheck.mk
+include flow/targets.mk
 
 .PHONY: ci picture
 ci:
