@@ -10,7 +10,7 @@ start_utilization_cre_top :=
 BANNED ?= count
 
 .PHONY: targets $(addprefix report-,$(LEVELS)) $(addprefix utilization-,$(LEVELS)) $(addprefix cells-,$(LEVELS)) \
-	scan-shift $(addprefix scan-shift-,$(LEVELS))
+	grant-latency scan-shift $(addprefix scan-shift-,$(LEVELS))
 
 # utilization over the core, at the floorplan and at the stage
 $(addprefix utilization-,$(LEVELS)): utilization-%:
@@ -34,6 +34,27 @@ $(addprefix report-,$(LEVELS)): report-%:
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# grant latency from the workload run of the testbench, on the RTL unless BENCH_LOG names
+# another log
+bench_dir := $(BUILD)/bench
+BENCH_LOG ?= $(bench_dir)/workload.log
+BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+$(bench_dir)/obj/cre_tb: $(BENCH_RTL) tb/cre_ref_pkg.sv tb/cre_tb.sv $(wildcard tests/cases/*.svh) $(wildcard tb/models/*.v) tb/scan/icg_model.sv
+	@mkdir -p $(bench_dir)
+	sed 's/ICG_CELL/ICGx1_ASAP7_75t_R/' tb/scan/icg_model.sv > $(bench_dir)/icg.sv
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module cre_tb -Itests/cases \
+		--timescale 1ns/1ps -Mdir $(bench_dir)/obj -o cre_tb $(bench_dir)/icg.sv $(wildcard tb/models/*.v) \
+		$(BENCH_RTL) tb/cre_ref_pkg.sv tb/cre_tb.sv > $(bench_dir)/compile.log 2>&1 \
+		|| (tail -n 20 $(bench_dir)/compile.log; false)
+
+$(bench_dir)/workload.log: $(bench_dir)/obj/cre_tb
+	$< +test=workload > $@ 2>&1 || true
+
+grant-latency: $(if $(filter $(bench_dir)/workload.log,$(BENCH_LOG)),$(bench_dir)/workload.log)
+	@mkdir -p $(BUILD)/cre_top/targets
+	$(PYTHON) flow/scripts/report_grant_latency.py --log $(BENCH_LOG) --report $(BUILD)/cre_top/targets/grant_latency.txt
 
 # Scan shift through every chain of the post-scan netlist. The cells are read from the
 # kit's Liberty, which has no function for the clock gate, so that comes from its own model.
@@ -95,7 +116,7 @@ scan-shift:
 # every target above; each runs, and the whole fails when any fails
 targets:
 	@failed=""; \
-	for target in report-cre_slice report-cre_top scan-shift; do \
+	for target in report-cre_slice report-cre_top grant-latency scan-shift; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "targets failed:$$failed"; exit 1; fi; \
