@@ -3,34 +3,62 @@
 PYTHON ?= python3
 VERILATOR ?= verilator
 STAGE ?= 6_final
+CORNERS ?= SS TT FF
 LEVELS := cre_slice cre_top
+
+# databases and netlists judged, and their per-corner SPEF ({corner} stands for SS, TT or FF)
+ODB_cre_slice ?= $(BUILD)/cre_slice/$(STAGE).odb
+ODB_cre_top ?= $(BUILD)/cre_top/$(STAGE).odb
+NETLIST_cre_slice ?= $(BUILD)/cre_slice/$(STAGE).v
+NETLIST_cre_top ?= $(BUILD)/cre_top/$(STAGE).v
+SPEF_cre_slice ?= $(BUILD)/cre_slice/$(STAGE).{corner}.spef
+SPEF_cre_top ?= $(BUILD)/cre_top/$(STAGE).{corner}.spef
 
 start_utilization_cre_slice := 0.54
 start_utilization_cre_top :=
 BANNED ?= count
+PORT_SKEW_EXCLUDED ?= clk apb_pclk rst_n apb_presetn test_mode scan_en
+
+# An empty SPEF runs without parasitics, which the reports state and count as a failure.
 
 .PHONY: targets $(addprefix report-,$(LEVELS)) $(addprefix utilization-,$(LEVELS)) $(addprefix cells-,$(LEVELS)) \
-	grant-latency scan-shift $(addprefix scan-shift-,$(LEVELS))
+	$(addprefix port-skew-,$(LEVELS)) grant-latency scan-shift $(addprefix scan-shift-,$(LEVELS))
 
 # utilization over the core, at the floorplan and at the stage
 $(addprefix utilization-,$(LEVELS)): utilization-%:
-	env LEVEL=$* ODB=$(BUILD)/$*/$(STAGE).odb START_ODB=$(BUILD)/$*/2_floorplan.odb \
+	@mkdir -p $(BUILD)/$*/targets
+	env LEVEL=$* ODB=$(ODB_$*) START_ODB=$(BUILD)/$*/2_floorplan.odb \
 		START_UTILIZATION=$(start_utilization_$*) REPORT=$(BUILD)/$*/targets/utilization_$(STAGE).txt \
-		$(OPENROAD) flow/scripts/report_utilization.tcl
+		$(OPENROAD) flow/scripts/report_utilization.tcl > $(BUILD)/$*/targets/utilization_$(STAGE).log 2>&1; \
+		status=$$?; cat $(BUILD)/$*/targets/utilization_$(STAGE).txt || tail -n 20 $(BUILD)/$*/targets/utilization_$(STAGE).log; \
+		exit $$status
 
 # SLVT share and banned-class cells of the synthesized and the staged netlist
 $(addprefix cells-,$(LEVELS)): cells-%:
 	@mkdir -p $(BUILD)/$*/targets
 	status=0; \
-	for netlist in 1_synth $(STAGE); do \
-		$(PYTHON) flow/scripts/report_cells.py --level $* --netlist $(BUILD)/$*/$$netlist.v --banned $(BANNED) \
-			--report $(BUILD)/$*/targets/cells_$$netlist.txt || status=1; \
+	for netlist in $(BUILD)/$*/1_synth.v $(NETLIST_$*); do \
+		$(PYTHON) flow/scripts/report_cells.py --level $* --netlist $$netlist --banned $(BANNED) \
+			--report $(BUILD)/$*/targets/cells_$$(basename $$netlist .v).txt || status=1; \
+	done; \
+	exit $$status
+
+# port registers against the tree's mean, one session for each corner
+$(addprefix port-skew-,$(LEVELS)): port-skew-%:
+	@mkdir -p $(BUILD)/$*/targets
+	status=0; \
+	for corner in $(CORNERS); do \
+		name=$(BUILD)/$*/targets/port_skew_$(STAGE)_$$corner; \
+		env LEVEL=$* ODB=$(ODB_$*) CORNER=$$corner SPEF='$(SPEF_$*)' BLOCK_VIEWS=$(slice)/views \
+			EXCLUDED_PORTS="$(PORT_SKEW_EXCLUDED)" REPORT=$$name.txt \
+			$(OPENROAD) flow/scripts/report_port_skew.tcl > $$name.log 2>&1 || status=1; \
+		cat $$name.txt || { tail -n 20 $$name.log; status=1; }; \
 	done; \
 	exit $$status
 
 $(addprefix report-,$(LEVELS)): report-%:
 	status=0; \
-	for target in utilization-$* cells-$*; do \
+	for target in utilization-$* cells-$* port-skew-$*; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -66,8 +94,8 @@ cell_libraries := $(foreach flavour,LVT RVT SLVT,$(foreach group,AO_$(flavour)_T
 memory_models := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
 scan_chains_cre_slice := 4
 scan_chains_cre_top := 20
-scan_netlists_cre_slice = $(BUILD)/cre_slice/$(STAGE).v
-scan_netlists_cre_top = $(BUILD)/cre_slice/$(STAGE).v $(BUILD)/cre_top/$(STAGE).v
+scan_netlists_cre_slice = $(NETLIST_cre_slice)
+scan_netlists_cre_top = $(NETLIST_cre_slice) $(NETLIST_cre_top)
 
 $(scan_dir)/cells.v: $(cell_libraries)
 	@mkdir -p $(@D)
@@ -84,7 +112,7 @@ define scan_shift
 $(scan_dir)/$(1)_$(STAGE)/chains.txt: $(scan_netlists_$(1)) $(scan_dir)/cells.v $(scan_dir)/icg_cells.sv flow/scripts/scan_chains.py FORCE
 	@mkdir -p $$(@D) $(BUILD)/$(1)/targets
 	$(PYTHON) flow/scripts/scan_chains.py --level $(1) --chains $(scan_chains_$(1)) \
-		--netlist $(BUILD)/$(1)/$(STAGE).v $(if $(filter cre_top,$(1)),--block-netlist $(BUILD)/cre_slice/$(STAGE).v) \
+		--netlist $(NETLIST_$(1)) $(if $(filter cre_top,$(1)),--block-netlist $(NETLIST_cre_slice)) \
 		--models $(scan_dir)/cells.v $(scan_dir)/icg_cells.sv $(memory_models) $(if $(SCAN_EXPECT),--expect $(SCAN_EXPECT)) \
 		--table $$@ --physical $$(@D)/physical.v --report $(BUILD)/$(1)/targets/scan_chains_$(STAGE).txt
 
