@@ -22,7 +22,7 @@ PORT_SKEW_EXCLUDED ?= clk apb_pclk rst_n apb_presetn test_mode scan_en
 # An empty SPEF runs without parasitics, which the reports state and count as a failure.
 
 .PHONY: targets $(addprefix report-,$(LEVELS)) $(addprefix utilization-,$(LEVELS)) $(addprefix cells-,$(LEVELS)) \
-	$(addprefix port-skew-,$(LEVELS)) grant-latency scan-shift $(addprefix scan-shift-,$(LEVELS))
+	$(addprefix port-skew-,$(LEVELS)) grant-latency scan-shift scan-shift-reference $(addprefix scan-shift-,$(LEVELS))
 
 # utilization over the core, at the floorplan and at the stage
 $(addprefix utilization-,$(LEVELS)): utilization-%:
@@ -134,9 +134,21 @@ scan-shift-$(1): $(scan_dir)/$(1)_$(STAGE)/obj/scan_tb
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift,$(level))))
 
+# The shifter first measures shift registers of known length and inversion.
+$(scan_dir)/reference/obj/scan_tb: tb/scan/scan_shifter.sv tb/scan/scan_reference_tb.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		--top-module scan_reference_tb -Mdir $(@D) -o scan_tb $^ > $(scan_dir)/reference/compile.log 2>&1 \
+		|| (tail -n 20 $(scan_dir)/reference/compile.log; false)
+
+scan-shift-reference: $(scan_dir)/reference/obj/scan_tb
+	$< +chains=tests/cases/scan_reference_chains.txt > $(scan_dir)/reference/shift.txt 2>&1 || true
+	@grep '^SCAN' $(scan_dir)/reference/shift.txt
+	@grep -q '^SCAN PASS$$' $(scan_dir)/reference/shift.txt
+
 scan-shift:
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in reference $(LEVELS); do \
 		$(MAKE) --no-print-directory scan-shift-$$level || status=1; \
 	done; \
 	exit $$status

@@ -16,9 +16,14 @@ module scan_shifter #(
 
   int expected_length [CHAINS];
   int expected_inverted [CHAINS];
-  bit shifted_in [CHAINS][$];
-  bit shifted_out [CHAINS][$];
+  // one word a cycle, one bit a chain; out[t] is sampled before edge t
+  logic [CHAINS-1:0] shifted_in [];
+  logic [CHAINS-1:0] shifted_out [];
   int failures = 0;
+
+  function automatic string polarity(bit inverted);
+    return inverted ? "inverted" : "upright";
+  endfunction
 
   // chain table: index, flops, inversion
   task automatic read_table();
@@ -60,12 +65,13 @@ module scan_shifter #(
   // The shortest delay at which scan_out repeats scan_in, upright or inverted, over every bit
   // after the chain has filled; -1 when none does.
   function automatic int measured_delay(int chain, int longest, output bit inverted);
-    int cycles = shifted_out[chain].size();
+    int cycles = shifted_out.size();
     for (int delay = 0; delay <= longest + MARGIN / 2; delay++) begin
-      bit match = 1'b1;
-      inverted = shifted_out[chain][delay] ^ shifted_in[chain][0];
+      bit match;
+      match = 1'b1;
+      inverted = shifted_out[delay][chain] ^ shifted_in[0][chain];
       for (int t = delay; t < cycles && match; t++)
-        match = (shifted_out[chain][t] ^ inverted) == shifted_in[chain][t - delay];
+        match = (shifted_out[t][chain] ^ inverted) == shifted_in[t - delay][chain];
       if (match)
         return delay;
     end
@@ -87,6 +93,8 @@ module scan_shifter #(
       state[chain] = 32'h9e3779b9 ^ (32'(chain + 1) * 32'h85ebca6b);
     end
     cycles = longest + MARGIN;
+    shifted_in = new[cycles + 1];
+    shifted_out = new[cycles + 1];
 
     // pattern: a run of zeros, a run of ones, then a different pseudo-random stream per chain
     for (int chain = 0; chain < CHAINS; chain++)
@@ -102,22 +110,20 @@ module scan_shifter #(
           state[chain] ^= state[chain] << 5;
           value = state[chain][0];
         end
-        shifted_in[chain].push_back(value);
+        shifted_in[t][chain] = value;
       end
 
     // shift: inputs change and outputs are sampled while the clock is low
-    for (int chain = 0; chain < CHAINS; chain++)
-      scan_in[chain] = shifted_in[chain][0];
+    scan_in = shifted_in[0];
+    shifted_out[0] = '0;
     #(PERIOD_NS / 2);
     for (int t = 0; t < cycles; t++) begin
       clk = 1'b1;
       #(PERIOD_NS / 2);
       clk = 1'b0;
       #(PERIOD_NS / 4);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        shifted_out[chain].push_back(scan_out[chain]);
-        scan_in[chain] = shifted_in[chain][t + 1];
-      end
+      shifted_out[t + 1] = scan_out;
+      scan_in = shifted_in[t + 1];
       #(PERIOD_NS / 4);
     end
 
@@ -126,20 +132,19 @@ module scan_shifter #(
       bit inverted;
       int delay;
       int checked;
-      shifted_out[chain].push_front(1'b0);
       delay = measured_delay(chain, longest, inverted);
-      checked = delay < 0 ? 0 : shifted_out[chain].size() - delay;
+      checked = delay < 0 ? 0 : shifted_out.size() - delay;
       if (delay < 0) begin
         $display("SCAN chain %0d: expected %0d flops, scan_out never repeats the pattern shifted in", chain,
                  expected_length[chain]);
         failures++;
       end else if (delay != expected_length[chain] || inverted != expected_inverted[chain]) begin
         $display("SCAN chain %0d: expected %0d flops %s, measured %0d %s", chain, expected_length[chain],
-                 expected_inverted[chain] ? "inverted" : "upright", delay, inverted ? "inverted" : "upright");
+                 polarity(expected_inverted[chain]), delay, polarity(inverted));
         failures++;
       end else begin
-        $display("SCAN chain %0d: %0d flops, %s, %0d bits checked at scan_out", chain, delay,
-                 inverted ? "inverted" : "upright", checked);
+        $display("SCAN chain %0d: %0d flops, %s, %0d bits checked at scan_out", chain, delay, polarity(inverted),
+                 checked);
       end
     end
     $display("SCAN %0d chains, %0d shift cycles", CHAINS, cycles);
