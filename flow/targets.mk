@@ -1,6 +1,7 @@
 # STAGE names the database and netlist judged: 3_place until the flow reaches 6_final.
 
 PYTHON ?= python3
+STA ?= sta -no_init -exit
 VERILATOR ?= verilator
 STAGE ?= 6_final
 CORNERS ?= SS TT FF
@@ -21,8 +22,11 @@ PORT_SKEW_EXCLUDED ?= clk apb_pclk rst_n apb_presetn test_mode scan_en
 
 # An empty SPEF runs without parasitics, which the reports state and count as a failure.
 
+# Clocks stay ideal on a netlist that has no tree yet.
+FLAT_CLOCKS ?= $(if $(filter 1_synth 2_floorplan 3_place,$(STAGE)),ideal,propagated)
+
 .PHONY: targets $(addprefix report-,$(LEVELS)) $(addprefix utilization-,$(LEVELS)) $(addprefix cells-,$(LEVELS)) \
-	$(addprefix port-skew-,$(LEVELS)) grant-latency scan-shift scan-shift-reference $(addprefix scan-shift-,$(LEVELS))
+	$(addprefix port-skew-,$(LEVELS)) grant-latency scan-shift scan-shift-reference $(addprefix scan-shift-,$(LEVELS)) flat-timing
 
 # utilization over the core, at the floorplan and at the stage
 $(addprefix utilization-,$(LEVELS)): utilization-%:
@@ -153,10 +157,26 @@ scan-shift:
 	done; \
 	exit $$status
 
+# flat timing of both levels in sta, one session for each mode and corner
+flat-timing:
+	@mkdir -p $(BUILD)/cre_top/targets
+	status=0; \
+	for mode in func shift; do \
+		for corner in $(CORNERS); do \
+			name=$(BUILD)/cre_top/targets/flat_timing_$(STAGE)_$${mode}_$$corner; \
+			env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCKS=$(FLAT_CLOCKS) \
+				FLAT_TOP_NETLIST=$(NETLIST_cre_top) FLAT_SLICE_NETLIST=$(NETLIST_cre_slice) \
+				FLAT_TOP_SPEF='$(SPEF_cre_top)' FLAT_SLICE_SPEF='$(SPEF_cre_slice)' FLAT_REPORT=$$name.txt \
+				$(STA) flow/scripts/flat_timing.tcl > $$name.log 2>&1 || status=1; \
+			cat $$name.txt || { tail -n 20 $$name.log; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+
 # every target above; each runs, and the whole fails when any fails
 targets:
 	@failed=""; \
-	for target in report-cre_slice report-cre_top grant-latency scan-shift; do \
+	for target in report-cre_slice report-cre_top grant-latency scan-shift flat-timing; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "targets failed:$$failed"; exit 1; fi; \
