@@ -72,5 +72,18 @@ netlist, and the four-state reset check in Icarus (`make xcheck`). Other targets
 | `make xcheck` | the four-state reset simulation |
 | `make picture` | the layout picture above |
 
+The targets that sign-off does not measure have scripts of their own, which write their reports
+to `build/LEVEL/targets/` and fail on a missed target or an input they cannot read. `STAGE`
+names the database and netlist judged (`6_final` by default, `3_place` until the flow gets
+there), and `ODB_LEVEL`, `NETLIST_LEVEL` and `SPEF_LEVEL` can name others (runs/targets.rst).
+
+| target | what it checks |
+|---|---|
+| `make report-LEVEL` | utilization, SLVT share and banned-class cells (`BANNED=zero` after the kit update), port-register skew by edge |
+| `make grant-latency` | the workload run's grant latency, at most 4 cycles |
+| `make scan-shift` | a pattern shifted through every chain of both levels' netlists |
+| `make flat-timing` | setup and hold of both levels' netlists together, per mode and corner |
+| `make targets` | all of the above |
+
 `build/` is the only output folder; each stage keeps its database and is redone when the content
 of its inputs changes.
