@@ -443,7 +443,94 @@ task automatic review_deep_pools();
   deep_hold_all();
 endtask
 
+// R28, two tenants of quanta 4 and 12 and equal quotas saturate slice 0 with FP32 chunks of eight
+// contributions, sent in grant order on link 0
+bit share_requesting [2];
+int share_grants [2];
+bit share_counting = 0;
+int share_lanes_done = 0;
+
+task automatic share_lane(int k, int tenant, int collective);
+  int ids [$];
+  int status;
+  logic [15:0] handle;
+  while (share_requesting[k] || ids.size() != 0) begin
+    @(posedge clk);
+    while (ids.size() != 0 && answer_status.exists(ids[0])) begin
+      status = answer_status[ids[0]];
+      handle = answer_handle.exists(ids[0]) ? answer_handle[ids[0]] : 16'd0;
+      answer_status.delete(ids[0]);
+      if (answer_handle.exists(ids[0]))
+        answer_handle.delete(ids[0]);
+      void'(ids.pop_front());
+      if (status == STATUS_GRANTED) begin
+        if (share_counting)
+          share_grants[k]++;
+        send_chunk(collective, int'(handle), 8, 0);
+      end
+    end
+    if (share_requesting[k] && lane_queue[k].size() < 2)
+      ids.push_back(request(k, tenant, collective));
+  end
+  share_lanes_done++;
+endtask
+
+task automatic review_saturated_shares();
+  real share;
+  real rate;
+  real alone_rate;
+  int tenants [2] = '{17, 18};
+  int quanta [2] = '{4, 12};
+
+  for (int k = 0; k < 2; k++) begin
+    set_bitmap(130 + k, 64'hff);
+    set_collective(130 + k, 1'b1, 0, 1'b0, tenants[k], 8);
+    set_tenant(tenants[k], 8, quanta[k]);
+    share_requesting[k] = 1;
+    share_grants[k] = 0;
+  end
+  share_lanes_done = 0;
+  for (int lane = 0; lane < 2; lane++) begin
+    automatic int k = lane;
+    fork
+      share_lane(k, tenants[k], 130 + k);
+    join_none
+  end
+
+  // Every chunk costs 32 adder cycles, so the grant counts give the adder shares. A window of
+  // 12,000 cycles holds about 190 chunks, and a count off by one chunk moves the share of the
+  // small tenant by about half a percentage point, well inside the 10% allowed on the ratio.
+  cycles(1500);
+  share_counting = 1;
+  measure(0, 12000, rate);
+  share_counting = 0;
+  share = real'(share_grants[1]) / real'(share_grants[0] > 0 ? share_grants[0] : 1);
+  $display("FIGURE saturated_share_ratio %.3f", share);
+  $display("R28 shares: tenant %0d (quantum %0d) %0d chunks, tenant %0d (quantum %0d) %0d chunks, slice 0 at %.3f beats per cycle",
+           tenants[0], quanta[0], share_grants[0], tenants[1], quanta[1], share_grants[1], rate);
+  if (share < 2.7 || share > 3.3)
+    fail($sformatf("chunks granted in a ratio of %.3f to 1 for quanta of 3 to 1", share));
+  if (rate < 0.9 * LANES / 4.0)
+    fail($sformatf("slice 0 ran at %.3f beats per cycle while both tenants had work", rate));
+
+  // the small tenant alone keeps the slice busy
+  share_requesting[1] = 0;
+  measure(1500, 4000, alone_rate);
+  $display("R28: tenant %0d alone, slice 0 at %.3f beats per cycle", tenants[0], alone_rate);
+  if (alone_rate < 0.9 * LANES / 4.0)
+    fail($sformatf("slice 0 ran at %.3f beats per cycle with one tenant requesting", alone_rate));
+  share_requesting[0] = 0;
+  while (share_lanes_done != 2)
+    @(posedge clk);
+  wait_quiet();
+  check_state(32'h6_0000);
+endtask
+
 task automatic test_review();
+  if ($test$plusargs("shares_only")) begin
+    review_saturated_shares();
+    return;
+  end
   $display("case R1 R6: epoch wrap");
   review_epoch_wrap();
   fresh_start();
@@ -455,6 +542,9 @@ task automatic test_review();
   fresh_start();
   $display("case R4: starvation");
   review_starvation();
+  fresh_start();
+  $display("case R28: shares on a saturated slice");
+  review_saturated_shares();
   fresh_start();
   $display("case: disabled collectives after a core reset");
   review_disabled_sweep();
