@@ -449,6 +449,7 @@ bit share_requesting [2];
 int share_grants [2];
 bit share_counting = 0;
 int share_lanes_done = 0;
+int share_owner [int];
 
 task automatic share_lane(int k, int tenant, int collective);
   int ids [$];
@@ -464,9 +465,13 @@ task automatic share_lane(int k, int tenant, int collective);
         answer_handle.delete(ids[0]);
       void'(ids.pop_front());
       if (status == STATUS_GRANTED) begin
+        int first;
         if (share_counting)
           share_grants[k]++;
+        first = owner_count;
         send_chunk(collective, int'(handle), 8, 0);
+        for (int owner = first; owner < owner_count; owner++)
+          share_owner[owner] = k;
       end
     end
     if (share_requesting[k] && lane_queue[k].size() < 2)
@@ -479,6 +484,8 @@ task automatic review_saturated_shares();
   real share;
   real rate;
   real alone_rate;
+  int start;
+  int taken [2];
   int tenants [2] = '{17, 18};
   int quanta [2] = '{4, 12};
 
@@ -490,6 +497,7 @@ task automatic review_saturated_shares();
     share_grants[k] = 0;
   end
   share_lanes_done = 0;
+  share_owner.delete();
   for (int lane = 0; lane < 2; lane++) begin
     automatic int k = lane;
     fork
@@ -497,19 +505,27 @@ task automatic review_saturated_shares();
     join_none
   end
 
-  // Every chunk costs 32 adder cycles, so the grant counts give the adder shares. A window of
-  // 12,000 cycles holds about 190 chunks, and a count off by one chunk moves the share of the
-  // small tenant by about half a percentage point, well inside the 10% allowed on the ratio.
-  cycles(1500);
+  // Every contribution costs 4 adder cycles and enters the engine at the slice's rate, so the
+  // contributions taken in a window give the adder shares. The rounds give the quanta exactly,
+  // but a tenant's deficit swings by up to its quota of chunks, 256 adder cycles, between the
+  // ends of a window. The window of 40,000 cycles charges the small tenant about 5,000, so the
+  // swing moves the ratio by at most about 5%, inside the 10% allowed. The grants lead the
+  // charges by the queue in front of the slice, so they are printed but not judged.
+  cycles(2000);
   share_counting = 1;
-  measure(0, 12000, rate);
+  start = now;
+  measure(0, 40000, rate);
   share_counting = 0;
-  share = real'(share_grants[1]) / real'(share_grants[0] > 0 ? share_grants[0] : 1);
+  taken = '{0, 0};
+  foreach (share_owner[owner])
+    if (accept_cycle.exists(owner) && accept_cycle[owner] > start && accept_cycle[owner] <= now)
+      taken[share_owner[owner]]++;
+  share = real'(taken[1]) / real'(taken[0] > 0 ? taken[0] : 1);
   $display("FIGURE saturated_share_ratio %.3f", share);
-  $display("R28 shares: tenant %0d (quantum %0d) %0d chunks, tenant %0d (quantum %0d) %0d chunks, slice 0 at %.3f beats per cycle",
-           tenants[0], quanta[0], share_grants[0], tenants[1], quanta[1], share_grants[1], rate);
+  $display("R28 shares: tenant %0d (quantum %0d) %0d contributions and %0d grants, tenant %0d (quantum %0d) %0d contributions and %0d grants, slice 0 at %.3f beats per cycle",
+           tenants[0], quanta[0], taken[0], share_grants[0], tenants[1], quanta[1], taken[1], share_grants[1], rate);
   if (share < 2.7 || share > 3.3)
-    fail($sformatf("chunks granted in a ratio of %.3f to 1 for quanta of 3 to 1", share));
+    fail($sformatf("adder cycles shared in a ratio of %.3f to 1 for quanta of 3 to 1", share));
   if (rate < 0.9 * LANES / 4.0)
     fail($sformatf("slice 0 ran at %.3f beats per cycle while both tenants had work", rate));
 
@@ -527,10 +543,6 @@ task automatic review_saturated_shares();
 endtask
 
 task automatic test_review();
-  if ($test$plusargs("shares_only")) begin
-    review_saturated_shares();
-    return;
-  end
   $display("case R1 R6: epoch wrap");
   review_epoch_wrap();
   fresh_start();
