@@ -16,6 +16,7 @@ package cre_ref_pkg;
   localparam int STATUS_DISABLED = 3;
 
   localparam int DEFICIT_FLOOR = -2048;
+  localparam int ACTIVE_WINDOW = 1024;
 
   // fp32 arithmetic
 
@@ -474,6 +475,16 @@ package cre_ref_pkg;
     charge_t low_pending [TENANTS][$];
     charge_t high_pending [TENANTS][$];
 
+    // A lookup charge is seen here only when its contribution's last beat is taken, and it may
+    // have been applied before refills that met the quantum. The credit those refills lost to
+    // the quantum is kept, and a late charge lowers the upper bound only by what exceeds it.
+    int absorbed [TENANTS];
+
+    // tenants active by their last grant, and the refill of the previous answer cycle
+    int last_grant [TENANTS];
+    bit refill_certain = 0;
+    bit refill_possible = 0;
+
     // history of bounds per cycle
     int history_lower [HISTORY][TENANTS];
     int history_upper [HISTORY][TENANTS];
@@ -531,6 +542,8 @@ package cre_ref_pkg;
         deficit_high[t] = 0;
         low_pending[t].delete();
         high_pending[t].delete();
+        absorbed[t] = 0;
+        last_grant[t] = -100000;
         previous_tenant[t] = 0;
       end
       for (int p = 0; p < SLICES; p++) begin
@@ -550,6 +563,8 @@ package cre_ref_pkg;
       count_tenant = 0;
       count_abort_closed = 0;
       previous_answer_cycle = -10;
+      refill_certain = 0;
+      refill_possible = 0;
       for (int h = 0; h < HISTORY; h++) begin
         for (int t = 0; t < TENANTS; t++) begin
           history_lower[h][t] = 0;
@@ -626,9 +641,13 @@ package cre_ref_pkg;
 
     function void lookup_charge(int t, int amount, int owner);
       charge_t charge;
+      int taken;
       charge.amount = amount;
       charge.owner = owner;
       low_pending[t].push_back(charge);
+      taken = absorbed[t] < amount ? absorbed[t] : amount;
+      absorbed[t] -= taken;
+      charge.amount = amount - taken;
       high_pending[t].push_back(charge);
     endfunction
 
@@ -657,18 +676,29 @@ package cre_ref_pkg;
         foreach (high_pending[t][i])
           deficit_high[t] = floor_deficit(deficit_high[t] - high_pending[t][i].amount);
         high_pending[t].delete();
+        absorbed[t] = 0;
       end
     endfunction
 
-    // a refill moves pending charges ahead of it for the upper bound and after it for the lower one
-    function void refill();
-      refills++;
+    // A refill moves pending charges ahead of it for the upper bound and after it for the lower
+    // one. For a refill that may or may not have happened, each bound takes the outcome that is
+    // further out, which is the deficit kept when the quantum was lowered below it.
+    function void refill(bit certain);
+      int uncapped;
+      int refilled;
+      if (certain)
+        refills++;
       for (int t = 0; t < TENANTS; t++) begin
         foreach (high_pending[t][i])
           deficit_high[t] = floor_deficit(deficit_high[t] - high_pending[t][i].amount);
         high_pending[t].delete();
-        deficit_high[t] = refill_value(deficit_high[t], quantum[t]);
-        deficit_low[t] = refill_value(deficit_low[t], quantum[t]);
+        uncapped = deficit_high[t];
+        refilled = refill_value(deficit_high[t], quantum[t]);
+        absorbed[t] += uncapped + quantum[t] - refilled;
+        deficit_high[t] = certain || refilled > uncapped ? refilled : uncapped;
+        refilled = refill_value(deficit_low[t], quantum[t]);
+        if (certain || refilled < deficit_low[t])
+          deficit_low[t] = refilled;
       end
     endfunction
 
@@ -677,6 +707,82 @@ package cre_ref_pkg;
       deficit_high[t] = value;
       low_pending[t].delete();
       high_pending[t].delete();
+      absorbed[t] = 0;
+    endfunction
+
+    // Activity is kept in two windows, so a tenant is active for ACTIVE_WINDOW to twice that
+    // after its last grant. The bounds allow a few cycles for the grant to reach the tenant bank.
+    function bit surely_active(int t, int cycle);
+      return cycle - last_grant[t] <= ACTIVE_WINDOW - 4;
+    endfunction
+
+    function bit maybe_active(int t, int cycle);
+      return cycle - last_grant[t] <= 2 * ACTIVE_WINDOW + 4;
+    endfunction
+
+    // the bounds of this and of the previous cycle, as the tenant bank reads its registers
+    function bit surely_credit(int t, int cycle);
+      return low_bound(t) > 0 && history_deficit_low[(cycle - 1 + HISTORY) % HISTORY][t] > 0;
+    endfunction
+
+    function bit maybe_credit(int t, int cycle);
+      return high_bound(t) > 0 || history_deficit_high[(cycle - 1 + HISTORY) % HISTORY][t] > 0;
+    endfunction
+
+    // A pool surely has no open slot when every chunk has been delivered and its slot has long
+    // been returned. It may have none once every chunk has taken its last contribution, and a
+    // grant of the previous cycle may not have been counted yet.
+    function bit surely_idle(int p, int cycle);
+      return free_low(p) == SLOTS && history_free_low[(cycle - 1 + HISTORY) % HISTORY][p] == SLOTS;
+    endfunction
+
+    function bit maybe_idle(int p, bit previous);
+      return pool_open[p] <= (previous && previous_pool[p] ? 1 : 0);
+    endfunction
+
+    // refill of a decision that refused a request for deficit alone and granted nothing
+    function void round_end(int cycle, bit previous, bit valid [4], int status [4], int collective [4]);
+      bit waiting;
+      bit surely_held;
+      bit maybe_held;
+      bit surely_empty;
+      bit maybe_empty;
+      bit certain;
+      bit possible;
+      int pool;
+
+      waiting = 0;
+      surely_empty = 0;
+      maybe_empty = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (valid[lane] && status[lane] == STATUS_GRANTED)
+          any_grant = 1;
+        if (valid[lane] && status[lane] == STATUS_DEFICIT) begin
+          deficit_refusal = 1;
+          pool = coll_pool[collective[lane]];
+          surely_empty |= surely_idle(pool, cycle);
+          maybe_empty |= maybe_idle(pool, previous);
+        end
+      end
+      waiting = deficit_refusal && !any_grant;
+
+      surely_held = 0;
+      maybe_held = 0;
+      for (int t = 0; t < TENANTS; t++) begin
+        surely_held |= surely_active(t, cycle) && surely_credit(t, cycle);
+        maybe_held |= maybe_active(t, cycle) && maybe_credit(t, cycle);
+      end
+
+      if (!previous) begin
+        refill_certain = 0;
+        refill_possible = 0;
+      end
+      certain = waiting && !refill_possible && (surely_empty || !maybe_held);
+      possible = waiting && !refill_certain && (maybe_empty || !surely_held);
+      if (possible)
+        refill(certain);
+      refill_certain = certain;
+      refill_possible = possible;
     endfunction
 
     // open slot bounds
@@ -850,6 +956,7 @@ package cre_ref_pkg;
           granted_tenant[t] = 1;
           granted_pool[slice] = 1;
           grants_by_tenant[t]++;
+          last_grant[t] = cycle;
 
           // the grant opens the slot and charges the tenant
           chunk = new();
@@ -875,15 +982,7 @@ package cre_ref_pkg;
           check_refusal(cycle, lane, status[lane], handle[lane], tenant[lane], collective[lane], previous,
                         granted_tenant, granted_pool);
 
-      // refill in a cycle with no grant and a refusal for deficit alone
-      for (int lane = 0; lane < 4; lane++) begin
-        if (valid[lane] && status[lane] == STATUS_GRANTED)
-          any_grant = 1;
-        if (valid[lane] && status[lane] == STATUS_DEFICIT)
-          deficit_refusal = 1;
-      end
-      if (!any_grant && deficit_refusal)
-        refill();
+      round_end(cycle, previous, valid, status, collective);
 
       previous_answer_cycle = cycle;
       previous_tenant = granted_tenant;

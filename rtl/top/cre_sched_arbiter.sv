@@ -13,6 +13,7 @@ module cre_sched_arbiter (
   input  logic [31:0]  credit_next,
   input  logic [3:0]   slot_next,
   input  logic [3:0]   abort_block,
+  input  logic [3:0]   pool_idle,
   output logic [3:0]   decision_valid,
   output logic [3:0]   decision_win,
   output logic [7:0]   decision_status,
@@ -21,7 +22,8 @@ module cre_sched_arbiter (
   output logic [31:0]  tenant_grant,
   output logic [31:0]  tenant_wide,
   output logic [3:0]   pool_grant,
-  output logic         refill
+  output logic         refill_wait,
+  output logic         refill_idle
 );
 
   logic [1:0]  order;
@@ -89,13 +91,13 @@ module cre_sched_arbiter (
 
   // refusal reasons in order of precedence
   logic [7:0] status;
-  logic [3:0] deficit_alone;
+  logic [3:0] lane_idle;
 
   for (genvar i = 0; i < 4; i++) begin : g_status
     logic busy;
 
     assign busy = ~lane_room[i] | lane_recent[i] | ~lane_slice[i] | blocked[i];
-    assign deficit_alone[i] = lookup_valid[i] & lookup_enable[i] & ~busy & ~lane_credit[i];
+    assign lane_idle[i] = pool_idle[lookup_pool[2*i +: 2]];
 
     always_comb begin
       if (~lookup_enable[i]) begin
@@ -139,6 +141,18 @@ module cre_sched_arbiter (
     end
   end
 
+  // The refill is decided in the tenant bank from the registered decision, a cycle later,
+  // so the loop gains no logic.
+  logic [3:0] deficit_seen;
+  logic [3:0] wait_idle;
+
+  for (genvar i = 0; i < 4; i++) begin : g_wait
+    assign deficit_seen[i] = decision_valid[i] & (decision_status[2*i +: 2] == 2'd1);
+  end
+
+  assign refill_wait = ~|decision_win & |deficit_seen;
+  assign refill_idle = ~|decision_win & |(deficit_seen & wait_idle);
+
   // a winner is not eligible in the next cycle, so no arithmetic sits in this loop
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -151,7 +165,7 @@ module cre_sched_arbiter (
       tenant_wide <= '0;
       slice_eligible <= '0;
       pool_grant <= '0;
-      refill <= 1'b0;
+      wait_idle <= '0;
       decision_valid <= '0;
       decision_win <= '0;
       decision_status <= '0;
@@ -165,7 +179,7 @@ module cre_sched_arbiter (
       tenant_wide <= granted_wide;
       slice_eligible <= slot_next & ~granted_pool & ~abort_block;
       pool_grant <= granted_pool;
-      refill <= ~|win & |deficit_alone;
+      wait_idle <= lane_idle;
       decision_valid <= lookup_valid;
       decision_win <= win;
       decision_status <= status;

@@ -4,7 +4,8 @@ module cre_sched_tenant (
   input  logic        scan_en,
   input  logic [31:0] tenant_grant,
   input  logic [31:0] tenant_wide,
-  input  logic        refill,
+  input  logic        refill_wait,
+  input  logic        refill_idle,
   input  logic        charge_valid,
   input  logic [4:0]  charge_tenant,
   input  logic        charge_format,
@@ -43,6 +44,48 @@ module cre_sched_tenant (
 
   for (genvar p = 0; p < 4; p++) begin : g_return
     assign returned[p] = {32{free_valid[p]}} & (32'd1 << free_tenant[5*p +: 5]);
+  end
+
+  // A tenant stays active for 1024 to 2048 cycles after its last grant, kept in two windows
+  // of 1024 cycles so that no tenant needs a counter of its own.
+  logic [9:0]  window;
+  logic [31:0] active_current;
+  logic [31:0] active_previous;
+  logic [31:0] active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window <= '0;
+      active_current <= '0;
+      active_previous <= '0;
+    end else begin
+      window <= window + 10'd1;
+      if (window == 10'd1023) begin
+        active_previous <= active_current;
+        active_current <= tenant_grant;
+      end else begin
+        active_current <= active_current | tenant_grant;
+      end
+    end
+  end
+
+  assign active = active_current | active_previous;
+
+  // The round ends when no active tenant holds credit, or at once for a request to a pool with
+  // no open slot. The deficits are read from their registers, so a refill is never decided
+  // in the cycle after another, before the first has reached them.
+  logic [31:0] credit;
+  logic        holding;
+  logic        refill;
+
+  assign holding = |(active & credit);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refill <= 1'b0;
+    end else begin
+      refill <= ~refill & ((refill_wait & ~holding) | refill_idle);
+    end
   end
 
   logic [287:0] quota_flat;
@@ -144,6 +187,7 @@ module cre_sched_tenant (
 
     assign room_next[t] = open_update < quota;
     assign credit_next[t] = ~deficit_update[11] & (deficit_update != 12'd0);
+    assign credit[t] = ~deficit[11] & (deficit != 12'd0);
 
     assign quota_flat[9*t +: 9] = quota;
     assign quantum_flat[10*t +: 10] = quantum;

@@ -88,7 +88,9 @@ module cre_scheduler (
   logic [31:0] tenant_grant;
   logic [31:0] tenant_wide;
   logic [3:0]  pool_grant;
-  logic        refill;
+  logic [3:0]  pool_idle;
+  logic        refill_wait;
+  logic        refill_idle;
 
   cre_sched_arbiter u_arbiter (
     .clk                  (clk),
@@ -105,6 +107,7 @@ module cre_scheduler (
     .credit_next          (credit_next),
     .slot_next            (slot_next),
     .abort_block          (abort_block),
+    .pool_idle            (pool_idle),
     .decision_valid       (decision_valid),
     .decision_win         (decision_win),
     .decision_status      (decision_status),
@@ -113,7 +116,8 @@ module cre_scheduler (
     .tenant_grant         (tenant_grant),
     .tenant_wide          (tenant_wide),
     .pool_grant           (pool_grant),
-    .refill               (refill)
+    .refill_wait          (refill_wait),
+    .refill_idle          (refill_idle)
   );
 
   // quota, quantum, open count and deficit
@@ -123,7 +127,8 @@ module cre_scheduler (
     .scan_en          (scan_en),
     .tenant_grant     (tenant_grant),
     .tenant_wide      (tenant_wide),
-    .refill           (refill),
+    .refill_wait      (refill_wait),
+    .refill_idle      (refill_idle),
     .charge_valid     (charge_valid),
     .charge_tenant    (charge_tenant),
     .charge_format    (charge_format),
@@ -183,6 +188,17 @@ module cre_scheduler (
   end
 
   assign cfg_free_count = free_count[9*cfg_pool_index +: 9];
+
+  // pools with every slot free
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pool_idle <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        pool_idle[p] <= (free_count[9*p +: 9] == 9'd256);
+      end
+    end
+  end
 
   // free-list memory, words 64p to 64p+63 for pool p
   logic        ram_ce;
