@@ -55,11 +55,11 @@ Review of the plan
      - Tenants 1 and 2 sit at a negative deficit while tenant 6, with quota 0, is retried every
        cycle. No cycle has every request refused for deficit, so no quantum is ever added and tenants
        1 and 2 starve. Idle tenants build unbounded credit.
-     - The refill happens in any cycle with no grant in which some request was refused for deficit
-       alone. A deficit saturates at its quantum.
-     - ``+test=review``, a quota-0 tenant retried every cycle, and the shares of several tenants
-       measured against their quanta. No tenant starves, but the shares follow the quanta only
-       loosely (R27).
+     - A refill needs a request refused for deficit alone, and a tenant that cannot be granted for
+       another reason does not hold it back unless it was granted in the last 1024 to 2048 cycles
+       and still has credit (R28). A deficit saturates at its quantum.
+     - ``+test=review``, a quota-0 tenant retried every cycle while two tenants sit below zero (38
+       and 125 grants for quanta 8 and 24), and the saturated-slice case of R28.
    * - R5
      - medium
      - A request {tenant 3, collective 9} for a collective of tenant 5 charges tenant 3's quota, but
@@ -270,9 +270,24 @@ Later changes
        come far more often than the exhaustion of the deficits would bring them. With a quota-0
        tenant retried every cycle, tenants of quanta 12 and 36 received 1143 and 1497 grants, a
        ratio of 1.31 to 1 for 3 to 1.
-     - None yet. No tenant starves, which R4 requires, and the accuracy of the shares is an open
-       weakness.
-     - ``+test=review``, the shares of several tenants measured against their quanta.
+     - A refill no longer follows every cycle without a grant. It waits until no active tenant
+       has credit (R28).
+     - ``+test=review``, the quota-0 case of R4 and the saturated-slice case of R28.
+   * - R28
+     - high
+     - Tenants A and B, with quanta 4 and 12 and quotas of 8, both keep requesting FP32 chunks of
+       eight contributions in slice 0. A chunk costs 32 adder cycles and most cycles grant
+       nothing, so while B is at its quota A is refused for deficit alone and gains its quantum in
+       nearly every cycle. Each tenant replaces a finished chunk at once, and the quotas share the
+       slice, 2504 and 2496 contributions in 40,000 cycles instead of 1 to 3.
+     - A refill ends a round. It follows a decision that granted nothing and refused a request for
+       deficit alone, when no active tenant has a positive deficit or the refused request's pool
+       has no open slot, and never in two consecutive cycles. A tenant is active for 1024 to 2048
+       cycles after its last grant, so a tenant with credit that is no longer granted stops
+       holding the others back.
+     - ``+test=review``, the saturated-slice case, with the ratio checked within 10% and the
+       slice's rate with both tenants and with A alone. 1224 and 3776 contributions, 3.085 to 1,
+       at 0.500 beats per cycle.
 
 Protocol model counterexamples
 ==============================

@@ -399,10 +399,17 @@ Tenant configuration
 --------------------
 
 A grant needs the tenant's open count below ``QUOTA[t]``, which is compared as written and is
-meaningful up to 256. ``QUANTUM[t]`` is 0 to 1023. The deficit is refilled by the quantum in a
-cycle with no grant in which a request was refused for deficit alone, and it never rises above the
-quantum. After a core reset quota, quantum and deficit are 0, so a tenant is refused as busy until
-its quota is written, and as deficit until its quantum is written and one refill has happened.
+meaningful up to 256. ``QUANTUM[t]`` is 0 to 1023.
+
+A refill adds every tenant's quantum to its deficit and never raises a deficit above the quantum.
+It follows a decision that granted nothing and refused a request for deficit alone, when either no
+active tenant has a positive deficit or the refused request's pool has no open slot (``FREE[p]``
+reads 256). A tenant is active from its grant until 1024 to 2048 cycles after its last grant. A
+refill never follows another in the next cycle. An idle tenant's deficit is refilled like any
+other, so it holds at most one quantum when the tenant returns.
+
+After a core reset quota, quantum and deficit are 0, so a tenant is refused as busy until its quota
+is written, and as deficit until its quantum is written and one refill has happened.
 
 ``FREE[p]`` counts the slots of pool p that are not open or on their way back, which is 256 minus
 the slots granted and not yet returned. It reads 256 for every pool once the core is ready.
@@ -850,7 +857,7 @@ of the scheduler and the slice pipeline are those of the specification.
    * - a lookup charge in a cycle with a refill
      - Both take effect. The refill is applied first, and the charge is then taken from the
        refilled deficit, so the deficit after that cycle is the smaller of deficit plus quantum and
-       quantum, less the charge, saturated at -2048. A refill counts from the second decision after
+       quantum, less the charge, saturated at -2048. A refill counts from the third decision after
        the one that caused it.
    * - an APB write to a collective in traffic
      - The SRAM word and the shadow change in one cycle w. Requests registered at the end of cycle w

@@ -106,8 +106,8 @@ R + 2 decides the requests registered at the end of cycle R.
      - x + 2
    * - write of ``QUOTA``
      - x + 2
-   * - refill decided in cycle x
-     - x + 2
+   * - refusal that brings a refill, decided in cycle x
+     - x + 3
    * - write of ``COLL`` (shadow)
      - requests registered at the end of cycle x or later
 
@@ -124,18 +124,49 @@ contribution's adder cycles, 4 for FP32 and 8 for BF16. Every further contributi
 charged to the table's tenant at its lookup, which is every member contribution except the one of
 the collective's lowest-numbered member. The deficit saturates at -2048.
 
-In a cycle with no grant in which at least one request was refused for deficit alone, every
-tenant's deficit becomes the smaller of its deficit plus its quantum and its quantum. A charge in the
-same cycle is taken from the refilled value. An idle tenant therefore holds at most one quantum of
-credit, and no combination of requests can keep the refill from happening while some tenant is held
-back by its deficit. After reset every deficit, quota and quantum is zero, so software must program
-quotas and quanta before traffic, and each tenant is refused once for deficit before its first grant.
+The refills divide time into rounds, and the rule that ends a round is given in the interface
+specification (Tenant configuration). The tenant bank keeps the activity of each tenant in two
+registers of 32 bits, one for the current window of 1024 cycles and one for the window before, and
+a tenant granted in either is active. The tenant bank reads the deficits and activity from its
+registers in the cycle after the refusal and loads the refill register at the end of that cycle, so
+a refill takes effect two cycles after the decision that called for it and is seen by the third
+decision after it. A refill in the next cycle would be decided on deficits that the first has not
+reached yet, which is why refills are never consecutive. A charge in the cycle of a refill is taken
+from the refilled value.
 
-The shares follow the quanta only loosely. A tenant is refused as busy in the cycle after its
-grant, and when that cycle has no grant and some other request is refused for deficit, it triggers
-a refill. Refills are therefore more frequent than the exhaustion of every deficit would make them.
-With a quota-0 tenant retried every cycle, two tenants of quanta 12 and 36 received 1143 and 1497
-grants, a ratio of 1.31 to 1 for quanta of 1 to 3. No tenant starves.
+A round lasts while an active tenant has credit. A tenant at its quota with credit therefore keeps
+a tenant that is refused for deficit waiting, until the chunks it is granted as its slots return
+and the lookups of the chunks it holds have spent that credit. An active tenant is refilled only
+once its deficit is not positive, so no credit is lost to the bound at the quantum. After n rounds
+such a tenant has been given n times its quantum, and as its deficit stays between -2048 and its
+quantum, it has been charged that much within 2048 + Q adder cycles, unless a debt beyond -2048 was
+forgiven. The adder cycles of tenants that are active and backlogged through the rounds are
+therefore shared in the ratio of their quanta, whatever their quotas. With quanta of 4 and 12,
+quotas of 8 and FP32 chunks of eight contributions in one slice, the slice took 1,224 and
+3,776 contributions of the two tenants in 40,000 cycles, a ratio of 3.085 to 1, at its
+full rate (``+test=review``, saturated-slice case).
+
+The rule leaves no adder idle while a request could use it, in two cases. When only one tenant is
+active, no other tenant's credit is read, so its refills come as fast as it is refused and only its
+quota limits it. A request to a pool with no open slot ends the round at once, so a slice with no
+work is never held idle by the credit of tenants elsewhere.
+
+No tenant starves. An active tenant that holds credit is charged at least 4 adder cycles by each
+grant, and no refill comes while it holds credit, so either its credit runs out or it goes
+ungranted and is no longer active 2048 cycles after its last grant. A tenant at its quota whose
+chunks never complete, or with a quota of 0, therefore delays the refills by at most 2048 cycles.
+An idle tenant is refilled with the others and holds at most one quantum of credit when it returns.
+After reset every deficit, quota and quantum is zero, so software must program quotas and quanta
+before traffic, and each tenant is refused once for deficit before its first grant.
+
+The shares follow the quanta only among tenants that are granted at least once in every 1024
+cycles. A backlogged tenant that is granted less often, because it is at its quota with chunks that
+take longer (for example BF16 chunks of 64 contributions in a slice shared with others), drops out
+of the active set, so the rounds no longer wait for its credit. It loses the credit above its
+quantum at each refill, and its share falls toward what its quota gives. The deficits are kept for
+the whole engine, while each slice has adders of its own. A tenant whose pool still has open slots
+waits for the credit of active tenants in other slices, so a slice can stay idle between the chunks
+of a tenant held back by tenants elsewhere until its last slot is returned.
 
 A slot's quota is released, to the tenant recorded at its open, when the slice returns the slot.
 

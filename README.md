@@ -45,7 +45,8 @@ Open items, with their figures in `signoff/pending` where the sign-off command j
   registered heads on the beat FIFOs (runs/placement.rst);
 - the top's size, 75,055 cells against the size bar of 54,000;
 - six mutants in the all-module draw that change nothing seen at the ports (runs/mutants.rst);
-- the deficit round-robin shares, which follow the quanta only loosely (doc/design_review.rst);
+- the deficit round-robin shares, which follow the quanta only among tenants granted at least once
+  every 1024 cycles, with deficits kept for the whole engine (doc/specification.rst);
 - clock trees, routing, GDS, the hand-off views, the whole sign-off runs at both levels, flat
   timing, the scan shift simulation, coverage and the kit-update ECO, none of which has run yet.
 
