@@ -24,6 +24,10 @@ mutants() {
     signoff run signoff/cre_top.toml --out build/ci/signoff-cre_top-mutants --only mutants -j 5
 }
 
+coverage() {
+    signoff run signoff/cre_top.toml --out build/ci/signoff-cre_top-coverage --only coverage -j 2
+}
+
 slice_flow() {
     make ci-flow \
         && make check-floorplan \
@@ -41,6 +45,7 @@ step slice-flow slice_flow &
 step top-early top_early &
 step xcheck make xcheck &
 step top-mutants mutants &
+step top-coverage coverage &
 wait
 
 passed=0
