@@ -84,7 +84,8 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=workload",
       "+test=uniform",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=coverage"
     ],
     "timescale": "1ns/1ps"
   },

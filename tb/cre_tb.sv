@@ -834,6 +834,7 @@ module cre_tb;
   `include "reset.svh"
   `include "random.svh"
   `include "workload.svh"
+  `include "coverage.svh"
 
   // watchdog
 
@@ -873,6 +874,7 @@ module cre_tb;
       "workload": test_workload();
       "uniform": test_uniform();
       "mixed": test_mixed();
+      "coverage": test_coverage();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
