@@ -12,7 +12,7 @@ module cre_slice #(
   input  logic [31:0]  in_tag,
   output logic         in_ready,
   input  logic         cmd_valid,
-  input  logic         cmd_abort,
+  input  logic [1:0]   cmd_code,
   input  logic [7:0]   cmd_slot,
   input  logic [5:0]   cmd_epoch,
   input  logic [4:0]   cmd_tenant,
@@ -27,6 +27,11 @@ module cre_slice #(
   output logic [31:0]  out_header,
   input  logic         out_ready
 );
+
+  // The beat schedule needs 4 / LANES and 8 / LANES whole passes per beat.
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    $fatal(1, "cre_slice: LANES is %0d, it must be 2 or 4", LANES);
+  end
 
   // Scan chains are stitched after synthesis.
   assign scan_out = 4'd0;
@@ -47,7 +52,7 @@ module cre_slice #(
   logic [127:0] in_data_q;
   logic [31:0]  in_tag_q;
   logic         cmd_valid_q;
-  logic         cmd_abort_q;
+  logic [1:0]   cmd_code_q;
   logic [7:0]   cmd_slot_q;
   logic [5:0]   cmd_epoch_q;
   logic [4:0]   cmd_tenant_q;
@@ -72,7 +77,7 @@ module cre_slice #(
   always_ff @(posedge clk) begin
     in_data_q <= in_data;
     in_tag_q <= in_tag;
-    cmd_abort_q <= cmd_abort;
+    cmd_code_q <= cmd_code;
     cmd_slot_q <= cmd_slot;
     cmd_epoch_q <= cmd_epoch;
     cmd_tenant_q <= cmd_tenant;
@@ -176,7 +181,7 @@ module cre_slice #(
     .rst                  (rst),
     .scan_en              (scan_en),
     .command_valid        (cmd_valid_q),
-    .command_abort        (cmd_abort_q),
+    .command_code         (cmd_code_q),
     .command_slot         (cmd_slot_q),
     .command_epoch        (cmd_epoch_q),
     .command_tenant       (cmd_tenant_q),

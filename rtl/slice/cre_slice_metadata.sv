@@ -3,7 +3,7 @@ module cre_slice_metadata (
   input  logic       rst,
   input  logic       scan_en,
   input  logic       command_valid,
-  input  logic       command_abort,
+  input  logic [1:0] command_code,
   input  logic [7:0] command_slot,
   input  logic [5:0] command_epoch,
   input  logic [4:0] command_tenant,
@@ -60,7 +60,7 @@ module cre_slice_metadata (
   // behind the last valid entry.
   logic [2:0] queue_count;
   logic       queue_valid [4];
-  logic       queue_abort [4];
+  logic [1:0] queue_code [4];
   logic [7:0] queue_slot [4];
   logic [5:0] queue_epoch [4];
   logic [4:0] queue_tenant [4];
@@ -92,16 +92,16 @@ module cre_slice_metadata (
       .gated_clk   (entry_clk)
     );
 
-    logic [19:0] value;
+    logic [20:0] value;
 
     always_ff @(posedge entry_clk) begin
       if (shift)
-        value <= {queue_abort[(i + 1) % 4], queue_slot[(i + 1) % 4], queue_epoch[(i + 1) % 4], queue_tenant[(i + 1) % 4]};
+        value <= {queue_code[(i + 1) % 4], queue_slot[(i + 1) % 4], queue_epoch[(i + 1) % 4], queue_tenant[(i + 1) % 4]};
       else
-        value <= {command_abort, command_slot, command_epoch, command_tenant};
+        value <= {command_code, command_slot, command_epoch, command_tenant};
     end
 
-    assign queue_abort[i] = value[19];
+    assign queue_code[i] = value[20:19];
     assign queue_slot[i] = value[18:11];
     assign queue_epoch[i] = value[10:5];
     assign queue_tenant[i] = value[4:0];
@@ -112,21 +112,26 @@ module cre_slice_metadata (
   // back in d+3, so the port is free in d+1 unless a read made in d-1 is
   // being decided now. Only one access is decided per cycle, with the
   // contribution first.
+  // An abort closes an open slot and holds it out of its pool, and only a
+  // release of the held slot returns it, so that no contribution of the
+  // aborted chunk can reach a reissue of its handle.
   logic       execute_valid;
-  logic       execute_abort;
+  logic       execute_read;
+  logic       execute_release;
   logic [7:0] execute_slot;
   logic [5:0] execute_epoch;
   logic [4:0] execute_tenant;
   logic       contribution_read;
   logic       decide_contribution;
   logic       decide_abort;
+  logic       decide_release;
   logic [7:0] decide_slot;
   logic       write_valid;
   logic [7:0] write_slot;
   logic [31:0] write_word;
 
   assign contribution_read = read_valid && read_beat == 2'd0;
-  assign port_ready = swept && !decide_contribution && !decide_abort;
+  assign port_ready = swept && !decide_contribution && !decide_abort && !decide_release;
 
   // same-slot ordering
   // A contribution waits for every command to its slot, including one still
@@ -147,11 +152,11 @@ module cre_slice_metadata (
   // slot returns in flight
   logic [2:0] returns_pending;
 
-  assign returns_pending = 3'(contribution_read) + 3'(execute_valid && execute_abort)
-                         + 3'(decide_contribution) + 3'(decide_abort) + 3'(free_push);
+  assign returns_pending = 3'(contribution_read) + 3'(execute_valid && execute_release)
+                         + 3'(decide_contribution) + 3'(decide_release) + 3'(free_push);
   assign free_room = free_count + returns_pending <= 3'd3;
 
-  assign issue = queue_valid[0] && port_ready && !start && (free_room || !queue_abort[0]);
+  assign issue = queue_valid[0] && port_ready && !start && (free_room || !queue_code[0][1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -171,7 +176,8 @@ module cre_slice_metadata (
   );
 
   always_ff @(posedge execute_clk) begin
-    execute_abort <= queue_abort[0];
+    execute_read <= queue_code[0] != 2'd0;
+    execute_release <= queue_code[0][1];
     execute_slot <= queue_slot[0];
     execute_epoch <= queue_epoch[0];
     execute_tenant <= queue_tenant[0];
@@ -179,7 +185,7 @@ module cre_slice_metadata (
 
   // metadata memory
   // word: [0] open, [5:1] tenant, [11:6] epoch, [18:12] arrivals,
-  // [25:19] participants, [26] format
+  // [25:19] participants, [26] format, [27] held
   logic        memory_enable;
   logic        memory_write;
   logic [7:0]  memory_slot;
@@ -197,7 +203,7 @@ module cre_slice_metadata (
       memory_slot = write_slot;
       memory_word = write_word;
     end else if (execute_valid) begin
-      memory_write = !execute_abort;
+      memory_write = !execute_read;
       memory_slot = execute_slot;
       memory_word = {20'd0, execute_epoch, execute_tenant, 1'b1};
     end else begin
@@ -217,6 +223,7 @@ module cre_slice_metadata (
 
   // decision
   logic       slot_open;
+  logic       slot_held;
   logic [4:0] slot_tenant;
   logic [5:0] slot_epoch;
   logic [6:0] slot_arrivals;
@@ -229,6 +236,7 @@ module cre_slice_metadata (
   logic [2:0] drop_code;
 
   assign slot_open = memory_read[0];
+  assign slot_held = memory_read[27];
   assign slot_tenant = memory_read[5:1];
   assign slot_epoch = memory_read[11:6];
   assign slot_arrivals = memory_read[18:12];
@@ -267,6 +275,7 @@ module cre_slice_metadata (
     if (rst) begin
       decide_contribution <= 1'b0;
       decide_abort <= 1'b0;
+      decide_release <= 1'b0;
       decided <= 1'b0;
       write_valid <= 1'b0;
       event_valid <= 1'b0;
@@ -277,12 +286,13 @@ module cre_slice_metadata (
       abort_valid <= 1'b0;
     end else begin
       decide_contribution <= contribution_read;
-      decide_abort <= execute_valid && execute_abort;
+      decide_abort <= execute_valid && execute_read && !execute_release;
+      decide_release <= execute_valid && execute_release;
       decided <= decide_contribution;
-      write_valid <= (decide_contribution && accept) || (decide_abort && slot_open);
-      event_valid <= (decide_contribution && !accept) || (decide_abort && !slot_open);
-      event_code <= decide_abort ? 3'd4 : drop_code;
-      free_push <= (decide_contribution && complete) || (decide_abort && slot_open);
+      write_valid <= (decide_contribution && accept) || (decide_abort && slot_open) || (decide_release && slot_held);
+      event_valid <= (decide_contribution && !accept) || (decide_abort && !slot_open) || (decide_release && !slot_held);
+      event_code <= decide_abort ? 3'd4 : decide_release ? 3'd5 : drop_code;
+      free_push <= (decide_contribution && complete) || (decide_release && slot_held);
       clear_valid <= decide_contribution && accept && first;
       complete_valid <= decide_contribution && complete;
       abort_valid <= decide_abort && slot_open;
@@ -290,7 +300,7 @@ module cre_slice_metadata (
   end
 
   always_ff @(posedge clk) begin
-    if (execute_valid && execute_abort)
+    if (execute_valid && execute_read)
       decide_slot <= execute_slot;
   end
 
@@ -298,15 +308,15 @@ module cre_slice_metadata (
 
   cre_clock_gate u_decide_gate (
     .clk         (clk),
-    .enable      (decide_contribution || decide_abort),
+    .enable      (decide_contribution || decide_abort || decide_release),
     .test_enable (scan_en),
     .gated_clk   (decide_clk)
   );
 
   always_ff @(posedge decide_clk) begin
-    if (decide_abort) begin
+    if (decide_abort || decide_release) begin
       write_slot <= decide_slot;
-      write_word <= {memory_read[31:1], 1'b0};
+      write_word <= {memory_read[31:28], decide_abort, memory_read[26:1], 1'b0};
       free_push_slot <= decide_slot;
       free_push_tenant <= slot_tenant;
     end else begin

@@ -37,12 +37,13 @@ module cre_config (
   input  logic [8:0]  cfg_free_count,
 
   output logic        abort_valid,
+  output logic        abort_release,
   output logic [1:0]  abort_slice,
   output logic [7:0]  abort_slot,
   input  logic        abort_accept,
 
-  output logic [4:0]  counter_clear,
-  input  logic [79:0] counts
+  output logic [5:0]  counter_clear,
+  input  logic [95:0] counts
 );
 
   // request synchronizer
@@ -67,6 +68,7 @@ module cre_config (
     REG_COUNTER,
     REG_FREE,
     REG_ABORT,
+    REG_RELEASE,
     REG_STATUS,
     REG_UNMAPPED
   } register_t;
@@ -96,7 +98,7 @@ module cre_config (
         2'd2: decoded = REG_OPEN;
         default: decoded = REG_DEFICIT;
       endcase
-    end else if (hold_address[11:5] == 7'h70 && hold_address[4:2] <= 3'd4) begin
+    end else if (hold_address[11:5] == 7'h70 && hold_address[4:2] <= 3'd5) begin
       decoded = REG_COUNTER;
       decoded_index = {5'd0, hold_address[4:2]};
     end else if (hold_address[11:4] == 8'he4) begin
@@ -106,6 +108,8 @@ module cre_config (
       decoded = REG_ABORT;
     end else if (hold_address == 12'hf04) begin
       decoded = REG_STATUS;
+    end else if (hold_address == 12'hf08) begin
+      decoded = REG_RELEASE;
     end
   end
 
@@ -173,7 +177,8 @@ module cre_config (
             finish = 1'b1;
             finish_data = {23'd0, cfg_free_count};
           end
-          REG_ABORT: finish = !hold_write;
+          REG_ABORT,
+          REG_RELEASE: finish = !hold_write;
           REG_STATUS: begin
             finish = 1'b1;
             finish_data = {31'd0, core_ready};
@@ -212,13 +217,13 @@ module cre_config (
       cfg_tenant_index <= 5'd0;
       cfg_pool_index <= 2'd0;
       abort_valid <= 1'b0;
-      counter_clear <= 5'd0;
+      counter_clear <= 6'd0;
     end else begin
       access_valid <= 1'b0;
       cfg_coll_we <= 1'b0;
       cfg_quota_we <= 1'b0;
       cfg_quantum_we <= 1'b0;
-      counter_clear <= 5'd0;
+      counter_clear <= 6'd0;
       if (finish) begin
         ack <= 1'b1;
       end
@@ -257,7 +262,8 @@ module cre_config (
             REG_QUOTA: cfg_quota_we <= hold_write;
             REG_QUANTUM: cfg_quantum_we <= hold_write;
             REG_COUNTER: counter_clear[index[2:0]] <= hold_write;
-            REG_ABORT: begin
+            REG_ABORT,
+            REG_RELEASE: begin
               if (hold_write) begin
                 abort_valid <= 1'b1;
                 state <= ABORT_WAIT;
@@ -342,6 +348,7 @@ module cre_config (
     cfg_coll_pool <= hold_wdata[2:1];
     cfg_coll_format <= hold_wdata[3];
     cfg_tenant_wdata <= (target == REG_QUOTA) ? {1'b0, hold_wdata[8:0]} : hold_wdata[9:0];
+    abort_release <= target == REG_RELEASE;
     abort_slice <= hold_wdata[9:8];
     abort_slot <= hold_wdata[7:0];
   end

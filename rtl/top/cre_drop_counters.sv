@@ -6,8 +6,8 @@ module cre_drop_counters (
   input  logic [3:0]  event_valid,
   input  logic [11:0] event_code,
   input  logic        nonmember_event,
-  input  logic [4:0]  clear,
-  output logic [79:0] counts
+  input  logic [5:0]  clear,
+  output logic [95:0] counts
 );
 
   // capture at the slice pins
@@ -29,11 +29,11 @@ module cre_drop_counters (
   // events per counter
   // Counter 0 counts non-member contributions from the lookup, counter k counts slice
   // event code k.
-  logic [2:0] increment [5];
+  logic [2:0] increment [6];
 
   always_comb begin
     increment[0] = 3'(nonmember_event);
-    for (int k = 1; k < 5; k++) begin
+    for (int k = 1; k < 6; k++) begin
       increment[k] = 3'd0;
       for (int s = 0; s < 4; s++) begin
         if (event_valid_q[s] && event_code_q[3*s +: 3] == 3'(k)) begin
@@ -46,7 +46,7 @@ module cre_drop_counters (
   // saturating counters
   // A write that clears a counter in the same cycle as events leaves the count of those
   // events, so that no event is lost.
-  for (genvar k = 0; k < 5; k++) begin : g_counter
+  for (genvar k = 0; k < 6; k++) begin : g_counter
     logic        counter_clk;
     logic [15:0] count;
     logic [15:0] base;

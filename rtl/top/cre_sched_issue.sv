@@ -11,6 +11,7 @@ module cre_sched_issue (
   input  logic [31:0] head_slot,
   input  logic [23:0] epoch,
   input  logic        abort_valid,
+  input  logic        abort_release,
   input  logic [1:0]  abort_slice,
   input  logic [7:0]  abort_slot,
   output logic        abort_accept,
@@ -19,7 +20,7 @@ module cre_sched_issue (
   output logic [7:0]  sched_gnt_status,
   output logic [63:0] sched_gnt_handle,
   output logic [3:0]  cmd_valid,
-  output logic [3:0]  cmd_abort,
+  output logic [7:0]  cmd_code,
   output logic [31:0] cmd_slot,
   output logic [23:0] cmd_epoch,
   output logic [19:0] cmd_tenant
@@ -80,12 +81,12 @@ module cre_sched_issue (
     assign sched_gnt_handle[16*i +: 16] = handle_q;
   end
 
-  // open or abort command to each slice
+  // open, abort or release command to each slice
   for (genvar p = 0; p < 4; p++) begin : g_command
     logic       command_clk;
     logic       abort_issue;
     logic [4:0] tenant;
-    logic       abort_q;
+    logic [1:0] code_q;
     logic [7:0] slot_q;
     logic [5:0] epoch_q;
     logic [4:0] tenant_q;
@@ -117,13 +118,13 @@ module cre_sched_issue (
     );
 
     always_ff @(posedge command_clk) begin
-      abort_q <= abort_issue;
+      code_q <= abort_issue ? {abort_release, !abort_release} : 2'd0;
       slot_q <= pool_grant[p] ? head_slot[8*p +: 8] : abort_slot;
       epoch_q <= pool_grant[p] ? epoch[6*p +: 6] : 6'd0;
       tenant_q <= pool_grant[p] ? tenant : 5'd0;
     end
 
-    assign cmd_abort[p] = abort_q;
+    assign cmd_code[2*p +: 2] = code_q;
     assign cmd_slot[8*p +: 8] = slot_q;
     assign cmd_epoch[6*p +: 6] = epoch_q;
     assign cmd_tenant[5*p +: 5] = tenant_q;

@@ -4,7 +4,7 @@ module cre_slot_channels (
   input  logic        scan_en,
 
   input  logic [3:0]  command_valid,
-  input  logic [3:0]  command_abort,
+  input  logic [7:0]  command_code,
   input  logic [31:0] command_slot,
   input  logic [23:0] command_epoch,
   input  logic [19:0] command_tenant,
@@ -14,7 +14,7 @@ module cre_slot_channels (
   input  logic [3:0]  return_ready,
 
   output logic [3:0]  cmd_valid,
-  output logic [3:0]  cmd_abort,
+  output logic [7:0]  cmd_code,
   output logic [31:0] cmd_slot,
   output logic [23:0] cmd_epoch,
   output logic [19:0] cmd_tenant,
@@ -28,7 +28,7 @@ module cre_slot_channels (
     logic       command_clk;
     logic       free_clk;
     logic       cmd_valid_q;
-    logic       cmd_abort_q;
+    logic [1:0] cmd_code_q;
     logic [7:0] cmd_slot_q;
     logic [5:0] cmd_epoch_q;
     logic [4:0] cmd_tenant_q;
@@ -49,7 +49,7 @@ module cre_slot_channels (
       end
     end
 
-    // open and abort commands to the slice
+    // open, abort and release commands to the slice
     cre_clock_gate u_command_gate (
       .clk         (clk),
       .enable      (command_valid[s]),
@@ -58,7 +58,7 @@ module cre_slot_channels (
     );
 
     always_ff @(posedge command_clk) begin
-      cmd_abort_q <= command_abort[s];
+      cmd_code_q <= command_code[2*s +: 2];
       cmd_slot_q <= command_slot[8*s +: 8];
       cmd_epoch_q <= command_epoch[6*s +: 6];
       cmd_tenant_q <= command_tenant[5*s +: 5];
@@ -77,8 +77,34 @@ module cre_slot_channels (
       free_tenant_q <= free_tenant[5*s +: 5];
     end
 
+    // slot ownership check
+    // A slot is out from its open until the slice returns it. A return of a
+    // slot that is not out, or an open of a slot that is, stops a simulation.
+    // Nothing but the assertions reads the vector, so synthesis removes it.
+    logic [255:0] slot_out;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_out <= '0;
+      end else begin
+        if (cmd_valid_q && cmd_code_q == 2'd0)
+          slot_out[cmd_slot_q] <= 1'b1;
+        if (free_valid_q)
+          slot_out[free_slot_q] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst && free_valid_q)
+        assert (slot_out[free_slot_q])
+        else $error("slice %0d returned slot %0d, which was not out", s, free_slot_q);
+      if (!rst && cmd_valid_q && cmd_code_q == 2'd0)
+        assert (!slot_out[cmd_slot_q])
+        else $error("slice %0d was sent an open of slot %0d, which was out", s, cmd_slot_q);
+    end
+
     assign cmd_valid[s] = cmd_valid_q;
-    assign cmd_abort[s] = cmd_abort_q;
+    assign cmd_code[2*s +: 2] = cmd_code_q;
     assign cmd_slot[8*s +: 8] = cmd_slot_q;
     assign cmd_epoch[6*s +: 6] = cmd_epoch_q;
     assign cmd_tenant[5*s +: 5] = cmd_tenant_q;

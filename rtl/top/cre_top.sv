@@ -220,11 +220,12 @@ module cre_top (
   logic [1:0]  cfg_pool_index;
   logic [8:0]  cfg_free_count;
   logic        abort_valid;
+  logic        abort_release;
   logic [1:0]  abort_slice;
   logic [7:0]  abort_slot;
   logic        abort_accept;
   logic [3:0]  command_valid;
-  logic [3:0]  command_abort;
+  logic [7:0]  command_code;
   logic [31:0] command_slot;
   logic [23:0] command_epoch;
   logic [19:0] command_tenant;
@@ -261,6 +262,7 @@ module cre_top (
     .cfg_pool_index       (cfg_pool_index),
     .cfg_free_count       (cfg_free_count),
     .abort_valid          (abort_valid),
+    .abort_release        (abort_release),
     .abort_slice          (abort_slice),
     .abort_slot           (abort_slot),
     .abort_accept         (abort_accept),
@@ -268,7 +270,7 @@ module cre_top (
     .charge_tenant        (charge_tenant),
     .charge_format        (charge_format),
     .cmd_valid            (command_valid),
-    .cmd_abort            (command_abort),
+    .cmd_code             (command_code),
     .cmd_slot             (command_slot),
     .cmd_epoch            (command_epoch),
     .cmd_tenant           (command_tenant),
@@ -280,7 +282,7 @@ module cre_top (
 
   // open, abort and return registers at the slices
   logic [3:0]  cmd_valid;
-  logic [3:0]  cmd_abort;
+  logic [7:0]  cmd_code;
   logic [31:0] cmd_slot;
   logic [23:0] cmd_epoch;
   logic [19:0] cmd_tenant;
@@ -294,7 +296,7 @@ module cre_top (
     .rst            (rst),
     .scan_en        (scan_en),
     .command_valid  (command_valid),
-    .command_abort  (command_abort),
+    .command_code   (command_code),
     .command_slot   (command_slot),
     .command_epoch  (command_epoch),
     .command_tenant (command_tenant),
@@ -303,7 +305,7 @@ module cre_top (
     .return_tenant  (return_tenant),
     .return_ready   (return_ready),
     .cmd_valid      (cmd_valid),
-    .cmd_abort      (cmd_abort),
+    .cmd_code       (cmd_code),
     .cmd_slot       (cmd_slot),
     .cmd_epoch      (cmd_epoch),
     .cmd_tenant     (cmd_tenant),
@@ -316,8 +318,8 @@ module cre_top (
   // drop counters
   logic [3:0]  event_valid;
   logic [11:0] event_code;
-  logic [4:0]  counter_clear;
-  logic [79:0] counts;
+  logic [5:0]  counter_clear;
+  logic [95:0] counts;
 
   cre_drop_counters u_counters (
     .clk             (clk),
@@ -396,6 +398,7 @@ module cre_top (
     .cfg_pool_index   (cfg_pool_index),
     .cfg_free_count   (cfg_free_count),
     .abort_valid      (abort_valid),
+    .abort_release    (abort_release),
     .abort_slice      (abort_slice),
     .abort_slot       (abort_slot),
     .abort_accept     (abort_accept),
@@ -416,7 +419,7 @@ module cre_top (
     .in_tag      (in_tag[31:0]),
     .in_ready    (in_ready[0]),
     .cmd_valid   (cmd_valid[0]),
-    .cmd_abort   (cmd_abort[0]),
+    .cmd_code    (cmd_code[1:0]),
     .cmd_slot    (cmd_slot[7:0]),
     .cmd_epoch   (cmd_epoch[5:0]),
     .cmd_tenant  (cmd_tenant[4:0]),
@@ -444,7 +447,7 @@ module cre_top (
     .in_tag      (in_tag[63:32]),
     .in_ready    (in_ready[1]),
     .cmd_valid   (cmd_valid[1]),
-    .cmd_abort   (cmd_abort[1]),
+    .cmd_code    (cmd_code[3:2]),
     .cmd_slot    (cmd_slot[15:8]),
     .cmd_epoch   (cmd_epoch[11:6]),
     .cmd_tenant  (cmd_tenant[9:5]),
@@ -472,7 +475,7 @@ module cre_top (
     .in_tag      (in_tag[95:64]),
     .in_ready    (in_ready[2]),
     .cmd_valid   (cmd_valid[2]),
-    .cmd_abort   (cmd_abort[2]),
+    .cmd_code    (cmd_code[5:4]),
     .cmd_slot    (cmd_slot[23:16]),
     .cmd_epoch   (cmd_epoch[17:12]),
     .cmd_tenant  (cmd_tenant[14:10]),
@@ -500,7 +503,7 @@ module cre_top (
     .in_tag      (in_tag[127:96]),
     .in_ready    (in_ready[3]),
     .cmd_valid   (cmd_valid[3]),
-    .cmd_abort   (cmd_abort[3]),
+    .cmd_code    (cmd_code[7:6]),
     .cmd_slot    (cmd_slot[31:24]),
     .cmd_epoch   (cmd_epoch[23:18]),
     .cmd_tenant  (cmd_tenant[19:15]),
