@@ -450,6 +450,7 @@ package cre_ref_pkg;
     // slots and chunks
     int next_epoch [SLICES];
     cre_chunk holder [SLICES][SLOTS];
+    cre_chunk held [SLICES][SLOTS];
     cre_chunk awaiting [int][$];
     cre_chunk released [$];
     int chunk_count = 0;
@@ -461,6 +462,7 @@ package cre_ref_pkg;
     int count_epoch;
     int count_tenant;
     int count_abort_closed;
+    int count_release_not_held;
 
     // open slots per tenant and pool, lower bound and pending releases
     int open_lower [TENANTS];
@@ -496,6 +498,8 @@ package cre_ref_pkg;
     int grants_by_tenant [TENANTS] = '{default: 0};
     int refusals [4] = '{default: 0};
     int refills = 0;
+    int last_refill = -1000;
+    int first_beat_cycle = 0;
     int results = 0;
     int unexplained_busy = 0;
 
@@ -539,8 +543,10 @@ package cre_ref_pkg;
         pool_undelivered[p] = 0;
         previous_pool[p] = 0;
         abort_cycle[p] = -1000;
-        for (int s = 0; s < SLOTS; s++)
+        for (int s = 0; s < SLOTS; s++) begin
           holder[p][s] = null;
+          held[p][s] = null;
+        end
       end
       awaiting.delete();
       released.delete();
@@ -549,6 +555,7 @@ package cre_ref_pkg;
       count_epoch = 0;
       count_tenant = 0;
       count_abort_closed = 0;
+      count_release_not_held = 0;
       previous_answer_cycle = -10;
       for (int h = 0; h < HISTORY; h++) begin
         for (int t = 0; t < TENANTS; t++) begin
@@ -596,6 +603,7 @@ package cre_ref_pkg;
       count_epoch = 0;
       count_tenant = 0;
       count_abort_closed = 0;
+      count_release_not_held = 0;
     endfunction
 
     // deficit bounds
@@ -629,7 +637,11 @@ package cre_ref_pkg;
       charge.amount = amount;
       charge.owner = owner;
       low_pending[t].push_back(charge);
-      high_pending[t].push_back(charge);
+
+      // The engine charges at the lookup of beat 0, so a refill seen since that beat may have come after the
+      // charge and absorbed it in its cap. The upper bound then keeps the refilled value.
+      if (last_refill < first_beat_cycle)
+        high_pending[t].push_back(charge);
     endfunction
 
     // a charge seen to have been applied joins both bounds
@@ -663,6 +675,7 @@ package cre_ref_pkg;
     // a refill moves pending charges ahead of it for the upper bound and after it for the lower one
     function void refill();
       refills++;
+      last_refill = now;
       for (int t = 0; t < TENANTS; t++) begin
         foreach (high_pending[t][i])
           deficit_high[t] = floor_deficit(deficit_high[t] - high_pending[t][i].amount);
@@ -838,6 +851,9 @@ package cre_ref_pkg;
           if (holder[slice][slot] != null)
             fail($sformatf("lane %0d handle %h: slot %0d of slice %0d is still open (chunk %0d)", lane, handle[lane],
                            slot, slice, holder[slice][slot].id));
+          if (held[slice][slot] != null)
+            fail($sformatf("lane %0d handle %h: slot %0d of slice %0d is held after an abort (chunk %0d)", lane,
+                           handle[lane], slot, slice, held[slice][slot].id));
           if (granted_tenant[t] || granted_pool[slice])
             fail($sformatf("lane %0d: tenant %0d or pool %0d granted twice in one cycle", lane, t, slice));
           if (previous && (previous_tenant[t] || previous_pool[slice]))
@@ -989,7 +1005,7 @@ package cre_ref_pkg;
         commit_charges(chunk.charges[i]);
     endfunction
 
-    // an abort written over APB
+    // an abort written over APB closes an open slot and holds it, still charged to its tenant and pool
     function void abort(int slice, int slot);
       cre_chunk chunk;
       chunk = holder[slice][slot];
@@ -999,9 +1015,22 @@ package cre_ref_pkg;
         return;
       end
       chunk.aborted = 1;
+      holder[slice][slot] = null;
+      held[slice][slot] = chunk;
+    endfunction
+
+    // a release written over APB returns a held slot to its pool and its tenant's quota
+    function void release_held(int slice, int slot);
+      cre_chunk chunk;
+      chunk = held[slice][slot];
+      abort_cycle[slice] = now;
+      if (chunk == null) begin
+        count_release_not_held++;
+        return;
+      end
+      held[slice][slot] = null;
       chunk.release_cycle = now;
       released.push_back(chunk);
-      holder[slice][slot] = null;
       open_lower[chunk.tenant]--;
       pool_open[slice]--;
     endfunction

@@ -18,9 +18,12 @@ module cre_tb;
   localparam logic [11:0] ADDRESS_EPOCH = 12'he08;
   localparam logic [11:0] ADDRESS_TENANT = 12'he0c;
   localparam logic [11:0] ADDRESS_ABORT_CLOSED = 12'he10;
+  localparam logic [11:0] ADDRESS_RELEASE_NOT_HELD = 12'he14;
   localparam logic [11:0] ADDRESS_FREE = 12'he40;
   localparam logic [11:0] ADDRESS_ABORT = 12'hf00;
   localparam logic [11:0] ADDRESS_STATUS = 12'hf04;
+  localparam logic [11:0] ADDRESS_RELEASE = 12'hf08;
+  localparam int COUNTERS = 6;
 
   // clocks and resets
 
@@ -237,6 +240,7 @@ module cre_tb;
               beats[k] = link_current[i].data[128*k +: 128];
             accept_cycle[link_current[i].owner] = now;
             model.now = now;
+            model.first_beat_cycle = link_first_accept[i];
             model.contribution(i, link_current[i].header, beats, link_current[i].owner);
             link_busy[i] = 1'b0;
           end
@@ -697,19 +701,33 @@ module cre_tb;
     model.abort(slice, slot);
   endtask
 
+  task automatic release_slot(int slice, int slot);
+    apb_write(ADDRESS_RELEASE, {22'd0, 2'(slice), 8'(slot)});
+    model.now = now;
+    model.release_held(slice, slot);
+  endtask
+
+  // the software sequence for a stuck chunk: abort, let ingress drain the old handle, release
+  task automatic retire_slot(int slice, int slot, int drain = 40);
+    abort_slot(slice, slot);
+    wait_links_idle();
+    cycles(drain);
+    release_slot(slice, slot);
+  endtask
+
   task automatic check_counters(bit clear = 1'b1);
-    int expected [5];
+    int expected [COUNTERS];
     logic [31:0] data;
     expected = '{model.count_nonmember, model.count_closed, model.count_epoch, model.count_tenant,
-                 model.count_abort_closed};
-    for (int k = 0; k < 5; k++) begin
+                 model.count_abort_closed, model.count_release_not_held};
+    for (int k = 0; k < COUNTERS; k++) begin
       apb_read(ADDRESS_NONMEMBER + 12'(4 * k), data);
       if (data[15:0] != 16'(expected[k]))
         fail($sformatf("drop counter at %h reads %0d, expected %0d", ADDRESS_NONMEMBER + 12'(4 * k), data[15:0],
                        expected[k]));
     end
     if (clear) begin
-      for (int k = 0; k < 5; k++)
+      for (int k = 0; k < COUNTERS; k++)
         apb_write(ADDRESS_NONMEMBER + 12'(4 * k), 32'd0);
       model.clear_counters();
     end
@@ -834,6 +852,7 @@ module cre_tb;
   `include "reset.svh"
   `include "random.svh"
   `include "workload.svh"
+  `include "abort.svh"
 
   // watchdog
 
@@ -873,6 +892,7 @@ module cre_tb;
       "workload": test_workload();
       "uniform": test_uniform();
       "mixed": test_mixed();
+      "abort": test_abort();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -23,12 +23,16 @@ task automatic directed_registers();
   apb_expect(ADDRESS_QUANTUM + 12'(16 * 31), 32'd1023, 32'h3ff, "quantum 31");
 
   // unmapped addresses end with an error
-  apb_access(1'b0, 12'he14, 32'd0, data, slverr, completed);
+  apb_access(1'b0, 12'he18, 32'd0, data, slverr, completed);
   if (!completed || !slverr)
-    fail("read of unmapped address e14 did not end with pslverr");
-  apb_access(1'b1, 12'hf08, 32'h1234, data, slverr, completed);
+    fail("read of unmapped address e18 did not end with pslverr");
+  apb_access(1'b1, 12'hf0c, 32'h1234, data, slverr, completed);
   if (!completed || !slverr)
-    fail("write of unmapped address f08 did not end with pslverr");
+    fail("write of unmapped address f0c did not end with pslverr");
+
+  // the write-only command registers read 0
+  apb_expect(ADDRESS_ABORT, 32'd0, 32'hffff_ffff, "read of ABORT");
+  apb_expect(ADDRESS_RELEASE, 32'd0, 32'hffff_ffff, "read of RELEASE");
   apb_access(1'b0, 12'he50, 32'd0, data, slverr, completed);
   if (!completed || !slverr)
     fail("read of unmapped address e50 did not end with pslverr");
@@ -212,7 +216,7 @@ task automatic directed_drops();
   check_counters(1'b0);
 endtask
 
-// aborts of an open and of a closed slot
+// aborts of an open and of a closed slot, releases of a held and of a free slot
 
 task automatic directed_aborts();
   int chunk;
@@ -227,6 +231,12 @@ task automatic directed_aborts();
   abort_slot(chunk >> 14, (chunk >> 6) & 255);
   void'(send(1, 1, chunk, 5, random_data(1'b0)));
   wait_quiet();
+  check_state(32'h2);
+  release_slot(chunk >> 14, (chunk >> 6) & 255);
+  cycles(40);
+  check_state(32'h2);
+  release_slot(chunk >> 14, (chunk >> 6) & 255);
+  cycles(40);
   check_state(32'h2);
 endtask
 

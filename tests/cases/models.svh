@@ -69,11 +69,11 @@ endtask
 
 // drop counters of the codes in mask (bit k for the counter at 0xE00 + 4k) against the model, cleared when they counted
 task automatic expect_drops(int mask, string what);
-  int expected [5];
+  int expected [COUNTERS];
   logic [31:0] data;
   expected = '{model.count_nonmember, model.count_closed, model.count_epoch, model.count_tenant,
-               model.count_abort_closed};
-  for (int k = 0; k < 5; k++) begin
+               model.count_abort_closed, model.count_release_not_held};
+  for (int k = 0; k < COUNTERS; k++) begin
     if (!mask[k])
       continue;
     apb_read(ADDRESS_NONMEMBER + 12'(4 * k), data);
@@ -93,6 +93,8 @@ task automatic expect_drops(int mask, string what);
     model.count_tenant = 0;
   if (mask[4])
     model.count_abort_closed = 0;
+  if (mask[5])
+    model.count_release_not_held = 0;
 endtask
 
 task automatic expect_slots(int pool, int tenant, string what);
@@ -366,29 +368,37 @@ task automatic models_abort_open();
     end else begin
       accepted.push_back(delay);
     end
-    expect_drops(5'b10010, $sformatf("abort of open handle %h, contribution %0d cycles after the APB edge", chunk,
-                                     delay));
+    expect_drops(6'b010010, $sformatf("abort of open handle %h, contribution %0d cycles after the APB edge", chunk,
+                                      delay));
     expect_slots(1, 20, $sformatf("abort of open handle %h, contribution at delay %0d", chunk, delay));
+    release_slot(chunk >> 14, (chunk >> 6) & 255);
+    cycles(30);
+    expect_drops(6'b110000, $sformatf("release of aborted handle %h", chunk));
+    expect_slots(1, 20, $sformatf("release of aborted handle %h, contribution at delay %0d", chunk, delay));
   end
   $display("abort of an open slot: contribution accepted first at delays%s, dropped after the abort at delays%s",
            delay_list(accepted), delay_list(dropped));
   if (accepted.size() == 0 || dropped.size() == 0)
     fail($sformatf("the abort sweep of an open slot from delay %0d did not reach both orders; move it with +race_first",
                    race_first));
-  abort_slot(keeper >> 14, (keeper >> 6) & 255);
+  retire_slot(keeper >> 14, (keeper >> 6) & 255);
   wait_quiet();
   check_state(32'h10_0000);
 endtask
 
-// the abort closed the slot before the completing contribution that the model took at the link
+// the abort closed and held the slot before the completing contribution that the model took at the link
 function automatic void abort_before_completion(int handle);
   cre_chunk chunk;
   chunk = model.awaiting[handle].pop_front();
   if (model.awaiting[handle].size() == 0)
     model.awaiting.delete(handle);
   chunk.aborted = 1;
+  chunk.done = 0;
   model.undelivered[chunk.tenant]--;
   model.pool_undelivered[chunk.slice]--;
+  model.open_lower[chunk.tenant]++;
+  model.pool_open[chunk.slice]++;
+  model.held[chunk.slice][chunk.slot] = chunk;
   model.count_closed++;
   model.abort_cycle[chunk.slice] = now;
 endfunction
@@ -425,16 +435,23 @@ task automatic models_abort_completing();
     void'(send(step % 4, 186, chunk, 2, random_data(1'b0)));
     wait_links_idle();
     cycles(30);
-    expect_drops(5'b10010, $sformatf("abort of completing handle %h, contribution %0d cycles after the APB edge",
-                                     chunk, delay));
+    expect_drops(6'b010010, $sformatf("abort of completing handle %h, contribution %0d cycles after the APB edge",
+                                      chunk, delay));
     expect_slots(1, 21, $sformatf("abort of completing handle %h, contribution at delay %0d", chunk, delay));
+
+    // the release returns the slot only when the abort closed it, and otherwise finds it not held
+    release_slot(chunk >> 14, (chunk >> 6) & 255);
+    cycles(30);
+    expect_drops(6'b110000, $sformatf("release after the abort of completing handle %h", chunk));
+    expect_slots(1, 21, $sformatf("release after the abort of completing handle %h, contribution at delay %0d", chunk,
+                                  delay));
   end
   $display("abort of a completing slot: completion first at delays%s, abort first at delays%s",
            delay_list(completed), delay_list(aborted));
   if (completed.size() == 0 || aborted.size() == 0)
     fail($sformatf("the abort sweep of a completing slot from delay %0d did not reach both orders; move it with +race_first",
                    race_first));
-  abort_slot(keeper >> 14, (keeper >> 6) & 255);
+  retire_slot(keeper >> 14, (keeper >> 6) & 255);
   wait_quiet();
   check_state(32'h20_0000);
 endtask

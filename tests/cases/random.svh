@@ -89,9 +89,14 @@ task automatic random_round(int clients, int chunks);
   wait_quiet();
   check_state(32'h7e);
 
-  // slots left open by stray tenants or missing contributions are aborted
+  // slots left open by stray tenants or missing contributions are aborted, then released
   foreach (stuck_chunks[k])
     abort_slot(stuck_chunks[k] >> 14, (stuck_chunks[k] >> 6) & 255);
+  cycles(60);
+  wait_quiet();
+  check_state(32'h7e);
+  foreach (stuck_chunks[k])
+    release_slot(stuck_chunks[k] >> 14, (stuck_chunks[k] >> 6) & 255);
   stuck_chunks.delete();
   cycles(60);
   wait_quiet();

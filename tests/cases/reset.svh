@@ -203,19 +203,26 @@ task automatic reset_during_transfer();
     while (apb_busy)
       @(posedge apb_pclk);
     cycles(30);
+
+    // a release then returns the slot only if the abort took effect
+    apb_write(ADDRESS_RELEASE, {22'd0, 2'd0, 8'(slot)});
+    cycles(30);
     apb_read(ADDRESS_FREE, data);
+    model.now = now;
     if (int'(data[8:0]) == free_before + 1) begin
-      model.now = now;
       model.abort(0, slot);
+      model.release_held(0, slot);
       chunk = -1;
-    end else if (int'(data[8:0]) != free_before) begin
+    end else if (int'(data[8:0]) == free_before) begin
+      model.release_held(0, slot);
+    end else begin
       fail($sformatf("APB reset at cycle %0d of an abort write: %0d free slots, expected %0d or %0d", offset,
                      data[8:0], free_before, free_before + 1));
     end
     apb_expect(ADDRESS_ABORT_CLOSED, 32'd0, 32'hffff, "aborts of a closed slot");
   end
   if (chunk >= 0)
-    abort_slot(0, (chunk >> 6) & 255);
+    retire_slot(0, (chunk >> 6) & 255);
   wait_quiet();
   check_state(32'h1e);
 

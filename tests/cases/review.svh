@@ -165,6 +165,9 @@ task automatic review_reconfigure();
   void'(send(3, 93, third, 3, random_data(1'b0)));
   wait_quiet();
   check_state(32'h10);
+  release_slot(third >> 14, (third >> 6) & 255);
+  cycles(40);
+  check_state(32'h10);
 endtask
 
 // R4, a quota-0 tenant retried every cycle while two tenants sit below zero
@@ -234,7 +237,7 @@ task automatic review_tenant_mismatch();
   send_chunk(99, chunk, 2, 1);
   wait_quiet();
   check_state(32'h28);
-  abort_slot(chunk >> 14, (chunk >> 6) & 255);
+  retire_slot(chunk >> 14, (chunk >> 6) & 255);
   cycles(40);
   wait_quiet();
   check_state(32'h28);
@@ -472,4 +475,6 @@ task automatic test_review();
   fresh_start();
   $display("case R13: every slot of every pool twice");
   review_deep_pools();
+  fresh_start();
+  test_abort();
 endtask
