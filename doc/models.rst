@@ -3,7 +3,8 @@ Eucalyptus-CRE protocol models
 ===============================
 
 The slot lifecycle is the engine's protocol. A slot is granted and opened, takes the contributions
-of one chunk, completes or is aborted, returns to its pool, is scrubbed and is granted again, with
+of one chunk, completes or is aborted and held until its release, returns to its pool, is scrubbed
+and is granted again, with
 epochs telling its chunks apart across reuse, stragglers and resets. The slice's read-modify-write
 pipeline reads that protocol's state in the metadata and banks and writes it some cycles later.
 Each of the two is checked by a small Murphi model at the smallest size at which requests collide,
@@ -20,7 +21,8 @@ Results
 =======
 
 Every model ends with no error. The figures come from ``make model`` runs on the project's build
-machine, and the whole target takes about 1.5 minutes.
+machine, the last with the held slot and the release in the slot lifecycle model, and the whole
+target then took 2.5 minutes while other jobs shared the machine.
 
 .. list-table::
    :header-rows: 1
@@ -31,19 +33,20 @@ machine, and the whole target takes about 1.5 minutes.
      - run time
    * - ``slot_lifecycle.m``
      - one pool, 2 slots, 2 tenants
-     - 1,848,960
-     - 41 to 45 s
+     - 2,978,016
+     - 96 to 101 s
    * - ``slice_pipeline.m``
      - 2 slots, 4 banks
      - 1,467,595
-     - 27 to 28 s
+     - 27 to 41 s
    * - ``slice_pipeline.m``, one-slot copy
      - 1 slot, 4 banks, 3 opens, 1 stale contribution
      - 310,378
-     - 7 s
+     - 7 to 10 s
 
-The first runs found six counterexamples. Each led to a rule of the design, which the models now
-hold as a switch or in their rules, and each is repeated by a bench case in ``+test=models``.
+The first runs found six counterexamples, and a later change of the abort added a seventh. Each
+led to a rule of the design, which the models now hold as a switch or in their rules, and each is
+repeated by a bench case in ``+test=models`` or ``+test=review``.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +90,13 @@ hold as a switch or in their rules, and each is repeated by a bench case in ``+t
      - A delayed dirty mark, set after a fast reuse of the slot, zeroes the new chunk.
      - Either the slot is returned at its mark, or a first contribution cancels a mark pending for
        its slot. The RTL does the second.
+   * - 7
+     - slot lifecycle
+     - An abort that returns its slot at once lets the pool reissue it with the aborted epoch while
+       ingress still holds a late contribution of the aborted chunk, which is then accepted. A
+       release written while such a contribution is held does the same.
+     - The abort closes and holds the slot, and software releases it only after ingress has
+       dropped the aborted handle's contributions.
 
 
 Slot lifecycle model
@@ -117,12 +127,15 @@ free slot or a quota released to another tenant.
      - 4 entries
 
 The model grants and opens slots without a bound on reuse, sends member and stale contributions,
-completes chunks, returns slots and releases quotas, scrubs, aborts (at most one outstanding) and
-resets the core, with one contribution of a pre-reset handle still on its way.
+completes chunks, returns slots and releases quotas, scrubs, aborts and releases (at most one of
+them outstanding, a release of any slot, held or not) and resets the core, with one contribution of
+a pre-reset handle still on its way. A late contribution of an aborted chunk is kept as a
+straggler of that chunk.
 
 It checks the following.
 
-- Ownership. Every slot is free, open or on its way back, and never two of these. The free list,
+- Ownership. Every slot is free, open, held or on its way back, and never two of these. A held
+  slot is closed. The free list,
   the open counts and the quotas agree with the slots charged, and a return releases the quota of
   the tenant recorded at the open.
 - Data. A contribution of the open chunk is never dropped, a stale one is never accepted, a sum
@@ -131,10 +144,14 @@ It checks the following.
   the free channel never overflow.
 - Deadlock. From every state every slot can return to its pool.
 
-Two switches record decisions. With ``ALIAS_GUARD`` the pool does not reissue a slot and epoch while
-ingress still holds a contribution with the old handle, which stands for the two ingress rules of
-counterexamples 1 and 2. Without it the checker finds the straggler that joins the new chunk.
-``RESET_STRAGGLER`` lets one contribution of a voided handle reach the slice after a core reset.
+Four switches record decisions. With ``ALIAS_GUARD`` the pool does not reissue a slot and epoch while
+ingress still holds a contribution of a completed chunk with the old handle, which stands for the
+two ingress rules of counterexamples 1 and 2. Without it the checker finds the straggler that joins
+the new chunk. ``RESET_STRAGGLER`` lets one contribution of a voided handle reach the slice after a
+core reset. ``ABORT_HOLD`` makes the abort hold its slot until a release, and ``RELEASE_GUARD`` lets
+software release a slot only when ingress holds no late contribution of its aborted chunk. The
+alias guard does not cover those late contributions, so without either of the two the checker
+finds counterexample 7.
 
 The model leaves out the deficits, the round-robin order and the refusal status, cycle timing, the
 lookup and non-member drops, the other three pools, the APB reset, beats, event counting and egress.
@@ -181,7 +198,10 @@ each of its four bank words, so a correct sum is the chunk's arrival count modul
        opens, 1 abort and 1 stale contribution
 
 Ingress may send the next member or a stale contribution in any cycle, the top may send an open or
-an abort under the command spacing rule, and egress may stall.
+an abort under the command spacing rule, and egress may stall. The model's abort closes the slot
+and returns it at its metadata write, which the design does in two commands, an abort that holds
+the slot and a release that returns it. Each of the two reads and writes the metadata word as the
+model's abort does, and the hold itself is checked in the slot lifecycle model.
 
 It checks the following.
 

@@ -22,6 +22,16 @@ const
   -- the slice after it.
   RESET_STRAGGLER: true;
 
+  -- An abort closes the slot and holds it out of the pool until a release.
+  -- With false, the abort returns the slot at once, and the checker finds a
+  -- late contribution of the aborted chunk accepted by a reissue of its
+  -- handle.
+  ABORT_HOLD: true;
+
+  -- Software releases a held slot only after ingress has dropped every
+  -- contribution that carries the aborted handle.
+  RELEASE_GUARD: true;
+
 type
   slot_t: scalarset(SLOT_COUNT);
   stale_t: scalarset(STALE_COUNT);
@@ -33,8 +43,10 @@ type
   return_count_t: 0..SLOT_COUNT;
   open_count_t: 0..SLOT_COUNT;
 
+  command_kind_t: enum { open_command, abort_command, release_command };
+
   command_t: record
-    abort: boolean;
+    kind: command_kind_t;
     slot: slot_t;
     epoch: epoch_t;
     tenant: tenant_t;
@@ -47,6 +59,7 @@ type
 
   metadata_t: record
     open: boolean;
+    held: boolean;
     tenant: tenant_t;
     epoch: epoch_t;
     arrivals: arrival_t;
@@ -72,6 +85,7 @@ type
     slot: slot_t;
     epoch: epoch_t;
     tenant: tenant_t;
+    aborted: boolean;
   end;
 
 var
@@ -127,10 +141,10 @@ begin
   return false;
 end;
 
-function abort_queued(): boolean;
+function software_queued(): boolean;
 begin
   for i: 0..QUEUE_DEPTH - 1 do
-    if i < command_count & commands[i].abort then
+    if i < command_count & commands[i].kind != open_command then
       return true;
     end;
   end;
@@ -163,11 +177,12 @@ begin
   return n;
 end;
 
+-- stragglers of completed chunks, which the alias guard covers
 function stale_held(s: slot_t; e: epoch_t): boolean;
 begin
   for x: stale_t do
     if !isundefined(stale[x].slot) then
-      if stale[x].slot = s & stale[x].epoch = e then
+      if stale[x].slot = s & stale[x].epoch = e & !stale[x].aborted then
         return true;
       end;
     end;
@@ -175,7 +190,20 @@ begin
   return false;
 end;
 
-procedure keep_stale(s: slot_t; e: epoch_t; t: tenant_t);
+-- stragglers of an aborted chunk of the slot, which the release waits for
+function aborted_stale_held(s: slot_t): boolean;
+begin
+  for x: stale_t do
+    if !isundefined(stale[x].slot) then
+      if stale[x].slot = s & stale[x].aborted then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+procedure keep_stale(s: slot_t; e: epoch_t; t: tenant_t; aborted: boolean);
 var kept: boolean;
 begin
   kept := false;
@@ -184,17 +212,18 @@ begin
       stale[x].slot := s;
       stale[x].epoch := e;
       stale[x].tenant := t;
+      stale[x].aborted := aborted;
       kept := true;
     end;
   end;
 end;
 
-procedure push_command(abort: boolean; s: slot_t; e: epoch_t; t: tenant_t);
+procedure push_command(kind: command_kind_t; s: slot_t; e: epoch_t; t: tenant_t);
 begin
   assert command_count < QUEUE_DEPTH "command queue overflow";
-  commands[command_count].abort := abort;
+  commands[command_count].kind := kind;
   commands[command_count].slot := s;
-  if !abort then
+  if kind = open_command then
     commands[command_count].epoch := e;
     commands[command_count].tenant := t;
   end;
@@ -219,18 +248,29 @@ begin
   return_count := return_count - 1;
 end;
 
--- The chunk ends: ingress still holds its unsent contributions, which are
--- now stragglers. Whatever does not fit in the straggler table is dropped
--- by ingress.
-procedure close_slot(s: slot_t);
+procedure push_return(s: slot_t; t: tenant_t);
 begin
   assert return_count < SLOT_COUNT "free channel overflow";
   returns[return_count].slot := s;
-  returns[return_count].tenant := metadata[s].tenant;
+  returns[return_count].tenant := t;
   return_count := return_count + 1;
+end;
 
+-- The chunk ends: ingress still holds its unsent contributions, which are
+-- now stragglers. Whatever does not fit in the straggler table is dropped
+-- by ingress. A held slot keeps its tenant for the release.
+procedure end_chunk(s: slot_t; aborted: boolean; hold: boolean);
+var t: tenant_t;
+begin
+  t := metadata[s].tenant;
   undefine metadata[s];
   metadata[s].open := false;
+  metadata[s].held := hold;
+  if hold then
+    metadata[s].tenant := t;
+  else
+    push_return(s, t);
+  end;
   dirty[s] := true;
   if bank[s].kind = live then
     undefine bank[s];
@@ -239,7 +279,7 @@ begin
 
   for i: 1..MEMBER_COUNT do
     if i <= chunk[s].unsent then
-      keep_stale(s, chunk[s].epoch, chunk[s].tenant);
+      keep_stale(s, chunk[s].epoch, chunk[s].tenant, aborted);
     end;
   end;
   undefine chunk[s];
@@ -271,7 +311,7 @@ begin
 
     -- completion
     if metadata[s].arrivals = PARTICIPANTS then
-      close_slot(s);
+      end_chunk(s, false, false);
     end;
   end;
 end;
@@ -282,6 +322,7 @@ begin
     free[s] := true;
     undefine metadata[s];
     metadata[s].open := false;
+    metadata[s].held := false;
     dirty[s] := true;
     if bank[s].kind = live then
       undefine bank[s];
@@ -327,17 +368,27 @@ ruleset s: slot_t; t: tenant_t; collective: tenant_t do
     chunk[s].epoch := epoch_counter;
     chunk[s].tenant := collective;
     chunk[s].unsent := MEMBER_COUNT;
-    push_command(false, s, epoch_counter, t);
+    push_command(open_command, s, epoch_counter, t);
   end;
 end;
 
--- software abort of a slot that is not free, at most one outstanding
+-- software abort of a slot that is not free, and release of any slot, at
+-- most one of them outstanding
 ruleset s: slot_t do
   rule "abort"
-    !free[s] & !abort_queued()
+    !free[s] & !software_queued()
   ==>
   begin
-    push_command(true, s, 0, 0);
+    push_command(abort_command, s, 0, 0);
+  end;
+end;
+
+ruleset s: slot_t do
+  rule "release"
+    !software_queued() & (!RELEASE_GUARD | !aborted_stale_held(s))
+  ==>
+  begin
+    push_command(release_command, s, 0, 0);
   end;
 end;
 
@@ -347,19 +398,30 @@ rule "slice takes command"
 var s: slot_t;
 begin
   s := commands[0].slot;
-  if !commands[0].abort then
+  switch commands[0].kind
+  case open_command:
     assert !metadata[s].open "open of an open slot";
+    assert !metadata[s].held "open of a held slot";
     assert owned(s) "open of a slot without owner";
     metadata[s].open := true;
     metadata[s].tenant := commands[0].tenant;
     metadata[s].epoch := commands[0].epoch;
     metadata[s].arrivals := 0;
-  elsif metadata[s].open then
-    assert owned(s) "abort of an open slot without owner";
-    close_slot(s);
+  case abort_command:
+    -- abort of a closed slot only raises event 4
+    if metadata[s].open then
+      assert owned(s) "abort of an open slot without owner";
+      end_chunk(s, true, ABORT_HOLD);
+    end;
+  case release_command:
+    -- release of a slot that is not held only raises event 5
+    if metadata[s].held then
+      push_return(s, metadata[s].tenant);
+      undefine metadata[s];
+      metadata[s].open := false;
+      metadata[s].held := false;
+    end;
   end;
-
-  -- abort of a closed slot only raises event 4
   pop_command();
 end;
 
@@ -432,14 +494,19 @@ ruleset s: slot_t do
     h.epoch := chunk[s].epoch;
     h.tenant := chunk[s].tenant;
     core_reset();
-    keep_stale(h.slot, h.epoch, h.tenant);
+    keep_stale(h.slot, h.epoch, h.tenant, false);
   end;
 end;
 
 -- ownership
-invariant "slot is free, owned or returning"
+invariant "slot is free, owned, held or returning"
   forall s: slot_t do
-    (free[s] ? 1 : 0) + (owned(s) ? 1 : 0) + returns_holding(s) = 1
+    (free[s] ? 1 : 0) + (owned(s) ? 1 : 0) + (metadata[s].held ? 1 : 0) + returns_holding(s) = 1
+  end;
+
+invariant "held slot is closed"
+  forall s: slot_t do
+    metadata[s].held -> !metadata[s].open
   end;
 
 invariant "free list matches charge"
