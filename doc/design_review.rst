@@ -46,8 +46,8 @@ Review of the plan
        arrivals. The rest fail the lookup, the slot never completes, and the pool and quota lose it.
        A change of P or format in mid-chunk breaks the sum.
      - The enable bit and the pool are checked only at the grant. The tenant is fixed at the open,
-       and P and the format by the first contribution, in the metadata. An APB abort closes and
-       returns a slot. The bitmap must not change under open chunks.
+       and P and the format by the first contribution, in the metadata. An APB abort closes a
+       slot, and a release returns it (R28). The bitmap must not change under open chunks.
      - ``+test=review``, disable, move and change of P of a collective with open chunks, which
        finish, and an abort of a stuck slot.
    * - R4
@@ -65,10 +65,10 @@ Review of the plan
      - A request {tenant 3, collective 9} for a collective of tenant 5 charges tenant 3's quota, but
        the completion releases tenant 5's, which underflows.
      - The quota is released to the tenant recorded at the open. A contribution whose table tenant
-       differs is dropped and counted, and the stuck slot is freed by an abort. The request shadow
-       holds no tenant, because it would cost about 6,000 cells, a third of the top.
+       differs is dropped and counted, and the stuck slot is freed by an abort and a release. The
+       request shadow holds no tenant, because it would cost about 6,000 cells, a third of the top.
      - ``+test=review``, a mismatched request tenant, with the counters checked and the open counts
-       unchanged after the abort.
+       unchanged after the abort and its release.
    * - R6
      - high
      - Slot 9 completes with P = 2. The scrubber sees it dirty in cycle 202 and zeroes idle banks 0, 1
@@ -156,9 +156,11 @@ Later changes
      - The tag of the plan carries {collective, P} with beat 1 beside 22 bits in every beat, which is
        37 bits in a 32-bit tag. A BF16 first contribution that completes (P = 1) also needs P at its
        decision in cycle t + 1, while its beat 1 leaves the input FIFO only in t + 2.
-     - P goes in beat 0 and the collective in beat 1, each beside the 22 common bits.
+     - P goes in beat 0 and the collective in beat 1, each beside the 22 common bits, 29 and 30
+       bits in all.
      - Every bench run checks the result headers. ``+test=directed``, sums of both formats with one
-       to sixty-four participants.
+       to sixty-four participants. ``+test=review``, collectives 8, 127, 128, 200 and 255 with P = 64
+       and P = 1.
    * - R15
      - high
      - The plan's input buffer holds two whole contributions. With four beats kept free for the
@@ -204,7 +206,9 @@ Later changes
        or starting, and a contribution does not start while a command for its slot is queued or in
        progress.
      - Slice pipeline model with ``COMMAND_GUARD`` (M4 and M5). ``+test=random``, aborts of stuck
-       chunks in traffic.
+       chunks in traffic. ``+test=review``, an abort swept over 31 cycle offsets around the last
+       contribution of its slot, with the slot-return assertion of the slot channels, which stops a
+       run on a slot returned while it is not out.
    * - R20
      - medium
      - The plan lets deficits go negative without a bound. A tenant holding 256 open BF16 chunks of 64
@@ -273,12 +277,37 @@ Later changes
      - None yet. No tenant starves, which R4 requires, and the accuracy of the shares is an open
        weakness.
      - ``+test=review``, the shares of several tenants measured against their quanta.
+   * - R28
+     - high
+     - Slot 9 of pool 0 is granted to tenant T with epoch 5, one participant is late and software
+       aborts the chunk. The abort returns slot 9 at once. If the pool next grants it 63 grants
+       after its aborted grant, it has epoch 5 again, and when T receives it the late contribution
+       matches slot, tenant and epoch. It joins the new chunk, the sum leaves one contribution
+       early and wrong, and the last genuine contribution is dropped.
+     - An abort closes the slot and holds it out of its pool, still charged to its tenant, and
+       every contribution to a held slot is dropped as closed. A second command, ``RELEASE``,
+       written once ingress has discarded the aborted handle's contributions, returns the slot and
+       its quota. A release of a slot that is not held raises event 5. The slice command becomes a
+       2-bit code and the metadata word gains a held bit.
+     - Slot lifecycle model with ``ABORT_HOLD`` and ``RELEASE_GUARD`` (M7). ``+test=review``, a late
+       contribution after 63 further grants of its pool, releases of slots that are not held,
+       quota and ``FREE`` through abort and release, an abort and a release back to back, and a
+       core reset with a held slot. ``+test=models``, aborts against open and completing slots,
+       each followed by a release.
+   * - R29
+     - medium
+     - The plan accepts 2 to 4 lanes, but at three lanes an FP32 beat still takes two passes, so
+       the slice adds two elements per cycle, not the three that the requirements count on.
+     - ``LANES`` is 2 or 4, and the elaboration of ``cre_slice`` stops with an error for any other
+       value. The specification gives the read and write-back schedule for both (Slice pipeline).
+       The block uses 2, the value nearer 24,000 cells.
+     - Elaboration with ``LANES`` = 3 in Verilator and in the synthesis front end, which both stop.
 
 Protocol model counterexamples
 ==============================
 
 The models and their results are described in the protocol model document. Every counterexample
-below is repeated by a bench case in ``+test=models``.
+below is repeated by a bench case in ``+test=models``, and M7 in ``+test=review``.
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +322,9 @@ below is repeated by a bench case in ``+test=models``.
      - high
      - A straggler held while its pool makes 62 further grants meets its {slot, epoch} reissued and
        is accepted into the new chunk of the same tenant.
-     - None in hardware. It is a stated limit, and ingress never sends a contribution after its
-       chunk has ended.
+     - None in hardware for a completed chunk. It is a stated limit, and ingress never sends a
+       contribution after its chunk has completed. An aborted chunk's slot is held until its
+       release (R28).
      - Slot lifecycle model, which finds it without ``ALIAS_GUARD``. ``+test=models``, a straggler
        held across the epoch wrap of its pool.
    * - M2
@@ -337,3 +367,12 @@ below is repeated by a bench case in ``+test=models``.
        mark would also do, and the model checks that variant.
      - Slice pipeline model with ``FREE_AT_MARK``. ``+test=models``, a free slot reused at once with
        every gap between contributions.
+   * - M7
+     - high
+     - An abort that returns its slot at once lets the pool reissue the slot with the aborted epoch
+       while a late contribution of the aborted chunk is still held by ingress, which is then
+       accepted. A release written while such a contribution is held does the same.
+     - The abort holds the slot, and software releases it only after ingress has dropped the
+       aborted handle's contributions (R28).
+     - Slot lifecycle model, which finds it without ``ABORT_HOLD`` or without ``RELEASE_GUARD``.
+       ``+test=review``, a late contribution after 63 further grants of its pool.

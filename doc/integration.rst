@@ -141,7 +141,8 @@ The minimum input delay is 0 for every port. ``test_mode`` is static in each mod
 The scheduler answers every accepted request exactly three cycles after the edge at which the
 request was registered. Egress must take every result beat and absorb two more beats after it
 lowers ``result_ready``. The APB master must accept any number of wait states. An access to a core
-register takes 5 in simulation, and an access to ``ABORT`` lasts until the abort is issued.
+register takes 5 in simulation, and an access to ``ABORT`` or ``RELEASE`` lasts until its command is
+issued.
 
 
 Software and ingress rules
@@ -188,11 +189,13 @@ Configuration changes
 Stuck slots
 -----------
 
-A chunk that cannot complete holds its slot and one quota of its tenant until it is aborted. The
-software writes the slot and slice from the chunk's handle to ``ABORT``. The slice closes the slot,
-returns it to its pool and releases the quota. Ingress must discard the rest of the chunk's
-contributions. An abort of a slot that has already completed is harmless and is counted in
-``CNT_ABORT_CLOSED``.
+A chunk that cannot complete holds its slot and one quota of its tenant until it is aborted and
+released. The software writes the slot and slice from the chunk's handle to ``ABORT``. The slice
+closes the slot and holds it, and drops every later contribution to it as closed. Ingress then
+discards the rest of the chunk's contributions, and once none of them can still reach the engine,
+the software writes the same slot and slice to ``RELEASE``. The slice returns the slot to its pool
+and the quota is released. An abort of a slot that has already completed is harmless and is counted
+in ``CNT_ABORT_CLOSED``, and the release that follows it is counted in ``CNT_RELEASE_NOT_HELD``.
 
 The drop counters show contributions that arrived for a closed slot, with a stale epoch or with
 another tenant, and contributions from non-members.
@@ -205,4 +208,5 @@ not been issued again. Each pool's epoch counter repeats after 63 grants, which 
 cycles (119 ns). A straggler held while its pool makes 62 further grants can meet its slot reissued
 with the same epoch by the next one, and when the new chunk has the same tenant it is added to that
 chunk. The engine cannot tell it apart. The packet buffer must therefore never send a contribution
-after its chunk has completed or been aborted, and must never hold one across a core reset.
+after its chunk has completed, and must never hold one across a core reset. An aborted chunk's slot
+stays held until its release, so its late contributions are dropped until then.

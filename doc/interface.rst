@@ -285,7 +285,7 @@ are not 0 is not in the register map.
 An access to a core register crosses to the core clock and back, so it ends after several wait
 states (5 in simulation, see the specification, Configuration path). Their number depends on the
 phase between the clocks, on the lookup turn for the table and bitmap, and on the issue of the
-abort for ``ABORT``, and the requester must accept any number. The ``STATUS`` register is held in the
+command for ``ABORT`` and ``RELEASE``, and the requester must accept any number. The ``STATUS`` register is held in the
 APB domain and answers without a crossing, with 2 wait states.
 
 An access ends with ``apb_pslverr`` = 1, no effect and read data 0 when its address is not in the
@@ -306,7 +306,8 @@ Register map
 ============
 
 Registers are 32 bits wide at byte addresses. Bits not listed read 0 and are ignored on write. A
-write to a read-only register is ignored and ends without an error, and a read of ``ABORT`` returns 0.
+write to a read-only register is ignored and ends without an error, and a read of ``ABORT`` or
+``RELEASE`` returns 0.
 Every register except ``STATUS`` is in the core domain and is cleared by the core reset. Index c runs
 over collectives 0 to 255, t over tenants 0 to 31 and p over pools 0 to 3.
 
@@ -367,6 +368,10 @@ over collectives 0 to 255, t over tenants 0 to 31 and p over pools 0 to 3.
      - ``CNT_ABORT_CLOSED``
      - rc
      - [15:0] events of code 4
+   * - 0xE14
+     - ``CNT_RELEASE_NOT_HELD``
+     - rc
+     - [15:0] events of code 5
    * - 0xE40 + 4p
      - ``FREE[p]``
      - ro
@@ -379,6 +384,10 @@ over collectives 0 to 255, t over tenants 0 to 31 and p over pools 0 to 3.
      - ``STATUS``
      - ro
      - [0] core ready
+   * - 0xF08
+     - ``RELEASE``
+     - wo
+     - [7:0] slot, [9:8] slice. A write issues a release command.
 
 The counters (rc) count up to 0xFFFF and stay there. Any write to a counter clears it, whatever
 the data. Events in the cycle of the clear are kept and counted after it.
@@ -389,7 +398,7 @@ Collective configuration
 ``COLL[c]`` and the bitmap words are held in SRAM, and ``COLL[c]`` also in a flop shadow of the enable,
 pool and format bits that the request path reads. A write to ``COLL[c]`` updates both in the same
 cycle. P must be 1 to 64. A chunk of a collective whose P is 0 or above 64 never completes, and its
-slot must be freed with an abort.
+slot must be freed with an abort and a release.
 
 A bitmap word is written with two accesses, ``BITMAP_LO[c]`` and then ``BITMAP_HI[c]``. The staging
 register is shared by all collectives, so a write to ``BITMAP_HI[c]`` takes the low half from the last
@@ -404,17 +413,30 @@ cycle with no grant in which a request was refused for deficit alone, and it nev
 quantum. After a core reset quota, quantum and deficit are 0, so a tenant is refused as busy until
 its quota is written, and as deficit until its quantum is written and one refill has happened.
 
-``FREE[p]`` counts the slots of pool p that are not open or on their way back, which is 256 minus
-the slots granted and not yet returned. It reads 256 for every pool once the core is ready.
+``FREE[p]`` counts the slots of pool p that are not open, held or on their way back, which is 256
+minus the slots granted and not yet returned. It reads 256 for every pool once the core is ready.
+``OPEN[t]`` counts the same slots for the tenant recorded at their open, so a held slot still takes
+one of its tenant's quota.
 
-Abort
------
+Abort and release
+-----------------
 
-A write to ``ABORT`` asks for an abort of the given slot in the given slice. The access ends when the
-abort command is issued to the slice, which may take several core cycles while commands to that
-slice are spaced out. The slice closes the slot if it is open, with any tenant and epoch, and returns
-it to its pool, which releases one quota of the tenant recorded at the open. An abort of a slot that
-is not open changes nothing and raises event 4 (``CNT_ABORT_CLOSED``).
+A chunk that cannot complete is ended in two steps. A write to ``ABORT`` asks for an abort of the
+given slot in the given slice. The slice closes the slot if it is open, with any tenant and epoch,
+and holds it. A held slot stays out of its pool and keeps one quota of the tenant recorded at the
+open, and every contribution that reaches it is dropped as to a closed slot (event 1). Once ingress
+has discarded every contribution that carries the aborted handle, software writes the same slot
+and slice to ``RELEASE``. The slice then returns the held slot to its pool, which releases the
+quota. The slot can be granted again only after the release, so no late contribution of the
+aborted chunk can meet a reissue of its handle while it is held.
+
+An abort of a slot that is not open changes nothing and raises event 4 (``CNT_ABORT_CLOSED``), and
+this includes a held slot. A release of a slot that is not held changes nothing and raises event 5
+(``CNT_RELEASE_NOT_HELD``), whether the slot is free, open or already released.
+
+Each access ends when its command is issued to the slice, which may take several core cycles while
+commands to that slice are spaced out. An abort followed at once by a release of the same slot is
+served in that order, and the slot is held and then returned.
 
 
 Formats
@@ -553,15 +575,15 @@ These words are internal, but the register contents and the drop events follow f
      - [n]
      - participant n is a member
    * - slot metadata (256x32)
-     - [0], [5:1], [11:6], [18:12], [25:19], [26], [31:27]
-     - open, tenant, epoch, arrivals (0 to 64), P, format, 0
+     - [0], [5:1], [11:6], [18:12], [25:19], [26], [27], [31:28]
+     - open, tenant, epoch, arrivals (0 to 64), P, format, held, 0
 
 
 Slice ports
 ===========
 
 ``cre_slice`` has the parameter ``LANES``, the number of FP32 adder lanes, which may be 2 or 4 and is
-2 (its default) in the block. Its ports are listed below. Every input is captured by a flop at the
+2 (its default) in the block. Elaboration stops with an error for any other value. Its ports are listed below. Every input is captured by a flop at the
 slice pin and every output is driven by a flop. The top registers both sides of every port, so
 there are two register stages in each direction between a slice and the logic of the top.
 
@@ -619,11 +641,11 @@ there are two register stages in each direction between a slice and the logic of
      - 1
      - south
      - command valid
-   * - ``cmd_abort``
+   * - ``cmd_code``
      - in
-     - 1
+     - 2
      - south
-     - 0 open, 1 abort
+     - 0 open, 1 abort, 2 release (3 is not sent and acts as a release)
    * - ``cmd_slot``
      - in
      - 8
@@ -663,7 +685,8 @@ there are two register stages in each direction between a slice and the logic of
      - out
      - 1
      - south
-     - one event per dropped contribution or empty abort
+     - one event per dropped contribution, abort of a slot that is not open, or release of a slot
+       that is not held
    * - ``event_code``
      - out
      - 3
@@ -710,17 +733,18 @@ Commands
 --------
 
 A command is one cycle with ``cmd_valid`` = 1. There is no ready. The top sends at most one command to
-a slice in any two consecutive cycles and has at most one abort outstanding per slice, and the
-slice's queue of four commands then never overflows. An open (``cmd_abort`` = 0) opens ``cmd_slot`` for
-``cmd_tenant`` with ``cmd_epoch`` and no arrivals. An abort (``cmd_abort`` = 1) uses ``cmd_slot`` only and
-closes the slot as described under Abort. Commands take effect in the order sent. The top sends an
-open only for a slot that its pool holds as free, and sends no command while the core is not ready.
+a slice in any two consecutive cycles and has at most one abort or release outstanding per slice,
+and the slice's queue of four commands then never overflows. An open (``cmd_code`` = 0) opens
+``cmd_slot`` for ``cmd_tenant`` with ``cmd_epoch`` and no arrivals. An abort (``cmd_code`` = 1) and a
+release (``cmd_code`` = 2) use ``cmd_slot`` only and act as described under Abort and release.
+Commands take effect in the order sent. The top sends an open only for a slot that its pool holds
+as free, and sends no command while the core is not ready.
 
 Slot return and events
 ----------------------
 
 The slice returns {``free_slot``, ``free_tenant``} once for each completed chunk and once for each
-aborted open slot. ``event_valid`` is 1 for one cycle for each event, with no flow control, and the top
+release of a held slot. ``event_valid`` is 1 for one cycle for each event, with no flow control, and the top
 counts every event.
 
 .. list-table::
@@ -737,6 +761,8 @@ counts every event.
      - contribution dropped because its slot is open with its epoch but another tenant
    * - 4
      - abort of a slot that is not open
+   * - 5
+     - release of a slot that is not held
 
 Rates
 -----
@@ -814,8 +840,8 @@ of the scheduler and the slice pipeline are those of the specification.
        therefore lands before the first contribution's write-backs, and the chunk starts from the
        first contribution's data.
    * - a pending dirty mark against a reissued slot
-     - A completed or aborted slot is marked dirty some cycles after its return. When the slot is
-       granted again and its next first contribution comes before the mark, that contribution
+     - A completed slot is marked dirty some cycles after its return, and an aborted slot some
+       cycles after its abort. When the slot is granted again and its next first contribution comes before the mark, that contribution
        cancels the mark, and the new chunk's data is kept.
    * - a command against a contribution to the same slot
      - A contribution does not start while a command for its slot is in the slice's command input
@@ -827,13 +853,15 @@ of the scheduler and the slice pipeline are those of the specification.
    * - an abort against a contribution in flight to the same slot
      - A contribution that started before the abort is judged on the slot as it was, and the abort
        then reads the word that contribution wrote. A contribution that starts after the abort
-       finds the slot closed and is dropped with event 1. If the earlier contribution completed the
-       chunk, its result is sent and the slot returned, and the abort finds the slot closed and
-       raises event 4. The slot is returned exactly once.
-   * - an abort against a free slot or a slot being opened
+       finds the slot held and is dropped with event 1. If the earlier contribution completed the
+       chunk, its result is sent and the slot returned, the abort finds the slot closed and raises
+       event 4, and the release that follows finds it not held and raises event 5. Otherwise the
+       slot is held and the release returns it. The slot is returned exactly once.
+   * - an abort or a release against a free slot or a slot being opened
      - Commands to a slice take effect in order. An abort that reaches the slice before the slot's
-       open raises event 4 and the open then proceeds. An abort after the open closes the slot. An
-       abort raised in cycle a holds its slice out of arbitration in cycles a + 1 to a + 4.
+       open raises event 4 and the open then proceeds. An abort after the open closes and holds the
+       slot. A release of a free or open slot raises event 5 and changes nothing. An abort or release
+       raised in cycle a holds its slice out of arbitration in cycles a + 1 to a + 4.
    * - four requests for one tenant or one slice in a cycle
      - At most one is granted, the first in the cycle's rotating lane order that meets every
        condition. The others are answered busy, or disabled when their collective is not enabled.
@@ -866,8 +894,8 @@ of the scheduler and the slice pipeline are those of the specification.
      - A quota written in cycle w counts from the decision in w + 2. Lowering a quota below the open
        count closes no slot and refuses new requests as busy until enough slots return. A new
        quantum applies at the next refill.
-   * - two APB aborts
-     - The second access waits until the first abort has been issued.
+   * - two APB aborts or releases
+     - The second access waits until the command of the first has been issued.
    * - an event and a counter clear in one cycle
      - The clear keeps the events of that cycle, and the counter afterwards holds their number.
    * - results of several slices for the result links
@@ -914,7 +942,8 @@ Core reset alone
 ----------------
 
 A core reset loses all core state: the collective table, bitmap, quotas, quanta, deficits, open
-counts, counters, free lists and epoch counters, every open slot, and everything in flight. After
+counts, counters, free lists and epoch counters, every open and every held slot, and everything in
+flight. A release after the reset finds its slot free and raises event 5. After
 the release the slices write every metadata word closed with epoch 0 and the top writes zero to every
 word of the collective table and bitmap, all in 256 cycles. ``core_ready`` rises when every sweep has
 ended. The free lists start from the never-used counters and the epoch counters restart at 1, so
@@ -936,8 +965,8 @@ APB reset alone
 
 An APB reset returns the APB half of the handshake to idle. The core half completes the access in
 flight or never starts it, and performs a write at most once. All core state and traffic are
-unaffected, and so are the collective table, bitmap, quotas, quanta and counters. An abort that was
-already passed to the core is issued.
+unaffected, and so are the collective table, bitmap, quotas, quanta and counters. An abort or a
+release that was already passed to the core is issued.
 
 Ports during and after a reset
 ------------------------------
@@ -983,7 +1012,10 @@ cases below, and the rules that keep them out belong to ingress and software.
 
 A contribution held back while its pool makes 62 further grants can meet its {slot, epoch}
 reissued by the next grant. If the new chunk has the same tenant, the contribution is accepted into
-it. A contribution must therefore never be sent after its chunk has completed or been aborted.
+it. A contribution must therefore never be sent after its chunk has completed. An aborted slot is
+held until software releases it, so the late contributions of an aborted chunk are dropped for as
+long as the slot is held, however many grants its pool makes. A release written while ingress can
+still send one of them reopens this case.
 
 A core reset restarts every epoch counter at 1, so the first grants after the reset repeat handles
 granted before it. A contribution with a pre-reset handle that meets the same handle reissued to
@@ -1002,8 +1034,9 @@ Rules for the sender
 The engine relies on the following rules, which ingress and the configuring software must keep.
 
 - Handles granted before a core reset are void and must be discarded by ingress.
-- A contribution is never sent after its chunk has completed or been aborted. After an abort,
-  ingress discards the remaining contributions of the aborted chunk.
+- A contribution is never sent after its chunk has completed. After an abort, ingress discards
+  the remaining contributions of the aborted chunk, and software writes ``RELEASE`` only once none
+  of them can still reach the engine.
 - For full rate, slice i's contributions go on link i whenever possible. The crossbar carries the
   rest with head-of-line blocking on each link.
 - Collectives must be spread over the four pools, because one collective runs at one slice's rate.

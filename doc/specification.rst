@@ -36,7 +36,8 @@ participant count. Each contribution is four beats on one contribution link. Whe
 accepted P contributions for the slot, it sends the sum as one result of four beats, closes the
 slot and returns it to its pool. The epoch is a 6-bit per-pool counter that skips zero, so a
 contribution that arrives after its chunk has ended finds a closed slot, or one opened with another
-epoch, and is dropped and counted.
+epoch, and is dropped and counted. A chunk that cannot complete is aborted, which closes its slot
+and holds it out of the pool, and software later releases the held slot back to the pool.
 
 Request path and arbiter
 ------------------------
@@ -73,7 +74,7 @@ ahead of it in this cycle's order was granted the same slice or the same tenant.
 
 A tenant is eligible when its open slot count is below its quota, its deficit is positive, and it
 was not granted in the previous cycle. A slice is eligible when its pool's prefetch buffer holds a
-slot and the slice was not sent a command (open or abort) in the previous cycle. The arithmetic that
+slot and the slice was not sent a command (open, abort or release) in the previous cycle. The arithmetic that
 a grant causes is done in the cycle after the decision, and the eligibility bits are computed from
 the updated counts and registered. The rule that a tenant or slice granted in one cycle is not
 granted in the next covers the cycle in which they are not yet updated. No counter update therefore
@@ -111,10 +112,9 @@ R + 2 decides the requests registered at the end of cycle R.
    * - write of ``COLL`` (shadow)
      - requests registered at the end of cycle x or later
 
-An abort raised by the configuration path in cycle a holds its slice out of arbitration in cycles
-a + 1 to a + 4. The scheduler accepts the abort in cycle a + 3 and the abort command leaves it in
-cycle a + 4, so an open decided just before still reaches the slice at least two cycles ahead of the
-abort.
+An abort or release raised by the configuration path in cycle a holds its slice out of arbitration
+in cycles a + 1 to a + 4. The scheduler accepts it in cycle a + 3 and the command leaves it in cycle
+a + 4, so an open decided just before still reaches the slice at least two cycles ahead of it.
 
 Deficit round robin
 -------------------
@@ -137,7 +137,8 @@ a refill. Refills are therefore more frequent than the exhaustion of every defic
 With a quota-0 tenant retried every cycle, two tenants of quanta 12 and 36 received 1143 and 1497
 grants, a ratio of 1.31 to 1 for quanta of 1 to 3. No tenant starves.
 
-A slot's quota is released, to the tenant recorded at its open, when the slice returns the slot.
+A slot's quota is released, to the tenant recorded at its open, when the slice returns the slot,
+which for an aborted chunk is at the release.
 
 Slot allocator
 --------------
@@ -205,6 +206,52 @@ same result is at the slice pins.
 Slice pipeline
 --------------
 
+**Lanes.** ``LANES`` is 2 or 4, and the elaboration of ``cre_slice`` stops with an error for any other
+value. A beat holds four FP32 or eight BF16 elements and passes the adders in whole passes of
+``LANES`` elements, so s = 4 / ``LANES`` passes per FP32 beat and 8 / ``LANES`` per BF16 beat. At three
+lanes an FP32 beat would still need two passes, one of them with a single element, so the slice
+would add two elements per cycle, not three. The schedule of one contribution that starts in cycle
+t is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - format
+     - s
+     - read of beat k
+     - write-back of beat k
+     - earliest next start
+     - dirty mark of a completed slot
+   * - 4
+     - FP32
+     - 1
+     - t + k
+     - t + k + 5
+     - t + 4
+     - t + 8
+   * - 4
+     - BF16
+     - 2
+     - t + 2k
+     - t + 2k + 6
+     - t + 8
+     - t + 12
+   * - 2
+     - FP32
+     - 2
+     - t + 2k
+     - t + 2k + 6
+     - t + 8
+     - t + 12
+   * - 2
+     - BF16
+     - 4
+     - t + 4k
+     - t + 4k + 8
+     - t + 16
+     - t + 20
+
 **Input and start.** Contributions wait in a 12-beat input FIFO (three whole contributions). Let s
 be the number of adder passes per beat, 1 for FP32 and 2 for BF16 at four lanes, and 2 and 4 at two
 lanes. The head contribution, once all four beats are present, starts in cycle t only when all of
@@ -219,7 +266,7 @@ the following hold:
 - The result FIFO has room for four more beats beyond those held and reserved. Every start
   reserves four places, and the decision in cycle t + 1 releases them unless the contribution
   completes.
-- The slot-return FIFO has room for every return that may come from the contributions and aborts
+- The slot-return FIFO has room for every return that may come from the contributions and releases
   in flight.
 
 The rule is evaluated in cycle t - 1 from registers, and the decision is registered. A contribution
@@ -255,13 +302,14 @@ t + k*s the read of beat k and p the pass (0 to s - 1).
      - dirty mark of a completed slot
 
 **Metadata.** Each slot has a 32-bit metadata word with the fields open, tenant, epoch, arrivals,
-P and format. The start spacing rule keeps any two starts at least four cycles apart, so a
+P, format and held. The start spacing rule keeps any two starts at least four cycles apart, so a
 contribution reads the word that the one before it wrote in cycle t + 2, without a bypass. A
 contribution is accepted when the slot is open with the tenant and epoch of the tag. An accepted
 contribution that finds no arrivals is the first: it takes P and the format from its tag and writes
-them. It completes the chunk when arrivals + 1 equals P. A close, by completion or abort, clears
-only the open bit. A dropped contribution reads its banks but writes neither the banks nor the
-metadata, and raises one event with its reason (closed, epoch mismatch, tenant mismatch).
+them. It completes the chunk when arrivals + 1 equals P. A completion clears only the open bit,
+and an abort clears it and sets the held bit. A dropped contribution reads its banks but writes
+neither the banks nor the metadata, and raises one event with its reason (closed, epoch mismatch,
+tenant mismatch).
 
 Every contribution is spaced and added in the format of its own tag, and the result header takes
 the format of the completing contribution's tag. The stored format is not read back. A format
@@ -297,11 +345,21 @@ is still pending for it. The first contribution therefore cancels a pending mark
 mark cannot zero the new chunk's data.
 
 **Commands.** Commands pass an input flop and wait in a four-entry queue, and are served in order.
-An open decided in cycle d writes the word {open, tenant, epoch, no arrivals} in d + 1. An abort
-decided in d reads the word in d + 1, decides in d + 2 and writes in d + 3. When the slot is open,
-with any tenant and epoch, the abort writes it closed and pushes the return, with the tenant
-recorded at the open, at its write. An abort of a closed slot changes nothing and raises event 4.
-An abort is decided only when the slot-return FIFO has room.
+The command code is 0 for an open, 1 for an abort and 2 for a release. An open decided in cycle d
+writes the word {open, tenant, epoch, no arrivals} in d + 1, with the held bit clear. An abort or a
+release decided in d reads the word in d + 1, decides in d + 2 and writes in d + 3. When the slot is
+open, with any tenant and epoch, the abort writes it closed and held, keeping its tenant, and
+returns nothing. A held slot is closed, so every contribution to it is dropped with event 1. When
+the slot is held, the release writes it not held and pushes the return, with the tenant recorded at
+the open, at its write. An abort of a slot that is not open, held ones included, raises event 4,
+and a release of a slot that is not held raises event 5, and neither changes the word. A release
+is decided only when the slot-return FIFO has room.
+
+The abort does not return the slot because a late contribution of the aborted chunk may still be
+on its way. Were the slot returned at once, the pool could grant it again, and 63 grants after its
+aborted grant it would carry the aborted epoch again, so a late contribution would join a new chunk
+of the same tenant. The held slot cannot be granted, and software releases it only after ingress
+has discarded the aborted handle's contributions.
 
 Contributions go ahead of commands at the metadata port. A command is decided only in a cycle in
 which no contribution starts and none is being decided. A contribution does not start while a
@@ -311,15 +369,17 @@ already in the flop or the queue in cycle t - 1 and held the start. The two rule
 commands and contributions to one slot apart in both directions.
 No command reads a word between a contribution's read and write, no contribution reads a word that
 a command is about to change, and a slot is returned exactly once when an abort meets a completing
-contribution.
+contribution. Either the contribution completes the chunk and returns the slot, and the abort finds
+the slot closed, or the abort holds the slot, the contribution is dropped and the release returns
+it.
 
 **Reuse.** An open command always reaches the slice's queue before the first contribution that
 carries its handle, because the handle passes the grant port, ingress, the contribution port, the
 lookup, the crossbar and the slice port registers, which is longer than the command's two register
 stages.
 
-**Reset sweep.** After the core reset the slice writes all 256 metadata words closed with epoch 0,
-one per cycle, and ``in_ready`` stays low until the sweep ends. In simulation ``in_ready`` rises 259
+**Reset sweep.** After the core reset the slice writes all 256 metadata words closed, not held and
+with epoch 0, one per cycle, and ``in_ready`` stays low until the sweep ends. In simulation ``in_ready`` rises 259
 cycles after the release of ``rst_n``.
 
 
@@ -358,12 +418,13 @@ domain is bounded by a maximum delay of one core period (943 ps).
 
 A collective write goes to the SRAM table and the flop shadow in the same cycle. A bitmap word is
 written in two accesses, the low half into a staging register and then the high half, which writes
-the whole SRAM word. One staging register serves all collectives. An abort written over APB is
-held until the scheduler issues it, and the APB access ends after that.
+the whole SRAM word. One staging register serves all collectives. An abort or release written over
+APB is held until the scheduler issues it, and the APB access ends after that.
 
 An access to a core register takes 7 ``apb_pclk`` cycles, which is 5 wait states, in simulation.
 ``STATUS`` is answered in the APB domain, and a ``STATUS`` access or an access refused because the core
-is not ready takes 4 cycles (2 wait states). An access to ``ABORT`` lasts until the abort is issued,
+is not ready takes 4 cycles (2 wait states). An access to ``ABORT`` or ``RELEASE`` lasts until its
+command is issued,
 and an access to the table or bitmap can wait for the lookup turn, so both may take longer.
 
 
@@ -573,17 +634,18 @@ flight of beats. Each result has one header, so the header FIFO holds four.
 Slot-return FIFO and command queue
 ----------------------------------
 
-A slot is returned by a completing contribution or by an abort of an open slot. A start and an abort
-decision each need room in the four-entry slot-return FIFO for every return that the contributions
-and the abort already in flight may push, so the FIFO never overflows while ``free_ready`` is low.
+A slot is returned by a completing contribution or by a release of a held slot. A start and a
+release decision each need room in the four-entry slot-return FIFO for every return that the
+contributions and the release already in flight may push, so the FIFO never overflows while
+``free_ready`` is low.
 
 The command port has no ready. The arbiter does not grant a slice in two consecutive cycles, and
-an abort is not issued to a slice in the cycle after a command, so commands arrive at most once in
-two cycles, with at most one abort outstanding per slice. A contribution holds the metadata port for
+an abort or release is not issued to a slice in the cycle after a command, so commands arrive at
+most once in two cycles, with at most one abort or release outstanding per slice. A contribution holds the metadata port for
 its read in cycle t and its write in t + 2, and starts are at least four cycles apart, so of any two
 consecutive cycles at least one is free for a command. An open needs one port cycle and is served
-within two cycles. An abort needs its read and its write two cycles apart, which delays the next
-command by at most four cycles. On this count the queue holds at most three commands, and the fourth
+within two cycles. An abort or release needs its read and its write two cycles apart, which delays
+the next command by at most four cycles. On this count the queue holds at most three commands, and the fourth
 entry is margin. The slice pipeline model checks that the queue never overflows.
 
 Prefetch and push buffers
@@ -625,7 +687,9 @@ Epoch width
 The handle has six epoch bits, and epoch 0 is never issued, so a pool's counter repeats every 63
 grants. A contribution that arrives after its chunk ended is dropped unless its pool has made at
 least 62 further grants, a later grant has reissued the same slot with the same epoch, and the new
-chunk has the same tenant. With at most one grant per pool every other cycle, a pool's epoch comes
+chunk has the same tenant. An aborted chunk's slot is held until its release and cannot be reissued
+before it, so this needs a completed chunk, or a release written while a late contribution of the
+aborted chunk is still on its way. With at most one grant per pool every other cycle, a pool's epoch comes
 round again no sooner than 126 cycles (119 ns) later. This residual aliasing is a limit of the
 design, and the interface specification (Limits) states the rule that keeps stragglers out.
 

@@ -35,7 +35,7 @@ record says otherwise.
 | banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 75, top 13 + 0 + 683 | runs/synthesis-lanes.rst |
 | cre_slice placed setup WNS at SS, 5% OCV, 28 ps | at least -47 ps | +77.6 ps, 54% utilization | runs/placement.rst |
 | cre_top placed setup WNS at SS | at least -47 ps | **-1059 ps** | runs/placement.rst |
-| protocol models (`make model`) | no error, under 5 min each | no error, 43 s and 27 s | doc/models.rst |
+| protocol models (`make model`) | no error, under 5 min each | no error, 101 s and 41 s | doc/models.rst |
 | mutants (top bench) | 26 of 30, 14 of 20 | **24 of 30**, 16 of 20 | runs/mutants.rst |
 | everything else in `signoff help checks` | pass | not run yet | |
 
