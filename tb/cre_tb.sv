@@ -892,7 +892,6 @@ module cre_tb;
       "workload": test_workload();
       "uniform": test_uniform();
       "mixed": test_mixed();
-      "abort": test_abort();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -250,30 +250,20 @@ task automatic tag_collective_and_participants();
   check_state(32'h3e000);
 endtask
 
+// run at the end of +test=review, with +abort_only to skip the cases before them
 task automatic test_abort();
-  string only;
-  if (!$value$plusargs("case=%s", only))
-    only = "";
-  if (only == "" || only == "late") begin
-    $display("case: late contribution to an aborted chunk across the epoch wrap");
-    abort_late_contribution();
-    fresh_start();
-  end
-  if (only == "" || only == "release") begin
-    $display("case: releases of slots that are not held, quota through abort and release");
-    release_not_held();
-    $display("case: aborts and releases back to back");
-    abort_release_back_to_back();
-    $display("case: held slot and core reset");
-    abort_then_core_reset();
-  end
-  if (only == "" || only == "sweep") begin
-    $display("case: abort swept over the last contribution");
-    abort_completion_sweep();
-    fresh_start();
-  end
-  if (only == "" || only == "tag") begin
-    $display("case: collectives 8 to 255 with P of 64 and 1");
-    tag_collective_and_participants();
-  end
+  $display("case R28: late contribution to an aborted chunk across the epoch wrap");
+  abort_late_contribution();
+  fresh_start();
+  $display("case R28: releases of slots that are not held, quota through abort and release");
+  release_not_held();
+  $display("case R28: aborts and releases back to back");
+  abort_release_back_to_back();
+  $display("case R28: held slot and core reset");
+  abort_then_core_reset();
+  $display("case R19: abort swept over the last contribution");
+  abort_completion_sweep();
+  fresh_start();
+  $display("case R14: collectives 8 to 255 with P of 64 and 1");
+  tag_collective_and_participants();
 endtask
