@@ -451,6 +451,7 @@ package cre_ref_pkg;
     // slots and chunks
     int next_epoch [SLICES];
     cre_chunk holder [SLICES][SLOTS];
+    cre_chunk held [SLICES][SLOTS];
     cre_chunk awaiting [int][$];
     cre_chunk released [$];
     int chunk_count = 0;
@@ -462,6 +463,7 @@ package cre_ref_pkg;
     int count_epoch;
     int count_tenant;
     int count_abort_closed;
+    int count_release_not_held;
 
     // open slots per tenant and pool, lower bound and pending releases
     int open_lower [TENANTS];
@@ -552,8 +554,10 @@ package cre_ref_pkg;
         pool_undelivered[p] = 0;
         previous_pool[p] = 0;
         abort_cycle[p] = -1000;
-        for (int s = 0; s < SLOTS; s++)
+        for (int s = 0; s < SLOTS; s++) begin
           holder[p][s] = null;
+          held[p][s] = null;
+        end
       end
       awaiting.delete();
       released.delete();
@@ -562,6 +566,7 @@ package cre_ref_pkg;
       count_epoch = 0;
       count_tenant = 0;
       count_abort_closed = 0;
+      count_release_not_held = 0;
       previous_answer_cycle = -10;
       refill_certain = 0;
       refill_possible = 0;
@@ -611,6 +616,7 @@ package cre_ref_pkg;
       count_epoch = 0;
       count_tenant = 0;
       count_abort_closed = 0;
+      count_release_not_held = 0;
     endfunction
 
     // deficit bounds
@@ -944,6 +950,9 @@ package cre_ref_pkg;
           if (holder[slice][slot] != null)
             fail($sformatf("lane %0d handle %h: slot %0d of slice %0d is still open (chunk %0d)", lane, handle[lane],
                            slot, slice, holder[slice][slot].id));
+          if (held[slice][slot] != null)
+            fail($sformatf("lane %0d handle %h: slot %0d of slice %0d is held after an abort (chunk %0d)", lane,
+                           handle[lane], slot, slice, held[slice][slot].id));
           if (granted_tenant[t] || granted_pool[slice])
             fail($sformatf("lane %0d: tenant %0d or pool %0d granted twice in one cycle", lane, t, slice));
           if (previous && (previous_tenant[t] || previous_pool[slice]))
@@ -1088,7 +1097,7 @@ package cre_ref_pkg;
         commit_charges(chunk.charges[i]);
     endfunction
 
-    // an abort written over APB
+    // an abort written over APB closes an open slot and holds it, still charged to its tenant and pool
     function void abort(int slice, int slot);
       cre_chunk chunk;
       chunk = holder[slice][slot];
@@ -1098,9 +1107,22 @@ package cre_ref_pkg;
         return;
       end
       chunk.aborted = 1;
+      holder[slice][slot] = null;
+      held[slice][slot] = chunk;
+    endfunction
+
+    // a release written over APB returns a held slot to its pool and its tenant's quota
+    function void release_held(int slice, int slot);
+      cre_chunk chunk;
+      chunk = held[slice][slot];
+      abort_cycle[slice] = now;
+      if (chunk == null) begin
+        count_release_not_held++;
+        return;
+      end
+      held[slice][slot] = null;
       chunk.release_cycle = now;
       released.push_back(chunk);
-      holder[slice][slot] = null;
       open_lower[chunk.tenant]--;
       pool_open[slice]--;
     endfunction
