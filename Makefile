@@ -16,9 +16,16 @@ SLICE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
 # The top is built against the slice's abstract and timing views, taken from this stage.
-SLICE_VIEW_STAGE ?= 3_place
+SLICE_VIEW_STAGE ?= 6_final
 slice_lef := $(slice)/views/cre_slice.lef
 slice_libs := $(slice)/views/cre_slice_SS.lib $(slice)/views/cre_slice_TT.lib $(slice)/views/cre_slice_FF.lib
+
+PYTHON_EXE ?= python3
+lef_dir := $(PLATFORM_DIR)/lef
+tech_lef := $(lef_dir)/asap7_tech_1x_201209.lef
+cell_lefs := $(foreach flavour,L R SL,$(lef_dir)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+macro_lefs := $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(lef_dir)/$(name).lef)
+cell_gds := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # scripts read by each stage besides its own
 common_scripts := flow/scripts/libraries.tcl flow/scripts/checks.tcl
@@ -26,8 +33,10 @@ floorplan_scripts = $(common_scripts) flow/scripts/scan_swap.tcl flow/scripts/$(
 	flow/scripts/$(1).pins.tcl flow/scripts/$(1).pdn.tcl
 place_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/scan_stitch.tcl flow/scripts/$(1).pins.tcl
 views_scripts = $(common_scripts) flow/scripts/rc.tcl
+later_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/reports.tcl flow/settings/$(1).route.tcl
 
-.PHONY: all slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place \
+.PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final \
+	slice-gds slice-views slice-handoff top-synth top-floorplan top-place \
 	ci-flow check-floorplan early-slice early-top model FORCE
 .DELETE_ON_ERROR:
 
@@ -36,6 +45,13 @@ all: top-place
 slice-synth: $(slice)/1_synth.v
 slice-floorplan: $(slice)/2_floorplan.odb
 slice-place: $(slice)/3_place.odb
+slice-cts: $(slice)/4_cts.odb
+slice-grt: $(slice)/5_1_grt.odb
+slice-route: $(slice)/5_2_route.odb
+slice-eco: $(slice)/5_3_eco.odb
+slice-final: $(slice)/6_final.odb $(slice)/6_final.sdc $(slice)/6_final.gds
+slice-gds: $(slice)/6_final.gds
+slice-handoff: $(slice)/handoff/cre_slice.gds
 slice-views: $(slice_lef) $(slice_libs)
 top-synth: $(top)/1_synth.v
 top-floorplan: $(top)/2_floorplan.odb
@@ -64,6 +80,13 @@ model:
 	@mkdir -p $(@D)
 	@{ echo '$(hash_values)'; sha1sum $(hash_inputs); } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# extraction LEVEL,STAGE: parasitics of a routed stage, one file a corner
+define extraction
+$(BUILD)/$(1)/$(2)_TT.spef $(BUILD)/$(1)/$(2)_FF.spef: $(BUILD)/$(1)/$(2)_SS.spef
+$(BUILD)/$(1)/$(2)_SS.spef: $(BUILD)/$(1)/$(2).odb flow/scripts/extract.tcl
+	$$(call run,$$(@D)/$(2)_extract.log,env OUT_DIR=$$(@D) STAGE=$(2) CORNERS="SS TT FF" $(OPENROAD) flow/scripts/extract.tcl)
+endef
 
 # run LOG,COMMAND: the stage's log and its time in reports/times.txt
 define run
@@ -95,22 +118,60 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	$$(call run,$$(@D)/$(2).log,env LEVEL=$(1) OUT_DIR=$$(@D) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" $(OPENROAD) flow/scripts/$(4))
 endef
 
-$(eval $(call synthesis,cre_slice,$(SLICE_RTL)))
-$(eval $(call stage,cre_slice,2_floorplan,1_synth.v,floorplan.tcl,,,$(call floorplan_scripts,cre_slice)))
-$(eval $(call stage,cre_slice,3_place,2_floorplan.odb,place.tcl,,,$(call place_scripts,cre_slice)))
+# later_stages LEVEL,BLOCK_LEFS,BLOCK_LIBS,BLOCK_GDS: clock tree to GDS, the final report and the
+# level's views. The ECO runs on the routed database and passes it on unchanged when nothing is
+# left to repair.
+define later_stages
+$(eval $(call stage,$(1),4_cts,3_place.odb,cts.tcl,$(2),$(3),$(call later_scripts,$(1))))
+$(eval $(call stage,$(1),5_1_grt,4_cts.odb,global_route.tcl,$(2),$(3),$(call later_scripts,$(1))))
+$(eval $(call stage,$(1),5_2_route,5_1_grt.odb,detail_route.tcl,$(2),$(3),$(call later_scripts,$(1))))
+$(eval $(call extraction,$(1),5_2_route))
+$(eval $(call stage,$(1),5_3_eco,5_2_route.odb,eco.tcl,$(2),$(3),$(call later_scripts,$(1))))
+$(BUILD)/$(1)/5_3_eco.hash: $(BUILD)/$(1)/5_2_route_SS.spef
+$(eval $(call stage,$(1),6_final,5_3_eco.odb,final.tcl,$(2),$(3),$(call later_scripts,$(1))))
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb
+$(eval $(call extraction,$(1),6_final))
+
+$(BUILD)/$(1)/6_final.sdc: $(BUILD)/$(1)/6_final_SS.spef flow/scripts/final_report.tcl $(call later_scripts,$(1)) \
+		flow/settings/$(1).tcl flow/sdc/$(1).func.sdc
+	$$(call run,$$(@D)/6_final_report.log,env LEVEL=$(1) OUT_DIR=$$(@D) BLOCK_LIBS="$(3)" $(OPENROAD) flow/scripts/final_report.tcl)
+	@head -n 6 $$(@D)/reports/6_final_timing.txt
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/scripts/gds.py
+	$$(call run,$$(@D)/6_final_gds.log,$(PYTHON_EXE) flow/scripts/gds.py $(1) $$< $$@ \
+		$(PLATFORM_DIR)/KLayout/asap7.lyt $$(@D)/gds "$(tech_lef) $(cell_lefs) $(macro_lefs) $(2)" \
+		"$(cell_gds) $(4)" 'fakeram.*')
 
 # Each timing view is written in a session of its own, since with several corners loaded
 # every view would get the slow corner's clock-to-output.
-$(slice)/views.hash: private hash_inputs = $(slice)/$(SLICE_VIEW_STAGE).odb flow/scripts/views.tcl $(views_scripts) flow/sdc/cre_slice.func.sdc
-$(slice)/views.hash: private hash_values =
-$(slice)/views.hash: $(slice)/$(SLICE_VIEW_STAGE).odb
-$(slice)/views/cre_slice_%.lib: $(slice)/views.hash
-	$(call run,$(slice)/views_$*.log,env LEVEL=cre_slice OUT_DIR=$(slice) STAGE=$(SLICE_VIEW_STAGE) CORNER=$* $(OPENROAD) flow/scripts/views.tcl)
-$(slice_lef): $(slice)/views/cre_slice_SS.lib
+$(BUILD)/$(1)/views.hash: private hash_inputs = $(BUILD)/$(1)/$(SLICE_VIEW_STAGE).odb flow/scripts/views.tcl \
+	$(views_scripts) flow/sdc/$(1).func.sdc $(wildcard $(BUILD)/$(1)/$(SLICE_VIEW_STAGE)_SS.spef)
+$(BUILD)/$(1)/views.hash: private hash_values =
+$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/$(SLICE_VIEW_STAGE).odb \
+	$(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(BUILD)/$(1)/6_final_SS.spef)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.hash
+	$$(call run,$$(@D)/../views_$$*.log,env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) STAGE=$(SLICE_VIEW_STAGE) CORNER=$$* BLOCK_LIBS="$(3)" $(OPENROAD) flow/scripts/views.tcl)
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_SS.lib
+
+# hand-off views of the level, under their own names
+$(BUILD)/$(1)/handoff/$(1).gds: $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.sdc \
+		$(BUILD)/$(1)/views/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/6_final.v $$(@D)/$(1).v
+	cp $(BUILD)/$(1)/6_final.sdc $$(@D)/$(1).sdc
+	cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $$(@D)/
+	$(foreach corner,SS TT FF,cp $(BUILD)/$(1)/6_final_$(corner).spef $$(@D)/$(1)_$(corner).spef;)
+	cp $(BUILD)/$(1)/6_final.gds $$@
+endef
+
+$(eval $(call synthesis,cre_slice,$(SLICE_RTL)))
+$(eval $(call stage,cre_slice,2_floorplan,1_synth.v,floorplan.tcl,,,$(call floorplan_scripts,cre_slice)))
+$(eval $(call stage,cre_slice,3_place,2_floorplan.odb,place.tcl,,,$(call place_scripts,cre_slice)))
+$(eval $(call later_stages,cre_slice,,,))
 
 $(eval $(call synthesis,cre_top,$(TOP_RTL)))
-$(eval $(call stage,cre_top,2_floorplan,1_synth.v,floorplan.tcl,$(slice_lef),$(slice)/views/cre_slice_SS.lib,$(call floorplan_scripts,cre_top)))
-$(eval $(call stage,cre_top,3_place,2_floorplan.odb,place.tcl,$(slice_lef),$(slice)/views/cre_slice_SS.lib,$(call place_scripts,cre_top)))
+$(eval $(call stage,cre_top,2_floorplan,1_synth.v,floorplan.tcl,$(slice_lef),$(slice_libs),$(call floorplan_scripts,cre_top)))
+$(eval $(call stage,cre_top,3_place,2_floorplan.odb,place.tcl,$(slice_lef),$(slice_libs),$(call place_scripts,cre_top)))
 
 -include tb/xcheck.mk
 
@@ -118,9 +179,14 @@ $(eval $(call stage,cre_top,3_place,2_floorplan.odb,place.tcl,$(slice_lef),$(sli
 ci:
 	bash tests/ci.sh
 
-# The layout picture of the placed slice, rendered by KLayout from a DEF of the database.
-PYTHON_EXE ?= python3
-picture: $(slice)/3_place.odb
+# Layout pictures of the placed and the routed slice, rendered by KLayout from DEFs of the databases.
+picture: doc/images/cre_slice_place.png doc/images/cre_slice_route.png
+
+doc/images/cre_slice_place.png: $(slice)/3_place.odb flow/scripts/layout_picture.py
 	@mkdir -p $(slice)/picture doc/images
 	echo "read_db $<; write_def $(slice)/picture/3_place.def" | $(OPENROAD) > $(slice)/picture/def.log
-	$(PYTHON_EXE) flow/scripts/layout_picture.py $(slice)/picture/3_place.def doc/images/cre_slice_place.png 300 680 $(PLATFORM_DIR)/lef
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(slice)/picture/3_place.def $@ 300 680 $(PLATFORM_DIR)/lef
+
+doc/images/cre_slice_route.png: $(slice)/6_final.def flow/scripts/layout_picture.py
+	@mkdir -p doc/images
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $< $@ 300 680 $(PLATFORM_DIR)/lef

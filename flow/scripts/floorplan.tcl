@@ -8,7 +8,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs $::env(BLOCK_LEFS)] {
   read_lef $lef
 }
-foreach library [concat [corner_libraries SS] $macro_libraries $::env(BLOCK_LIBS)] {
+foreach library [concat [corner_libraries SS] $macro_libraries [block_libraries SS]] {
   read_liberty $library
 }
 read_verilog $out_dir/1_synth.v

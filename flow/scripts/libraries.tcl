@@ -32,3 +32,21 @@ foreach name $macro_names {
 
 # cells kept out of mapping and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# timing views of the hardened levels below, whose names end in _CORNER.lib
+proc block_libraries {corner} {
+  return [lsearch -all -inline $::env(BLOCK_LIBS) *_$corner.lib]
+}
+
+# one STA corner for each name
+proc read_corners {corners} {
+  global macro_libraries
+  # the macros' one view is read once a corner
+  suppress_message STA 1140
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library [concat [corner_libraries $corner] $macro_libraries [block_libraries $corner]] {
+      read_liberty -corner $corner $library
+    }
+  }
+}

@@ -5,7 +5,7 @@ source flow/scripts/checks.tcl
 source flow/settings/$level.tcl
 
 read_db $out_dir/2_floorplan.odb
-foreach library [concat [corner_libraries SS] $macro_libraries $::env(BLOCK_LIBS)] {
+foreach library [concat [corner_libraries SS] $macro_libraries [block_libraries SS]] {
   read_liberty $library
 }
 set block [ord::get_db_block]

@@ -1,0 +1,97 @@
+set level $::env(LEVEL)
+set out_dir $::env(OUT_DIR)
+source flow/scripts/libraries.tcl
+source flow/scripts/checks.tcl
+source flow/scripts/reports.tcl
+source flow/settings/$level.tcl
+source flow/settings/$level.route.tcl
+
+read_db $out_dir/5_2_route.odb
+read_corners $repair_corners
+set block [ord::get_db_block]
+source flow/scripts/rc.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set ::clock_tree_built 1
+read_constraints flow/sdc/$level.func.sdc
+foreach corner $repair_corners {
+  read_spef -corner $corner $out_dir/5_2_route_$corner.spef
+}
+set_dont_use $dont_use_cells
+file mkdir $out_dir/reports
+report_timing_summary $repair_corners $out_dir/reports/5_3_eco_timing_before.txt
+
+# what is left after routing, with scan enable and test mode free as in every repair
+unset_case_analysis [get_ports {scan_en test_mode}]
+set setup [lindex [slack_summary [lindex $repair_corners 0] max] 0]
+set hold [tcl::mathfunc::min {*}[lmap corner $repair_corners {lindex [slack_summary $corner min] 0}]]
+set electrical [sta::max_slew_violation_count]
+incr electrical [sta::max_capacitance_violation_count]
+incr electrical [sta::max_fanout_violation_count]
+puts "eco: setup wns $setup ps, hold wns $hold ps, $electrical slew, capacitance and fanout violations"
+
+if {$setup >= 0 && $hold >= 0 && !$electrical} {
+  puts "eco: nothing to repair, the routed database is passed on unchanged"
+  file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
+  exit
+}
+
+# Only new and resized cells may move, and only their nets are routed again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+  -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $rerouted] nets routed again"
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_3_eco_congestion.rpt
+detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -output_drc $out_dir/reports/5_3_eco_drc.rpt \
+  -verbose 1
+global_connect
+check_supplies
+
+write_db $out_dir/5_3_eco.odb

@@ -1,0 +1,73 @@
+set level $::env(LEVEL)
+set out_dir $::env(OUT_DIR)
+source flow/scripts/libraries.tcl
+source flow/scripts/checks.tcl
+source flow/scripts/reports.tcl
+source flow/settings/$level.tcl
+source flow/settings/$level.route.tcl
+
+read_db $out_dir/4_cts.odb
+read_corners $repair_corners
+source flow/scripts/rc.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set ::clock_tree_built 1
+read_constraints flow/sdc/$level.func.sdc
+set_dont_use $dont_use_cells
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_layer_adjustment
+pin_access
+file mkdir $out_dir/reports
+
+# Any overflow stops the stage here, before the long detailed route.
+set congestion $out_dir/reports/5_1_grt_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose} message]} {
+  write_db $out_dir/5_1_grt_failed.odb
+  error "global route: $message (see $congestion)"
+}
+
+# electrical and timing repair on global-route parasitics
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_1_grt_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_1_grt_congestion_repair_timing.rpt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# antennas
+# ASAP7's technology LEF has no antenna rules and the kit no diode, so on ASAP7 the check finds
+# nothing and no repair runs.
+if {[check_antennas -report_file $out_dir/reports/5_1_grt_antennas.txt]} {
+  repair_antennas $antenna_diode -iterations 3
+  check_antennas -report_file $out_dir/reports/5_1_grt_antennas.txt
+}
+
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+report_clock_tree $repair_corners $out_dir/reports/5_1_grt_clock.txt
+report_timing_summary $repair_corners $out_dir/reports/5_1_grt_timing.txt
+report_design_area
+
+# Detailed routing starts only from a global route whose timing is nearly met.
+write_db $out_dir/5_1_grt.odb
+set setup [lindex [slack_summary [lindex $repair_corners 0] max] 0]
+set hold [tcl::mathfunc::min {*}[lmap corner $repair_corners {lindex [slack_summary $corner min] 0}]]
+puts "global route: setup wns $setup ps, hold wns $hold ps"
+if {$setup < -$route_setup_allowance || $hold < -$route_hold_allowance} {
+  file rename -force $out_dir/5_1_grt.odb $out_dir/5_1_grt_failed.odb
+  error "global route: timing not met closely enough for detailed routing"
+}
