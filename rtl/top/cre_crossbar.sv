@@ -36,10 +36,6 @@ module cre_crossbar (
     logic [3:0]   request;
     logic         found;
     logic [1:0]   winner;
-    logic         slice_clk;
-    logic         valid_q;
-    logic [127:0] data_q;
-    logic [31:0]  tag_q;
 
     // requests for this slice
     always_comb begin
@@ -70,9 +66,7 @@ module cre_crossbar (
         locked <= 1'b0;
         locked_link <= 2'd0;
         pointer <= 2'd0;
-        valid_q <= 1'b0;
       end else begin
-        valid_q <= send[s];
         if (send[s]) begin
           locked <= ~head_last[select[s]];
           locked_link <= select[s];
@@ -83,17 +77,52 @@ module cre_crossbar (
       end
     end
 
-    // slice input registers
-    cre_clock_gate u_gate (
+    // wire stage
+    // The selected word is registered once on its way across the south strip and again
+    // at the slice pins, so neither leg carries the whole distance.
+    logic         stage_clk;
+    logic         stage_valid;
+    logic [127:0] stage_data;
+    logic [31:0]  stage_tag;
+
+    cre_clock_gate u_stage_gate (
       .clk         (clk),
       .enable      (send[s]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_data <= head_data[128*select[s] +: 128];
+      stage_tag <= head_tag[32*select[s] +: 32];
+    end
+
+    // slice input registers
+    logic         slice_clk;
+    logic         valid_q;
+    logic [127:0] data_q;
+    logic [31:0]  tag_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_valid <= 1'b0;
+        valid_q <= 1'b0;
+      end else begin
+        stage_valid <= send[s];
+        valid_q <= stage_valid;
+      end
+    end
+
+    cre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid),
       .test_enable (scan_en),
       .gated_clk   (slice_clk)
     );
 
     always_ff @(posedge slice_clk) begin
-      data_q <= head_data[128*select[s] +: 128];
-      tag_q <= head_tag[32*select[s] +: 32];
+      data_q <= stage_data;
+      tag_q <= stage_tag;
     end
 
     assign in_valid[s] = valid_q;

@@ -80,20 +80,48 @@ module cre_ingress_link (
   end
 
   // beat fifo
-  logic [127:0] beat_data [DEPTH];
-  logic [2:0]   write_pointer;
-  logic [2:0]   read_pointer;
-  logic [3:0]   beat_count;
-  logic         drop;
-  logic [3:0]   beat_count_next;
+  // Seven entries of storage and a head register hold the eight beats. The head is
+  // loaded from storage or straight from the port flop, so the crossbar reads a flop.
+  logic [2:0] write_pointer;
+  logic [2:0] read_pointer;
+  logic [3:0] beat_count;
+  logic [3:0] beat_count_next;
+  logic [2:0] stored;
+  logic       drop;
+  logic       remove;
+  logic       refill;
+  logic [2:0] skip;
+  logic [2:0] refill_pointer;
+  logic       from_storage;
+  logic       to_head;
+  logic       head_load;
+  logic       store;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_beat
+  function automatic logic [2:0] advance(input logic [2:0] pointer, input logic [2:0] step);
+    logic [3:0] total;
+    total = {1'b0, pointer} + {1'b0, step};
+    return (total >= 4'(DEPTH - 1)) ? 3'(total - 4'(DEPTH - 1)) : total[2:0];
+  endfunction
+
+  assign stored = (beat_count == 4'd0) ? 3'd0 : 3'(beat_count - 4'd1);
+  assign remove = beat_pop | drop;
+  assign skip = drop ? 3'd3 : 3'd0;
+  assign refill = drop ? (stored > 3'd3) : (stored != 3'd0);
+  assign refill_pointer = advance(read_pointer, skip);
+  assign from_storage = remove & refill;
+  assign to_head = keep & ((remove & ~refill) | (beat_count == 4'd0));
+  assign head_load = from_storage | to_head;
+  assign store = keep & ~to_head;
+
+  logic [127:0] beat_data [DEPTH - 1];
+
+  for (genvar i = 0; i < DEPTH - 1; i++) begin : g_beat
     logic         entry_clk;
     logic [127:0] entry_data;
 
     cre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (keep && write_pointer == 3'(i)),
+      .enable      (store && write_pointer == 3'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -103,6 +131,23 @@ module cre_ingress_link (
     end
 
     assign beat_data[i] = entry_data;
+  end
+
+  // head register
+  logic         head_clk;
+  logic [127:0] head_next;
+
+  assign head_next = refill ? beat_data[refill_pointer] : port_data;
+
+  cre_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= head_next;
   end
 
   always_comb begin
@@ -124,19 +169,17 @@ module cre_ingress_link (
       read_pointer <= 3'd0;
       beat_count <= 4'd0;
     end else begin
-      if (keep) begin
-        write_pointer <= write_pointer + 3'd1;
+      if (store) begin
+        write_pointer <= advance(write_pointer, 3'd1);
       end
-      if (beat_pop) begin
-        read_pointer <= read_pointer + 3'd1;
-      end else if (drop) begin
-        read_pointer <= read_pointer + 3'd4;
+      if (from_storage) begin
+        read_pointer <= advance(refill_pointer, 3'd1);
+      end else if (remove) begin
+        read_pointer <= refill_pointer;
       end
       beat_count <= beat_count_next;
     end
   end
-
-  assign head_data = beat_data[read_pointer];
 
   // ready
   // A beat can still arrive under the current ready and another under the new one, so

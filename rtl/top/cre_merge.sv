@@ -36,16 +36,14 @@ module cre_merge (
     );
   end
 
-  // egress stop requests
-  logic [3:0] link_ready;
+  // link credits
+  // Each result link has a buffer of four beats next to its port register and returns a
+  // registered credit for every beat that leaves it. The loop from a send to the return
+  // of its credit is four cycles, so four credits keep a link at one beat per cycle.
+  localparam int PLACES = 4;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      link_ready <= 4'd0;
-    end else begin
-      link_ready <= result_ready;
-    end
-  end
+  logic [3:0] credit_return;
+  logic [2:0] credit [4];
 
   // link state
   logic [3:0] busy;
@@ -56,7 +54,7 @@ module cre_merge (
   logic [3:0] finishing;
 
   for (genvar l = 0; l < 4; l++) begin : g_send
-    assign send[l] = busy[l] & link_ready[l];
+    assign send[l] = busy[l] & (credit[l] != 3'd0);
     assign finishing[l] = send[l] & (link_beat[l] == 2'd3);
   end
 
@@ -132,6 +130,18 @@ module cre_merge (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      for (int l = 0; l < 4; l++) begin
+        credit[l] <= 3'(PLACES);
+      end
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        credit[l] <= credit[l] - 3'(send[l]) + 3'(credit_return[l]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       busy <= 4'd0;
       for (int l = 0; l < 4; l++) begin
         link_slice[l] <= 2'd0;
@@ -153,36 +163,137 @@ module cre_merge (
     end
   end
 
-  // result port registers
   for (genvar l = 0; l < 4; l++) begin : g_port
+    // wire stage
+    // The word chosen from the slice buffers is registered once on its way along the north
+    // strip, and the link buffer takes it next to the result pins.
+    logic         stage_clk;
+    logic         stage_valid;
+    logic [154:0] stage_word;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_valid <= 1'b0;
+      end else begin
+        stage_valid <= send[l];
+      end
+    end
+
+    cre_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (send[l]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_word <= {buffer_header[link_slice[l]], link_slice[l], buffer_data[link_slice[l]]};
+    end
+
+    // link buffer, three entries of storage behind a head register
     logic         valid_q;
+    logic         returned;
+    logic         load;
+    logic         take;
+    logic [1:0]   write_pointer;
+    logic [1:0]   read_pointer;
+    logic [2:0]   count;
+    logic         present;
+    logic         stored;
+    logic         to_head;
+    logic         store;
+    logic [154:0] entry [PLACES - 1];
+
+    // An empty port register or a transfer at this edge loads the next beat. Only this
+    // enable, the head and the credit depend on result_ready, so its input path stays short.
+    assign load = ~valid_q | result_ready[l];
+    assign present = count != 3'd0;
+    assign stored = count > 3'd1;
+    assign take = load & present;
+    assign to_head = stage_valid & ((take & ~stored) | ~present);
+    assign store = stage_valid & ~to_head;
+
+    for (genvar i = 0; i < PLACES - 1; i++) begin : g_entry
+      logic         entry_clk;
+      logic [154:0] entry_q;
+
+      cre_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (store && write_pointer == 2'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= stage_word;
+      end
+
+      assign entry[i] = entry_q;
+    end
+
+    logic         head_clk;
+    logic [154:0] head_q;
+
+    cre_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      ((take && stored) || to_head),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_q <= stored ? entry[read_pointer] : stage_word;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_pointer <= 2'd0;
+        read_pointer <= 2'd0;
+        count <= 3'd0;
+        returned <= 1'b0;
+      end else begin
+        if (store) begin
+          write_pointer <= (write_pointer == 2'(PLACES - 2)) ? 2'd0 : write_pointer + 2'd1;
+        end
+        if (take && stored) begin
+          read_pointer <= (read_pointer == 2'(PLACES - 2)) ? 2'd0 : read_pointer + 2'd1;
+        end
+        count <= count + 3'(stage_valid) - 3'(take);
+        returned <= take;
+      end
+    end
+
+    // result port registers
     logic         port_clk;
     logic [127:0] data_q;
     logic [31:0]  header_q;
     logic [24:0]  header_fields;
+    logic [1:0]   header_slice;
 
-    assign header_fields = buffer_header[link_slice[l]];
+    assign header_fields = head_q[154:130];
+    assign header_slice = head_q[129:128];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         valid_q <= 1'b0;
-      end else begin
-        valid_q <= send[l];
+      end else if (load) begin
+        valid_q <= present;
       end
     end
 
     cre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (send[l]),
+      .enable      (take),
       .test_enable (scan_en),
       .gated_clk   (port_clk)
     );
 
     always_ff @(posedge port_clk) begin
-      data_q <= buffer_data[link_slice[l]];
-      header_q <= {header_fields[24:17], link_slice[l], header_fields[16:3], 5'd0, header_fields[2:0]};
+      data_q <= head_q[127:0];
+      header_q <= {header_fields[24:17], header_slice, header_fields[16:3], 5'd0, header_fields[2:0]};
     end
 
+    assign credit_return[l] = returned;
     assign result_valid[l] = valid_q;
     assign result_data[128*l +: 128] = data_q;
     assign result_header[32*l +: 32] = header_q;

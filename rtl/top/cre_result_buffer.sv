@@ -47,22 +47,37 @@ module cre_result_buffer (
   assign complete = capture_valid & (capture_header[1:0] == 2'd3);
 
   // buffer
-  logic [152:0] entry [DEPTH];
+  // Seven entries of storage and a head register hold the eight beats, and the head is
+  // loaded from storage or straight from the capture stage.
   logic [152:0] capture_word;
   logic [2:0]   write_pointer;
   logic [2:0]   read_pointer;
   logic [3:0]   count;
   logic [3:0]   count_next;
+  logic         stored;
+  logic         to_head;
+  logic         store;
+  logic         head_load;
+
+  function automatic logic [2:0] advance(input logic [2:0] pointer);
+    return (pointer == 3'(DEPTH - 2)) ? 3'd0 : pointer + 3'd1;
+  endfunction
 
   assign capture_word = {capture_header[31:24], capture_header[21:8], capture_header[2:0], capture_data};
+  assign stored = count > 4'd1;
+  assign to_head = capture_valid & ((pop & ~stored) | (count == 4'd0));
+  assign store = capture_valid & ~to_head;
+  assign head_load = (pop & stored) | to_head;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  logic [152:0] entry [DEPTH - 1];
+
+  for (genvar i = 0; i < DEPTH - 1; i++) begin : g_entry
     logic         entry_clk;
     logic [152:0] entry_q;
 
     cre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (capture_valid && write_pointer == 3'(i)),
+      .enable      (store && write_pointer == 3'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -74,6 +89,24 @@ module cre_result_buffer (
     assign entry[i] = entry_q;
   end
 
+  // head register
+  logic         head_clk;
+  logic [152:0] head_q;
+
+  cre_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= stored ? entry[read_pointer] : capture_word;
+  end
+
+  assign head_data = head_q[127:0];
+  assign head_header = head_q[152:128];
+
   assign count_next = count + 4'(capture_valid) - 4'(pop);
 
   always_ff @(posedge clk) begin
@@ -83,18 +116,15 @@ module cre_result_buffer (
       count <= 4'd0;
       out_ready <= 1'b0;
     end else begin
-      if (capture_valid) begin
-        write_pointer <= write_pointer + 3'd1;
+      if (store) begin
+        write_pointer <= advance(write_pointer);
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+      if (pop && stored) begin
+        read_pointer <= advance(read_pointer);
       end
       count <= count_next;
       out_ready <= count_next <= 4'(DEPTH - 4);
     end
   end
-
-  assign head_data = entry[read_pointer][127:0];
-  assign head_header = entry[read_pointer][152:128];
 
 endmodule
