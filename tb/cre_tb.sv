@@ -175,10 +175,13 @@ module cre_tb;
   logic [31:0] result_headers [4][4];
   logic [127:0] result_beats [4][4];
   int result_next [4] = '{default: 0};
-  bit ready_seen [4][8] = '{default: '{default: 1'b1}};
+  bit result_waiting [4] = '{default: 1'b0};
+  logic [159:0] result_waiting_word [4];
   int ready_low_percent = 0;
   int ready_low_left [4] = '{default: 0};
+  bit ready_pattern [$];
   int results_total = 0;
+  int result_stalls = 0;
 
   // reset tracking at the core clock
   int core_low_edges = 0;
@@ -243,33 +246,40 @@ module cre_tb;
         end
       end
 
-      // result beats, taken whenever valid
+      // result beats, taken at an edge where valid and ready are both 1
       for (int i = 0; i < 4; i++) begin
+        logic [159:0] word;
+        word = {result_header[32*i +: 32], result_data[128*i +: 128]};
         if (result_valid[i] === 1'b1) begin
-          if (!ready_seen[i][(now - 2) % 8])
-            fail($sformatf("result beat on link %0d two cycles after result_ready was sampled low", i));
-          if (int'(result_header[32*i +: 2]) != result_next[i])
-            fail($sformatf("result beat %0d on link %0d, expected beat %0d", result_header[32*i +: 2], i,
-                           result_next[i]));
-          result_headers[i][result_next[i]] = result_header[32*i +: 32];
-          result_beats[i][result_next[i]] = result_data[128*i +: 128];
-          result_next[i] = (result_next[i] + 1) % 4;
-          if (result_next[i] == 0) begin
-            model.now = now;
-            model.result(i, result_headers[i], result_beats[i]);
-            results_total++;
+          if (result_waiting[i] && word !== result_waiting_word[i])
+            fail($sformatf("result beat on link %0d changed while it waited for result_ready", i));
+          result_waiting[i] = 1'b0;
+          if (result_ready[i] !== 1'b1) begin
+            result_waiting[i] = 1'b1;
+            result_waiting_word[i] = word;
+            result_stalls++;
+          end else begin
+            if (int'(result_header[32*i +: 2]) != result_next[i])
+              fail($sformatf("result beat %0d on link %0d, expected beat %0d", result_header[32*i +: 2], i,
+                             result_next[i]));
+            result_headers[i][result_next[i]] = result_header[32*i +: 32];
+            result_beats[i][result_next[i]] = result_data[128*i +: 128];
+            result_next[i] = (result_next[i] + 1) % 4;
+            if (result_next[i] == 0) begin
+              model.now = now;
+              model.result(i, result_headers[i], result_beats[i]);
+              results_total++;
+            end
           end
         end else if (result_valid[i] !== 1'b0 && armed) begin
           fail($sformatf("result_valid[%0d] is unknown", i));
-        end else if (result_next[i] != 0) begin
-          bit stopped;
-          stopped = 0;
-          for (int back = 1; back <= 6; back++)
-            stopped |= !ready_seen[i][(now - back) % 8];
-          if (!stopped)
-            fail($sformatf("gap inside a result on link %0d without a stop", i));
+        end else begin
+          if (result_waiting[i])
+            fail($sformatf("result_valid[%0d] fell before its beat transferred", i));
+          result_waiting[i] = 1'b0;
+          if (result_next[i] != 0)
+            fail($sformatf("gap inside a result on link %0d before beat %0d", i, result_next[i]));
         end
-        ready_seen[i][now % 8] = result_ready[i];
       end
 
       // requests taken and answers due
@@ -342,6 +352,7 @@ module cre_tb;
         answer_status[lost.id] = -1;
       end
       result_next[i] = 0;
+      result_waiting[i] = 1'b0;
     end
   endtask
 
@@ -397,7 +408,9 @@ module cre_tb;
   task automatic drive_result_ready();
     logic [3:0] ready_next;
     for (int i = 0; i < 4; i++) begin
-      if (ready_low_left[i] > 0) begin
+      if (ready_pattern.size() != 0) begin
+        ready_next[i] = ready_pattern[(now + 2 * i) % ready_pattern.size()];
+      end else if (ready_low_left[i] > 0) begin
         ready_low_left[i]--;
         ready_next[i] = 1'b0;
       end else if (ready_low_percent > 0 && $urandom_range(0, 99) < ready_low_percent) begin

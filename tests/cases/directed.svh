@@ -409,6 +409,42 @@ task automatic directed_backpressure();
   check_state(32'h0f00_0000);
 endtask
 
+// result stalls of one and two cycles
+// A result port that moves on while result_ready is low loses a beat in each pattern.
+task automatic directed_stalls();
+  int chunks [$];
+  bit patterns [4][$];
+
+  patterns[0] = '{1'b0, 1'b1};
+  patterns[1] = '{1'b0, 1'b0, 1'b1};
+  patterns[2] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1};
+  patterns[3] = '{1'b0, 1'b1, 1'b1};
+  for (int p = 0; p < 4; p++) begin
+    set_bitmap(90 + p, 64'h1);
+    set_collective(90 + p, 1'b1, p, 1'b0, 20 + p, 1);
+    set_tenant(20 + p, 64, 1000);
+  end
+  foreach (patterns[k]) begin
+    int stalls;
+    stalls = result_stalls;
+    for (int round = 0; round < 8; round++)
+      for (int p = 0; p < 4; p++) begin
+        int chunk;
+        open_chunk(p, 20 + p, 90 + p, chunk);
+        chunks.push_back(chunk);
+      end
+    ready_pattern = patterns[k];
+    foreach (chunks[c])
+      send_chunk(90 + c % 4, chunks[c], 1, c % 4);
+    chunks.delete();
+    wait_quiet();
+    if (result_stalls == stalls)
+      fail($sformatf("stall pattern %0d held no result beat", k));
+  end
+  ready_pattern.delete();
+  check_state(32'h00f0_0000);
+endtask
+
 task automatic test_directed();
   int failures;
 
@@ -428,4 +464,5 @@ task automatic test_directed();
   directed_quota();
   directed_deficit();
   directed_backpressure();
+  directed_stalls();
 endtask
