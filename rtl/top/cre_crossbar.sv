@@ -3,9 +3,8 @@ module cre_crossbar (
   input  logic         rst,
   input  logic         scan_en,
 
-  input  logic [3:0]   head_valid,
+  input  logic [15:0]  head_request,
   input  logic [3:0]   head_last,
-  input  logic [7:0]   head_slice,
   input  logic [511:0] head_data,
   input  logic [127:0] head_tag,
   output logic [3:0]   beat_pop,
@@ -40,7 +39,7 @@ module cre_crossbar (
     // requests for this slice
     always_comb begin
       for (int l = 0; l < 4; l++) begin
-        request[l] = head_valid[l] & (head_slice[2*l +: 2] == 2'(s));
+        request[l] = head_request[4*l + s];
       end
     end
 

@@ -19,9 +19,8 @@ module cre_ingress_link (
   input  logic [6:0]   lookup_participants,
   input  logic         lookup_format,
 
-  output logic         head_valid,
+  output logic [3:0]   head_request,
   output logic         head_last,
-  output logic [1:0]   head_slice,
   output logic [127:0] head_data,
   output logic [31:0]  head_tag,
   input  logic         beat_pop
@@ -86,31 +85,23 @@ module cre_ingress_link (
   logic [2:0] read_pointer;
   logic [3:0] beat_count;
   logic [3:0] beat_count_next;
-  logic [2:0] stored;
-  logic       drop;
+  logic       discard;
   logic       remove;
   logic       refill;
-  logic [2:0] skip;
-  logic [2:0] refill_pointer;
-  logic       from_storage;
   logic       to_head;
   logic       head_load;
   logic       store;
 
-  function automatic logic [2:0] advance(input logic [2:0] pointer, input logic [2:0] step);
-    logic [3:0] total;
-    total = {1'b0, pointer} + {1'b0, step};
-    return (total >= 4'(DEPTH - 1)) ? 3'(total - 4'(DEPTH - 1)) : total[2:0];
+  function automatic logic [2:0] advance(input logic [2:0] pointer);
+    return (pointer == 3'(DEPTH - 2)) ? 3'd0 : pointer + 3'd1;
   endfunction
 
-  assign stored = (beat_count == 4'd0) ? 3'd0 : 3'(beat_count - 4'd1);
-  assign remove = beat_pop | drop;
-  assign skip = drop ? 3'd3 : 3'd0;
-  assign refill = drop ? (stored > 3'd3) : (stored != 3'd0);
-  assign refill_pointer = advance(read_pointer, skip);
-  assign from_storage = remove & refill;
+  // The head is refilled from storage whenever storage holds a beat, so the select of
+  // the read multiplexer comes from flops and only its enable waits for the pop.
+  assign remove = beat_pop | discard;
+  assign refill = beat_count > 4'd1;
   assign to_head = keep & ((remove & ~refill) | (beat_count == 4'd0));
-  assign head_load = from_storage | to_head;
+  assign head_load = (remove & refill) | to_head;
   assign store = keep & ~to_head;
 
   logic [127:0] beat_data [DEPTH - 1];
@@ -137,7 +128,7 @@ module cre_ingress_link (
   logic         head_clk;
   logic [127:0] head_next;
 
-  assign head_next = refill ? beat_data[refill_pointer] : port_data;
+  assign head_next = refill ? beat_data[read_pointer] : port_data;
 
   cre_clock_gate u_head_gate (
     .clk         (clk),
@@ -155,11 +146,8 @@ module cre_ingress_link (
     if (keep) begin
       beat_count_next = beat_count_next + 4'd1;
     end
-    if (beat_pop) begin
+    if (remove) begin
       beat_count_next = beat_count_next - 4'd1;
-    end
-    if (drop) begin
-      beat_count_next = beat_count_next - 4'd4;
     end
   end
 
@@ -170,12 +158,10 @@ module cre_ingress_link (
       beat_count <= 4'd0;
     end else begin
       if (store) begin
-        write_pointer <= advance(write_pointer, 3'd1);
+        write_pointer <= advance(write_pointer);
       end
-      if (from_storage) begin
-        read_pointer <= advance(refill_pointer, 3'd1);
-      end else if (remove) begin
-        read_pointer <= refill_pointer;
+      if (remove && refill) begin
+        read_pointer <= advance(read_pointer);
       end
       beat_count <= beat_count_next;
     end
@@ -251,7 +237,6 @@ module cre_ingress_link (
   logic [29:0] head_header;
   logic [13:0] head_result;
   logic        head_done;
-  logic        head_whole;
   logic [1:0]  head_beat;
   logic [7:0]  head_collective;
   logic [7:0]  head_slot;
@@ -260,12 +245,12 @@ module cre_ingress_link (
   logic [6:0]  head_participants;
   logic        head_format;
   logic        head_member;
+  logic        head_end;
   logic [21:0] common_tag;
 
   assign head_header = entry_header[free_pointer[1:0]];
   assign head_result = entry_result[free_pointer[1:0]];
   assign head_collective = head_header[29:22];
-  assign head_slice = head_header[21:20];
   assign head_slot = head_header[19:12];
   assign head_epoch = head_header[11:6];
   assign head_member = head_result[13];
@@ -274,10 +259,10 @@ module cre_ingress_link (
   assign head_tenant = head_result[4:0];
 
   assign head_done = free_pointer != done_pointer;
-  assign head_whole = head_done & (head_beat == 2'd0) & (beat_count >= 4'd4);
-  assign head_valid = head_whole & head_member;
-  assign drop = head_whole & ~head_member;
-  assign head_last = head_beat == 2'd3;
+  assign head_end = head_beat == 2'd3;
+
+  // The beats of a contribution from a non-member are discarded one per cycle, like a send.
+  assign discard = head_done & ~head_member & ((head_beat != 2'd0) | (beat_count >= 4'd4));
 
   assign common_tag = {head_format, head_tenant, head_epoch, head_slot, head_beat};
 
@@ -287,6 +272,47 @@ module cre_ingress_link (
       2'd1: head_tag = {2'd0, head_collective, common_tag};
       default: head_tag = {10'd0, common_tag};
     endcase
+  end
+
+  // crossbar request
+  // The request is registered from the head's next state, once with and once without a
+  // removal in this cycle, so the crossbar's choice starts from flops and the pop, which
+  // comes back from the crossbar late in the cycle, only selects between the two.
+  logic [2:0] done_next;
+  logic [2:0] free_removed;
+  logic [1:0] beat_removed;
+  logic [3:0] count_kept;
+  logic [3:0] count_removed;
+  logic [3:0] request_kept;
+  logic [3:0] request_removed;
+
+  function automatic logic [3:0] request_of(input logic [2:0] pointer, input logic [1:0] beat,
+                                            input logic [3:0] count);
+    logic [29:0] header;
+    logic        member;
+    logic        whole;
+    header = entry_header[pointer[1:0]];
+    member = (lookup_done && done_pointer == pointer) ? lookup_member : entry_result[pointer[1:0]][13];
+    whole = (pointer != done_next) & (beat == 2'd0) & (count >= 4'd4) & member;
+    return whole ? (4'd1 << header[21:20]) : 4'd0;
+  endfunction
+
+  assign done_next = lookup_done ? done_pointer + 3'd1 : done_pointer;
+  assign free_removed = head_end ? free_pointer + 3'd1 : free_pointer;
+  assign beat_removed = head_beat + 2'd1;
+  assign count_kept = beat_count + 4'(keep);
+  assign count_removed = count_kept - 4'd1;
+  assign request_kept = request_of(free_pointer, head_beat, count_kept);
+  assign request_removed = request_of(free_removed, beat_removed, count_removed);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_request <= 4'd0;
+      head_last <= 1'b0;
+    end else begin
+      head_request <= remove ? request_removed : request_kept;
+      head_last <= remove ? (beat_removed == 2'd3) : head_end;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -306,10 +332,10 @@ module cre_ingress_link (
       if (lookup_done) begin
         done_pointer <= done_pointer + 3'd1;
       end
-      if (beat_pop) begin
+      if (remove) begin
         head_beat <= head_beat + 2'd1;
       end
-      if ((beat_pop && head_last) || drop) begin
+      if (remove && head_end) begin
         free_pointer <= free_pointer + 3'd1;
       end
     end

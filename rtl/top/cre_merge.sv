@@ -44,27 +44,27 @@ module cre_merge (
 
   logic [3:0] credit_return;
   logic [2:0] credit [4];
+  logic [3:0] credit_ok;
 
   // link state
   logic [3:0] busy;
-  logic [1:0] link_slice [4];
+  logic [3:0] link_select [4];
   logic [1:0] link_beat [4];
-  logic [1:0] pointer [4];
   logic [3:0] send;
   logic [3:0] finishing;
+  logic [3:0] free;
 
   for (genvar l = 0; l < 4; l++) begin : g_send
-    assign send[l] = busy[l] & (credit[l] != 3'd0);
+    assign send[l] = busy[l] & credit_ok[l];
     assign finishing[l] = send[l] & (link_beat[l] == 2'd3);
+    assign free[l] = ~busy[l] | finishing[l];
   end
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       pop[s] = 1'b0;
       for (int l = 0; l < 4; l++) begin
-        if (send[l] && link_slice[l] == 2'(s)) begin
-          pop[s] = 1'b1;
-        end
+        pop[s] = pop[s] | (send[l] & link_select[l][s]);
       end
     end
   end
@@ -78,43 +78,44 @@ module cre_merge (
     for (int s = 0; s < 4; s++) begin
       held[s] = 1'b0;
       for (int l = 0; l < 4; l++) begin
-        if (busy[l] && !finishing[l] && link_slice[l] == 2'(s)) begin
-          held[s] = 1'b1;
-        end
+        held[s] = held[s] | (busy[l] & ~finishing[l] & link_select[l][s]);
       end
-      available[s] = ((waiting[s] != 2'd0) | complete[s]) & ~held[s];
+      available[s] = (waiting[s] != 2'd0) & ~held[s];
     end
   end
 
   // allocation
-  // Links that are idle or sending their last beat choose in index order, each
-  // round robin over the slices from its own pointer. The choice takes effect in the
-  // next cycle.
-  logic [3:0] allocate;
-  logic [1:0] choice [4];
+  // At most one result is given to a link in each cycle, to the first free link and from
+  // the first slice with a result waiting, both round robin. A link that is sending its
+  // last beat counts as free, and the choice takes effect in the next cycle.
+  logic [1:0] link_pointer;
+  logic [1:0] slice_pointer;
+  logic       link_found;
+  logic       slice_found;
+  logic [1:0] link_choice;
+  logic [1:0] slice_choice;
+  logic       allocate;
   logic [3:0] taken;
 
   always_comb begin
-    logic [3:0] remaining;
-    remaining = available;
-    taken = 4'd0;
-    for (int l = 0; l < 4; l++) begin
-      allocate[l] = 1'b0;
-      choice[l] = pointer[l];
-      if (!busy[l] || finishing[l]) begin
-        for (int k = 0; k < 4; k++) begin
-          if (!allocate[l] && remaining[2'(pointer[l] + 2'(k))]) begin
-            allocate[l] = 1'b1;
-            choice[l] = 2'(pointer[l] + 2'(k));
-          end
-        end
+    link_found = 1'b0;
+    link_choice = link_pointer;
+    slice_found = 1'b0;
+    slice_choice = slice_pointer;
+    for (int k = 0; k < 4; k++) begin
+      if (!link_found && free[2'(link_pointer + 2'(k))]) begin
+        link_found = 1'b1;
+        link_choice = 2'(link_pointer + 2'(k));
       end
-      if (allocate[l]) begin
-        remaining[choice[l]] = 1'b0;
-        taken[choice[l]] = 1'b1;
+      if (!slice_found && available[2'(slice_pointer + 2'(k))]) begin
+        slice_found = 1'b1;
+        slice_choice = 2'(slice_pointer + 2'(k));
       end
     end
   end
+
+  assign allocate = link_found & slice_found;
+  assign taken = allocate ? (4'd1 << slice_choice) : 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,31 +131,29 @@ module cre_merge (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      link_pointer <= 2'd0;
+      slice_pointer <= 2'd0;
+      busy <= 4'd0;
+      credit_ok <= 4'hf;
       for (int l = 0; l < 4; l++) begin
+        link_select[l] <= 4'd0;
+        link_beat[l] <= 2'd0;
         credit[l] <= 3'(PLACES);
       end
     end else begin
-      for (int l = 0; l < 4; l++) begin
-        credit[l] <= credit[l] - 3'(send[l]) + 3'(credit_return[l]);
+      if (allocate) begin
+        link_pointer <= link_choice + 2'd1;
+        slice_pointer <= slice_choice + 2'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      busy <= 4'd0;
       for (int l = 0; l < 4; l++) begin
-        link_slice[l] <= 2'd0;
-        link_beat[l] <= 2'd0;
-        pointer[l] <= 2'd0;
-      end
-    end else begin
-      for (int l = 0; l < 4; l++) begin
-        if (allocate[l]) begin
+        logic [2:0] credit_next;
+        credit_next = credit[l] - 3'(send[l]) + 3'(credit_return[l]);
+        credit[l] <= credit_next;
+        credit_ok[l] <= credit_next != 3'd0;
+        if (allocate && link_choice == 2'(l)) begin
           busy[l] <= 1'b1;
-          link_slice[l] <= choice[l];
+          link_select[l] <= 4'd1 << slice_choice;
           link_beat[l] <= 2'd0;
-          pointer[l] <= choice[l] + 2'd1;
         end else if (send[l]) begin
           busy[l] <= ~finishing[l];
           link_beat[l] <= link_beat[l] + 2'd1;
@@ -170,6 +169,7 @@ module cre_merge (
     logic         stage_clk;
     logic         stage_valid;
     logic [154:0] stage_word;
+    logic [154:0] stage_next;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -186,8 +186,16 @@ module cre_merge (
       .gated_clk   (stage_clk)
     );
 
+    // one-hot select
+    always_comb begin
+      stage_next = '0;
+      for (int s = 0; s < 4; s++) begin
+        stage_next = stage_next | ({155{link_select[l][s]}} & {buffer_header[s], 2'(s), buffer_data[s]});
+      end
+    end
+
     always_ff @(posedge stage_clk) begin
-      stage_word <= {buffer_header[link_slice[l]], link_slice[l], buffer_data[link_slice[l]]};
+      stage_word <= stage_next;
     end
 
     // link buffer, three entries of storage behind a head register

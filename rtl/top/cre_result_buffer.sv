@@ -42,32 +42,38 @@ module cre_result_buffer (
     capture_header <= out_header;
   end
 
-  // The merge may give the result to a link while its last beat is still in the capture
-  // stage, because that beat is in the buffer before the link reads it.
-  assign complete = capture_valid & (capture_header[1:0] == 2'd3);
+  // A result is offered to the merge once its last beat is in the buffer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      complete <= 1'b0;
+    end else begin
+      complete <= capture_valid & (capture_header[1:0] == 2'd3);
+    end
+  end
 
   // buffer
-  // Seven entries of storage and a head register hold the eight beats, and the head is
-  // loaded from storage or straight from the capture stage.
+  // Seven entries of storage and a head register hold the eight beats. A beat goes
+  // straight to the head only into an empty buffer, and the head is refilled from storage
+  // whenever it is popped or empty, so only the head's enable waits for the pop.
   logic [152:0] capture_word;
   logic [2:0]   write_pointer;
   logic [2:0]   read_pointer;
   logic [3:0]   count;
   logic [3:0]   count_next;
-  logic         stored;
+  logic [2:0]   stored;
+  logic         head_present;
+  logic         refill;
   logic         to_head;
   logic         store;
-  logic         head_load;
 
   function automatic logic [2:0] advance(input logic [2:0] pointer);
     return (pointer == 3'(DEPTH - 2)) ? 3'd0 : pointer + 3'd1;
   endfunction
 
   assign capture_word = {capture_header[31:24], capture_header[21:8], capture_header[2:0], capture_data};
-  assign stored = count > 4'd1;
-  assign to_head = capture_valid & ((pop & ~stored) | (count == 4'd0));
-  assign store = capture_valid & ~to_head;
-  assign head_load = (pop & stored) | to_head;
+  assign to_head = capture_valid & (count == 4'd0);
+  assign store = capture_valid & (count != 4'd0);
+  assign refill = (pop | ~head_present) & (stored != 3'd0);
 
   logic [152:0] entry [DEPTH - 1];
 
@@ -95,13 +101,13 @@ module cre_result_buffer (
 
   cre_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (refill || to_head),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_q <= stored ? entry[read_pointer] : capture_word;
+    head_q <= (stored != 3'd0) ? entry[read_pointer] : capture_word;
   end
 
   assign head_data = head_q[127:0];
@@ -114,15 +120,19 @@ module cre_result_buffer (
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       count <= 4'd0;
+      stored <= 3'd0;
+      head_present <= 1'b0;
       out_ready <= 1'b0;
     end else begin
       if (store) begin
         write_pointer <= advance(write_pointer);
       end
-      if (pop && stored) begin
+      if (refill) begin
         read_pointer <= advance(read_pointer);
       end
       count <= count_next;
+      stored <= stored + 3'(store) - 3'(refill);
+      head_present <= to_head | refill | (head_present & ~pop);
       out_ready <= count_next <= 4'(DEPTH - 4);
     end
   end

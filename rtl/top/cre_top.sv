@@ -85,9 +85,8 @@ module cre_top (
   logic [4:0]   lookup_tenant;
   logic [6:0]   lookup_participants;
   logic         lookup_format;
-  logic [3:0]   head_valid;
+  logic [15:0]  head_request;
   logic [3:0]   head_last;
-  logic [7:0]   head_slice;
   logic [511:0] head_data;
   logic [127:0] head_tag;
   logic [3:0]   beat_pop;
@@ -111,9 +110,8 @@ module cre_top (
       .lookup_tenant       (lookup_tenant),
       .lookup_participants (lookup_participants),
       .lookup_format       (lookup_format),
-      .head_valid          (head_valid[i]),
+      .head_request        (head_request[4*i +: 4]),
       .head_last           (head_last[i]),
-      .head_slice          (head_slice[2*i +: 2]),
       .head_data           (head_data[128*i +: 128]),
       .head_tag            (head_tag[32*i +: 32]),
       .beat_pop            (beat_pop[i])
@@ -167,20 +165,19 @@ module cre_top (
   logic [3:0]   in_ready;
 
   cre_crossbar u_crossbar (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .head_valid  (head_valid),
-    .head_last   (head_last),
-    .head_slice  (head_slice),
-    .head_data   (head_data),
-    .head_tag    (head_tag),
-    .beat_pop    (beat_pop),
-    .in_valid    (in_valid),
-    .in_data     (in_data),
-    .in_tag      (in_tag),
-    .in_ready    (in_ready),
-    .slice_ready (slice_ready)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .head_request (head_request),
+    .head_last    (head_last),
+    .head_data    (head_data),
+    .head_tag     (head_tag),
+    .beat_pop     (beat_pop),
+    .in_valid     (in_valid),
+    .in_data      (in_data),
+    .in_tag       (in_tag),
+    .in_ready     (in_ready),
+    .slice_ready  (slice_ready)
   );
 
   // merge
