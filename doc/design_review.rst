@@ -183,9 +183,12 @@ Later changes
      - ``result_ready`` is captured into a port flop and ``result_valid`` comes from a flop. A beat that
        is offered while egress lowers ready cannot be held back without a path from the pin to the
        output flops inside the 470 ps budget.
-     - ``result_ready`` is a stop request. The engine sends no new beat from the second cycle after it
-       samples 0, and egress absorbs up to two beats.
-     - ``+test=directed``, result backpressure and the stop rule.
+     - ``result_ready`` drives the load enable of the result port register, and a link buffer of four
+       beats with a registered head sits behind it, so the path from the pin stays inside the budget.
+       A beat transfers where valid and ready are both 1, and the merge sends against registered
+       credits from the link buffer.
+     - ``+test=directed``, result backpressure and stall patterns of one and two cycles, with an
+       egress model that takes a beat only where valid and ready are both 1.
    * - R18
      - high
      - The command port has no ready, and the slice's metadata port is shared with contributions, which

@@ -98,7 +98,9 @@ Port timing
 ===========
 
 The budgets count from the mean clock arrival at the port registers inside the block. Every port is
-driven from or captured by a flop next to its pin, with no logic between. The block is timed with a
+driven from or captured by a flop next to its pin, with no logic between, except ``result_ready``,
+which drives the load enable of the result port registers and the head of the link buffer behind
+them. The block is timed with a
 ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output.
 
 .. list-table::
@@ -139,8 +141,9 @@ The scheduler budgets take 65 % of the period because the ingress scheduler sits
 The minimum input delay is 0 for every port. ``test_mode`` is static in each mode.
 
 The scheduler answers every accepted request exactly three cycles after the edge at which the
-request was registered. Egress must take every result beat and absorb two more beats after it
-lowers ``result_ready``. The APB master must accept any number of wait states. An access to a core
+request was registered. The result links are plain valid/ready links: a beat transfers at an
+edge where ``result_valid`` and ``result_ready`` are both 1, and egress may hold ``result_ready`` low for
+any number of cycles. The APB master must accept any number of wait states. An access to a core
 register takes 5 in simulation, and an access to ``ABORT`` lasts until the abort is issued.
 
 

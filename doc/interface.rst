@@ -17,7 +17,8 @@ Top ports
 =========
 
 The top has no parameters. Its slices are built with ``LANES`` = 2 FP32 adder lanes (see Slice
-ports). Every port is driven from or captured by a flop next to its pin.
+ports). Every port is driven from or captured by a flop next to its pin, except ``result_ready``,
+which drives the load enable of the result port registers (see Result links).
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +77,7 @@ ports). Every port is driven from or captured by a flop next to its pin.
      - 4
      - ``clk``
      - north
-     - stop request when 0, bit i for link i
+     - result beat ready, bit i for link i
    * - ``result_data``
      - out
      - 512
@@ -222,15 +223,15 @@ discarded.
 Result links
 ------------
 
-``result_valid[i]``, ``result_data`` and ``result_header`` come from flops. Egress takes every beat that
-has ``result_valid[i]`` = 1. ``result_ready[i]`` is captured into a flop and acts as a stop request.
-When the engine samples ``result_ready[i]`` = 0 at an edge, it sends no new beat on link i from the
-second cycle after that edge, until it samples 1 again. Egress must therefore absorb up to two beats
-after it lowers ``result_ready[i]``, the beat of the cycle in which it lowers it and the beat of the
-next cycle.
+A result beat transfers on link i at an edge where ``result_valid[i]`` and ``result_ready[i]`` are both
+1. ``result_valid[i]``, ``result_data`` and ``result_header`` come from flops and do not depend on
+``result_ready[i]`` in the same cycle. Once ``result_valid[i]`` is 1 it stays 1, with data and header
+unchanged, until the beat transfers. ``result_ready[i]`` may change in any cycle and may depend on
+``result_valid[i]``. A link sends one beat per cycle while ``result_ready[i]`` stays 1.
 
-A result is four beats, beat 0 to beat 3, in consecutive cycles unless a stop intervenes. Beat k
-holds the elements of beat k of the chunk in the layout of the contribution links. Results of
+A result is four beats, beat 0 to beat 3, on one link. Once a beat of a result has transferred, the
+next beat of the same result is valid in the next cycle, so the beats of a result leave at
+consecutive edges at which ``result_ready[i]`` is 1. Beat k holds the elements of beat k of the chunk in the layout of the contribution links. Results of
 different chunks may leave in any order and on any link, and the header's slice field names the
 slice that produced the result.
 
@@ -613,7 +614,7 @@ there are two register stages in each direction between a slice and the logic of
      - out
      - 1
      - south
-     - flow control, four-transfer rule
+     - flow control, four-transfer rule with five places
    * - ``cmd_valid``
      - in
      - 1
@@ -695,12 +696,13 @@ Four-transfer rule
 
 The crossbar word (``in_*``), the slot return (``free_*``) and the result (``out_*``) use one rule. The
 receiver takes every transfer whose valid is 1 at its input flop. Its ready comes from a flop and is
-1 only while its buffer has room for at least four more transfers beyond those it has already
-accepted. The sender sends only in cycles in which its registered copy of ready is 1. The loop
-through the two register stages each way is four cycles, so the four places cover every transfer
-in flight. Two receivers keep one place more. The slice's ``in_ready`` is 1 only while the input
-FIFO's next occupancy is at most 7 of its 12 beats, and the top's ``free_ready`` is 1 only while the
-pool can take five more returns. A sender that follows the rule is unaffected.
+1 only while its buffer has room for every transfer that can still arrive. The sender sends only in
+cycles in which its registered copy of ready is 1. The loop through the two register stages each
+way is four cycles, so four places cover the transfers in flight of ``out_*``. The crossbar adds a
+wire stage on the way to the slice, so ``in_*`` has five transfers in flight, and the slice's
+``in_ready`` is 1 only while the input FIFO's next occupancy is at most 7 of its 12 beats. The top's
+``free_ready`` is 1 only while the pool can take five more returns (see the specification, Slot
+allocator). A sender that follows the rule is unaffected.
 
 The top sends a contribution's four beats to a slice in consecutive cycles unless its copy of
 ``in_ready`` falls. A slice sends the four beats of a result in consecutive cycles unless its copy of
@@ -776,11 +778,12 @@ which can come out slightly above the limit.
      - 0.5017
      - 2
 
-Through the whole block, with slice i's contributions on link i, the workload measures 1.998 FP32
-and 1.0 BF16 beats per cycle at two lanes. At four lanes it measures 3.985 FP32 beats per cycle,
-2.06 BF16 beats per cycle and 3.98 FP32 beats per cycle when every chunk has P = 1. With uniform
-destinations over the links, head-of-line blocking in the crossbar holds the block to 2.15 to 2.29
-beats per cycle.
+Through the whole block, with slice i's contributions on link i, the workload (``+test=workload``)
+measures 1.997 FP32 and 0.992 BF16 beats per cycle at two lanes over its window of 1,500 cycles.
+The ports accept BF16 beats in bursts that follow the slices' ready, and this window ends 12 beats
+short of the mean. Built at four lanes, the same run measures 4.000 FP32 and 2.003 BF16 beats per
+cycle. With uniform destinations over the links (``+test=uniform``), head-of-line blocking in the
+crossbar holds the block to 1.65 FP32 beats per cycle at two lanes and 2.75 at four.
 
 
 Contention and ordering

@@ -167,7 +167,9 @@ Contribution path
 -----------------
 
 Each contribution link has port flops, a beat FIFO of eight beats and a queue of four contributions
-that holds each contribution's header and lookup result. The link frames contributions by the
+that holds each contribution's header and lookup result. The beat FIFO keeps seven beats in storage
+behind a head register, which is loaded from storage or straight from the port flop, so the
+crossbar reads its data from a flop. The link frames contributions by the
 header's beat field. A beat whose number is not the one expected is accepted and discarded, which
 after a core reset removes the tail of a contribution that the reset cut.
 
@@ -176,7 +178,8 @@ participant bitmap (membership of the participant). Both are 256x64 single-port 
 per contribution, and the links take the read port in fixed turn (link n in cycles where the cycle
 count modulo 4 is n), so one read per cycle serves full rate. An APB access to either SRAM takes
 one cycle of the port from the lookup turn. A contribution from a participant that is not a member
-is accepted and discarded and counted as non-member.
+is accepted and discarded and counted as non-member. Its beats leave the link FIFO one per cycle,
+as if they were sent.
 
 The lookup does not check the enable bit or the pool, so a collective that is disabled or moved to
 another pool lets its open chunks finish. The slice number is taken from the header. The tag sent
@@ -186,21 +189,40 @@ specification, Crossbar tag).
 
 The crossbar forwards 160-bit words ({data, tag}). Each slice input takes one whole contribution at
 a time, round robin over the links whose head contribution is for it, with head-of-line blocking on
-each link. The top registers both sides of every slice port, so every crossing of a partition
-boundary runs from flop to flop.
+each link. Each link registers its request (the slice of a whole head contribution) from the state
+that the head will have in the next cycle, with and without a pop, so the crossbar's choice starts
+from flops. The selected word is registered in a wire stage and again in the slice port register, so
+the route of up to about 400 um from a link to the farthest slice is split into two legs. The top
+registers both sides of every slice port, so every crossing of a partition boundary runs from flop
+to flop.
 
 A beat 0 that transfers at the contribution port at the end of cycle 0 is in the link FIFO at the
 end of cycle 1. Its lookup read waits 0 to 3 cycles for the link's turn, the crossbar sends it in
-one of cycles 4 to 7, and ``in_valid`` is 1 at the slice pin from the end of cycle 5 to 8.
+one of cycles 4 to 7, and after the wire stage ``in_valid`` is 1 at the slice pin from the end of
+cycle 6 to 9.
 
 Result path
 -----------
 
-The top captures each slice's result beats in a merge buffer of eight beats (two results). The
-merge gives each result link whole results of four beats from any slice, round robin over the
-slices with a result waiting. A slice's result goes to one link at a time, and results of different
-chunks may leave in any order. Result beat 0 is on the result port three cycles after beat 3 of the
-same result is at the slice pins.
+The top captures each slice's result beats in a merge buffer of eight beats (two results), seven in
+storage behind a head register. A result is offered to the merge in the cycle after its last beat
+has entered the buffer. In each cycle the merge gives at most one waiting result to a free link,
+taking the first free link and the first slice with a result waiting, both round robin. A link that
+sends its last beat counts as free. A slice's result goes to one link at a time, and results of
+different chunks may leave in any order. Results are produced at most one per cycle (four slices,
+one result per four cycles each at four lanes) and each occupies a link for four cycles, so one
+choice per cycle keeps up with them.
+
+Each link has a wire stage after the merge's selection and, next to its pins, a link buffer of four
+beats (three in storage behind a head register) in front of the result port register. The port
+register loads when it is empty or when its beat transfers, so ``result_ready`` drives only that load
+enable, the head register's enable, the buffer pointers and the credit flop. A beat that leaves the
+link buffer returns a credit to the merge through a flop, and the merge sends a beat on a link only
+while it holds a credit for it. A send in cycle c reaches the wire stage at the end of c, the link
+buffer at the end of c + 1 and the port register at the end of c + 2 at the earliest, and its credit
+is back in the merge's count at the end of c + 3. Four credits therefore keep a link at one beat per
+cycle, and the link buffer never overflows. With ``result_ready`` at 1, result beat 0 is on the result
+port seven cycles after beat 3 of the same result is at the slice pins.
 
 Slice pipeline
 --------------
@@ -531,6 +553,9 @@ are estimates until placement, and runs/ records the measured values.
      - merge buffer of each slice
      - 8 beats
    * - top
+     - link buffer of each result link
+     - 4 beats
+   * - top
      - prefetch buffer of each pool
      - 8 slots
    * - top
@@ -542,18 +567,25 @@ Input FIFO of the slice
 
 The crossbar word, the result port and the free return use the same flow-control rule. Every
 transfer sent with valid high is taken by the receiver, whose ready comes from a flop and is high
-only while its buffer has room for four more transfers beyond those already accepted. The sender
-sends only while its registered copy of ready is high. Between the top and a slice there are two
-register stages in each direction (the slice's pin flop and the top's flop on the other side), so
-the loop from a full buffer back to the sender is four cycles, and up to four transfers are in
-flight when ready falls.
+only while its buffer has room for every transfer that may still arrive. The sender sends only
+while its registered copy of ready is high.
+
+For the crossbar word the registers between the slice's ready flop and its input FIFO are the top's
+copy of ``in_ready``, the crossbar's wire stage, the top's slice port register and the slice's pin
+flop. Let the ready flop be loaded at edge n from the FIFO's occupancy O after that edge. A beat
+sent in cycle k (from edge k to edge k + 1) is in the wire stage after edge k + 1, in the port
+register after k + 2 and in the pin flop after k + 3, and is counted in the occupancy at edge k + 4.
+The top's copy holds in cycle k the ready loaded at edge k - 1. The beats not counted in O are
+therefore those sent in cycles n - 3 to n, and the ready loaded at n lets one more go in cycle n + 1,
+so five beats are in flight. The ready is 1 only while O is at most 7, so the occupancy never exceeds
+7 + 5 = 12, the size of the FIFO. Without the wire stage the same rule left one place spare.
 
 Full rate needs the next contribution complete in the FIFO while the current one is read, because a
-contribution starts only with all four beats present. The FIFO therefore holds 4 beats being read,
-4 beats waiting and 4 beats of flight, which is 12 beats or three whole contributions. The slice
-keeps one place more than the rule asks. Its ``in_ready`` is 1 while the next occupancy is at most 7,
-which leaves room for a beat that may already be at the pin flop and four more. The workload still
-measures 1.0000 FP32 beats per cycle per slice at four lanes.
+contribution starts only with all four beats present. At one beat per cycle the FIFO then holds at
+most three beats of the contribution being read and the four beats of the next, seven beats, so the
+ready stays high. The FIFO therefore holds 7 beats at full rate and 5 beats of flight, which is 12
+beats or three whole contributions. The workload measures the rates given under Rates in the
+interface specification.
 
 Result FIFO
 -----------
