@@ -19,9 +19,8 @@ module cre_ingress_link (
   input  logic [6:0]   lookup_participants,
   input  logic         lookup_format,
 
-  output logic         head_valid,
+  output logic [3:0]   head_request,
   output logic         head_last,
-  output logic [1:0]   head_slice,
   output logic [127:0] head_data,
   output logic [31:0]  head_tag,
   input  logic         beat_pop
@@ -80,20 +79,40 @@ module cre_ingress_link (
   end
 
   // beat fifo
-  logic [127:0] beat_data [DEPTH];
-  logic [2:0]   write_pointer;
-  logic [2:0]   read_pointer;
-  logic [3:0]   beat_count;
-  logic         drop;
-  logic [3:0]   beat_count_next;
+  // Seven entries of storage and a head register hold the eight beats. The head is
+  // loaded from storage or straight from the port flop, so the crossbar reads a flop.
+  logic [2:0] write_pointer;
+  logic [2:0] read_pointer;
+  logic [3:0] beat_count;
+  logic [3:0] beat_count_next;
+  logic       discard;
+  logic       remove;
+  logic       refill;
+  logic       to_head;
+  logic       head_load;
+  logic       store;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_beat
+  function automatic logic [2:0] advance(input logic [2:0] pointer);
+    return (pointer == 3'(DEPTH - 2)) ? 3'd0 : pointer + 3'd1;
+  endfunction
+
+  // The head is refilled from storage whenever storage holds a beat, so the select of
+  // the read multiplexer comes from flops and only its enable waits for the pop.
+  assign remove = beat_pop | discard;
+  assign refill = beat_count > 4'd1;
+  assign to_head = keep & ((remove & ~refill) | (beat_count == 4'd0));
+  assign head_load = (remove & refill) | to_head;
+  assign store = keep & ~to_head;
+
+  logic [127:0] beat_data [DEPTH - 1];
+
+  for (genvar i = 0; i < DEPTH - 1; i++) begin : g_beat
     logic         entry_clk;
     logic [127:0] entry_data;
 
     cre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (keep && write_pointer == 3'(i)),
+      .enable      (store && write_pointer == 3'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -105,16 +124,30 @@ module cre_ingress_link (
     assign beat_data[i] = entry_data;
   end
 
+  // head register
+  logic         head_clk;
+  logic [127:0] head_next;
+
+  assign head_next = refill ? beat_data[read_pointer] : port_data;
+
+  cre_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= head_next;
+  end
+
   always_comb begin
     beat_count_next = beat_count;
     if (keep) begin
       beat_count_next = beat_count_next + 4'd1;
     end
-    if (beat_pop) begin
+    if (remove) begin
       beat_count_next = beat_count_next - 4'd1;
-    end
-    if (drop) begin
-      beat_count_next = beat_count_next - 4'd4;
     end
   end
 
@@ -124,19 +157,15 @@ module cre_ingress_link (
       read_pointer <= 3'd0;
       beat_count <= 4'd0;
     end else begin
-      if (keep) begin
-        write_pointer <= write_pointer + 3'd1;
+      if (store) begin
+        write_pointer <= advance(write_pointer);
       end
-      if (beat_pop) begin
-        read_pointer <= read_pointer + 3'd1;
-      end else if (drop) begin
-        read_pointer <= read_pointer + 3'd4;
+      if (remove && refill) begin
+        read_pointer <= advance(read_pointer);
       end
       beat_count <= beat_count_next;
     end
   end
-
-  assign head_data = beat_data[read_pointer];
 
   // ready
   // A beat can still arrive under the current ready and another under the new one, so
@@ -208,7 +237,6 @@ module cre_ingress_link (
   logic [29:0] head_header;
   logic [13:0] head_result;
   logic        head_done;
-  logic        head_whole;
   logic [1:0]  head_beat;
   logic [7:0]  head_collective;
   logic [7:0]  head_slot;
@@ -217,12 +245,12 @@ module cre_ingress_link (
   logic [6:0]  head_participants;
   logic        head_format;
   logic        head_member;
+  logic        head_end;
   logic [21:0] common_tag;
 
   assign head_header = entry_header[free_pointer[1:0]];
   assign head_result = entry_result[free_pointer[1:0]];
   assign head_collective = head_header[29:22];
-  assign head_slice = head_header[21:20];
   assign head_slot = head_header[19:12];
   assign head_epoch = head_header[11:6];
   assign head_member = head_result[13];
@@ -231,10 +259,10 @@ module cre_ingress_link (
   assign head_tenant = head_result[4:0];
 
   assign head_done = free_pointer != done_pointer;
-  assign head_whole = head_done & (head_beat == 2'd0) & (beat_count >= 4'd4);
-  assign head_valid = head_whole & head_member;
-  assign drop = head_whole & ~head_member;
-  assign head_last = head_beat == 2'd3;
+  assign head_end = head_beat == 2'd3;
+
+  // The beats of a contribution from a non-member are discarded one per cycle, like a send.
+  assign discard = head_done & ~head_member & ((head_beat != 2'd0) | (beat_count >= 4'd4));
 
   assign common_tag = {head_format, head_tenant, head_epoch, head_slot, head_beat};
 
@@ -244,6 +272,47 @@ module cre_ingress_link (
       2'd1: head_tag = {2'd0, head_collective, common_tag};
       default: head_tag = {10'd0, common_tag};
     endcase
+  end
+
+  // crossbar request
+  // The request is registered from the head's next state, once with and once without a
+  // removal in this cycle, so the crossbar's choice starts from flops and the pop, which
+  // comes back from the crossbar late in the cycle, only selects between the two.
+  logic [2:0] done_next;
+  logic [2:0] free_removed;
+  logic [1:0] beat_removed;
+  logic [3:0] count_kept;
+  logic [3:0] count_removed;
+  logic [3:0] request_kept;
+  logic [3:0] request_removed;
+
+  function automatic logic [3:0] request_of(input logic [2:0] pointer, input logic [1:0] beat,
+                                            input logic [3:0] count);
+    logic [29:0] header;
+    logic        member;
+    logic        whole;
+    header = entry_header[pointer[1:0]];
+    member = (lookup_done && done_pointer == pointer) ? lookup_member : entry_result[pointer[1:0]][13];
+    whole = (pointer != done_next) & (beat == 2'd0) & (count >= 4'd4) & member;
+    return whole ? (4'd1 << header[21:20]) : 4'd0;
+  endfunction
+
+  assign done_next = lookup_done ? done_pointer + 3'd1 : done_pointer;
+  assign free_removed = head_end ? free_pointer + 3'd1 : free_pointer;
+  assign beat_removed = head_beat + 2'd1;
+  assign count_kept = beat_count + 4'(keep);
+  assign count_removed = count_kept - 4'd1;
+  assign request_kept = request_of(free_pointer, head_beat, count_kept);
+  assign request_removed = request_of(free_removed, beat_removed, count_removed);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_request <= 4'd0;
+      head_last <= 1'b0;
+    end else begin
+      head_request <= remove ? request_removed : request_kept;
+      head_last <= remove ? (beat_removed == 2'd3) : head_end;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -263,10 +332,10 @@ module cre_ingress_link (
       if (lookup_done) begin
         done_pointer <= done_pointer + 3'd1;
       end
-      if (beat_pop) begin
+      if (remove) begin
         head_beat <= head_beat + 2'd1;
       end
-      if ((beat_pop && head_last) || drop) begin
+      if (remove && head_end) begin
         free_pointer <= free_pointer + 3'd1;
       end
     end
