@@ -36,7 +36,7 @@ views_scripts = $(common_scripts) flow/scripts/rc.tcl
 later_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/reports.tcl flow/settings/$(1).route.tcl
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final \
-	slice-gds slice-views slice-handoff top-synth top-floorplan top-place \
+	slice-gds slice-views slice-handoff top-synth top-floorplan top-place top-final top-handoff \
 	ci-flow check-floorplan early-slice early-top model FORCE
 .DELETE_ON_ERROR:
 
@@ -56,6 +56,8 @@ slice-views: $(slice_lef) $(slice_libs)
 top-synth: $(top)/1_synth.v
 top-floorplan: $(top)/2_floorplan.odb
 top-place: $(top)/3_place.odb
+top-final: $(top)/6_final.odb $(top)/6_final.sdc $(top)/6_final.gds
+top-handoff: $(top)/handoff/cre_top.gds
 
 # The flow through placement of the slice, which stops on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply.
@@ -172,6 +174,7 @@ $(eval $(call later_stages,cre_slice,,,))
 $(eval $(call synthesis,cre_top,$(TOP_RTL)))
 $(eval $(call stage,cre_top,2_floorplan,1_synth.v,floorplan.tcl,$(slice_lef),$(slice_libs),$(call floorplan_scripts,cre_top)))
 $(eval $(call stage,cre_top,3_place,2_floorplan.odb,place.tcl,$(slice_lef),$(slice_libs),$(call place_scripts,cre_top)))
+$(eval $(call later_stages,cre_top,$(slice_lef),$(slice_libs),$(slice)/6_final.gds))
 
 -include tb/xcheck.mk
 

@@ -11,11 +11,10 @@ if {![grt::have_routes]} {
   error "detailed route: the database has no global route"
 }
 file mkdir $out_dir/reports
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 set drc_report $out_dir/reports/5_2_route_drc.rpt
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $drc_report \
   -output_maze $out_dir/5_2_route_maze.log \
   -drc_report_iter_step 5 \
@@ -24,8 +23,6 @@ detailed_route \
 if {[check_antennas -report_file $out_dir/reports/5_2_route_antennas.txt]} {
   repair_antennas $antenna_diode -iterations 3
   detailed_route \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
     -output_drc $drc_report \
     -verbose 1
   check_antennas -report_file $out_dir/reports/5_2_route_antennas.txt

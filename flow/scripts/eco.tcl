@@ -35,6 +35,8 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
   exit
 }
 
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
 # Only new and resized cells may move, and only their nets are routed again.
 set before {}
 foreach inst [$block getInsts] {
@@ -87,8 +89,6 @@ dict for {name net} $rerouted {
 puts "eco: [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_3_eco_congestion.rpt
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $out_dir/reports/5_3_eco_drc.rpt \
   -verbose 1
 global_connect

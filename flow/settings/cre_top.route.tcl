@@ -1,0 +1,28 @@
+# clock tree
+set repair_corners {SS FF}
+set clock_wire_layer M5
+set clock_max_slew 60
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
+# timing repair
+set setup_margin 5
+set hold_margin 8
+# Every scan flop's SI is timed for hold, and most need a delay cell, so the repair may add
+# buffers up to half the instance count.
+set hold_buffer_percent 50
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# global route
+set min_clock_routing_layer M4
+set routing_layer_adjustment 0.25
+set route_setup_allowance 20
+set route_hold_allowance 5
+set antenna_diode ""
+
+# routed database
+set eco_setup_margin 2
+set eco_hold_margin 5
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set report_corners {SS TT FF}

@@ -1,0 +1,76 @@
+Routing of the slice
+====================
+
+The slice was routed with ``make slice-route`` from the clock tree of run cts-4
+(runs/clock-tree.rst), on M2 to M6 with clock nets on M4 to M6, a global-route layer adjustment of
+0.25 on every layer and four threads.
+
+Global route (grt-1)
+--------------------
+
+The first pass needed extra iterations and ended without overflow. Electrical repair inserted one
+buffer, setup repair resized one gate, and hold repair on global-route parasitics added 217 delay
+cells. The stage took 302 s.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              321933         86025           26.72%             0 /  0 /  0
+    M3              445005        187999           42.25%             0 /  0 /  0
+    M4              337548         42905           12.71%             0 /  0 /  0
+    M5              392769         63844           16.25%             0 /  0 /  0
+    M6              304670          5694            1.87%             0 /  0 /  0
+    Total          1801925        386467           21.45%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 276043 um
+
+    SS setup wns 15.2 tns 0.0 violating 0
+    SS hold wns 17.4 tns 0.0 violating 0
+    FF hold wns 7.4 tns 0.0 violating 0
+    SS port registers 180 from the mean -20.8 to 9.5
+    FF port registers 180 from the mean -12.9 to 12.6
+
+The worst setup paths end at the enables of the metadata queue's clock gates
+(``u_input.start_index[2] -> u_metadata.g_queue[1].u_gate.u_icg/ENA``, +15.2 ps), whose clock pins
+sit a gated branch ahead of the registers. Detailed routing was started from this database.
+
+Detailed route (route-1)
+------------------------
+
+A first start stopped at once on ``[ERROR DRT-0509] -bottom_routing_layer is deprecated``; the
+layers are now given by ``set_routing_layers`` in the session. The second run converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - elapsed
+   * - 0
+     - 8,649
+     - 27 min 33 s
+   * - 1
+     - 1,054
+     - 41 min 22 s
+   * - 2
+     - 729
+     - 18 min 48 s
+   * - 3
+     - 10
+     - 7 min 58 s
+   * - 4 to 6
+     - 1, 1, 0
+     - 1 min 43 s
+
+The route took 5,910 s in all (peak memory 10.9 GB), four to five times the global placement,
+clock tree and global route together, and leaves 226,304 um of wire (M2 45,479, M3 110,613, M4
+32,057, M5 34,922, M6 3,230 um) and 312,372 vias. Most of the first two iterations went to the
+crowded lower metals between the SRAM pin columns and the datapath: M3 carries half the wire.
+
+On the extracted parasitics of the routed database, before the ECO stage:
+
+::
+
+    eco: setup wns 21.3 ps, hold wns 4.8 ps, 31 slew, capacitance and fanout violations
+
+The 31 misses are input slews of up to 363.5 ps against Liberty's 320 ps, on gates fed by two nets
+that the estimate had left just under the limit.
