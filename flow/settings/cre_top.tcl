@@ -8,7 +8,10 @@ set aspect_width_to_height 1.4
 set core_margin 1.08
 set slice_channel_minimum 4.0
 set slice_channel_maximum 12.0
-set north_strip_share 0.3
+# The merge, its link buffers and the result port flops hold 45% of the top's flops, so
+# the north strip takes 0.4 of the strip height, about the most that keeps the channels
+# between the slices under 12 um.
+set north_strip_share 0.4
 set macro_halo 2.16
 set macro_orientation {
   u_slice0 R0
