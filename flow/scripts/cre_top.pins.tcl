@@ -30,6 +30,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   set_io_pin_constraint -pin_names $south -region bottom:$span
   set_io_pin_constraint -pin_names $north -region top:$span
 }
-set_io_pin_constraint -pin_names {apb_* clk rst_n test_mode scan_en scan_in* scan_out*} -region left:*
+
+# The scan chains run from south to north through the core, so their inputs enter at the
+# south end of the west edge, beside the south strip, and their outputs leave at the north
+# end, beside the north strip.
+set south_top [expr {[$box yMin] / double($dbu)}]
+set north_bottom [expr {[$box yMax] / double($dbu)}]
+set die_top [expr {[[[ord::get_db_block] getDieArea] yMax] / double($dbu)}]
+set_io_pin_constraint -pin_names {scan_in*} -region [format "left:0-%.3f" $south_top]
+set_io_pin_constraint -pin_names {scan_out*} -region [format "left:%.3f-%.3f" $north_bottom $die_top]
+set_io_pin_constraint -pin_names {apb_* clk rst_n test_mode scan_en} -region left:*
 place_pins -hor_layers $pin_layer_vertical_edges -ver_layers $pin_layer_horizontal_edges \
   -corner_avoidance 2 -min_distance 0.096
