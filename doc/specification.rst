@@ -508,14 +508,16 @@ straps with its pins on M6.
 Top
 ---
 
-The top is about 386 um wide and 276 um tall. The four slices stand in a row with 10 um plain
-channels between them and at both ends. A south strip of 52 um holds the contribution and scheduler
-port flops, the lookup, the arbiter, the allocator and the crossbar, with the three top macros at
-its west end next to the APB logic. Link i and slice i are aligned. A north strip of 23 um holds the
-merge and the result port flops. The contribution and scheduler ports are on the south edge, the
-result ports on the north edge, and APB, scan, clocks and resets on the west edge. Top signals
-route on M1 to M7 and over the slices on M7 only. M8 and M9 carry power only, and the grid is fed on
-M9 at a pitch of about 40 um.
+The top is about 386 um wide and 276 um tall in the first estimate and 416 um by 298 um as built
+(see Top outline). The four slices stand in a row with plain channels of at most 12 um between them
+and at both ends. A south strip of 52 um holds the contribution and scheduler port flops, the
+lookup, the arbiter, the allocator and the crossbar, with the three top macros at its west end next
+to the APB logic. Link i and slice i are aligned. A north strip holds the merge and the result port
+flops, 23 um in the first estimate and 33.5 um as built. The contribution and scheduler ports are
+on the south edge, the result ports on the north edge, and APB, scan, clocks and resets on the west
+edge. The scan chains run from south to north, so the scan inputs sit at the south end of the west
+edge and the scan outputs at its north end. Top signals route on M1 to M7 and over the slices on M7
+only. M8 and M9 carry power only, and the grid is fed on M9 at a pitch of about 40 um.
 
 
 Derived sizes and margins
@@ -691,6 +693,14 @@ The top is estimated at 18,000 cells, about 2,330 um2, with macros of 2 x (16.72
 
 The outline is about 386 x 276 um (106,500 um2), of which the slices take 63 %. The whole block was
 estimated at 4 x 24,000 + 18,000 = 114,000 cells and 23 macros.
+
+The measured top is larger than the estimate, and its merge, with a buffer of eight beats for each
+slice and a wire stage, a link buffer of four beats and the port register for each result link,
+holds 45 % of the top's flops. The floorplan therefore gives the north strip 0.4 of the strip
+height, about the most that keeps the channels within 12 um. From slices of 89.42 x 211.68 um and
+a south strip of at least 50.3 um (the macros and their halos), the strips take 50.3 / 0.6 = 84 um,
+of which the north strip is 33.5 um, and the core is 296 um tall and 1.4 x 296 = 414 um wide, with
+channels of 11.3 um. runs/ records the placed die.
 
 Port budgets
 ------------

@@ -62,5 +62,173 @@ placement of the same RTL on a die of 406.08 x 290.52 um read -1039.6 ps with th
 
 The fix belongs in the RTL: each beat FIFO gets a registered head word, so that the crossbar and
 the merge select between flops, and the crossbar and the merge get one register stage for the
-wire across the die, with the link turn and the credit counts moved one cycle. It is not done yet,
-so the top's placed timing is open.
+wire across the die. The next section records it.
+
+cre_top with registered heads and wire stages
+---------------------------------------------
+
+Four runs of ``make top-place`` took the top from -1059 ps to the figures below, each on four
+threads and about 40 to 45 minutes for placement alone. Timing is read as above. The runs used
+commits ``0fd30f9`` (place-3-top), ``8d412fa`` (place-4-top), ``f1ae8f8`` (place-5-top) and
+``0c27309`` (place-6-top). The lines below come from ``build/cre_top/reports/3_place_timing.txt``
+and, for the lists of path classes, from ``find_timing_paths`` on the same placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - cells (synthesis)
+     - die (um)
+     - WNS (ps)
+     - TNS (ps)
+     - failing endpoints
+   * - place-2-top
+     - before
+     - 75,055
+     - 400.03 x 286.20
+     - -1,059.1
+     - -111,663
+     -
+   * - place-3-top
+     - registered heads, wire stages, valid/ready result links
+     - 82,539
+     - 400.03 x 286.20
+     - -824.9
+     - -128,725
+     - 767
+   * - place-4-top
+     - requests, allocation and selects from flops
+     - 85,625
+     - 400.03 x 286.20
+     - -209.5
+     - -4,228
+     - 79
+   * - place-5-top
+     - north strip of 0.4 of the strips
+     - 85,625
+     - 416.45 x 298.08
+     - -61.8
+     - -82.3
+     - 2
+   * - place-6-top
+     - scan pins at the ends of the chains
+     - 85,625
+     - 416.45 x 298.08
+     - -83.8
+     - -324.9
+     - 8
+
+**Registered heads and wire stages (place-3-top).** Each link FIFO and each merge buffer keeps
+seven beats in storage behind a head register, the crossbar registers the selected word once
+before the slice port register, and each result link has a wire stage, a link buffer of four beats
+and a port register loaded by ``result_ready``. The crossing paths are gone, but the worst path
+moved inside the link::
+
+    worst slack max -824.9
+    tns max -128724.5
+    -824.9  g_link[2].u_ingress.free_pointer[1] -> g_link[2].u_ingress.head_data[66]
+    -614.8  g_link[*].u_ingress.beat_count[*] -> g_link[*].u_ingress.head_data[*]
+    -387.8  u_merge.g_buffer[3].u_buffer.capture_header[1] -> u_merge.waiting[2][1]
+    -201.3  u_merge.credit[2][2] -> u_merge.g_buffer[3].u_buffer.write_pointer[2]
+
+The link removed a non-member contribution's four beats at once, so the read index of the head's
+multiplexer came through the lookup result of the head entry, and the select then fanned out to
+128 bits through about 740 ps of buffers and wire. The merge chose slices for all four links in one
+cycle, one link after the other, behind the capture flop of each slice's last beat (about 690 ps of
+logic after the wire), and the pop from the merge steered where a captured beat was written.
+
+**Requests, allocation and selects from flops (place-4-top).** The link discards a non-member's
+beats one per cycle, so the head's read select comes from the read pointer and the count alone.
+Each link registers its crossbar request from the state its head will have in the next cycle, with
+and without a pop, so the crossbar's choice starts from flops. The merge offers a result once its
+last beat is buffered, gives at most one result per cycle to the first free link from the first
+waiting slice, selects each stage word with a one-hot register of its own, and writes a captured
+beat to the head only into an empty buffer. The worst paths were then the scheduler's pools and
+the merge's buffers in the north strip::
+
+    worst slack max -209.5
+    tns max -4228.1
+    -209.5  u_scheduler.g_pool[3].u_pool.prefetch_count[0] -> u_scheduler.g_pool[3].u_pool.push[23]
+    -159.6  result_data[503] -> scan_out[3]
+    -101.3  u_merge.g_buffer[3].u_buffer.read_pointer[1] -> u_merge.buffer_header[17]
+     -58.0  u_merge.credit_ok[0] -> u_merge.credit_ok[0]
+     -57.0  u_core_reset.sync_q -> u_merge.g_buffer[3].u_buffer.complete
+
+The merge's flops had outgrown the north strip. The merge, with its buffers, wire stages, link
+buffers and port flops, holds 9,392 of the top's 20,665 flops (45 %), but the floorplan gave the
+north strip 0.3 of the strip height, 21.6 um. Its cells spread into the channels between the slices
+(the merge's allocation flops were placed at y = 60 to 90 um, in the channel between slices 1 and 2),
+which stretched every merge path.
+
+**North strip (place-5-top).** The floorplan now gives the north strip 0.4 of the strip height,
+about the most that keeps the channels within 12 um. The die grew to 416.45 x 298.08 um, with
+channels of 11.3 um and strips of 50.76 um south and 33.48 um north. Every path of the merge, the
+crossbar and the links then met timing, and the scheduler's pools met too::
+
+    worst slack max -61.8
+    tns max -82.3
+    -61.8  scan_in[2] -> g_link[1].u_ingress.port_data[27]/SI
+    -20.5  result_data[466] -> scan_out[3]
+
+The two misses are the ends of scan chains. The chains are stitched from south to north, but the
+pin placer had put every ``scan_in`` pin at the north end of the west edge, about 300 um from the
+first flop of its chain, and the functional mode gives the scan pins half the period.
+
+**Scan pins (place-6-top).** The pin script now places the ``scan_in`` pins beside the south strip
+and the ``scan_out`` pins beside the north strip, on the west edge.
+
+::
+
+    worst slack max -83.8
+    tns max -324.9
+    -83.8  cfg_pool_index[1] -> response_data[5]
+    -57.0  cfg_pool_index[1] -> response_data[6]
+    -20.0  result_data[456] -> scan_out[3]
+
+The ``scan_in`` paths met. The worst paths are now the configuration path's read of the pool
+registers into the response flops (seven endpoints, from -83.8 ps), which met in place-5-top and
+read -46.1 ps in place-4-top with the same RTL, so it moves with the placement, and the end of
+chain 3, whose last flop sits near the north-east corner, about 370 um from its pin on the west edge.
+No path of the links, the crossbar, the merge or the result links misses in place-5-top or
+place-6-top. The target of -47 ps is therefore not met at this run, on paths outside these units:
+the configuration read path needs its own register stage or a placement closer to the configuration
+flops, and the last scan flops of the eastern chains need a pin budget or a chain order that brings
+them to the west edge.
+
+Synthesis of the top, from ``build/cre_top/reports/1_synth_cells.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flops
+     - SLVT
+     - AOI/OAI of 5+ inputs
+     - FA
+     - MAJ
+   * - before (``c1f2428``)
+     - 75,055
+     -
+     - 6.6 %
+     - 13
+     - 0
+     - 683
+   * - registered heads and wire stages
+     - 82,539
+     - 20,617
+     - 6,525 (7.9 %)
+     - 13
+     - 0
+     - 677
+   * - requests, allocation and selects from flops
+     - 85,625
+     - 20,665
+     - 9,481 (11.1 %)
+     - 56
+     - 0
+     - 280
+
+The link buffers, wire stages and registered requests add 10,570 cells to a top that was already
+over its size bar, and the top's size stays open. Hold, the clock tree and routing were not run.

@@ -98,3 +98,43 @@ yet.
      - not run
      - 89,892 (slices included), strips about 38%
      - placement.rst
+   * - place-3-top
+     - cre_top
+     - detailed placement
+     - -824.9
+     - -128,725
+     - not run
+     - not run
+     - not run
+     - 91,826 (slices included), 81%
+     - placement.rst
+   * - place-4-top
+     - cre_top
+     - detailed placement
+     - -209.5
+     - -4,228
+     - not run
+     - not run
+     - not run
+     - 91,756 (slices included), 81%
+     - placement.rst
+   * - place-5-top
+     - cre_top
+     - detailed placement
+     - -61.8
+     - -82.3
+     - not run
+     - not run
+     - not run
+     - 91,655 (slices included), 75%, die 416.45 x 298.08
+     - placement.rst
+   * - place-6-top
+     - cre_top
+     - detailed placement
+     - -83.8
+     - -325
+     - not run
+     - not run
+     - not run
+     - 91,666 (slices included), 75%, die 416.45 x 298.08
+     - placement.rst
