@@ -188,7 +188,11 @@ module cre_scheduler (
     );
   end
 
-  assign cfg_free_count = free_count[9*cfg_pool_index +: 9];
+  // The pool's count is a five-term sum, so the selected count is registered before it
+  // travels to the configuration block's response register.
+  always_ff @(posedge clk) begin
+    cfg_free_count <= free_count[9*cfg_pool_index +: 9];
+  end
 
   // pools with every slot free
   always_ff @(posedge clk) begin
