@@ -16,39 +16,46 @@ the outcome wherever requests meet), `integration.rst`, `design_review.rst` and 
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes its testbench; the
-slice is placed within timing; the top is synthesized and placed but misses timing by about 1 ns
-on the crossbar's and merge's wires across the die, and its cell count is over the size bar. Clock trees, routing, GDS and the
-whole sign-off runs are not done yet. Every figure below comes from commit `c1f2428` unless a run
-record says otherwise.
+The design is **not signed off**. The RTL is complete at full size and passes its testbench at
+both levels. The slice has been taken through clock tree, routing and its ECO stage; the top is
+placed. The top's clock tree and routing, the GDS of both levels, the hand-off views from the
+routed slice and the whole sign-off runs are not done yet, and the RTL is not frozen. Figures
+come from the commit or run named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 13 of 13 items | CI |
-| FP32 beats per cycle per lane (block) | at least 0.975 | 0.999 (1.998 for the block at 2 lanes) | bench `+test=workload` |
-| BF16 beats per cycle per lane (block) | at least 0.4875 | 0.500 (1.0 for the block) | bench `+test=workload` |
-| grant latency | at most 4 cycles | 3 cycles | bench `+test=workload` |
-| adder lanes per slice | 2 to 4, nearest 24,000 cells | 2 | runs/synthesis-lanes.rst |
-| cre_slice cells | about 24,000 | 25,136 (13.7% SLVT) | runs/synthesis-lanes.rst |
-| cre_top cells (slices excluded) | about 18,000; size bar 54,000 | 75,055 (6.6% SLVT), **over** | runs/synthesis-lanes.rst |
-| SLVT share per level | at most 32% | slice 13.7%, top 6.6% (synthesis) | runs/synthesis-lanes.rst |
-| banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 75, top 13 + 0 + 683 | runs/synthesis-lanes.rst |
+| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 14 of 14 items (top), 12 of 12 (slice) | `1c3fead`; CI at `71f8961` |
+| FP32 beats per cycle per lane (block) | at least 0.975 | 0.9987 (1.9973 for the block at 2 lanes) | bench `+test=workload`, `1c3fead` |
+| BF16 beats per cycle per lane (block) | at least 0.4875 | 0.496 (0.992 for the block) | bench `+test=workload`, `1c3fead` |
+| grant latency | at most 4 cycles | 3 cycles | bench `+test=workload`, `1c3fead` |
+| tenant shares on a saturated slice (quanta 1 to 3) | 3 to 1 within 10% | 3.085 to 1 | bench `+test=review`, `1c3fead` |
+| line and branch coverage (`signoff --only coverage`) | at least 90% each | 98.54% lines, 97.80% branches | runs/coverage.rst, `e927b08` |
+| adder lanes per slice | 2 or 4, nearest 24,000 cells | 2 | runs/synthesis-lanes.rst |
+| cre_slice cells | about 24,000 | 25,116 | synthesis at `1d65b5e` |
+| cre_top cells (slices excluded) | about 18,000; size bar 54,000 | 85,299 (11.6% SLVT), **over** | synthesis at `c850fcd` |
+| SLVT share per level | at most 32% | slice 13.7%, top 11.6% (synthesis) | runs/targets.rst, `c850fcd` |
+| banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | top 42 + 0 + 430 | synthesis at `c850fcd` |
 | cre_slice placed setup WNS at SS, 5% OCV, 28 ps | at least -47 ps | +77.6 ps, 54% utilization | runs/placement.rst |
-| cre_top placed setup WNS at SS | at least -47 ps | **-1059 ps** | runs/placement.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | **-61.8 ps** (place-5), -83.8 ps (place-6) | runs/placement.rst |
+| cre_slice routed | no DRC, timing met | 0 router violations, SS setup +17.4 ps, FF hold -1.0 ps before the ECO stage | runs/routing.rst |
 | protocol models (`make model`) | no error, under 5 min each | no error, 101 s and 41 s | doc/models.rst |
-| mutants (top bench) | 26 of 30, 14 of 20 | **24 of 30**, 16 of 20 | runs/mutants.rst |
+| mutants (top bench) | 26 of 30, 14 of 20 | **24 of 30**, 16 of 20 | runs/mutants.rst, `1c3fead` |
+| scan shift, every chain of both levels | pass | pass on the placed netlists | runs/targets.rst |
 | everything else in `signoff help checks` | pass | not run yet | |
 
 Open items, with their figures in `signoff/pending` where the sign-off command judges them:
 
-- the top's placed timing, which needs a register stage in the crossbar and the merge and
-  registered heads on the beat FIFOs (runs/placement.rst);
-- the top's size, 75,055 cells against the size bar of 54,000;
+- the top's placed timing: after the registered FIFO heads and wire stages the worst paths were
+  the configuration block's read of the free count (-83.8 ps, now registered in `c850fcd`) and
+  the end of top scan chain 3 at `scan_out[3]` in the functional mode (-20 ps), see
+  runs/placement.rst;
+- the top's size, 85,299 cells against the size bar of 54,000;
 - six mutants in the all-module draw that change nothing seen at the ports (runs/mutants.rst);
-- the deficit round-robin shares, which follow the quanta only among tenants granted at least once
-  every 1024 cycles, with deficits kept for the whole engine (doc/specification.rst);
-- clock trees, routing, GDS, the hand-off views, the whole sign-off runs at both levels, flat
-  timing, the scan shift simulation, coverage and the kit-update ECO, none of which has run yet.
+- the deficit round-robin keeps deficits for the whole engine, and a tenant granted less than once
+  every 1024 cycles leaves the active set (doc/specification.rst);
+- the top's clock tree and routing, the GDS of both levels, the slice's views from its routed
+  database, the whole sign-off runs at both levels and modes, flat timing on routed netlists,
+  power and IR drop, the RTL freeze and the kit-update ECO.
 
 ## Building and testing
 
@@ -63,12 +70,14 @@ The test command, which CI runs, is:
 It runs, side by side, `signoff run --only lock,design,bench` at both levels, the mutants of the
 top's bench, the flow through placement of `cre_slice` with `check-floorplan` and
 `signoff run --early` on the placed slice, the top's synthesis with `signoff run --early` on its
-netlist, and the four-state reset check in Icarus (`make xcheck`). Other targets:
+netlist, the sign-off's coverage check of the top's bench, and the four-state reset check in
+Icarus (`make xcheck`). Other targets:
 
 | target | what it builds |
 |---|---|
 | `make slice-place`, `make top-place` | synthesis, scan, floorplan and placement of each level, in `build/LEVEL/` |
-| `make slice-views` | the slice's LEF and Liberty views for the top |
+| `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | clock tree, global and detailed route, the scripted ECO on the routed database, fill, GDS and SPEF |
+| `make slice-views`, `make slice-handoff` | the slice's LEF and Liberty views for the top (one corner a session), and the hand-off views |
 | `make model` | both Murphi models (outside CI) |
 | `make xcheck` | the four-state reset simulation |
 | `make picture` | the layout picture above |
