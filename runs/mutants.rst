@@ -135,6 +135,8 @@ never read because every first contribution adds to -0, so every mutant that onl
 scrubbing survives any bench of the top. Mutants 20 and 98 are redundant logic at two lanes. The all-module draw
 therefore stays at 24 of 30, short of the bar, and the control draw passes at 16 of 20.
 
-The ten bench runs took about 80 s of wall time together on the loaded build machine in this
-check (review 26.6 s, reset 12.9 s, coverage 11.5 s, models 9.8 s, directed 8.8 s), against the
-40 s that the sign-off asks for. Survivor 107 was not tried with a directed case.
+The ten bench runs took 29.4 s of wall time together in the bench check of the same commit
+(``signoff run signoff/cre_top.toml --only lock,design,bench -j 2``, which passed), with review the
+longest at 9.5 s. On the mutated netlist that the mutant check builds, the same runs without a
+mutant took 80.3 s together on the loaded build machine. Survivor 107 was not tried with a directed
+case.
