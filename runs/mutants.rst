@@ -130,10 +130,10 @@ contribution's beat-0 bank and metadata read, and s its start.
        2 decides contributions at least eight cycles apart. No run meets that coincidence, and no
        case was written for it.
 
-Mutants 5, 18 and 99 show that the scrubber cannot be seen at the ports at all: its zeros are
-never read because every first contribution adds to -0, so every mutant that only reduces
-scrubbing survives any bench of the top. Mutants 20 and 98 are redundant logic at two lanes. The all-module draw
-therefore stays at 24 of 30, short of the bar, and the control draw passes at 16 of 20.
+Mutants 5, 18 and 99 show that the scrubber cannot be seen at the ports at all: its zeros are never
+read because every first contribution adds to -0, so every mutant that only reduces scrubbing
+survives any bench of the top. Mutants 20 and 98 are redundant logic at two lanes. The all-module
+draw therefore stays at 24 of 30, short of the bar, and the control draw passes at 16 of 20.
 
 The ten bench runs took 29.4 s of wall time together in the bench check of the same commit
 (``signoff run signoff/cre_top.toml --only lock,design,bench -j 2``, which passed), with review the
