@@ -74,3 +74,28 @@ On the extracted parasitics of the routed database, before the ECO stage:
 
 The 31 misses are input slews of up to 363.5 ps against Liberty's 320 ps, on gates fed by two nets
 that the estimate had left just under the limit.
+
+Route of the integrated slice (route-2)
+---------------------------------------
+
+The slice RTL with the held slot and the 2-bit command code was taken from synthesis through the
+ECO stage with ``make slice-views`` on eight threads (``OPENROAD="openroad -threads 8 ..."``), with
+the scripts of ``67cf984``. Synthesis, floorplan, placement, clock tree and global route took 94,
+62, 183, 249 and 306 s. Detailed routing converged to no violations in 4,307 s on a machine that
+other runs loaded to 12 to 25 threads. On the extracted parasitics, before the ECO stage:
+
+::
+
+    SS setup wns 17.4 tns 0.0 violating 0
+    SS hold wns 20.2 tns 0.0 violating 0
+    FF setup wns 227.4 tns 0.0 violating 0
+    FF hold wns -1.0 tns -1.9 violating 2
+    eco: 16 cells added or resized
+    eco: 32 nets routed again
+
+The two hold misses at FF were repaired with 16 added or resized cells. The incremental detailed
+route that follows the ECO reopened with 323 violations after its first iteration and was stopped
+while still iterating, so this run has no 6_final database, GDS or views. The detailed
+router's incremental mode re-routes each region it touches from scratch and takes about as long a
+pass as the full route; the ECO stage should give the router only the changed nets' regions, or
+run fewer larger iterations, and is open.

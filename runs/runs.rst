@@ -138,3 +138,13 @@ yet.
      - not run
      - 91,666 (slices included), 75%, die 416.45 x 298.08
      - placement.rst
+   * - route-2
+     - cre_slice
+     - ECO stage (detailed route of the ECO not finished)
+     - +17.4
+     - 0
+     - -1.0 at FF before the ECO
+     - 0
+     - 0 before the ECO, 323 in the ECO's first iteration
+     - placement figures as place-3
+     - routing.rst
