@@ -117,8 +117,13 @@ $(BUILD)/$(1)/$(2).hash: private hash_inputs = $(BUILD)/$(1)/$(3) $(5) $(6) flow
 $(BUILD)/$(1)/$(2).hash: private hash_values =
 $(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(3) $(5) $(6)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
-	$$(call run,$$(@D)/$(2).log,env LEVEL=$(1) OUT_DIR=$$(@D) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" $(OPENROAD) flow/scripts/$(4))
+	$$(call run,$$(@D)/$(2).log,env LEVEL=$(1) OUT_DIR=$$(@D) INPUT=$(3) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" $(OPENROAD) flow/scripts/$(4))
 endef
+
+# With ECO=0 the final stage takes the routed database as it is, for when the ECO's detailed
+# route cannot finish.
+ECO ?= 1
+final_input := $(if $(filter 0,$(ECO)),5_2_route.odb,5_3_eco.odb)
 
 # later_stages LEVEL,BLOCK_LEFS,BLOCK_LIBS,BLOCK_GDS: clock tree to GDS, the final report and the
 # level's views. The ECO runs on the routed database and passes it on unchanged when nothing is
@@ -130,7 +135,7 @@ $(eval $(call stage,$(1),5_2_route,5_1_grt.odb,detail_route.tcl,$(2),$(3),$(call
 $(eval $(call extraction,$(1),5_2_route))
 $(eval $(call stage,$(1),5_3_eco,5_2_route.odb,eco.tcl,$(2),$(3),$(call later_scripts,$(1))))
 $(BUILD)/$(1)/5_3_eco.hash: $(BUILD)/$(1)/5_2_route_SS.spef
-$(eval $(call stage,$(1),6_final,5_3_eco.odb,final.tcl,$(2),$(3),$(call later_scripts,$(1))))
+$(eval $(call stage,$(1),6_final,$(final_input),final.tcl,$(2),$(3),$(call later_scripts,$(1))))
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb
 $(eval $(call extraction,$(1),6_final))
 

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow. WNS and TNS are setup at the SS corner after placement with
-ideal clocks; hold, overflow and DRC come with the clock tree and routing, which no run has reached
-yet.
+Each row is one run of the flow. WNS and TNS are setup at the SS corner: after placement with
+ideal clocks, after the clock tree and global route with propagated clocks and estimated parasitics,
+and after detailed routing on extracted parasitics. Hold is the worst of SS and FF. Overflow is the
+global route's, DRC the detailed router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +69,46 @@ yet.
      - not run
      - 9,920 at 54%
      - placement.rst
+   * - cts-1
+     - cre_slice
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -22.4 before repair
+     - -35.1
+     - -77.0 before repair
+     - not run
+     - not run
+     - not reached
+     - clock-tree.rst
+   * - cts-4
+     - cre_slice
+     - clock tree with setup and hold repair
+     - +9.1
+     - 0
+     - +4.7
+     - not run
+     - not run
+     - 10,669 at 58%
+     - clock-tree.rst
+   * - grt-1
+     - cre_slice
+     - global route with repair
+     - +15.2
+     - 0
+     - +7.4
+     - 0
+     - not run
+     - 10,685 at 58%
+     - routing.rst
+   * - route-1
+     - cre_slice
+     - detailed route (extracted)
+     - +21.3
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 10,685 at 58%
+     - routing.rst
    * - lanes-2-top
      - cre_top
      - synthesis

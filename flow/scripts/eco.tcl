@@ -88,9 +88,30 @@ dict for {name net} $rerouted {
 }
 puts "eco: [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_3_eco_congestion.rpt
-detailed_route \
-  -output_drc $out_dir/reports/5_3_eco_drc.rpt \
-  -verbose 1
+
+# The router can stop on a pin without access point (DRT-1231) on a net that the ECO did not
+# touch. That net's wires are then taken off too, and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/reports/5_3_eco_drc.rpt -verbose 1} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+    error "eco: detailed route: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  puts "eco: no access to $inst_name/$pin_name, routing [$net getName] again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_connect
 check_supplies
 

@@ -5,7 +5,7 @@ source flow/scripts/checks.tcl
 source flow/settings/$level.tcl
 source flow/settings/$level.route.tcl
 
-read_db $out_dir/5_3_eco.odb
+read_db $out_dir/$::env(INPUT)
 set block [ord::get_db_block]
 
 # Every gap in the rows is filled, so that the wells and rails run through. Decaps are left

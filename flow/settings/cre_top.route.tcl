@@ -24,5 +24,9 @@ set antenna_diode ""
 # routed database
 set eco_setup_margin 2
 set eco_hold_margin 5
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each flavour's rows take their own fillers.
+set fill_cells {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 set report_corners {SS TT FF}

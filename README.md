@@ -67,7 +67,10 @@ netlist, and the four-state reset check in Icarus (`make xcheck`). Other targets
 | target | what it builds |
 |---|---|
 | `make slice-place`, `make top-place` | synthesis, scan, floorplan and placement of each level, in `build/LEVEL/` |
-| `make slice-views` | the slice's LEF and Liberty views for the top |
+| `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco` | clock tree, global route, detailed route and the ECO on the routed database |
+| `make slice-final`, `make top-final` | filled database, DEF, netlist, SPEF per corner, final timing report and GDS |
+| `make slice-views` | the slice's LEF and Liberty views for the top, from the final database |
+| `make slice-handoff`, `make top-handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of a level in `build/LEVEL/handoff/` |
 | `make model` | both Murphi models (outside CI) |
 | `make xcheck` | the four-state reset simulation |
 | `make picture` | the layout picture above |
