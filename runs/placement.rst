@@ -232,3 +232,31 @@ Synthesis of the top, from ``build/cre_top/reports/1_synth_cells.txt``:
 
 The link buffers, wire stages and registered requests add 10,570 cells to a top that was already
 over its size bar, and the top's size stays open. Hold, the clock tree and routing were not run.
+
+Registered free count (place-7-top)
+-----------------------------------
+
+Place-5 and place-6 read their worst path from ``cfg_pool_index`` to ``response_data``, through the
+pools' five-term free count. Commit ``c850fcd`` registers the selected pool's count in the
+scheduler. The top was synthesized again (85,299 cells, 20,783 flops, 11.6% SLVT, 42 AOI/OAI of
+five or more inputs, no FA, 430 MAJ) and placed with the slice views written from the integrated
+slice's placement (``make BUILD=... top-place``, the views taken as built). The bench passed on
+this commit (top, 14 of 14 items).
+
+::
+
+    worst slack max -49.5
+    tns max -105.6
+    -49.5  cfg_pool_index[0] -> response_data[3]
+    -35.4  result_data[484] -> scan_out[3]
+    -20.7  cfg_pool_index[0] -> response_data[4]
+
+The free count left the path, but the worst path still starts at ``cfg_pool_index[0]``. That flop
+fans out to about 100 loads through five buffers: synthesis merged it with
+``cfg_tenant_index[1:0]``, which loads the same address bits in the same cycle, so the path is in
+fact the 32-to-1 tenant read multiplexer of quota, quantum, deficit and open count in
+``cre_sched_tenant``. It misses the -47 ps target by 2.5 ps. The fix is the same as for the free
+count, a register after the tenant read multiplexer, which was not made and placed in time.
+``scan_out[3]`` in the functional mode is the second path: the last flop of top chain 3 is a
+result port flop about 370 um from its pin, and the stitcher does not yet end a chain next to its
+output pin.

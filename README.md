@@ -36,7 +36,7 @@ come from the commit or run named in each row.
 | SLVT share per level | at most 32% | slice 13.7%, top 11.6% (synthesis) | runs/targets.rst, `c850fcd` |
 | banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | top 42 + 0 + 430 | synthesis at `c850fcd` |
 | cre_slice placed setup WNS at SS, 5% OCV, 28 ps | at least -47 ps | +77.6 ps, 54% utilization | runs/placement.rst |
-| cre_top placed setup WNS at SS | at least -47 ps | **-61.8 ps** (place-5), -83.8 ps (place-6) | runs/placement.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | **-49.5 ps** (place-7, `c850fcd`) | runs/placement.rst |
 | cre_slice routed | no DRC, timing met | 0 router violations, SS setup +17.4 ps, FF hold -1.0 ps before the ECO stage | runs/routing.rst |
 | protocol models (`make model`) | no error, under 5 min each | no error, 101 s and 41 s | doc/models.rst |
 | mutants (top bench) | 26 of 30, 14 of 20 | **24 of 30**, 16 of 20 | runs/mutants.rst, `1c3fead` |
@@ -45,10 +45,9 @@ come from the commit or run named in each row.
 
 Open items, with their figures in `signoff/pending` where the sign-off command judges them:
 
-- the top's placed timing: after the registered FIFO heads and wire stages the worst paths were
-  the configuration block's read of the free count (-83.8 ps, now registered in `c850fcd`) and
-  the end of top scan chain 3 at `scan_out[3]` in the functional mode (-20 ps), see
-  runs/placement.rst;
+- the top's placed timing, -49.5 ps against -47 ps: the tenant read multiplexer of the
+  configuration reads (-49.5 ps) and the end of top scan chain 3 at `scan_out[3]` in the
+  functional mode (-35.4 ps), see runs/placement.rst;
 - the top's size, 85,299 cells against the size bar of 54,000;
 - six mutants in the all-module draw that change nothing seen at the ports (runs/mutants.rst);
 - the deficit round-robin keeps deficits for the whole engine, and a tenant granted less than once
