@@ -99,3 +99,6 @@ while still iterating, so this run has no 6_final database, GDS or views. The de
 router's incremental mode re-routes each region it touches from scratch and takes about as long a
 pass as the full route; the ECO stage should give the router only the changed nets' regions, or
 run fewer larger iterations, and is open.
+
+The picture ``doc/images/cre_slice_route.png`` (``make picture``) shows the routed slice of run
+route-1, on the RTL before the held slot and the 2-bit command code.
