@@ -109,6 +109,26 @@ global route's, DRC the detailed router's violation count.
      - 0
      - 10,685 at 58%
      - routing.rst
+   * - eco-1
+     - cre_slice
+     - ECO on the routed database, stopped in detailed route (DRT-1231)
+     - +21.3 before
+     - 0
+     - +4.8 before
+     - 0
+     - 313, then 269
+     - 10,685 at 58%
+     - signoff-slice.rst
+   * - signoff-1
+     - cre_slice
+     - final, GDS, whole sign-off (FAIL)
+     - +21.3
+     - 0
+     - -20.4 (removal in shift)
+     - 0
+     - 0
+     - 4,648 + 5,969 at 58.4%
+     - signoff-slice.rst
    * - lanes-2-top
      - cre_top
      - synthesis

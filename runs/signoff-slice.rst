@@ -1,0 +1,88 @@
+Sign-off of the routed slice
+============================
+
+ECO on the routed database (eco-1)
+----------------------------------
+
+``make slice-eco`` read the routed database with its extracted parasitics at SS and FF:
+
+::
+
+    eco: setup wns 21.3 ps, hold wns 4.8 ps, 31 slew, capacitance and fanout violations
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco: 3 cells added or resized
+    eco: 6 nets routed again
+
+The detailed route that followed did not keep the untouched wiring. It assigned tracks to all
+140,863 vertical and 101,125 horizontal wires again, as the first route had, and ran for 80
+minutes (313, then 269 violations after the first two iterations) before it stopped:
+
+::
+
+    [ERROR DRT-1231] Pin u_metadata.g_queue\[0\].value\[8\]$_DFF_P_/SE does not have access point
+
+The pin is on the scan enable, which the ECO had not touched. The ECO stage now takes the wires of
+a net named in DRT-1231 off and routes again, up to three times; that has not been run yet. A
+route of only the changed nets, which would keep an ECO to minutes, is still to be found: the
+router reads the global-route guides of every net from the database. The final database of this
+record was therefore made with ``make slice-handoff ECO=0``, from the routed database as it is.
+
+Whole sign-off
+--------------
+
+``signoff run`` on the final database from the routed database (DEF equal to that of
+``build/cre_slice/6_final``), both modes and every corner, took 2 h 27 min with ``-j 2`` on a
+shared machine, and ended ``SIGNOFF FAIL``: 22 checks passed, and mutants, structure, slack,
+electrical and record failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack (worst mode and corner)
+     - +21.3 ps
+   * - hold slack (worst)
+     - -20.4 ps (removal of the reset in ``shift``)
+   * - clock skew, port registers from the mean, clock slew at TT
+     - 36.3 ps, 19.2 ps, 30.2 ps
+   * - clock latency at SS
+     - 281 ps
+   * - utilization, placed cells, cell area
+     - 58.4%, 32,264, 4,648 um2
+   * - wire, vias, router violations, DRC (not stock)
+     - 225,304 um, 312,372, 0, 0 (13,433 stock markers)
+   * - power at TT, of which the SRAMs
+     - 27.8 mW, 23.7 mW
+   * - IR drop (limit 1.0%)
+     - 0.974%, 6.8 mV
+
+Failing items
+-------------
+
+``electrical``: slew over Liberty's 320 ps at 17 pins at SS, 19 at TT and 31 at FF, worst
+``_29381_/A1`` at 363.5 ps (FF), in both modes. These are the misses that eco-1 repaired with two
+buffers; the fix is in the database only once the ECO's route finishes.
+
+``slack``: removal at the reset synchronizer in ``shift``, -20.4 ps at SS, -18.5 at TT, -16.3 at
+FF (``rst_n -> u_reset_sync.meta/RESETN``, both synchronizer flops). In ``func`` the reset has no
+hold or removal check (``set_false_path -hold``), but the shift constraints let the tester drive
+it against the clock with a minimum delay of zero. Every repair in the flow reads the functional
+constraints, so this check is never repaired. The fix is a hold repair with the shift constraints
+after the functional one in the clock-tree and global-route stages, or a delay cell on ``rst_n`` by
+ECO.
+
+``structure``: 7 constant outputs (``out_header[3]``, ``[4]``, ``[5]``, ``[22]``, ``[23]`` and 2 more)
+and 4 unread inputs (``in_tag[0]``, ``[1]``, ``[30]``, ``[31]``). They come from the RTL's header and
+tag formats, and need either an ``[[allow]]`` with the format's reason or a change of the ports.
+
+``mutants``: 23 of 30 caught in the all-module draw (85% needed); the survivors are listed in the
+run's ``mutants/mutants.csv``. The bench, not the layout, decides this check.
+
+``record``: ``runs/signoff.csv`` has no row for cre_slice yet; a run with ``--record`` on a passing
+layout gives it.
+
+Not checked: the antenna rules (the kit has none), the levels and goals (nothing to judge at this
+level), and the DRC deck ran on 40 of the die's 198 windows.

@@ -8,7 +8,7 @@ The top level `cre_top` holds the scheduler, the slot allocator, the contributio
 crossbar and the merge. The partition `cre_slice`, hardened once and placed four times, holds the
 slot banks, the read-modify-write pipeline with its FP32 adder lanes and the lazy scrubber.
 
-![cre_slice after placement](doc/images/cre_slice_place.png)
+![cre_slice after routing](doc/images/cre_slice_route.png)
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (the plan, floorplan,
 clocking and the derivation of sizes and margins), `interface.rst` (ports, registers, formats and
@@ -17,10 +17,11 @@ the outcome wherever requests meet), `integration.rst`, `design_review.rst` and 
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and passes its testbench; the
-slice is placed within timing; the top is synthesized and placed but misses timing by about 1 ns
-on the crossbar's and merge's wires across the die, and its cell count is over the size bar. Clock trees, routing, GDS and the
-whole sign-off runs are not done yet. Every figure below comes from commit `c1f2428` unless a run
-record says otherwise.
+slice is routed to GDS with its hand-off views, and its whole sign-off run fails on 31 input slews
+over Liberty's limit, a removal miss of the reset in the shift mode and 11 constant or unread
+ports (runs/signoff-slice.rst); the top is synthesized and placed but misses timing by about 1 ns
+on the crossbar's and merge's wires across the die, and its cell count is over the size bar. Every
+figure below comes from commit `c1f2428` unless a run record says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,9 +36,13 @@ record says otherwise.
 | banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 75, top 13 + 0 + 683 | runs/synthesis-lanes.rst |
 | cre_slice placed setup WNS at SS, 5% OCV, 28 ps | at least -47 ps | +77.6 ps, 54% utilization | runs/placement.rst |
 | cre_top placed setup WNS at SS | at least -47 ps | **-1059 ps** | runs/placement.rst |
+| cre_slice routed setup and hold, SS, TT, FF (flow, extracted) | at least 0 | setup +21.3 ps at SS, hold +4.8 ps at FF | runs/routing.rst |
+| cre_slice router violations, global-route overflow | 0 | 0, 0 | runs/routing.rst |
+| cre_slice port registers from the mean clock arrival | within 30 ps | -20.8 to +9.5 ps at SS (global route) | runs/routing.rst |
+| cre_slice whole sign-off | SIGNOFF PASS | **FAIL**: electrical, slack (removal in shift), structure | runs/signoff-slice.rst |
 | protocol models (`make model`) | no error, under 5 min each | no error, 43 s and 27 s | doc/models.rst |
 | mutants (top bench) | 26 of 30, 14 of 20 | **24 of 30**, 16 of 20 | runs/mutants.rst |
-| everything else in `signoff help checks` | pass | not run yet | |
+| everything else in `signoff help checks` at the top | pass | not run yet | |
 
 Open items, with their figures in `signoff/pending` where the sign-off command judges them:
 
@@ -46,8 +51,11 @@ Open items, with their figures in `signoff/pending` where the sign-off command j
 - the top's size, 75,055 cells against the size bar of 54,000;
 - six mutants in the all-module draw that change nothing seen at the ports (runs/mutants.rst);
 - the deficit round-robin shares, which follow the quanta only loosely (doc/design_review.rst);
-- clock trees, routing, GDS, the hand-off views, the whole sign-off runs at both levels, flat
-  timing, the scan shift simulation, coverage and the kit-update ECO, none of which has run yet.
+- the slice's sign-off misses (runs/signoff-slice.rst): 31 slews that the ECO stage repairs but
+  whose detailed route did not finish, the reset's removal in the shift mode, which no repair
+  session times yet, and the constant and unread ports;
+- the top's clock tree, routing, GDS and sign-off, flat timing, the scan shift simulation and the
+  kit-update ECO, none of which has run yet.
 
 ## Building and testing
 
