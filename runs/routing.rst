@@ -74,3 +74,22 @@ On the extracted parasitics of the routed database, before the ECO stage:
 
 The 31 misses are input slews of up to 363.5 ps against Liberty's 320 ps, on gates fed by two nets
 that the estimate had left just under the limit.
+
+Worst path of the final database at SS (``6_final_timing.txt``, extracted parasitics), the bank
+select of the adder lanes' operand registers:
+
+::
+
+    fanout  cap  slew  delay   time
+                 17.4    0.0  286.9 ^ u_rmw.issue_select[5]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+         2  2.2  41.0   71.1  358.0 ^ u_rmw.issue_select[5]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+        53 63.4  70.7   38.7  396.7 ^ place2051/Y (BUFx10_ASAP7_75t_L)
+         2  2.0  84.8  179.6  576.3 v _29362_/Y (OAI22x1_ASAP7_75t_R)
+        ...
+        28 22.0  93.5   69.5  837.2 v _29737_/Y (MAJx2_ASAP7_75t_SL)
+        ...
+                 17.2    0.1 1133.7 v u_rmw.g_lane[0].u_add.stage1_a[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                             21.3   slack (MET)
+
+The select buffer ``place2051`` drives 53 pins over 63 fF, and its slew at the far pins
+(``_29362_/A1`` and its neighbours) is what the sign-off's electrical check finds over 320 ps.
