@@ -41,6 +41,7 @@ come from the commit or run named in each row.
 | protocol models (`make model`) | no error, under 5 min each | no error, 101 s and 41 s | doc/models.rst |
 | mutants (top bench) | 26 of 30, 14 of 20 | **24 of 30**, 16 of 20 | runs/mutants.rst, `1c3fead` |
 | scan shift, every chain of both levels | pass | pass on the placed netlists | runs/targets.rst |
+| full sign-off of cre_slice (routed database of route-1, before the ECO) | SIGNOFF PASS | **FAIL**: 22 checks pass, electrical, slack, structure, mutants and record fail | runs/signoff-slice.rst |
 | everything else in `signoff help checks` | pass | not run yet | |
 
 Open items, with their figures in `signoff/pending` where the sign-off command judges them:
