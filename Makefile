@@ -33,7 +33,8 @@ floorplan_scripts = $(common_scripts) flow/scripts/scan_swap.tcl flow/scripts/$(
 	flow/scripts/$(1).pins.tcl flow/scripts/$(1).pdn.tcl
 place_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/scan_stitch.tcl flow/scripts/$(1).pins.tcl
 views_scripts = $(common_scripts) flow/scripts/rc.tcl
-later_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/reports.tcl flow/settings/$(1).route.tcl
+later_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/reports.tcl flow/scripts/repair.tcl \
+	flow/settings/$(1).route.tcl
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final \
 	slice-gds slice-views slice-handoff top-synth top-floorplan top-place top-final top-handoff \

@@ -3,6 +3,7 @@ set out_dir $::env(OUT_DIR)
 source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/reports.tcl
+source flow/scripts/repair.tcl
 source flow/settings/$level.tcl
 source flow/settings/$level.route.tcl
 
@@ -131,6 +132,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+repair_reset_hold $async_resets $hold_margin $setup_margin $hold_buffer_percent $hold_cells
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement

@@ -3,6 +3,7 @@ set out_dir $::env(OUT_DIR)
 source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/reports.tcl
+source flow/scripts/repair.tcl
 source flow/settings/$level.tcl
 source flow/settings/$level.route.tcl
 
@@ -29,7 +30,8 @@ if {[catch {global_route -congestion_report_file $congestion -congestion_iterati
 # electrical and timing repair on global-route parasitics
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+# Detailed routing lengthens wires, so slew and capacitance are repaired here with a margin.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -41,6 +43,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+repair_reset_hold $async_resets $hold_margin $setup_margin $hold_buffer_percent $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_1_grt_congestion_repair_timing.rpt

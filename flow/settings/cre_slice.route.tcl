@@ -8,7 +8,11 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # timing repair
 set setup_margin 5
-set hold_margin 8
+set hold_margin 12
+# The asynchronous resets and their clocks, whose removal is checked in shift.
+set async_resets {rst_n core_clk}
+# Detailed routing lengthened some nets past the slew limit after a repair without margin.
+set repair_slew_margin 20
 # Every scan flop's SI is timed for hold, and most need a delay cell, so the repair may add
 # buffers up to half the instance count.
 set hold_buffer_percent 50
