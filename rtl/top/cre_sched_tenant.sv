@@ -196,9 +196,14 @@ module cre_sched_tenant (
   end
 
   // register view
-  assign cfg_quota = quota_flat[9*cfg_tenant_index +: 9];
-  assign cfg_quantum = quantum_flat[10*cfg_tenant_index +: 10];
-  assign cfg_open = open_flat[9*cfg_tenant_index +: 9];
-  assign cfg_deficit = deficit_flat[12*cfg_tenant_index +: 12];
+  // The 32-to-1 selection is registered before it travels to the configuration block's
+  // response register. The configuration block loads the index one cycle (its SELECT state)
+  // before it reads the value, as for the pools' free count.
+  always_ff @(posedge clk) begin
+    cfg_quota <= quota_flat[9*cfg_tenant_index +: 9];
+    cfg_quantum <= quantum_flat[10*cfg_tenant_index +: 10];
+    cfg_open <= open_flat[9*cfg_tenant_index +: 9];
+    cfg_deficit <= deficit_flat[12*cfg_tenant_index +: 12];
+  end
 
 endmodule
