@@ -55,3 +55,16 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset, released through the two-flop reset synchronizer"
+
+# Result header bits [7:3] are 0 by the header format, and the slice field [23:22] is left 0
+# by the slice and filled in by the top, so the hardened slice drives them from ties.
+[[allow]]
+what = "constant_output"
+names = ["out_header[3]", "out_header[4]", "out_header[5]", "out_header[6]", "out_header[7]", "out_header[22]", "out_header[23]"]
+reason = "result header format: bits [7:3] are zero, and the top fills in the slice field"
+
+# The slice counts beats itself, and tag bits [31:30] are zero on every beat.
+[[allow]]
+what = "unread_input"
+names = ["in_tag[0]", "in_tag[1]", "in_tag[30]", "in_tag[31]"]
+reason = "crossbar tag format: the beat number is kept by the slice's own beat counter and bits [31:30] are always zero"
