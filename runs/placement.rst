@@ -260,3 +260,45 @@ count, a register after the tenant read multiplexer, which was not made and plac
 ``scan_out[3]`` in the functional mode is the second path: the last flop of top chain 3 is a
 result port flop about 370 um from its pin, and the stitcher does not yet end a chain next to its
 output pin.
+
+Registered tenant register view (place-8-top)
+---------------------------------------------
+
+Commit ``efc2e77`` registers the quota, quantum, open count and deficit after their 32-to-1
+selection in ``cre_sched_tenant``. The configuration block loads the index in its SELECT state, a
+cycle before it reads the value, as for the free count. Synthesis gave 85,612 cells and 20,823
+flops (40 more), 10.3% SLVT, 45 AOI/OAI of five or more inputs, no FA and 379 MAJ. The top was
+placed with the same slice views as place-7, and the bench passed on this commit (top, 14 of 14
+items, figures unchanged).
+
+::
+
+    worst slack max -39.5
+    tns max -39.5
+    -39.5  result_data[427] -> scan_out[3]      (functional mode, half-period port budget)
+    +11.8  u_pool[0].list_words[0] -> u_pool[2].push[2]
+
+The tenant path is gone, and every register-to-register path meets timing. The one violator is
+the functional-mode budget of ``scan_out[3]``: top chain 3 ends on a result port flop near the
+north-east corner, and its pin stood at the north end of the west edge, about 370 um away, behind
+three BUFx16f repeaters. The placement now meets the -47 ps target with 7.5 ps to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - worst path
+   * - place-7-top
+     - -49.5
+     - -105.6
+     - ``cfg_pool_index[0]`` (merged with ``cfg_tenant_index[1:0]``) to ``response_data``
+   * - place-8-top
+     - -39.5
+     - -39.5
+     - ``result_data[427]`` to ``scan_out[3]`` (functional mode)
+
+The top's own chain outputs are now placed on the north edge over the middle of each chain's
+quarter of the flops (``cre_top.pins.tcl``), from the flops' first placement, so that each chain's
+last flop lies near its pin.
