@@ -185,12 +185,22 @@ $(eval $(call later_stages,cre_top,$(slice_lef),$(slice_libs),$(slice)/6_final.g
 -include tb/xcheck.mk
 include flow/targets.mk
 
-.PHONY: ci picture
+.PHONY: ci picture signoff
 ci:
 	bash tests/ci.sh
 
-# Layout pictures of the placed and the routed slice, rendered by KLayout from DEFs of the databases.
-picture: doc/images/cre_slice_place.png doc/images/cre_slice_route.png
+# Both levels from the RTL to GDS and hand-off views, the sign-off of each level (the slice's
+# first, since the top's levels check reads its report), then the targets that signoff does not
+# measure. Each step runs, and the whole fails when any fails.
+signoff: slice-handoff slice-views top-handoff
+	@failed=""; \
+	$(SIGNOFF) run signoff/cre_slice.toml || failed="$$failed cre_slice"; \
+	$(SIGNOFF) run signoff/cre_top.toml || failed="$$failed cre_top"; \
+	$(MAKE) --no-print-directory targets || failed="$$failed targets"; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+
+# Layout pictures of the placed and the routed levels, rendered by KLayout from DEFs of the databases.
+picture: doc/images/cre_slice_place.png doc/images/cre_slice_route.png doc/images/cre_top_route.png
 
 doc/images/cre_slice_place.png: $(slice)/3_place.odb flow/scripts/layout_picture.py
 	@mkdir -p $(slice)/picture doc/images
@@ -200,3 +210,7 @@ doc/images/cre_slice_place.png: $(slice)/3_place.odb flow/scripts/layout_picture
 doc/images/cre_slice_route.png: $(slice)/6_final.def flow/scripts/layout_picture.py
 	@mkdir -p doc/images
 	$(PYTHON_EXE) flow/scripts/layout_picture.py $< $@ 300 680 $(PLATFORM_DIR)/lef
+
+doc/images/cre_top_route.png: $(top)/6_final.def $(slice_lef) flow/scripts/layout_picture.py
+	@mkdir -p doc/images
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $< $@ 840 600 $(PLATFORM_DIR)/lef $(slice_lef)

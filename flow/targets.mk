@@ -12,8 +12,8 @@ ODB_cre_slice ?= $(BUILD)/cre_slice/$(STAGE).odb
 ODB_cre_top ?= $(BUILD)/cre_top/$(STAGE).odb
 NETLIST_cre_slice ?= $(BUILD)/cre_slice/$(STAGE).v
 NETLIST_cre_top ?= $(BUILD)/cre_top/$(STAGE).v
-SPEF_cre_slice ?= $(BUILD)/cre_slice/$(STAGE).{corner}.spef
-SPEF_cre_top ?= $(BUILD)/cre_top/$(STAGE).{corner}.spef
+SPEF_cre_slice ?= $(BUILD)/cre_slice/$(STAGE)_{corner}.spef
+SPEF_cre_top ?= $(BUILD)/cre_top/$(STAGE)_{corner}.spef
 
 start_utilization_cre_slice := 0.54
 start_utilization_cre_top :=
