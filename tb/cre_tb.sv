@@ -570,23 +570,31 @@ module cre_tb;
   bit apb_busy = 1'b0;
   int apb_accesses = 0;
 
-  // one access at a time, performed by the master process below
+  // one request at a time, carried out by the master process below
   bit apb_start = 1'b0;
   bit apb_write_request = 1'b0;
+  bit apb_checked = 1'b0;
+  realtime apb_called = 0.0;
   logic [11:0] apb_address = 12'd0;
   logic [31:0] apb_wdata = 32'd0;
   logic [31:0] apb_rdata = 32'd0;
   bit apb_slverr = 1'b0;
   bit apb_completed = 1'b0;
 
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit slverr, output bit completed);
+  // Keep the caller's part of an access short: Verilator inlines it at every call site into the test's process,
+  // so the repeat after an APB reset and the error report of a checked access are made by the master.
+  task automatic apb_request(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit checked,
+                             output logic [31:0] rdata, output bit slverr, output bit completed);
+    realtime called;
+    called = $realtime;
     while (apb_busy)
       @(posedge apb_pclk);
     apb_busy = 1'b1;
     apb_write_request = write;
     apb_address = address;
     apb_wdata = wdata;
+    apb_checked = checked;
+    apb_called = called;
     apb_start = 1'b1;
     wait (!apb_start);
     rdata = apb_rdata;
@@ -595,49 +603,50 @@ module cre_tb;
     apb_busy = 1'b0;
   endtask
 
-  initial begin
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit completed);
+    apb_request(write, address, wdata, 1'b0, rdata, slverr, completed);
+  endtask
+
+  task automatic apb_transfer();
     int waits;
-    forever begin
-      wait (apb_start);
-      apb_completed = 1'b0;
-      apb_slverr = 1'b0;
-      apb_rdata = 32'd0;
-      @(posedge apb_pclk);
-      apb_psel <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_pwrite <= apb_write_request;
-      apb_paddr <= apb_address;
-      apb_pwdata <= apb_wdata;
-      @(posedge apb_pclk);
-      if (apb_presetn) begin
-        apb_penable <= 1'b1;
-        waits = 0;
-        forever begin
-          @(posedge apb_pclk);
-          if (!apb_presetn)
-            break;
-          if (apb_pready === 1'b1) begin
-            apb_rdata = apb_prdata;
-            apb_slverr = apb_pslverr;
-            apb_completed = 1'b1;
-            if (apb_pslverr === 1'bx)
-              fail($sformatf("apb_pslverr unknown at address %h", apb_address));
-            break;
-          end
-          if (apb_pready !== 1'b0)
-            fail($sformatf("apb_pready unknown at address %h", apb_address));
-          if (++waits > 300) begin
-            fail($sformatf("APB %s at %h never completed", apb_write_request ? "write" : "read", apb_address));
-            break;
-          end
+    apb_completed = 1'b0;
+    apb_slverr = 1'b0;
+    apb_rdata = 32'd0;
+    @(posedge apb_pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= apb_write_request;
+    apb_paddr <= apb_address;
+    apb_pwdata <= apb_wdata;
+    @(posedge apb_pclk);
+    if (apb_presetn) begin
+      apb_penable <= 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge apb_pclk);
+        if (!apb_presetn)
+          break;
+        if (apb_pready === 1'b1) begin
+          apb_rdata = apb_prdata;
+          apb_slverr = apb_pslverr;
+          apb_completed = 1'b1;
+          if (apb_pslverr === 1'bx)
+            fail($sformatf("apb_pslverr unknown at address %h", apb_address));
+          break;
+        end
+        if (apb_pready !== 1'b0)
+          fail($sformatf("apb_pready unknown at address %h", apb_address));
+        if (++waits > 300) begin
+          fail($sformatf("APB %s at %h never completed", apb_write_request ? "write" : "read", apb_address));
+          break;
         end
       end
-      apb_psel <= 1'b0;
-      apb_penable <= 1'b0;
-      apb_accesses++;
-      apb_start = 1'b0;
     end
-  end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_accesses++;
+  endtask
 
   // the APB side learns that the core is ready through a synchronizer that its own reset clears
   realtime apb_release = -1000.0;
@@ -649,33 +658,42 @@ module cre_tb;
     return start - apb_release < 40.0;
   endfunction
 
+  initial begin
+    forever begin
+      wait (apb_start);
+      apb_transfer();
+      if (apb_checked && apb_completed && apb_slverr && apb_just_reset(apb_called)) begin
+        if (apb_write_request)
+          $display("note: write to %h in the first APB cycles after an APB reset ended with pslverr, repeated",
+                   apb_address);
+        else
+          $display("note: read of %h in the first APB cycles after an APB reset ended with pslverr, repeated",
+                   apb_address);
+        apb_transfer();
+      end
+      if (apb_checked && (!apb_completed || apb_slverr)) begin
+        if (apb_write_request)
+          fail($sformatf("APB write %h to %h ended with pslverr %0d, completed %0d", apb_wdata, apb_address,
+                         apb_slverr, apb_completed));
+        else
+          fail($sformatf("APB read of %h ended with pslverr %0d, completed %0d", apb_address, apb_slverr,
+                         apb_completed));
+      end
+      apb_start = 1'b0;
+    end
+  end
+
   task automatic apb_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] rdata;
     bit slverr;
     bit completed;
-    realtime start;
-    start = $realtime;
-    apb_access(1'b1, address, data, rdata, slverr, completed);
-    if (completed && slverr && apb_just_reset(start)) begin
-      $display("note: write to %h in the first APB cycles after an APB reset ended with pslverr, repeated", address);
-      apb_access(1'b1, address, data, rdata, slverr, completed);
-    end
-    if (!completed || slverr)
-      fail($sformatf("APB write %h to %h ended with pslverr %0d, completed %0d", data, address, slverr, completed));
+    apb_request(1'b1, address, data, 1'b1, rdata, slverr, completed);
   endtask
 
   task automatic apb_read(logic [11:0] address, output logic [31:0] data);
     bit slverr;
     bit completed;
-    realtime start;
-    start = $realtime;
-    apb_access(1'b0, address, 32'd0, data, slverr, completed);
-    if (completed && slverr && apb_just_reset(start)) begin
-      $display("note: read of %h in the first APB cycles after an APB reset ended with pslverr, repeated", address);
-      apb_access(1'b0, address, 32'd0, data, slverr, completed);
-    end
-    if (!completed || slverr)
-      fail($sformatf("APB read of %h ended with pslverr %0d, completed %0d", address, slverr, completed));
+    apb_request(1'b0, address, 32'd0, 1'b1, data, slverr, completed);
   endtask
 
   task automatic apb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
@@ -858,6 +876,9 @@ module cre_tb;
     rate = real'(beats_total - start_beats) / real'(window);
   endtask
 
+  // Tests and their cases are called inside fork ... join, which runs like a plain call but makes Verilator emit
+  // each as a function of its own. Inlined into one process, all of them made a single C++ function that took most
+  // of the bench's build.
   `include "directed.svh"
   `include "review.svh"
   `include "models.svh"
@@ -897,15 +918,15 @@ module cre_tb;
     initial_reset();
 
     case (test_name)
-      "directed": test_directed();
-      "review": test_review();
-      "models": test_models();
-      "reset": test_reset();
-      "random": test_random();
-      "workload": test_workload();
-      "uniform": test_uniform();
-      "mixed": test_mixed();
-      "coverage": test_coverage();
+      "directed": fork test_directed(); join
+      "review": fork test_review(); join
+      "models": fork test_models(); join
+      "reset": fork test_reset(); join
+      "random": fork test_random(); join
+      "workload": fork test_workload(); join
+      "uniform": fork test_uniform(); join
+      "mixed": fork test_mixed(); join
+      "coverage": fork test_coverage(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

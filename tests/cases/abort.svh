@@ -253,17 +253,17 @@ endtask
 // run at the end of +test=review, with +abort_only to skip the cases before them
 task automatic test_abort();
   $display("case R29: late contribution to an aborted chunk across the epoch wrap");
-  abort_late_contribution();
+  fork abort_late_contribution(); join
   fresh_start();
   $display("case R29: releases of slots that are not held, quota through abort and release");
   release_not_held();
   $display("case R29: aborts and releases back to back");
-  abort_release_back_to_back();
+  fork abort_release_back_to_back(); join
   $display("case R29: held slot and core reset");
-  abort_then_core_reset();
+  fork abort_then_core_reset(); join
   $display("case R19: abort swept over the last contribution");
-  abort_completion_sweep();
+  fork abort_completion_sweep(); join
   fresh_start();
   $display("case R14: collectives 8 to 255 with P of 64 and 1");
-  tag_collective_and_participants();
+  fork tag_collective_and_participants(); join
 endtask

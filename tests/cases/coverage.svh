@@ -130,11 +130,11 @@ endtask
 
 task automatic test_coverage();
   $display("case: read of ABORT");
-  coverage_abort_read();
+  fork coverage_abort_read(); join
   $display("case: aborts under a stream of grants to one slice");
-  coverage_aborts_in_grants();
+  fork coverage_aborts_in_grants(); join
   $display("case: resets in test mode");
-  coverage_test_mode_reset();
+  fork coverage_test_mode_reset(); join
   $display("case: drop counter saturation");
-  coverage_counter_saturation();
+  fork coverage_counter_saturation(); join
 endtask

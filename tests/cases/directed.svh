@@ -464,15 +464,15 @@ task automatic test_directed();
     $display("fp32 cross-check: %0d mismatches", failures);
   end
 
-  directed_registers();
-  directed_grants();
-  directed_quanta();
-  directed_sums();
-  directed_drops();
-  directed_aborts();
-  directed_conflicts();
-  directed_quota();
-  directed_deficit();
-  directed_backpressure();
-  directed_stalls();
+  fork directed_registers(); join
+  fork directed_grants(); join
+  fork directed_quanta(); join
+  fork directed_sums(); join
+  fork directed_drops(); join
+  fork directed_aborts(); join
+  fork directed_conflicts(); join
+  fork directed_quota(); join
+  fork directed_deficit(); join
+  fork directed_backpressure(); join
+  fork directed_stalls(); join
 endtask

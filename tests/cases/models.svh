@@ -557,23 +557,23 @@ task automatic test_models();
   int held [$];
 
   $display("case: back to back contributions to one slot and bank");
-  models_back_to_back();
+  fork models_back_to_back(); join
   fresh_start();
   $display("case: scrubber against a completing slot and reuse over the epoch wrap");
-  models_scrub_and_wrap();
+  fork models_scrub_and_wrap(); join
   fresh_start();
   void'($value$plusargs("race_first=%d", race_first));
   void'($value$plusargs("race_steps=%d", race_steps));
   $display("case: contributions to one slot waiting for the one before");
-  models_same_slot();
+  fork models_same_slot(); join
   $display("case: straggler meeting its reissued handle");
   models_straggler(held);
   $display("case: completed slot reopened and refilled at once");
   models_fast_reuse(held);
   $display("case: abort of an open slot against its first contribution");
-  models_abort_open();
+  fork models_abort_open(); join
   $display("case: abort against the completing contribution");
-  models_abort_completing();
+  fork models_abort_completing(); join
   $display("case: handles from before a core reset");
-  models_pre_reset();
+  fork models_pre_reset(); join
 endtask

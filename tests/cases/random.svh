@@ -106,8 +106,8 @@ endtask
 task automatic test_random();
   $display("random seed %0d", seed);
   ready_low_percent = 3;
-  random_configure();
-  random_round(6, 25);
+  fork random_configure(); join
+  fork random_round(6, 25); join
 
   // new quotas and enables between rounds
   for (int t = 1; t <= 6; t++)
@@ -117,6 +117,6 @@ task automatic test_random();
       set_collective(random_collectives[k], !model.coll_enable[random_collectives[k]],
                      model.coll_pool[random_collectives[k]], model.coll_format[random_collectives[k]],
                      model.coll_tenant[random_collectives[k]], model.coll_participants[random_collectives[k]]);
-  random_round(6, 25);
+  fork random_round(6, 25); join
   ready_low_percent = 0;
 endtask

@@ -253,11 +253,11 @@ endtask
 
 task automatic test_reset();
   $display("case: core reset alone in mid-traffic");
-  reset_core_in_traffic();
+  fork reset_core_in_traffic(); join
   $display("case: APB reset alone in mid-traffic");
-  reset_apb_in_traffic();
+  fork reset_apb_in_traffic(); join
   $display("case: minimum lengths alone and together");
-  reset_minimum_lengths();
+  fork reset_minimum_lengths(); join
   $display("case: resets in every cycle of an APB transfer");
-  reset_during_transfer();
+  fork reset_during_transfer(); join
 endtask

@@ -548,36 +548,36 @@ endtask
 task automatic test_review();
   if (!$test$plusargs("abort_only")) begin
     $display("case R1 R6: epoch wrap");
-    review_epoch_wrap();
+    fork review_epoch_wrap(); join
     fresh_start();
     $display("case R2: stale handles");
-    review_stale_handles();
+    fork review_stale_handles(); join
     fresh_start();
     $display("case R3: reconfiguration");
-    review_reconfigure();
+    fork review_reconfigure(); join
     fresh_start();
     $display("case R4: starvation");
-    review_starvation();
+    fork review_starvation(); join
     fresh_start();
     $display("case R28: shares on a saturated slice");
-    review_saturated_shares();
+    fork review_saturated_shares(); join
     fresh_start();
     $display("case: disabled collectives after a core reset");
-    review_disabled_sweep();
+    fork review_disabled_sweep(); join
     $display("case R5: tenant mismatch");
-    review_tenant_mismatch();
+    fork review_tenant_mismatch(); join
     fresh_start();
     $display("case R6 R7: scrubber after reset");
-    review_scrub_after_reset();
+    fork review_scrub_after_reset(); join
     fresh_start();
     $display("case R8: one collective");
-    review_one_collective();
+    fork review_one_collective(); join
     fresh_start();
     $display("case R13: grant burst");
-    review_grant_burst();
+    fork review_grant_burst(); join
     fresh_start();
     $display("case R13: every slot of every pool twice");
-    review_deep_pools();
+    fork review_deep_pools(); join
     fresh_start();
   end
   test_abort();
