@@ -16,12 +16,14 @@ step() {
 }
 
 # signoff verdicts must be PARTIAL or better; FAIL and ERROR exit non-zero
+# Cores: each bench build takes two and ends within the first ten minutes; the mutants, the longest
+# step, take eight for their build and runs, and each early run takes four once its flow is done.
 function_checks() {
     signoff run "signoff/$1.toml" --out "build/ci/signoff-$1-function" --only lock,design,bench -j 2
 }
 
 mutants() {
-    signoff run signoff/cre_top.toml --out build/ci/signoff-cre_top-mutants --only mutants -j 5
+    signoff run signoff/cre_top.toml --out build/ci/signoff-cre_top-mutants --only mutants -j 8
 }
 
 coverage() {
@@ -31,12 +33,12 @@ coverage() {
 slice_flow() {
     make ci-flow \
         && make check-floorplan \
-        && signoff run signoff/cre_slice.toml --out build/ci/signoff-cre_slice-early --early build/cre_slice/3_place.odb -j 2
+        && signoff run signoff/cre_slice.toml --out build/ci/signoff-cre_slice-early --early build/cre_slice/3_place.odb -j 4
 }
 
 top_early() {
     make top-synth \
-        && signoff run signoff/cre_top.toml --out build/ci/signoff-cre_top-early --early build/cre_top/1_synth.v -j 2
+        && signoff run signoff/cre_top.toml --out build/ci/signoff-cre_top-early --early build/cre_top/1_synth.v -j 4
 }
 
 step slice-function function_checks cre_slice &
