@@ -32,13 +32,36 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The scan chains run from south to north through the core, so their inputs enter at the
-# south end of the west edge, beside the south strip, and their outputs leave at the north
-# end, beside the north strip.
+# south end of the west edge, beside the south strip. The slices' chain outputs leave at the
+# north end, beside the north strip.
 set south_top [expr {[$box yMin] / double($dbu)}]
 set north_bottom [expr {[$box yMax] / double($dbu)}]
 set die_top [expr {[[[ord::get_db_block] getDieArea] yMax] / double($dbu)}]
 set_io_pin_constraint -pin_names {scan_in*} -region [format "left:0-%.3f" $south_top]
-set_io_pin_constraint -pin_names {scan_out*} -region [format "left:%.3f-%.3f" $north_bottom $die_top]
+set slice_scan_outputs {}
+for {set port $scan_chains} {$port < 5 * $scan_chains} {incr port} {
+  lappend slice_scan_outputs scan_out\[$port\]
+}
+set_io_pin_constraint -pin_names $slice_scan_outputs -region [format "left:%.3f-%.3f" $north_bottom $die_top]
+
+# The top's own chains each take a quarter of the flops, west to east, and end in the north
+# strip, so their outputs leave on the north edge over the middle of each quarter, found from
+# the flops' first placement. From the west edge, the east chain's last flop was 370 um away.
+# The floorplan has no placed flops yet and leaves these pins free.
+set flop_x {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [$inst isPlaced]} {
+    lappend flop_x [lindex [$inst getLocation] 0]
+  }
+}
+set flop_x [lsort -integer $flop_x]
+set quarter [expr {([llength $flop_x] + $scan_chains - 1) / $scan_chains}]
+for {set chain 0} {[llength $flop_x] && $chain < $scan_chains} {incr chain} {
+  set middle [lindex $flop_x [expr {min($chain * $quarter + $quarter / 2, [llength $flop_x] - 1)}]]
+  set middle [expr {$middle / double($dbu)}]
+  set_io_pin_constraint -pin_names [list scan_out\[$chain\]] \
+    -region [format "top:%.3f-%.3f" [expr {$middle - 4.0}] [expr {$middle + 4.0}]]
+}
 set_io_pin_constraint -pin_names {apb_* clk rst_n test_mode scan_en} -region left:*
 place_pins -hor_layers $pin_layer_vertical_edges -ver_layers $pin_layer_horizontal_edges \
   -corner_avoidance 2 -min_distance 0.096
