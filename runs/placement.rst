@@ -302,3 +302,17 @@ three BUFx16f repeaters. The placement now meets the -47 ps target with 7.5 ps t
 The top's own chain outputs are now placed on the north edge over the middle of each chain's
 quarter of the flops (``cre_top.pins.tcl``), from the flops' first placement, so that each chain's
 last flop lies near its pin.
+
+Chain outputs over their chains (place-9-top)
+---------------------------------------------
+
+Commit ``a1bf1b8`` places each top chain's output on the north edge over the middle of the
+chain's quarter of the flops. The netlist and slice views are those of place-8.
+
+::
+
+    worst slack max 38.6
+    tns max 0.0
+
+Every path meets timing at placement. The worst paths left are register-to-register paths in the
+scheduler's pools, with 38.6 ps to spare.

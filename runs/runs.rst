@@ -219,6 +219,16 @@ global route's, DRC the detailed router's violation count.
      - not run
      - 91,501 (slices included), 75%, die 416.45 x 298.08
      - placement.rst
+   * - place-9-top
+     - cre_top
+     - detailed placement
+     - +38.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 91,699 (slices included), 75%, die 416.45 x 298.08
+     - placement.rst
    * - route-2
      - cre_slice
      - ECO stage (detailed route of the ECO not finished)
