@@ -42,6 +42,10 @@ proc measure {odb} {
     if {[$inst isPlaced]} {
       dict incr figures placed
     }
+    if {[$master getType] eq "CORE_SPACER"} {
+      # fillers take the room that is left
+      continue
+    }
     if {[$master isBlock] && [string match fakeram* [$master getName]]} {
       dict set figures memories [expr {[dict get $figures memories] + $area}]
     } elseif {[$master isBlock]} {

@@ -29,7 +29,7 @@ module cre_slice_scan_tb;
     .in_tag       (32'd0),
     .in_ready     (),
     .cmd_valid    (1'b0),
-    .cmd_abort    (1'b0),
+    .cmd_code     (2'd0),
     .cmd_slot     (8'd0),
     .cmd_epoch    (6'd0),
     .cmd_tenant   (5'd0),
