@@ -33,6 +33,8 @@ puts "eco: setup wns $setup ps, hold wns $hold ps, $electrical slew, capacitance
 if {$setup >= 0 && $hold >= 0 && !$electrical} {
   puts "eco: nothing to repair, the routed database is passed on unchanged"
   file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
+  # the copy keeps the routed database's date, which make would take as out of date
+  file mtime $out_dir/5_3_eco.odb [clock seconds]
   exit
 }
 
