@@ -1,5 +1,5 @@
-# Contribution link i and scheduler lane i enter on the south edge under slice i, result
-# link i leaves on the north edge above it. APB, clock, reset and scan use the west edge.
+# Contribution link i, scheduler lane i and slice i's scan chains enter on the south edge under
+# slice i, result link i leaves on the north edge above it. APB, clock and reset use the west edge.
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "cre_slice"} {
@@ -27,22 +27,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$index == 0} {
     lappend south sched_req_ready
   }
+
+  # The slice's chains enter and leave at the west end of its south edge, so their top ports
+  # stand on the south edge under it.
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [expr {$scan_chains * ($index + 1) + $chain}]
+    lappend south scan_in\[$port\] scan_out\[$port\]
+  }
   set_io_pin_constraint -pin_names $south -region bottom:$span
   set_io_pin_constraint -pin_names $north -region top:$span
 }
 
-# The scan chains run from south to north through the core, so their inputs enter at the
-# south end of the west edge, beside the south strip. The slices' chain outputs leave at the
-# north end, beside the north strip.
+# The top's own chains run from south to north through the core, so their inputs enter at the
+# south end of the west edge, beside the south strip.
 set south_top [expr {[$box yMin] / double($dbu)}]
-set north_bottom [expr {[$box yMax] / double($dbu)}]
-set die_top [expr {[[[ord::get_db_block] getDieArea] yMax] / double($dbu)}]
-set_io_pin_constraint -pin_names {scan_in*} -region [format "left:0-%.3f" $south_top]
-set slice_scan_outputs {}
-for {set port $scan_chains} {$port < 5 * $scan_chains} {incr port} {
-  lappend slice_scan_outputs scan_out\[$port\]
+set top_scan_inputs {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend top_scan_inputs scan_in\[$chain\]
 }
-set_io_pin_constraint -pin_names $slice_scan_outputs -region [format "left:%.3f-%.3f" $north_bottom $die_top]
+set_io_pin_constraint -pin_names $top_scan_inputs -region [format "left:0-%.3f" $south_top]
 
 # The top's own chains each take a quarter of the flops, west to east, and end in the north
 # strip, so their outputs leave on the north edge over the middle of each quarter, found from

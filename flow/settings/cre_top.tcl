@@ -24,10 +24,12 @@ set macro_orientation {
 }
 set pin_layer_horizontal_edges M5
 set pin_layer_vertical_edges M6
+# The last matching pattern gives a pin's edge. The slices' chains (ports 4 to 19) stand under
+# their slices, the top chains' inputs on the west edge and their outputs on the north edge.
 set pin_sides {
-  south {contrib_* sched_*}
-  north {result_*}
-  west {apb_* clk rst_n test_mode scan_en scan_in* scan_out*}
+  south {contrib_* sched_* scan_*}
+  north {result_* {scan_out\[[0-3]\]}}
+  west {apb_* clk rst_n test_mode scan_en {scan_in\[[0-3]\]}}
 }
 
 # power grid
