@@ -121,3 +121,55 @@ run fewer larger iterations, and is open.
 
 The picture ``doc/images/cre_slice_route.png`` (``make picture``) shows the routed slice of run
 route-1, on the RTL before the held slot and the 2-bit command code.
+
+Route-3: shift-mode removal and slew margin
+-------------------------------------------
+
+Route-1's sign-off left two misses that every stage of the flow could have repaired: the removal
+of ``rst_n`` at the reset synchronizer in the shift mode (-20.4 ps), which the functional
+constraints leave without a hold check, and 17 to 31 input slews over the limit after detailed
+routing. Commit ``f2959e8`` adds a hold repair of the resets' removal, timed as the shift
+constraints time it, to the clock-tree, global-route and ECO stages, gives the repair after global
+route a 20 ps slew and capacitance margin, and raises the slice's hold margin from 8 to 12 ps
+(route-2 lost 9 ps of hold between global and detailed route). The run used eight threads on a
+shared machine.
+
+::
+
+    cts: [INFO RSZ-0032] Inserted 7835 hold buffers.       (functional and shift paths)
+    cts: [INFO RSZ-0032] Inserted 6 hold buffers.          (reset removal)
+    global route: setup wns 10.8 ps, hold wns 11.5 ps      (overflow 0, 277,715 um)
+    detailed route: 0 violations                           (5,621 s)
+    eco: setup wns 20.4 ps, hold wns 3.4 ps, 0 slew, capacitance and fanout violations
+    eco: nothing to repair, the routed database is passed on unchanged
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-2 (before the ECO)
+     - route-3 (final)
+   * - setup WNS at SS
+     - +17.4 ps
+     - +20.4 ps
+   * - hold WNS (FF)
+     - -1.0 ps
+     - +3.4 ps
+   * - hold buffers at the clock tree
+     - 6,248 (route-1)
+     - 7,841
+   * - router violations
+     - 0
+     - 0
+   * - utilization, fillers excluded
+     - 58.4% (route-1)
+     - 58.8%
+
+The clock tree at SS has 5,795 registers with a mean insertion delay of 283.1 ps and 38.6 ps of
+skew on the final database (``6_final_clock.txt``). The port registers lie within 12.9 ps of the
+tree's mean at SS (``make port-skew-cre_slice``). The SRAMs of banks 1 and 3 are clocked about
+60 ps after the mean, since their leaf buffers stand on the far side of the macros; their paths
+meet timing.
+
+The whole sign-off of route-3 (``signoff run signoff/cre_slice.toml --record``) is recorded in
+signoff-slice.rst.

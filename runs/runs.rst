@@ -239,3 +239,23 @@ global route's, DRC the detailed router's violation count.
      - 0 before the ECO, 323 in the ECO's first iteration
      - placement figures as place-3
      - routing.rst
+   * - route-3
+     - cre_slice
+     - final, GDS, views, whole sign-off
+     - +20.4
+     - 0
+     - +3.4 at FF
+     - 0
+     - 0
+     - 4,781 + 5,969 (58.8%, fillers excluded)
+     - routing.rst
+   * - place-10-top
+     - cre_top
+     - detailed placement
+     - -394.6
+     - -4,060.7
+     - not run
+     - not run
+     - not run
+     - 91,702 (slices included), 75%
+     - placement.rst
