@@ -38,7 +38,7 @@ later_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/reports.tcl f
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final \
 	slice-gds slice-views slice-handoff top-synth top-floorplan top-place top-final top-handoff \
-	ci-flow check-floorplan early-slice early-top model FORCE
+	ci-flow check-floorplan early-slice early-top power-sources model FORCE
 .DELETE_ON_ERROR:
 
 all: top-place
@@ -76,6 +76,10 @@ early-top: $(top)/3_place.odb
 
 model:
 	$(MAKE) -C model
+
+# feed points of the top's grid, written from its floorplan for the sign-off configuration
+power-sources: $(top)/2_floorplan.odb flow/scripts/power_sources.tcl
+	env LEVEL=cre_top OUT_DIR=$(top) $(OPENROAD) flow/scripts/power_sources.tcl
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
 # so a stage is redone when the content of its inputs changes, not their dates.

@@ -69,25 +69,29 @@ scheme = "qualified"
 from = ["u_config.response_*"]
 reason = "read data and error held from the acknowledge until the request falls"
 
-# Feed points on the M9 straps at a 40 um pitch, as the bumps above the block.
+# Feed points on every M9 strap, in rows 40 um apart centred on the die, as the bumps above the
+# block. The sources are written from the floorplan by flow/scripts/power_sources.tcl
+# (make power-sources).
 [power]
 sources.VDD = [
-  ["M9", 8.08, 25.0], ["M9", 48.08, 25.0], ["M9", 88.08, 25.0], ["M9", 128.08, 25.0], ["M9", 168.08, 25.0], ["M9", 208.08, 25.0], ["M9", 248.08, 25.0], ["M9", 288.08, 25.0], ["M9", 328.08, 25.0], ["M9", 368.08, 25.0],
-  ["M9", 8.08, 65.0], ["M9", 48.08, 65.0], ["M9", 88.08, 65.0], ["M9", 128.08, 65.0], ["M9", 168.08, 65.0], ["M9", 208.08, 65.0], ["M9", 248.08, 65.0], ["M9", 288.08, 65.0], ["M9", 328.08, 65.0], ["M9", 368.08, 65.0],
-  ["M9", 8.08, 105.0], ["M9", 48.08, 105.0], ["M9", 88.08, 105.0], ["M9", 128.08, 105.0], ["M9", 168.08, 105.0], ["M9", 208.08, 105.0], ["M9", 248.08, 105.0], ["M9", 288.08, 105.0], ["M9", 328.08, 105.0], ["M9", 368.08, 105.0],
-  ["M9", 8.08, 145.0], ["M9", 48.08, 145.0], ["M9", 88.08, 145.0], ["M9", 128.08, 145.0], ["M9", 168.08, 145.0], ["M9", 208.08, 145.0], ["M9", 248.08, 145.0], ["M9", 288.08, 145.0], ["M9", 328.08, 145.0], ["M9", 368.08, 145.0],
-  ["M9", 8.08, 185.0], ["M9", 48.08, 185.0], ["M9", 88.08, 185.0], ["M9", 128.08, 185.0], ["M9", 168.08, 185.0], ["M9", 208.08, 185.0], ["M9", 248.08, 185.0], ["M9", 288.08, 185.0], ["M9", 328.08, 185.0], ["M9", 368.08, 185.0],
-  ["M9", 8.08, 225.0], ["M9", 48.08, 225.0], ["M9", 88.08, 225.0], ["M9", 128.08, 225.0], ["M9", 168.08, 225.0], ["M9", 208.08, 225.0], ["M9", 248.08, 225.0], ["M9", 288.08, 225.0], ["M9", 328.08, 225.0], ["M9", 368.08, 225.0],
-  ["M9", 8.08, 265.0], ["M9", 48.08, 265.0], ["M9", 88.08, 265.0], ["M9", 128.08, 265.0], ["M9", 168.08, 265.0], ["M9", 208.08, 265.0], ["M9", 248.08, 265.0], ["M9", 288.08, 265.0], ["M9", 328.08, 265.0], ["M9", 368.08, 265.0],
+["M9", 8.08, 9.04], ["M9", 48.08, 9.04], ["M9", 88.08, 9.04], ["M9", 128.08, 9.04], ["M9", 168.08, 9.04], ["M9", 208.08, 9.04], ["M9", 248.08, 9.04], ["M9", 288.08, 9.04], ["M9", 328.08, 9.04], ["M9", 368.08, 9.04], ["M9", 408.08, 9.04],
+["M9", 8.08, 49.04], ["M9", 48.08, 49.04], ["M9", 88.08, 49.04], ["M9", 128.08, 49.04], ["M9", 168.08, 49.04], ["M9", 208.08, 49.04], ["M9", 248.08, 49.04], ["M9", 288.08, 49.04], ["M9", 328.08, 49.04], ["M9", 368.08, 49.04], ["M9", 408.08, 49.04],
+["M9", 8.08, 89.04], ["M9", 48.08, 89.04], ["M9", 88.08, 89.04], ["M9", 128.08, 89.04], ["M9", 168.08, 89.04], ["M9", 208.08, 89.04], ["M9", 248.08, 89.04], ["M9", 288.08, 89.04], ["M9", 328.08, 89.04], ["M9", 368.08, 89.04], ["M9", 408.08, 89.04],
+["M9", 8.08, 129.04], ["M9", 48.08, 129.04], ["M9", 88.08, 129.04], ["M9", 128.08, 129.04], ["M9", 168.08, 129.04], ["M9", 208.08, 129.04], ["M9", 248.08, 129.04], ["M9", 288.08, 129.04], ["M9", 328.08, 129.04], ["M9", 368.08, 129.04], ["M9", 408.08, 129.04],
+["M9", 8.08, 169.04], ["M9", 48.08, 169.04], ["M9", 88.08, 169.04], ["M9", 128.08, 169.04], ["M9", 168.08, 169.04], ["M9", 208.08, 169.04], ["M9", 248.08, 169.04], ["M9", 288.08, 169.04], ["M9", 328.08, 169.04], ["M9", 368.08, 169.04], ["M9", 408.08, 169.04],
+["M9", 8.08, 209.04], ["M9", 48.08, 209.04], ["M9", 88.08, 209.04], ["M9", 128.08, 209.04], ["M9", 168.08, 209.04], ["M9", 208.08, 209.04], ["M9", 248.08, 209.04], ["M9", 288.08, 209.04], ["M9", 328.08, 209.04], ["M9", 368.08, 209.04], ["M9", 408.08, 209.04],
+["M9", 8.08, 249.04], ["M9", 48.08, 249.04], ["M9", 88.08, 249.04], ["M9", 128.08, 249.04], ["M9", 168.08, 249.04], ["M9", 208.08, 249.04], ["M9", 248.08, 249.04], ["M9", 288.08, 249.04], ["M9", 328.08, 249.04], ["M9", 368.08, 249.04], ["M9", 408.08, 249.04],
+["M9", 8.08, 289.04], ["M9", 48.08, 289.04], ["M9", 88.08, 289.04], ["M9", 128.08, 289.04], ["M9", 168.08, 289.04], ["M9", 208.08, 289.04], ["M9", 248.08, 289.04], ["M9", 288.08, 289.04], ["M9", 328.08, 289.04], ["M9", 368.08, 289.04], ["M9", 408.08, 289.04],
 ]
 sources.VSS = [
-  ["M9", 6.08, 25.0], ["M9", 46.08, 25.0], ["M9", 86.08, 25.0], ["M9", 126.08, 25.0], ["M9", 166.08, 25.0], ["M9", 206.08, 25.0], ["M9", 246.08, 25.0], ["M9", 286.08, 25.0], ["M9", 326.08, 25.0], ["M9", 366.08, 25.0],
-  ["M9", 6.08, 65.0], ["M9", 46.08, 65.0], ["M9", 86.08, 65.0], ["M9", 126.08, 65.0], ["M9", 166.08, 65.0], ["M9", 206.08, 65.0], ["M9", 246.08, 65.0], ["M9", 286.08, 65.0], ["M9", 326.08, 65.0], ["M9", 366.08, 65.0],
-  ["M9", 6.08, 105.0], ["M9", 46.08, 105.0], ["M9", 86.08, 105.0], ["M9", 126.08, 105.0], ["M9", 166.08, 105.0], ["M9", 206.08, 105.0], ["M9", 246.08, 105.0], ["M9", 286.08, 105.0], ["M9", 326.08, 105.0], ["M9", 366.08, 105.0],
-  ["M9", 6.08, 145.0], ["M9", 46.08, 145.0], ["M9", 86.08, 145.0], ["M9", 126.08, 145.0], ["M9", 166.08, 145.0], ["M9", 206.08, 145.0], ["M9", 246.08, 145.0], ["M9", 286.08, 145.0], ["M9", 326.08, 145.0], ["M9", 366.08, 145.0],
-  ["M9", 6.08, 185.0], ["M9", 46.08, 185.0], ["M9", 86.08, 185.0], ["M9", 126.08, 185.0], ["M9", 166.08, 185.0], ["M9", 206.08, 185.0], ["M9", 246.08, 185.0], ["M9", 286.08, 185.0], ["M9", 326.08, 185.0], ["M9", 366.08, 185.0],
-  ["M9", 6.08, 225.0], ["M9", 46.08, 225.0], ["M9", 86.08, 225.0], ["M9", 126.08, 225.0], ["M9", 166.08, 225.0], ["M9", 206.08, 225.0], ["M9", 246.08, 225.0], ["M9", 286.08, 225.0], ["M9", 326.08, 225.0], ["M9", 366.08, 225.0],
-  ["M9", 6.08, 265.0], ["M9", 46.08, 265.0], ["M9", 86.08, 265.0], ["M9", 126.08, 265.0], ["M9", 166.08, 265.0], ["M9", 206.08, 265.0], ["M9", 246.08, 265.0], ["M9", 286.08, 265.0], ["M9", 326.08, 265.0], ["M9", 366.08, 265.0],
+["M9", 6.08, 9.04], ["M9", 46.08, 9.04], ["M9", 86.08, 9.04], ["M9", 126.08, 9.04], ["M9", 166.08, 9.04], ["M9", 206.08, 9.04], ["M9", 246.08, 9.04], ["M9", 286.08, 9.04], ["M9", 326.08, 9.04], ["M9", 366.08, 9.04], ["M9", 406.08, 9.04],
+["M9", 6.08, 49.04], ["M9", 46.08, 49.04], ["M9", 86.08, 49.04], ["M9", 126.08, 49.04], ["M9", 166.08, 49.04], ["M9", 206.08, 49.04], ["M9", 246.08, 49.04], ["M9", 286.08, 49.04], ["M9", 326.08, 49.04], ["M9", 366.08, 49.04], ["M9", 406.08, 49.04],
+["M9", 6.08, 89.04], ["M9", 46.08, 89.04], ["M9", 86.08, 89.04], ["M9", 126.08, 89.04], ["M9", 166.08, 89.04], ["M9", 206.08, 89.04], ["M9", 246.08, 89.04], ["M9", 286.08, 89.04], ["M9", 326.08, 89.04], ["M9", 366.08, 89.04], ["M9", 406.08, 89.04],
+["M9", 6.08, 129.04], ["M9", 46.08, 129.04], ["M9", 86.08, 129.04], ["M9", 126.08, 129.04], ["M9", 166.08, 129.04], ["M9", 206.08, 129.04], ["M9", 246.08, 129.04], ["M9", 286.08, 129.04], ["M9", 326.08, 129.04], ["M9", 366.08, 129.04], ["M9", 406.08, 129.04],
+["M9", 6.08, 169.04], ["M9", 46.08, 169.04], ["M9", 86.08, 169.04], ["M9", 126.08, 169.04], ["M9", 166.08, 169.04], ["M9", 206.08, 169.04], ["M9", 246.08, 169.04], ["M9", 286.08, 169.04], ["M9", 326.08, 169.04], ["M9", 366.08, 169.04], ["M9", 406.08, 169.04],
+["M9", 6.08, 209.04], ["M9", 46.08, 209.04], ["M9", 86.08, 209.04], ["M9", 126.08, 209.04], ["M9", 166.08, 209.04], ["M9", 206.08, 209.04], ["M9", 246.08, 209.04], ["M9", 286.08, 209.04], ["M9", 326.08, 209.04], ["M9", 366.08, 209.04], ["M9", 406.08, 209.04],
+["M9", 6.08, 249.04], ["M9", 46.08, 249.04], ["M9", 86.08, 249.04], ["M9", 126.08, 249.04], ["M9", 166.08, 249.04], ["M9", 206.08, 249.04], ["M9", 246.08, 249.04], ["M9", 286.08, 249.04], ["M9", 326.08, 249.04], ["M9", 366.08, 249.04], ["M9", 406.08, 249.04],
+["M9", 6.08, 289.04], ["M9", 46.08, 289.04], ["M9", 86.08, 289.04], ["M9", 126.08, 289.04], ["M9", 166.08, 289.04], ["M9", 206.08, 289.04], ["M9", 246.08, 289.04], ["M9", 286.08, 289.04], ["M9", 326.08, 289.04], ["M9", 366.08, 289.04], ["M9", 406.08, 289.04],
 ]
 
 # The functional mode budgets of the scan, clock and reset pins, which the specification gives
