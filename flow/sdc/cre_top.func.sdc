@@ -51,8 +51,17 @@ set_output_delay {*}$core_outside -max 613 [get_ports {sched_req_ready sched_gnt
 set_output_delay {*}$core_outside -min 0 [get_ports {sched_req_ready sched_gnt_*}]
 
 # scan data, half the period
-set_input_delay {*}$core_outside -max [expr {$period / 2.0}] [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+# Top chain 3 starts at the APB flops, so its input counts from the APB clock.
+set core_scan_inputs {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne {scan_in[3]}} {
+    lappend core_scan_inputs $port
+  }
+}
+set_input_delay {*}$core_outside -max [expr {$period / 2.0}] $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$apb_outside -max [expr {$period / 2.0}] [get_ports {scan_in[3]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$core_outside -max [expr {$period / 2.0}] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
