@@ -17,14 +17,21 @@ set_dont_use $dont_use_cells
 
 # The tree builder puts macros on a tree of their own, balanced against the clock gates rather
 # than the registers, so the SRAMs' clock pins are taken off the net here and fed from the
-# register tree once it stands.
+# register tree once it stands. A hardened block's pin is taken off as well, since the builder
+# would count the slowest sink of the block's view as its insertion delay.
 set sram_clock_pins {}
+set block_clock_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match fakeram* [[$inst getMaster] getName]]} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clock_pins $iterm [$iterm getNet]
-    $iterm disconnect
+  set master [$inst getMaster]
+  if {![$master isBlock] || [set iterm [$inst findITerm clk]] eq "NULL"} {
+    continue
   }
+  if {[string match fakeram* [$master getName]]} {
+    lappend sram_clock_pins $iterm [$iterm getNet]
+  } else {
+    lappend block_clock_pins $iterm [$iterm getNet]
+  }
+  $iterm disconnect
 }
 
 # The tree's limit on clock-pin slew is sign-off's.
@@ -52,17 +59,19 @@ proc net_driver {net} {
   return ""
 }
 
-proc gated_branch {net} {
+# the net at the root of a branch, or nothing behind a clock gate
+proc branch_root {net} {
   while {[set driver [net_driver $net]] ne ""} {
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      return 1
+      return ""
     }
     set net [[$inst findITerm A] getNet]
   }
-  return 0
+  return $net
 }
 
+set plain_tree {}
 set plain_leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm A] getNet] eq "NULL"} {
@@ -72,15 +81,16 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
     continue
   }
-  set drives_register 0
+  set root [branch_root [[$inst findITerm A] getNet]]
+  if {$root eq ""} {
+    continue
+  }
+  lappend plain_tree $inst $root
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set drives_register 1
+      lappend plain_leaves $inst $root
       break
     }
-  }
-  if {$drives_register && ![gated_branch [[$inst findITerm A] getNet]]} {
-    lappend plain_leaves $inst
   }
 }
 
@@ -89,7 +99,10 @@ foreach {iterm net} $sram_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest ""
   set distance inf
-  foreach buffer $plain_leaves {
+  foreach {buffer root} $plain_leaves {
+    if {$root ne $net} {
+      continue
+    }
     lassign [$buffer getLocation] x y
     set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$d < $distance} {
@@ -115,7 +128,123 @@ foreach {iterm net} $sram_clock_pins {
 set ::clock_tree_built 1
 read_constraints flow/sdc/$level.func.sdc
 estimate_parasitics -placement
+
+# hardened blocks
+# A block's registers are clocked later than its pin by the insertion delay in its view, so the
+# pin must be reached well ahead of the top's registers. Each pin gets a chain of its own, one
+# buffer every segment along an L-shaped path, from the tree buffer whose input a chain would
+# leave first. Buffers added at the chain's end then bring the middle of the block's insertion
+# range onto the mean of the top's registers at the first repair corner.
+set balance_corner [lindex $repair_corners 0]
+set dbu [$block getDbUnitsPerMicron]
+proc pin_arrival {pin corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $arrivals core_clk $corner]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals core_clk $corner] * 1e12}]
+}
+
+proc add_clock_buffer {master name feed x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+proc inside_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+sta::find_timing
+set block_buffer [[ord::get_db] findMaster $cts_root_buffer]
+set segment [expr {$block_feed_segment * $dbu}]
+set index 0
+set chain_ends {}
+foreach {iterm net} $block_clock_pins {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best inf
+  foreach {buffer root} $plain_tree {
+    if {$root ne $net || [set arrival [pin_arrival [$buffer getName]/A $balance_corner]] eq ""} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    set estimate [expr {$arrival + $block_feed_speed * (abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    if {$estimate < $best} {
+      set best $estimate
+      set tap $buffer
+    }
+  }
+
+  lassign [$tap getLocation] x y
+  set corner [list $x $pin_y]
+  if {[inside_block {*}$corner]} {
+    set corner [list $pin_x $y]
+  }
+  set feed [[$tap findITerm A] getNet]
+  set points {}
+  foreach {from to} [list [list $x $y] $corner $corner [list $pin_x $pin_y]] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps [expr {int(ceil($length / double($segment)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      lappend points [list [expr {$x0 + ($x1 - $x0) * $step / double($steps)}] [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]]
+    }
+  }
+  foreach point $points {
+    set feed [add_clock_buffer $block_buffer block_clock_$index $feed {*}$point]
+    incr index
+  }
+  $iterm connect $feed
+  lassign [block_insertion [[$inst getMaster] getName] clk $balance_corner] early late
+  lappend chain_ends $inst $iterm
+  dict set targets $inst [list $early $late]
+  puts "cts: [$inst getName] fed from [[[$tap findITerm A] getNet] getName] by [llength $points] buffers"
+}
+
 set_placement_padding -global -left 1 -right 1
+detailed_placement
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set mean_latency 0.0
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  dict for {pin by_corner} $registers {
+    set mean_latency [expr {$mean_latency + [dict get $by_corner $balance_corner] * 1e12}]
+  }
+  set mean_latency [expr {$mean_latency / [dict size $registers]}]
+  set added 0
+  foreach {inst iterm} $chain_ends {
+    lassign [dict get $targets $inst] early late
+    set target [expr {$mean_latency - ($early + $late) / 2 * 1e12}]
+    set arrival [pin_arrival [$inst getName]/clk $balance_corner]
+    puts [format "cts: pass %d, %s pin at %.1f ps against %.1f ps" $pass [$inst getName] $arrival $target]
+    set count [expr {int(round(($target - $arrival) / $block_pad_delay))}]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      set feed [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [add_clock_buffer $block_buffer block_clock_$index $feed $pin_x $pin_y]
+      incr index
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 

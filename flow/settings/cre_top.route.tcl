@@ -5,6 +5,11 @@ set clock_max_slew 60
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+# The slices' pins are fed by buffer chains, for which 0.6 ps/um is the estimated delay and 50 um
+# the buffer spacing. Each further buffer at a chain's end adds about 15 ps.
+set block_feed_speed 0.6
+set block_feed_segment 50
+set block_pad_delay 15
 
 # timing repair
 set setup_margin 5
