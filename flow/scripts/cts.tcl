@@ -169,11 +169,11 @@ proc inside_block {x y} {
 
 sta::find_timing
 set block_buffer [[ord::get_db] findMaster $cts_root_buffer]
-set segment [expr {$block_feed_segment * $dbu}]
 set index 0
 set chain_ends {}
 foreach {iterm net} $block_clock_pins {
   set inst [$iterm getInst]
+  set segment [expr {$block_feed_segment * $dbu}]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best inf
   foreach {buffer root} $plain_tree {
@@ -217,7 +217,7 @@ foreach {iterm net} $block_clock_pins {
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 4 && [llength $chain_ends]} {incr pass} {
   estimate_parasitics -placement
   set mean_latency 0.0
   set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
