@@ -86,3 +86,60 @@ layout gives it.
 
 Not checked: the antenna rules (the kit has none), the levels and goals (nothing to judge at this
 level), and the DRC deck ran on 40 of the die's 198 windows.
+
+Whole sign-off of route-3
+-------------------------
+
+``signoff run signoff/cre_slice.toml --record -j 4`` on the route-3 database at commit
+``0873392`` (the flow of ``f2959e8``), both modes and every corner, took 2 h 52 min on a shared
+machine and ended ``SIGNOFF FAIL``: 22 checks passed, gatesim failed, mutants stayed open, and
+structure, slack, electrical and record failed only on their pending rows, under which nothing
+failed any more. Those rows were removed. The run wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-1 (before the ECO)
+     - route-3
+   * - setup slack, worst mode and corner
+     - +21.3 ps
+     - +20.4 ps (func, SS)
+   * - hold slack, worst
+     - -20.4 ps (reset removal in shift)
+     - +3.4 ps (FF, both modes)
+   * - electrical misses
+     - 17 to 31 slews
+     - 0
+   * - clock skew, port registers from the mean, clock slew
+     - 36.3 ps, 19.2 ps, 30.2 ps
+     - 38.6 ps, 21.0 ps, 48.7 ps
+   * - clock latency at SS
+     - 281 ps
+     - 283 ps
+   * - utilization, placed cells, cell area
+     - 58.4%, 32,264, 4,648 um2
+     - 58.8%, 33,778, 4,712 um2
+   * - wire, vias, router violations, DRC
+     - 225,304 um, 312,372, 0, 0
+     - 226,627 um, 319,454, 0, 0
+   * - power (TT), of which the SRAMs
+     - 27.8 mW, 23.7 mW
+     - 27.8 mW, 23.8 mW
+   * - IR drop (limit 1.0%)
+     - 0.974%
+     - 0.511%, 3.6 mV
+   * - coverage, lines and branches
+     - 98.54%, 97.80% (top)
+     - 99.36%, 98.86%
+
+``gatesim``: all 18 items failed from the random starts (seed 1 and 2) and passed from all ones.
+Each run stopped at time 0 on the testbench assertion of the slot channels
+(``slice 1 returned slot 204, which was not out``): at the first clock edge of a gate-level start
+the synchronized reset and the slot channels' port flops hold random values, so the check
+judged a return before any reset. The assertion now waits for the first reset. With that fix,
+``signoff run --only gatesim`` and the top's function check were run again on their own (see
+below); the whole run was not repeated.
+
+``mutants``: 23 of 30 caught (76.7%, 85% needed), two more proved equivalent; the survivors
+include the scrubber's dirty-mark mutants, whose work is not seen at the ports (mutants.rst).
