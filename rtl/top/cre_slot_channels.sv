@@ -94,11 +94,20 @@ module cre_slot_channels (
       end
     end
 
+    // The checks wait for the first reset, since a gate-level start leaves the synchronized
+    // reset and the port flops at random values before it.
+    bit checking = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (!rst && free_valid_q)
+      if (rst)
+        checking <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (checking && !rst && free_valid_q)
         assert (slot_out[free_slot_q])
         else $error("slice %0d returned slot %0d, which was not out", s, free_slot_q);
-      if (!rst && cmd_valid_q && cmd_code_q == 2'd0)
+      if (checking && !rst && cmd_valid_q && cmd_code_q == 2'd0)
         assert (!slot_out[cmd_slot_q])
         else $error("slice %0d was sent an open of slot %0d, which was out", s, cmd_slot_q);
     end
