@@ -138,8 +138,8 @@ Each run stopped at time 0 on the testbench assertion of the slot channels
 (``slice 1 returned slot 204, which was not out``): at the first clock edge of a gate-level start
 the synchronized reset and the slot channels' port flops hold random values, so the check
 judged a return before any reset. The assertion now waits for the first reset. With that fix,
-``signoff run --only gatesim`` and the top's function check were run again on their own (see
-below); the whole run was not repeated.
+``signoff run --only gatesim`` on the slice passed 18 of 18 items (313 s) and the top's function
+check 14 of 14; the whole run was not repeated.
 
 ``mutants``: 23 of 30 caught (76.7%, 85% needed), two more proved equivalent; the survivors
 include the scrubber's dirty-mark mutants, whose work is not seen at the ports (mutants.rst).
