@@ -316,3 +316,13 @@ chain's quarter of the flops. The netlist and slice views are those of place-8.
 
 Every path meets timing at placement. The worst paths left are register-to-register paths in the
 scheduler's pools, with 38.6 ps to spare.
+
+Routed slice views (place-10-top, place-11-top)
+-----------------------------------------------
+
+Place-10 took the routed slice's views (route-3), whose clock-to-output arcs include the slice's
+own insertion delay (315 ps at SS) while placement keeps the clocks ideal. It read -394.6 ps
+(TNS -4,060.7 ps), every violator a slice chain output: each left the slice at the west end of its
+south edge and crossed the die to the north end of the west edge behind five BUFx16f repeaters.
+Commit ``2964cbb`` puts each slice's chain ports on the south edge under the slice. Place-11
+then met every path at +42.3 ps, TNS 0, 91,702 um2 at 75%.

@@ -259,3 +259,23 @@ global route's, DRC the detailed router's violation count.
      - not run
      - 91,702 (slices included), 75%
      - placement.rst
+   * - place-11-top
+     - cre_top
+     - detailed placement
+     - +42.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 91,702 (slices included), 75%
+     - placement.rst
+   * - cts-trial-top
+     - cre_top
+     - global route (stopped, overflow not removed)
+     - -373.7 after the tree
+     - -6,722.3
+     - -20.2 at FF
+     - not converged after 72 extra iterations
+     - not run
+     - place-7's database
+     - top-route.rst
