@@ -72,6 +72,22 @@ foreach inst $slices {
   dict set slice_spans $index [list $x [expr {$x + $slice_width}]]
 }
 
+# The channels between the slices and at both ends of the row carry wires only. The top has
+# no horizontal routing layer over a slice, so a cell placed in a channel could reach a cell in
+# the next channel only through a strip, which the global router does not find.
+set slice_top [expr {$slice_bottom + $slice_height}]
+set edges [list $core_left]
+foreach index [lsort -integer [dict keys $slice_spans]] {
+  lappend edges {*}[dict get $slice_spans $index]
+}
+lappend edges [expr {$core_left + $core_width}]
+foreach {left right} $edges {
+  if {$right > $left} {
+    odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($slice_bottom * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($slice_top * $dbu)}]
+  }
+}
+
 # The memories stand at the west end of the south strip next to the APB logic, with their
 # pins facing east towards the lookup and the allocator.
 set memory_gap 10.8

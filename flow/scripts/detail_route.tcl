@@ -14,10 +14,17 @@ file mkdir $out_dir/reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 set drc_report $out_dir/reports/5_2_route_drc.rpt
+# A level's settings may end the router's search early (route_end_iteration), for a first pass
+# that is to reach a database however many violations are left.
+set end_iteration {}
+if {[info exists route_end_iteration]} {
+  set end_iteration [list -droute_end_iter $route_end_iteration]
+}
 detailed_route \
   -output_drc $drc_report \
   -output_maze $out_dir/5_2_route_maze.log \
   -drc_report_iter_step 5 \
+  {*}$end_iteration \
   -verbose 1
 
 if {[check_antennas -report_file $out_dir/reports/5_2_route_antennas.txt]} {

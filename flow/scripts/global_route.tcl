@@ -20,9 +20,19 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 pin_access
 file mkdir $out_dir/reports
 
-# Any overflow stops the stage here, before the long detailed route.
+# Any overflow stops the stage here, before the long detailed route, unless the level's
+# settings allow it (route_overflow_allowed), for a first pass whose detailed route is left to
+# resolve what the global router could not. The overflow left is then in the congestion report.
 set congestion $out_dir/reports/5_1_grt_congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose} message]} {
+set overflow_allowed [expr {[info exists route_overflow_allowed] && $route_overflow_allowed}]
+set congestion_options {}
+set congestion_iterations 100
+if {$overflow_allowed} {
+  set congestion_options -allow_congestion
+  set congestion_iterations $route_congestion_iterations
+}
+if {[catch {global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations \
+    {*}$congestion_options -verbose} message]} {
   write_db $out_dir/5_1_grt_failed.odb
   error "global route: $message (see $congestion)"
 }
@@ -35,7 +45,8 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_1_grt_congestion_repair_design.rpt
+global_route -end_incremental {*}$congestion_options \
+  -congestion_report_file $out_dir/reports/5_1_grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -46,7 +57,8 @@ set_dont_use $hold_cells
 repair_reset_hold $async_resets $hold_margin $setup_margin $hold_buffer_percent $hold_cells
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_1_grt_congestion_repair_timing.rpt
+global_route -end_incremental {*}$congestion_options \
+  -congestion_report_file $out_dir/reports/5_1_grt_congestion_repair_timing.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # antennas

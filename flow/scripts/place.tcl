@@ -22,7 +22,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
 source flow/scripts/$level.pins.tcl
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# A level whose wires crowd its horizontal layers spreads the crowded cells further
+# (place_routability_driven).
+set place_options {}
+if {[info exists place_routability_driven] && $place_routability_driven} {
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven {*}$place_options -density $place_density -pad_left 1 -pad_right 1
 source flow/scripts/scan_stitch.tcl
 
 # port buffers

@@ -28,6 +28,17 @@ set min_clock_routing_layer M4
 set routing_layer_adjustment 0.25
 set route_setup_allowance 20
 set route_hold_allowance 5
+# First full pass. Cells placed in the channels between the slices have nets that cross a slice,
+# where the top has no horizontal routing layer, and the scheduler's shadow south of slices 0
+# and 1 is denser than the horizontal layers can serve; the global router cannot remove that
+# overflow. The pass goes on with the overflow and with timing as it stands, and the detailed
+# router stops after a fixed number of iterations, so that the pass reaches a database and GDS
+# whose violations sign-off can list.
+set route_overflow_allowed 1
+set route_congestion_iterations 10
+set route_setup_allowance 200
+set route_hold_allowance 100
+set route_end_iteration 8
 set antenna_diode ""
 
 # routed database

@@ -39,7 +39,12 @@ set pdn_strap_pitch 5.4
 set pdn_feed_pitch 40.0
 
 # placement
-set place_density 0.62
+# At a target density of 0.62 the scheduler's shadow south of slices 0 and 1 was packed to
+# 87% in places and the north strip to 78%, more than the horizontal layers could route
+# (runs/top-route.rst), while the strips average about 50%; cells are spread further and
+# the crowded ones inflated.
+set place_density 0.56
+set place_routability_driven 1
 set max_utilization 0.70
 
 # routing
