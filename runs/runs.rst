@@ -279,3 +279,13 @@ global route's, DRC the detailed router's violation count.
      - not run
      - place-7's database
      - top-route.rst
+   * - signoff-slice-4
+     - cre_slice
+     - whole sign-off (route-3 rebuilt at ``f746159``)
+     - +20.4
+     - 0
+     - +3.4 at FF
+     - 0
+     - 0
+     - 18,929 die
+     - signoff-slice.rst

@@ -143,3 +143,29 @@ check 14 of 14; the whole run was not repeated.
 
 ``mutants``: 23 of 30 caught (76.7%, 85% needed), two more proved equivalent; the survivors
 include the scrubber's dirty-mark mutants, whose work is not seen at the ports (mutants.rst).
+
+Whole sign-off of the slice at the RTL freeze (signoff-slice-4)
+---------------------------------------------------------------
+
+The slice was built again from ``f746159`` (the RTL of ``ec75bd5``, the flow whose global and
+detailed route scripts gained the top's first-pass options, which the slice does not set; eight
+threads for the detailed route). Its detailed route ended with no violations, and the final
+database, timing (SS setup +20.4 ps, FF hold +3.4 ps at the final report) and all four views
+equal those of route-3 byte for byte. ``signoff run signoff/cre_slice.toml --record -j 4`` then
+took 46 min and ended:
+
+::
+
+    SIGNOFF OPEN cre_slice (not signed off): 26 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    OPEN  mutants      1 of 2 items passed, 2726 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+    PASS  gatesim      18 of 18 items passed, 1987 s
+    PASS  ir           2 of 2 items passed, 1713 s
+            0.51114 % (at most 1), 3.58 mV at clkbuf_2_1__f_clk_regs (51.894, 44.01)
+    PASS  coverage     3 of 3 items passed, 1402 s
+            98.857 % (at least 90), 173 of 175 covered
+
+Every check but mutants passes, gatesim included (18 of 18, with the assertion fix). Lines
+99.36% and branches 98.86% covered; clock skew 38.6 ps and port registers within 21.0 ps of the
+mean (sign-off's figures); the figures written to ``runs/signoff.csv`` equal those of the
+route-3 run. The only open item is the mutant score, under its pending row.

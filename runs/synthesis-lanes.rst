@@ -64,3 +64,18 @@ to reach a figure. The size check is listed as open.
 The cells banned by the kit update are counted at every synthesis: majority cells are the larger
 share at the top (683), from the comparators and counters, and no full adder is used because the
 adder map is empty.
+
+Top synthesis at the RTL freeze
+-------------------------------
+
+Commit ``ec75bd5`` added a flag that only the slot channels' bench assertions read. Its message
+says the netlists are unchanged; they are not. The top's synthesis (``build/cre_top/reports/
+1_synth_cells.txt``) gave 84,891 cells where ``efc2e77`` and ``2964cbb`` gave 85,612, with the
+same 20,823 flops. A synthesis of the current RTL with the settings of ``2964cbb`` gave 84,891
+as well, so the difference comes from the RTL text, not from the placement settings changed at
+``f746159``; the netlist holds no cell of the flag or of the ownership vector (searched by name), and the
+mapping of the rest moved:
+
+::
+
+    cre_top cells 84891 flops 20823 slvt 8874 (10.5%, limit 32%) aoi_oai_5plus 56 full_adders 0 majority 411

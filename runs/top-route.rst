@@ -39,3 +39,56 @@ database did not converge: after the first pass it ran extra iterations to remov
 was stopped at iteration 72 of 100 after 1 h 45 min. Layer usage at the first pass was 26 to
 32% on M2 to M7. The congestion map was not written, since the stage ends before its report.
 The top's detailed route, final database, GDS and whole sign-off have not been run.
+
+Congestion of the top (place-11, clock tree on the route-3 views)
+-----------------------------------------------------------------
+
+The clock tree was built on place-11 (commit ``2964cbb``'s placement) with the slice's final
+views (route-3, the same files as rebuilt at ``f746159``), four threads. With the routed slice's
+views the tree needed far fewer hold buffers than the trial (4,565 and 156 against 16,750 and
+8,450):
+
+::
+
+    SS registers 20687 latency min 624.4 mean 700.5 max 771.9 skew 147.5
+    SS port registers 738 from the mean -51.1 to 60.8
+    SS setup wns -87.0 tns -1406.4 violating 47
+    SS hold wns 3.4 tns 0.0 violating 0
+    FF hold wns -37.8 tns -604.0 violating 44
+    Design area 95050 um^2 78% utilization.
+
+The worst setup paths are port registers clocked early (``sched_req_tenant[18]`` at 51 ps before
+the mean) whose inputs then took hold buffers at FF: the tree's skew, not logic. The core clock
+reaches 543 clock gates by a tree of its own (path depth 8, average sink wire 693 um) and the
+997 ungated registers by another, balanced to the gates' branches with 155 delay buffers (path
+depth up to 23).
+
+To see where the global router fails, a global route of this database was run with overflow
+allowed and one extra iteration (a diagnostic outside the flow). Its final report:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1242863        395820           31.85%             9 /  0 / 5685
+    M3             1663951        447797           26.91%             1 /  4 / 52
+    M4             1281900        438434           34.20%            10 /  0 / 5060
+    M5             1245843        159021           12.76%             2 /  5 / 501
+    M6              829854        269005           32.42%             5 /  0 / 1552
+    M7              818877         12316            1.50%             1 /  3 / 60
+    Total          7083288       1722393           24.32%            28 / 12 / 12910
+
+The overflow is on the horizontal layers. Of the congestion report's overflow, 53% lies on 36
+nets routed straight across a slice, where the top has no horizontal layer (capacity 0): clock
+tree and repair buffers that placement had put in the channels between the slices, joined to
+buffers in the next channel (for example ``net12179`` from the channel at x = 110 um to the one
+at x = 210 um). The global router never detours such a net through a strip, which is why the
+trial did not converge. The rest lies in the south strip at x = 90 to 130 um, y = 0 to 30 um,
+under the scheduler's shadow (its per-entry clock-gate enables and table read data are among
+the nets listed there). Cell area by 20 x 10 um bin after the tree reached 87% there and 70 to
+78% in the middle rows of the north strip, while the south strip averages 52% and the north
+strip 43% (10,077 and 6,027 um2; 1,141 um2 in the channels and at the ends of the row).
+
+Changes for the next placement (commit ``f746159``): hard placement blockages over the channels
+and the ends of the slice row (``cre_top.floorplan.tcl``), a target density of 0.56 in place of
+0.62, and routability-driven global placement, which inflates cells where the estimate finds
+crowding (``place_routability_driven``).

@@ -38,7 +38,7 @@ set route_overflow_allowed 1
 set route_congestion_iterations 10
 set route_setup_allowance 200
 set route_hold_allowance 100
-set route_end_iteration 8
+set route_end_iteration 1
 set antenna_diode ""
 
 # routed database

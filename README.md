@@ -8,7 +8,7 @@ The top level `cre_top` holds the scheduler, the slot allocator, the contributio
 crossbar and the merge. The partition `cre_slice`, hardened once and placed four times, holds the
 slot banks, the read-modify-write pipeline with its FP32 adder lanes and the lazy scrubber.
 
-![cre_slice after placement](doc/images/cre_slice_place.png)
+![cre_slice routed](doc/images/cre_slice_route.png)
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (the plan, floorplan,
 clocking and the derivation of sizes and margins), `interface.rst` (ports, registers, formats and
@@ -16,46 +16,34 @@ the outcome wherever requests meet), `integration.rst`, `design_review.rst` and 
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes its testbench at
-both levels. The slice has been taken through clock tree, routing and its ECO stage; the top is
-placed. The top's clock tree and routing, the GDS of both levels, the hand-off views from the
-routed slice and the whole sign-off runs are not done yet, and the RTL is not frozen. Figures
-come from the commit or run named in each row.
+The design is **not signed off**. Figures come from the commit or run named in each row; the
+records are in `runs/`.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 14 of 14 items (top), 12 of 12 (slice) | `1c3fead`; CI at `71f8961` |
-| FP32 beats per cycle per lane (block) | at least 0.975 | 0.9987 (1.9973 for the block at 2 lanes) | bench `+test=workload`, `1c3fead` |
-| BF16 beats per cycle per lane (block) | at least 0.4875 | 0.496 (0.992 for the block) | bench `+test=workload`, `1c3fead` |
-| grant latency | at most 4 cycles | 3 cycles | bench `+test=workload`, `1c3fead` |
-| tenant shares on a saturated slice (quanta 1 to 3) | 3 to 1 within 10% | 3.085 to 1 | bench `+test=review`, `1c3fead` |
-| line and branch coverage (`signoff --only coverage`) | at least 90% each | 98.54% lines, 97.80% branches | runs/coverage.rst, `e927b08` |
-| adder lanes per slice | 2 or 4, nearest 24,000 cells | 2 | runs/synthesis-lanes.rst |
-| cre_slice cells | about 24,000 | 25,116 | synthesis at `1d65b5e` |
-| cre_top cells (slices excluded) | about 18,000; size bar 54,000 | 85,299 (11.6% SLVT), **over** | synthesis at `c850fcd` |
-| SLVT share per level | at most 32% | slice 13.7%, top 11.6% (synthesis) | runs/targets.rst, `c850fcd` |
-| banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | top 42 + 0 + 430 | synthesis at `c850fcd` |
-| cre_slice placed setup WNS at SS, 5% OCV, 28 ps | at least -47 ps | +77.6 ps, 54% utilization | runs/placement.rst |
-| cre_top placed setup WNS at SS | at least -47 ps | **-49.5 ps** (place-7, `c850fcd`) | runs/placement.rst |
-| cre_slice routed | no DRC, timing met | 0 router violations, SS setup +17.4 ps, FF hold -1.0 ps before the ECO stage | runs/routing.rst |
-| protocol models (`make model`) | no error, under 5 min each | no error, 101 s and 41 s | doc/models.rst |
-| mutants (top bench) | 26 of 30, 14 of 20 | **24 of 30**, 16 of 20 | runs/mutants.rst, `1c3fead` |
-| scan shift, every chain of both levels | pass | pass on the placed netlists | runs/targets.rst |
-| full sign-off of cre_slice (routed database of route-1, before the ECO) | SIGNOFF PASS | **FAIL**: 22 checks pass, electrical, slack, structure, mutants and record fail | runs/signoff-slice.rst |
-| everything else in `signoff help checks` | pass | not run yet | |
+**RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
+from a report, a review row or a failing test, named in its commit.
 
-Open items, with their figures in `signoff/pending` where the sign-off command judges them:
+Closed:
 
-- the top's placed timing, -49.5 ps against -47 ps: the tenant read multiplexer of the
-  configuration reads (-49.5 ps) and the end of top scan chain 3 at `scan_out[3]` in the
-  functional mode (-35.4 ps), see runs/placement.rst;
-- the top's size, 85,299 cells against the size bar of 54,000;
-- six mutants in the all-module draw that change nothing seen at the ports (runs/mutants.rst);
-- the deficit round-robin keeps deficits for the whole engine, and a tenant granted less than once
-  every 1024 cycles leaves the active set (doc/specification.rst);
-- the top's clock tree and routing, the GDS of both levels, the slice's views from its routed
-  database, the whole sign-off runs at both levels and modes, flat timing on routed netlists,
-  power and IR drop, the RTL freeze and the kit-update ECO.
+- Full-size RTL of both levels, its testbench, the protocol models, the reference model, the
+  mutants and coverage in CI.
+- `cre_slice` from RTL to GDS and hand-off views (route-3): clock tree, global and detailed
+  route with no router violations, ECO stage with nothing left to repair, final timing met at
+  every corner, GDS, LEF and Liberty views written one corner a session.
+- `cre_top` placed within the placement target (place-11, +42.3 ps at SS, TNS 0).
+
+Open:
+
+- `cre_top` routing, GDS and sign-off: see the top's rows below and runs/top-route.rst.
+- The whole sign-off of `cre_slice` has a pending row for mutants; its last full run is
+  recorded in runs/signoff-slice.rst.
+- The top's size, 85,612 cells against the size bar of 54,000 (pending row `cre_top:size`).
+- Six mutants in the all-module draw that change nothing seen at the ports, and the slice's
+  mutants (pending rows, runs/mutants.rst).
+- The kit-update ECO.
+
+TOP_STATUS_TABLE
+
+Open items with a figure that sign-off judges stand in `signoff/pending`, each with its cause.
 
 ## Building and testing
 
