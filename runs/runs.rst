@@ -289,3 +289,33 @@ global route's, DRC the detailed router's violation count.
      - 0
      - 18,929 die
      - signoff-slice.rst
+   * - cts-1-top
+     - cre_top
+     - clock tree (place-11, route-3 views)
+     - -87.0
+     - -1,406.4
+     - -37.8 at FF
+     - 12,910 (diagnostic route, one extra iteration)
+     - not run
+     - 95,050 (slices included), 78%
+     - top-route.rst
+   * - grt-1-top
+     - cre_top
+     - global route with overflow allowed (stopped)
+     - not reached
+     - not reached
+     - not reached
+     - not removed after 36 extra iterations (27 min)
+     - not run
+     - as cts-1-top
+     - top-route.rst
+   * - place-12-top
+     - cre_top
+     - placement (failed, DPL-0036)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - hard channel blockages
+     - top-route.rst

@@ -92,3 +92,53 @@ Changes for the next placement (commit ``f746159``): hard placement blockages ov
 and the ends of the slice row (``cre_top.floorplan.tcl``), a target density of 0.56 in place of
 0.62, and routability-driven global placement, which inflates cells where the estimate finds
 crowding (``place_routability_driven``).
+
+Place-12 (hard blockages over the channels): detailed placement failed
+-----------------------------------------------------------------------
+
+With hard blockages over the channels, target density 0.56 and routability-driven placement
+(commit ``f746159``), global placement ran (the placer raised the target to 0.57 for 56.1%
+utilization of the area left; its routability stage ended at an estimated congestion of 1.13 and
+reverted to its best snapshot, "could not reach target"), and the legalization after the
+placement stage's own repair stopped:
+
+::
+
+    [INFO RSZ-0038] Inserted 825 buffers in 565 nets.
+    [INFO DPL-0034] Detailed placement failed on the following 121 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+The 121 cells are repeaters (``wire*``, ``place*``) that repair had put on the long wires
+between the strips, inside the channels, more than 100 rows from any legal row. The channels
+must keep room for repeaters; place-13 makes the blockages soft, which keeps the global placer's
+logic out and leaves the rows legal for the repeaters.
+
+The first-pass global route on cts-1-top (overflow allowed, ten extra iterations a round,
+eight threads) was stopped after 27 minutes: after each round the router took the non-default
+rule off some clock nets (``GRT-0273 Disabled NDR (to reduce congestion)``, 71 nets by then)
+and began another round, 36 extra iterations in all, without reaching the repair steps. Since
+the overflow on capacity 0 cannot be routed away, rounds would go on; the placement was changed
+instead.
+
+Leaf balance (trial on cts-1-top)
+---------------------------------
+
+The tree builder left the top's registers from 76 ps before to 71 ps after their mean at SS,
+and port registers up to 51 ps early, which then took hold buffers at FF and missed setup
+(``sched_req_tenant[18]``, -87.0 ps). ``leaf_balance.tcl`` pads leaves (buffers or clock gates
+that drive only registers) whose registers are clocked on average more than 30 ps before the
+mean. Run alone on the cts-1-top database (a diagnostic, SS only, 212 s):
+
+::
+
+    leaf balance: pass 1, mean 700.5 ps, 238 leaves padded with 525 buffers
+    leaf balance: pass 2, mean 705.3 ps, 46 leaves padded with 75 buffers
+    leaf balance: pass 3, mean 705.9 ps, 4 leaves padded with 4 buffers
+    before: SS registers 20687 latency min 624.4 mean 700.5 max 771.9 skew 147.5
+            SS port registers 738 from the mean -51.1 to 60.8
+    after:  SS registers 20687 latency min 623.2 mean 705.9 max 771.9 skew 148.7
+            SS port registers 738 from the mean -25.8 to 55.4
+
+The port registers' early side halves; the extremes stay, since the earliest registers sit on
+leaves whose mean is near the tree's or whose nets also feed other cells. The pass is part of
+the top's clock-tree stage from place-13 on (``leaf_balance_tolerance`` in the settings).

@@ -167,6 +167,14 @@ proc inside_block {x y} {
   return 0
 }
 
+# Leaves clocked early are padded towards the registers' mean first (leaf_balance.tcl), where
+# the level's settings ask for it, so that the blocks' chains below aim at the final mean.
+if {[info exists leaf_balance_tolerance]} {
+  source flow/scripts/leaf_balance.tcl
+  balance_leaves core_clk $balance_corner
+  estimate_parasitics -placement
+}
+
 sta::find_timing
 set block_buffer [[ord::get_db] findMaster $cts_root_buffer]
 set index 0

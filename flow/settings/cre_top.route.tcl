@@ -10,6 +10,13 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set block_feed_speed 0.6
 set block_feed_segment 50
 set block_pad_delay 15
+# The builder left the registers from 76 ps before to 71 ps after their mean at SS, and port
+# registers up to 51 ps early (runs/top-route.rst). Leaves clocked more than 30 ps early on
+# average get BUFx4 pads, about 12 ps each, in up to three passes (leaf_balance.tcl).
+set leaf_balance_tolerance 30
+set leaf_pad_buffer BUFx4_ASAP7_75t_L
+set leaf_pad_delay 12
+set leaf_balance_passes 3
 
 # timing repair
 set setup_margin 5
