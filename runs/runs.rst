@@ -319,3 +319,33 @@ global route's, DRC the detailed router's violation count.
      - not run
      - hard channel blockages
      - top-route.rst
+   * - place-13-top
+     - cre_top
+     - placement
+     - -501.6
+     - -344,710.8
+     - not run
+     - not run
+     - not run
+     - 92,142 (slices included), 75%
+     - top-route.rst
+   * - cts-2-top
+     - cre_top
+     - clock tree of place-13 (stopped during repair)
+     - -1,006.2 before repair
+     - -868,531.2
+     - -166.3 at SS before repair
+     - 11,544 without the tree (diagnostic)
+     - not run
+     - as place-13
+     - top-route.rst
+   * - place-14-top
+     - cre_top
+     - placement
+     - -296.9
+     - -7,189.5
+     - not run
+     - not run
+     - not run
+     - 91,525 (slices included), 75%
+     - top-route.rst

@@ -142,3 +142,68 @@ mean. Run alone on the cts-1-top database (a diagnostic, SS only, 212 s):
 The port registers' early side halves; the extremes stay, since the earliest registers sit on
 leaves whose mean is near the tree's or whose nets also feed other cells. The pass is part of
 the top's clock-tree stage from place-13 on (``leaf_balance_tolerance`` in the settings).
+
+Place-13 (soft blockages, density 0.56, routability-driven): timing lost
+-------------------------------------------------------------------------
+
+With the blockages soft, global placement ran as for place-12 (the placer counts soft blockages
+as fixed area too: 91,756.5 um2 of fixed instances in both runs) and legalization passed, but
+the placed timing at SS fell from +42.3 ps (place-11) to -501.6 ps, TNS -344,710.8 ps:
+
+::
+
+    Startpoint: u_scheduler.u_tenant.deficit_flat[347]$_SDFF_PP0_
+    Endpoint: u_scheduler.u_tenant.deficit_flat[344]$_SDFF_PP0_
+         2   29.5   30.6  128.9  777.0 ^ wire16006/Y (BUFx16f_ASAP7_75t_R)
+         3   30.0   24.7  104.3 1073.8 v wire15974/Y (BUFx16f_ASAP7_75t_R)
+         2   29.3   27.0   84.0 1303.3 ^ wire15969/Y (BUFx16f_ASAP7_75t_R)
+                                   -501.6   slack (VIOLATED)
+
+The cells of this path stand alternately in the north strip (y = 270 to 281 um) and the south
+strip (y = 1 to 49 um), joined by repeaters in the channel at x = 205 um: the deficit update
+crosses the slice row four times. At a target density of 0.56, barely above the 56.1% that the
+placer measured, the placer fills both strips evenly, so the south strip's logic spills into the
+north strip. Cell area after placement: south 8,144 um2, north 5,978 um2, channels 215 um2 (700
+repeaters). The routability stage had not reached its target either ("could not reach target",
+estimated congestion 1.13 at best). Lower density is therefore no remedy for this floorplan:
+the strips, fixed by the 1.4 to 1 outline and the 12 um channel limit, hold a top of 84,891
+cells, 2.4 times the planned 36,000. Place-14 returns to a density of 0.62 without the
+routability stage and keeps the soft blockages.
+
+Global route of the placed databases, without a clock tree (diagnostic)
+-----------------------------------------------------------------------
+
+The same diagnostic route (overflow allowed, one extra iteration) on the placed databases, before
+any clock tree:
+
+::
+
+    place-11  M2 2451  M3 390   M4 573  M5 0     M6 1   M7 0   total 3415   wire 1,003,359 um
+    place-13  M2 970   M3 4835  M4 120  M5 5576  M6 43  M7 0   total 11544  wire 1,290,002 um
+    cts-1-top (place-11 with its clock tree and hold buffers)    total 12910
+
+On place-11 the clock tree brings most of the overflow (3,415 before it, 12,910 after): the
+builder's H-tree runs over the slice row, where a horizontal branch can only go round through a
+strip. On place-13 the overflow moves to the vertical layers, from the logic split between the
+strips. The clock-tree stage of place-13 (skew 168.3 ps, SS setup -1006.2 ps before repair) was
+stopped during repair. The next step for the top is a clock tree of its own shape: a trunk from
+the clock port through the channels to one tree in each strip, with the slices' feeds taken from
+the south tree (``clock_tree_synthesis -clk_nets`` on the strips' tap nets), then the global route
+judged again.
+
+Place-14 (soft blockages, density 0.62): timing still lost
+-----------------------------------------------------------
+
+With the soft blockages kept and the density back at 0.62 without the routability stage, the
+placed timing at SS was -296.9 ps, TNS -7,189.5 ps, ten endpoints failing. The worst path,
+``u_scheduler.u_tenant.deficit_flat[239]`` to ``u_scheduler.u_arbiter.tenant_eligible[19]``,
+again crosses the slice row: the deficit flop's buffer at (204.5, 292.7) um in the north strip,
+logic at y = 48 um in the south strip, back north at (205.2, 293.5) and south again at y = 29 um,
+joined by repeaters in the channel at x = 205 um. Cell area: south 8,469 um2, north 5,154 um2,
+channels 97 um2 (503 repeaters). The channels' ends next to the south strip had held part of the
+scheduler in place-11; without them the scheduler no longer fits the south strip at this density.
+
+The channel blockages are therefore taken out again (place-15 is place-11's floorplan and
+settings on the frozen RTL). What remains for the top's route is the clock tree's shape (see the
+diagnostic above) and the scheduler's crowding, which needs room in the south strip that the
+1.4 to 1 outline with 12 um channels does not give at this size.

@@ -39,12 +39,13 @@ set pdn_strap_pitch 5.4
 set pdn_feed_pitch 40.0
 
 # placement
-# At a target density of 0.62 the scheduler's shadow south of slices 0 and 1 was packed to
-# 87% in places and the north strip to 78%, more than the horizontal layers could route
-# (runs/top-route.rst), while the strips average about 50%; cells are spread further and
-# the crowded ones inflated.
-set place_density 0.56
-set place_routability_driven 1
+# The target density stays at 0.62, and the channels between the slices stay open to cells.
+# At 0.56 with routability-driven placement (place-13) the strips were filled evenly, the south
+# strip's logic spilled into the north strip and the scheduler's deficit update crossed the
+# slice row four times (-501.6 ps); with the channels blocked at 0.62 (place-14) it still
+# crossed (-296.9 ps). See runs/top-route.rst.
+set place_density 0.62
+set place_routability_driven 0
 set max_utilization 0.70
 
 # routing

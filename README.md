@@ -16,8 +16,8 @@ the outcome wherever requests meet), `integration.rst`, `design_review.rst` and 
 
 ## Status
 
-The design is **not signed off**. Figures come from the commit or run named in each row; the
-records are in `runs/`.
+The design is **not signed off**, and `cre_top` is not routed. Figures come from the commit or
+run named in each row; the records are in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -26,24 +26,52 @@ Closed:
 
 - Full-size RTL of both levels, its testbench, the protocol models, the reference model, the
   mutants and coverage in CI.
-- `cre_slice` from RTL to GDS and hand-off views (route-3): clock tree, global and detailed
-  route with no router violations, ECO stage with nothing left to repair, final timing met at
-  every corner, GDS, LEF and Liberty views written one corner a session.
-- `cre_top` placed within the placement target (place-11, +42.3 ps at SS, TNS 0).
+- `cre_slice` from RTL to GDS and hand-off views (route-3, rebuilt from `f746159` with equal
+  views): clock tree, global and detailed route with no router violations, ECO stage with
+  nothing left to repair, final timing met at every corner, GDS, and LEF and Liberty views
+  written one corner a session. Its whole sign-off (signoff-slice-4) passes 26 checks in both
+  modes at every corner; only the mutant score is open.
+- `cre_top` placed within the placement target: place-11, +42.3 ps at SS, TNS 0.
 
 Open:
 
-- `cre_top` routing, GDS and sign-off: see the top's rows below and runs/top-route.rst.
-- The whole sign-off of `cre_slice` has a pending row for mutants; its last full run is
-  recorded in runs/signoff-slice.rst.
-- The top's size, 85,612 cells against the size bar of 54,000 (pending row `cre_top:size`).
-- Six mutants in the all-module draw that change nothing seen at the ports, and the slice's
-  mutants (pending rows, runs/mutants.rst).
+- `cre_top` clock tree, routing, GDS, sign-off in both modes, flat timing across the hierarchy,
+  the top's port-register skew and IR drop. The top's global route does not converge: its
+  overflow lies on the horizontal layers, half of it on nets that cross a slice between cells in
+  the channels (clock-tree and repair buffers), where the top has no horizontal layer, and the
+  rest under the scheduler's shadow in the south strip. The clock tree has 147 ps of skew. Lower
+  density spilled the south strip's logic into the north strip (place-13, -501.6 ps).
+  runs/top-route.rst has the diagnosis and each trial; TOP_LATEST
+- The top's size, 84,891 cells against the size bar of 54,000 (pending row `cre_top:size`),
+  2.4 times the planned 36,000, which the strips of the 1.4 to 1 outline were sized for.
+- Mutants: 24 of 30 at the top and 23 of 30 in the slice's draw against 85% (pending rows,
+  runs/mutants.rst); the survivors change nothing seen at the ports.
 - The kit-update ECO.
 
-TOP_STATUS_TABLE
+| target | limit | measured | run |
+|---|---|---|---|
+| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 14 of 14 items (top), 12 of 12 (slice) | CI at `f746159` |
+| FP32 beats per cycle per lane (block) | at least 0.975 | 0.9987 (1.9973 for the block at 2 lanes) | runs/signoff.csv, signoff-slice-4 |
+| BF16 beats per cycle per lane (block) | at least 0.4875 | 0.496 (0.992 for the block) | runs/signoff.csv |
+| grant latency | at most 4 cycles | 3 cycles | runs/signoff.csv |
+| tenant shares on a saturated slice (quanta 1 to 3) | 3 to 1 within 10% | 3.085 to 1 | runs/signoff.csv |
+| line and branch coverage | at least 90% each | slice 99.36% and 98.86% | slice sign-off of route-3 |
+| mutants (top bench) | 85% of 30, 70% of 20 | **24 of 30**, 16 of 20 | runs/mutants.rst, pending |
+| adder lanes per slice | 2 or 4, nearest 24,000 cells | 2 | runs/synthesis-lanes.rst |
+| cre_slice cells | about 24,000 | 25,116 | synthesis, route-3 |
+| cre_top cells (slices excluded) | about 18,000; size bar 54,000 | **84,891**, over | synthesis at `ec75bd5` |
+| SLVT share | at most 32% | slice 12.2% synthesis, 6.21% final; top 10.5% synthesis | runs/targets.rst |
+| banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 79; top 56 + 0 + 411 (synthesis) | `make report-LEVEL` |
+| cre_slice outline | 2.4 tall to 1 wide at 54% | 89.424 x 211.68 um (2.37 to 1), 54.05% at the start | runs/placement.rst |
+| cre_top outline | 1.4 wide to 1 tall | 416.448 x 298.08 um (1.40 to 1) | runs/placement.rst |
+| cre_slice routed (route-3) | no violations, timing met | 0 router violations, DRC 0; SS setup +20.4 ps, FF hold +3.4 ps | runs/routing.rst |
+| cre_slice utilization, fillers excluded | about 54% at the start | 58.8% final | runs/routing.rst |
+| cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
+| cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
+| cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11) | runs/placement.rst |
 
 Open items with a figure that sign-off judges stand in `signoff/pending`, each with its cause.
+The slice's figures are those of signoff-slice-4 (`runs/signoff.csv`, `runs/signoff-slice.rst`).
 
 ## Building and testing
 
@@ -68,6 +96,8 @@ Icarus (`make xcheck`). Other targets:
 | `make slice-final`, `make top-final` | filled database, DEF, netlist, SPEF per corner, final timing report and GDS |
 | `make slice-views` | the slice's LEF and Liberty views for the top, from the final database |
 | `make slice-handoff`, `make top-handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of a level in `build/LEVEL/handoff/` |
+| `make signoff` | both levels from the RTL to GDS and hand-off views, `signoff run` on each level (the slice first), then `make targets`; fails when any step fails |
+| `make power-sources` | the M9 feed points of the top's sign-off configuration, written from the floorplan |
 | `make model` | both Murphi models (outside CI) |
 | `make xcheck` | the four-state reset simulation |
 | `make picture` | the layout picture above |
@@ -86,4 +116,9 @@ there), and `ODB_LEVEL`, `NETLIST_LEVEL` and `SPEF_LEVEL` can name others (runs/
 | `make targets` | all of the above |
 
 `build/` is the only output folder; each stage keeps its database and is redone when the content
-of its inputs changes.
+of its inputs changes. Stages run on four threads unless `OPENROAD` says otherwise; the slice's
+route-3 used eight (`make slice-handoff OPENROAD="openroad -threads 8 -no_init -exit"`), and a
+stage repeats exactly only at the same thread count.
+
+Only `SIGNOFF PASS` from `signoff run` is a sign-off. `--only` and `--early` runs, and this
+project's own target scripts, stand beside it and never for it.
