@@ -349,3 +349,13 @@ global route's, DRC the detailed router's violation count.
      - not run
      - 91,525 (slices included), 75%
      - top-route.rst
+   * - place-15-top
+     - cre_top
+     - placement
+     - +42.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 91,623 (slices included), 75%
+     - top-route.rst

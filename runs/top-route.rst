@@ -207,3 +207,18 @@ The channel blockages are therefore taken out again (place-15 is place-11's floo
 settings on the frozen RTL). What remains for the top's route is the clock tree's shape (see the
 diagnostic above) and the scheduler's crowding, which needs room in the south strip that the
 1.4 to 1 outline with 12 um channels does not give at this size.
+
+Place-15 (place-11's floorplan and settings on the frozen RTL)
+--------------------------------------------------------------
+
+``make top-place`` at ``96f65c9`` (synthesis of ``ec75bd5``, 84,891 cells), four threads:
+
+::
+
+    worst slack max 42.3
+    tns max 0.0
+    Design area 91623 um^2 75% utilization.
+
+The placed timing equals place-11's. The report's electrical section lists 14 pins over the
+320 ps slew limit (``_140998_/A`` at 635.9 ps and others), which the clock-tree and global-route
+stages' repair comes after; their nets were not examined in this run.

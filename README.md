@@ -17,7 +17,8 @@ the outcome wherever requests meet), `integration.rst`, `design_review.rst` and 
 ## Status
 
 The design is **not signed off**, and `cre_top` is not routed. Figures come from the commit or
-run named in each row; the records are in `runs/` (`runs/runs.rst` has a row for each run).
+run named in each row, all at or before commit `96f65c9`; the records are in `runs/`
+(`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -31,7 +32,8 @@ Closed:
   nothing left to repair, final timing met at every corner, GDS, and LEF and Liberty views
   written one corner a session. Its whole sign-off (signoff-slice-4) passes 26 checks in both
   modes at every corner; only the mutant score is open.
-- `cre_top` placed within the placement target: place-11, +42.3 ps at SS, TNS 0.
+- `cre_top` placed within the placement target: place-11, +42.3 ps at SS, TNS 0, and place-15 on
+  the frozen RTL at `96f65c9`, +42.3 ps, TNS 0.
 
 Open:
 
@@ -40,8 +42,13 @@ Open:
   overflow lies on the horizontal layers, half of it on nets that cross a slice between cells in
   the channels (clock-tree and repair buffers), where the top has no horizontal layer, and the
   rest under the scheduler's shadow in the south strip. The clock tree has 147 ps of skew. Lower
-  density spilled the south strip's logic into the north strip (place-13, -501.6 ps).
-  runs/top-route.rst has the diagnosis and each trial; TOP_LATEST
+  density, or channels closed to cells, spilled the south strip's logic into the north strip
+  (place-13, -501.6 ps; place-14, -296.9 ps), so the floorplan stays that of place-11.
+  runs/top-route.rst has the diagnosis and each trial. The next step is a clock tree shaped
+  for the floorplan (a trunk through the channels and a tree in each strip) in place of the
+  builder's tree over the slice row, which brings most of the overflow. The flow's first-pass
+  options (global route with overflow allowed, detailed route stopped after iteration 1) are
+  set for the top so that a dirty pass can reach GDS and sign-off; that pass has not been run.
 - The top's size, 84,891 cells against the size bar of 54,000 (pending row `cre_top:size`),
   2.4 times the planned 36,000, which the strips of the 1.4 to 1 outline were sized for.
 - Mutants: 24 of 30 at the top and 23 of 30 in the slice's draw against 85% (pending rows,
@@ -50,7 +57,7 @@ Open:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 14 of 14 items (top), 12 of 12 (slice) | CI at `f746159` |
+| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 14 of 14 items (top), 12 of 12 (slice) | CI in a clean clone at `96f65c9`, 13 min 23 s |
 | FP32 beats per cycle per lane (block) | at least 0.975 | 0.9987 (1.9973 for the block at 2 lanes) | runs/signoff.csv, signoff-slice-4 |
 | BF16 beats per cycle per lane (block) | at least 0.4875 | 0.496 (0.992 for the block) | runs/signoff.csv |
 | grant latency | at most 4 cycles | 3 cycles | runs/signoff.csv |
@@ -68,7 +75,7 @@ Open:
 | cre_slice utilization, fillers excluded | about 54% at the start | 58.8% final | runs/routing.rst |
 | cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
-| cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11) | runs/placement.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL the same) | runs/placement.rst, runs/top-route.rst |
 
 Open items with a figure that sign-off judges stand in `signoff/pending`, each with its cause.
 The slice's figures are those of signoff-slice-4 (`runs/signoff.csv`, `runs/signoff-slice.rst`).
