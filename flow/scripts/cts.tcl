@@ -37,19 +37,7 @@ foreach inst [$block getInsts] {
 # The tree's limit on clock-pin slew is sign-off's.
 set_max_transition -clock_path $clock_max_slew [all_clocks]
 
-# Dummy loads are left out: with two corners loaded the builder finds no master for them (CTS-0118).
-clock_tree_synthesis \
-  -root_buf $cts_root_buffer \
-  -buf_list $cts_buffers \
-  -sink_clustering_enable \
-  -balance_levels \
-  -repair_clock_nets \
-  -dont_use_dummy_load
-
-# SRAM clocks
-# Each SRAM gets a buffer of its own beside the leaf buffer of the register tree nearest to its
-# clock pin, on a branch without a clock gate, and fed from the same net as that leaf. The SRAM
-# is then clocked with the registers, and the upper levels of the tree keep their loads.
+# clock net helpers, used here and by strip_trees.tcl and leaf_balance.tcl
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -58,6 +46,45 @@ proc net_driver {net} {
   }
   return ""
 }
+
+proc add_clock_buffer {master name feed x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# A level with strips above and below a row of hardened blocks gets one tree in each strip
+# (strip_trees.tcl); the procedures it uses from this file are defined first.
+set tree_options {}
+if {[info exists clock_strip_trees] && $clock_strip_trees} {
+  source flow/scripts/strip_trees.tcl
+  set strip_roots [split_clock_by_strip]
+}
+# Non-default rules on the clock nets, where the level's settings name a strategy.
+if {[info exists cts_apply_ndr]} {
+  lappend tree_options -apply_ndr $cts_apply_ndr
+}
+
+# Dummy loads are left out: with two corners loaded the builder finds no master for them (CTS-0118).
+clock_tree_synthesis \
+  -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers \
+  -sink_clustering_enable \
+  -balance_levels \
+  -repair_clock_nets \
+  -dont_use_dummy_load \
+  {*}$tree_options
+
+# SRAM clocks
+# Each SRAM gets a buffer of its own beside the leaf buffer of the register tree nearest to its
+# clock pin, on a branch without a clock gate, and fed from the same net as that leaf. The SRAM
+# is then clocked with the registers, and the upper levels of the tree keep their loads.
 
 # the net at the root of a branch, or nothing behind a clock gate
 proc branch_root {net} {
@@ -145,17 +172,6 @@ proc pin_arrival {pin corner} {
   return [expr {[dict get $arrivals core_clk $corner] * 1e12}]
 }
 
-proc add_clock_buffer {master name feed x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  return $output
-}
 
 proc inside_block {x y} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -165,6 +181,12 @@ proc inside_block {x y} {
     }
   }
   return 0
+}
+
+# With one tree in each strip, the earlier strip's root is padded to the other's mean first.
+if {[info exists strip_roots]} {
+  balance_strip_trees core_clk $balance_corner $strip_roots
+  estimate_parasitics -placement
 }
 
 # Leaves clocked early are padded towards the registers' mean first (leaf_balance.tcl), where

@@ -10,6 +10,19 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set block_feed_speed 0.6
 set block_feed_segment 50
 set block_pad_delay 15
+# One tree in each strip (strip_trees.tcl): the north strip's from a buffer beside the clock
+# port in the north-west corner, the south strip's from the end of a trunk of buffers 50 um
+# apart down the channel west of the first slice, 6 um from the die's edge. The earlier root is
+# padded by BUFx16f buffers of about 15 ps each. The clock nets get no non-default rule in this
+# first pass: with the rules the global router, short of capacity, took them off round after
+# round (GRT-0273) and did not finish (runs/top-route.rst).
+set clock_strip_trees 1
+set clock_port clk
+set strip_trunk_x 6.0
+set strip_trunk_segment 50
+set strip_trunk_buffer BUFx16f_ASAP7_75t_L
+set strip_pad_delay 15
+set cts_apply_ndr none
 # The builder left the registers from 76 ps before to 71 ps after their mean at SS, and port
 # registers up to 51 ps early (runs/top-route.rst). Leaves clocked more than 30 ps early on
 # average get BUFx4 pads, about 12 ps each, in up to three passes (leaf_balance.tcl).
