@@ -127,8 +127,11 @@ endef
 
 # With ECO=0 the final stage takes the routed database as it is, for when the ECO's detailed
 # route cannot finish.
+# ECO_LEVEL sets it for one level alone (ECO_cre_top=0 leaves the slice's final stage as it is).
 ECO ?= 1
-final_input := $(if $(filter 0,$(ECO)),5_2_route.odb,5_3_eco.odb)
+ECO_cre_slice ?= $(ECO)
+ECO_cre_top ?= $(ECO)
+final_input = $(if $(filter 0,$(ECO_$(1))),5_2_route.odb,5_3_eco.odb)
 
 # later_stages LEVEL,BLOCK_LEFS,BLOCK_LIBS,BLOCK_GDS: clock tree to GDS, the final report and the
 # level's views. The ECO runs on the routed database and passes it on unchanged when nothing is
@@ -140,7 +143,7 @@ $(eval $(call stage,$(1),5_2_route,5_1_grt.odb,detail_route.tcl,$(2),$(3),$(call
 $(eval $(call extraction,$(1),5_2_route))
 $(eval $(call stage,$(1),5_3_eco,5_2_route.odb,eco.tcl,$(2),$(3),$(call later_scripts,$(1))))
 $(BUILD)/$(1)/5_3_eco.hash: $(BUILD)/$(1)/5_2_route_SS.spef
-$(eval $(call stage,$(1),6_final,$(final_input),final.tcl,$(2),$(3),$(call later_scripts,$(1))))
+$(eval $(call stage,$(1),6_final,$(call final_input,$(1)),final.tcl,$(2),$(3),$(call later_scripts,$(1))))
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb
 $(eval $(call extraction,$(1),6_final))
 

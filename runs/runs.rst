@@ -359,3 +359,43 @@ global route's, DRC the detailed router's violation count.
      - not run
      - 91,623 (slices included), 75%
      - top-route.rst
+   * - cts-3-top
+     - cre_top
+     - clock tree of place-15, strip nets named to the builder (stopped)
+     - not reached
+     -
+     -
+     -
+     - not run
+     -
+     - top-route.rst
+   * - cts-4-top
+     - cre_top
+     - clock tree of place-15, one tree in each strip
+     - -116.6
+     - -2,074.3
+     - -38.5 (FF)
+     -
+     - not run
+     - 94,836 (slices included), 77%
+     - top-route.rst
+   * - grt-2-top
+     - cre_top
+     - global route of cts-4-top
+     - -122.3
+     - -2,496.4
+     - -61.2 (SS)
+     - 1,401
+     - not run
+     - 95,056 (slices included), 78%
+     - top-route.rst
+   * - grt-3-top
+     - cre_top
+     - global route of cts-4-top without timing repair (trial)
+     - -126.1
+     - -9,360.7
+     - -73.9 (SS)
+     - 1,401
+     - not run
+     - 94,871 (slices included), 77%
+     - top-route.rst

@@ -174,3 +174,12 @@ The global-route, detailed-route, placement and clock-tree scripts changed at ``
 ``c90af46`` only by options that a level's settings must set, which the slice's do not. In this
 build the slice's stage stamps were computed again from the new scripts instead of running those
 stages again; a clean build runs them, with the same options as here.
+
+At ``0ab159d`` the clock-tree script gained the strip trees, which only the top's settings turn
+on, and its stamp was computed again the same way. A side run of the top's global route, started
+from a second working copy whose build shared this build's slice folder, ran the slice's global
+route again there (the same script for the slice but for an option the slice does not set) and
+started its detailed route before it was stopped. The slice's global-route database in this
+build is therefore that side run's; the stamps of the slice's global route, detailed route and
+final stage were computed again from the committed scripts, and the slice's routed and final
+databases, GDS and views are still those of the ``f746159`` rebuild.

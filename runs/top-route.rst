@@ -222,3 +222,97 @@ Place-15 (place-11's floorplan and settings on the frozen RTL)
 The placed timing equals place-11's. The report's electrical section lists 14 pins over the
 320 ps slew limit (``_140998_/A`` at 635.9 ps and others), which the clock-tree and global-route
 stages' repair comes after; their nets were not examined in this run.
+
+One tree in each strip (cts-3-top, cts-4-top)
+---------------------------------------------
+
+The clock port stands in the north-west corner (0, 295.9) um; the slices' clock pins are on their
+south edges (y = 51.9 um). The tree stage now splits the port's loads by strip before the builder
+runs (``flow/scripts/strip_trees.tcl``, commit ``0ab159d``): the loads above the middle of the
+slice row go to a net driven by a BUFx16f beside the port, those below to the end of a trunk of
+five BUFx16f 50 um apart down the channel west of slice 0 (x = 6 um). Of the port's 1,540 loads
+(clock gates and ungated registers), 224 went north and 1,316 south.
+
+cts-3-top named the two strip nets with ``clock_tree_synthesis -clk_nets``. The builder then
+built trees for those four nets only ("TritonCTS found 4 clock nets"), not for the 543 clock
+gates' nets, and found no clock for their sinks (CTS-0179 "No paths found for pin ..."). The
+strips' register means came out at 1,049.4 ps north and 895.6 ps south and the leaf balance
+padded 599 leaves with 16,983 buffers; the run was stopped there.
+
+cts-4-top (``make build/cre_top/4_cts.odb`` at ``0ab159d`` on place-15, eight threads, 1,921 s)
+lets the builder trace the clock from the port as before. It follows the trunk's buffers
+("Net strip_south_trunk_1 has 1 sinks. Skipping...") and builds a tree on each strip's net and
+on every clock gate's net:
+
+::
+
+    strip trees: 224 loads north, 1316 south (slice row 51.84 to 263.52 um), south trunk of 5 buffers
+    strip trees: pass 1, north mean 739.2 ps, south mean 724.3 ps
+    strip trees: pass 2, north mean 739.2 ps, south mean 742.9 ps
+    leaf balance: pass 1, mean 741.2 ps, 64 leaves padded with 98 buffers
+    leaf balance: pass 2, mean 742.1 ps, 26 leaves padded with 34 buffers
+    leaf balance: pass 3, mean 742.4 ps, 5 leaves padded with 7 buffers
+
+After repair (``reports/4_cts_clock.txt``, ``4_cts_timing.txt``):
+
+::
+
+    SS registers 20687 latency min 741.9 mean 775.8 max 816.7 skew 74.7
+    SS port registers 739 from the mean -29.3 to 24.6
+    SS u_slice0/clk 573.3 (-202.5 from the mean), inside 19.7 to 112.5 from the mean
+    SS u_slice3/clk 531.7 (-244.1 from the mean), inside -21.9 to 70.9 from the mean
+    SS setup wns -116.6 tns -2074.3 violating 90
+    SS hold wns -22.3 tns -322.8 violating 27
+    FF setup wns 106.3 tns 0.0 violating 0
+    FF hold wns -38.5 tns -1116.4 violating 47
+
+Skew fell from 147.5 ps (cts-1-top, one tree over the die) to 74.7 ps, and the port registers
+from -51..+61 ps to -29..+25 ps around the mean. Hold repair inserted 8,389 and then 9,654 hold
+buffers (cts-1-top: 4,565 and 156). The worst setup path is an input port
+(``contrib_header[114]``) whose capture register is clocked early at the slow corner's OCV
+derate, behind eight hold buffers that the same input's hold check asked for. The slices' chains
+overshot their targets on the first pass (slice 0: 18 buffers asked for 275 ps and gave 334 ps)
+and the pass adds buffers only, so the slices' registers sit 22 to 66 ps late of the top's mean
+in the middle of their insertion range; a smaller first step would land nearer.
+
+Global route of cts-4-top (grt-2-top)
+-------------------------------------
+
+``make build/cre_top/5_1_grt.odb`` at ``0ab159d``, eight threads, 6,816 s. The first round, with
+overflow allowed and ten extra iterations:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1242665        424667           34.17%             3 /  0 / 136
+    M3             1663951        482487           29.00%             0 /  1 /  1
+    M4             1281900        426362           33.26%             9 /  0 / 884
+    M5             1245843        131197           10.53%             1 /  0 /  3
+    M6              829854        234626           28.27%             5 /  0 / 377
+    M7              818877          9394            1.15%             0 /  0 /  0
+    Total          7083090       1708733           24.12%            18 /  1 / 1401
+
+The overflow fell from 12,910 (cts-1-top's tree) to 1,401, and none of it is over the slices now.
+The congestion report's 783 regions all lie in the south strip between x = 228 and 260 um, from
+the die's edge up to the slice row (a map of the report in bins of 10 x 10 um; the rest of the
+die has none).
+
+The timing repair on global-route parasitics took most of the stage's time: the hold repair
+started on 2,053 endpoints at -73.9 ps and ran for about an hour, for 19 buffers. At the end
+(``reports/5_1_grt_timing.txt``, ``5_1_grt_clock.txt``):
+
+::
+
+    SS setup wns -122.3 tns -2496.4 violating 87
+    SS hold wns -61.2 tns -707.0 violating 48
+    FF setup wns 102.2 tns 0.0 violating 0
+    FF hold wns -38.8 tns -1313.8 violating 58
+    Design area 95056 um^2 78% utilization.
+    SS registers 20687 latency min 769.7 mean 812.1 max 925.6 skew 155.9
+    SS port registers 739 from the mean -32.0 to 42.2
+
+With global-route parasitics the skew grows from 74.7 to 155.9 ps: the latest registers are
+clocked 113 ps after the mean. Their branches were not examined in this run.
+
+A copy of this stage without the timing repair (a trial in a separate build, 23 minutes) reached
+setup -126.1 ps (TNS -9,360.7 ps) and hold -73.9 ps; the full stage's result above was kept.
