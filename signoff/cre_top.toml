@@ -38,6 +38,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the lockup latch are added by the flow after synthesis, and the RTL ties scan_out low"
 
+# Result header bits [7:3] of each link's header are zero by the header format (interface,
+# Result header), so the top drives them from a constant.
+[[allow]]
+what = "constant_output"
+names = ["result_header[3]", "result_header[4]", "result_header[5]", "result_header[6]", "result_header[7]", "result_header[35]", "result_header[36]", "result_header[37]", "result_header[38]", "result_header[39]", "result_header[67]", "result_header[68]", "result_header[69]", "result_header[70]", "result_header[71]", "result_header[99]", "result_header[100]", "result_header[101]", "result_header[102]", "result_header[103]"]
+reason = "result header format: bits [7:3] of each link's 32-bit header are zero"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup"]
