@@ -56,24 +56,26 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "asynchronous resets, released through the two-flop reset synchronizers"
 
+# The names are the netlist's: synthesis keeps the register names of the bridge (u_apb_bridge)
+# and the configuration block (u_config) without their instance prefix.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.req*"]
+from = ["req"]
 reason = "APB request level of the four-phase handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.ack*", "core_ready*"]
+from = ["ack", "core_ready"]
 reason = "core acknowledge of the four-phase handshake and the core ready flag"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.hold_*"]
+from = ["hold_address*", "hold_wdata*", "hold_write*"]
 reason = "address, write data and direction held from the request until the acknowledge is seen"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.response_*"]
+from = ["response_data*", "response_error*"]
 reason = "read data and error held from the acknowledge until the request falls"
 
 # Feed points on every M9 strap, in rows 40 um apart centred on the die, as the bumps above the
