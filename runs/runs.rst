@@ -399,3 +399,23 @@ global route's, DRC the detailed router's violation count.
      - not run
      - 94,871 (slices included), 77%
      - top-route.rst
+   * - route-1-top
+     - cre_top
+     - final database and GDS of grt-2-top (detailed route stopped after iteration 1, no ECO)
+     - -120.8
+     - -5,360.5
+     - -72.2 (SS)
+     - 1,401
+     - 22,339
+     - 95,056 (slices included), 78%
+     - top-route.rst
+   * - signoff-top-1
+     - cre_top
+     - sign-off of route-1-top's first final netlist (stopped: netlist not readable)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-route.rst

@@ -316,3 +316,79 @@ clocked 113 ps after the mean. Their branches were not examined in this run.
 
 A copy of this stage without the timing repair (a trial in a separate build, 23 minutes) reached
 setup -126.1 ps (TNS -9,360.7 ps) and hold -73.9 ps; the full stage's result above was kept.
+
+First pass to GDS (route-1-top)
+-------------------------------
+
+The detailed route of grt-2-top (``make ECO_cre_top=0 top-final`` at ``cafe89a``, fourteen
+threads) stopped after its first optimization iteration, as the top's first-pass settings ask
+(2,323 s, peak memory 14.2 GB):
+
+::
+
+    [INFO DRT-0199]   Number of violations = 66235.     (iteration 0, 19 min 41 s)
+    [INFO DRT-0199]   Number of violations = 23115.     (iteration 1, 16 min 47 s)
+    detailed route: 22339 violations
+
+By type (``reports/5_2_route_drc.rpt``): 10,000 Lef58EolKeepOut, 4,350 Short, 2,826 Metal
+Spacing, 2,577 Lef58SpacingEndOfLine, 1,246 Recheck, 1,160 Lef58CutSpacingTable, 179 Cut Short,
+1 Corner Spacing. By place: 20,781 in the south strip, 1,358 in the north strip and 200 over the
+slice row; 18,000 of them in the south strip between x = 200 and 300 um, where the global
+route's overflow was. The placed cells there (x 220 to 270 um, y 0 to 50 um, 1,563 um2 of cells
+in 2,500 um2) are mostly the scheduler's request stage (``u_scheduler.u_request``), its clock
+tree and hold buffers.
+
+The ECO stage was not run: its detailed route has no iteration limit and would start from these
+violations. The final stage took the routed database as it is (``ECO_cre_top ?= 0``). Its first
+netlist could not be read by sign-off's synthesis (``Cannot add cell `\block_clock_0' because a
+signal with the same name was already created``): the clock-tree stage names each buffer's output
+net after the buffer. The final stage now renames such nets (230 on the top, none on the slice)
+before it writes the database and netlist (commit ``bef7830``), and the final stage and GDS
+were run again (241 s and 44 s).
+
+Final timing on extracted parasitics (``reports/6_final_timing.txt``):
+
+::
+
+    SS setup wns -120.8 tns -5360.5 violating 171
+    SS hold wns -72.2 tns -15334.2 violating 398
+    TT setup wns 34.9 tns 0.0 violating 0
+    TT hold wns -50.7 tns -11020.9 violating 459
+    FF setup wns 103.3 tns 0.0 violating 0
+    FF hold wns -42.7 tns -11734.8 violating 662
+
+Flat timing across the hierarchy (``make flat-timing``: each level's final netlist and SPEF,
+the slices' SPEF on each instance, propagated clocks):
+
+::
+
+    flat timing func SS: setup -207.0 ps (TNS -5,397.4 ps), hold -113.0 ps (TNS -5,986.2 ps)
+    flat timing func TT: setup +23.1 ps, hold -36.7 ps (TNS -1,643.5 ps)
+    flat timing func FF: setup +82.9 ps, hold -36.6 ps (TNS -7,255.4 ps)
+    flat timing shift SS: hold -518.0 ps at u_config.u_request_sync.meta (one endpoint)
+    flat timing shift TT: hold -413.7 ps;  shift FF: hold -361.0 ps
+
+The worst func hold endpoints are the scheduler's request registers fed from the
+``sched_req_collective`` inputs (``u_scheduler.u_request.g_port[2].collective[1]``, -113.0 ps at SS);
+in shift the APB request's synchronizer input, reached from an APB-clocked register through the
+~670 ps gap between the APB tree and the core tree.
+
+Other targets on this database (``make report-cre_top``, ``make scan-shift-cre_top``):
+
+::
+
+    stage build/cre_top/6_final.odb: core 122596.1 um2, cells 17583.4 um2 (129321), memories 1755.6 um2,
+      hardened blocks 75717.1 um2, utilization 41.25%          (cells and memories over the core
+                                                                 less the slices; at most 70%)
+    logic cells 117913: LVT 31047, RVT 81059, SLVT 5807      slvt share 4.92%
+    SS north edge, core_clk: 658 port registers, insertion delay 785.3 to 844.1 ps (mean 816.8),
+      worst -70.8 ps from the tree's mean
+    SS south edge, core_clk: 781 port registers, insertion delay 850.9 to 1019.6 ps (mean 888.6),
+      worst +163.4 ps from the tree's mean
+    SS west edge, apb_clk: 81 port registers, worst +7.1 ps from the tree's mean
+    scan chains cre_top: PASS (20 chains, 20,819 top and 4 x 5,793 slice scan flops);
+      SCAN 20 chains, 5333 shift cycles; SCAN PASS
+
+The strips' trees were balanced at the clock-tree stage on placement parasitics (north 739.2 ps,
+south 742.9 ps at SS); on the routed database the north strip's port registers are early and the
+south strip's late, the latest under the congested part of the south strip.

@@ -1,0 +1,84 @@
+Sign-off of the top (first pass)
+================================
+
+signoff-top-2: ``signoff run signoff/cre_top.toml -j 11 --record`` at ``bef7830`` on route-1-top's
+final database and GDS (``build/cre_top/6_final.odb``, ``6_final.gds``), both modes, every
+corner. An earlier start on the first final netlist (signoff-top-1) was stopped after its
+netlist read failed on a net and an instance of the same name (runs/top-route.rst).
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    OPEN  size         1 of 2 items passed, 77 s
+            fail cells: 78665 cells (at most 54000), buffers and ties aside; 36000 planned [open: ...]
+    PASS  design       14 of 14 items passed, 99 s
+    N/A   antenna      the kit has no antenna rules
+    FAIL  structure    6 of 7 items passed, 164 s
+            fail constant_output: 20 constant outputs not listed under [[allow]] what = "constant_output":
+            result_header[100], result_header[101], result_header[102], result_header[103], result_header[35] and 15 more
+    PASS  bench        14 of 14 items passed, 232 s
+    FAIL  crossings    2 of 7 items passed, 353 s
+            fail unlisted/func: 320 crossings with no [[crossing]] entry: ack (core_clk) to u_apb_bridge.u_ack_sync.meta
+            (apb_clk), hold_address[9] (apb_clk) to u_config.target[9] (core_clk), ...
+    PASS  coverage     3 of 3 items passed, 366 s
+    PASS  equiv        6 of 6 items passed, 428 s
+    FAIL  gatesim      19 of 20 items passed, 805 s
+            fail final/test=models: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: MISMATCH cycle 41046 models:
+            the abort sweep of an open slot from delay 23 did not reach both orders; move it with +race_first
+    PASS  grid         7 of 7 items passed, 1588 s
+    PASS  rtl          6 of 6 items passed, 1616 s
+    OPEN  mutants      1 of 2 items passed, 1636 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    PASS  placement    4 of 4 items passed, 1822 s
+    FAIL  lvs          6 of 7 items passed, 2018 s
+            fail shorts: 496 shorts: contrib_data[65] to net11415, VDD to VSS to _000014_ to _000177_, ...
+    PASS  power        4 of 4 items passed, 2109 s
+    PASS  parasitics   3 of 3 items passed, 2444 s
+    FAIL  electrical   7 of 13 items passed, 2444 s
+            fail slew/func/SS: 259 pins over; worst clkbuf_0_u_scheduler.u_issue.g_grant[3].grant_clk/A 0.6165 ns (at most 0.32)
+    FAIL  slack        34 of 45 items passed, 2456 s
+            fail setup/func/SS: -0.11126 ns, g_link[0].u_ingress.beat_count[3]$_SDFF_PP0_/QN to
+            g_link[0].u_ingress.u_head_gate.u_icg/ENA; 91 of 43122 endpoints miss, by 2.542 ns in all
+            fail output_setup/func/SS: -0.15002 ns, sched_gnt_handle[54]$_SDFF_PN0_/QN to sched_gnt_handle[54]
+            fail hold/func/SS: -0.064403 ns, sched_req_collective[17] to u_scheduler.u_request.g_port[2].collective[1]$_DFF_P_/D
+            fail hold/shift/SS: -0.6478 ns, hold_wdata[31]$_DFF_P_/QN to u_config.staged_low[31]$_DFF_P_/D;
+            236 of 43116 endpoints miss, by 73.6 ns in all
+            fail removal/shift/FF: -0.002484 ns, rst_n to u_core_reset.meta$_DFF_PN0_/RESETN
+    PASS  corners      11 of 11 items passed, 2456 s
+    PASS  exceptions   3 of 3 items passed, 4613 s
+    PASS  constrained  19 of 19 items passed, 4613 s
+    FAIL  clocks       11 of 16 items passed, 4613 s
+            fail port_skew/func/SS/core_clk: 0.15778 ns (at most 0.04715), sched_gnt_handle[62]$_SDFF_PN0_/CLK at 0.9569,
+            mean 0.7991; 267 of 1442 port registers over
+            fail slew/func/TT: 117.53 ps (at most 60), cfg_tenant_wdata[9]$_SDFF_PP0_/CLK; 26 of 20824 pins over
+    PASS  sdc          23 of 23 items passed, 4620 s
+    PASS  macros       15 of 15 items passed, 4621 s
+    FAIL  drc          3 of 18 items passed, 4633 s
+            fail rule/M4.S.2: 964 of 'Min. horizontal spacing between M4 : 40nm' at (244.11, 19.07) in cre_top, ...
+            fail rule/M4.AUX.3: 396 of 'M4 may not bend' at (239.03, 10.27) in cre_top, ...
+            (15 rules in all on metal 3 to 7 and vias 3; every place listed lies in the south strip)
+            note: the deck ran on 252 of the die's 1260 windows; --seed draws others
+    FAIL  ir           1 of 2 items passed, 4670 s
+            fail drop/VSS: 17.888 % (at most 2), 125 mV at delaybuf_291_core_clk (151.578, 49.68)
+
+The checks that judge the design before layout pass (lock, design, bench, coverage, equiv, rtl,
+sdc, constrained, exceptions), and so do grid, placement, macros, power, parasitics and corners.
+
+Two failures came from the configuration, not the layout, and are mended in it at ``80267f2`` and
+``78de6cd``; each check was run again alone on the same database and passes:
+
+- structure: the result header's bits [7:3] of each link are zero by the header format and are
+  driven from a constant; they are now listed as allowed constant outputs
+  (``signoff run --only structure``: PASS, 7 of 7, "constant outputs that are listed: 20").
+- crossings: synthesis keeps the register names of the APB bridge and the configuration block
+  without their instance prefix, so the crossing entries named none of them; the entries now use
+  the netlist's names (``signoff run --only crossings``: PASS, 7 of 7).
+
+The rest are the first pass's misses and stand in ``signoff/pending`` with their causes: the
+router's violations (lvs shorts, drc, and the routing check), slew, timing and port-register
+skew in the congested south strip, the gate-level run of test=models, the mutant score and the
+top's size. The VSS drop of 17.9% at a delay buffer of the clock tree at (151.6, 49.7) um, on the
+row under slice 1, was not examined; with 496 shorts in the layout, among them one between VDD
+and VSS, the static drop is not yet a figure of the grid.

@@ -16,9 +16,9 @@ the outcome wherever requests meet), `integration.rst`, `design_review.rst` and 
 
 ## Status
 
-The design is **not signed off**, and `cre_top` is not routed. Figures come from the commit or
-run named in each row, all at or before commit `96f65c9`; the records are in `runs/`
-(`runs/runs.rst` has a row for each run).
+The design is **not signed off**. Both levels are routed and have GDS; the top's is a first,
+dirty pass. Figures come from the commit or run named in each row, all at or before commit
+`78de6cd`; the records are in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -34,21 +34,31 @@ Closed:
   modes at every corner; only the mutant score is open.
 - `cre_top` placed within the placement target: place-11, +42.3 ps at SS, TNS 0, and place-15 on
   the frozen RTL at `96f65c9`, +42.3 ps, TNS 0.
+- `cre_top` first pass to GDS (route-1-top, runs/top-route.rst): one clock tree in each strip
+  (skew 74.7 ps after the tree stage against 147.5 ps for one tree over the die), global route
+  with 1,401 overflow (12,910 before), none over the slices; detailed route stopped after
+  iteration 1 as the first pass's settings ask, final database and GDS. Its sign-off has been run
+  in both modes (see Open for its result), and so have flat timing, the port-register skew and the
+  scan shift.
 
 Open:
 
-- `cre_top` clock tree, routing, GDS, sign-off in both modes, flat timing across the hierarchy,
-  the top's port-register skew and IR drop. The top's global route does not converge: its
-  overflow lies on the horizontal layers, half of it on nets that cross a slice between cells in
-  the channels (clock-tree and repair buffers), where the top has no horizontal layer, and the
-  rest under the scheduler's shadow in the south strip. The clock tree has 147 ps of skew. Lower
-  density, or channels closed to cells, spilled the south strip's logic into the north strip
-  (place-13, -501.6 ps; place-14, -296.9 ps), so the floorplan stays that of place-11.
-  runs/top-route.rst has the diagnosis and each trial. The next step is a clock tree shaped
-  for the floorplan (a trunk through the channels and a tree in each strip) in place of the
-  builder's tree over the slice row, which brings most of the overflow. The flow's first-pass
-  options (global route with overflow allowed, detailed route stopped after iteration 1) are
-  set for the top so that a dirty pass can reach GDS and sign-off; that pass has not been run.
+- `cre_top` routing and timing: 22,339 router violations are left (18,000 of them in the south
+  strip between x = 200 and 300 um, under the scheduler's request stage, where the global route's
+  overflow was); the ECO stage was not run on them (`ECO_cre_top ?= 0`). Final timing at SS:
+  setup -120.8 ps (TNS -5.36 ns), hold -72.2 ps; FF hold -42.7 ps. Flat timing across the
+  hierarchy, func SS: setup -207.0 ps, hold -113.0 ps. Port registers at SS: south edge up to
+  +163.4 ps and north edge down to -70.8 ps from the tree's mean. The scheduler's crowding needs
+  room that the 1.4 to 1 outline with 12 um channels does not give at this size.
+- `cre_top` sign-off (signoff-top-2, runs/signoff-top.rst): not signed off. Pass: lock, design,
+  bench, coverage, equiv, rtl, grid, placement, macros, power, parasitics, corners, sdc,
+  constrained, exceptions. Open or failed, each with a pending row: lvs (496 shorts), drc,
+  routing, electrical (259 pins over the slew limit at SS), slack (setup -111.3 ps, hold -64.4 ps
+  in func; hold -647.8 ps in shift on the APB-to-core registers), clocks (port registers up to
+  157.8 ps from the mean), ir (VSS 17.9%, not examined), gatesim (the models test's abort sweeps
+  land on other cycles in the gate-level run), mutants and size. Structure and crossings failed
+  on the configuration (allowed constant outputs not listed, crossing entries not in the
+  netlist's names); both were mended and pass when run again alone on the same layout.
 - The top's size, 84,891 cells against the size bar of 54,000 (pending row `cre_top:size`),
   2.4 times the planned 36,000, which the strips of the 1.4 to 1 outline were sized for.
 - Mutants: 24 of 30 at the top and 23 of 30 in the slice's draw against 85% (pending rows,
@@ -67,7 +77,7 @@ Open:
 | adder lanes per slice | 2 or 4, nearest 24,000 cells | 2 | runs/synthesis-lanes.rst |
 | cre_slice cells | about 24,000 | 25,116 | synthesis, route-3 |
 | cre_top cells (slices excluded) | about 18,000; size bar 54,000 | **84,891**, over | synthesis at `ec75bd5` |
-| SLVT share | at most 32% | slice 12.2% synthesis, 6.21% final; top 10.5% synthesis | runs/targets.rst |
+| SLVT share | at most 32% | slice 12.2% synthesis, 6.21% final; top 10.5% synthesis, 4.92% final (route-1-top) | runs/targets.rst, runs/top-route.rst |
 | banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 79; top 56 + 0 + 411 (synthesis) | `make report-LEVEL` |
 | cre_slice outline | 2.4 tall to 1 wide at 54% | 89.424 x 211.68 um (2.37 to 1), 54.05% at the start | runs/placement.rst |
 | cre_top outline | 1.4 wide to 1 tall | 416.448 x 298.08 um (1.40 to 1) | runs/placement.rst |
@@ -76,6 +86,12 @@ Open:
 | cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
 | cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL the same) | runs/placement.rst, runs/top-route.rst |
+| cre_top routed (route-1-top, first pass) | no violations, timing met | **22,339** router violations; SS setup **-120.8 ps** (TNS -5.36 ns), hold **-72.2 ps**; FF hold -42.7 ps | runs/top-route.rst |
+| cre_top global route (grt-2-top) | no overflow | **1,401** overflow, all in the south strip (12,910 with one tree over the die) | runs/top-route.rst |
+| cre_top clock tree | skew, port registers near the mean | 74.7 ps skew, 776 ps mean latency at SS after the tree stage; routed, port registers **-70.8 to +163.4 ps** from the mean at SS | runs/top-route.rst |
+| cre_top utilization, slices excluded | at most 70% | 41.25% final (cells and SRAMs over the core less the slices) | runs/top-route.rst |
+| flat timing across the hierarchy (route-1-top) | met in both modes | func SS setup **-207.0 ps**, hold **-113.0 ps**; shift SS hold **-518.0 ps** | runs/top-route.rst |
+| scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (route-1-top) | runs/top-route.rst |
 
 Open items with a figure that sign-off judges stand in `signoff/pending`, each with its cause.
 The slice's figures are those of signoff-slice-4 (`runs/signoff.csv`, `runs/signoff-slice.rst`).
