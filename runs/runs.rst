@@ -419,3 +419,13 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - top-route.rst
+   * - signoff-top-2
+     - cre_top
+     - sign-off of route-1-top, both modes (15 checks pass, 10 open or failed)
+     - -111.3 (sign-off)
+     -
+     - -64.4 (func), -647.8 (shift)
+     -
+     - drc 15 rules; lvs 496 shorts
+     -
+     - signoff-top.rst
