@@ -421,7 +421,7 @@ global route's, DRC the detailed router's violation count.
      - top-route.rst
    * - signoff-top-2
      - cre_top
-     - sign-off of route-1-top, both modes (15 checks pass, 10 open or failed)
+     - sign-off of route-1-top, both modes: SIGNOFF FAIL, 16 pass, 10 failed, 3 open
      - -111.3 (sign-off)
      -
      - -64.4 (func), -647.8 (shift)

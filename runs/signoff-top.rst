@@ -63,6 +63,25 @@ netlist read failed on a net and an instance of the same name (runs/top-route.rs
     FAIL  ir           1 of 2 items passed, 4670 s
             fail drop/VSS: 17.888 % (at most 2), 125 mV at delaybuf_291_core_clk (151.578, 49.68)
 
+The run ended after the routing check (6,040 s in all):
+
+::
+
+    FAIL  routing      4 of 41 items passed, 6040 s
+            fail rules/Lef58EolKeepOut/M2: 4797 in routing/violations.txt: ...
+            fail rules/Lef58CutSpacingTable/V3: 591 ...; fail rules/Cut_Short/V2: 118 ...
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail cre_slice: build/signoff/cre_slice/report.json says OPEN [open: listed at the block's level]
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL cre_top (not signed off): 16 passed; failed: gatesim, structure, crossings, routing,
+    ir, drc, lvs, slack, clocks, electrical; open: mutants, size, levels; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+Power with the sustained workload: 138.84 mW (``runs/signoff.csv``). The levels check is open
+because the slice's own run (signoff-slice-4) is open on its mutant score.
+
 The checks that judge the design before layout pass (lock, design, bench, coverage, equiv, rtl,
 sdc, constrained, exceptions), and so do grid, placement, macros, power, parasitics and corners.
 

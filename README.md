@@ -18,7 +18,7 @@ the outcome wherever requests meet), `integration.rst`, `design_review.rst` and 
 
 The design is **not signed off**. Both levels are routed and have GDS; the top's is a first,
 dirty pass. Figures come from the commit or run named in each row, all at or before commit
-`78de6cd`; the records are in `runs/` (`runs/runs.rst` has a row for each run).
+`42882e0`; the records are in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -50,10 +50,11 @@ Open:
   hierarchy, func SS: setup -207.0 ps, hold -113.0 ps. Port registers at SS: south edge up to
   +163.4 ps and north edge down to -70.8 ps from the tree's mean. The scheduler's crowding needs
   room that the 1.4 to 1 outline with 12 um channels does not give at this size.
-- `cre_top` sign-off (signoff-top-2, runs/signoff-top.rst): not signed off. Pass: lock, design,
-  bench, coverage, equiv, rtl, grid, placement, macros, power, parasitics, corners, sdc,
-  constrained, exceptions. Open or failed, each with a pending row: lvs (496 shorts), drc,
-  routing, electrical (259 pins over the slew limit at SS), slack (setup -111.3 ps, hold -64.4 ps
+- `cre_top` sign-off (signoff-top-2, runs/signoff-top.rst): SIGNOFF FAIL, not signed off. 16
+  checks pass: lock, design, bench, coverage, equiv, rtl, grid, placement, macros, power
+  (138.84 mW), parasitics, corners, sdc, constrained, exceptions, goals. Levels is open while the
+  slice's own run is open (mutants). Open or failed, each with a pending row: lvs (496 shorts),
+  drc, routing (4 of 41 items), electrical (259 pins over the slew limit at SS), slack (setup -111.3 ps, hold -64.4 ps
   in func; hold -647.8 ps in shift on the APB-to-core registers), clocks (port registers up to
   157.8 ps from the mean), ir (VSS 17.9%, not examined), gatesim (the models test's abort sweeps
   land on other cycles in the gate-level run), mutants and size. Structure and crossings failed
