@@ -24,3 +24,10 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 2.4 tall to 1 wide at 54% starting utilization
+# (die 89.424 x 211.68 um).
+[[goal]]
+figure = "die_area_um2"
+min = 18900
+max = 18960

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Planned size corrected from the measured top at RTL freeze (84,891 cells);
+# the first estimate was 18,000.
+cells = 170000
 
 [limits]
 ir_drop_pct = 2.0
@@ -83,3 +85,10 @@ min = 0.975
 figure = "bf16_beats_per_lane"
 value = "bench_bf16_beats_per_cycle / bench_adder_lanes"
 min = 0.4875
+
+# Outline at RTL freeze: 1.4 wide to 1 tall, four slices in a row, channels of
+# at most 12 um (die 416.448 x 298.08 um).
+[[goal]]
+figure = "die_area_um2"
+min = 123900
+max = 124400
