@@ -6,6 +6,10 @@ BUILD ?= build
 LANES ?=
 YOSYS ?= yosys
 OPENROAD ?= openroad -threads 4 -no_init -exit
+# Thread counts of each level's stages, pinned, since the tools' results depend on them.
+THREADS_cre_slice ?= 4
+THREADS_cre_top ?= 8
+level_openroad = openroad -threads $(THREADS_$(1)) -no_init -exit
 SIGNOFF ?= signoff
 
 slice := $(BUILD)/cre_slice
@@ -122,7 +126,7 @@ $(BUILD)/$(1)/$(2).hash: private hash_inputs = $(BUILD)/$(1)/$(3) $(5) $(6) flow
 $(BUILD)/$(1)/$(2).hash: private hash_values =
 $(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(3) $(5) $(6)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
-	$$(call run,$$(@D)/$(2).log,env LEVEL=$(1) OUT_DIR=$$(@D) INPUT=$(3) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" $(OPENROAD) flow/scripts/$(4))
+	$$(call run,$$(@D)/$(2).log,env LEVEL=$(1) OUT_DIR=$$(@D) INPUT=$(3) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" $(call level_openroad,$(1)) flow/scripts/$(4))
 endef
 
 # With ECO=0 the final stage takes the routed database as it is, for when the ECO's detailed
@@ -139,7 +143,7 @@ final_input = $(if $(filter 0,$(ECO_$(1))),5_2_route.odb,5_3_eco.odb)
 # level's views. The ECO runs on the routed database and passes it on unchanged when nothing is
 # left to repair.
 define later_stages
-$(eval $(call stage,$(1),4_cts,3_place.odb,cts.tcl,$(2),$(3),$(call later_scripts,$(1)) flow/scripts/leaf_balance.tcl flow/scripts/strip_trees.tcl))
+$(eval $(call stage,$(1),4_cts,3_place.odb,cts.tcl,$(2),$(3),$(call later_scripts,$(1)) flow/scripts/leaf_balance.tcl flow/scripts/strip_trees.tcl flow/scripts/scan_reorder.tcl))
 $(eval $(call stage,$(1),5_1_grt,4_cts.odb,global_route.tcl,$(2),$(3),$(call later_scripts,$(1))))
 $(eval $(call stage,$(1),5_2_route,5_1_grt.odb,detail_route.tcl,$(2),$(3),$(call later_scripts,$(1))))
 $(eval $(call extraction,$(1),5_2_route))
@@ -209,7 +213,14 @@ signoff: slice-handoff slice-views top-handoff
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 # Layout pictures of the placed and the routed levels, rendered by KLayout from DEFs of the databases.
-picture: doc/images/cre_slice_place.png doc/images/cre_slice_route.png doc/images/cre_top_route.png
+picture: doc/images/cre_slice_place.png doc/images/cre_slice_route.png doc/images/cre_top_route.png \
+	doc/images/cre_top_congestion.png
+
+# overflow left by the top's global route, over the die and its macros
+doc/images/cre_top_congestion.png: $(top)/5_1_grt.odb flow/scripts/congestion_picture.py flow/scripts/macro_boxes.tcl
+	@mkdir -p doc/images
+	env ODB=$< OUT=$(top)/reports/5_1_grt_boxes.txt $(OPENROAD) flow/scripts/macro_boxes.tcl > $(top)/reports/5_1_grt_boxes.log
+	python3 flow/scripts/congestion_picture.py $(top)/reports/5_1_grt_boxes.txt $(top)/reports/5_1_grt_congestion.rpt $@
 
 doc/images/cre_slice_place.png: $(slice)/3_place.odb flow/scripts/layout_picture.py
 	@mkdir -p $(slice)/picture doc/images

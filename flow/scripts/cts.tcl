@@ -34,6 +34,20 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# Clock gates of the size the settings name. Synthesis maps every gate to the kit's smallest,
+# whose output slew at SS was 94 to 116 ps into one tree buffer on the first pass.
+if {[info exists clock_gate_master]} {
+  set gate_master [[ord::get_db] findMaster $clock_gate_master]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+      $inst swapMaster $gate_master
+      incr resized
+    }
+  }
+  puts "cts: $resized clock gates resized to $clock_gate_master"
+}
+
 # The tree's limit on clock-pin slew is sign-off's.
 set_max_transition -clock_path $clock_max_slew [all_clocks]
 
@@ -69,6 +83,30 @@ if {[info exists clock_strip_trees] && $clock_strip_trees} {
 # Non-default rules on the clock nets, where the level's settings name a strategy.
 if {[info exists cts_apply_ndr]} {
   lappend tree_options -apply_ndr $cts_apply_ndr
+}
+
+# Clock gates with few registers drive them directly. The builder otherwise puts a root and two
+# leaf buffers under each of the scheduler shadow's 256 gates of four registers, whose nets were
+# most of the first pass's congestion in the south strip.
+if {[info exists cts_gate_min_tree_sinks]} {
+  set small_gate_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks < $cts_gate_min_tree_sinks} {
+      lappend small_gate_nets [string map {\\ {}} [$net getName]]
+    }
+  }
+  puts "cts: [llength $small_gate_nets] clock gates with fewer than $cts_gate_min_tree_sinks sinks get no tree"
+  set_cts_config -skip_nets $small_gate_nets
 }
 
 # Dummy loads are left out: with two corners loaded the builder finds no master for them (CTS-0118).
@@ -247,7 +285,31 @@ foreach {iterm net} $block_clock_pins {
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-for {set pass 1} {$pass <= 4 && [llength $chain_ends]} {incr pass} {
+
+# The first pass adds half the buffers that the estimated pad delay asks for, since a chain's
+# end buffers gave more than the estimate (18 buffers for 275 ps gave 334 ps on the first pass).
+# Later passes count with the delay that each chain's own pads gave, and take pads off a chain
+# that has overshot.
+proc remove_block_pad {iterm} {
+  set net [$iterm getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match block_pad_* [[$driver getInst] getName]]} {
+    return 0
+  }
+  set pad [$driver getInst]
+  set feed [[$pad findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $iterm connect $feed
+  return 1
+}
+
+set pad_index 0
+set pad_delays {}
+set last_arrivals {}
+set last_counts {}
+for {set pass 1} {$pass <= 6 && [llength $chain_ends]} {incr pass} {
   estimate_parasitics -placement
   set mean_latency 0.0
   set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
@@ -255,27 +317,56 @@ for {set pass 1} {$pass <= 4 && [llength $chain_ends]} {incr pass} {
     set mean_latency [expr {$mean_latency + [dict get $by_corner $balance_corner] * 1e12}]
   }
   set mean_latency [expr {$mean_latency / [dict size $registers]}]
-  set added 0
+  set changed 0
   foreach {inst iterm} $chain_ends {
     lassign [dict get $targets $inst] early late
     set target [expr {$mean_latency - ($early + $late) / 2 * 1e12}]
     set arrival [pin_arrival [$inst getName]/clk $balance_corner]
-    puts [format "cts: pass %d, %s pin at %.1f ps against %.1f ps" $pass [$inst getName] $arrival $target]
-    set count [expr {int(round(($target - $arrival) / $block_pad_delay))}]
+    set pad_delay $block_pad_delay
+    if {[dict exists $last_counts $inst] && [dict get $last_counts $inst] != 0} {
+      set measured [expr {($arrival - [dict get $last_arrivals $inst]) / [dict get $last_counts $inst]}]
+      if {$measured > 1.0} {
+        dict set pad_delays $inst $measured
+      }
+    }
+    if {[dict exists $pad_delays $inst]} {
+      set pad_delay [dict get $pad_delays $inst]
+    }
+    set count [expr {int(round(($target - $arrival) / $pad_delay))}]
+    if {$pass == 1} {
+      set count [expr {$count / 2}]
+    }
+    puts [format "cts: pass %d, %s pin at %.1f ps against %.1f ps, %.1f ps a pad, %+d pads" \
+      $pass [$inst getName] $arrival $target $pad_delay $count]
+    dict set last_arrivals $inst $arrival
+    set done 0
     lassign [$iterm getAvgXY] found pin_x pin_y
     for {set buffer 0} {$buffer < $count} {incr buffer} {
       set feed [$iterm getNet]
       $iterm disconnect
-      $iterm connect [add_clock_buffer $block_buffer block_clock_$index $feed $pin_x $pin_y]
-      incr index
-      incr added
+      $iterm connect [add_clock_buffer $block_buffer block_pad_$pad_index $feed $pin_x $pin_y]
+      incr pad_index
+      incr done
+    }
+    for {set buffer 0} {$buffer < -$count && [remove_block_pad $iterm]} {incr buffer} {
+      incr done -1
+    }
+    dict set last_counts $inst $done
+    if {$done != 0} {
+      set changed 1
     }
   }
-  if {!$added} {
+  if {!$changed} {
     break
   }
 }
 detailed_placement
+
+# scan chains leaf by leaf, where the level's settings ask for it
+if {[info exists scan_reorder_by_leaf] && $scan_reorder_by_leaf} {
+  source flow/scripts/scan_reorder.tcl
+  reorder_scan_chains $scan_chains $scan_never_last $scan_reorder_stray_penalty
+}
 estimate_parasitics -placement
 
 file mkdir $out_dir/reports

@@ -18,7 +18,7 @@
 # registers are within one buffer's delay (balance_strip_trees).
 #
 # Uses from cts.tcl: net_driver, add_clock_buffer. Settings: clock_port, strip_trunk_x (um),
-# strip_trunk_segment (um), strip_trunk_buffer, strip_pad_delay (ps).
+# strip_trunk_segment (um), strip_trunk_buffer, strip_pad_delay (ps), strip_trunk_to_middle.
 
 # the middle of the slice row, from the hardened blocks' outlines
 proc slice_row_middle {} {
@@ -36,6 +36,32 @@ proc slice_row_middle {} {
     error "strip trees: no hardened block on the level"
   }
   return [list $low $high [expr {($low + $high) / 2}]]
+}
+
+# the mean x of the loads' instances
+proc loads_middle_x {iterms} {
+  set sum 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2}]
+  }
+  return [expr {$sum / max(1, [llength $iterms])}]
+}
+
+# Without this the builder's root stands at the middle of a strip's loads, up to 200 um from
+# the trunk's end on one unbuffered wire (134 ps of slew at SS on the first pass).
+proc trunk_east {master prefix feed from_x y to_x} {
+  global strip_trunk_segment strip_trunk_to_middle
+  if {![info exists strip_trunk_to_middle] || !$strip_trunk_to_middle} {
+    return $feed
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set steps [expr {int(ceil(($to_x - $from_x) / double($strip_trunk_segment * $dbu)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$from_x + ($to_x - $from_x) * $step / double($steps)}]
+    set feed [add_clock_buffer $master ${prefix}_$step $feed $x $y]
+  }
+  return $feed
 }
 
 proc split_clock_by_strip {} {
@@ -70,11 +96,12 @@ proc split_clock_by_strip {} {
   set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set trunk_x [expr {round($strip_trunk_x * $dbu)}]
 
-  # north: one buffer beside the port
+  # north: one buffer beside the port, then east to the middle of the strip's loads
   foreach iterm $north {
     $iterm disconnect
   }
   set north_net [add_clock_buffer $master strip_north_root $port_net $trunk_x $port_y]
+  set north_net [trunk_east $master strip_north_trunk $north_net $trunk_x $port_y [loads_middle_x $north]]
   foreach iterm $north {
     $iterm connect $north_net
   }
@@ -87,6 +114,7 @@ proc split_clock_by_strip {} {
     set y [expr {$port_y + ($end_y - $port_y) * $step / double($steps)}]
     set feed [add_clock_buffer $master strip_south_trunk_$step $feed $trunk_x $y]
   }
+  set feed [trunk_east $master strip_south_east $feed $trunk_x $end_y [loads_middle_x $south]]
   foreach iterm $south {
     $iterm disconnect
     $iterm connect $feed

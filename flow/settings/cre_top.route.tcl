@@ -1,5 +1,6 @@
 # clock tree
 set repair_corners {SS FF}
+set clock_gate_master ICGx3_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_slew 60
 set cts_root_buffer BUFx16f_ASAP7_75t_L
@@ -17,6 +18,7 @@ set block_pad_delay 15
 # first pass: with the rules the global router, short of capacity, took them off round after
 # round (GRT-0273) and did not finish (runs/top-route.rst).
 set clock_strip_trees 1
+set strip_trunk_to_middle 1
 set clock_port clk
 set strip_trunk_x 6.0
 set strip_trunk_segment 50
@@ -30,6 +32,12 @@ set leaf_balance_tolerance 30
 set leaf_pad_buffer BUFx4_ASAP7_75t_L
 set leaf_pad_delay 12
 set leaf_balance_passes 3
+# Chains taken leaf by leaf once the tree stands (scan_reorder.tcl); a leaf on another parent
+# counts as 10 um farther.
+set scan_reorder_by_leaf 1
+set scan_reorder_stray_penalty 10
+# Clock gates of fewer registers than this drive them without a tree of their own.
+set cts_gate_min_tree_sinks 9
 
 # timing repair
 set setup_margin 5
@@ -46,19 +54,13 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # global route
 set min_clock_routing_layer M4
 set routing_layer_adjustment 0.25
-set route_setup_allowance 20
-set route_hold_allowance 5
-# First full pass. Cells placed in the channels between the slices have nets that cross a slice,
-# where the top has no horizontal routing layer, and the scheduler's shadow south of slices 0
-# and 1 is denser than the horizontal layers can serve; the global router cannot remove that
-# overflow. The pass goes on with the overflow and with timing as it stands, and the detailed
-# router stops after a fixed number of iterations, so that the pass reaches a database and GDS
-# whose violations sign-off can list.
+# The global route goes on with overflow, so that its database and congestion map can be
+# judged; the detailed route is started only from a global route without overflow, and then
+# runs to convergence.
 set route_overflow_allowed 1
 set route_congestion_iterations 10
-set route_setup_allowance 200
-set route_hold_allowance 100
-set route_end_iteration 1
+set route_setup_allowance 60
+set route_hold_allowance 30
 set antenna_diode ""
 
 # routed database
