@@ -392,3 +392,40 @@ Other targets on this database (``make report-cre_top``, ``make scan-shift-cre_t
 The strips' trees were balanced at the clock-tree stage on placement parasitics (north 739.2 ps,
 south 742.9 ps at SS); on the routed database the north strip's port registers are early and the
 south strip's late, the latest under the congested part of the south strip.
+
+Hold buffers of the first pass by class
+---------------------------------------
+
+The final database of route-1-top holds 28,283 hold buffers. Each was followed downstream through
+further hold buffers to the pin it serves, and upstream to where its chain starts (a diagnostic
+script on ``6_final.odb``, outside the flow):
+
+::
+
+     20,844  scan input (SI) of a scan flop, from another flop
+      3,855  input ports, to registers and their input buffers
+        440  functional register inputs (D), from another flop
+        414  slice outputs, to top registers
+        237  SRAM inputs
+        164  slice inputs
+      2,329  other logic inputs
+
+Three quarters of them sit on the shift path. Of the 20,819 scan hops between top flops, the
+4,120 whose two flops share a leaf buffer of the clock tree took 6 hold buffers; the 16,695 on
+different leaves took 20,963. By the relation of the two leaves, sibling leaves (one parent) took
+53 buffers on 1,491 hops, cousins 89 on 569, and leaves further apart 20,821 on 14,635. The
+chains are stitched by location after global placement, before any tree exists, so nearly every
+neighbour pair crosses leaves.
+
+``scan_reorder.tcl`` (clock-tree stage, after the tree and its balancing, before repair) now
+takes each of the top's four chains leaf by leaf. Each chain keeps its flops and its head up to
+the lockup latch; from the last element placed, the nearest remaining flop names the next leaf,
+whose flops follow nearest first, and a leaf on another parent counts 10 um farther. Run on the
+cts-4-top database as a trial, it left 3,206 leaf changes in the four chains against 16,622, and
+the chains' length between flop origins grew from 34.2 to 63.9 mm (67.9 mm with the leaves in
+the order of their middle place in the old chain, 60.1 mm without the parent penalty). The scan
+shift simulation traces the chains from the netlist, so it follows the new order.
+
+The 3,855 buffers behind the input ports come from the port budget: the inputs' minimum delay is 0
+from the tree's mean, and a port register clocked later than the mean, or early by less than its
+hold time plus the 8 ps uncertainty and the derate on its clock path, needs delay.
