@@ -231,6 +231,7 @@ doc/images/cre_slice_route.png: $(slice)/6_final.def flow/scripts/layout_picture
 	@mkdir -p doc/images
 	$(PYTHON_EXE) flow/scripts/layout_picture.py $< $@ 300 680 $(PLATFORM_DIR)/lef
 
-doc/images/cre_top_route.png: $(top)/6_final.def $(slice_lef) flow/scripts/layout_picture.py
+# The top's picture comes from OpenROAD's own renderer, which can leave the power grid out.
+doc/images/cre_top_route.png: $(top)/6_final.odb flow/scripts/layout_image.tcl
 	@mkdir -p doc/images
-	$(PYTHON_EXE) flow/scripts/layout_picture.py $< $@ 840 600 $(PLATFORM_DIR)/lef $(slice_lef)
+	env ODB=$< PNG=$@ RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/layout_image.tcl > $(top)/reports/picture.log 2>&1

@@ -568,7 +568,8 @@ Clocks, clock gating and scan
 
 Every register bank wider than about eight bits that holds data between pipeline stages has an
 integrated clock gate (``cre_clock_gate`` around ``ICGx1_ASAP7_75t_R``), enabled by the valid of its
-stage. The gate's test enable is driven by ``scan_en`` so that every flop shifts.
+stage. The gate's test enable is driven by ``scan_en`` so that every flop shifts. The top's layout
+sizes its gates up to ``ICGx3_ASAP7_75t_L`` ahead of the clock tree.
 
 Each crossing uses ``cre_sync2``, a two-flop synchronizer for independent single-bit signals. The
 crossings are ``req`` into the core domain, ``ack`` and ``core_ready`` into the APB domain, and the two
@@ -580,6 +581,46 @@ flops replace the flops after synthesis, in twenty chains: four at the top on ``
 ``scan_out[3:0]``, and four in slice i on ``scan_in[4+4*i +: 4]`` and ``scan_out[4+4*i +: 4]``. The APB
 flops head top chain 3, and a lockup latch sits where that chain enters the core domain. The RTL
 ties the scan outputs low.
+
+Clock tree budget
+-----------------
+
+The clock port stands at the north-west corner of the top, and the slices' clock pins on their
+south edges. Each strip of the top has a tree of its own: the north strip's from a buffer beside
+the port, the south strip's from a trunk down the channel west of slice 0. Both trunks run on to
+the middle of their strip's loads. Each slice pin is fed by a buffer chain of its own, padded so
+that the middle of the slice's insertion range lands on the mean of the top's registers. The
+budget below holds at the slow corner on the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - reason
+   * - mean latency of the top's registers
+     - at most 850 ps
+     - about 300 ps for the trunk to the south strip, 250 ps for a strip tree, 150 ps for a clock
+       gate and its subtree, the rest for balancing
+   * - top registers around their mean
+     - within 50 ps either way
+     - the on-chip variation of the two sides' paths
+   * - port registers around the mean
+     - within 47 ps either way
+     - sign-off's bound of 5% of the period, taken from the port budgets
+   * - middle of each slice's insertion range
+     - within 10 ps of the top's mean
+     - the slice's own port registers lie within 13 ps of its middle
+   * - clock slew
+     - at most 60 ps at TT
+     - sign-off's bound
+
+With a derate of 5% on each side, a path loses about a tenth of the clock path that its two
+registers do not share. Between the two strips that is about 0.1 x 700 = 70 ps, so paths that
+cross the slice row start and end at registers whose trees part late, and a shallower tree
+gains on both setup and hold. In ``shift`` the APB tree (about 160 ps) and the core tree are not
+balanced against each other. Scan crosses between them only at the lockup latch, and the scan
+flops' data inputs capture nothing while ``scan_en`` is high.
 
 
 Floorplan

@@ -429,3 +429,33 @@ global route's, DRC the detailed router's violation count.
      - drc 15 rules; lvs 496 shorts
      -
      - signoff-top.rst
+   * - cts-5-top, cts-6-top
+     - cre_top
+     - clock tree (stopped; failed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - cts-7-top
+     - cre_top
+     - clock tree (596 hold buffers)
+     - -40.5
+     - -231.0
+     - -33.4 (FF)
+     -
+     -
+     - 93,334
+     - top-route.rst
+   * - grt-3-top
+     - cre_top
+     - global route, first round (stopped before repair)
+     - -161.4 (before repair)
+     - -2,658.9
+     -
+     - 93
+     -
+     -
+     - top-route.rst

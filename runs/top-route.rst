@@ -429,3 +429,138 @@ shift simulation traces the chains from the netlist, so it follows the new order
 The 3,855 buffers behind the input ports come from the port budget: the inputs' minimum delay is 0
 from the tree's mean, and a port register clocked later than the mean, or early by less than its
 hold time plus the 8 ps uncertainty and the derate on its clock path, needs delay.
+
+Second pass: scan order, clock gates and feeds (cts-5-top to cts-7-top)
+-----------------------------------------------------------------------
+
+Commit ``1d9892d`` changed the clock-tree stage for the causes read above: the scan chains are
+taken leaf by leaf after the tree stands, the 545 clock gates are sized up from ICGx1 (RVT) to
+ICGx3 (LVT), each strip's trunk runs on to the middle of its loads, the slices' feed pads go in
+measured steps (half the estimate first, then each chain's own delay per pad), and the clock
+gates with fewer than 9 registers get no tree of their own (``set_cts_config -skip_nets``).
+
+cts-5-top ran without the last two and was stopped during its repair, so that the feed fix could
+go in; its report before repair had the registers from 764.0 to 839.1 ps at SS (skew 75.1 ps)
+and the port registers from -23.5 to +19.1 ps around the mean, and its pads overshot the slices'
+targets as before (slice 0 at 606.1 ps for 530.5 ps). cts-6-top failed a minute into its
+run with ``[ERROR STA-0341] incomplete command at end of file``: OpenROAD reads its script as
+it executes it, and ``cts.tcl`` was edited while the run stood in the tree builder. Scripts of a
+running stage are now left alone until it ends. When the edited ``cts.tcl`` was stamped, make
+ran the slice's clock-tree stage again (four minutes); its database came out identical to an
+earlier copy of the same stage (``cmp``), since every change is switched on by the top's
+settings only, and the slice's later stages kept their stamps.
+
+cts-7-top (``make build/cre_top/4_cts.odb`` at ``1d9892d``, eight threads, 27 minutes):
+
+::
+
+    cts: 545 clock gates resized to ICGx3_ASAP7_75t_L
+    cts: 260 clock gates with fewer than 9 sinks get no tree
+    cts: pass 1, u_slice0 pin at 235.5 ps against 530.9 ps, 15.0 ps a pad, +10 pads
+    cts: pass 2, u_slice0 pin at 420.6 ps against 530.9 ps, 18.5 ps a pad, +6 pads
+    cts: pass 3, u_slice0 pin at 531.9 ps against 530.9 ps, 18.6 ps a pad, +0 pads
+    scan reorder: chain 0, 0 head and 5205 body elements, 638 leaves, leaf changes 3982 before and 637 after
+    scan reorder: chain 3, 135 head and 5070 body elements, 643 leaves, leaf changes 4287 before and 642 after
+    [INFO RSZ-0032] Inserted 537 hold buffers.
+    [INFO RSZ-0032] Inserted 59 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree stage, SS
+     - cts-4-top (first pass)
+     - cts-7-top
+   * - hold buffers
+     - 8,389 + 9,654
+     - 537 + 59
+   * - setup WNS / TNS
+     - -116.6 / -2,074.3 ps
+     - -40.5 / -231.0 ps
+   * - hold WNS, SS / FF
+     - -22.3 / -38.5 ps
+     - -16.1 / -33.4 ps
+   * - registers' latency (mean), skew
+     - 775.8, 74.7 ps
+     - 796.6, 103.7 ps
+   * - port registers from the mean
+     - -29.3 to +24.6 ps
+     - -23.3 to +53.3 ps
+   * - slices' middle from the top's mean
+     - +22 to +66 ps
+     - -0.4 to +8.4 ps
+
+The scan order removed 96% of the tree stage's hold buffers and the feed steps brought every
+slice's middle within 9 ps of the top's mean. The skew grew, from the gates left without a tree:
+by group, the request stage's 1,069 registers (the shadow's among them) averaged 813.8 ps and
+reached 865.4 ps against the mean of 796.6 ps. The builder balances such a gate as a sink and
+does not count its own delay. Moving late leaves one level up the tree, tried on a copy of this
+database, made it worse (the latest register at 910.9 ps, skew 147.0 ps), since the upper
+nets' drivers stand far from the leaves. The skip is therefore taken out again for the next run.
+
+Global route of cts-7-top (grt-3-top)
+-------------------------------------
+
+The first round of the global route (overflow allowed, ten extra iterations) left 93 overflow,
+against 1,401 on grt-2-top:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1242915        428127           34.45%             1 /  0 / 26
+    M3             1663951        476354           28.63%             0 /  0 /  0
+    M4             1281900        421010           32.84%             2 /  0 / 55
+    M5             1245843        116000            9.31%             0 /  0 /  0
+    M6              829854        228310           27.51%             1 /  0 / 12
+    M7              818877          7648            0.93%             0 /  0 /  0
+    Total          7083340       1677449           23.68%             4 /  0 / 93
+    [INFO GRT-0018] Total wirelength: 1180750 um
+
+All of it lies in the south strip between x = 230 and 270 um, where the first pass's was, and is
+on the horizontal layers; the shadow entries' clock nets are the most frequent named nets in its
+regions (335 mentions). The run was stopped at the start of its repair (setup -161.4 ps at SS on
+global-route parasitics), since its tree was to change. The next run keeps the shadow's trees and
+gives the upper layers more of their capacity (``routing_layer_adjustments``, 0.10 on M4 to M7,
+0.25 on M2 and M3).
+
+Clock tree with the small gates' trees kept (cts-8-top) and its global route (grt-4-top)
+----------------------------------------------------------------------------------------
+
+cts-8-top is cts-7-top's stage with the small gates' trees back (``make build/cre_top/5_1_grt.odb``,
+eight threads, 26 minutes for the tree stage):
+
+::
+
+    SS registers 20687 latency min 762.1 mean 796.2 max 834.3 skew 72.1
+    SS port registers 739 from the mean -22.9 to 20.1
+    SS u_slice0/clk 534.7 (-261.6 from the mean), inside -39.4 to 53.5 from the mean
+    SS setup wns -35.8 tns -263.7 violating 26
+    SS hold wns -17.0 tns -177.3 violating 26
+    FF hold wns -29.7 tns -752.6 violating 52
+    [INFO RSZ-0032] Inserted 902 hold buffers.
+    [INFO RSZ-0032] Inserted 12 hold buffers.
+    Design area 93513 um^2 76% utilization.
+
+The skew is back at the first pass's 72.1 ps, the port registers lie within 23 ps of the mean,
+and the tree stage added 914 hold buffers (18,043 on the first pass). The three SRAMs are clocked
+33 to 62 ps after the mean, from the register leaves they hang on; not changed in this run.
+
+The global route's first round, with 0.10 of M4 to M7 held in reserve and 0.25 of M2 and M3, has
+no overflow:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1242971        418622           33.68%             0 /  0 /  0
+    M3             1663951        445291           26.76%             0 /  0 /  0
+    M4             1440946        448171           31.10%             0 /  0 /  0
+    M5             1405461        106423            7.57%             0 /  0 /  0
+    M6             1075692        228147           21.21%             0 /  0 /  0
+    M7             1066951          8178            0.77%             0 /  0 /  0
+    Total          7895972       1654832           20.96%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1162769 um
+
+Setup before the stage's repair was -36.5 ps at SS on global-route parasitics (TNS -1,692.0 ps).
+The congestion map of this run (``doc/images/cre_top_congestion.png``, ``make
+doc/images/cre_top_congestion.png``) shows the die, the macros in grey and no overflow; the
+congestion report's one region (x = 238.8 um, y = 4.0 um, overflow 1) is from a round before the
+last.

@@ -17,6 +17,11 @@ set_dont_use $dont_use_cells
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_layer_adjustment
+if {[info exists routing_layer_adjustments]} {
+  dict for {layer adjustment} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 pin_access
 file mkdir $out_dir/reports
 

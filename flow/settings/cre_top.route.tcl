@@ -36,8 +36,10 @@ set leaf_balance_passes 3
 # counts as 10 um farther.
 set scan_reorder_by_leaf 1
 set scan_reorder_stray_penalty 10
-# Clock gates of fewer registers than this drive them without a tree of their own.
-set cts_gate_min_tree_sinks 9
+# Clock gates with few registers keep the tree the builder gives them: without it
+# (cts_gate_min_tree_sinks 9, cts-7-top) the builder did not count the gates' own delay, and the
+# shadow's and request stage's registers were clocked up to 69 ps after the mean, port
+# registers 53 ps.
 
 # timing repair
 set setup_margin 5
@@ -54,6 +56,9 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # global route
 set min_clock_routing_layer M4
 set routing_layer_adjustment 0.25
+# The overflow left in the south strip is on the horizontal layers (cts-7-top: M2 26, M4 55,
+# M6 12 of 93), while M5 and M7 are 9% and 1% used; the upper layers keep less in reserve.
+set routing_layer_adjustments {M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 # The global route goes on with overflow, so that its database and congestion map can be
 # judged; the detailed route is started only from a global route without overflow, and then
 # runs to convergence.
