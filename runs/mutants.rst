@@ -140,3 +140,179 @@ The ten bench runs took 29.4 s of wall time together in the bench check of the s
 longest at 9.5 s. On the mutated netlist that the mutant check builds, the same runs without a
 mutant took 80.3 s together on the loaded build machine. Survivor 107 was not tried with a directed
 case.
+
+Cases for the survivors of both draws
+-------------------------------------
+
+The slice's own configuration draws its mutants from the slice's RTL and runs them through the
+top's bench (``signoff run signoff/cre_slice.toml --only mutants``), so a mutant of that draw is
+present in all four slices. Its sign-off run on ``f746159`` (signoff-slice-4) caught 23 of 30 and 16
+of 20. Every survivor of both draws was worked through again, and three new cases answer the four
+that an input at the ports can show. Each case was first run against a copy of the RTL, kept
+outside the repository, with the mutant written in by hand, and failed there. The sweep of the
+abort races in ``+test=models`` was widened in the same change (``runs/gatesim.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 52 14
+
+   * - run
+     - case
+     - what it checks
+     - mutant
+   * - reset
+     - release order of the reset synchronizers
+     - After a core reset the contribution and request ports become ready exactly four cycles later
+       than after one in test mode, because the top's and the slices' synchronizers add two cycles
+       each and the slices' sweeps end last.
+     - slice 15
+   * - directed
+     - live neighbours
+     - After a core reset slots 32 to 63 of pools 0 and 1 are open. In pool 0 the slots with an even
+       number of ones hold partial sums and the rest are aborted, in pool 1 the other way round, so
+       every slot one bit away from an aborted slot holds a sum. Each sum also meets a contribution
+       with a stale epoch and one of another tenant, which the slice reads and drops. A bank word
+       written by a dropped read, or scrubbed after the abort of another slot, shows in the sum.
+     - slice 16, 29
+   * - models
+     - slot returns against list writes
+     - Slice 2 streams completions while pools 0 and 1 read their lists in the cycle of pool 2's
+       list write, which then waits two cycles with pool 2's ``free_ready`` low. A release of a held
+       slot of pool 2 is swept over the APB clock phase and the stream's start, so that in some
+       trials it is decided in those cycles, right after the completion that filled the push
+       buffer. Its return then waits in the slice while the next completion is decided, and must
+       still release the quota of its own tenant.
+     - top 107
+
+The third case rests on timing measured on the RTL of this change: the third completion of a
+stream is decided 32 cycles after the stream starts, its list write is asked for 5 cycles later,
+and a release is decided 45 to 47 cycles after its APB clock edge. At RTL the releases of three of the
+twelve trials are decided in those cycles. The ports do not show whether a trial reached them, so the case cannot check its own
+reach, and the offsets (``return_read_gap``, ``+return_start_first``) must be set again if the
+handshake or the list port changes. In the final netlist the handshake lands one APB cycle later, so
+the releases come about twelve cycles late and miss those cycles, which matters only to the
+mutant runs, and those run on the RTL.
+
+A case that sent every carry position of the magnitude compare through both adder lanes was also
+tried, against a copy with a level-1 node of the compare stuck. The random runs already caught that
+copy, and the drawn node turned out to be redundant (mutant 17 below), so the case was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bench
+     - all modules (bar 26 of 30)
+     - control (bar 14 of 20)
+     - time
+   * - top
+     - ``fe797dd`` (the top's sign-off run)
+     - 24
+     - 16
+     - 1,636 s
+   * - top
+     - ``d22b2fc`` with the cases above
+     - 24
+     - 17
+     - 938 s at -j 6
+   * - slice
+     - ``f746159`` (signoff-slice-4)
+     - 23
+     - 16
+     - 2,726 s
+   * - slice
+     - ``d22b2fc`` with the cases above
+     - 26
+     - 16
+     - 500 s at -j 6
+
+The new rows come from ``signoff run signoff/cre_top.toml --only mutants -j 6`` and ``signoff run
+signoff/cre_slice.toml --only mutants -j 6``, one after the other, with their output in
+``/var/cache/cre/bench-work/mutants-top`` and ``mutants-slice``. Mutant 107 of the top's draw is
+caught by the models run. The slice's draw passes both bars, and its check fails only on its
+pending row, under which nothing fails any more:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 500 s
+           fail pending/*: nothing fails under the pending row cre_slice:mutants: remove the row
+
+The caught mutants of that draw are 15 (reset run), 16 and 29 (directed run).
+
+Survivors that no input shows
+-----------------------------
+
+The top's draw keeps the survivors 3, 5, 8, 18, 19, 20, 98, 99 and 106 of the table above, with the
+reasons given there. Three of them were looked at again against the new cases:
+
+- Mutant 3 releases slice 1 alone one cycle early. The release order case does not see it, because
+  ``core_ready`` waits for the other three slices, whose sweeps still end last.
+- Mutant 8 would show only if an input-buffer entry were written in the cycle in which it is
+  popped, which needs all twelve entries full. The buffer's ready is registered from an occupancy of
+  at most seven, and at most five beats can arrive after it falls (the ready flop, the crossbar's
+  capture, its wire stage and both slice input flops), so a beat is never written into a full
+  buffer.
+- Mutant 18's extra zero after a clear lands in the cycle after the clearing decision, three cycles
+  before the reopened slot's first write-back, also when the slot is reopened and written at once.
+
+The top's all-module draw therefore stays at 24 of 30. Its control draw passes at 17 of 20.
+
+The slice's draw keeps these survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 54
+
+   * - mutant
+     - draw
+     - change
+     - why no port sees it
+   * - 0
+     - all
+     - a first contribution no longer cancels a pending abort mark
+     - The mark lands 19 cycles after the abort's metadata write. A first contribution to the
+       aborted slot needs a release, a grant and an open first, and the release is another APB
+       write, decided 45 or more cycles after the APB edge that starts it.
+   * - 17
+     - all
+     - propagate bit of level 4, position 23, of lane 1's magnitude compare stuck at 0
+     - The bit feeds only sum bit 23 of the compare, which is left open. The compare's carry out
+       takes positions 15 and 31 of level 4, so the node is redundant.
+   * - 18
+     - all
+     - the dirty bit of a slot cleared whenever the dirty vector is clocked
+     - Less scrubbing only. A first contribution adds to -0, so stale sums are never read.
+   * - 28
+     - all
+     - an abort mark kept only when a clear of its slot meets it
+     - Aborted slots are no longer marked dirty, which again only reduces scrubbing.
+   * - 93
+     - control
+     - bank 1 not enabled for scrub writes
+     - Bank 1 is never zeroed. Its stale words are never read.
+   * - 102
+     - control
+     - the contribution decision flop not reset
+     - In reset it follows the beat-0 read, which the sequencer clears at the first reset edge. Every
+       flop that it enables is reset or rewritten before the metadata sweep ends.
+   * - 103
+     - control
+     - the scrubber keeps its slot after a first contribution clears it
+     - It zeroes only banks that are idle. Each bank of the slot has an idle cycle between the clear
+       and the contribution's write-back to it, because a bank is read or written at most twice in
+       that time, so every zero lands before the write-back.
+   * - 110
+     - control
+     - the scrubber's lowest-slot search never finds a slot
+     - The scrubber never runs. Its work is not seen at the ports.
+
+Bench run time
+--------------
+
+The ten runs of ``design.json`` were run one after another from a build with the sign-off check's
+options, before and after the change, back to back on the shared machine. They took 18.3 s before
+and 18.8 s after. The simulated cycles, which do not depend on the machine's load, went from
+514,588 to 561,281 (9% more): models from 58,480 to 97,929, directed from 49,636 to 56,243 and
+reset from 77,536 to 78,173. ``signoff run signoff/cre_top.toml --only lock,design,bench --out
+/var/cache/cre/bench-work/bench -j 4`` passed, with 14 of 14 bench items in 170 s including the
+build.

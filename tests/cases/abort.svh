@@ -195,7 +195,7 @@ task automatic abort_completion_sweep();
   set_tenant(12, 4, 1023);
   open_chunk(0, 12, 65, keeper);
   for (int offset = 0; offset <= 30; offset++) begin
-    delay = race_first - 8 + offset;
+    delay = race_first - 4 + offset;
     open_chunk(offset % 4, 12, 65, chunk);
     void'(send(offset % 4, 65, chunk, 0, random_data(1'b0)));
     wait_links_idle();

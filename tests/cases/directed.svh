@@ -455,6 +455,62 @@ task automatic directed_stalls();
   check_state(32'h00f0_0000);
 endtask
 
+// Slots 32 to 63 of pools 0 and 1 are open after a core reset, which grants every pool's slots from 0
+// upwards. In pool 0 the slots with an even number of ones hold partial sums and the others are
+// aborted, in pool 1 the other way round, so every slot one bit away from an aborted slot holds a sum.
+// Each sum also meets a contribution with a stale epoch and one of another tenant, which the slice
+// drops after reading the slot's banks. A bank word written by a drop, or scrubbed after an abort of
+// another slot, shows in the completed sum.
+
+task automatic directed_live_neighbours();
+  int held [$];
+  int live [$];
+  int chunk;
+  int stale;
+
+  for (int p = 0; p < 2; p++) begin
+    set_bitmap(150 + p, 64'h3);
+    set_collective(150 + p, 1'b1, p, 1'b0, 1 + p, 2);
+    set_bitmap(154 + p, 64'h3);
+    set_collective(154 + p, 1'b1, p, 1'b0, 5 + p, 2);
+    set_tenant(1 + p, 256, 1023);
+  end
+  for (int p = 0; p < 2; p++) begin
+    held.delete();
+    hold_slots(p, 1 + p, 150 + p, 64, held);
+    foreach (held[k])
+      if (((held[k] >> 6) & 255) != k)
+        fail($sformatf("grant %0d of pool %0d after a core reset gave slot %0d", k, p, (held[k] >> 6) & 255));
+    for (int slot = 32; slot < 64; slot++)
+      if ($countones(slot) % 2 == p)
+        live.push_back(held[slot]);
+  end
+  wait_quiet();
+
+  foreach (live[k])
+    void'(send(live[k] >> 14, 150 + (live[k] >> 14), live[k], 0, random_data(1'b0)));
+  foreach (live[k]) begin
+    chunk = live[k];
+    stale = (chunk & 32'hffc0) | ((chunk & 63) == 63 ? 1 : (chunk & 63) + 1);
+    void'(send(chunk >> 14, 150 + (chunk >> 14), stale, 1, random_data(1'b0)));
+    void'(send(chunk >> 14, 154 + (chunk >> 14), chunk, 1, random_data(1'b0)));
+  end
+  wait_links_idle();
+  for (int p = 0; p < 2; p++)
+    for (int slot = 32; slot < 64; slot++)
+      if ($countones(slot) % 2 != p)
+        abort_slot(p, slot);
+  cycles(60);
+
+  foreach (live[k])
+    void'(send(live[k] >> 14, 150 + (live[k] >> 14), live[k], 1, random_data(1'b0)));
+  wait_quiet();
+  if (model.count_epoch != 32 || model.count_tenant != 32)
+    fail($sformatf("%0d epoch and %0d tenant drops of the held sums, expected 32 each", model.count_epoch,
+                   model.count_tenant));
+  check_state(32'h66);
+endtask
+
 task automatic test_directed();
   int failures;
 
@@ -475,4 +531,6 @@ task automatic test_directed();
   fork directed_deficit(); join
   fork directed_backpressure(); join
   fork directed_stalls(); join
+  fresh_start();
+  fork directed_live_neighbours(); join
 endtask

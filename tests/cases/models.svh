@@ -332,8 +332,11 @@ function automatic string delay_list(int delays [$]);
   return text;
 endfunction
 
-int race_first = 23;
-int race_steps = 12;
+// The window holds both orders with room on either side at RTL, where the order turns near delay 27,
+// and in the final netlist, where the APB-to-core handshake lands one APB cycle later and the order
+// turns near delay 39.
+int race_first = 19;
+int race_steps = 28;
 
 // counterexample 4, an abort of an open slot against the slot's first contribution
 task automatic models_abort_open();
@@ -379,8 +382,8 @@ task automatic models_abort_open();
   $display("abort of an open slot: contribution accepted first at delays%s, dropped after the abort at delays%s",
            delay_list(accepted), delay_list(dropped));
   if (accepted.size() == 0 || dropped.size() == 0)
-    fail($sformatf("the abort sweep of an open slot from delay %0d did not reach both orders; move it with +race_first",
-                   race_first));
+    fail($sformatf("the abort sweep of an open slot over delays %0d to %0d reached one order only",
+                   race_first, race_first + race_steps - 1));
   retire_slot(keeper >> 14, (keeper >> 6) & 255);
   wait_quiet();
   check_state(32'h10_0000);
@@ -449,8 +452,8 @@ task automatic models_abort_completing();
   $display("abort of a completing slot: completion first at delays%s, abort first at delays%s",
            delay_list(completed), delay_list(aborted));
   if (completed.size() == 0 || aborted.size() == 0)
-    fail($sformatf("the abort sweep of a completing slot from delay %0d did not reach both orders; move it with +race_first",
-                   race_first));
+    fail($sformatf("the abort sweep of a completing slot over delays %0d to %0d reached one order only",
+                   race_first, race_first + race_steps - 1));
   retire_slot(keeper >> 14, (keeper >> 6) & 255);
   wait_quiet();
   check_state(32'h20_0000);
@@ -553,6 +556,120 @@ task automatic models_pre_reset();
   check_state(32'he_0000);
 endtask
 
+// Slot returns of slice 2 against pool 2's list writes. While pool 2's push buffer holds four returns
+// and waits for the list port, pool 2 stops taking returns and slice 2 keeps them. Pools 0 and 1 read
+// their lists in the cycle of pool 2's write request, so that the write waits two more cycles, and a
+// release of a held slot of pool 2 is swept across those cycles. A release decided then waits in the
+// slice while the next completion is decided, and must still return its own slot and tenant. The
+// offsets were set on the RTL: the third completion of a stream is decided 32 cycles after the stream
+// starts, its list write is asked for 5 cycles later, and a release is decided 45 to 47 cycles after
+// its APB clock edge.
+
+int return_start_first = 1;
+int return_start_count = 3;
+int return_read_gap = 26;
+int return_stream [$];
+int return_held [$];
+int return_reader_grants;
+
+task automatic return_reader_requests(int count, int gap);
+  for (int k = 0; k < count; k++) begin
+    void'(request(0, 26, 170, k == 0 ? gap : 1));
+    void'(request(1, 27, 171, k == 0 ? gap : 1));
+  end
+endtask
+
+task automatic return_setup(int trials);
+  int granted [$];
+
+  set_bitmap(170, 64'h1);
+  set_collective(170, 1'b1, 0, 1'b0, 26, 1);
+  set_bitmap(171, 64'h1);
+  set_collective(171, 1'b1, 1, 1'b0, 27, 1);
+  set_bitmap(172, 64'h1);
+  set_collective(172, 1'b1, 2, 1'b0, 28, 1);
+  set_bitmap(174, 64'h3);
+  set_collective(174, 1'b1, 2, 1'b0, 29, 2);
+  set_tenant(26, 256, 1023);
+  set_tenant(27, 256, 1023);
+  set_tenant(28, 256, 1023);
+  set_tenant(29, 32, 1023);
+
+  // list words of pools 0 and 1, four for each trial's read
+  for (int k = 0; k < 2; k++) begin
+    granted.delete();
+    hold_slots(k, 26 + k, 170 + k, 4 * trials + 8, granted);
+    foreach (granted[c])
+      void'(send(k, 170 + k, granted[c], 0, random_data(1'b0)));
+  end
+
+  // every chunk of pool 2 is granted first, so that its prefetch buffer stays full
+  return_stream.delete();
+  hold_slots(2, 28, 172, 6 + 7 * trials, return_stream);
+  return_held.delete();
+  hold_slots(2, 29, 174, trials, return_held);
+  foreach (return_held[k])
+    abort_slot(2, (return_held[k] >> 6) & 255);
+  wait_quiet();
+
+  // Four returns go to the list, one goes straight to the prefetch buffer and one waits in the push
+  // buffer. Every later return of slice 2 goes through the push buffer, so the return that follows a
+  // list write always lands in the same entry of the slice's return FIFO.
+  for (int k = 0; k < 4; k++)
+    void'(send(2, 172, return_stream.pop_front(), 0, random_data(1'b0)));
+  wait_quiet();
+  granted.delete();
+  hold_slots(2, 28, 172, 1, granted);
+  return_stream.push_back(granted[0]);
+  wait_quiet();
+  void'(send(2, 172, return_stream.pop_front(), 0, random_data(1'b0)));
+  wait_quiet();
+  void'(send(2, 172, return_stream.pop_front(), 0, random_data(1'b0)));
+  wait_quiet();
+  return_reader_grants = 5;
+endtask
+
+// A release written at an APB edge whose core cycle is phase modulo 4, and seven completions of
+// slice 2 from 4 * start cycles later. The stream starts on a fixed core cycle modulo 4, so that its
+// lookups do not wait, and the eighth return brings the push buffer back to where it was.
+task automatic return_trial(int phase, int start);
+  int held;
+  int apb_edge;
+
+  held = return_held.pop_front();
+  race_written = 1'b0;
+  do
+    @(posedge apb_pclk);
+  while (since_release % 4 != phase);
+  apb_edge = now;
+  fork
+    begin
+      release_slot(2, (held >> 6) & 255);
+      race_written = 1'b1;
+    end
+  join_none
+  while (now < apb_edge + 4 * start || since_release % 4 != 0)
+    @(posedge clk);
+  for (int c = 0; c < 7; c++)
+    void'(send(2, 172, return_stream.pop_front(), 0, random_data(1'b0)));
+
+  // the fifth grant after a full prefetch buffer, or the fourth after a read, asks for a read
+  return_reader_requests(return_reader_grants, return_read_gap - 2 * (return_reader_grants - 4));
+  return_reader_grants = 4;
+  wait (race_written);
+  wait_quiet();
+endtask
+
+task automatic models_returns_against_list_writes();
+  void'($value$plusargs("return_start_first=%d", return_start_first));
+  void'($value$plusargs("return_start_count=%d", return_start_count));
+  return_setup(4 * return_start_count);
+  for (int start = return_start_first; start < return_start_first + return_start_count; start++)
+    for (int phase = 0; phase < 4; phase++)
+      return_trial(phase, start);
+  check_state(32'h3c00_0000);
+endtask
+
 task automatic test_models();
   int held [$];
 
@@ -576,4 +693,7 @@ task automatic test_models();
   fork models_abort_completing(); join
   $display("case: handles from before a core reset");
   fork models_pre_reset(); join
+  fresh_start();
+  $display("case: slot returns of pool 2 against its list writes");
+  fork models_returns_against_list_writes(); join
 endtask

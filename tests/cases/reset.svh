@@ -251,6 +251,27 @@ task automatic reset_during_transfer();
   check_state(32'h1e);
 endtask
 
+// The top's and the slices' synchronizers add two cycles each and the slices' sweeps end last, so the
+// core is ready exactly four cycles later than in test mode, where both are bypassed.
+task automatic reset_release_order();
+  int functional;
+  int bypassed;
+
+  fork
+    core_reset();
+    ready_after_release(functional);
+  join
+  test_mode = 1'b1;
+  fork
+    core_reset();
+    ready_after_release(bypassed);
+  join
+  test_mode = 1'b0;
+  if (functional - bypassed != 4)
+    fail($sformatf("core ready %0d cycles after the release of rst_n, %0d in test mode, not 4 fewer", functional,
+                   bypassed));
+endtask
+
 task automatic test_reset();
   $display("case: core reset alone in mid-traffic");
   fork reset_core_in_traffic(); join
@@ -260,4 +281,6 @@ task automatic test_reset();
   fork reset_minimum_lengths(); join
   $display("case: resets in every cycle of an APB transfer");
   fork reset_during_transfer(); join
+  $display("case: release order of the reset synchronizers");
+  fork reset_release_order(); join
 endtask
