@@ -81,8 +81,8 @@ granted in the next covers the cycle in which they are not yet updated. No count
 sits in the arbitration loop, and no decision can miss an earlier grant.
 
 The same rule limits the grant rate. Four grants in one cycle are possible only in alternate
-cycles, and the sustained rate is about two grants per cycle (1.74 measured in bursts of four
-requests per cycle with completions). A chunk needs one grant, and the block completes at most one
+cycles, and the sustained rate is about two grants per cycle (1.614 measured by the bench in
+bursts of four requests per cycle with completions). A chunk needs one grant, and the block completes at most one
 chunk per cycle (P = 1, FP32, four lanes), so two grants per cycle are enough.
 
 A refused request gets one of three reasons, taken in this order of precedence: disabled (the
