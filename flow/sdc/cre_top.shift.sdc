@@ -49,9 +49,12 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # captures in this mode, and the scan shift simulation of every chain fails if any scan flop
 # does not take SI. The APB clock's paths into D pins, which only the functional crossing
 # uses, have no hold check here. The shift path from the APB flops through the lockup latch
-# into SI keeps its checks, and flops without a scan input are not in the list.
+# into SI keeps its checks, and flops without a scan input are not in the list. The synthesized
+# netlist has no scan flops yet, and so no such exception.
 set scan_data_pins {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
   lappend scan_data_pins [get_pins [get_full_name $cell]/D]
 }
-set_false_path -hold -from [get_clocks apb_clk] -to $scan_data_pins
+if {[llength $scan_data_pins]} {
+  set_false_path -hold -from [get_clocks apb_clk] -to $scan_data_pins
+}
