@@ -6,10 +6,13 @@ BUILD ?= build
 LANES ?=
 YOSYS ?= yosys
 OPENROAD ?= openroad -threads 4 -no_init -exit
-# Thread counts of each level's stages, pinned, since the tools' results depend on them.
-THREADS_cre_slice ?= 4
+# Thread counts of each level's stages, pinned, since the tools' results depend on them. The
+# top's floorplan and placement (place-15) ran on four.
+THREADS_cre_slice ?= 8
 THREADS_cre_top ?= 8
-level_openroad = openroad -threads $(THREADS_$(1)) -no_init -exit
+THREADS_cre_top_2_floorplan ?= 4
+THREADS_cre_top_3_place ?= 4
+stage_openroad = openroad -threads $(or $(THREADS_$(1)_$(2)),$(THREADS_$(1))) -no_init -exit
 SIGNOFF ?= signoff
 
 slice := $(BUILD)/cre_slice
@@ -126,7 +129,7 @@ $(BUILD)/$(1)/$(2).hash: private hash_inputs = $(BUILD)/$(1)/$(3) $(5) $(6) flow
 $(BUILD)/$(1)/$(2).hash: private hash_values =
 $(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(3) $(5) $(6)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
-	$$(call run,$$(@D)/$(2).log,env LEVEL=$(1) OUT_DIR=$$(@D) INPUT=$(3) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" $(call level_openroad,$(1)) flow/scripts/$(4))
+	$$(call run,$$(@D)/$(2).log,env LEVEL=$(1) OUT_DIR=$$(@D) INPUT=$(3) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" $(call stage_openroad,$(1),$(2)) flow/scripts/$(4))
 endef
 
 # With ECO=0 the final stage takes the routed database as it is, for when the ECO's detailed
@@ -197,6 +200,7 @@ $(eval $(call later_stages,cre_top,$(slice_lef),$(slice_libs),$(slice)/6_final.g
 
 -include tb/xcheck.mk
 include flow/targets.mk
+include flow/eco.mk
 
 .PHONY: ci picture signoff
 ci:

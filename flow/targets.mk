@@ -7,6 +7,19 @@ STAGE ?= 6_final
 CORNERS ?= SS TT FF
 LEVELS := cre_slice cre_top
 
+# BANNED=zero judges the kit update: each level's ECO database, netlist and SPEF under
+# $(BUILD)/eco, the top's port registers on the post-ECO slice's views, and the count of
+# flow/eco.mk against the frozen database, which fails on a banned cell left.
+ifeq ($(BANNED),zero)
+ODB_cre_slice ?= $(BUILD)/eco/cre_slice/$(STAGE).odb
+ODB_cre_top ?= $(BUILD)/eco/cre_top/$(STAGE).odb
+NETLIST_cre_slice ?= $(BUILD)/eco/cre_slice/$(STAGE).v
+NETLIST_cre_top ?= $(BUILD)/eco/cre_top/$(STAGE).v
+SPEF_cre_slice ?= $(BUILD)/eco/cre_slice/$(STAGE)_{corner}.spef
+SPEF_cre_top ?= $(BUILD)/eco/cre_top/$(STAGE)_{corner}.spef
+port-skew-cre_top: slice = $(BUILD)/eco/cre_slice
+endif
+
 # databases and netlists judged, and their per-corner SPEF ({corner} stands for SS, TT or FF)
 ODB_cre_slice ?= $(BUILD)/cre_slice/$(STAGE).odb
 ODB_cre_top ?= $(BUILD)/cre_top/$(STAGE).odb
@@ -41,10 +54,10 @@ $(addprefix utilization-,$(LEVELS)): utilization-%:
 $(addprefix cells-,$(LEVELS)): cells-%:
 	@mkdir -p $(BUILD)/$*/targets
 	status=0; \
-	for netlist in $(BUILD)/$*/1_synth.v $(NETLIST_$*); do \
-		$(PYTHON) flow/scripts/report_cells.py --level $* --netlist $$netlist --banned $(BANNED) \
-			--report $(BUILD)/$*/targets/cells_$$(basename $$netlist .v).txt || status=1; \
-	done; \
+	$(PYTHON) flow/scripts/report_cells.py --level $* --netlist $(BUILD)/$*/1_synth.v --banned count \
+		--report $(BUILD)/$*/targets/cells_1_synth.txt || status=1; \
+	$(PYTHON) flow/scripts/report_cells.py --level $* --netlist $(NETLIST_$*) --banned $(BANNED) \
+		--report $(BUILD)/$*/targets/cells_$$(basename $(NETLIST_$*) .v).txt || status=1; \
 	exit $$status
 
 # port registers against the tree's mean, one session for each corner
@@ -66,6 +79,10 @@ $(addprefix report-,$(LEVELS)): report-%:
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+ifeq ($(BANNED),zero)
+$(addprefix report-,$(LEVELS)): report-%: eco-count-%
+endif
 
 # grant latency from the workload run of the testbench, on the RTL unless BENCH_LOG names
 # another log

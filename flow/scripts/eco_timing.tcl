@@ -1,0 +1,20 @@
+set level $::env(LEVEL)
+set out_dir $::env(OUT_DIR)
+set spef_name $::env(NAME)
+source flow/scripts/libraries.tcl
+source flow/scripts/checks.tcl
+source flow/scripts/reports.tcl
+source flow/settings/$level.tcl
+source flow/settings/$level.route.tcl
+
+# timing of a database on parasitics extracted with one rule set, every corner
+read_db $::env(ODB)
+read_corners $report_corners
+source $::env(RC_SCRIPT)
+set ::clock_tree_built 1
+read_constraints flow/sdc/$level.func.sdc
+foreach corner $report_corners {
+  read_spef -corner $corner $out_dir/${spef_name}_$corner.spef
+}
+check_constrained
+report_timing_summary $report_corners $out_dir/${spef_name}_timing.txt

@@ -1,0 +1,356 @@
+Kit update by ECO
+=================
+
+The late kit update is taken by an ECO on each level's signed-off routed database
+(``build/LEVEL/6_final.odb``), the slice first and then the top on the post-ECO slice's views and
+GDS. The ECO is a set of stages in ``flow/eco.mk``, and everything it writes is under
+``build/eco``. The frozen databases are read there and never made, so the ECO cannot start the
+main flow. Each stage is stamped by the content of its inputs, as the main flow's are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target or output
+     - work
+   * - ``make eco-kit`` (``build/eco/kit``)
+     - banned cells and their replacements from the Liberty, layer RC and extraction rules with
+       the pitch walk, and their comparison with the installed files
+   * - ``frozen_installed_*.spef``, ``frozen_derived_*.spef``
+     - the frozen database extracted with the installed and with the derived rules
+   * - ``frozen_installed_timing.txt``, ``frozen_derived_timing.txt``
+     - timing at SS, TT and FF before and after the update, with no change to the layout
+   * - ``5_3_kit.odb``
+     - every banned cell replaced, the new cells legalized with all other cells locked, and only
+       the changed nets routed again
+   * - ``5_4_kit.odb``
+     - setup, hold and electrical repair on the parasitics extracted from ``5_3_kit``, with the
+       same incremental route, or ``5_3_kit`` passed on when nothing is left to repair
+   * - ``6_final.*``, ``views/``
+     - the main flow's final stage, report, GDS and per-corner views (a session a corner), on
+       parasitics extracted with the derived rules
+   * - ``make eco-count-LEVEL``, ``make eco-report-LEVEL``
+     - cells added, removed, resized and moved against the frozen database, nets routed again,
+       banned cells left, the census of the netlist, and the three timing summaries
+
+At the top, "before the update" uses the frozen slice's views and "after the update" the post-ECO
+slice's, since the slice is updated first. ``make report-LEVEL BANNED=zero`` judges the ECO's
+database, netlist and parasitics and also runs the count, which fails on any banned cell left, on
+macros moved or unfixed, and on 10% or more of the instances changed.
+
+Derived kit
+-----------
+
+``flow/scripts/eco_kit.py`` writes the derived files from the installed ones
+(``$PLATFORM_DIR/setRC.tcl`` and ``rcx_patterns.rules``) with the factors of ``PITCH_WALK`` in
+``flow/eco.mk``. In the extraction rules, the coupling and fringe columns of every OVER, UNDER,
+DIAGUNDER and OVERUNDER table of metals 1 to 5 are scaled (1,400 rows), and the resistance
+tables are copied unchanged. The comparison (``build/eco/kit/derived_kit.txt``) takes each layer's
+``set_layer_rc`` values and the sums of the rule tables' entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - factor
+     - C installed
+     - C derived
+     - C ratio
+     - R ratio
+     - rules C ratio
+     - rules R ratio
+   * - M1
+     - 1.12
+     - 1e-10
+     - 1.12e-10
+     - 1.1200
+     - 1.0000
+     - 1.1200
+     - 1.0000
+   * - M2
+     - 1.12
+     - 0.18454
+     - 0.20669
+     - 1.1200
+     - 1.0000
+     - 1.1200
+     - 1.0000
+   * - M3
+     - 1.12
+     - 0.15396
+     - 0.17243
+     - 1.1200
+     - 1.0000
+     - 1.1200
+     - 1.0000
+   * - M4
+     - 1.06
+     - 0.18943
+     - 0.2008
+     - 1.0600
+     - 1.0000
+     - 1.0600
+     - 1.0000
+   * - M5
+     - 1.06
+     - 0.17159
+     - 0.18189
+     - 1.0600
+     - 1.0000
+     - 1.0600
+     - 1.0000
+   * - M6, M7
+     - 1.00
+     - 0.17615, 0.14703
+     - unchanged
+     - 1.0000
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - M8, M9
+     - 1.00
+     - not set
+     -
+     -
+     -
+     - 1.0000
+     - 1.0000
+   * - signal wire average
+     - 1.12
+     - 0.17332
+     - 0.19412
+     - 1.1200
+     - 1.0000
+     -
+     -
+   * - clock wire average
+     - 1.12
+     - 0.14455
+     - 0.1619
+     - 1.1200
+     - 1.0000
+     -
+     -
+
+The platform sets M1's layer capacitance to 1e-10 as a placeholder, so the estimates of placement
+and repair see no M1 capacitance before or after the update. The platform's ``set_wire_rc``
+averages cover several layers, and they take the larger factor. Via resistances are copied as
+they are. The comparison fails on any ratio other than the factor, which was seen once by
+comparing the installed files with themselves::
+
+    FAIL M2: layer capacitance 0.184542 is not 1.12 x 0.184542
+    FAIL M2: rules capacitance ratio 1.000000, not 1.12
+    kit: FAIL
+
+Banned cells
+------------
+
+The list is derived from the pins and functions of the installed Liberty (TT, LVT, RVT and SLVT),
+by truth table. A cell is banned when its one output is negative unate in five or more inputs and
+is neither a NAND nor a NOR (the AOI and OAI forms, A2O1A1O1I included), when it computes the
+majority of three inputs or its inverse, or when its two outputs are majority and parity of three
+inputs (a full adder). That gives 26 cells in each of the three flavours, 78 masters: AOI and OAI
+221, 222, 311, 321, 322, 32, 331, 332, 333 and 33 (AOI221 in two sizes), A2O1A1O1Ixp25, FAx1,
+MAJIxp5, MAJx2 and MAJx3. The list agrees with the census's rule on names
+(``flow/scripts/report_cells.py``) for all 507 combinational cells. ``eco_kit.py banned --check``
+compares a given list with the Liberty, and failed on a list with AOI221x1_ASAP7_75t_R left out
+and AOI22x1_ASAP7_75t_R put in::
+
+    FAIL AOI221x1_ASAP7_75t_R is banned (aoi_oai_5plus) and missing from banned_wrong.txt
+    FAIL AOI22x1_ASAP7_75t_R is listed in banned_wrong.txt but is allowed
+    banned: FAIL
+
+Banned cells in the final netlists, counted with that list. The top's figure is a read-only count
+of ``build/cre_top/6_final.v`` from the first pass (route-1-top), which holds the slices as macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - cre_slice (route-3)
+     - cre_top (route-1-top)
+   * - AOI221x1_ASAP7_75t_R
+     - 4
+     - 28
+   * - AOI221x1_ASAP7_75t_SL
+     - 8
+     - 28
+   * - MAJx2_ASAP7_75t_L
+     - 4
+     - 9
+   * - MAJx2_ASAP7_75t_R
+     - 44
+     - 174
+   * - MAJx2_ASAP7_75t_SL
+     - 31
+     - 228
+   * - total (of logic cells)
+     - 91 (of 33,778)
+     - 467 (of 117,913)
+
+Each banned master has a replacement by allowed cells of at most four inputs, in its own flavour,
+none of them in the flow's ``dont_use_cells`` or in the banned list. AOI and OAI forms are
+factored into AND and OR trees and covered with the fewest cells. Majority is ``a*b + c*(a+b)``
+and a full adder adds ``(a^b)^c`` beside it, so the input ``c`` passes one cell, and the ECO
+connects the input net with the least setup slack to it. The cell that drives the banned cell's
+output has at least its drive. The two used in the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - banned
+     - replacement
+   * - AOI221x1
+     - AO22x1 (A1, A2, B1, B2) feeding NOR2x1 with C
+   * - MAJx2
+     - OR2x2 (A, B) feeding AO22x2 (A, B, C, and the OR)
+
+All 78 replacements (``build/eco/kit/replacements.txt``) are checked by truth table against the
+banned cell's Liberty function, every input combination, and the symmetry that the input
+reordering relies on is checked too. With the NOR2 of AOI221x1_ASAP7_75t_R fed from B1 instead of C,
+and the AO22 of MAJx2_ASAP7_75t_SL fed C twice, the check failed::
+
+    FAIL AOI221x1_ASAP7_75t_R: output Y differs from '(!A1 * !B1 * !C) + (!A1 * !B2 * !C) + ...'
+    FAIL MAJx2_ASAP7_75t_SL: output Y differs from '(A * B) + (A * C) + (B * C)'
+    replacements: 78 recipes, FAIL
+
+Routing only the changed nets
+-----------------------------
+
+The detailed router routes again every net that has a wire. With guides on every net it takes
+all of them (eco-1 stopped after 80 minutes on DRT-1231, runs/signoff-slice.rst). With the
+guides of untouched nets cleared, a probe with 41 nets unrouted still ran iteration 0 over the
+whole die (32 minutes, 388 violations, against 11 for the same nets once the others were held),
+so it was stopped.
+
+The ECO now holds every untouched net out of the route. Its wire is detached from the net, its
+shapes are added as special wiring, which the router treats as fixed, and its guides are kept
+aside, and all of it is put back after the route. Three faults were met on the way:
+
+- ``[ERROR DRT-0218] Guide is not connected to design`` for held nets, whose guides are now
+  kept aside.
+- A crash as the router wrote its access points (``odb::dbITerm::setAccessPoint``, signal 11),
+  after a clean route. The access points stored by the first route are now removed before it.
+- Held nets lost their wires, since the router keeps none that it did not route. The wire is now
+  detached rather than left on the net.
+
+The probe then routed its 41 nets in 488 s with no violation, and no other net's wire differed
+from the frozen database (18 of the 41 came back with another wire). On the slice's ECO, the route ran 70 minutes without ending
+with the new cells' pins under held wires, so nets with an M1 or M2 wire, or a via up to V2,
+within 0.1 um of a changed cell are routed again too (322 nets). Iterations then ended at 743,
+93, 38, 1, 1 and 0 violations.
+
+The stage locks unchanged cells around the detailed placement, as ``flow/scripts/eco.tcl``
+does. Unlocking every locked cell afterwards took the macros from LOCKED to PLACED, and the final
+stage stopped with ``macros: u_banks.u_bank0.u_ram is not placed and fixed``. Only the cells that
+the stage locked are unlocked now. ``eco.tcl`` has the same loop, which has not stopped a run
+only because its last run passed the database on unchanged.
+
+Trial on a copy of the slice (kit-1)
+------------------------------------
+
+This is a trial on a copy. The frozen slice database (route-3,
+``build/cre_slice/6_final.odb``, sha1 ``3b30e8dc``) was copied with its netlists and floorplan into
+``/var/cache/cre/eco-work/build``, and ``make eco-report-cre_slice`` ran there with
+``BUILD=/var/cache/cre/eco-work/build`` and ``flow/eco.mk`` included, four threads.
+``build/cre_slice`` and ``build/cre_top`` were not written. The count:
+
+::
+
+    added 182 (182 replacement cells, 0 from repair)
+    removed 91 (91 banned cells)
+    resized 0
+    moved 0
+    changed 273 of 33783 instances, 0.81% (limit 10%)
+    nets routed again 536, new nets 91
+    banned cells left 0
+    macros moved or unfixed 0
+    count cre_slice: PASS
+
+Of the 755 nets whose wires were taken off (433 on the changed cells, 322 over them), 536 came
+back with another wire. The repair stage found nothing to do and passed ``5_3_kit`` on::
+
+    eco: setup wns 8.8 ps, hold wns 4.1 ps, 0 slew, capacitance and fanout violations
+    eco: nothing to repair, the replaced database is passed on unchanged
+
+Worst slack in ps, on extracted parasitics. "Before" is the frozen database on the installed
+rules, which gives the frozen flow's own final report to the tenth of a picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - check
+     - before the update
+     - after the update
+     - after the ECO
+     - worst path after the ECO
+   * - SS
+     - setup
+     - 20.4
+     - 8.4
+     - 8.8
+     - ``u_rmw.issue_select[2]`` to ``u_rmw.g_lane[0].u_add.stage1_b[0]``
+   * - SS
+     - hold
+     - 28.5
+     - 28.4
+     - 28.2
+     - ``u_rmw.g_lane[0].u_add.in_valid`` to ``u_rmw.issue[2]``
+   * - TT
+     - setup
+     - 164.3
+     - 154.3
+     - 154.9
+     - ``out_data[48]`` to ``scan_out[0]``
+   * - TT
+     - hold
+     - 17.0
+     - 17.0
+     - 17.1
+     - ``u_input.g_entry[4].info_value[12]`` to ``u_input.g_entry[0].info_value[12]``
+   * - FF
+     - setup
+     - 222.0
+     - 213.8
+     - 214.4
+     - ``out_data[109]`` to ``scan_out[1]``
+   * - FF
+     - hold
+     - 3.4
+     - 4.1
+     - 4.1
+     - ``u_metadata.write_word[27]`` to ``u_metadata.u_meta.u_ram``
+
+The update costs 12.0 ps of setup at SS on the bank select into the adder lanes' first stage
+(``u_rmw.issue_select[0]`` to ``u_rmw.g_lane[1].u_add.stage1_b[0]`` before and after it), and the
+replacements cost nothing measurable. In 67 of the 79 majority replacements the original C input
+stayed on the direct input, and 12 were reordered by slack. The post-ECO netlist has no banned
+cell (``report_cells.py --banned zero`` passes), 33,869 logic cells and 6.31% SLVT, and
+utilization went from 58.79% to 58.84%. Port-register skew passed at SS, TT and FF (worst +16.0 ps
+from the mean at FF). The replacement and route took 938 s (13 minutes of detailed route) in the
+last of two runs, which wrote the same database, the repair stage 51 s, and the final stage,
+extractions, report, GDS and views about 6 minutes.
+
+``make report-cre_slice BANNED=zero`` on the copy passed the count, utilization and port skew,
+and failed the census of the synthesized netlist (``1_synth.v``), which holds the 91 banned cells
+as synthesized. The census reads that netlist with the same bar as the final one. The reports of
+that target are written to ``build/cre_slice/targets`` whatever database they judge.
+
+The count failed as it should on the frozen database against itself (``FAIL 91 banned cells
+left``), on the post-ECO database with bank 2 set from LOCKED to PLACED (``FAIL macros moved or
+unfixed``), and with a limit of 0.5% (``FAIL 0.81% of instances changed``).
+
+Not run
+-------
+
+- The top's ECO. ``build/cre_top`` was in use by another run, and the top's stages were only
+  listed with ``make -n``.
+- ``signoff run`` on ``signoff/cre_slice_eco.toml`` and ``signoff/cre_top_eco.toml``. Both were
+  read by ``signoff validate`` only, with the generated except list pointed at the trial's copy
+  (valid). On the project's own tree they stop until ``build/eco/LEVEL/frozen_except.toml`` is
+  written by the ECO stage. How the frozen check prints the replaced cells' names, which the
+  except list must match, has not been seen.
+- Equivalence of the post-ECO netlist with the synthesized one, DRC and LVS of the post-ECO GDS,
+  and the antenna check. The replacements rest on their truth tables, and the route on the
+  router's own count of violations.
+- The repair path of ``5_4_kit`` (nothing was left to repair) and the stages' retry on DRT-1231.

@@ -124,7 +124,7 @@ Icarus (`make xcheck`). Other targets:
 | `make power-sources` | the M9 feed points of the top's sign-off configuration, written from the floorplan |
 | `make model` | both Murphi models (outside CI) |
 | `make xcheck` | the four-state reset simulation |
-| `make picture` | the layout picture above |
+| `make picture` | the layout pictures and the top's congestion map in `doc/images/` |
 
 The targets that sign-off does not measure have scripts of their own, which write their reports
 to `build/LEVEL/targets/` and fail on a missed target or an input they cannot read. `STAGE`
@@ -140,9 +140,10 @@ there), and `ODB_LEVEL`, `NETLIST_LEVEL` and `SPEF_LEVEL` can name others (runs/
 | `make targets` | all of the above |
 
 `build/` is the only output folder; each stage keeps its database and is redone when the content
-of its inputs changes. Stages run on four threads unless `OPENROAD` says otherwise; the slice's
-route-3 used eight (`make slice-handoff OPENROAD="openroad -threads 8 -no_init -exit"`), and a
-stage repeats exactly only at the same thread count.
+of its inputs changes. Each stage's thread count is pinned in the Makefile (`THREADS_LEVEL`,
+`THREADS_LEVEL_STAGE`) at the count its database was built with, eight for the slice and the
+top's clock tree onward, four for the top's floorplan and placement, since a stage repeats
+exactly only at the same thread count.
 
 Only `SIGNOFF PASS` from `signoff run` is a sign-off. `--only` and `--early` runs, and this
 project's own target scripts, stand beside it and never for it.
