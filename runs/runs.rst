@@ -459,3 +459,33 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - top-route.rst
+   * - cts-8-top
+     - cre_top
+     - clock tree (914 hold buffers)
+     - -35.8
+     - -263.7
+     - -29.7 (FF)
+     -
+     -
+     - 93,513
+     - top-route.rst
+   * - grt-4-top
+     - cre_top
+     - global route and repair
+     - +5.4
+     - 0.0
+     - -36.4 (FF)
+     - 0
+     -
+     - 93,586
+     - top-route.rst
+   * - route-2-top
+     - cre_top
+     - detailed route, iteration 2 (running)
+     -
+     -
+     -
+     -
+     - 18,790 (iteration 2)
+     -
+     - top-route.rst

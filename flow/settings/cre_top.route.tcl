@@ -65,7 +65,10 @@ set routing_layer_adjustments {M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 set route_overflow_allowed 1
 set route_congestion_iterations 10
 set route_setup_allowance 60
-set route_hold_allowance 30
+# grt-4-top ended at -36.4 ps of hold at FF on 58 of the scheduler's request inputs, whose
+# registers' clocks carry the derate on over 500 ps of tree while the setup budget of those
+# ports leaves the repair no room; the routed database's ECO stage takes them.
+set route_hold_allowance 40
 set antenna_diode ""
 
 # routed database
