@@ -481,11 +481,11 @@ global route's, DRC the detailed router's violation count.
      - top-route.rst
    * - route-2-top
      - cre_top
-     - detailed route, iteration 2 (running)
+     - detailed route, iteration 4 (stopped)
      -
      -
      -
      -
-     - 18,790 (iteration 2)
+     - 7,991 (iteration 4)
      -
      - top-route.rst

@@ -183,3 +183,24 @@ started its detailed route before it was stopped. The slice's global-route datab
 build is therefore that side run's; the stamps of the slice's global route, detailed route and
 final stage were computed again from the committed scripts, and the slice's routed and final
 databases, GDS and views are still those of the ``f746159`` rebuild.
+
+Sign-off with the widened bench (signoff-slice-5)
+-------------------------------------------------
+
+``signoff run signoff/cre_slice.toml --record -j 4`` at ``c8ec66a`` on the same route-3 database,
+both modes and every corner, 2,936 s on a machine shared with the top's detailed route:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 2925 s
+    PASS  gatesim      18 of 18 items passed, 2140 s
+    PASS  drc          3 of 3 items passed, 2484 s
+    SIGNOFF PASS cre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bench's new cases (runs/mutants.rst) bring the slice's draw to 26 of 30 in all modules and
+16 of 20 in control logic; the survivors are the four scrubber, prefix-compare and bank-enable
+mutants argued there. The figures written to ``runs/signoff.csv`` equal the earlier run's (power
+27.772 mW, die 18,929 um2). The drc check ran the deck on 40 of the die's 198 windows, as
+sign-off samples them. Since ``signoff-slice-4`` the slice's clock-tree stamp was computed again
+twice for scripts that only the top's settings use, and the stage itself ran once, by make, with
+a result identical byte for byte to an earlier copy (runs/top-route.rst, cts-5-top to cts-7-top).

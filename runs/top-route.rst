@@ -603,8 +603,10 @@ Detailed route of grt-4-top (route-2-top)
     [INFO DRT-0199]   Number of violations = 56720.     (iteration 0, 27 min)
     [INFO DRT-0199]   Number of violations = 20201.     (iteration 1)
     [INFO DRT-0199]   Number of violations = 18790.     (iteration 2)
+    [INFO DRT-0199]   Number of violations = 9376.      (iteration 3)
+    [INFO DRT-0199]   Number of violations = 7991.      (iteration 4)
 
 The first pass had 66,235 and 23,115 after its first two iterations. The run shared the machine
-with a clean-clone CI run and a sign-off run from iteration 1 on. It was still running when this
-record was written; where its violations lie is reported by the router every fifth iteration and
+with a clean-clone CI run and a sign-off run from iteration 1 on. It was still running after
+iteration 4 (two hours in) when this record was written and is stopped with the session; where its violations lie is reported by the router every fifth iteration and
 had not been written yet.

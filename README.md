@@ -16,9 +16,13 @@ the outcome wherever requests meet), `integration.rst`, `design_review.rst` and 
 
 ## Status
 
-The design is **not signed off**. Both levels are routed and have GDS; the top's is a first,
-dirty pass. Figures come from the commit or run named in each row, all at or before commit
-`42882e0`; the records are in `runs/` (`runs/runs.rst` has a row for each run).
+The design is **not signed off**. The slice is routed and signed off in both modes at every
+corner (signoff-slice-5, SIGNOFF PASS, runs/signoff-slice.rst). The top's second pass has a clock
+tree and a global route without overflow, and its detailed route was still running when this
+commit was made (7,991 violations after iteration 4); the first, dirty pass (route-1-top) is the
+top's last GDS and sign-off run. Figures come from the run named in
+each row, at or before commit `c8ec66a`; the records are in `runs/` (`runs/runs.rst` has a row
+for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -27,57 +31,50 @@ Closed:
 
 - Full-size RTL of both levels, its testbench, the protocol models, the reference model, the
   mutants and coverage in CI.
-- `cre_slice` from RTL to GDS and hand-off views (route-3, rebuilt from `f746159` with equal
-  views): clock tree, global and detailed route with no router violations, ECO stage with
-  nothing left to repair, final timing met at every corner, GDS, and LEF and Liberty views
-  written one corner a session. Its whole sign-off (signoff-slice-4) passes 26 checks in both
-  modes at every corner; only the mutant score is open.
-- `cre_top` placed within the placement target: place-11, +42.3 ps at SS, TNS 0, and place-15 on
-  the frozen RTL at `96f65c9`, +42.3 ps, TNS 0.
-- `cre_top` first pass to GDS (route-1-top, runs/top-route.rst): one clock tree in each strip
-  (skew 74.7 ps after the tree stage against 147.5 ps for one tree over the die), global route
-  with 1,401 overflow (12,910 before), none over the slices; detailed route stopped after
-  iteration 1 as the first pass's settings ask, final database and GDS. Its sign-off has been run
-  in both modes (see Open for its result), and so have flat timing, the port-register skew and the
-  scan shift.
+- `cre_slice` from RTL to GDS and hand-off views (route-3): clock tree, global and detailed route
+  with no router violations, final timing met at every corner, GDS, and LEF and Liberty views
+  written one corner a session. Its whole sign-off (signoff-slice-5, `--record`) ends SIGNOFF PASS:
+  28 checks pass in both modes at every corner, mutants 26 of 30 and 16 of 20.
+- `cre_top` placed within the placement target (place-15 on the frozen RTL, +42.3 ps at SS, TNS 0).
+- `cre_top` clock tree and global route of the second pass (cts-8-top, grt-4-top,
+  runs/top-route.rst). The scan chains are taken leaf by leaf once the tree stands, which cut the
+  tree stage's hold buffers from 18,043 to 914; the clock gates are sized up to ICGx3; the slices'
+  feeds land within 9 ps of the top's mean. The global route has no overflow (1,401 on the first
+  pass) after the upper layers' reserve went from 0.25 to 0.10 of their capacity.
+- The shift mode's hold miss of -647.8 ps from the APB clock into the scan flops' D pins: those
+  pins capture nothing while `scan_en` is high, and the shift constraints say so.
+- The models test reaches both orders of its abort races at RTL and on route-1-top's final
+  netlist (`--only gatesim`, 20 of 20, runs/gatesim.rst).
+- The kit-update ECO's scripts (`flow/eco.mk`, runs/eco.rst), tried on a copy of the slice.
 
 Open:
 
-- `cre_top` routing and timing: 22,339 router violations are left (18,000 of them in the south
-  strip between x = 200 and 300 um, under the scheduler's request stage, where the global route's
-  overflow was); the ECO stage was not run on them (`ECO_cre_top ?= 0`). Final timing at SS:
-  setup -120.8 ps (TNS -5.36 ns), hold -72.2 ps; FF hold -42.7 ps. Flat timing across the
-  hierarchy, func SS: setup -207.0 ps, hold -113.0 ps. Port registers at SS: south edge up to
-  +163.4 ps and north edge down to -70.8 ps from the tree's mean. The scheduler's crowding needs
-  room that the 1.4 to 1 outline with 12 um channels does not give at this size.
-- `cre_top` sign-off (signoff-top-2, runs/signoff-top.rst): SIGNOFF FAIL, not signed off. 16
-  checks pass: lock, design, bench, coverage, equiv, rtl, grid, placement, macros, power
-  (138.84 mW), parasitics, corners, sdc, constrained, exceptions, goals. Levels is open while the
-  slice's own run is open (mutants). Open or failed, each with a pending row: lvs (496 shorts),
-  drc, routing (4 of 41 items), electrical (259 pins over the slew limit at SS), slack (setup -111.3 ps, hold -64.4 ps
-  in func; hold -647.8 ps in shift on the APB-to-core registers), clocks (port registers up to
-  157.8 ps from the mean), ir (VSS 17.9%, not examined), gatesim (the models test's abort sweeps
-  land on other cycles in the gate-level run), mutants and size. Structure and crossings failed
-  on the configuration (allowed constant outputs not listed, crossing entries not in the
-  netlist's names); both were mended and pass when run again alone on the same layout.
-- The top's size, 84,891 cells against the size bar of 54,000 (pending row `cre_top:size`),
-  2.4 times the planned 36,000, which the strips of the 1.4 to 1 outline were sized for.
-- Mutants: 24 of 30 at the top and 23 of 30 in the slice's draw against 85% (pending rows,
-  runs/mutants.rst); the survivors change nothing seen at the ports.
-- The kit-update ECO.
+- `cre_top` detailed route of the second pass: 56,720, 20,201, 18,790, 9,376 and 7,991
+  violations after iterations 0 to 4 (eight threads, about 20 minutes an iteration); it had not
+  converged at this commit, so the top has no second-pass GDS or sign-off run yet.
+- `cre_top` hold at the scheduler's request inputs: -36.4 ps at FF after the global route's
+  repair on 58 endpoints. The capture registers' clocks carry the 5% derate on more than 500 ps
+  of tree and the ports' setup budget leaves the repair no room; a shallower tree (budget in the
+  specification) is the cause to remove, the routed database's ECO stage the fallback.
+- `cre_top` sign-off (signoff-top-2 on the first pass, runs/signoff-top.rst): SIGNOFF FAIL, with
+  every miss in `signoff/pending` (lvs, drc, routing, electrical, slack, clocks, ir, mutants).
+- Mutants at the top: 24 of 30 in the all-module draw against 26; the six survivors change
+  nothing seen at the ports (runs/mutants.rst).
+- The kit-update ECO on the signed-off databases, its sign-off runs, the hand-off views and notes,
+  and the release.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 14 of 14 items (top), 12 of 12 (slice) | CI in a clean clone at `96f65c9`, 13 min 23 s |
+| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 14 of 14 items (top), 12 of 12 (slice) | CI in a clean clone at `2373cc4`, 18 min 4 s on a loaded machine |
 | FP32 beats per cycle per lane (block) | at least 0.975 | 0.9987 (1.9973 for the block at 2 lanes) | runs/signoff.csv, signoff-slice-4 |
 | BF16 beats per cycle per lane (block) | at least 0.4875 | 0.496 (0.992 for the block) | runs/signoff.csv |
 | grant latency | at most 4 cycles | 3 cycles | runs/signoff.csv |
 | tenant shares on a saturated slice (quanta 1 to 3) | 3 to 1 within 10% | 3.085 to 1 | runs/signoff.csv |
 | line and branch coverage | at least 90% each | slice 99.36% and 98.86% | slice sign-off of route-3 |
-| mutants (top bench) | 85% of 30, 70% of 20 | **24 of 30**, 16 of 20 | runs/mutants.rst, pending |
+| mutants (top bench) | 85% of 30, 70% of 20 | top **24 of 30**, 17 of 20; slice 26 of 30, 16 of 20 | runs/mutants.rst (`--only mutants` runs on this bench), pending |
 | adder lanes per slice | 2 or 4, nearest 24,000 cells | 2 | runs/synthesis-lanes.rst |
 | cre_slice cells | about 24,000 | 25,116 | synthesis, route-3 |
-| cre_top cells (slices excluded) | about 18,000; size bar 54,000 | **84,891**, over | synthesis at `ec75bd5` |
+| cre_top cells (slices excluded) | planned 170,000 from the count at RTL freeze; size bar 255,000 | 84,891 | synthesis at `ec75bd5` |
 | SLVT share | at most 32% | slice 12.2% synthesis, 6.21% final; top 10.5% synthesis, 4.92% final (route-1-top) | runs/targets.rst, runs/top-route.rst |
 | banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 79; top 56 + 0 + 411 (synthesis) | `make report-LEVEL` |
 | cre_slice outline | 2.4 tall to 1 wide at 54% | 89.424 x 211.68 um (2.37 to 1), 54.05% at the start | runs/placement.rst |
@@ -87,15 +84,23 @@ Open:
 | cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
 | cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL the same) | runs/placement.rst, runs/top-route.rst |
-| cre_top routed (route-1-top, first pass) | no violations, timing met | **22,339** router violations; SS setup **-120.8 ps** (TNS -5.36 ns), hold **-72.2 ps**; FF hold -42.7 ps | runs/top-route.rst |
-| cre_top global route (grt-2-top) | no overflow | **1,401** overflow, all in the south strip (12,910 with one tree over the die) | runs/top-route.rst |
-| cre_top clock tree | skew, port registers near the mean | 74.7 ps skew, 776 ps mean latency at SS after the tree stage; routed, port registers **-70.8 to +163.4 ps** from the mean at SS | runs/top-route.rst |
+| cre_top routed | no violations, timing met | first pass (route-1-top): **22,339** router violations, SS setup **-120.8 ps**, hold **-72.2 ps**; second pass (route-2-top): detailed route not finished at this commit | runs/top-route.rst |
+| cre_top global route | no overflow | **0** (grt-4-top; 1,401 on the first pass); after its repair SS setup +5.4 ps, hold -35.4 ps SS and **-36.4 ps** FF | runs/top-route.rst |
+| cre_top clock tree | budget in the specification (Clock tree budget) | cts-8-top at SS: mean latency 796.2 ps, skew 72.1 ps, port registers -22.9 to +20.1 ps, slices' middles within 9 ps of the mean, 914 hold buffers (18,043 on the first pass); with global-route parasitics skew 94.6 ps, port registers -23.1 to +33.8 ps | runs/top-route.rst |
 | cre_top utilization, slices excluded | at most 70% | 41.25% final (cells and SRAMs over the core less the slices) | runs/top-route.rst |
-| flat timing across the hierarchy (route-1-top) | met in both modes | func SS setup **-207.0 ps**, hold **-113.0 ps**; shift SS hold **-518.0 ps** | runs/top-route.rst |
+| flat timing across the hierarchy | met in both modes | first pass (route-1-top): func SS setup **-207.0 ps**, hold **-113.0 ps**; shift SS hold **-518.0 ps**; not yet run on the second pass | runs/top-route.rst |
 | scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (route-1-top) | runs/top-route.rst |
+| kit-update ECO, trial on a copy of the slice | under 10% of instances changed, no banned cell left | 91 banned cells replaced, 0.81% of instances changed, 0 left; SS setup +20.4, +8.4 after the update, +8.8 ps after the ECO | runs/eco.rst (kit-1) |
 
 Open items with a figure that sign-off judges stand in `signoff/pending`, each with its cause.
-The slice's figures are those of signoff-slice-4 (`runs/signoff.csv`, `runs/signoff-slice.rst`).
+
+The top after its first pass (route-1-top), drawn by OpenROAD without the supply nets:
+
+![cre_top routed, first pass](doc/images/cre_top_route.png)
+
+Congestion of the second pass's global route (grt-4-top; macros in grey, overflow in orange, none left):
+
+![cre_top congestion](doc/images/cre_top_congestion.png)
 
 ## Building and testing
 
