@@ -481,11 +481,11 @@ global route's, DRC the detailed router's violation count.
      - top-route.rst
    * - route-2-top
      - cre_top
-     - detailed route, iteration 4 (stopped)
+     - detailed route, iteration 5 (stopped)
      -
      -
      -
      -
-     - 7,991 (iteration 4)
+     - 6,922 (iteration 5), all in the south strip
      -
      - top-route.rst
