@@ -608,8 +608,8 @@ Detailed route of grt-4-top (route-2-top)
     [INFO DRT-0199]   Number of violations = 6922.      (iteration 5)
 
 The first pass had 66,235 and 23,115 after its first two iterations. The run shared the machine
-with a clean-clone CI run and a sign-off run from iteration 1 on. It was still running after
-iteration 5 (two hours in) when this record was written and is stopped with the session. The
+with a clean-clone CI run and a sign-off run from iteration 1 on, and was stopped after
+iteration 5, two hours in, without a database. The
 router's report after iteration 5 (``reports/5_2_route_drc.rpt-5.rpt``) places every one of its
 6,922 violations in the south strip between x = 200 and 300 um (3,187 end-of-line keep-out, 1,836
 shorts, 736 end-of-line spacing, 597 metal spacing, 467 cut spacing, 91 cut shorts), where the

@@ -18,11 +18,10 @@ the outcome wherever requests meet), `integration.rst`, `design_review.rst` and 
 
 The design is **not signed off**. The slice is routed and signed off in both modes at every
 corner (signoff-slice-5, SIGNOFF PASS, runs/signoff-slice.rst). The top's second pass has a clock
-tree and a global route without overflow, and its detailed route was still running when this
-commit was made (6,922 violations after iteration 5, all in the south strip); the first, dirty pass (route-1-top) is the
-top's last GDS and sign-off run. Figures come from the run named in
-each row, at or before commit `c8ec66a`; the records are in `runs/` (`runs/runs.rst` has a row
-for each run).
+tree and a global route without overflow; its detailed route was stopped after iteration 5 with
+6,922 violations, all in the south strip, so the first, dirty pass (route-1-top) is the top's
+last GDS and sign-off run. Figures come from the run named in each row, at or before commit
+`4bd5f79`; the records are in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -52,7 +51,8 @@ Open:
 - `cre_top` detailed route of the second pass: 56,720, 20,201, 18,790, 9,376, 7,991 and 6,922
   violations after iterations 0 to 5 (eight threads, about 20 minutes an iteration), all of the
   last in the south strip at x = 200 to 300 um, where the request stage and shadow stand densest;
-  it had not converged at this commit, so the top has no second-pass GDS or sign-off run yet.
+  it was stopped there, so the top has no second-pass GDS or sign-off run yet. Spreading those
+  cells in the placement is the next change.
 - `cre_top` hold at the scheduler's request inputs: -36.4 ps at FF after the global route's
   repair on 58 endpoints. The capture registers' clocks carry the 5% derate on more than 500 ps
   of tree and the ports' setup budget leaves the repair no room; a shallower tree (budget in the
