@@ -497,7 +497,7 @@ does not count its own delay. Moving late leaves one level up the tree, tried on
 database, made it worse (the latest register at 910.9 ps, skew 147.0 ps), since the upper
 nets' drivers stand far from the leaves. The skip is therefore taken out again for the next run.
 
-Global route of cts-7-top (grt-3-top)
+Global route of cts-7-top (grt-5-top)
 -------------------------------------
 
 The first round of the global route (overflow allowed, ten extra iterations) left 93 overflow,
@@ -616,3 +616,47 @@ shorts, 736 end-of-line spacing, 597 metal spacing, 467 cut spacing, 91 cut shor
 first pass's were, although the global route there has no overflow. The cells of the scheduler's
 request stage and shadow stand too densely there for the pins' access; spreading them in the
 placement (padding or a partial blockage over that part of the strip) is the next change.
+
+Small gates' trees resized (cts-9-top)
+--------------------------------------
+
+The cells in the 10 x 5 um tiles of the violations after route-2-top's iteration 5 (x = 230 to
+270 um, y = 5 to 20 um) were read from ``5_1_grt.odb``. Of 2,698 cells between x = 220 and 270 um
+and y = 5 and 20 um, 302 were tree buffers of the shadow's entry clocks
+(``clkbuf_*_u_scheduler.u_request.u_shadow.g_entry[N].entry_clk``), and in the worst tiles the
+tree buffers took 24% to 33% of the area at a cell density of 0.70 to 0.77. The builder roots
+every gate's tree with the root buffer and balances its levels, so each of the 256 gates of four
+registers had a root and two leaf buffers, all BUFx16f (1.188 um wide), for registers up to 50 um
+apart. The rest of the tiles is the read multiplexers (721 OA22, 496 OA33, 168 AND4).
+
+The tree stage now sizes every buffer under a gate of at most eight registers to BUFx4
+(``small_gate_sinks``, ``small_gate_buffer``). The topology and the balancing are kept, so the
+skew stays where cts-8-top had it, and the gates' own delay stays counted.
+
+::
+
+    cts: 780 tree buffers under gates of at most 8 sinks resized to BUFx4_ASAP7_75t_L
+    SS registers 20687 latency min 741.5 mean 778.7 max 816.4 skew 74.8
+    SS port registers 739 from the mean -23.8 to 19.0
+    SS setup wns -22.6 tns -142.9 violating 18
+    SS hold wns -15.8 tns -57.2 violating 12
+    FF hold wns -24.5 tns -584.9 violating 53
+    Design area 93278 um^2 76% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tiles x = 230 to 260 um, y = 5 to 20 um
+     - cts-8-top (from ``5_1_grt.odb``)
+     - cts-9-top (``4_cts.odb``)
+   * - cell density
+     - 0.63 to 0.77
+     - 0.39 to 0.50
+   * - share of area in tree buffers
+     - 0.12 to 0.32
+     - 0.00 to 0.05
+
+The tree stage's mean latency went from 796.2 to 778.7 ps and its setup from -35.8 to -22.6 ps at
+SS. Its hold repair inserted 7,241 + 11 buffers, all BUFx2 (902 + 12 in cts-8-top), and the
+repair's own summary gives +0.6% of area in both runs. Which paths took the extra buffers was not
+examined.

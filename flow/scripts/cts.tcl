@@ -119,6 +119,51 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   {*}$tree_options
 
+# The builder roots every gate's tree with the root buffer and balances its levels, so each of the
+# scheduler shadow's 256 gates of four registers got three BUFx16f buffers, a third of the cell
+# area where the second pass's detailed route failed (runs/top-route.rst). Trees under gates of
+# few registers take the settings' smaller buffer.
+if {[info exists small_gate_sinks]} {
+  set small_buffer [[ord::get_db] findMaster $small_gate_buffer]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set buffers {}
+    set sinks 0
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          if {[string match BUF* [[$load getMaster] getName]]} {
+            lappend buffers $load
+            lappend next [[$load findITerm Y] getNet]
+          } else {
+            incr sinks
+          }
+        }
+      }
+      set nets $next
+    }
+    if {$sinks > $small_gate_sinks} {
+      continue
+    }
+    foreach buffer $buffers {
+      if {[$buffer getMaster] ne $small_buffer} {
+        $buffer swapMaster $small_buffer
+        incr resized
+      }
+    }
+  }
+  puts "cts: $resized tree buffers under gates of at most $small_gate_sinks sinks resized to $small_gate_buffer"
+}
+
 # SRAM clocks
 # Each SRAM gets a buffer of its own beside the leaf buffer of the register tree nearest to its
 # clock pin, on a branch without a clock gate, and fed from the same net as that leaf. The SRAM

@@ -36,6 +36,8 @@ set leaf_balance_passes 3
 # counts as 10 um farther.
 set scan_reorder_by_leaf 1
 set scan_reorder_stray_penalty 10
+set small_gate_sinks 8
+set small_gate_buffer BUFx4_ASAP7_75t_L
 # Clock gates with few registers keep the tree the builder gives them: without it
 # (cts_gate_min_tree_sinks 9, cts-7-top) the builder did not count the gates' own delay, and the
 # shadow's and request stage's registers were clocked up to 69 ps after the mean, port
