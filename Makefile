@@ -150,7 +150,7 @@ $(eval $(call stage,$(1),4_cts,3_place.odb,cts.tcl,$(2),$(3),$(call later_script
 $(eval $(call stage,$(1),5_1_grt,4_cts.odb,global_route.tcl,$(2),$(3),$(call later_scripts,$(1))))
 $(eval $(call stage,$(1),5_2_route,5_1_grt.odb,detail_route.tcl,$(2),$(3),$(call later_scripts,$(1))))
 $(eval $(call extraction,$(1),5_2_route))
-$(eval $(call stage,$(1),5_3_eco,5_2_route.odb,eco.tcl,$(2),$(3),$(call later_scripts,$(1))))
+$(eval $(call stage,$(1),5_3_eco,5_2_route.odb,eco.tcl,$(2),$(3),$(call later_scripts,$(1)) flow/scripts/eco_route.tcl))
 $(BUILD)/$(1)/5_3_eco.hash: $(BUILD)/$(1)/5_2_route_SS.spef
 $(eval $(call stage,$(1),6_final,$(call final_input,$(1)),final.tcl,$(2),$(3),$(call later_scripts,$(1))))
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb

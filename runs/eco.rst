@@ -242,8 +242,10 @@ within 0.1 um of a changed cell are routed again too (322 nets). Iterations then
 The stage locks unchanged cells around the detailed placement, as ``flow/scripts/eco.tcl``
 does. Unlocking every locked cell afterwards took the macros from LOCKED to PLACED, and the final
 stage stopped with ``macros: u_banks.u_bank0.u_ram is not placed and fixed``. Only the cells that
-the stage locked are unlocked now. ``eco.tcl`` has the same loop, which has not stopped a run
-only because its last run passed the database on unchanged.
+the stage locked are unlocked now. The main flow's ECO stage (``eco.tcl``) had the same loop, which
+had not stopped a run only because the slice's stage passed its database on unchanged. It now
+places and routes its changes with the same procedure (``route_changes`` in
+``flow/scripts/eco_route.tcl``), so it also routes only the changed nets.
 
 Trial on a copy of the slice (kit-1)
 ------------------------------------

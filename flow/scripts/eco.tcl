@@ -4,6 +4,7 @@ source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/reports.tcl
 source flow/scripts/repair.tcl
+source flow/scripts/eco_route.tcl
 source flow/settings/$level.tcl
 source flow/settings/$level.route.tcl
 
@@ -40,7 +41,6 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
-# Only new and resized cells may move, and only their nets are routed again.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -55,68 +55,6 @@ set_dont_use $hold_cells
 repair_reset_hold $async_resets $eco_hold_margin $eco_setup_margin $hold_buffer_percent $hold_cells
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-puts "eco: [llength $changed] cells added or resized"
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_3_eco_congestion.rpt
-
-# The router can stop on a pin without access point (DRT-1231) on a net that the ECO did not
-# touch. That net's wires are then taken off too, and the route is run again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::redirectStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/reports/5_3_eco_drc.rpt -verbose 1} message]
-  set log [utl::redirectStringEnd]
-  puts -nonewline $log
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
-    error "eco: detailed route: $message"
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  set net [[$inst findITerm $pin_name] getNet]
-  puts "eco: no access to $inst_name/$pin_name, routing [$net getName] again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_connect
-check_supplies
+route_changes $before $out_dir/reports/5_3_eco
 
 write_db $out_dir/5_3_eco.odb
