@@ -59,13 +59,11 @@ slice-route: $(slice)/5_2_route.odb
 slice-eco: $(slice)/5_3_eco.odb
 slice-final: $(slice)/6_final.odb $(slice)/6_final.sdc $(slice)/6_final.gds
 slice-gds: $(slice)/6_final.gds
-slice-handoff: $(slice)/handoff/cre_slice.gds
 slice-views: $(slice_lef) $(slice_libs)
 top-synth: $(top)/1_synth.v
 top-floorplan: $(top)/2_floorplan.odb
 top-place: $(top)/3_place.odb
 top-final: $(top)/6_final.odb $(top)/6_final.sdc $(top)/6_final.gds
-top-handoff: $(top)/handoff/cre_top.gds
 
 # The flow through placement of the slice, which stops on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply.
@@ -176,16 +174,6 @@ $(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/$(SLICE_VIEW_STAGE).odb \
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.hash
 	$$(call run,$$(@D)/../views_$$*.log,env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) STAGE=$(SLICE_VIEW_STAGE) CORNER=$$* BLOCK_LIBS="$(3)" $(OPENROAD) flow/scripts/views.tcl)
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_SS.lib
-
-# hand-off views of the level, under their own names
-$(BUILD)/$(1)/handoff/$(1).gds: $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.sdc \
-		$(BUILD)/$(1)/views/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib)
-	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/6_final.v $$(@D)/$(1).v
-	cp $(BUILD)/$(1)/6_final.sdc $$(@D)/$(1).sdc
-	cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $$(@D)/
-	$(foreach corner,SS TT FF,cp $(BUILD)/$(1)/6_final_$(corner).spef $$(@D)/$(1)_$(corner).spef;)
-	cp $(BUILD)/$(1)/6_final.gds $$@
 endef
 
 $(eval $(call synthesis,cre_slice,$(SLICE_RTL)))
@@ -201,6 +189,9 @@ $(eval $(call later_stages,cre_top,$(slice_lef),$(slice_libs),$(slice)/6_final.g
 -include tb/xcheck.mk
 include flow/targets.mk
 include flow/eco.mk
+include flow/handoff.mk
+
+.PHONY: handoff handoff-manifest handoff-frozen-cre_slice handoff-frozen-cre_top handoff-eco-cre_slice handoff-eco-cre_top
 
 .PHONY: ci picture signoff
 ci:

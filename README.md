@@ -12,7 +12,7 @@ slot banks, the read-modify-write pipeline with its FP32 adder lanes and the laz
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (the plan, floorplan,
 clocking and the derivation of sizes and margins), `interface.rst` (ports, registers, formats and
-the outcome wherever requests meet), `integration.rst`, `design_review.rst` and `models.rst`.
+the outcome wherever requests meet), `integration.rst`, `handoff.rst`, `design_review.rst` and `models.rst`.
 
 ## Status
 
@@ -125,7 +125,8 @@ Icarus (`make xcheck`). Other targets:
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco` | clock tree, global route, detailed route and the ECO on the routed database |
 | `make slice-final`, `make top-final` | filled database, DEF, netlist, SPEF per corner, final timing report and GDS |
 | `make slice-views` | the slice's LEF and Liberty views for the top, from the final database |
-| `make slice-handoff`, `make top-handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of a level in `build/LEVEL/handoff/` |
+| `make handoff`, `make handoff-frozen-LEVEL`, `make handoff-eco-LEVEL` | GDS, LEF, Liberty, netlist and SPEF per corner, and SDC per mode, of each level, frozen and post-ECO, in `build/handoff/{frozen,eco}/LEVEL/`, each folder with its manifest |
+| `make handoff-manifest` | collects the four folders' manifests into `handoff/MANIFEST.txt` (file, size, sha256, command and commit) |
 | `make signoff` | both levels from the RTL to GDS and hand-off views, `signoff run` on each level (the slice first), then `make targets`; fails when any step fails |
 | `make power-sources` | the M9 feed points of the top's sign-off configuration, written from the floorplan |
 | `make model` | both Murphi models (outside CI) |
