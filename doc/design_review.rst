@@ -15,9 +15,11 @@ Runs behind the results
 =======================
 
 Bench cases are named by their plusargs and by the title that the run prints for the case (case R2
-is ``case R2: stale handles``). The bench was last run by the top's sign-off, signoff-top-2
-(``signoff run signoff/cre_top.toml --record`` at ``bef7830``). The testbench, the cases and the
-RTL have not changed since ``ec75bd5``, so that run judged the current bench. A pass in the last
+is ``case R2: stale handles``). The bench was last run in full by the slice's sign-off, signoff-slice-5
+(``signoff run signoff/cre_slice.toml --record`` at ``c8ec66a``), and at the top by
+signoff-top-2 (at ``bef7830``) and by the gate-level run on route-1-top. The cases were widened
+at ``28ea87f``, after signoff-top-2, so the top's bench figures of signoff-top-2 are for the
+earlier cases; the RTL has not changed since ``ec75bd5``. A pass in the last
 column means that the case passed there, and a figure is the one that the run wrote to
 ``runs/signoff.csv``. A pass of the model stands for the ``make model`` run at ``c382865``. The
 block is built with two adder lanes (``LANES`` = 2), so every bench figure is for two lanes.
@@ -36,8 +38,11 @@ block is built with two adder lanes (``LANES`` = 2), so every bench figure is fo
      - the ten bench runs on the top's netlists
      - 19 of 20 items. ``+test=models`` failed on the final netlist from every start state (seeds 1
        to 3 and all ones), because its abort sweep of an open slot did not reach both orders. The
-       handshake from APB to core lands on other cycles there than in the RTL (pending row
-       ``cre_top:gatesim``).
+       handshake from APB to core lands on other cycles there than in the RTL.
+   * - ``--only gatesim`` on route-1-top
+     - the ten bench runs on the top's netlists, with the abort sweeps widened to delays 19 to 46
+     - Pass, 20 of 20 items. Both orders of both abort races are reached on the final netlist from
+       every start state (runs/gatesim.rst).
    * - signoff-slice-4, ``gatesim``
      - nine bench runs with the slice's netlists inside the top's RTL
      - Pass, 18 of 18 items.
@@ -48,7 +53,8 @@ block is built with two adder lanes (``LANES`` = 2), so every bench figure is fo
      - timing and clocks of each level in both modes at every corner
      - The top fails both (runs/signoff-top.rst). The slice passes both.
 
-Every row that names ``+test=models`` therefore lacks a passing gate-level run of it on the top.
+The rows that name ``+test=models`` take their gate-level result on the top from the gatesim run
+on route-1-top.
 The slice pipeline model runs at four lanes only. The protocol model document gives the size of
 each model and what it leaves out.
 
@@ -300,8 +306,8 @@ Later changes
        swept over 31 cycle offsets around the last contribution of its slot, which must reach both
        orders, under the slot channels' assertion that stops a run on a slot returned while it is not
        out.
-     - Pass, model and signoff-top-2. The case also passed in the gate-level check, where only
-       ``+test=models`` failed.
+     - Pass, model and signoff-top-2. The case also passed in the gate-level checks of signoff-top-2
+       and of route-1-top.
    * - R20
      - medium
      - The plan lets deficits go negative without a bound. A tenant holding 256 open BF16 chunks of 64
@@ -418,8 +424,8 @@ Later changes
        with a held slot. ``+test=models``, aborts against open and completing slots, each followed by a
        release.
      - Pass, model and signoff-top-2. Without either switch the model finds the late contribution
-       accepted (457,965 and 213,656 states). Open at gate level. On the top's final netlist the abort
-       sweep of an open slot did not reach both orders (pending ``cre_top:gatesim``).
+       accepted (457,965 and 213,656 states). Pass at gate level on route-1-top (``--only gatesim``,
+       20 of 20).
    * - R30
      - medium
      - The plan accepts 2 to 4 lanes, but at three lanes an FP32 beat still takes two passes, so the
@@ -488,10 +494,9 @@ below is repeated by a bench case in ``+test=models``, and M7 in ``+test=review`
        slot, which starts and reads the word before the abort has written it.
      - A contribution waits while a command for its slot is in the input flop, queued or being served.
      - Slice pipeline model with ``COMMAND_GUARD``. ``+test=models``, an abort of an open slot against
-       its first contribution, swept over 12 delays, which must reach both orders.
-     - Pass, model and signoff-top-2. Open at gate level. On the top's final netlist the sweep from
-       delay 23 did not reach both orders, and its window has not been moved (pending
-       ``cre_top:gatesim``).
+       its first contribution, swept over 28 delays, which must reach both orders.
+     - Pass, model and signoff-top-2. Pass at gate level on route-1-top (``--only gatesim``, 20 of
+       20), where the order turns between delays 39 and 40.
    * - M5
      - high
      - A command taken inside a contribution's window between metadata read and write sees the slot
@@ -499,7 +504,7 @@ below is repeated by a bench case in ``+test=models``, and M7 in ``+test=review`
      - A command waits while a contribution to its slot is between its metadata read and write. The
        slice gives contributions the metadata port first and blocks per slot (R19).
      - Slice pipeline model with ``COMMAND_GUARD``. ``+test=models``, an abort against the completing
-       contribution, swept over 12 delays. ``+test=review``, case R19.
+       contribution, swept over 28 delays. ``+test=review``, case R19.
      - Pass, model and signoff-top-2.
    * - M6
      - high

@@ -12,10 +12,10 @@ software must do. The ports and registers are specified in the interface specifi
 Physical view
 =============
 
-The top is about 386 um wide and 276 um tall (an estimate until the slices' outline is fixed at
-RTL freeze). The block uses M1 to M7 for signals, with M7 only over the slices. M8 and M9 carry
-power only, and the block's grid takes its supply on M9 at a pitch of about 40 um, so the chip grid
-must reach M9 over the whole outline.
+The top is 416.448 um wide and 298.08 um tall, the die of every placement since place-5-top. The
+block routes signals on M2 to M7, with M7 only over the slices, and M1 holds the cells' pins. M8
+and M9 carry power only, and the block's grid takes its supply on M9 at a pitch of about 40 um, so
+the chip grid must reach M9 over the whole outline.
 
 .. list-table::
    :header-rows: 1
@@ -24,16 +24,19 @@ must reach M9 over the whole outline.
      - ports
      - signal pins
    * - south
-     - contribution links, scheduler request and grant
-     - 648 and 133
+     - contribution links, scheduler request and grant, the slices' scan chains
+     - 813 (648, 133 and 32)
    * - north
-     - result links
-     - 648
+     - result links, the top chains' scan outputs
+     - 652 (648 and 4)
    * - west
-     - APB, clocks, resets, test and scan
-     - 83 and 44
+     - APB, clocks, resets, test, the top chains' scan inputs
+     - 91 (83, 4 and 4)
 
-Link i of the contribution and result buses is aligned with slice i.
+Link i of the contribution and result buses is aligned with slice i. The scan ports of slice i
+(``scan_in[4+4*i +: 4]`` and ``scan_out[4+4*i +: 4]``) are on the south edge under it. The top
+chains enter on ``scan_in[3:0]`` at the south end of the west edge and leave on ``scan_out[3:0]``
+on the north edge.
 
 The static IR drop inside the block is budgeted at 2.0 % at the top level and 1.0 % in a slice, out
 of 3 % per rail. Power at full SRAM access uses 2.0 mW per 256x128 macro, 1.2 mW per 256x64 and

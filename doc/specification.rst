@@ -635,22 +635,28 @@ banks 2 and 3 on the east side. The metadata macro sits at the south end of the 
 beside the input FIFO. The datapath runs from south to north in the centre channel, which is about
 47 um wide once the macro halos are taken off. The contribution inputs, the commands, the free
 return, the events, the clock, reset and scan pins are on the south edge, and the result outputs
-on the north edge. Signal pins are on M5. Signals route on M1 to M6, and the supply uses M5 and M6
-straps with its pins on M6.
+on the north edge. Signal pins are on M5. Signals route on M2 to M6 and clock nets on M4 to M6,
+while M1 holds the cells' pins. The supply uses M5 and M6 straps with its pins on M6.
 
 Top
 ---
 
-The top is about 386 um wide and 276 um tall in the first estimate and 416 um by 298 um as built
-(see Top outline). The four slices stand in a row with plain channels of at most 12 um between them
-and at both ends. A south strip of 52 um holds the contribution and scheduler port flops, the
-lookup, the arbiter, the allocator and the crossbar, with the three top macros at its west end next
-to the APB logic. Link i and slice i are aligned. A north strip holds the merge and the result port
-flops, 23 um in the first estimate and 33.5 um as built. The contribution and scheduler ports are
-on the south edge, the result ports on the north edge, and APB, scan, clocks and resets on the west
-edge. The scan chains run from south to north, so the scan inputs sit at the south end of the west
-edge and the scan outputs at its north end. Top signals route on M1 to M7 and over the slices on M7
-only. M8 and M9 carry power only, and the grid is fed on M9 at a pitch of about 40 um.
+The top is 416.448 um wide and 298.08 um tall as built (place-5-top and every placement since),
+against about 386 x 276 um in the first estimate (see Top outline). The four slices stand in a row
+with plain channels of at most 12 um between them and at both ends. A south strip holds the
+contribution and scheduler port flops, the lookup, the arbiter, the allocator and the crossbar,
+with the three top macros at its west end next to the APB logic. Link i and slice i are aligned. A
+north strip holds the merge and the result port flops and takes 0.4 of the strip height. As built
+the south strip is 50.76 um and the north strip 33.48 um (place-5-top), where the first estimate
+gave 52 um and 23 um.
+
+The contribution and scheduler ports are on the south edge, the result ports on the north edge, and
+APB, clock, reset and test pins on the west edge. The top chains run from south to north, so their
+inputs (``scan_in[3:0]``) sit at the south end of the west edge and their outputs
+(``scan_out[3:0]``) on the north edge. The slices' chains (``scan_in[19:4]`` and ``scan_out[19:4]``)
+are on the south edge under their slices. Top signals route on M2 to M7, over the slices on M7 only,
+and clock nets on M4 to M7, while M1 holds the cells' pins. M8 and M9 carry power only, and the grid
+is fed on M9 at a pitch of about 40 um.
 
 
 Derived sizes and margins

@@ -449,9 +449,9 @@ global route's, DRC the detailed router's violation count.
      -
      - 93,334
      - top-route.rst
-   * - grt-3-top
+   * - grt-5-top
      - cre_top
-     - global route, first round (stopped before repair)
+     - global route of cts-7-top, first round (stopped before repair)
      - -161.4 (before repair)
      - -2,658.9
      -
@@ -479,6 +479,16 @@ global route's, DRC the detailed router's violation count.
      -
      - 93,586
      - top-route.rst
+   * - kit-1
+     - cre_slice
+     - kit-update ECO on a copy of route-3 (trial): final, GDS, views, 273 of 33,783 instances changed
+     - +8.8 (+20.4 before the update)
+     - 0
+     - +4.1 at FF
+     - not reported (incremental)
+     - 0
+     - 58.84% (58.79% before)
+     - eco.rst
    * - route-2-top
      - cre_top
      - detailed route, iteration 5 (stopped)
@@ -489,3 +499,13 @@ global route's, DRC the detailed router's violation count.
      - 6,922 (iteration 5), all in the south strip
      -
      - top-route.rst
+   * - signoff-slice-5
+     - cre_slice
+     - whole sign-off of route-3 with the widened bench: SIGNOFF PASS, 28 passed
+     - +20.4
+     - 0
+     - +3.4 at FF
+     - 0
+     - 0
+     - 18,929 die
+     - signoff-slice.rst
