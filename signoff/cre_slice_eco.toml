@@ -1,5 +1,5 @@
-# The except list of [frozen] is written by the ECO stage (make eco-cre_slice), one entry for each
-# banned cell that it replaced.
+# The except list of [frozen] is written by the ECO stage (make eco-cre_slice): every register behind a
+# replaced cell, whose logic cone the replacement changes.
 include = ["signoff/cre_slice_eco.limits.toml", "build/eco/cre_slice/frozen_except.toml"]
 design = "designs/cre_slice.json"
 
@@ -30,7 +30,7 @@ rcx = "build/eco/kit/rcx_patterns.rules"
 [frozen]
 start = "build/cre_slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
-reason = "the kit update bans AOI and OAI cells of five or more inputs, full adders and majority cells; each is replaced by allowed cells named kit_update_*"
+reason = "the kit update bans AOI and OAI cells of five or more inputs, full adders and majority cells; each is replaced by allowed cells named kit_update_*, which changes the logic cone of every register behind it"
 
 [[mode]]
 name = "func"

@@ -187,16 +187,55 @@ foreach entry $replaced {
 }
 close $handle
 
-# The frozen check of the sign-off takes these cells out of its comparison, each by name.
+# The frozen check compares the logic in front of each register, so every register behind a
+# replacement is named, found through logic, buffers and clock gates from the new cells.
+set behind {}
+set seen {}
+set frontier {}
+foreach entry $replaced {
+  foreach name [lindex $entry 2] {
+    lappend frontier [$block findInst $name]
+  }
+}
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach port [$net getBTerms] {
+        dict set behind [$port getName] "output port"
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        set load_master [[$load_inst getMaster] getName]
+        if {[[$load_inst getMaster] isBlock]} {
+          dict set behind [$load_inst getName] macro
+        } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $load_master]} {
+          dict set behind [regsub {\$.*$} [string map {\\ {}} [$load_inst getName]] ""] register
+        } else {
+          lappend next $load_inst
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+puts "eco: [dict size $behind] registers, ports and macros behind the replacements"
+
 set handle [open $out_dir/frozen_except.toml w]
-puts $handle "# written by flow/scripts/eco_kit.tcl: the cells of the frozen database that the kit update"
-puts $handle "# bans, each replaced by the kit_update cells named beside it"
+puts $handle "# written by flow/scripts/eco_kit.tcl: every register, port and macro behind a cell that"
+puts $handle "# the kit update replaced ($out_dir/reports/5_3_kit_replaced.txt)"
 puts $handle "\[frozen\]"
 puts $handle "except = \["
-puts $handle "  \"kit_update_*\","
-foreach entry $replaced {
-  lassign $entry name master created
-  puts $handle "  \"[string map {\\ \\\\ \" \\\"} $name]\",  # $master, by [join $created {, }]"
+dict for {name kind} $behind {
+  puts $handle "  \"[string map {\\ \\\\ \" \\\"} $name]\",  # $kind"
 }
 puts $handle "\]"
 close $handle
