@@ -342,17 +342,60 @@ The count failed as it should on the frozen database against itself (``FAIL 91 b
 left``), on the post-ECO database with bank 2 set from LOCKED to PLACED (``FAIL macros moved or
 unfixed``), and with a limit of 0.5% (``FAIL 0.81% of instances changed``).
 
+Slice ECO in the project's tree (eco-2) and its sign-off (signoff-slice-eco-1)
+---------------------------------------------------------------------------------
+
+``make eco-report-cre_slice`` on ``build/cre_slice/6_final.odb`` (sha1 ``3b30e8dc``, route-3),
+four threads, wrote the same count and timing as kit-1 (91 banned cells replaced, 273 of 33,783
+instances changed, 0.81%; SS setup 20.4, 8.4 and 8.8 ps before the update, after it and after
+the ECO; FF hold 3.4, 4.1, 4.1 ps), and ``count cre_slice: PASS``, ``cells cre_slice: PASS``.
+
+``signoff run signoff/cre_slice_eco.toml --record -j 4`` on it ended SIGNOFF FAIL, 26 checks
+passed, with three failures:
+
+::
+
+    FAIL  frozen       5 of 7 items passed
+            fail logic: 483 changes: complete_format (its logic differs from u_sequencer.u_context_gate.u_icg.GCLK on), ...
+            fail listed: 92 frozen.except names that match no change: kit_update_*, _24504_, ...
+    FAIL  routing      5 of 8 items passed
+            fail rules/Corner_Spacing/M2: 53 ...
+            fail rules/Corner_Spacing/M3: 39 ...
+            fail rules/Corner_Spacing/M4: 5 ...
+    FAIL  drc          3 of 5 items passed
+            fail rule/M2.S.6: 6 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 17 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+    SIGNOFF FAIL cre_slice_eco (not signed off): 26 passed; failed: frozen, routing, drc
+
+Equivalence, LVS, timing at every corner, IR, bench, gatesim and mutants passed.
+
+The frozen check compares the logic in front of each register and names the registers whose
+cone changed, while the except list named the replaced cells. The ECO stage now writes every
+register reached from the new cells through logic, buffers and clock gates (483 on the slice,
+no port or macro). ``signoff run --only frozen`` with that list passed (``logic: frozen.except
+allows 483 changes``). The ECO stage was run again to write the list by script.
+
+The corner-spacing violations lie between nets that the ECO routed and nets it held. The router
+sees held nets as special wiring and checks no corner spacing against it. Its own checker in a
+fresh session (``drt::check_drc``) finds them: 114 corner-spacing markers over the post-ECO
+slice, none over the frozen one in the same 30 x 30 um window. Mending them in the stage was
+tried and dropped:
+
+- A second ``detailed_route`` in the same session fails (``[ERROR DRT-0053] updateGCWorker cannot
+  find frNet in DRWorker``), and the checker in that session still sees the first route's state.
+- One check of the whole slice took 30 GB and was stopped by the system's memory limit while the
+  top's route ran. A 30 um window takes 5 GB and 16 to 58 s after the first.
+- A round that routed the 72 nets of the 43 violations next to routed nets, with every other net
+  held, had not finished after 40 minutes (582 violations after its first iteration). With the
+  other nets marked do-not-touch instead of held, the router was at 30% of its first iteration
+  after 15 minutes, since it still works over the whole die.
+
+The routing and DRC failures stay open (pending rows ``cre_slice_eco:routing`` and
+``cre_slice_eco:drc``).
+
 Not run
 -------
 
-- The top's ECO. ``build/cre_top`` was in use by another run, and the top's stages were only
-  listed with ``make -n``.
-- ``signoff run`` on ``signoff/cre_slice_eco.toml`` and ``signoff/cre_top_eco.toml``. Both were
-  read by ``signoff validate`` only, with the generated except list pointed at the trial's copy
-  (valid). On the project's own tree they stop until ``build/eco/LEVEL/frozen_except.toml`` is
-  written by the ECO stage. How the frozen check prints the replaced cells' names, which the
-  except list must match, has not been seen.
-- Equivalence of the post-ECO netlist with the synthesized one, DRC and LVS of the post-ECO GDS,
-  and the antenna check. The replacements rest on their truth tables, and the route on the
-  router's own count of violations.
+- The top's ECO, since the top has no frozen routed database yet.
+- ``signoff run`` on ``signoff/cre_top_eco.toml``, since the top has no frozen routed database.
 - The repair path of ``5_4_kit`` (nothing was left to repair) and the stages' retry on DRT-1231.
