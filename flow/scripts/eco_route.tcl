@@ -100,44 +100,6 @@ proc over_cells {wire cells size} {
   return 0
 }
 
-# whether a wire has a shape in one of the global-route cells that a routed net's guides take on
-# the same layer (guides: layer name and bin to boxes)
-proc over_guides {wire guides size} {
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      } else {
-        set layers [list [[$shape getTechLayer] getName]]
-      }
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      foreach layer $layers {
-        foreach bin [bins $box $size] {
-          if {![dict exists $guides "$layer $bin"]} {
-            continue
-          }
-          foreach guide [dict get $guides "$layer $bin"] {
-            lassign $guide x0 y0 x1 y1
-            if {[$shape xMin] <= $x1 && [$shape xMax] >= $x0 && [$shape yMin] <= $y1 && [$shape yMax] >= $y0} {
-              return 1
-            }
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
-
 proc release_net {entry} {
   lassign $entry net wire guides
   $net destroySWires
@@ -210,23 +172,8 @@ proc route_changes {before report} {
       dict lappend cells $bin $area
     }
   }
-
-  # The router checks no corner spacing against held wires (runs/eco.rst), so every net with a
-  # wire in a global-route cell that a routed net's guides take, on the same layer, is routed
-  # with them, and the held wires stay outside the cells the new wires use.
-  set guides {}
-  dict for {name net} $rerouted {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      foreach bin [bins $area $bin_size] {
-        dict lappend guides "[[$guide getLayer] getName] $bin" $area
-      }
-    }
-  }
   set held {}
   set crossing 0
-  set sharing 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
@@ -234,14 +181,11 @@ proc route_changes {before report} {
     if {[over_cells [$net getWire] $cells $bin_size]} {
       odb::dbWire_destroy [$net getWire]
       incr crossing
-    } elseif {[over_guides [$net getWire] $guides $bin_size]} {
-      odb::dbWire_destroy [$net getWire]
-      incr sharing
     } else {
       dict set held [$net getName] [hold_net $net]
     }
   }
-  puts "eco: $crossing nets over changed cells and $sharing in the routed nets' cells routed again, [dict size $held] nets held with their wires"
+  puts "eco: $crossing nets over changed cells routed again, [dict size $held] nets held with their wires"
 
   # Access points that the first route stored make the router crash as it writes its own
   # (dbITerm::setAccessPoint), so they are taken off first.
