@@ -7,9 +7,10 @@ of the hardened partition ``cre_slice`` (``u_slice0`` to ``u_slice3``), built in
 core clock at the SS corner. The slice is routed and signed off in both modes at every corner
 (signoff-slice-5, SIGNOFF PASS). The top is not signed off. Its last GDS and its last sign-off run
 are those of the first pass (route-1-top and signoff-top-2), whose detailed route was stopped with
-22,339 violations. The second pass has a clock tree and a global route without overflow (cts-8-top
-and grt-4-top), and its detailed route is being run again, so the top's final figures are not
-known yet. The kit update has been tried by ECO on a copy of the slice only (kit-1).
+22,339 violations. The latest clock tree and global route (cts-9-top and grt-6-top) have no
+overflow, and their detailed route (route-3-top) was stopped at 2,035 violations after iteration
+8, so the top's final figures are not known yet. The slice's kit-update ECO has run (eco-2), and
+its sign-off fails on corner spacing left by the ECO's route (signoff-slice-eco-1).
 
 Each figure below names the run that made it, and the records in ``runs/`` hold the tool's own
 lines for each run. Figures that depend on the SRAM macros rest on their typical-only timing view
@@ -38,13 +39,16 @@ Databases
      - detailed route stopped after iteration 1, sign-off fails (signoff-top-2)
    * - ``cre_top``, second pass
      - clock tree and global route
-     - cts-8-top, grt-4-top
-     - detailed route (route-2-top) stopped after iteration 5 with 6,922 violations, and being
-       run again
-   * - both levels after the kit update
+     - cts-9-top, grt-6-top
+     - detailed route (route-3-top) stopped after iteration 8 with 2,035 violations
+   * - ``cre_slice`` after the kit update
+     - final database, GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF
+     - eco-2
+     - sign-off fails on corner spacing (signoff-slice-eco-1)
+   * - ``cre_top`` after the kit update
      - none yet
-     - kit-1 (trial)
-     - the slice's ECO was tried on a copy, and the top's has not been run
+     -
+     - waits for the top's routed database
 
 
 Interface
@@ -708,16 +712,17 @@ reason. The misses that sign-off judged on the first pass are listed in ``signof
      - last figure and run
      - reason
    * - top detailed route, second pass
-     - 56,720, 20,201, 18,790, 9,376, 7,991 and 6,922 violations after iterations 0 to 5, all of
-       the last in the south strip at x = 200 to 300 um (route-2-top)
-     - The cells of the scheduler's request stage and shadow stand too densely there for pin
-       access, although the global route has no overflow there. Those cells are to be spread in
-       the placement, and the route is being run again.
-   * - top hold at the scheduler's request inputs
-     - -36.4 ps at FF on 58 endpoints and -35.4 ps at SS on 42 (grt-4-top)
-     - The capture registers' clocks carry the 5% derate on more than 500 ps of tree, and the
-       ports' 613 ps setup budget leaves the hold repair no room. A shallower tree removes the
-       cause, and the ECO stage on the routed database is the fallback.
+     - 53,227, 16,205, 14,232, 4,989, 3,646, 2,974, 2,660, 2,382 and 2,035 violations after
+       iterations 0 to 8, most at x = 220 to 260 um, y = 10 to 20 um (route-3-top)
+     - The scheduler shadow's read multiplexer (about 1,000 OA22, OA33, OA222, AND4 and AND5
+       cells) stands too densely there for pin access, although the global route has no overflow.
+       Those cells are to be spread in the placement.
+   * - top timing and skew after the global route
+     - SS setup -29.1 ps on seven input ports, hold -33.7 ps at FF on the scheduler's request
+       inputs, skew 126.7 ps at SS (grt-6-top)
+     - The request stage and shadow are clocked 47 ps later on the global route's parasitics than
+       at the tree stage. The ECO stage on the routed database is to repair setup and hold; the
+       skew is over the specification's clock tree budget.
    * - top routing (``cre_top:routing``)
      - 22,339 router violations, 18,000 of them in the south strip at x = 200 to 300 um
        (route-1-top)
@@ -761,10 +766,15 @@ reason. The misses that sign-off judged on the first pass are listed in ``signof
      - Not run. The first pass read ``func`` setup -207.0 ps and hold -113.0 ps and ``shift`` hold
        -518.0 ps at SS in flat timing (route-1-top).
      - They need the second pass's final database.
-   * - kit-update ECO
-     - tried on a copy of the slice only (kit-1)
-     - The ECO starts from the signed-off databases, and the top has none yet. Both ECO sign-off
-       configurations have only been validated.
+   * - slice after the kit update (``cre_slice_eco:routing``, ``cre_slice_eco:drc``)
+     - 53, 39 and 5 corner-spacing violations on M2, M3 and M4 in the routing check, M2.S.6 and
+       M3.S.6 in DRC (signoff-slice-eco-1)
+     - The router checks no corner spacing against the nets that the ECO holds as special
+       wiring. Routing the neighbours too (eco-3) moved the violations to the border of the
+       larger routed region and was reverted.
+   * - top kit-update ECO
+     - not run
+     - The ECO starts from the top's routed database, which does not exist yet.
    * - hand-off views of the top and of both levels after the ECO, and the release
      - only the first pass's top and the frozen slice exist
      - They follow the top's sign-off and the ECO.

@@ -393,6 +393,103 @@ tried and dropped:
 The routing and DRC failures stay open (pending rows ``cre_slice_eco:routing`` and
 ``cre_slice_eco:drc``).
 
+Neighbours routed with the changed nets (eco-3, reverted)
+---------------------------------------------------------
+
+In this trial the ECO's route also took every net with a wire in a global-route cell that a routed net's
+guides take, on the same layer, so that the held wires stay outside the cells the new wires use
+and the router would check the spacing between the new wires and their neighbours. On the slice
+that added 3,648 nets to the 755 of eco-2:
+
+::
+
+    eco: 322 nets over changed cells and 3648 in the routed nets' cells routed again, 30199 nets held with their wires
+    [INFO DRT-0199]   Number of violations = 3170.   (iterations 0 to 6: 3170, 344, 176, 3, 2, 2, 0)
+    eco: detailed route left 0 violations
+    eco: setup wns -2.3 ps, hold wns 5.0 ps, 0 slew, capacitance and fanout violations   (5_4_kit)
+    eco: 3 nets over changed cells and 221 in the routed nets' cells routed again, 34375 nets held with their wires
+    eco: detailed route left 0 violations
+
+The replacement route left SS setup at -2.3 ps (8.4 ps on the frozen layout after the update), and
+the repair stage brought it to +7.2 ps with one resized cell. ``make eco-report-cre_slice`` ran with
+``BUILD`` set to a copy of the build folder (the main flow's outputs marked old with ``-o``, four
+threads, scripts of ``afad4c8``), and its ``eco/cre_slice`` folder was then put in place of eco-2's.
+The replacement and route took 2,465 s and the repair stage 869 s.
+
+::
+
+    added 182 (182 replacement cells, 0 from repair)
+    removed 91 (91 banned cells)
+    resized 1
+    moved 0
+    changed 274 of 33783 instances, 0.81% (limit 10%)
+    nets routed again 2613, new nets 91
+    banned cells left 0
+    count cre_slice: PASS
+    slvt share 6.32%, at most 32%
+    cells cre_slice: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - check
+     - before the update
+     - after the update
+     - after the ECO (eco-3)
+   * - SS
+     - setup
+     - 20.4
+     - 8.4
+     - 7.2
+   * - SS
+     - hold
+     - 28.5
+     - 28.4
+     - 31.4
+   * - TT
+     - setup
+     - 164.3
+     - 154.3
+     - 155.0
+   * - TT
+     - hold
+     - 17.0
+     - 17.0
+     - 16.0
+   * - FF
+     - setup
+     - 222.0
+     - 213.8
+     - 213.9
+   * - FF
+     - hold
+     - 3.4
+     - 4.1
+     - 4.6
+
+``signoff run signoff/cre_slice_eco.toml --record -j 8`` on eco-3 (signoff-slice-eco-2) ended
+SIGNOFF OPEN, 27 checks passed (frozen now among them), with routing and DRC open on the pending
+rows, and both worse than on eco-2:
+
+::
+
+    OPEN  routing      5 of 13 items passed
+            fail rules/Corner_Spacing/M2: 96 ...
+            fail rules/Corner_Spacing/M3: 132 ...
+            fail rules/Corner_Spacing/M4: 6 ...
+            fail rules/Lef58EolKeepOut/M2: 6 ... (M3 3, M4 6, and one end-of-line spacing on M3)
+    OPEN  drc          3 of 5 items passed
+            fail rule/M2.S.6: 15 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 49 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+    SIGNOFF OPEN cre_slice_eco (not signed off): 27 passed; open: routing, drc
+
+The violations still lie between a routed and a held net, now along the border of the larger
+routed region, so taking in neighbours moves the fault rather than removing it. The change was
+reverted and ``build/eco/cre_slice`` holds eco-2 again. What is left to try is a route in which
+no net is held as special wiring near the new wires, or a cleanup of the markers that the
+router's own checker finds, in a session of its own and window by window.
+
 Not run
 -------
 

@@ -509,3 +509,73 @@ global route's, DRC the detailed router's violation count.
      - 0
      - 18,929 die
      - signoff-slice.rst
+   * - cts-9-top
+     - cre_top
+     - clock tree, buffers under gates of at most eight registers sized to BUFx4
+     - -22.6
+     - -142.9
+     - -24.5 (FF)
+     -
+     -
+     - 93,278
+     - top-route.rst
+   * - grt-6-top
+     - cre_top
+     - global route and repair
+     - -29.1
+     - -94.3
+     - -33.7 (FF)
+     - 0
+     -
+     - 93,379
+     - top-route.rst
+   * - route-3-top
+     - cre_top
+     - detailed route, iteration 8 (stopped)
+     -
+     -
+     -
+     -
+     - 2,035 (iteration 8), most in the south strip at x = 220 to 260 um
+     -
+     - top-route.rst
+   * - eco-2
+     - cre_slice
+     - kit-update ECO in the project's tree: final, GDS, views, 273 of 33,783 instances changed
+     - +8.8 (+20.4 before the update)
+     - 0
+     - +4.1 at FF
+     - not reported (incremental)
+     - 0 (router)
+     - 58.84%
+     - eco.rst
+   * - signoff-slice-eco-1
+     - cre_slice
+     - sign-off of eco-2: SIGNOFF FAIL, 26 passed; frozen, routing and DRC failed
+     - +8.8
+     - 0
+     - +4.1 at FF
+     -
+     - 97 corner spacing (routing check)
+     - 18,929 die
+     - eco.rst
+   * - eco-3
+     - cre_slice
+     - kit-update ECO with the routed nets' neighbours routed too (reverted): 274 of 33,783 instances changed, 2,613 nets with other wires
+     - +7.2
+     - 0
+     - +4.6 at FF
+     - not reported (incremental)
+     - 0 (router)
+     - 58.84%
+     - eco.rst
+   * - signoff-slice-eco-2
+     - cre_slice
+     - sign-off of eco-3: SIGNOFF OPEN, 27 passed; routing and DRC open
+     - +7.2
+     - 0
+     - +4.6 at FF
+     -
+     - 234 corner spacing (routing check)
+     - 18,929 die
+     - eco.rst

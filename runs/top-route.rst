@@ -660,3 +660,155 @@ The tree stage's mean latency went from 796.2 to 778.7 ps and its setup from -35
 SS. Its hold repair inserted 7,241 + 11 buffers, all BUFx2 (902 + 12 in cts-8-top), and the
 repair's own summary gives +0.6% of area in both runs. Which paths took the extra buffers was not
 examined.
+
+Global route of cts-9-top (grt-6-top)
+-------------------------------------
+
+The first round has no overflow, with the same layer reserves as grt-4-top:
+
+::
+
+    M2             1242972        411170           33.08%             0 /  0 /  0
+    M3             1663951        437337           26.28%             0 /  0 /  0
+    M4             1440946        441655           30.65%             0 /  0 /  0
+    M5             1405461        102703            7.31%             0 /  0 /  0
+    M6             1075692        235770           21.92%             0 /  0 /  0
+    M7             1066951          6435            0.60%             0 /  0 /  0
+    Total          7895973       1635070           20.71%             0 /  0 /  0
+
+After the stage's repair:
+
+::
+
+    SS setup wns -29.1 tns -94.3 violating 7
+    SS hold wns -22.5 tns -358.1 violating 32
+    FF setup wns 115.6 tns 0.0 violating 0
+    FF hold wns -33.7 tns -1143.3 violating 54
+    SS registers 20687 latency min 768.5 mean 807.2 max 895.2 skew 126.7
+    SS port registers 739 from the mean -25.8 to 28.9
+    global route: setup wns -29.1 ps, hold wns -33.7 ps
+
+The setup repair itself ended at +5.1 ps; the seven paths that fail after the stage's last
+legalization and incremental route are input ports into port registers, the worst
+``contrib_data[174]`` into ``g_link[1].u_ingress.port_data[46]``, where the input buffer drives
+46.4 fF at 301.7 ps of slew. Hold fails on the scheduler's request inputs as in grt-4-top.
+
+The skew grew from 74.8 ps at the tree stage to 126.7 ps, and the registers by group show where:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (SS)
+     - registers
+     - mean, tree stage
+     - mean, global route
+     - latest, global route
+   * - all registers
+     - 20,687
+     - 778.7
+     - 807.2
+     - 895.2
+   * - ``u_scheduler.u_request``
+     - 1,069
+     - 799.3
+     - 845.8
+     - 895.2
+   * - ``u_scheduler.u_tenant``
+     - 1,484
+     - 782.9
+     - 811.0
+     - 844.9
+   * - ``g_link[*].u_ingress``
+     - 5,588
+     - 767.8
+     - 793.7
+     - 836.0
+
+The request stage and shadow gained 47 ps from the placement estimate to the global route's
+parasitics, against 28 ps for all registers. Their BUFx4 trees drive registers up to 50 um apart
+on the wires the router gives them (M4 and up, in the strip's densest part), where the estimate
+takes M5's RC. Port registers stay within 29 ps of the mean. The detailed route was started from
+this database (route-3-top), and the request stage's lateness is left as it is: it helps the
+setup into the stage and costs setup out of it and hold on its inputs, which the routed database's
+ECO stage repairs.
+
+Detailed route of grt-6-top (route-3-top)
+-----------------------------------------
+
+``make build/cre_top/5_2_route.odb``, eight threads, no iteration limit, beside the slice's ECO
+runs. It was stopped after iteration 8, about 2 h 40 min in, without a database, since at 10 to
+15% fewer violations an iteration it would not have ended before the session did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - route-2-top (cts-8-top)
+     - route-3-top (cts-9-top)
+   * - 0
+     - 56,720
+     - 53,227
+   * - 1
+     - 20,201
+     - 16,205
+   * - 2
+     - 18,790
+     - 14,232
+   * - 3
+     - 9,376
+     - 4,989
+   * - 4
+     - 7,991
+     - 3,646
+   * - 5
+     - 6,922
+     - 2,974
+   * - 6
+     -
+     - 2,660
+   * - 7
+     -
+     - 2,382
+   * - 8
+     -
+     - 2,035
+
+After iteration 5 (``reports/5_2_route_drc.rpt-5.rpt``), 2,372 of the 2,974 violations lie in
+x = 220 to 260 um, y = 10 to 20 um (1,378 end-of-line keep-out, 797 shorts, 324 end-of-line
+spacing, 257 metal spacing, 161 cut spacing; 1,365 on M2, 623 on M3, 609 on M4). The shadow's
+tree buffers are gone from there, and what stands in x = 220 to 260 um, y = 8 to 22 um is the
+shadow's read multiplexer: 466 OA22, 355 OA33, 124 AND4, 63 OA222 and 43 AND5 among 1,800 cells,
+fed from 1,069 registers spread over the strip. The nets in the violations are mostly the
+multiplexer's own (``_N_``) and buffer nets (``netN``). Spreading those cells (padding on the
+multiplexer's masters or a partial placement blockage over that area) is the change left; the
+south strip's placer density was 56.1% in place-13, so the spread must stay inside the strip.
+Against route-2-top the violations after iteration 5 fell from 6,922 to 2,974 with the tree
+buffers gone, which supports taking the multiplexer's density down the same way.
+
+The multiplexer's cells by placement tile
+-----------------------------------------
+
+OA22, OA33, OA222, AND4 and AND5 cells per 10 x 5 um tile of the south strip, with the tiles'
+cell density, read from place-15's ``3_place.odb`` and from a diagnostic run of the placement's
+first, non-timing pass alone (``global_placement -skip_io``, no pins yet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tiles x = 210 to 290 um
+     - place-15 (final placement)
+     - first pass alone
+   * - y = 5 to 10 um
+     - 79 to 94 cells a tile, density 0.38 to 0.43
+     - 0 to 32
+   * - y = 10 to 15 um
+     - 108 to 125, density 0.37 to 0.42
+     - 0 to 12
+   * - y = 15 to 20 um
+     - 72 to 110, density 0.35 to 0.44
+     - 1 to 9
+
+So the placement gathers some 3,000 of these cells into a band 80 um long above the south edge,
+at a normal cell density but at about two multi-input cells per um2, and the band appears
+after the first pass. ``set_placement_padding -masters`` on these masters changed nothing in
+global placement (the movable area stayed 16,020.227 um2), so it can act in legalization only.

@@ -17,11 +17,15 @@ the outcome wherever requests meet), `integration.rst`, `handoff.rst`, `design_r
 ## Status
 
 The design is **not signed off**. The slice is routed and signed off in both modes at every
-corner (signoff-slice-5, SIGNOFF PASS, runs/signoff-slice.rst). The top's second pass has a clock
-tree and a global route without overflow; its detailed route was stopped after iteration 5 with
-6,922 violations, all in the south strip, so the first, dirty pass (route-1-top) is the top's
-last GDS and sign-off run. Figures come from the run named in each row, at or before commit
-`4bd5f79`; the records are in `runs/` (`runs/runs.rst` has a row for each run).
+corner (signoff-slice-5, SIGNOFF PASS, runs/signoff-slice.rst). The top's third clock tree
+(cts-9-top) and its global route (grt-6-top) are built, without overflow; its detailed route
+(route-3-top) fell to 2,035 violations after iteration 8 and was stopped, most of them over the
+scheduler shadow's read multiplexer in the south strip. The first, dirty pass (route-1-top) is
+therefore still the top's last GDS and sign-off run. The slice's kit-update ECO ran in the
+project's tree (eco-2) and its sign-off fails on corner spacing left by the ECO's route
+(signoff-slice-eco-1; SIGNOFF OPEN on routing and DRC alone once the frozen check's list was
+fixed, signoff-slice-eco-2). Figures come from the run named in each row, at or before commit
+`243bf83`; the records are in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -35,34 +39,42 @@ Closed:
   written one corner a session. Its whole sign-off (signoff-slice-5, `--record`) ends SIGNOFF PASS:
   28 checks pass in both modes at every corner, mutants 26 of 30 and 16 of 20.
 - `cre_top` placed within the placement target (place-15 on the frozen RTL, +42.3 ps at SS, TNS 0).
-- `cre_top` clock tree and global route of the second pass (cts-8-top, grt-4-top,
-  runs/top-route.rst). The scan chains are taken leaf by leaf once the tree stands, which cut the
-  tree stage's hold buffers from 18,043 to 914; the clock gates are sized up to ICGx3; the slices'
-  feeds land within 9 ps of the top's mean. The global route has no overflow (1,401 on the first
-  pass) after the upper layers' reserve went from 0.25 to 0.10 of their capacity.
+- `cre_top` clock tree and global route (cts-9-top, grt-6-top, runs/top-route.rst). The scan
+  chains are taken leaf by leaf once the tree stands; the clock gates are sized up to ICGx3; the
+  slices' feeds land within 9 ps of the top's mean; the buffers under gates of at most eight
+  registers are sized to BUFx4, which took the shadow's tree buffers out of the densest tiles. The
+  global route has no overflow (1,401 on the first pass) with the upper layers' reserve at 0.10.
 - The shift mode's hold miss of -647.8 ps from the APB clock into the scan flops' D pins: those
   pins capture nothing while `scan_en` is high, and the shift constraints say so.
 - The models test reaches both orders of its abort races at RTL and on route-1-top's final
   netlist (`--only gatesim`, 20 of 20, runs/gatesim.rst).
-- The kit-update ECO's scripts (`flow/eco.mk`, runs/eco.rst), tried on a copy of the slice.
+- The kit-update ECO's scripts (`flow/eco.mk`, runs/eco.rst) and the slice's ECO (eco-2): 91
+  banned cells replaced, 0.81% of instances changed, none left, SS setup +8.8 ps; the frozen
+  check's except list names the registers behind each replacement.
+- Hand-off targets per level, frozen and post-ECO, with manifests (`flow/handoff.mk`; run so far
+  on the frozen slice in a copy of its build folder), and the hand-off notes (`doc/handoff.rst`).
 
 Open:
 
-- `cre_top` detailed route of the second pass: 56,720, 20,201, 18,790, 9,376, 7,991 and 6,922
-  violations after iterations 0 to 5 (eight threads, about 20 minutes an iteration), all of the
-  last in the south strip at x = 200 to 300 um, where the request stage and shadow stand densest;
-  it was stopped there, so the top has no second-pass GDS or sign-off run yet. Spreading those
-  cells in the placement is the next change.
-- `cre_top` hold at the scheduler's request inputs: -36.4 ps at FF after the global route's
-  repair on 58 endpoints. The capture registers' clocks carry the 5% derate on more than 500 ps
-  of tree and the ports' setup budget leaves the repair no room; a shallower tree (budget in the
-  specification) is the cause to remove, the routed database's ECO stage the fallback.
+- `cre_top` detailed route: route-3-top had 53,227, 16,205, 14,232, 4,989, 3,646, 2,974, 2,660,
+  2,382 and 2,035 violations after iterations 0 to 8 (route-2-top had 6,922 after iteration 5)
+  and was stopped without a database. Most lie at x = 220 to 260 um, y = 10 to 20 um, over the
+  shadow's read multiplexer (about 1,000 OA22, OA33, OA222, AND4 and AND5 cells). Spreading
+  those cells in the placement is the next change; the top has no second-pass GDS or sign-off.
+- `cre_top` after the global route: SS setup -29.1 ps on seven input ports, hold -33.7 ps at FF
+  on the scheduler's request inputs, and skew 126.7 ps with the request stage and shadow 47 ps
+  later than at the tree stage (grt-6-top); the routed database's ECO stage is to repair the
+  first two, and the third is over the specification's clock tree budget.
+- The slice's post-ECO sign-off (signoff-slice-eco-1): corner spacing between nets that the ECO
+  routed and nets it held (97 in the routing check), pending rows `cre_slice_eco:routing` and
+  `cre_slice_eco:drc`. Routing the neighbours too (eco-3, signoff-slice-eco-2) raised it to 234
+  and was reverted. The top's ECO waits for the top's routed database.
 - `cre_top` sign-off (signoff-top-2 on the first pass, runs/signoff-top.rst): SIGNOFF FAIL, with
   every miss in `signoff/pending` (lvs, drc, routing, electrical, slack, clocks, ir, mutants).
 - Mutants at the top: 24 of 30 in the all-module draw against 26; the six survivors change
   nothing seen at the ports (runs/mutants.rst).
-- The kit-update ECO on the signed-off databases, its sign-off runs, the hand-off views and notes,
-  and the release.
+- The top's ECO and both ECO sign-offs in full, the hand-off folders of the top and of the ECO
+  (made by `make handoff` once their databases exist, not yet run), and the release.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -85,13 +97,14 @@ Open:
 | cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
 | cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL the same) | runs/placement.rst, runs/top-route.rst |
-| cre_top routed | no violations, timing met | first pass (route-1-top): **22,339** router violations, SS setup **-120.8 ps**, hold **-72.2 ps**; second pass (route-2-top): detailed route not finished at this commit | runs/top-route.rst |
-| cre_top global route | no overflow | **0** (grt-4-top; 1,401 on the first pass); after its repair SS setup +5.4 ps, hold -35.4 ps SS and **-36.4 ps** FF | runs/top-route.rst |
-| cre_top clock tree | budget in the specification (Clock tree budget) | cts-8-top at SS: mean latency 796.2 ps, skew 72.1 ps, port registers -22.9 to +20.1 ps, slices' middles within 9 ps of the mean, 914 hold buffers (18,043 on the first pass); with global-route parasitics skew 94.6 ps, port registers -23.1 to +33.8 ps | runs/top-route.rst |
+| cre_top routed | no violations, timing met | first pass (route-1-top): **22,339** router violations, SS setup **-120.8 ps**, hold **-72.2 ps**; route-3-top stopped at **2,035** after iteration 8 | runs/top-route.rst |
+| cre_top global route | no overflow | **0** (grt-6-top; 1,401 on the first pass); after its repair SS setup **-29.1 ps**, hold -22.5 ps SS and **-33.7 ps** FF | runs/top-route.rst |
+| cre_top clock tree | budget in the specification (Clock tree budget) | cts-9-top at SS: mean latency 778.7 ps, skew 74.8 ps, port registers -23.8 to +19.0 ps; with global-route parasitics (grt-6-top) skew **126.7 ps**, port registers -25.8 to +28.9 ps | runs/top-route.rst |
 | cre_top utilization, slices excluded | at most 70% | 41.25% final (cells and SRAMs over the core less the slices) | runs/top-route.rst |
 | flat timing across the hierarchy | met in both modes | first pass (route-1-top): func SS setup **-207.0 ps**, hold **-113.0 ps**; shift SS hold **-518.0 ps**; not yet run on the second pass | runs/top-route.rst |
 | scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (route-1-top) | runs/top-route.rst |
-| kit-update ECO, trial on a copy of the slice | under 10% of instances changed, no banned cell left | 91 banned cells replaced, 0.81% of instances changed, 0 left; SS setup +20.4, +8.4 after the update, +8.8 ps after the ECO | runs/eco.rst (kit-1) |
+| kit-update ECO, slice | under 10% of instances changed, no banned cell left | 91 banned cells replaced, 0.81% of instances changed, 0 left; SS setup +20.4, +8.4 after the update, +8.8 ps after the ECO | runs/eco.rst (eco-2) |
+| kit-update ECO sign-off, slice | SIGNOFF PASS | **FAIL** on eco-2: frozen (except list, fixed since), routing and DRC (corner spacing 53/39/5 on M2/M3/M4); **OPEN** on a trial route with neighbours (eco-3, reverted): routing and DRC only (234 corner spacing) | runs/eco.rst (signoff-slice-eco-1, signoff-slice-eco-2) |
 
 Open items with a figure that sign-off judges stand in `signoff/pending`, each with its cause.
 
@@ -99,7 +112,7 @@ The top after its first pass (route-1-top), drawn by OpenROAD without the supply
 
 ![cre_top routed, first pass](doc/images/cre_top_route.png)
 
-Congestion of the second pass's global route (grt-4-top; macros in grey, overflow in orange, none left):
+Congestion of the global route taken forward before this one (grt-4-top; macros in grey, overflow in orange, none left):
 
 ![cre_top congestion](doc/images/cre_top_congestion.png)
 
