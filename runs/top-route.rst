@@ -809,6 +809,8 @@ first, non-timing pass alone (``global_placement -skip_io``, no pins yet):
      - 1 to 9
 
 So the placement gathers some 3,000 of these cells into a band 80 um long above the south edge,
-at a normal cell density but at about two multi-input cells per um2, and the band appears
-after the first pass. ``set_placement_padding -masters`` on these masters changed nothing in
+at a normal cell density but at about two multi-input cells per um2. A second diagnostic run of
+``place.tcl`` up to its timing-driven pass (pins placed, no repair after it) shows the band
+already there, 79 to 94, 103 to 125 and 77 to 114 cells a tile in the three rows, so the
+timing-driven pass with the pins gathers them, not the later repair or legalization. ``set_placement_padding -masters`` on these masters changed nothing in
 global placement (the movable area stayed 16,020.227 um2), so it can act in legalization only.
