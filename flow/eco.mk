@@ -68,6 +68,7 @@ mkdir -p $(eco)/$(1)/reports; \
 	test $$$$count_status = 0
 endef
 
+# The replacement and repair steps route, and run on the level's pinned thread count (Makefile).
 # eco_level LEVEL,FROZEN_BLOCK_LIBS,BLOCK_LEFS,BLOCK_LIBS,BLOCK_GDS: the ECO of one level. The
 # frozen database is timed on the installed rules and RC (before the update) and on the derived
 # ones (after it). 5_3_kit replaces the banned cells and routes their nets, 5_4_kit repairs
@@ -99,7 +100,7 @@ $(eval $(call eco_step,$(1),5_3_kit,$(eco)/$(1)/5_3_kit.odb,\
 	$(3) $(4) flow/scripts/eco_kit.tcl flow/scripts/eco_route.tcl flow/scripts/eco_rc.tcl $(level_scripts_$(1)),\
 	$(foreach corner,SS TT FF,$(eco)/$(1)/frozen_derived_$(corner).spef) $(kit_files) $(3) $(4),\
 	env LEVEL=$(1) OUT_DIR=$(eco)/$(1) FROZEN_ODB=$(frozen_odb_$(1)) KIT_DIR=$(kit) BLOCK_LEFS="$(3)" \
-		BLOCK_LIBS="$(4)" $(OPENROAD) flow/scripts/eco_kit.tcl))
+		BLOCK_LIBS="$(4)" $(call stage_openroad,$(1),5_3_kit) flow/scripts/eco_kit.tcl))
 $(eco)/$(1)/frozen_except.toml: $(eco)/$(1)/5_3_kit.odb
 
 $(eval $(call eco_extraction,$(1),5_3_kit,$(eco)/$(1)/5_3_kit.odb,$(kit)/rcx_patterns.rules,\
@@ -110,7 +111,7 @@ $(eval $(call eco_step,$(1),5_4_kit,$(eco)/$(1)/5_4_kit.odb,\
 	$(3) $(4) flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl flow/scripts/eco_rc.tcl $(level_scripts_$(1)),\
 	$(foreach corner,SS TT FF,$(eco)/$(1)/5_3_kit_$(corner).spef) $(kit_files) $(3) $(4),\
 	env LEVEL=$(1) OUT_DIR=$(eco)/$(1) KIT_DIR=$(kit) BLOCK_LEFS="$(3)" BLOCK_LIBS="$(4)" \
-		$(OPENROAD) flow/scripts/eco_repair.tcl))
+		$(call stage_openroad,$(1),5_4_kit) flow/scripts/eco_repair.tcl))
 
 $(eval $(call eco_step,$(1),6_final,$(eco)/$(1)/6_final.odb,\
 	$(eco)/$(1)/5_4_kit.odb flow/scripts/final.tcl $(level_scripts_$(1)),$(eco)/$(1)/5_4_kit.odb,\

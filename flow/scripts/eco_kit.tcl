@@ -241,5 +241,5 @@ puts $handle "\]"
 close $handle
 
 # Timing is repaired in the next stage, on parasitics extracted from this route.
-route_changes $before $out_dir/reports/5_3_kit
+route_changes $before $out_dir/reports/5_3_kit [expr {[info exists kit_route_all] && $kit_route_all}]
 write_db $out_dir/5_3_kit.odb

@@ -57,5 +57,5 @@ set_dont_use $hold_cells
 repair_reset_hold $async_resets $eco_hold_margin $eco_setup_margin $hold_buffer_percent $hold_cells
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-route_changes $before $out_dir/reports/5_4_kit
+route_changes $before $out_dir/reports/5_4_kit [expr {[info exists kit_route_all] && $kit_route_all}]
 write_db $out_dir/5_4_kit.odb

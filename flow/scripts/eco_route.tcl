@@ -111,8 +111,9 @@ proc release_net {entry} {
 }
 
 # Places the new and resized cells, routes their nets and reports the router's violations in
-# REPORT_drc.rpt. Returns the number of nets routed again.
-proc route_changes {before report} {
+# REPORT_drc.rpt. Returns the number of nets routed again. With route_all, every signal net is
+# routed again from its guides, and no wire is held (see below).
+proc route_changes {before report {route_all 0}} {
   set block [ord::get_db_block]
 
   # Only new and resized cells may move, and only their nets are routed again. The macros are
@@ -172,20 +173,30 @@ proc route_changes {before report} {
       dict lappend cells $bin $area
     }
   }
+  #
+  # The router checks no corner spacing against held wires: on the slice, the changed nets'
+  # new wires and the held ones came within the corner spacing of M2 to M4 at 53, 39 and 5
+  # places, which the router did not see (runs/eco.rst, eco-2). With route_all, every wire is
+  # taken off and every net is routed again from its guides, so that the router checks all of
+  # them against each other. The cells and the global route stay as they are.
   set held {}
   set crossing 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    if {[over_cells [$net getWire] $cells $bin_size]} {
+    if {$route_all || [over_cells [$net getWire] $cells $bin_size]} {
       odb::dbWire_destroy [$net getWire]
       incr crossing
     } else {
       dict set held [$net getName] [hold_net $net]
     }
   }
-  puts "eco: $crossing nets over changed cells routed again, [dict size $held] nets held with their wires"
+  if {$route_all} {
+    puts "eco: every net routed again from its guides ($crossing nets with wires)"
+  } else {
+    puts "eco: $crossing nets over changed cells routed again, [dict size $held] nets held with their wires"
+  }
 
   # Access points that the first route stored make the router crash as it writes its own
   # (dbITerm::setAccessPoint), so they are taken off first.

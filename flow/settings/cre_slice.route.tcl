@@ -28,6 +28,11 @@ set antenna_diode ""
 # routed database
 set eco_setup_margin 2
 set eco_hold_margin 5
+# The kit update's route: every net is routed again from its guides, since with the other wires
+# held the router checked no corner spacing against them (53/39/5 on M2/M3/M4 at sign-off,
+# signoff-slice-eco-1), and routing their neighbours too only moved the border (96/132/6,
+# signoff-slice-eco-2).
+set kit_route_all 1
 # Each flavour's rows take their own fillers.
 set fill_cells {}
 foreach flavour {L R SL} {
