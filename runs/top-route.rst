@@ -814,3 +814,83 @@ at a normal cell density but at about two multi-input cells per um2. A second di
 already there, 79 to 94, 103 to 125 and 77 to 114 cells a tile in the three rows, so the
 timing-driven pass with the pins gathers them, not the later repair or legalization. ``set_placement_padding -masters`` on these masters changed nothing in
 global placement (the movable area stayed 16,020.227 um2), so it can act in legalization only.
+
+Spreading the multiplexer in placement (place-16-top to place-22-top)
+----------------------------------------------------------------------
+
+Each trial ran ``place.tcl`` from the top's floorplan (the same ``2_floorplan.odb``, which the
+flow wrote again byte for byte with this change) with one setting changed, four threads, each in a
+folder of its own under ``/var/cache``. The census counts OA22, OA33, OA222, AND4 and AND5 cells
+per 10 x 5 um tile at x = 180 to 300 um, y = 0 to 35 um, as in the table above; setup is WNS and
+TNS at SS from the stage's own report, with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - census, most cells in a tile
+     - setup WNS / TNS (ps)
+   * - place-15-top
+     - none (reference)
+     - 125 (band x = 210 to 290 um, y = 5 to 20 um)
+     - +42.3 / 0
+   * - place-16-top
+     - routability-driven second pass
+     - stopped before legalization
+     - not reached
+   * - place-17-top
+     - legalization padding of 3 sites on 48 many-input masters
+     - 125
+     - +42.3 / 0
+   * - place-18-top
+     - ``-incremental`` second pass
+     - 34
+     - -868.6 / -601,996
+   * - place-19-top
+     - target density 0.50
+     - 110 (band moved to x = 180 to 240 um)
+     - -93.4 / -2,403.7
+   * - place-20-top
+     - ``-skip_initial_place`` second pass
+     - stopped after 40 minutes in the first timing-driven round
+     - not reached
+   * - place-21-top
+     - ``place_spread.tcl``: tiles over 40, spread 1.7 times both ways
+     - 56
+     - -162.7 / -2,937.9
+
+- place-16-top: the routability mode's own estimate overflowed 209,368 of its tiles (55%), over
+  the whole die rather than at the band, so it inflated 22 um2 of cells (+0.13%) and reverted to
+  its snapshot three times. It was stopped.
+- place-17-top: the band's cells have room beside them at a density of 0.4, so the padding is
+  met in place and nothing moves.
+- place-18-top: with every cell placed, ``-incremental`` skips the pass (``GPL-0156 Identified
+  all instances as placed. Skipping incremental mode``), which leaves the first pass's placement
+  without the pins: the band is gone, and so is the timing (the ports' logic stays where the
+  pass without pins left it).
+- place-19-top: the band keeps its count and moves west.
+- place-20-top: starting the pass with the pins from the first pass's cells, the placer's first
+  timing-driven round began at an HPWL of 1.79e9 (6.9e8 from its own initial placement) and had
+  not ended after 40 minutes. Stopped.
+- place-21-top: ``flow/scripts/place_spread.tcl`` moves every cell with five or more signal pins
+  in a tile holding more than a limit of such cells away from the centre of its cluster of
+  touching tiles, after the timing-driven pass and before repair and legalization. At 40 a tile
+  it found 14 clusters, among them the south band (2,985 cells, x = 170 to 290 um, y = 5 to
+  25 um) and three in the north strip (1,008 cells at y = 270 to 289 um), and a spread of 1.7
+  both ways brought the census to 56, at -162.7 ps on the scheduler's tenant deficit update,
+  whose cells had moved apart (slews of 211 ps at the deficit registers' outputs).
+
+Spreading only in height, with a higher limit, was then tried on place-15's legalized database
+(the spread, then ``detailed_placement``, timed on placement parasitics without repair):
+
+::
+
+    limit 60, x 1.0, y 2.2:  5 clusters (2,503 cells in the south band, 584 in the north strip)  +42.2 ps, TNS 0
+    limit 60, x 1.3, y 1.8:  same clusters                                                       +30.1 ps, TNS 0
+    limit 40, x 1.0, y 2.2:  14 clusters                                                         +42.2 ps, TNS 0
+
+The band is 80 um long and 15 um tall in a 50.76 um strip, so spreading it upwards into the strip
+costs the vertical wires a few micrometres and leaves the horizontal ones as they were. The flow
+now spreads tiles over 60 cells 2.2 times in height (``place_spread_*`` in
+``flow/settings/cre_top.tcl``); place-22-top is that placement.

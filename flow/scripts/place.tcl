@@ -28,7 +28,16 @@ set place_options {}
 if {[info exists place_routability_driven] && $place_routability_driven} {
   lappend place_options -routability_driven
 }
+# Further options of the second pass (place_second_pass_options), such as starting it from the
+# first pass's spread cells rather than from a new initial placement.
+if {[info exists place_second_pass_options]} {
+  lappend place_options {*}$place_second_pass_options
+}
 global_placement -timing_driven {*}$place_options -density $place_density -pad_left 1 -pad_right 1
+if {[info exists place_spread_limit]} {
+  source flow/scripts/place_spread.tcl
+  spread_dense_cells $place_spread_pins $place_spread_limit $place_spread_factor $place_spread_tile
+}
 source flow/scripts/scan_stitch.tcl
 
 # port buffers
@@ -38,6 +47,18 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 set_placement_padding -global -left 1 -right 1
+# Masters whose pins crowd the routing where the placement packs them (place_pad_masters, a
+# pattern of master names) keep place_pad_sites free on each side in legalization.
+if {[info exists place_pad_masters] && $place_pad_masters ne ""} {
+  set padded {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp $place_pad_masters [$master getName]]} { lappend padded [$master getName] }
+    }
+  }
+  puts "legalization padding of $place_pad_sites sites on [llength $padded] masters"
+  set_placement_padding -masters $padded -left $place_pad_sites -right $place_pad_sites
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

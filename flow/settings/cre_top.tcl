@@ -46,6 +46,19 @@ set pdn_feed_pitch 40.0
 # crossed (-296.9 ps). See runs/top-route.rst.
 set place_density 0.62
 set place_routability_driven 0
+# The timing-driven pass packs the shadow's read multiplexer into a band of 80 x 15 um in the
+# south strip at up to 131 cells of five or more signal pins per 10 x 5 um tile (cell density
+# about 0.4), where route-3-top left 2,372 of its 2,974 violations at iteration 5. Tiles with more
+# than 60 such cells are spread 2.2 times in height about their cluster's centre (place_spread.tcl):
+# on place-15's database that left setup at +42.2 ps (+42.3 before). Routability-driven placement
+# inflated nothing (its estimate overflows 55% of the tiles, place-16-top), legalization padding
+# found room in place (place-17-top), a density of 0.50 moved the band west at the same count
+# (-93.4 ps, place-19-top), and a spread of 1.7 both ways with 40 a tile cost -162.7 ps on the
+# tenant deficit update (place-21-top).
+set place_spread_pins 5
+set place_spread_limit 60
+set place_spread_factor {1.0 2.2}
+set place_spread_tile {10 5}
 set max_utilization 0.70
 
 # routing
