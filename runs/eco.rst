@@ -490,9 +490,122 @@ reverted and ``build/eco/cre_slice`` holds eco-2 again. What is left to try is a
 no net is held as special wiring near the new wires, or a cleanup of the markers that the
 router's own checker finds, in a session of its own and window by window.
 
+Every net routed again (eco-4)
+------------------------------
+
+With ``kit_route_all`` (set in ``flow/settings/cre_slice.route.tcl``) the replacement step takes
+the wire off every signal net and routes all of them again from their guides; no wire is held as
+special wiring, so the router checks every new wire against every other. The cells, the global
+route of untouched nets and the count are those of eco-2. ``make eco-report-cre_slice`` on
+``build/cre_slice/6_final.odb`` (sha1 ``3b30e8dc``), the replacement and repair steps on eight
+threads (the slice's pinned count), the others on four:
+
+::
+
+    eco: 91 banned cells replaced by 182 cells
+    eco: 433 nets routed again
+    eco: every net routed again from its guides (34169 nets with wires)
+    [INFO DRT-0199]   Number of violations = 8930.   (iterations 0 to 6: 8930, 1214, 776, 16, 3, 3, 0)
+    eco: detailed route left 0 violations
+    eco: setup wns 6.7 ps, hold wns 4.4 ps, 0 slew, capacitance and fanout violations   (5_4_kit)
+    eco: nothing to repair, the replaced database is passed on unchanged
+
+    added 182 (182 replacement cells, 0 from repair)
+    removed 91 (91 banned cells)
+    resized 0
+    moved 0
+    changed 273 of 33783 instances, 0.81% (limit 10%)
+    nets routed again 11523, new nets 91
+    banned cells left 0
+    count cre_slice: PASS
+
+The replacement and route took 4,109 s (65 minutes of detailed route on eight threads, while
+three top placement trials ran beside it). Of the 34,169 nets routed, 11,523 came back with a
+wire that differs from the frozen one. Worst slack in ps on extracted parasitics (before the
+update and after it as in eco-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - check
+     - before the update
+     - after the update
+     - after the ECO (eco-4)
+     - worst path after the ECO
+   * - SS
+     - setup
+     - 20.4
+     - 8.4
+     - 6.7
+     - ``u_rmw.issue_select[0]`` to ``u_rmw.g_lane[1].u_add.stage1_b[0]``
+   * - SS
+     - hold
+     - 28.5
+     - 28.4
+     - 27.9
+     - ``u_rmw.g_lane[0].u_add.in_valid`` to ``u_rmw.issue[2]``
+   * - TT
+     - setup
+     - 164.3
+     - 154.3
+     - 146.4
+     - ``out_data[109]`` to ``scan_out[1]``
+   * - TT
+     - hold
+     - 17.0
+     - 17.0
+     - 16.1
+     - ``u_input.data[1214]`` to ``u_input.data[575]``
+   * - FF
+     - setup
+     - 222.0
+     - 213.8
+     - 205.0
+     - ``out_data[109]`` to ``scan_out[1]``
+   * - FF
+     - hold
+     - 3.4
+     - 4.1
+     - 4.4
+     - ``u_metadata.write_word[27]`` to ``u_metadata.u_meta.u_ram``
+
+The route of every net costs 2.1 ps of setup at SS against eco-2's route of the changed nets
+(8.8 ps), on the same bank-select path into the adder lanes.
+
+A sign-off run on eco-4 (``signoff run signoff/cre_slice_eco.toml --record -j 4``) found nothing
+under the pending rows ``cre_slice_eco:routing`` and ``cre_slice_eco:drc``: routing 6 of 7 and
+DRC 3 of 4 items passed, the one failure in each being the row that no longer applies. Equivalence,
+frozen (with the stage's except list), LVS, slack at every corner, clocks, IR and gatesim passed
+in it. That run was stopped while its mutants ran, so that the run after the
+rows' removal could start; it recorded nothing. The rows were removed.
+
+signoff-slice-eco-3: ``signoff run signoff/cre_slice_eco.toml --record -j 4`` on eco-4 at
+``bd691d0`` ended SIGNOFF PASS in 2,669 s:
+
+::
+
+    PASS  frozen       7 of 7 items passed       note: logic: frozen.except allows 483 changes
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS cre_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Recorded figures (``runs/signoff.csv``): setup slack 6.671 ps, hold slack 4.393 ps, power
+27.84 mW, cell area 4,720.64 um2, wire length 226,743 um. The mutants' survivors in this draw are
+the scrubber's abort-keep term (``clear_valid`` stuck at 0), one propagate bit of the adder's
+compare (``propagate_bits[55]``) and the scrubber's dirty clear, among those already listed for
+the slice in runs/mutants.rst.
+
 Not run
 -------
 
 - The top's ECO, since the top has no frozen routed database yet.
+- A route of only the changed nets that the sign-off passes: the router checks no corner
+  spacing against wires held as special wiring, and the slice's ECO routes every net instead.
 - ``signoff run`` on ``signoff/cre_top_eco.toml``, since the top has no frozen routed database.
 - The repair path of ``5_4_kit`` (nothing was left to repair) and the stages' retry on DRT-1231.

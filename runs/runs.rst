@@ -579,3 +579,83 @@ global route's, DRC the detailed router's violation count.
      - 234 corner spacing (routing check)
      - 18,929 die
      - eco.rst
+   * - place-16-top
+     - cre_top
+     - placement, routability-driven second pass (stopped before legalization)
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+     - top-route.rst
+   * - place-17-top
+     - cre_top
+     - placement, legalization padding on many-input masters
+     - +42.3
+     - 0
+     - not run
+     - not run
+     - not run
+     -
+     - top-route.rst
+   * - place-18-top
+     - cre_top
+     - placement, -incremental second pass (skipped by the placer)
+     - -868.6
+     - -601,996
+     - not run
+     - not run
+     - not run
+     -
+     - top-route.rst
+   * - place-19-top
+     - cre_top
+     - placement, target density 0.50
+     - -93.4
+     - -2,403.7
+     - not run
+     - not run
+     - not run
+     -
+     - top-route.rst
+   * - place-20-top
+     - cre_top
+     - placement, -skip_initial_place second pass (stopped)
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+     - top-route.rst
+   * - place-21-top
+     - cre_top
+     - placement, many-pin clusters spread 1.7 times both ways
+     - -162.7
+     - -2,937.9
+     - not run
+     - not run
+     - not run
+     -
+     - top-route.rst
+   * - eco-4
+     - cre_slice
+     - kit-update ECO with every net routed again from its guides: final, GDS, views, 273 of 33,783 instances changed, 11,523 nets with other wires
+     - +6.7 (+20.4 before the update)
+     - 0
+     - +4.4 at FF
+     - not reported (incremental)
+     - 0 (router)
+     - 58.84%
+     - eco.rst
+   * - signoff-slice-eco-3
+     - cre_slice
+     - sign-off of eco-4: SIGNOFF PASS, 29 passed
+     - +6.7
+     - 0
+     - +4.4 at FF
+     -
+     - 0 (routing and DRC pass)
+     - 18,929 die
+     - eco.rst

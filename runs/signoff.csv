@@ -37,14 +37,14 @@ cre_slice_eco,core_area_um2,18283.6
 cre_slice_eco,die_area_um2,18929.3
 cre_slice_eco,excepted_endpoints,6
 cre_slice_eco,exceptions,6
-cre_slice_eco,hold_slack_ns,0.004628
+cre_slice_eco,hold_slack_ns,0.004393
 cre_slice_eco,max_delays_ns,0.4715
 cre_slice_eco,period_ns,0.943
-cre_slice_eco,power_mw,27.8435
-cre_slice_eco,setup_slack_ns,0.007173
+cre_slice_eco,power_mw,27.8385
+cre_slice_eco,setup_slack_ns,0.006671
 cre_slice_eco,synth_cells,25116
 cre_slice_eco,timed_endpoints,24831
-cre_slice_eco,wire_length_um,226921
+cre_slice_eco,wire_length_um,226743
 cre_top,bench_adder_lanes,2
 cre_top,bench_bf16_beats_per_cycle,0.992
 cre_top,bench_burst_grants_per_cycle,1.614
