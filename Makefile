@@ -200,12 +200,19 @@ ci:
 
 # Both levels from the RTL to GDS and hand-off views, the sign-off of each level (the slice's
 # first, since the top's levels check reads its report), then the targets that signoff does not
-# measure. Each step runs, and the whole fails when any fails.
+# measure, then the kit-update ECO of each level (the slice first, since the top's is built on the
+# post-ECO slice) with its hand-off folder and sign-off, and the hand-off manifest of all four
+# folders. Each step runs, and the whole fails when any fails.
 signoff: slice-handoff slice-views top-handoff
 	@failed=""; \
 	$(SIGNOFF) run signoff/cre_slice.toml || failed="$$failed cre_slice"; \
 	$(SIGNOFF) run signoff/cre_top.toml || failed="$$failed cre_top"; \
 	$(MAKE) --no-print-directory targets || failed="$$failed targets"; \
+	$(MAKE) --no-print-directory eco-report-cre_slice handoff-eco-cre_slice || failed="$$failed eco-cre_slice"; \
+	$(SIGNOFF) run signoff/cre_slice_eco.toml || failed="$$failed cre_slice_eco"; \
+	$(MAKE) --no-print-directory eco-report-cre_top handoff-eco-cre_top || failed="$$failed eco-cre_top"; \
+	$(SIGNOFF) run signoff/cre_top_eco.toml || failed="$$failed cre_top_eco"; \
+	$(MAKE) --no-print-directory handoff-manifest || failed="$$failed handoff-manifest"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 # Layout pictures of the placed and the routed levels, rendered by KLayout from DEFs of the databases.

@@ -138,9 +138,10 @@ Icarus (`make xcheck`). Other targets:
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco` | clock tree, global route, detailed route and the ECO on the routed database |
 | `make slice-final`, `make top-final` | filled database, DEF, netlist, SPEF per corner, final timing report and GDS |
 | `make slice-views` | the slice's LEF and Liberty views for the top, from the final database |
+| `make eco-kit`, `make eco-LEVEL` | the kit update's derived files (banned cells from the Liberty, their replacements, layer RC and extraction rules with the pitch walk) in `build/eco/kit/`, and each level's kit-update ECO from its frozen routed database to GDS and views in `build/eco/LEVEL/`, with the count of changed instances and the banned-cell census |
 | `make handoff`, `make handoff-frozen-LEVEL`, `make handoff-eco-LEVEL` | GDS, LEF, Liberty, netlist and SPEF per corner, and SDC per mode, of each level, frozen and post-ECO, in `build/handoff/{frozen,eco}/LEVEL/`, each folder with its manifest |
 | `make handoff-manifest` | collects the four folders' manifests into `handoff/MANIFEST.txt` (file, size, sha256, command and commit) |
-| `make signoff` | both levels from the RTL to GDS and hand-off views, `signoff run` on each level (the slice first), then `make targets`; fails when any step fails |
+| `make signoff` | both levels from the RTL to GDS and hand-off views, `signoff run` on each level (the slice first), `make targets`, then the kit-update ECO of each level with its hand-off folder and `signoff run` on its configuration, and `make handoff-manifest`; fails when any step fails |
 | `make power-sources` | the M9 feed points of the top's sign-off configuration, written from the floorplan |
 | `make model` | both Murphi models (outside CI) |
 | `make xcheck` | the four-state reset simulation |
