@@ -12,6 +12,8 @@ THREADS_cre_slice ?= 8
 THREADS_cre_top ?= 8
 THREADS_cre_top_2_floorplan ?= 4
 THREADS_cre_top_3_place ?= 4
+# The top's detailed route runs alone on the machine's cores (route-4-top onward).
+THREADS_cre_top_5_2_route ?= 14
 stage_openroad = openroad -threads $(or $(THREADS_$(1)_$(2)),$(THREADS_$(1))) -no_init -exit
 SIGNOFF ?= signoff
 

@@ -64,6 +64,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$congestion_options \
   -congestion_report_file $out_dir/reports/5_1_grt_congestion_repair_timing.rpt
+# The incremental routes after the repairs can take a long net round a crowded area: on the top
+# (grt-7-top) an input buffer then drove 50.8 fF to its port register 136 um away, at 780 ps of
+# slew against the 320 ps limit and -98.8 ps of setup. With route_final_repair_design, slew and
+# capacitance are repaired once more on the last global route.
+if {[info exists route_final_repair_design] && $route_final_repair_design} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+  detailed_placement
+  global_route -end_incremental {*}$congestion_options \
+    -congestion_report_file $out_dir/reports/5_1_grt_congestion_final_repair.rpt
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # antennas

@@ -71,6 +71,7 @@ set route_setup_allowance 60
 # registers' clocks carry the derate on over 500 ps of tree while the setup budget of those
 # ports leaves the repair no room; the routed database's ECO stage takes them.
 set route_hold_allowance 40
+set route_final_repair_design 1
 set antenna_diode ""
 
 # routed database

@@ -163,8 +163,8 @@ there), and `ODB_LEVEL`, `NETLIST_LEVEL` and `SPEF_LEVEL` can name others (runs/
 `build/` is the only output folder; each stage keeps its database and is redone when the content
 of its inputs changes. Each stage's thread count is pinned in the Makefile (`THREADS_LEVEL`,
 `THREADS_LEVEL_STAGE`) at the count its database was built with, eight for the slice and the
-top's clock tree onward, four for the top's floorplan and placement, since a stage repeats
-exactly only at the same thread count.
+top's clock tree onward, four for the top's floorplan and placement, and fourteen for the top's
+detailed route, since a stage repeats exactly only at the same thread count.
 
 Only `SIGNOFF PASS` from `signoff run` is a sign-off. `--only` and `--early` runs, and this
 project's own target scripts, stand beside it and never for it.
