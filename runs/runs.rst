@@ -659,3 +659,43 @@ global route's, DRC the detailed router's violation count.
      - 0 (routing and DRC pass)
      - 18,929 die
      - eco.rst
+   * - place-22-top
+     - cre_top
+     - placement with the many-pin clusters spread 2.2 times in height
+     - +42.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 91,623 (slices included), 75%
+     - top-route.rst
+   * - place-23-top
+     - cre_top
+     - placement, spread cells at even heights (trial, option not kept)
+     - +42.3
+     - 0
+     - not run
+     - not run
+     - not run
+     -
+     - top-route.rst
+   * - cts-10-top
+     - cre_top
+     - clock tree of place-22-top (7,172 hold buffers)
+     - -23.2
+     - -148.9
+     - -24.2 (FF)
+     -
+     -
+     -
+     - top-route.rst
+   * - grt-7-top
+     - cre_top
+     - global route of cts-10-top (stopped by the stage's timing gate after repair)
+     - -98.8
+     - -314.2
+     - -33.0 (FF)
+     - 0
+     -
+     - 93,366
+     - top-route.rst

@@ -17,15 +17,16 @@ the outcome wherever requests meet), `integration.rst`, `handoff.rst`, `design_r
 ## Status
 
 The design is **not signed off**. The slice is routed and signed off in both modes at every
-corner (signoff-slice-5, SIGNOFF PASS, runs/signoff-slice.rst). The top's third clock tree
-(cts-9-top) and its global route (grt-6-top) are built, without overflow; its detailed route
-(route-3-top) fell to 2,035 violations after iteration 8 and was stopped, most of them over the
-scheduler shadow's read multiplexer in the south strip. The first, dirty pass (route-1-top) is
-therefore still the top's last GDS and sign-off run. The slice's kit-update ECO ran in the
-project's tree (eco-2) and its sign-off fails on corner spacing left by the ECO's route
-(signoff-slice-eco-1; SIGNOFF OPEN on routing and DRC alone once the frozen check's list was
-fixed, signoff-slice-eco-2). Figures come from the run named in each row, at or before commit
-`243bf83`; the records are in `runs/` (`runs/runs.rst` has a row for each run).
+corner (signoff-slice-5, SIGNOFF PASS, runs/signoff-slice.rst), and so is the slice after the
+kit-update ECO (signoff-slice-eco-3, SIGNOFF PASS, runs/eco.rst), whose `--release` run passes
+too (runs/release.rst). The top has no routed second pass yet: its placement now spreads the
+scheduler shadow's read multiplexer (place-22-top), its clock tree is rebuilt on it
+(cts-10-top), and its global route ended without overflow but was stopped by the stage's own
+timing gate at -98.8 ps of setup behind a detoured input wire (grt-7-top); the stage now repairs
+slew once more on its last route, and that run (grt-8-top) was under way at this commit. The
+first, dirty pass (route-1-top) is therefore still the top's last GDS and sign-off run. Figures
+come from the run named in each row, at or before commit `9fc4d6e`; the records are in `runs/`
+(`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -48,33 +49,35 @@ Closed:
   pins capture nothing while `scan_en` is high, and the shift constraints say so.
 - The models test reaches both orders of its abort races at RTL and on route-1-top's final
   netlist (`--only gatesim`, 20 of 20, runs/gatesim.rst).
-- The kit-update ECO's scripts (`flow/eco.mk`, runs/eco.rst) and the slice's ECO (eco-2): 91
-  banned cells replaced, 0.81% of instances changed, none left, SS setup +8.8 ps; the frozen
-  check's except list names the registers behind each replacement.
-- Hand-off targets per level, frozen and post-ECO, with manifests (`flow/handoff.mk`; run so far
-  on the frozen slice in a copy of its build folder), and the hand-off notes (`doc/handoff.rst`).
+- The kit-update ECO's scripts (`flow/eco.mk`, runs/eco.rst) and the slice's ECO (eco-4): 91
+  banned cells replaced, 0.81% of instances changed, none left, every net routed again from its
+  guides (the router checks no corner spacing against wires held as special wiring), SS setup
+  +6.7 ps, FF hold +4.4 ps. Its sign-off (signoff-slice-eco-3, `--record`) ends SIGNOFF PASS, 29
+  checks; its `--release` run ends SIGNOFF PASS, 30 checks with the record's.
+- Hand-off folders of the slice, frozen and post-ECO (`make handoff-frozen-cre_slice
+  handoff-eco-cre_slice`, each with its manifest).
+- Hand-off targets per level, frozen and post-ECO, with manifests (`flow/handoff.mk`), and the
+  hand-off notes (`doc/handoff.rst`).
 
 Open:
 
-- `cre_top` detailed route: route-3-top had 53,227, 16,205, 14,232, 4,989, 3,646, 2,974, 2,660,
-  2,382 and 2,035 violations after iterations 0 to 8 (route-2-top had 6,922 after iteration 5)
-  and was stopped without a database. Most lie at x = 220 to 260 um, y = 10 to 20 um, over the
-  shadow's read multiplexer (about 1,000 OA22, OA33, OA222, AND4 and AND5 cells). Spreading
-  those cells in the placement is the next change; the top has no second-pass GDS or sign-off.
-- `cre_top` after the global route: SS setup -29.1 ps on seven input ports, hold -33.7 ps at FF
-  on the scheduler's request inputs, and skew 126.7 ps with the request stage and shadow 47 ps
-  later than at the tree stage (grt-6-top); the routed database's ECO stage is to repair the
-  first two, and the third is over the specification's clock tree budget.
-- The slice's post-ECO sign-off (signoff-slice-eco-1): corner spacing between nets that the ECO
-  routed and nets it held (97 in the routing check), pending rows `cre_slice_eco:routing` and
-  `cre_slice_eco:drc`. Routing the neighbours too (eco-3, signoff-slice-eco-2) raised it to 234
-  and was reverted. The top's ECO waits for the top's routed database.
+- `cre_top` detailed route. route-3-top (on place-15) had 53,227, 16,205, 14,232, 4,989, 3,646,
+  2,974, 2,660, 2,382 and 2,035 violations after iterations 0 to 8 and was stopped, most of them
+  over the shadow's read multiplexer (up to 125 of its cells per 10 x 5 um tile). place-22-top
+  spreads that band 2.2 times in height (at most 101 a tile, setup +42.3 ps, TNS 0), but the row
+  above the band now stands at 0.66 to 0.76 cell density; the detailed route has not been run on
+  it yet.
+- `cre_top` global route: grt-7-top had no overflow; after its repairs SS setup -98.8 ps on
+  ingress link 1's input ports (a detoured 136 um wire at 780 ps slew), hold -33.0 ps at FF on
+  the scheduler's request inputs, skew 127.1 ps, over the specification's clock tree budget.
 - `cre_top` sign-off (signoff-top-2 on the first pass, runs/signoff-top.rst): SIGNOFF FAIL, with
   every miss in `signoff/pending` (lvs, drc, routing, electrical, slack, clocks, ir, mutants).
 - Mutants at the top: 24 of 30 in the all-module draw against 26; the six survivors change
   nothing seen at the ports (runs/mutants.rst).
-- The top's ECO and both ECO sign-offs in full, the hand-off folders of the top and of the ECO
-  (made by `make handoff` once their databases exist, not yet run), and the release.
+- The top's kit-update ECO and its sign-off, the hand-off folders of the top, frozen and
+  post-ECO, `handoff/MANIFEST.txt` (which needs all four folders), the `--release` runs of the
+  slice's frozen configuration (under way at this commit) and of both top configurations, and
+  the release.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -96,15 +99,15 @@ Open:
 | cre_slice utilization, fillers excluded | about 54% at the start | 58.8% final | runs/routing.rst |
 | cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
-| cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL the same) | runs/placement.rst, runs/top-route.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL and place-22-top with the spread the same) | runs/placement.rst, runs/top-route.rst |
 | cre_top routed | no violations, timing met | first pass (route-1-top): **22,339** router violations, SS setup **-120.8 ps**, hold **-72.2 ps**; route-3-top stopped at **2,035** after iteration 8 | runs/top-route.rst |
-| cre_top global route | no overflow | **0** (grt-6-top; 1,401 on the first pass); after its repair SS setup **-29.1 ps**, hold -22.5 ps SS and **-33.7 ps** FF | runs/top-route.rst |
-| cre_top clock tree | budget in the specification (Clock tree budget) | cts-9-top at SS: mean latency 778.7 ps, skew 74.8 ps, port registers -23.8 to +19.0 ps; with global-route parasitics (grt-6-top) skew **126.7 ps**, port registers -25.8 to +28.9 ps | runs/top-route.rst |
+| cre_top global route | no overflow | **0** (grt-7-top on place-22-top; 1,401 on the first pass); after its repair SS setup **-98.8 ps** (a detoured input wire), hold -25.7 ps SS and **-33.0 ps** FF; stopped by the stage's gate | runs/top-route.rst |
+| cre_top clock tree | budget in the specification (Clock tree budget) | cts-10-top at SS: mean latency 778.8 ps, skew 77.1 ps, port registers -23.8 to +23.5 ps; with global-route parasitics (grt-7-top) skew **127.1 ps**, port registers -19.5 to +30.8 ps | runs/top-route.rst |
 | cre_top utilization, slices excluded | at most 70% | 41.25% final (cells and SRAMs over the core less the slices) | runs/top-route.rst |
 | flat timing across the hierarchy | met in both modes | first pass (route-1-top): func SS setup **-207.0 ps**, hold **-113.0 ps**; shift SS hold **-518.0 ps**; not yet run on the second pass | runs/top-route.rst |
 | scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (route-1-top) | runs/top-route.rst |
-| kit-update ECO, slice | under 10% of instances changed, no banned cell left | 91 banned cells replaced, 0.81% of instances changed, 0 left; SS setup +20.4, +8.4 after the update, +8.8 ps after the ECO | runs/eco.rst (eco-2) |
-| kit-update ECO sign-off, slice | SIGNOFF PASS | **FAIL** on eco-2: frozen (except list, fixed since), routing and DRC (corner spacing 53/39/5 on M2/M3/M4); **OPEN** on a trial route with neighbours (eco-3, reverted): routing and DRC only (234 corner spacing) | runs/eco.rst (signoff-slice-eco-1, signoff-slice-eco-2) |
+| kit-update ECO, slice | under 10% of instances changed, no banned cell left | 91 banned cells replaced, 0.81% of instances changed, 0 left; SS setup +20.4, +8.4 after the update, +6.7 ps after the ECO; FF hold +4.4 ps | runs/eco.rst (eco-4) |
+| kit-update ECO sign-off, slice | SIGNOFF PASS | **PASS** (29 checks, both modes, every corner); `--release` PASS (30 checks) | runs/eco.rst (signoff-slice-eco-3), runs/release.rst |
 
 Open items with a figure that sign-off judges stand in `signoff/pending`, each with its cause.
 
