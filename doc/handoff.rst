@@ -7,10 +7,11 @@ of the hardened partition ``cre_slice`` (``u_slice0`` to ``u_slice3``), built in
 core clock at the SS corner. The slice is routed and signed off in both modes at every corner
 (signoff-slice-5, SIGNOFF PASS). The top is not signed off. Its last GDS and its last sign-off run
 are those of the first pass (route-1-top and signoff-top-2), whose detailed route was stopped with
-22,339 violations. The latest clock tree and global route (cts-9-top and grt-6-top) have no
-overflow, and their detailed route (route-3-top) was stopped at 2,035 violations after iteration
-8, so the top's final figures are not known yet. The slice's kit-update ECO has run (eco-2), and
-its sign-off fails on corner spacing left by the ECO's route (signoff-slice-eco-1).
+22,339 violations. A detailed route of the second pass (route-3-top) was stopped at 2,035
+violations after iteration 8, over the scheduler shadow's read multiplexer; the placement now
+spreads it (place-22-top), and the clock tree and global route on it (cts-10-top, grt-7-top) have
+no overflow, so the top's final figures are not known yet. The slice after the kit-update ECO
+(eco-4) is signed off in both modes at every corner (signoff-slice-eco-3, SIGNOFF PASS).
 
 Each figure below names the run that made it, and the records in ``runs/`` hold the tool's own
 lines for each run. Figures that depend on the SRAM macros rest on their typical-only timing view
@@ -38,13 +39,14 @@ Databases
      - route-1-top
      - detailed route stopped after iteration 1, sign-off fails (signoff-top-2)
    * - ``cre_top``, second pass
-     - clock tree and global route
-     - cts-9-top, grt-6-top
-     - detailed route (route-3-top) stopped after iteration 8 with 2,035 violations
+     - placement, clock tree and global route
+     - place-22-top, cts-10-top, grt-7-top
+     - global route without overflow, stopped by the stage's timing gate (-98.8 ps); no detailed
+       route on it yet
    * - ``cre_slice`` after the kit update
      - final database, GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF
-     - eco-2
-     - sign-off fails on corner spacing (signoff-slice-eco-1)
+     - eco-4
+     - signed off (signoff-slice-eco-3)
    * - ``cre_top`` after the kit update
      - none yet
      -
@@ -643,8 +645,10 @@ The ECO runs on each level's signed-off routed database, the slice first and the
 post-ECO slice's views and GDS. It replaces every banned cell by allowed cells of the same flavour
 with at most four inputs (``kit_update_*``), for example ``AOI221x1`` by ``AO22x1`` and
 ``NOR2x1``, and ``MAJx2`` by ``OR2x2`` and ``AO22x2``. Each replacement is checked by truth table
-against the banned cell's function. The new cells are legalized with every other cell locked, and
-only the changed nets and the nets over the changed cells are routed again. Setup, hold and
+against the banned cell's function. The new cells are legalized with every other cell locked. On
+the slice every net is then routed again from its guides (``kit_route_all``): a route of only the
+changed nets, with the others held as special wiring, left corner-spacing violations against the
+held wires that the router does not check (signoff-slice-eco-1). Setup, hold and
 electrical repair then run on parasitics extracted with the new rules, followed by the final
 stage, the GDS and the views.
 
@@ -658,7 +662,7 @@ the frozen database as their reference.
    :header-rows: 1
    :widths: 24 26 16 16 18
 
-   * - ``cre_slice``, kit-1 (on a copy of route-3)
+   * - ``cre_slice``, eco-4
      - figure
      - before the update
      - after the update
@@ -667,17 +671,17 @@ the frozen database as their reference.
      - setup
      - +20.4 ps
      - +8.4 ps
-     - +8.8 ps
+     - +6.7 ps
    * - worst slack at SS
      - hold
      - +28.5 ps
      - +28.4 ps
-     - +28.2 ps
+     - +27.9 ps
    * - worst slack at FF
      - hold
      - +3.4 ps
      - +4.1 ps
-     - +4.1 ps
+     - +4.4 ps
    * - banned cells
      - count
      - 91
@@ -690,12 +694,13 @@ the frozen database as their reference.
      - 273 of 33,783 (0.81%)
 
 The update costs 12.0 ps of setup at SS on the bank select into the adder lanes, and the
-replacements cost nothing measurable. The ECO moved no existing cell and no macro, and routed 536
-nets again with 91 new ones. The post-ECO slice has 6.31% SLVT cells and 58.84% utilization, and its
-port registers passed the skew check at every corner. The top's first-pass netlist holds 467 banned
-cells (56 ``AOI221x1`` and 411 ``MAJx2`` of 117,913 logic cells, route-1-top). The top's ECO, both
-ECO sign-off runs, and the equivalence, DRC, LVS and antenna checks of a post-ECO GDS have not been
-run.
+replacements cost nothing measurable; routing every net again cost 2.1 ps more than routing the
+changed nets alone (eco-2). The ECO moved no existing cell and no macro; 11,523 nets came back
+with another wire, with 91 new ones. The post-ECO slice has 6.31% SLVT cells and 58.84%
+utilization. Its sign-off (signoff-slice-eco-3) passes 29 checks in both modes at every corner,
+equivalence, frozen, routing, DRC, LVS and IR among them, and its ``--release`` run passes too.
+The top's first-pass netlist holds 467 banned cells (56 ``AOI221x1`` and 411 ``MAJx2`` of 117,913
+logic cells, route-1-top). The top's ECO and its sign-off have not been run.
 
 
 Open items
@@ -713,16 +718,17 @@ reason. The misses that sign-off judged on the first pass are listed in ``signof
      - reason
    * - top detailed route, second pass
      - 53,227, 16,205, 14,232, 4,989, 3,646, 2,974, 2,660, 2,382 and 2,035 violations after
-       iterations 0 to 8, most at x = 220 to 260 um, y = 10 to 20 um (route-3-top)
-     - The scheduler shadow's read multiplexer (about 1,000 OA22, OA33, OA222, AND4 and AND5
-       cells) stands too densely there for pin access, although the global route has no overflow.
-       Those cells are to be spread in the placement.
+       iterations 0 to 8, most at x = 220 to 260 um, y = 10 to 20 um (route-3-top, place-15)
+     - The scheduler shadow's read multiplexer stood at up to 125 many-input cells per
+       10 x 5 um tile. place-22-top spreads it (at most 101 a tile), and no detailed route has
+       run on it yet.
    * - top timing and skew after the global route
-     - SS setup -29.1 ps on seven input ports, hold -33.7 ps at FF on the scheduler's request
-       inputs, skew 126.7 ps at SS (grt-6-top)
-     - The request stage and shadow are clocked 47 ps later on the global route's parasitics than
-       at the tree stage. The ECO stage on the routed database is to repair setup and hold; the
-       skew is over the specification's clock tree budget.
+     - SS setup -98.8 ps on ingress link 1's input ports, hold -33.0 ps at FF on the scheduler's
+       request inputs, skew 127.1 ps at SS (grt-7-top)
+     - A 136 um input wire detoured round the south strip after the stage's last incremental
+       route (780 ps slew); the stage now repairs slew on that route. The ECO stage on the routed
+       database is to repair what remains; the skew is over the specification's clock tree
+       budget.
    * - top routing (``cre_top:routing``)
      - 22,339 router violations, 18,000 of them in the south strip at x = 200 to 300 um
        (route-1-top)
@@ -766,17 +772,11 @@ reason. The misses that sign-off judged on the first pass are listed in ``signof
      - Not run. The first pass read ``func`` setup -207.0 ps and hold -113.0 ps and ``shift`` hold
        -518.0 ps at SS in flat timing (route-1-top).
      - They need the second pass's final database.
-   * - slice after the kit update (``cre_slice_eco:routing``, ``cre_slice_eco:drc``)
-     - 53, 39 and 5 corner-spacing violations on M2, M3 and M4 in the routing check, M2.S.6 and
-       M3.S.6 in DRC (signoff-slice-eco-1)
-     - The router checks no corner spacing against the nets that the ECO holds as special
-       wiring. Routing the neighbours too (eco-3) moved the violations to the border of the
-       larger routed region and was reverted.
    * - top kit-update ECO
      - not run
      - The ECO starts from the top's routed database, which does not exist yet.
-   * - hand-off views of the top and of both levels after the ECO, and the release
-     - only the first pass's top and the frozen slice exist
-     - They follow the top's sign-off and the ECO.
+   * - hand-off views of the top, frozen and after the ECO, the hand-off manifest, and the release
+     - the slice's two folders are made (``make handoff-frozen-cre_slice handoff-eco-cre_slice``)
+     - They follow the top's sign-off and its ECO.
 
 The design review marks its own open rows, each with the run that it still lacks.
