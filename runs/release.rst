@@ -19,8 +19,8 @@ release run cannot record, so each follows the recorded run of the same database
      - SIGNOFF PASS, 30 checks passed (``record`` 25 of 25), 2,666 s
    * - ``signoff/cre_slice.toml``
      - route-3 (``build/cre_slice/6_final.odb``, sha1 ``3b30e8dc``), as recorded by signoff-slice-5
-     - ``4282c6a``
-     - running at the time of writing
+     - ``660fda7``
+     - SIGNOFF PASS, 29 checks passed (``record`` 25 of 25), mutants 2 of 2 in 2,463 s
    * - ``signoff/cre_top.toml``
      - not run: the top has no signed-off database
      -

@@ -75,9 +75,9 @@ Open:
 - Mutants at the top: 24 of 30 in the all-module draw against 26; the six survivors change
   nothing seen at the ports (runs/mutants.rst).
 - The top's kit-update ECO and its sign-off, the hand-off folders of the top, frozen and
-  post-ECO, `handoff/MANIFEST.txt` (which needs all four folders), the `--release` runs of the
-  slice's frozen configuration (under way at this commit) and of both top configurations, and
-  the release.
+  post-ECO, `handoff/MANIFEST.txt` (which needs all four folders), the `--release` runs of both top
+  configurations, and the release. Both slice configurations' `--release` runs pass
+  (runs/release.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
