@@ -699,3 +699,13 @@ global route's, DRC the detailed router's violation count.
      -
      - 93,366
      - top-route.rst
+   * - grt-8-top
+     - cre_top
+     - global route of cts-10-top with the last slew repair
+     - -47.0
+     - -136.2
+     - -33.1 (FF)
+     - 0 (first round); 2 gcells at +1 in the stage's report
+     -
+     - 93,392
+     - top-route.rst

@@ -115,7 +115,7 @@ The top after its first pass (route-1-top), drawn by OpenROAD without the supply
 
 ![cre_top routed, first pass](doc/images/cre_top_route.png)
 
-Congestion of the global route taken forward before this one (grt-4-top; macros in grey, overflow in orange, none left):
+Congestion of the global route taken forward (grt-8-top; macros in grey, overflow in orange: two gcells at one over their capacity, at x = 239 um, y = 10.3 um):
 
 ![cre_top congestion](doc/images/cre_top_congestion.png)
 
