@@ -21,12 +21,12 @@ corner (signoff-slice-5, SIGNOFF PASS, runs/signoff-slice.rst), and so is the sl
 kit-update ECO (signoff-slice-eco-3, SIGNOFF PASS, runs/eco.rst), whose `--release` run passes
 too (runs/release.rst). The top has no routed second pass yet: its placement now spreads the
 scheduler shadow's read multiplexer (place-22-top), its clock tree is rebuilt on it
-(cts-10-top), and its global route ended without overflow but was stopped by the stage's own
-timing gate at -98.8 ps of setup behind a detoured input wire (grt-7-top); the stage now repairs
-slew once more on its last route, and that run (grt-8-top) was under way at this commit. The
-first, dirty pass (route-1-top) is therefore still the top's last GDS and sign-off run. Figures
-come from the run named in each row, at or before commit `9fc4d6e`; the records are in `runs/`
-(`runs/runs.rst` has a row for each run).
+(cts-10-top), and its global route (grt-8-top, with slew repaired once more on the stage's last
+route after grt-7-top stopped at -98.8 ps behind a detoured input wire) passes the stage's gate at
+SS setup -47.0 ps and FF hold -33.1 ps. Its detailed route (route-4-top) had only started when
+this was written, so the first, dirty pass (route-1-top) is still the top's last GDS and sign-off
+run. Figures come from the run named in each row, at or before commit `5c8e6fc`; the records are
+in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -67,9 +67,10 @@ Open:
   spreads that band 2.2 times in height (at most 101 a tile, setup +42.3 ps, TNS 0), but the row
   above the band now stands at 0.66 to 0.76 cell density; the detailed route has not been run on
   it yet.
-- `cre_top` global route: grt-7-top had no overflow; after its repairs SS setup -98.8 ps on
-  ingress link 1's input ports (a detoured 136 um wire at 780 ps slew), hold -33.0 ps at FF on
-  the scheduler's request inputs, skew 127.1 ps, over the specification's clock tree budget.
+- `cre_top` global route: grt-8-top has no overflow in its first round (two gcells at one over
+  in the stage's report); after its repairs SS setup -47.0 ps (ingress link 0's read pointer, the
+  request stage), hold -33.1 ps at FF on the scheduler's request inputs, skew 144.1 ps, over the
+  specification's clock tree budget; nine result-header output buffers keep up to 562 ps of slew.
 - `cre_top` sign-off (signoff-top-2 on the first pass, runs/signoff-top.rst): SIGNOFF FAIL, with
   every miss in `signoff/pending` (lvs, drc, routing, electrical, slack, clocks, ir, mutants).
 - Mutants at the top: 24 of 30 in the all-module draw against 26; the six survivors change
@@ -101,8 +102,8 @@ Open:
 | cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
 | cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL and place-22-top with the spread the same) | runs/placement.rst, runs/top-route.rst |
 | cre_top routed | no violations, timing met | first pass (route-1-top): **22,339** router violations, SS setup **-120.8 ps**, hold **-72.2 ps**; route-3-top stopped at **2,035** after iteration 8 | runs/top-route.rst |
-| cre_top global route | no overflow | **0** (grt-7-top on place-22-top; 1,401 on the first pass); after its repair SS setup **-98.8 ps** (a detoured input wire), hold -25.7 ps SS and **-33.0 ps** FF; stopped by the stage's gate | runs/top-route.rst |
-| cre_top clock tree | budget in the specification (Clock tree budget) | cts-10-top at SS: mean latency 778.8 ps, skew 77.1 ps, port registers -23.8 to +23.5 ps; with global-route parasitics (grt-7-top) skew **127.1 ps**, port registers -19.5 to +30.8 ps | runs/top-route.rst |
+| cre_top global route | no overflow | **0** in the first round, 2 gcells at +1 in the stage's report (grt-8-top on place-22-top; 1,401 on the first pass); after its repair SS setup **-47.0 ps**, hold -25.7 ps SS and **-33.1 ps** FF | runs/top-route.rst |
+| cre_top clock tree | budget in the specification (Clock tree budget) | cts-10-top at SS: mean latency 778.8 ps, skew 77.1 ps, port registers -23.8 to +23.5 ps; with global-route parasitics (grt-8-top) skew **144.1 ps**, port registers -19.6 to +30.6 ps | runs/top-route.rst |
 | cre_top utilization, slices excluded | at most 70% | 41.25% final (cells and SRAMs over the core less the slices) | runs/top-route.rst |
 | flat timing across the hierarchy | met in both modes | first pass (route-1-top): func SS setup **-207.0 ps**, hold **-113.0 ps**; shift SS hold **-518.0 ps**; not yet run on the second pass | runs/top-route.rst |
 | scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (route-1-top) | runs/top-route.rst |
