@@ -9,8 +9,8 @@ core clock at the SS corner. The slice is routed and signed off in both modes at
 are those of the first pass (route-1-top and signoff-top-2), whose detailed route was stopped with
 22,339 violations. A detailed route of the second pass (route-3-top) was stopped at 2,035
 violations after iteration 8, over the scheduler shadow's read multiplexer; the placement now
-spreads it (place-22-top), and the clock tree and global route on it (cts-10-top, grt-7-top) have
-no overflow, so the top's final figures are not known yet. The slice after the kit-update ECO
+spreads it (place-22-top), and the clock tree and global route on it (cts-10-top, grt-8-top) have
+no overflow in the global route's first round, so the top's final figures are not known yet. The slice after the kit-update ECO
 (eco-4) is signed off in both modes at every corner (signoff-slice-eco-3, SIGNOFF PASS).
 
 Each figure below names the run that made it, and the records in ``runs/`` hold the tool's own
@@ -40,9 +40,9 @@ Databases
      - detailed route stopped after iteration 1, sign-off fails (signoff-top-2)
    * - ``cre_top``, second pass
      - placement, clock tree and global route
-     - place-22-top, cts-10-top, grt-7-top
-     - global route without overflow, stopped by the stage's timing gate (-98.8 ps); no detailed
-       route on it yet
+     - place-22-top, cts-10-top, grt-8-top
+     - global route without overflow in its first round, SS setup -47.0 ps, FF hold -33.1 ps;
+       detailed route (route-4-top) started
    * - ``cre_slice`` after the kit update
      - final database, GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF
      - eco-4
@@ -723,12 +723,11 @@ reason. The misses that sign-off judged on the first pass are listed in ``signof
        10 x 5 um tile. place-22-top spreads it (at most 101 a tile), and no detailed route has
        run on it yet.
    * - top timing and skew after the global route
-     - SS setup -98.8 ps on ingress link 1's input ports, hold -33.0 ps at FF on the scheduler's
-       request inputs, skew 127.1 ps at SS (grt-7-top)
-     - A 136 um input wire detoured round the south strip after the stage's last incremental
-       route (780 ps slew); the stage now repairs slew on that route. The ECO stage on the routed
-       database is to repair what remains; the skew is over the specification's clock tree
-       budget.
+     - SS setup -47.0 ps (ingress link 0's read pointer, the request stage), hold -33.1 ps at FF
+       on the scheduler's request inputs, skew 144.1 ps at SS (grt-8-top)
+     - The ECO stage on the routed database is to repair setup and hold; the skew is over the
+       specification's clock tree budget. grt-7-top had stopped at -98.8 ps behind a 136 um input
+       wire detoured after the stage's last incremental route, which the stage now repairs.
    * - top routing (``cre_top:routing``)
      - 22,339 router violations, 18,000 of them in the south strip at x = 200 to 300 um
        (route-1-top)
