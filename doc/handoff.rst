@@ -42,7 +42,7 @@ Databases
      - placement, clock tree and global route
      - place-22-top, cts-10-top, grt-8-top
      - global route without overflow in its first round, SS setup -47.0 ps, FF hold -33.1 ps;
-       detailed route (route-4-top) started
+       detailed route (route-4-top) stopped after iteration 2 at 23,945 violations
    * - ``cre_slice`` after the kit update
      - final database, GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF
      - eco-4
@@ -720,8 +720,9 @@ reason. The misses that sign-off judged on the first pass are listed in ``signof
      - 53,227, 16,205, 14,232, 4,989, 3,646, 2,974, 2,660, 2,382 and 2,035 violations after
        iterations 0 to 8, most at x = 220 to 260 um, y = 10 to 20 um (route-3-top, place-15)
      - The scheduler shadow's read multiplexer stood at up to 125 many-input cells per
-       10 x 5 um tile. place-22-top spreads it (at most 101 a tile), and no detailed route has
-       run on it yet.
+       10 x 5 um tile. place-22-top spreads it (at most 101 a tile); its detailed route
+       (route-4-top) had more violations than route-3-top after iterations 0 to 2 (23,945 after
+       iteration 2) and was stopped.
    * - top timing and skew after the global route
      - SS setup -47.0 ps (ingress link 0's read pointer, the request stage), hold -33.1 ps at FF
        on the scheduler's request inputs, skew 144.1 ps at SS (grt-8-top)

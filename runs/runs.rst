@@ -709,3 +709,13 @@ global route's, DRC the detailed router's violation count.
      -
      - 93,392
      - top-route.rst
+   * - route-4-top
+     - cre_top
+     - detailed route of grt-8-top, iteration 2 (stopped)
+     -
+     -
+     -
+     -
+     - 23,945 (iteration 2; 63,306 and 25,526 after 0 and 1)
+     -
+     - top-route.rst

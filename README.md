@@ -23,9 +23,9 @@ too (runs/release.rst). The top has no routed second pass yet: its placement now
 scheduler shadow's read multiplexer (place-22-top), its clock tree is rebuilt on it
 (cts-10-top), and its global route (grt-8-top, with slew repaired once more on the stage's last
 route after grt-7-top stopped at -98.8 ps behind a detoured input wire) passes the stage's gate at
-SS setup -47.0 ps and FF hold -33.1 ps. Its detailed route (route-4-top) had only started when
-this was written, so the first, dirty pass (route-1-top) is still the top's last GDS and sign-off
-run. Figures come from the run named in each row, at or before commit `5c8e6fc`; the records are
+SS setup -47.0 ps and FF hold -33.1 ps. Its detailed route (route-4-top) was stopped after
+iteration 2 at 23,945 violations, more than route-3-top's 14,232 there, so the first, dirty pass
+(route-1-top) is still the top's last GDS and sign-off run. Figures come from the run named in each row, at or before commit `5c8e6fc`; the records are
 in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
@@ -65,8 +65,9 @@ Open:
   2,974, 2,660, 2,382 and 2,035 violations after iterations 0 to 8 and was stopped, most of them
   over the shadow's read multiplexer (up to 125 of its cells per 10 x 5 um tile). place-22-top
   spreads that band 2.2 times in height (at most 101 a tile, setup +42.3 ps, TNS 0), but the row
-  above the band now stands at 0.66 to 0.76 cell density; the detailed route has not been run on
-  it yet.
+  above the band now stands at 0.66 to 0.76 cell density. Its detailed route (route-4-top, on
+  grt-8-top) had 63,306, 25,526 and 23,945 violations after iterations 0 to 2, more than
+  route-3-top, and was stopped; where they lie is not yet read.
 - `cre_top` global route: grt-8-top has no overflow in its first round (two gcells at one over
   in the stage's report); after its repairs SS setup -47.0 ps (ingress link 0's read pointer, the
   request stage), hold -33.1 ps at FF on the scheduler's request inputs, skew 144.1 ps, over the
