@@ -31,6 +31,7 @@ if {[check_antennas -report_file $out_dir/reports/5_2_route_antennas.txt]} {
   repair_antennas $antenna_diode -iterations 3
   detailed_route \
     -output_drc $drc_report \
+    {*}$end_iteration \
     -verbose 1
   check_antennas -report_file $out_dir/reports/5_2_route_antennas.txt
 }

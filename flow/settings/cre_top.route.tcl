@@ -72,6 +72,10 @@ set route_setup_allowance 60
 # ports leaves the repair no room; the routed database's ECO stage takes them.
 set route_hold_allowance 40
 set route_final_repair_design 1
+# The detailed route ends after iteration 30. route-3-top's violations fell by 10 to 15% an
+# iteration from iteration 5 on (2,974 to 2,035 by iteration 8), so the router's later iterations
+# are left to the routed database's ECO stage.
+set route_end_iteration 30
 set antenna_diode ""
 
 # routed database
