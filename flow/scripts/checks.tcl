@@ -76,3 +76,22 @@ proc check_supplies {} {
   }
   puts "supplies: every supply pin connected"
 }
+
+# Legalization padding: one site on each side of every cell, and place_pad_sites on each side of
+# the masters whose pins crowd the routing where the placement packs them (place_pad_masters, a
+# pattern of master names, from the level's settings). Each stage that legalizes sets it, so that
+# the cells the clock tree and the repairs add keep the same room.
+proc legalization_padding {} {
+  set_placement_padding -global -left 1 -right 1
+  if {![info exists ::place_pad_masters] || $::place_pad_masters eq ""} {
+    return
+  }
+  set padded {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp $::place_pad_masters [$master getName]]} { lappend padded [$master getName] }
+    }
+  }
+  puts "legalization padding of $::place_pad_sites sites on [llength $padded] masters"
+  set_placement_padding -masters $padded -left $::place_pad_sites -right $::place_pad_sites
+}

@@ -328,7 +328,7 @@ foreach {iterm net} $block_clock_pins {
   puts "cts: [$inst getName] fed from [[[$tap findITerm A] getNet] getName] by [llength $points] buffers"
 }
 
-set_placement_padding -global -left 1 -right 1
+legalization_padding
 detailed_placement
 
 # The first pass adds half the buffers that the estimated pad delay asks for, since a chain's

@@ -132,7 +132,7 @@ proc route_changes {before report {route_all 0}} {
     }
   }
   puts "eco: [llength $changed] cells added or resized"
-  set_placement_padding -global -left 1 -right 1
+  legalization_padding
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -48,7 +48,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Detailed routing lengthens wires, so slew and capacitance are repaired here with a margin.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 global_route -start_incremental
-set_placement_padding -global -left 1 -right 1
+legalization_padding
 detailed_placement
 global_route -end_incremental {*}$congestion_options \
   -congestion_report_file $out_dir/reports/5_1_grt_congestion_repair_design.rpt

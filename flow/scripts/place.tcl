@@ -46,19 +46,7 @@ buffer_ports -inputs -outputs
 # electrical repair and legal placement
 estimate_parasitics -placement
 repair_design
-set_placement_padding -global -left 1 -right 1
-# Masters whose pins crowd the routing where the placement packs them (place_pad_masters, a
-# pattern of master names) keep place_pad_sites free on each side in legalization.
-if {[info exists place_pad_masters] && $place_pad_masters ne ""} {
-  set padded {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[regexp $place_pad_masters [$master getName]]} { lappend padded [$master getName] }
-    }
-  }
-  puts "legalization padding of $place_pad_sites sites on [llength $padded] masters"
-  set_placement_padding -masters $padded -left $place_pad_sites -right $place_pad_sites
-}
+legalization_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -48,17 +48,21 @@ set place_density 0.62
 set place_routability_driven 0
 # The timing-driven pass packs the shadow's read multiplexer into a band of 80 x 15 um in the
 # south strip at up to 131 cells of five or more signal pins per 10 x 5 um tile (cell density
-# about 0.4), where route-3-top left 2,372 of its 2,974 violations at iteration 5. Tiles with more
-# than 60 such cells are spread 2.2 times in height about their cluster's centre (place_spread.tcl):
-# on place-15's database that left setup at +42.2 ps (+42.3 before). Routability-driven placement
-# inflated nothing (its estimate overflows 55% of the tiles, place-16-top), legalization padding
-# found room in place (place-17-top), a density of 0.50 moved the band west at the same count
-# (-93.4 ps, place-19-top), and a spread of 1.7 both ways with 40 a tile cost -162.7 ps on the
-# tenant deficit update (place-21-top).
-set place_spread_pins 5
-set place_spread_limit 60
-set place_spread_factor {1.0 2.2}
-set place_spread_tile {10 5}
+# about 0.4), where route-3-top left 2,372 of its 2,974 violations at iteration 5. Spreading the
+# band 2.2 times in height (place_spread.tcl, place-22-top) moved the violations into the row
+# above it, which was already the strip's densest: route-5-top left 9,875 after iteration 5,
+# 6,061 of them at y = 20 to 25 um, where the cells stood at 0.74 to 0.86 density with 800 to
+# 1,000 signal pins a tile after the repairs. The spread is off (no place_spread_* settings).
+# Most violations at the band are end-of-line keep-out and shorts on M2 to M4 at the pins of the
+# band's many-input cells, 333 pairs of which stood two sites apart in place-15. These masters
+# keep three free sites on each side in every legalization (place-17-top's placement; the
+# padding moves the cells within their tiles, so the census and the timing are place-15's).
+set place_pad_masters {^(OA22|OA33|OA222|OA211|AO222|AO22|AO33|AND4|AND5|OR4|OR5)x}
+set place_pad_sites 3
+# Routability-driven placement inflated nothing (its estimate overflows 55% of the tiles,
+# place-16-top), legalization padding found room in place (place-17-top), a density of 0.50
+# moved the band west at the same count (-93.4 ps, place-19-top), and a spread of 1.7 both ways
+# with 40 a tile cost -162.7 ps on the tenant deficit update (place-21-top).
 set max_utilization 0.70
 
 # routing
