@@ -14,6 +14,8 @@ file mkdir $out_dir/reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 set drc_report $out_dir/reports/5_2_route_drc.rpt
+# The router's violations are written after every iteration (5_2_route_drc.rpt-N.rpt), so that
+# where they lie can be read while the route runs.
 # A level's settings may end the router's search early (route_end_iteration), for a first pass
 # that is to reach a database however many violations are left.
 set end_iteration {}
@@ -23,7 +25,7 @@ if {[info exists route_end_iteration]} {
 detailed_route \
   -output_drc $drc_report \
   -output_maze $out_dir/5_2_route_maze.log \
-  -drc_report_iter_step 5 \
+  -drc_report_iter_step 1 \
   {*}$end_iteration \
   -verbose 1
 

@@ -22,6 +22,13 @@ if {[info exists routing_layer_adjustments]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+# Boxes where the detailed route finds less room than the layers' adjustment leaves
+# (routing_region_adjustments: a list of box {x0 y0 x1 y1} in um, layer, adjustment).
+if {[info exists routing_region_adjustments]} {
+  foreach {box layer adjustment} $routing_region_adjustments {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+}
 pin_access
 file mkdir $out_dir/reports
 
