@@ -719,3 +719,43 @@ global route's, DRC the detailed router's violation count.
      - 23,945 (iteration 2; 63,306 and 25,526 after 0 and 1)
      -
      - top-route.rst
+   * - route-5-top
+     - cre_top
+     - detailed route of grt-8-top, iteration 5 (stopped)
+     -
+     -
+     -
+     -
+     - 9,875 (iteration 5; 6,061 at y = 20 to 25 um)
+     -
+     - top-route.rst
+   * - cts-12-top
+     - cre_top
+     - clock tree of place-17-top (padded many-input cells; 7,183 hold buffers)
+     - -23.1
+     - -183.9
+     - -24.4 (FF)
+     -
+     -
+     - 93,273
+     - top-route.rst
+   * - grt-9-top
+     - cre_top
+     - global route of cts-12-top
+     - -47.3
+     - -152.9
+     - -38.7 (FF)
+     - 0 (first round); 1 gcell at +1 in the stage's report
+     -
+     - 93,421
+     - top-route.rst
+   * - grt-9b-top
+     - cre_top
+     - global route of cts-12-top with the band's M2-M4 capacity cut (trial, stopped)
+     -
+     -
+     -
+     - 1,715 (first round)
+     -
+     -
+     - top-route.rst
