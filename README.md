@@ -19,13 +19,15 @@ the outcome wherever requests meet), `integration.rst`, `handoff.rst`, `design_r
 The design is **not signed off**. The slice is routed and signed off in both modes at every
 corner (signoff-slice-5, SIGNOFF PASS, runs/signoff-slice.rst), and so is the slice after the
 kit-update ECO (signoff-slice-eco-3, SIGNOFF PASS, runs/eco.rst), whose `--release` run passes
-too (runs/release.rst). The top has no routed second pass yet: its placement now spreads the
-scheduler shadow's read multiplexer (place-22-top), its clock tree is rebuilt on it
-(cts-10-top), and its global route (grt-8-top, with slew repaired once more on the stage's last
-route after grt-7-top stopped at -98.8 ps behind a detoured input wire) passes the stage's gate at
-SS setup -47.0 ps and FF hold -33.1 ps. Its detailed route (route-4-top) was stopped after
-iteration 2 at 23,945 violations, more than route-3-top's 14,232 there, so the first, dirty pass
-(route-1-top) is still the top's last GDS and sign-off run. Figures come from the run named in each row, at or before commit `5c8e6fc`; the records are
+too (runs/release.rst). The top has no routed second pass yet. Its detailed route leaves most of
+its violations in one band of the south strip, where the placement gathers the scheduler
+shadow's read logic (4,096 select terms over 1,024 registers, four lanes); spreading that band in
+height (place-22-top) moved the violations into the row above and tripled them (route-5-top,
+9,875 after iteration 5), and padding its many-input cells (place-17-top, the placement now in
+the flow) did not lower them (route-6-top, 4,503 after iteration 4 against route-3-top's 3,646).
+Half the band's violations are on the read-decode select lines. The first, dirty pass
+(route-1-top) is still the top's last GDS and sign-off run. Figures come from the run named in
+each row, at or before commit `a98ec0d`; the records are
 in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
@@ -39,7 +41,8 @@ Closed:
   with no router violations, final timing met at every corner, GDS, and LEF and Liberty views
   written one corner a session. Its whole sign-off (signoff-slice-5, `--record`) ends SIGNOFF PASS:
   28 checks pass in both modes at every corner, mutants 26 of 30 and 16 of 20.
-- `cre_top` placed within the placement target (place-15 on the frozen RTL, +42.3 ps at SS, TNS 0).
+- `cre_top` placed within the placement target (place-15 on the frozen RTL, +42.3 ps at SS, TNS 0;
+  place-17-top, its cells padded, the same).
 - `cre_top` clock tree and global route (cts-9-top, grt-6-top, runs/top-route.rst). The scan
   chains are taken leaf by leaf once the tree stands; the clock gates are sized up to ICGx3; the
   slices' feeds land within 9 ps of the top's mean; the buffers under gates of at most eight
@@ -62,16 +65,17 @@ Closed:
 Open:
 
 - `cre_top` detailed route. route-3-top (on place-15) had 53,227, 16,205, 14,232, 4,989, 3,646,
-  2,974, 2,660, 2,382 and 2,035 violations after iterations 0 to 8 and was stopped, most of them
-  over the shadow's read multiplexer (up to 125 of its cells per 10 x 5 um tile). place-22-top
-  spreads that band 2.2 times in height (at most 101 a tile, setup +42.3 ps, TNS 0), but the row
-  above the band now stands at 0.66 to 0.76 cell density. Its detailed route (route-4-top, on
-  grt-8-top) had 63,306, 25,526 and 23,945 violations after iterations 0 to 2, more than
-  route-3-top, and was stopped; where they lie is not yet read.
-- `cre_top` global route: grt-8-top has no overflow in its first round (two gcells at one over
-  in the stage's report); after its repairs SS setup -47.0 ps (ingress link 0's read pointer, the
-  request stage), hold -33.1 ps at FF on the scheduler's request inputs, skew 144.1 ps, over the
-  specification's clock tree budget; nine result-header output buffers keep up to 562 ps of slew.
+  2,974, 2,660, 2,382 and 2,035 violations after iterations 0 to 8 and was stopped; route-5-top
+  (place-22-top, spread) 9,875 after iteration 5, at y = 20 to 25 um; route-6-top (place-17-top,
+  padded) 54,483, 17,636, 15,373, 6,322 and 4,503 after iterations 0 to 4, in the band at
+  x = 200 to 280 um, y = 10 to 20 um. The band needs about 1.6 times its area at the strip's pin
+  density; the levers left are in runs/top-route.rst (a region or spread for the read cone alone,
+  routability-driven placement with a higher target, a read structure with fewer select lines).
+- `cre_top` global route: grt-9-top has no overflow in its first round (one gcell at one over
+  in the stage's report); after its repairs SS setup -47.3 ps (the request stage), hold -38.7 ps
+  at FF on the scheduler's request inputs, skew 130.8 ps, over the specification's clock tree
+  budget. About 400 ps of the 780 ps mean latency go on reaching the far corner of the south strip
+  from the clock port, and 165 ps on the builder's balancing buffers (runs/top-route.rst).
 - `cre_top` sign-off (signoff-top-2 on the first pass, runs/signoff-top.rst): SIGNOFF FAIL, with
   every miss in `signoff/pending` (lvs, drc, routing, electrical, slack, clocks, ir, mutants).
 - Mutants at the top: 24 of 30 in the all-module draw against 26; the six survivors change
@@ -101,10 +105,10 @@ Open:
 | cre_slice utilization, fillers excluded | about 54% at the start | 58.8% final | runs/routing.rst |
 | cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
-| cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL and place-22-top with the spread the same) | runs/placement.rst, runs/top-route.rst |
-| cre_top routed | no violations, timing met | first pass (route-1-top): **22,339** router violations, SS setup **-120.8 ps**, hold **-72.2 ps**; route-3-top stopped at **2,035** after iteration 8 | runs/top-route.rst |
-| cre_top global route | no overflow | **0** in the first round, 2 gcells at +1 in the stage's report (grt-8-top on place-22-top; 1,401 on the first pass); after its repair SS setup **-47.0 ps**, hold -25.7 ps SS and **-33.1 ps** FF | runs/top-route.rst |
-| cre_top clock tree | budget in the specification (Clock tree budget) | cts-10-top at SS: mean latency 778.8 ps, skew 77.1 ps, port registers -23.8 to +23.5 ps; with global-route parasitics (grt-8-top) skew **144.1 ps**, port registers -19.6 to +30.6 ps | runs/top-route.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same) | runs/placement.rst, runs/top-route.rst |
+| cre_top routed | no violations, timing met | first pass (route-1-top): **22,339** router violations, SS setup **-120.8 ps**, hold **-72.2 ps**; route-3-top stopped at **2,035** after iteration 8; route-6-top at **4,503** after iteration 4 | runs/top-route.rst |
+| cre_top global route | no overflow | **0** in the first round, 1 gcell at +1 in the stage's report (grt-9-top on place-17-top; 1,401 on the first pass); after its repair SS setup **-47.3 ps**, hold -26.4 ps SS and **-38.7 ps** FF | runs/top-route.rst |
+| cre_top clock tree | budget in the specification (Clock tree budget) | cts-12-top at SS: mean latency 778.6 ps, skew 72.2 ps, port registers -23.7 to +19.3 ps; with global-route parasitics (grt-9-top) skew **130.8 ps**, port registers -24.7 to +46.4 ps | runs/top-route.rst |
 | cre_top utilization, slices excluded | at most 70% | 41.25% final (cells and SRAMs over the core less the slices) | runs/top-route.rst |
 | flat timing across the hierarchy | met in both modes | first pass (route-1-top): func SS setup **-207.0 ps**, hold **-113.0 ps**; shift SS hold **-518.0 ps**; not yet run on the second pass | runs/top-route.rst |
 | scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (route-1-top) | runs/top-route.rst |
@@ -117,7 +121,7 @@ The top after its first pass (route-1-top), drawn by OpenROAD without the supply
 
 ![cre_top routed, first pass](doc/images/cre_top_route.png)
 
-Congestion of the global route taken forward (grt-8-top; macros in grey, overflow in orange: two gcells at one over their capacity, at x = 239 um, y = 10.3 um):
+Congestion of the last global route (grt-9-top; macros in grey, overflow in orange: one gcell at one over its capacity, at x = 244 um, y = 34.8 um):
 
 ![cre_top congestion](doc/images/cre_top_congestion.png)
 
