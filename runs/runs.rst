@@ -759,3 +759,33 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - top-route.rst
+   * - route-6-top
+     - cre_top
+     - detailed route of grt-9-top, iteration 8 (stopped)
+     -
+     -
+     -
+     -
+     - 2,926 (iteration 8; route-3-top 2,035)
+     -
+     - top-route.rst
+   * - place-24-top
+     - cre_top
+     - placement, read cone spread 1.8 in x (trial)
+     - -77.2
+     - -299.6
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - place-25-top
+     - cre_top
+     - placement, read cone spread 1.5 in x and 1.25 in y (trial)
+     - +7.8
+     - 0
+     -
+     -
+     -
+     -
+     - top-route.rst
