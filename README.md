@@ -24,10 +24,11 @@ its violations in one band of the south strip, where the placement gathers the s
 shadow's read logic (4,096 select terms over 1,024 registers, four lanes); spreading that band in
 height (place-22-top) moved the violations into the row above and tripled them (route-5-top,
 9,875 after iteration 5), and padding its many-input cells (place-17-top, the placement now in
-the flow) did not lower them (route-6-top, 4,503 after iteration 4 against route-3-top's 3,646).
-Half the band's violations are on the read-decode select lines. The first, dirty pass
+the flow) did not lower them (route-6-top, 2,926 after iteration 8 against route-3-top's 2,035).
+Half the band's violations are on the read-decode select lines, and moving the read logic's
+cells apart after global placement only piles them at the band's ends (place-24/25-top). The first, dirty pass
 (route-1-top) is still the top's last GDS and sign-off run. Figures come from the run named in
-each row, at or before commit `a98ec0d`; the records are
+each row, at or before commit `01eae33`; the records are
 in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
@@ -67,10 +68,12 @@ Open:
 - `cre_top` detailed route. route-3-top (on place-15) had 53,227, 16,205, 14,232, 4,989, 3,646,
   2,974, 2,660, 2,382 and 2,035 violations after iterations 0 to 8 and was stopped; route-5-top
   (place-22-top, spread) 9,875 after iteration 5, at y = 20 to 25 um; route-6-top (place-17-top,
-  padded) 54,483, 17,636, 15,373, 6,322 and 4,503 after iterations 0 to 4, in the band at
-  x = 200 to 280 um, y = 10 to 20 um. The band needs about 1.6 times its area at the strip's pin
-  density; the levers left are in runs/top-route.rst (a region or spread for the read cone alone,
-  routability-driven placement with a higher target, a read structure with fewer select lines).
+  padded) 54,483, 17,636, 15,373, 6,322, 4,503, 3,879, 3,527, 3,147 and 2,926 after iterations
+  0 to 8, in the band at x = 200 to 280 um, y = 10 to 20 um, and was stopped. The read logic
+  (3,133 cells, 17,148 signal pins) needs about 1,500 um2 at the strip's pin density; spreading it
+  after global placement left walls of up to 1,106 pins a tile at the band's ends. The levers
+  left are in runs/top-route.rst (room for the read cone in the global placement itself, a region
+  of its own, a read structure with fewer select lines).
 - `cre_top` global route: grt-9-top has no overflow in its first round (one gcell at one over
   in the stage's report); after its repairs SS setup -47.3 ps (the request stage), hold -38.7 ps
   at FF on the scheduler's request inputs, skew 130.8 ps, over the specification's clock tree
@@ -106,7 +109,7 @@ Open:
 | cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
 | cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same) | runs/placement.rst, runs/top-route.rst |
-| cre_top routed | no violations, timing met | first pass (route-1-top): **22,339** router violations, SS setup **-120.8 ps**, hold **-72.2 ps**; route-3-top stopped at **2,035** after iteration 8; route-6-top at **4,503** after iteration 4 | runs/top-route.rst |
+| cre_top routed | no violations, timing met | first pass (route-1-top): **22,339** router violations, SS setup **-120.8 ps**, hold **-72.2 ps**; route-3-top stopped at **2,035** after iteration 8; route-6-top at **2,926** after iteration 8 | runs/top-route.rst |
 | cre_top global route | no overflow | **0** in the first round, 1 gcell at +1 in the stage's report (grt-9-top on place-17-top; 1,401 on the first pass); after its repair SS setup **-47.3 ps**, hold -26.4 ps SS and **-38.7 ps** FF | runs/top-route.rst |
 | cre_top clock tree | budget in the specification (Clock tree budget) | cts-12-top at SS: mean latency 778.6 ps, skew 72.2 ps, port registers -23.7 to +19.3 ps; with global-route parasitics (grt-9-top) skew **130.8 ps**, port registers -24.7 to +46.4 ps | runs/top-route.rst |
 | cre_top utilization, slices excluded | at most 70% | 41.25% final (cells and SRAMs over the core less the slices) | runs/top-route.rst |
