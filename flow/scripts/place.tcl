@@ -18,6 +18,22 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Partial placement blockages (place_partial_blockages: boxes {x1 y1 x2 y2 max_density}, in um
+# and percent) take room from the global placement where the cells' pins are denser than the
+# wires over them can reach. They stand during the global placement only and are removed before
+# repair and legalization.
+set partial_blockages {}
+if {[info exists place_partial_blockages]} {
+  foreach box $place_partial_blockages {
+    lassign $box x1 y1 x2 y2 max_density
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+      [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+    $blockage setMaxDensity $max_density
+    lappend partial_blockages $blockage
+    puts "placement: partial blockage $x1 $y1 $x2 $y2 at $max_density%"
+  }
+}
+
 # Cells are spread once without the pins, which then move next to their flops.
 global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
 source flow/scripts/$level.pins.tcl
@@ -34,6 +50,9 @@ if {[info exists place_second_pass_options]} {
   lappend place_options {*}$place_second_pass_options
 }
 global_placement -timing_driven {*}$place_options -density $place_density -pad_left 1 -pad_right 1
+foreach blockage $partial_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 if {[info exists place_spread_limit]} {
   source flow/scripts/place_spread.tcl
   spread_dense_cells $place_spread_pins $place_spread_limit $place_spread_factor $place_spread_tile

@@ -63,6 +63,13 @@ set place_pad_sites 3
 # place-16-top), legalization padding found room in place (place-17-top), a density of 0.50
 # moved the band west at the same count (-93.4 ps, place-19-top), and a spread of 1.7 both ways
 # with 40 a tile cost -162.7 ps on the tenant deficit update (place-21-top).
+# The read multiplexer keeps its own density wherever the placement puts it: with a partial
+# blockage over the band alone it moved as a block into the rows above it or west of it, at 777 to
+# 837 signal pins a 10 x 5 um tile (place-26-top to place-31-top). Partial blockages over the
+# band (65%) and over the rows above it (85%), held during the global placement only, spread it
+# over the strip: at most 725 signal pins a tile and 8 tiles of the strip's 388 over 700, SS
+# setup +30.4 ps (place-33-top; place-17-top: 848, and 18 tiles over 700, most in the band).
+set place_partial_blockages {{205 1.08 295 21 65} {205 21 295 30 85}}
 set max_utilization 0.70
 
 # routing
