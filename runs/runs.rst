@@ -789,3 +789,133 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - top-route.rst
+   * - place-26-top
+     - cre_top
+     - placement, partial blockage over the band at 75% (trial)
+     - -423.5
+     - -36,660.6
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - place-27-top
+     - cre_top
+     - placement, partial blockage over the band at 60% (trial)
+     - -5.9
+     - -15.2
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - place-28-top
+     - cre_top
+     - placement, partial blockage over the band at 45% (trial)
+     - -32.7
+     - -46.2
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - place-29-top
+     - cre_top
+     - placement, partial blockage over a wider band at 60% (trial)
+     - -84.3
+     - -1,806.1
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - place-30-top
+     - cre_top
+     - placement, partial blockage over the band at 30% (trial)
+     - -25.7
+     - -373.5
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - place-31-top
+     - cre_top
+     - placement, the band at 70% and a ring at 88% (trial)
+     - -7.1
+     - -7.1
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - place-32-top
+     - cre_top
+     - placement, the band at 70%, target density 0.55 (trial)
+     - -79.7
+     - -368.3
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - place-33-top
+     - cre_top
+     - placement, the band at 65% and the rows above it at 85% (trial; the flow's from aed347a)
+     - +30.4
+     - 0
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - place-34-top
+     - cre_top
+     - placement, global placer padding two sites a side (trial)
+     - -1,374.0
+     - -561,705.8
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - place-35-top
+     - cre_top
+     - placement, global placer padding three sites a side (trial)
+     - -421.2
+     - -38,419.9
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - cts-13-top
+     - cre_top
+     - clock tree of place-27-top (trial)
+     - -40.9
+     - -526.3
+     - -34.1 (FF)
+     -
+     -
+     -
+     - top-route.rst
+   * - cts-14-top
+     - cre_top
+     - clock tree of place-33-top (trial, and the flow at aed347a with the same figures)
+     - -23.5
+     - -90.3
+     - -62.8 (FF)
+     -
+     -
+     -
+     - top-route.rst
+   * - grt-10-top
+     - cre_top
+     - global route of cts-14-top, stopped in its last repair (no database)
+     - -17.3 (after setup repair)
+     -
+     - -83.3
+     - 362 (first round; the flow's run 320)
+     -
+     -
+     - top-route.rst

@@ -19,17 +19,18 @@ the outcome wherever requests meet), `integration.rst`, `handoff.rst`, `design_r
 The design is **not signed off**. The slice is routed and signed off in both modes at every
 corner (signoff-slice-5, SIGNOFF PASS, runs/signoff-slice.rst), and so is the slice after the
 kit-update ECO (signoff-slice-eco-3, SIGNOFF PASS, runs/eco.rst), whose `--release` run passes
-too (runs/release.rst). The top has no routed second pass yet. Its detailed route leaves most of
+too (runs/release.rst). The top has no routed second pass yet. Its detailed route left most of
 its violations in one band of the south strip, where the placement gathers the scheduler
-shadow's read logic (4,096 select terms over 1,024 registers, four lanes); spreading that band in
-height (place-22-top) moved the violations into the row above and tripled them (route-5-top,
-9,875 after iteration 5), and padding its many-input cells (place-17-top, the placement now in
-the flow) did not lower them (route-6-top, 2,926 after iteration 8 against route-3-top's 2,035).
-Half the band's violations are on the read-decode select lines, and moving the read logic's
-cells apart after global placement only piles them at the band's ends (place-24/25-top). The first, dirty pass
-(route-1-top) is still the top's last GDS and sign-off run. Figures come from the run named in
-each row, at or before commit `01eae33`; the records are
-in `runs/` (`runs/runs.rst` has a row for each run).
+shadow's read logic (4,096 select terms over 1,024 registers, four lanes): route-3-top stopped at
+2,035 after iteration 8, route-6-top at 2,926. The placement now holds partial blockages over
+that band and the rows above it during global placement (place-33-top): at most 725 signal pins
+a 10 x 5 um tile against 848, +30.4 ps at SS. Its clock tree (cts-14-top) then left a port
+register clocked late (hold -62.8 ps at FF with no setup room), and its global route overflowed
+on one net that the tree stage's setup repair had buffered straight across slice 3, where no
+layer runs horizontally; the global route stage does not yet complete on it. The first, dirty
+pass (route-1-top) is still the top's last GDS and sign-off run. Figures come from the run named
+in each row, at or before commit `aed347a`; the records are in `runs/` (`runs/runs.rst` has a row
+for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -43,8 +44,10 @@ Closed:
   written one corner a session. Its whole sign-off (signoff-slice-5, `--record`) ends SIGNOFF PASS:
   28 checks pass in both modes at every corner, mutants 26 of 30 and 16 of 20.
 - `cre_top` placed within the placement target (place-15 on the frozen RTL, +42.3 ps at SS, TNS 0;
-  place-17-top, its cells padded, the same).
-- `cre_top` clock tree and global route (cts-9-top, grt-6-top, runs/top-route.rst). The scan
+  place-33-top, the flow's placement since `aed347a`, with partial blockages over the south band
+  during global placement: +30.4 ps, TNS 0, at most 725 signal pins a 10 x 5 um tile).
+- `cre_top` clock tree and global route on the earlier placements (cts-9-top, grt-6-top,
+  runs/top-route.rst; reopened on place-33-top, see Open). The scan
   chains are taken leaf by leaf once the tree stands; the clock gates are sized up to ICGx3; the
   slices' feeds land within 9 ps of the top's mean; the buffers under gates of at most eight
   registers are sized to BUFx4, which took the shadow's tree buffers out of the densest tiles. The
@@ -70,11 +73,19 @@ Open:
   (place-22-top, spread) 9,875 after iteration 5, at y = 20 to 25 um; route-6-top (place-17-top,
   padded) 54,483, 17,636, 15,373, 6,322, 4,503, 3,879, 3,527, 3,147 and 2,926 after iterations
   0 to 8, in the band at x = 200 to 280 um, y = 10 to 20 um, and was stopped. The read logic
-  (3,133 cells, 17,148 signal pins) needs about 1,500 um2 at the strip's pin density; spreading it
-  after global placement left walls of up to 1,106 pins a tile at the band's ends. The levers
-  left are in runs/top-route.rst (room for the read cone in the global placement itself, a region
-  of its own, a read structure with fewer select lines).
-- `cre_top` global route: grt-9-top has no overflow in its first round (one gcell at one over
+  (3,133 cells, 17,148 signal pins) keeps its own pin density wherever the placement puts it; the
+  flow now spreads it with partial blockages over the band and the rows above it, held during
+  global placement only (place-33-top: 8 of the strip's 388 tiles over 700 signal pins against 18,
+  at most 725 against 848). Not yet routed in the flow (runs/top-route.rst, place-26-top to
+  place-35-top).
+- `cre_top` clock tree and global route on place-33-top: cts-14-top has SS setup -23.5 ps, mean
+  latency 717.5 ps, skew 97.4 ps and port registers -25.4 to +55.0 ps from the mean, and its hold
+  repair stops at a late port register (`u_merge.g_port[0].count[0]`, -62.8 ps at FF, +2.5 ps of
+  setup). Its global route (grt-10-top) overflows 320 to 362 gcells on one net of the tree stage's
+  setup repair that crosses slice 3, which obstructs every horizontal layer up to M7; the stage's
+  last repair then stalls in the incremental router. Nets that must go round a slice are to be
+  found and timed before the global route, or kept from being built by the repair.
+- `cre_top` global route on the earlier placement (place-17-top): grt-9-top has no overflow in its first round (one gcell at one over
   in the stage's report); after its repairs SS setup -47.3 ps (the request stage), hold -38.7 ps
   at FF on the scheduler's request inputs, skew 130.8 ps, over the specification's clock tree
   budget. About 400 ps of the 780 ps mean latency go on reaching the far corner of the south strip
@@ -108,9 +119,9 @@ Open:
 | cre_slice utilization, fillers excluded | about 54% at the start | 58.8% final | runs/routing.rst |
 | cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
-| cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same) | runs/placement.rst, runs/top-route.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +30.4 ps, TNS 0 (place-33-top, the flow's since `aed347a`) | runs/placement.rst, runs/top-route.rst |
 | cre_top routed | no violations, timing met | first pass (route-1-top): **22,339** router violations, SS setup **-120.8 ps**, hold **-72.2 ps**; route-3-top stopped at **2,035** after iteration 8; route-6-top at **2,926** after iteration 8 | runs/top-route.rst |
-| cre_top global route | no overflow | **0** in the first round, 1 gcell at +1 in the stage's report (grt-9-top on place-17-top; 1,401 on the first pass); after its repair SS setup **-47.3 ps**, hold -26.4 ps SS and **-38.7 ps** FF | runs/top-route.rst |
+| cre_top global route | no overflow | **0** in the first round, 1 gcell at +1 in the stage's report (grt-9-top on place-17-top; 1,401 on the first pass); after its repair SS setup **-47.3 ps**, hold -26.4 ps SS and **-38.7 ps** FF; on place-33-top (grt-10-top) **362** in the first round, on one net across slice 3, stage not completed | runs/top-route.rst |
 | cre_top clock tree | budget in the specification (Clock tree budget) | cts-12-top at SS: mean latency 778.6 ps, skew 72.2 ps, port registers -23.7 to +19.3 ps; with global-route parasitics (grt-9-top) skew **130.8 ps**, port registers -24.7 to +46.4 ps | runs/top-route.rst |
 | cre_top utilization, slices excluded | at most 70% | 41.25% final (cells and SRAMs over the core less the slices) | runs/top-route.rst |
 | flat timing across the hierarchy | met in both modes | first pass (route-1-top): func SS setup **-207.0 ps**, hold **-113.0 ps**; shift SS hold **-518.0 ps**; not yet run on the second pass | runs/top-route.rst |
@@ -176,7 +187,9 @@ there), and `ODB_LEVEL`, `NETLIST_LEVEL` and `SPEF_LEVEL` can name others (runs/
 of its inputs changes. Each stage's thread count is pinned in the Makefile (`THREADS_LEVEL`,
 `THREADS_LEVEL_STAGE`) at the count its database was built with, eight for the slice and the
 top's clock tree onward, four for the top's floorplan and placement, and fourteen for the top's
-detailed route, since a stage repeats exactly only at the same thread count.
+detailed route, since a stage repeats exactly only at the same thread count. Even so, the
+legalization's mirroring step turned two of 96,139 instances differently in two runs of the top's
+placement at four threads (runs/top-route.rst).
 
 Only `SIGNOFF PASS` from `signoff run` is a sign-off. `--only` and `--early` runs, and this
 project's own target scripts, stand beside it and never for it.
