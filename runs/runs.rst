@@ -919,3 +919,13 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - top-route.rst
+   * - grt-11-top
+     - cre_top
+     - global route of cts-14-top without the last repair (trial), stopped in its hold repair
+     - -17.3 (after setup repair)
+     -
+     - -83.3 (start of hold repair)
+     - 362 (first round)
+     -
+     -
+     - top-route.rst
