@@ -929,3 +929,23 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - top-route.rst
+   * - grt-12-top
+     - cre_top
+     - first global route of cts-14-top alone, no repairs (trial, for route-7-top)
+     -
+     -
+     -
+     - 362
+     -
+     -
+     - top-route.rst
+   * - route-7-top
+     - cre_top
+     - detailed route of grt-12-top, iteration 2 (trial, stopped)
+     -
+     -
+     -
+     -
+     - 8,046 (iteration 2; route-6-top 15,373)
+     -
+     - top-route.rst

@@ -77,7 +77,9 @@ Open:
   flow now spreads it with partial blockages over the band and the rows above it, held during
   global placement only (place-33-top: 8 of the strip's 388 tiles over 700 signal pins against 18,
   at most 725 against 848). Not yet routed in the flow (runs/top-route.rst, place-26-top to
-  place-35-top).
+  place-35-top). A trial route of it without the global route stage's repairs (route-7-top) had
+  8,046 violations after iteration 2 against route-6-top's 15,373, 4,814 of them round the band
+  against 11,729, the densest tiles now in the rows above it.
 - `cre_top` clock tree and global route on place-33-top: cts-14-top has SS setup -23.5 ps, mean
   latency 717.5 ps, skew 97.4 ps and port registers -25.4 to +55.0 ps from the mean, and its hold
   repair stops at a late port register (`u_merge.g_port[0].count[0]`, -62.8 ps at FF, +2.5 ps of
