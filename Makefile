@@ -147,8 +147,8 @@ final_input = $(if $(filter 0,$(ECO_$(1))),5_2_route.odb,5_3_eco.odb)
 # level's views. The ECO runs on the routed database and passes it on unchanged when nothing is
 # left to repair.
 define later_stages
-$(eval $(call stage,$(1),4_cts,3_place.odb,cts.tcl,$(2),$(3),$(call later_scripts,$(1)) flow/scripts/leaf_balance.tcl flow/scripts/strip_trees.tcl flow/scripts/scan_reorder.tcl))
-$(eval $(call stage,$(1),5_1_grt,4_cts.odb,global_route.tcl,$(2),$(3),$(call later_scripts,$(1))))
+$(eval $(call stage,$(1),4_cts,3_place.odb,cts.tcl,$(2),$(3),$(call later_scripts,$(1)) flow/scripts/leaf_balance.tcl flow/scripts/strip_trees.tcl flow/scripts/scan_reorder.tcl flow/scripts/detour.tcl))
+$(eval $(call stage,$(1),5_1_grt,4_cts.odb,global_route.tcl,$(2),$(3),$(call later_scripts,$(1)) flow/scripts/detour.tcl))
 $(eval $(call stage,$(1),5_2_route,5_1_grt.odb,detail_route.tcl,$(2),$(3),$(call later_scripts,$(1))))
 $(eval $(call extraction,$(1),5_2_route))
 $(eval $(call stage,$(1),5_3_eco,5_2_route.odb,eco.tcl,$(2),$(3),$(call later_scripts,$(1)) flow/scripts/eco_route.tcl))

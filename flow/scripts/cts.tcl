@@ -164,6 +164,107 @@ if {[info exists small_gate_sinks]} {
   puts "cts: $resized tree buffers under gates of at most $small_gate_sinks sinks resized to $small_gate_buffer"
 }
 
+# Tree buffers beside the hardened blocks
+# The builder places its buffers at the branch points of its tree and moves those that fall inside
+# a block to the nearest free place, the channel beside it. On cts-14-top the north strip's tree
+# had ten buffers at x = 205 um, in the channel between slices 1 and 2 at 175 to 248 um high, each
+# driving registers up to 150 um away round a slice: u_merge.g_port[0].count[0], a port register
+# in the north strip at x = 100 um, was clocked 65.8 ps after its leaf buffer and 163 ps after
+# the port registers' mean at SS, and its hold from result_ready[0] missed by 62.8 ps at FF with
+# no room for setup. Each tree buffer that stands inside a block, and each leaf buffer beside one
+# within the blocks' height with a load more than cts_pull_distance away, moves to the middle of
+# its loads, or where that is inside a block, to the nearest point outside it. Leaves and the
+# levels above them settle in three passes, and the balancing below starts from there. Moving
+# every tree buffer beside a block so (80 buffers, cts-16-top) made the tree 150 ps deeper at SS.
+proc block_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc outside_blocks {x y boxes margin} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+      set best [lindex [lsort -real -index 0 [list \
+        [list [expr {$x - $x0 + $margin}] [expr {$x0 - $margin}] $y] \
+        [list [expr {$x1 + $margin - $x}] [expr {$x1 + $margin}] $y] \
+        [list [expr {$y - $y0 + $margin}] $x [expr {$y0 - $margin}]] \
+        [list [expr {$y1 + $margin - $y}] $x [expr {$y1 + $margin}]]]] 0]
+      return [lrange $best 1 2]
+    }
+  }
+  return [list $x $y]
+}
+
+proc pull_tree_out_of_blocks {distance} {
+  set block [ord::get_db_block]
+  set boxes [block_boxes]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {2 * $dbu}]
+  set low [lindex $boxes 0 1]
+  set high [lindex $boxes 0 3]
+  foreach box $boxes {
+    set low [expr {min($low, [lindex $box 1])}]
+    set high [expr {max($high, [lindex $box 3])}]
+  }
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[outside_blocks $x $y $boxes 0] ne [list $x $y]} {
+      lappend inside $inst
+      continue
+    }
+    if {$y <= $low || $y >= $high} continue
+    set far 0
+    set leaf 1
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+      lassign [[$iterm getInst] getLocation] lx ly
+      if {abs($lx - $x) + abs($ly - $y) > $distance * $dbu} {
+        set far 1
+      }
+    }
+    if {$leaf && $far} {
+      lappend inside $inst
+    }
+  }
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    foreach inst $inside {
+      set sx 0.0
+      set count 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] lx ly
+        set sx [expr {$sx + $lx}]
+        set sy [expr {[info exists sy] ? $sy + $ly : double($ly)}]
+        incr count
+      }
+      if {!$count} continue
+      lassign [outside_blocks [expr {round($sx / $count)}] [expr {round($sy / $count)}] $boxes $margin] x y
+      unset sy
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    }
+  }
+  puts "cts: [llength $inside] tree buffers in or beside hardened blocks moved to their loads"
+}
+if {[info exists cts_pull_distance]} {
+  pull_tree_out_of_blocks $cts_pull_distance
+}
+
 # SRAM clocks
 # Each SRAM gets a buffer of its own beside the leaf buffer of the register tree nearest to its
 # clock pin, on a branch without a clock gate, and fed from the same net as that leaf. The SRAM
@@ -421,13 +522,25 @@ report_timing_summary $repair_corners $out_dir/reports/4_cts_timing_before_repai
 # setup and hold repair
 # Scan enable and test mode are left free, so that shift paths get hold repair too. The hold
 # buffers' delay cells are kept out of synthesis and setup repair only.
+# Signal nets that must go round a hardened block get their way round before each repair, so
+# that the repair times them at their routed length, and once more after the last.
+# A level without hardened blocks has none (detour_buffer unset).
 unset_case_analysis [get_ports {scan_en test_mode}]
+source flow/scripts/detour.tcl
+if {![info exists detour_buffer]} {
+  set detour_buffer ""
+}
+detour_block_crossings $detour_buffer detour_cts_a
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detour_block_crossings $detour_buffer detour_cts_b
+estimate_parasitics -placement
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 repair_reset_hold $async_resets $hold_margin $setup_margin $hold_buffer_percent $hold_cells
+detour_block_crossings $detour_buffer detour_cts_c
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement

@@ -32,6 +32,13 @@ if {[info exists routing_region_adjustments]} {
 pin_access
 file mkdir $out_dir/reports
 
+# The tree stage gives every signal net that must go round a hardened block its way round; one
+# left here would overflow the global route over the block (grt-10-top).
+source flow/scripts/detour.tcl
+if {[detour_block_crossings ""]} {
+  error "global route: signal nets cross a hardened block (see the lines above)"
+}
+
 # Any overflow stops the stage here, before the long detailed route, unless the level's
 # settings allow it (route_overflow_allowed), for a first pass whose detailed route is left to
 # resolve what the global router could not. The overflow left is then in the congestion report.

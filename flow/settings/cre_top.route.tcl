@@ -38,6 +38,9 @@ set scan_reorder_by_leaf 1
 set scan_reorder_stray_penalty 10
 set small_gate_sinks 8
 set small_gate_buffer BUFx4_ASAP7_75t_L
+# Tree buffers that the builder places in a slice, and leaf buffers in a channel with loads further
+# away than this (um), move to their loads (cts.tcl).
+set cts_pull_distance 40
 # Clock gates with few registers keep the tree the builder gives them: without it
 # (cts_gate_min_tree_sinks 9, cts-7-top) the builder did not count the gates' own delay, and the
 # shadow's and request stage's registers were clocked up to 69 ps after the mean, port
@@ -54,6 +57,9 @@ set repair_slew_margin 20
 # buffers up to half the instance count.
 set hold_buffer_percent 50
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The buffer that takes a signal net round a slice through a strip (detour.tcl): the way round
+# adds up to about 2 x 60 um of wire to the straight line across.
+set detour_buffer BUFx8_ASAP7_75t_L
 
 # global route
 set min_clock_routing_layer M4

@@ -69,7 +69,11 @@ set place_pad_sites 3
 # band (65%) and over the rows above it (85%), held during the global placement only, spread it
 # over the strip: at most 725 signal pins a tile and 8 tiles of the strip's 388 over 700, SS
 # setup +30.4 ps (place-33-top; place-17-top: 848, and 18 tiles over 700, most in the band).
-set place_partial_blockages {{205 1.08 295 21 65} {205 21 295 30 85}}
+# The detailed route of that placement then found its densest tiles in the rows above the band
+# (route-7-top, y = 20 to 30 um), and a third box over y = 30 to 40 um at 85% takes them to at
+# most 707 pins, 3 tiles over 700, at +42.3 ps (place-37-top; 75% on the second box moved the
+# logic back into the band, 800 pins, -29.0 ps, place-36-top).
+set place_partial_blockages {{205 1.08 295 21 65} {205 21 295 30 85} {205 30 295 40 85}}
 set max_utilization 0.70
 
 # routing
