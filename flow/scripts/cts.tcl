@@ -522,7 +522,7 @@ report_timing_summary $repair_corners $out_dir/reports/4_cts_timing_before_repai
 # setup and hold repair
 # Scan enable and test mode are left free, so that shift paths get hold repair too. The hold
 # buffers' delay cells are kept out of synthesis and setup repair only.
-# Signal nets that must go round a hardened block get their way round before each repair, so
+# Nets that must go round a hardened block get their way round before each repair, so
 # that the repair times them at their routed length, and once more after the last.
 # A level without hardened blocks has none (detour_buffer unset).
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -53,10 +53,12 @@ proc pin_xy {term} {
 # and overflowed 362 gcells over the slice (grt-10-top). Each such net gets a buffer in the
 # strip above or below the blocks (whichever makes the shorter way round), midway between its
 # driver and the loads across, and those loads move to the buffer's output: both nets then
-# reach the strip along a channel. Legalization follows in the caller. With master "", the nets
-# are only listed. Clock nets are listed and left to the router (the tree stage's clusters
-# ignore the blocks; the router takes them round, as on every earlier route). Returns the
-# number of signal nets that cross.
+# reach the strip along a channel. A clock net driven by a tree buffer gets a copy of that buffer
+# instead, fed from the same net, so that its loads keep their depth in the tree: the builder
+# clusters sinks without regard to the blocks, and one leaf of cts-17-top drove clock gates on
+# both sides of slices 1 and 2 from the channel between them, which overflowed 513 gcells in the
+# global route. Legalization follows in the caller. With master "", the nets are only listed.
+# Returns the number of nets that cross.
 proc detour_block_crossings {master {prefix detour}} {
   set block [ord::get_db_block]
   set boxes [horizontal_blocks]
@@ -101,7 +103,7 @@ proc detour_block_crossings {master {prefix detour}} {
     }
   }
   set index 0
-  set signal_nets 0
+  set clock_nets 0
   foreach crossing $crossings {
     lassign $crossing net driver dx dy across
     set north [expr {$high - $dy}]
@@ -133,10 +135,8 @@ proc detour_block_crossings {master {prefix detour}} {
       [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] [llength $across] [lsort -unique $blocks] \
       [join [lrange $names 0 3] {, }]]
     if {[$net getSigType] eq "CLOCK"} {
-      puts "$line; a clock net, left to the router"
-      continue
+      incr clock_nets
     }
-    incr signal_nets
     if {$master eq ""} {
       puts "$line; left"
       continue
@@ -144,8 +144,18 @@ proc detour_block_crossings {master {prefix detour}} {
     while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_$index] ne "NULL"} {
       incr index
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
     set output [odb::dbNet_create $block ${prefix}_$index]
+    set feed $net
+    set buffer_master [[ord::get_db] findMaster $master]
+    if {[$net getSigType] eq "CLOCK"} {
+      $output setSigType CLOCK
+      # a tree buffer is copied, so that the loads across keep their depth in the tree
+      if {![string match "*dbBTerm*" $driver] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set buffer_master [[$driver getInst] getMaster]
+        set feed [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master ${prefix}_$index]
     foreach item $across {
       set load [lindex $item 0]
       $load disconnect
@@ -153,14 +163,14 @@ proc detour_block_crossings {master {prefix detour}} {
     }
     foreach iterm [$buffer getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} continue
-      if {[$mterm getIoType] eq "INPUT"} { $iterm connect $net } else { $iterm connect $output }
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$mterm getIoType] eq "INPUT"} { $iterm connect $feed } else { $iterm connect $output }
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s; %s at (%.1f, %.1f) in the %s strip" $line ${prefix}_$index \
+    puts [format "%s; %s (%s) at (%.1f, %.1f) in the %s strip" $line ${prefix}_$index [$buffer_master getName] \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $strip]
   }
-  puts "block crossings: [llength $crossings] nets, [expr {[llength $crossings] - $signal_nets}] of them clock nets"
-  return $signal_nets
+  puts "block crossings: [llength $crossings] nets, $clock_nets of them clock nets"
+  return [llength $crossings]
 }

@@ -32,11 +32,11 @@ if {[info exists routing_region_adjustments]} {
 pin_access
 file mkdir $out_dir/reports
 
-# The tree stage gives every signal net that must go round a hardened block its way round; one
+# The tree stage gives every net that must go round a hardened block its way round; one
 # left here would overflow the global route over the block (grt-10-top).
 source flow/scripts/detour.tcl
 if {[detour_block_crossings ""]} {
-  error "global route: signal nets cross a hardened block (see the lines above)"
+  error "global route: nets cross a hardened block (see the lines above)"
 }
 
 # Any overflow stops the stage here, before the long detailed route, unless the level's
