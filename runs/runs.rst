@@ -949,3 +949,73 @@ global route's, DRC the detailed router's violation count.
      - 8,046 (iteration 2; route-6-top 15,373)
      -
      - top-route.rst
+   * - place-36-top
+     - cre_top
+     - placement, blockages 65 / 75 / 85% over y = 1-21 / 21-30 / 30-40 um (trial)
+     - -29.0
+     - -52.2
+     -
+     -
+     -
+     - 91,441
+     - top-route.rst
+   * - place-37-top
+     - cre_top
+     - placement, blockages 65 / 85 / 85% over y = 1-21 / 21-30 / 30-40 um (trial; the flow's since 380b8cb)
+     - +42.3
+     - 0
+     -
+     -
+     -
+     - 91,439
+     - top-route.rst
+   * - cts-15-top
+     - cre_top
+     - clock tree of place-33-top, signal nets round the slices, tree buffers out of the slices (trial)
+     - -20.4
+     - -131.8
+     - -57.7 (FF)
+     -
+     -
+     - 93,350
+     - top-route.rst
+   * - cts-16-top
+     - cre_top
+     - clock tree of place-33-top, every tree buffer beside a slice moved to its loads (trial, stopped in repair)
+     - -98.8 (before repair)
+     - -1,404.3
+     - -107.6 (before repair)
+     -
+     -
+     -
+     - top-route.rst
+   * - cts-17-top
+     - cre_top
+     - clock tree of place-37-top, signal nets round the slices, leaf buffers out of the channels (trial; the flow's since 380b8cb)
+     - -16.1
+     - -119.3
+     - -11.7 (FF)
+     -
+     -
+     - 93,199
+     - top-route.rst
+   * - grt-13-top
+     - cre_top
+     - global route of cts-15-top (trial), stopped by the stage's timing gate
+     - -6.9
+     - -13.3
+     - -79.3 (FF)
+     - 0
+     -
+     - 93,433
+     - top-route.rst
+   * - grt-14-top
+     - cre_top
+     - global route of cts-17-top (trial), stopped after its first round
+     -
+     -
+     -
+     - 513 (first round, one clock net across slices 1 and 2)
+     -
+     -
+     - top-route.rst
