@@ -43,6 +43,8 @@ if {[detour_block_crossings ""]} {
 # settings allow it (route_overflow_allowed), for a first pass whose detailed route is left to
 # resolve what the global router could not. The overflow left is then in the congestion report.
 set congestion $out_dir/reports/5_1_grt_congestion.rpt
+# the router writes these reports only where it leaves overflow
+file delete -force {*}[glob -nocomplain $out_dir/reports/5_1_grt_congestion*.rpt]
 set overflow_allowed [expr {[info exists route_overflow_allowed] && $route_overflow_allowed}]
 set congestion_options {}
 set congestion_iterations 100
