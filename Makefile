@@ -225,7 +225,8 @@ picture: doc/images/cre_slice_place.png doc/images/cre_slice_route.png doc/image
 doc/images/cre_top_congestion.png: $(top)/5_1_grt.odb flow/scripts/congestion_picture.py flow/scripts/macro_boxes.tcl
 	@mkdir -p doc/images
 	env ODB=$< OUT=$(top)/reports/5_1_grt_boxes.txt $(OPENROAD) flow/scripts/macro_boxes.tcl > $(top)/reports/5_1_grt_boxes.log
-	python3 flow/scripts/congestion_picture.py $(top)/reports/5_1_grt_boxes.txt $(top)/reports/5_1_grt_congestion.rpt $@
+	report=$(top)/reports/5_1_grt_congestion.rpt; [ -f $$report ] || report=none; \
+	python3 flow/scripts/congestion_picture.py $(top)/reports/5_1_grt_boxes.txt $$report $@
 
 doc/images/cre_slice_place.png: $(slice)/3_place.odb flow/scripts/layout_picture.py
 	@mkdir -p $(slice)/picture doc/images

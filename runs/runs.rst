@@ -1019,3 +1019,23 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - top-route.rst
+   * - cts-18-top
+     - cre_top
+     - clock tree of place-37-top, the flow at 4c178cb (clock nets across a slice copied into the strip)
+     - -16.1
+     - -119.3
+     - -11.7 (FF)
+     -
+     -
+     - 93,210
+     - top-route.rst
+   * - grt-15-top
+     - cre_top
+     - global route of cts-18-top, the flow at 4c178cb
+     - -3.8
+     - -3.8
+     - -18.9 (FF)
+     - 0
+     -
+     - 93,297
+     - top-route.rst

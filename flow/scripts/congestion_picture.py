@@ -64,7 +64,8 @@ def main():
     if len(sys.argv) != 4:
         sys.exit("usage: congestion_picture.py BOXES CONGESTION_REPORT PNG")
     die, macros = read_boxes(sys.argv[1])
-    regions = read_overflow(sys.argv[2])
+    # the global route stage removes old reports, and the router writes one only with overflow
+    regions = [] if sys.argv[2] == "none" else read_overflow(sys.argv[2])
     width = int((die[2] - die[0]) * SCALE) + 1
     height = int((die[3] - die[1]) * SCALE) + 1
     grid = [[0] * width for _ in range(height)]
