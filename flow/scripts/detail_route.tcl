@@ -14,6 +14,7 @@ file mkdir $out_dir/reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 set drc_report $out_dir/reports/5_2_route_drc.rpt
+file delete -force {*}[glob -nocomplain $drc_report*]
 # The router's violations are written after every iteration (5_2_route_drc.rpt-N.rpt), so that
 # where they lie can be read while the route runs.
 # A level's settings may end the router's search early (route_end_iteration), for a first pass
