@@ -138,9 +138,7 @@ endef
 # ECO_LEVEL sets it for one level alone (ECO_cre_top=0 leaves the slice's final stage as it is).
 ECO ?= 1
 ECO_cre_slice ?= $(ECO)
-# The top's first pass goes from its detailed route, stopped after iteration 1 with violations
-# left, straight to the final stage: the ECO stage's detailed route has no iteration limit.
-ECO_cre_top ?= 0
+ECO_cre_top ?= $(ECO)
 final_input = $(if $(filter 0,$(ECO_$(1))),5_2_route.odb,5_3_eco.odb)
 
 # later_stages LEVEL,BLOCK_LEFS,BLOCK_LIBS,BLOCK_GDS: clock tree to GDS, the final report and the
