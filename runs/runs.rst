@@ -1039,3 +1039,13 @@ global route's, DRC the detailed router's violation count.
      -
      - 93,297
      - top-route.rst
+   * - route-8-top
+     - cre_top
+     - detailed route of grt-15-top, the flow at d457824 (fourteen threads, 66 minutes)
+     -
+     -
+     -
+     -
+     - 0 (after iteration 9)
+     - 93,297
+     - top-route.rst
