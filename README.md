@@ -19,18 +19,16 @@ the outcome wherever requests meet), `integration.rst`, `handoff.rst`, `design_r
 The design is **not signed off**. The slice is routed and signed off in both modes at every
 corner (signoff-slice-5, SIGNOFF PASS, runs/signoff-slice.rst), and so is the slice after the
 kit-update ECO (signoff-slice-eco-3, SIGNOFF PASS, runs/eco.rst), whose `--release` run passes
-too (runs/release.rst). The top has no routed second pass yet. Its detailed route left most of
-its violations in one band of the south strip, where the placement gathers the scheduler
-shadow's read logic (4,096 select terms over 1,024 registers, four lanes): route-3-top stopped at
-2,035 after iteration 8, route-6-top at 2,926. The placement now holds partial blockages over
-that band and the rows above it during global placement (place-33-top): at most 725 signal pins
-a 10 x 5 um tile against 848, +30.4 ps at SS. Its clock tree (cts-14-top) then left a port
-register clocked late (hold -62.8 ps at FF with no setup room), and its global route overflowed
-on one net that the tree stage's setup repair had buffered straight across slice 3, where no
-layer runs horizontally; the global route stage does not yet complete on it. The first, dirty
-pass (route-1-top) is still the top's last GDS and sign-off run. Figures come from the run named
-in each row, at or before commit `aed347a`; the records are in `runs/` (`runs/runs.rst` has a row
-for each run).
+too (runs/release.rst). The top has no routed second pass yet. Its placement holds partial
+blockages over the south band, where the scheduler shadow's read logic gathers, and the two rows
+above it during global placement (place-37-top: at most 707 signal pins a 10 x 5 um tile, +42.3
+ps at SS). The tree stage gives every net that must go round a slice a buffer in a strip and
+moves the tree buffers that the builder left in a slice or its channels to their loads, and the
+flow's global route (grt-15-top) now has no overflow, at -3.8 ps of setup at SS and -18.9 ps of
+hold at FF, and its detailed route (route-8-top) converges to no violations after nine
+iterations, in 66 minutes. The ECO stage, final database and sign-off of that route are next; the
+first, dirty pass (route-1-top) is still the top's last GDS and sign-off run. Figures come from the run named in each row, at or before commit `33495f8`; the
+records are in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -44,14 +42,22 @@ Closed:
   written one corner a session. Its whole sign-off (signoff-slice-5, `--record`) ends SIGNOFF PASS:
   28 checks pass in both modes at every corner, mutants 26 of 30 and 16 of 20.
 - `cre_top` placed within the placement target (place-15 on the frozen RTL, +42.3 ps at SS, TNS 0;
-  place-33-top, the flow's placement since `aed347a`, with partial blockages over the south band
-  during global placement: +30.4 ps, TNS 0, at most 725 signal pins a 10 x 5 um tile).
-- `cre_top` clock tree and global route on the earlier placements (cts-9-top, grt-6-top,
-  runs/top-route.rst; reopened on place-33-top, see Open). The scan
+  place-37-top, the flow's placement since `380b8cb`, with partial blockages over the south band
+  and the two rows above it during global placement: +42.3 ps, TNS 0, at most 707 signal pins a
+  10 x 5 um tile).
+- `cre_top` clock tree and global route on place-37-top (cts-18-top, grt-15-top,
+  runs/top-route.rst): no overflow, SS setup -3.8 ps, hold -18.9 ps at FF (the scheduler's request
+  inputs, left to the routed database's ECO stage). Nets that must go round a slice get a buffer
+  in a strip (a copy of the tree buffer for a clock net), and the global route stage stops on any
+  that is left. The scan
   chains are taken leaf by leaf once the tree stands; the clock gates are sized up to ICGx3; the
   slices' feeds land within 9 ps of the top's mean; the buffers under gates of at most eight
   registers are sized to BUFx4, which took the shadow's tree buffers out of the densest tiles. The
   global route has no overflow (1,401 on the first pass) with the upper layers' reserve at 0.10.
+- `cre_top` detailed route (route-8-top, the flow's route of place-37-top): 48,792, 9,961,
+  7,894, 773, 221, 116, 39, 19, 19 and 0 violations after iterations 0 to 9, 66 minutes at
+  fourteen threads (route-6-top on the earlier placement stopped at 2,926 after iteration 8;
+  runs/top-route.rst).
 - The shift mode's hold miss of -647.8 ps from the APB clock into the scan flops' D pins: those
   pins capture nothing while `scan_en` is high, and the shift constraints say so.
 - The models test reaches both orders of its abort races at RTL and on route-1-top's final
@@ -68,30 +74,13 @@ Closed:
 
 Open:
 
-- `cre_top` detailed route. route-3-top (on place-15) had 53,227, 16,205, 14,232, 4,989, 3,646,
-  2,974, 2,660, 2,382 and 2,035 violations after iterations 0 to 8 and was stopped; route-5-top
-  (place-22-top, spread) 9,875 after iteration 5, at y = 20 to 25 um; route-6-top (place-17-top,
-  padded) 54,483, 17,636, 15,373, 6,322, 4,503, 3,879, 3,527, 3,147 and 2,926 after iterations
-  0 to 8, in the band at x = 200 to 280 um, y = 10 to 20 um, and was stopped. The read logic
-  (3,133 cells, 17,148 signal pins) keeps its own pin density wherever the placement puts it; the
-  flow now spreads it with partial blockages over the band and the rows above it, held during
-  global placement only (place-33-top: 8 of the strip's 388 tiles over 700 signal pins against 18,
-  at most 725 against 848). Not yet routed in the flow (runs/top-route.rst, place-26-top to
-  place-35-top). A trial route of it without the global route stage's repairs (route-7-top) had
-  8,046 violations after iteration 2 against route-6-top's 15,373, 4,814 of them round the band
-  against 11,729, the densest tiles now in the rows above it.
-- `cre_top` clock tree and global route on place-33-top: cts-14-top has SS setup -23.5 ps, mean
-  latency 717.5 ps, skew 97.4 ps and port registers -25.4 to +55.0 ps from the mean, and its hold
-  repair stops at a late port register (`u_merge.g_port[0].count[0]`, -62.8 ps at FF, +2.5 ps of
-  setup). Its global route (grt-10-top) overflows 320 to 362 gcells on one net of the tree stage's
-  setup repair that crosses slice 3, which obstructs every horizontal layer up to M7; the stage's
-  last repair then stalls in the incremental router. Nets that must go round a slice are to be
-  found and timed before the global route, or kept from being built by the repair.
-- `cre_top` global route on the earlier placement (place-17-top): grt-9-top has no overflow in its first round (one gcell at one over
-  in the stage's report); after its repairs SS setup -47.3 ps (the request stage), hold -38.7 ps
-  at FF on the scheduler's request inputs, skew 130.8 ps, over the specification's clock tree
-  budget. About 400 ps of the 780 ps mean latency go on reaching the far corner of the south strip
-  from the clock port, and 165 ps on the builder's balancing buffers (runs/top-route.rst).
+- `cre_top` after the detailed route: the ECO stage on route-8-top's database (hold -18.9 ps at
+  FF left by the global route stage), the final database, extraction and GDS, flat timing, the
+  target scripts and the top's sign-off.
+- `cre_top` clock tree budget (specification, Clock tree budget) on global-route parasitics
+  (grt-15-top): mean latency 723.0 ps and port registers -33.0 to +19.6 ps from the mean are within
+  it, the top's registers (-37.3 to +94.6 ps from the mean, skew 131.9 ps at SS) are not; it is
+  judged on the routed database.
 - `cre_top` sign-off (signoff-top-2 on the first pass, runs/signoff-top.rst): SIGNOFF FAIL, with
   every miss in `signoff/pending` (lvs, drc, routing, electrical, slack, clocks, ir, mutants).
 - Mutants at the top: 24 of 30 in the all-module draw against 26; the six survivors change
@@ -121,10 +110,10 @@ Open:
 | cre_slice utilization, fillers excluded | about 54% at the start | 58.8% final | runs/routing.rst |
 | cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
-| cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +30.4 ps, TNS 0 (place-33-top, the flow's since `aed347a`) | runs/placement.rst, runs/top-route.rst |
-| cre_top routed | no violations, timing met | first pass (route-1-top): **22,339** router violations, SS setup **-120.8 ps**, hold **-72.2 ps**; route-3-top stopped at **2,035** after iteration 8; route-6-top at **2,926** after iteration 8 | runs/top-route.rst |
-| cre_top global route | no overflow | **0** in the first round, 1 gcell at +1 in the stage's report (grt-9-top on place-17-top; 1,401 on the first pass); after its repair SS setup **-47.3 ps**, hold -26.4 ps SS and **-38.7 ps** FF; on place-33-top (grt-10-top) **362** in the first round, on one net across slice 3, stage not completed | runs/top-route.rst |
-| cre_top clock tree | budget in the specification (Clock tree budget) | cts-12-top at SS: mean latency 778.6 ps, skew 72.2 ps, port registers -23.7 to +19.3 ps; with global-route parasitics (grt-9-top) skew **130.8 ps**, port registers -24.7 to +46.4 ps | runs/top-route.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +42.3 ps, TNS 0 (place-37-top, the flow's since `380b8cb`) | runs/placement.rst, runs/top-route.rst |
+| cre_top routed | no violations, timing met | 0 router violations after iteration 9 (route-8-top); timing on its extracted parasitics not yet read; first pass (route-1-top): 22,339 router violations, SS setup **-120.8 ps**, hold **-72.2 ps** | runs/top-route.rst |
+| cre_top global route | no overflow | 0 in every round (grt-15-top on place-37-top; 1,401 on the first pass); after its repairs SS setup -3.8 ps, hold -6.4 ps SS and **-18.9 ps** FF | runs/top-route.rst |
+| cre_top clock tree | budget in the specification (Clock tree budget) | cts-18-top at SS: mean latency 698.4 ps, skew 92.7 ps, port registers -27.6 to +20.9 ps; with global-route parasitics (grt-15-top) mean 723.0 ps, skew **131.9 ps**, port registers -33.0 to +19.6 ps | runs/top-route.rst |
 | cre_top utilization, slices excluded | at most 70% | 41.25% final (cells and SRAMs over the core less the slices) | runs/top-route.rst |
 | flat timing across the hierarchy | met in both modes | first pass (route-1-top): func SS setup **-207.0 ps**, hold **-113.0 ps**; shift SS hold **-518.0 ps**; not yet run on the second pass | runs/top-route.rst |
 | scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (route-1-top) | runs/top-route.rst |
