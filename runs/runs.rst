@@ -1049,3 +1049,13 @@ global route's, DRC the detailed router's violation count.
      - 0 (after iteration 9)
      - 93,297
      - top-route.rst
+   * - eco-stage-1-top
+     - cre_top
+     - the ECO stage on route-8-top's database, the flow at d399923 (still routing at the end of the working session, no database)
+     - -39.5 (before the ECO, extracted)
+     - -393.5
+     - -64.1 (SS, before the ECO)
+     -
+     - 58 (ECO route, iteration 23)
+     -
+     - top-route.rst

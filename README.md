@@ -26,8 +26,9 @@ ps at SS). The tree stage gives every net that must go round a slice a buffer in
 moves the tree buffers that the builder left in a slice or its channels to their loads, and the
 flow's global route (grt-15-top) now has no overflow, at -3.8 ps of setup at SS and -18.9 ps of
 hold at FF, and its detailed route (route-8-top) converges to no violations after nine
-iterations, in 66 minutes. The ECO stage, final database and sign-off of that route are next; the
-first, dirty pass (route-1-top) is still the top's last GDS and sign-off run. Figures come from the run named in each row, at or before commit `33495f8`; the
+iterations, in 66 minutes. Its ECO stage did not finish (58 router violations left after 24
+iterations of the route of the changed nets), so the final database and sign-off of that route are next; the
+first, dirty pass (route-1-top) is still the top's last GDS and sign-off run. Figures come from the run named in each row, at or before commit `d399923`; the
 records are in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
@@ -74,9 +75,13 @@ Closed:
 
 Open:
 
-- `cre_top` after the detailed route: the ECO stage on route-8-top's database (hold -18.9 ps at
-  FF left by the global route stage), the final database, extraction and GDS, flat timing, the
-  target scripts and the top's sign-off.
+- `cre_top` after the detailed route: the ECO stage, the final database, extraction and GDS,
+  flat timing, the target scripts and the top's sign-off. On route-8-top's extracted parasitics
+  setup is -39.5 ps at SS and hold -64.1 ps (SS) and -57.0 ps (FF), with 95 slew, capacitance and
+  fanout violations. The ECO stage's repair (eco-stage-1-top: 912 cells added or resized) was
+  followed by a route of the changed nets against the held wires of all others, which still had 58
+  violations after 24 iterations when it was stopped (runs/top-route.rst); the stage is to route
+  more nets again, or all of them as the slice's kit ECO does.
 - `cre_top` clock tree budget (specification, Clock tree budget) on global-route parasitics
   (grt-15-top): mean latency 723.0 ps and port registers -33.0 to +19.6 ps from the mean are within
   it, the top's registers (-37.3 to +94.6 ps from the mean, skew 131.9 ps at SS) are not; it is
