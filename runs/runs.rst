@@ -1051,11 +1051,11 @@ global route's, DRC the detailed router's violation count.
      - top-route.rst
    * - eco-stage-1-top
      - cre_top
-     - the ECO stage on route-8-top's database, the flow at d399923 (still routing at the end of the working session, no database)
+     - the ECO stage on route-8-top's database, the flow at d399923 (stopped in its route, no database)
      - -39.5 (before the ECO, extracted)
      - -393.5
      - -64.1 (SS, before the ECO)
      -
-     - 58 (ECO route, iteration 23)
+     - 112 (ECO route, iteration 37; not converging)
      -
      - top-route.rst

@@ -26,8 +26,8 @@ ps at SS). The tree stage gives every net that must go round a slice a buffer in
 moves the tree buffers that the builder left in a slice or its channels to their loads, and the
 flow's global route (grt-15-top) now has no overflow, at -3.8 ps of setup at SS and -18.9 ps of
 hold at FF, and its detailed route (route-8-top) converges to no violations after nine
-iterations, in 66 minutes. Its ECO stage did not finish (58 router violations left after 24
-iterations of the route of the changed nets), so the final database and sign-off of that route are next; the
+iterations, in 66 minutes. Its ECO stage did not finish (its route of the changed nets did not
+converge: 112 violations after 38 iterations), so the final database and sign-off of that route are next; the
 first, dirty pass (route-1-top) is still the top's last GDS and sign-off run. Figures come from the run named in each row, at or before commit `d399923`; the
 records are in `runs/` (`runs/runs.rst` has a row for each run).
 
@@ -79,8 +79,8 @@ Open:
   flat timing, the target scripts and the top's sign-off. On route-8-top's extracted parasitics
   setup is -39.5 ps at SS and hold -64.1 ps (SS) and -57.0 ps (FF), with 95 slew, capacitance and
   fanout violations. The ECO stage's repair (eco-stage-1-top: 912 cells added or resized) was
-  followed by a route of the changed nets against the held wires of all others, which still had 58
-  violations after 24 iterations when it was stopped (runs/top-route.rst); the stage is to route
+  followed by a route of the changed nets against the held wires of all others, which did not
+  converge (58 violations after 24 iterations, 112 after 38) and was stopped (runs/top-route.rst); the stage is to route
   more nets again, or all of them as the slice's kit ECO does.
 - `cre_top` clock tree budget (specification, Clock tree budget) on global-route parasitics
   (grt-15-top): mean latency 723.0 ps and port registers -33.0 to +19.6 ps from the mean are within
