@@ -14,6 +14,8 @@ THREADS_cre_top_2_floorplan ?= 4
 THREADS_cre_top_3_place ?= 4
 # The top's detailed route runs alone on the machine's cores (route-4-top onward).
 THREADS_cre_top_5_2_route ?= 14
+# The top's routed-database ECO routes every net again (eco_route_all), as long as a detailed route.
+THREADS_cre_top_5_3_eco ?= 14
 stage_openroad = openroad -threads $(or $(THREADS_$(1)_$(2)),$(THREADS_$(1))) -no_init -exit
 SIGNOFF ?= signoff
 

@@ -55,6 +55,6 @@ set_dont_use $hold_cells
 repair_reset_hold $async_resets $eco_hold_margin $eco_setup_margin $hold_buffer_percent $hold_cells
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-route_changes $before $out_dir/reports/5_3_eco
+route_changes $before $out_dir/reports/5_3_eco [expr {[info exists eco_route_all] && $eco_route_all}]
 
 write_db $out_dir/5_3_eco.odb

@@ -209,11 +209,15 @@ proc route_changes {before report {route_all 0}} {
     odb::dbAccessPoint_destroy $access_point
   }
 
+  # The router's violations are written after every iteration too (REPORT_drc.rpt-N.rpt), so that
+  # where they lie can be read while the route runs; reports of an earlier run are removed first.
+  file delete -force {*}[glob -nocomplain ${report}_drc.rpt*]
+
   # The router can stop on a pin without access point (DRT-1231) on a net that the ECO did not
   # touch. That net is then released, its wires are taken off, and the route is run again.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc ${report}_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc ${report}_drc.rpt -drc_report_iter_step 1 -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break

@@ -87,6 +87,11 @@ set antenna_diode ""
 # routed database
 set eco_setup_margin 2
 set eco_hold_margin 5
+# The ECO's route of the changed nets against the held wires of all others did not converge on
+# route-8-top (eco-stage-1-top: 1,626 nets routed against 97,665 held, 8,010 violations after
+# iteration 0, 58 after 24, 112 after 38), and the router checks no corner spacing against held
+# wires; every net is routed again from its guides, as the detailed route converged from them.
+set eco_route_all 1
 # Each flavour's rows take their own fillers.
 set fill_cells {}
 foreach flavour {L R SL} {
