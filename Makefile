@@ -16,6 +16,9 @@ THREADS_cre_top_3_place ?= 4
 THREADS_cre_top_5_2_route ?= 14
 # The top's routed-database ECO routes every net again (eco_route_all), as long as a detailed route.
 THREADS_cre_top_5_3_eco ?= 14
+# and so do the kit update's replacement and repair steps (kit_route_all)
+THREADS_cre_top_5_3_kit ?= 14
+THREADS_cre_top_5_4_kit ?= 14
 stage_openroad = openroad -threads $(or $(THREADS_$(1)_$(2)),$(THREADS_$(1))) -no_init -exit
 SIGNOFF ?= signoff
 

@@ -92,6 +92,9 @@ set eco_hold_margin 5
 # iteration 0, 58 after 24, 112 after 38), and the router checks no corner spacing against held
 # wires; every net is routed again from its guides, as the detailed route converged from them.
 set eco_route_all 1
+# The kit update's replacement and repair steps route every net again too, for the corner spacing
+# that the router does not check against held wires (the slice's kit ECO, signoff-slice-eco-1).
+set kit_route_all 1
 # Each flavour's rows take their own fillers.
 set fill_cells {}
 foreach flavour {L R SL} {
