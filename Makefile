@@ -104,7 +104,7 @@ power-sources: $(top)/2_floorplan.odb flow/scripts/power_sources.tcl
 # extraction LEVEL,STAGE: parasitics of a routed stage, one file a corner
 define extraction
 $(BUILD)/$(1)/$(2)_TT.spef $(BUILD)/$(1)/$(2)_FF.spef: $(BUILD)/$(1)/$(2)_SS.spef
-$(BUILD)/$(1)/$(2)_SS.spef: $(BUILD)/$(1)/$(2).odb flow/scripts/extract.tcl
+$(BUILD)/$(1)/$(2)_SS.spef: $(BUILD)/$(1)/$(2).odb flow/scripts/extract.tcl flow/scripts/net_names.tcl
 	$$(call run,$$(@D)/$(2)_extract.log,env OUT_DIR=$$(@D) STAGE=$(2) CORNERS="SS TT FF" $(OPENROAD) flow/scripts/extract.tcl)
 endef
 
@@ -154,9 +154,9 @@ $(eval $(call stage,$(1),4_cts,3_place.odb,cts.tcl,$(2),$(3),$(call later_script
 $(eval $(call stage,$(1),5_1_grt,4_cts.odb,global_route.tcl,$(2),$(3),$(call later_scripts,$(1)) flow/scripts/detour.tcl))
 $(eval $(call stage,$(1),5_2_route,5_1_grt.odb,detail_route.tcl,$(2),$(3),$(call later_scripts,$(1))))
 $(eval $(call extraction,$(1),5_2_route))
-$(eval $(call stage,$(1),5_3_eco,5_2_route.odb,eco.tcl,$(2),$(3),$(call later_scripts,$(1)) flow/scripts/eco_route.tcl))
+$(eval $(call stage,$(1),5_3_eco,5_2_route.odb,eco.tcl,$(2),$(3),$(call later_scripts,$(1)) flow/scripts/eco_route.tcl flow/scripts/net_names.tcl))
 $(BUILD)/$(1)/5_3_eco.hash: $(BUILD)/$(1)/5_2_route_SS.spef
-$(eval $(call stage,$(1),6_final,$(call final_input,$(1)),final.tcl,$(2),$(3),$(call later_scripts,$(1))))
+$(eval $(call stage,$(1),6_final,$(call final_input,$(1)),final.tcl,$(2),$(3),$(call later_scripts,$(1)) flow/scripts/net_names.tcl))
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb
 $(eval $(call extraction,$(1),6_final))
 

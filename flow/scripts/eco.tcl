@@ -9,6 +9,9 @@ source flow/settings/$level.tcl
 source flow/settings/$level.route.tcl
 
 read_db $out_dir/5_2_route.odb
+# the nets named as the extraction named them (net_names.tcl)
+source flow/scripts/net_names.tcl
+puts "eco: [rename_shared_names [ord::get_db_block]] nets renamed that shared an instance's name"
 read_corners $repair_corners
 set block [ord::get_db_block]
 source flow/scripts/rc.tcl

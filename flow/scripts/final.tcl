@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
 source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/net_names.tcl
 source flow/settings/$level.tcl
 source flow/settings/$level.route.tcl
 
@@ -16,21 +17,9 @@ global_connect
 check_macros
 check_supplies
 
-# A Verilog module may not hold a net and an instance of the same name. The clock-tree stage
-# names the output net of each buffer it adds after the buffer, so such nets take a suffix here,
-# before the database and the netlist are written.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new_name ${name}_net
-    while {[$block findNet $new_name] ne "NULL"} {
-      append new_name _
-    }
-    $net rename $new_name
-    incr renamed
-  }
-}
+# nets named as an instance take a suffix (net_names.tcl), before the database and the netlist
+# are written
+set renamed [rename_shared_names $block]
 puts "final: $renamed nets renamed that shared an instance's name"
 
 write_db $out_dir/6_final.odb
