@@ -1059,3 +1059,13 @@ global route's, DRC the detailed router's violation count.
      - 112 (ECO route, iteration 37; not converging)
      -
      - top-route.rst
+   * - eco-stage-2-top
+     - cre_top
+     - the ECO stage on route-8-top with every net routed again, and the final database, the flow at 6dfc86e
+     - -75.2 (final, extracted)
+     - -823.7
+     - -14.2 (FF)
+     -
+     - 0 (after iteration 8)
+     - 93,361, 76%
+     - top-route.rst
