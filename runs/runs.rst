@@ -1069,3 +1069,13 @@ global route's, DRC the detailed router's violation count.
      - 0 (after iteration 8)
      - 93,361, 76%
      - top-route.rst
+   * - eco-stage-3-top
+     - cre_top
+     - the ECO stage on route-8-top's complete parasitics, every net routed again, and the final database, the flow at 19f6bfa
+     - -4.0 (final, extracted)
+     - -8.7
+     - -13.5 (FF)
+     -
+     - 0 (after iteration 11)
+     - 93,305, 76%
+     - top-route.rst
