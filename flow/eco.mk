@@ -114,7 +114,7 @@ $(eval $(call eco_step,$(1),5_4_kit,$(eco)/$(1)/5_4_kit.odb,\
 		$(call stage_openroad,$(1),5_4_kit) flow/scripts/eco_repair.tcl))
 
 $(eval $(call eco_step,$(1),6_final,$(eco)/$(1)/6_final.odb,\
-	$(eco)/$(1)/5_4_kit.odb flow/scripts/final.tcl $(level_scripts_$(1)),$(eco)/$(1)/5_4_kit.odb,\
+	$(eco)/$(1)/5_4_kit.odb flow/scripts/final.tcl flow/scripts/net_names.tcl $(level_scripts_$(1)),$(eco)/$(1)/5_4_kit.odb,\
 	env LEVEL=$(1) OUT_DIR=$(eco)/$(1) INPUT=5_4_kit.odb $(OPENROAD) flow/scripts/final.tcl))
 $(eco)/$(1)/6_final.def $(eco)/$(1)/6_final.v: $(eco)/$(1)/6_final.odb
 

@@ -49,7 +49,22 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design
+# Synthesis maps every constant to one tie cell of each kind, and the repair buffers no net that a
+# tie cell drives: at the top the zero bits of the result header reached their output buffers
+# along the die's north edge at 557 ps of slew at SS (signoff-top-3). With eco_tie_cells, each
+# load gets a tie cell of its own beside it.
+if {[info exists eco_tie_cells]} {
+  foreach tie_port $eco_tie_cells {
+    repair_tie_fanout -separation 1 $tie_port
+  }
+}
+# A level's settings may keep a slew and capacitance margin (eco_repair_margin, percent) for the
+# wires that the route after the repair lengthens.
+set design_margins {}
+if {[info exists eco_repair_margin]} {
+  set design_margins [list -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin]
+}
+repair_design {*}$design_margins
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \

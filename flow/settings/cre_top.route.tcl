@@ -95,6 +95,12 @@ set eco_route_all 1
 # The kit update's replacement and repair steps route every net again too, for the corner spacing
 # that the router does not check against held wires (the slice's kit ECO, signoff-slice-eco-1).
 set kit_route_all 1
+# Each load of a constant gets a tie cell beside it (signoff-top-3: one TIELO drove 29 loads, 15
+# output buffers of them at 557 ps of slew at SS).
+set eco_tie_cells {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
+# Routing every net again after the repair left 58 pins over the slew limit at SS (signoff-top-3,
+# worst 383 ps beside the tie nets); the repair keeps the margin of the global route's repair.
+set eco_repair_margin $repair_slew_margin
 # Each flavour's rows take their own fillers.
 set fill_cells {}
 foreach flavour {L R SL} {
