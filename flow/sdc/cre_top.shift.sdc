@@ -47,13 +47,17 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # captures in shift
 # With SE high a scan flop's next state is its SI alone (SDFHx1: QN follows SI), so no D pin
 # captures in this mode, and the scan shift simulation of every chain fails if any scan flop
-# does not take SI. The APB clock's paths into D pins, which only the functional crossing
-# uses, have no hold check here. The shift path from the APB flops through the lockup latch
-# into SI keeps its checks, and flops without a scan input are not in the list. The synthesized
-# netlist has no scan flops yet, and so no such exception.
+# does not take SI. The APB clock's paths into the D pins of the core clock's flops, which only
+# the functional crossing uses, have no hold check here; paths inside the APB clock keep theirs,
+# and so do the APB inputs (a hold cut on every D pin left 47 APB inputs timed for setup alone,
+# signoff-top-3). The shift path from the APB flops through the lockup latch into SI keeps its
+# checks, and flops without a scan input are not in the list. The synthesized netlist has no
+# scan flops yet, and so no such exception.
 set scan_data_pins {}
-foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
-  lappend scan_data_pins [get_pins [get_full_name $cell]/D]
+foreach cell [all_registers -cells -clock [get_clocks core_clk]] {
+  if {[string match SDFH* [get_property $cell ref_name]]} {
+    lappend scan_data_pins [get_pins [get_full_name $cell]/D]
+  }
 }
 if {[llength $scan_data_pins]} {
   set_false_path -hold -from [get_clocks apb_clk] -to $scan_data_pins
