@@ -601,11 +601,46 @@ the scrubber's abort-keep term (``clear_valid`` stuck at 0), one propagate bit o
 compare (``propagate_bits[55]``) and the scrubber's dirty clear, among those already listed for
 the slice in runs/mutants.rst.
 
+The top's timing before and after the update
+--------------------------------------------
+
+``make build/eco/cre_top/frozen_installed_timing.txt build/eco/cre_top/frozen_derived_timing.txt``
+at ``d180307`` on the top's final database of eco-stage-3-top (runs/top-route.rst), with the slices'
+frozen views for the installed rules and the post-ECO slice's views for the derived ones. Each is
+extracted with its own rules and timed with the matching layer RC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - installed rules and RC
+     - derived rules and RC (the update)
+   * - SS setup
+     - -4.0 ps (3 endpoints)
+     - -25.2 ps (66 endpoints, TNS -490.1 ps)
+   * - SS hold
+     - -10.7 ps
+     - -10.6 ps
+   * - TT setup / hold
+     - +86.0 / -9.1 ps
+     - +82.9 / -8.5 ps
+   * - FF setup / hold
+     - +125.4 / -13.5 ps
+     - +120.7 / -12.0 ps
+
+The update costs 21.2 ps of setup at SS on the worst path
+(``u_scheduler.u_request.g_port[3].collective[7]`` to ``u_scheduler.u_request.g_lookup[3].format``),
+then ``u_scheduler.g_pool[0].u_pool.room[1]`` to ``u_scheduler.ram_addr[4]`` (-21.5 ps) and the
+configuration registers (``cfg_pool_index[1]`` to ``cfg_quantum[5]``, -17.9 ps). The hold misses
+are the request stage's inputs in both, and stand before the update. The top's replacement and
+repair steps (``5_3_kit``, ``5_4_kit``) were not run on this database: the frozen database
+is not signed off (runs/signoff-top.rst).
+
 Not run
 -------
 
-- The top's ECO, since the top has no frozen routed database yet.
+- The top's replacement and repair steps, since the top's frozen database is not signed off.
 - A route of only the changed nets that the sign-off passes: the router checks no corner
   spacing against wires held as special wiring, and the slice's ECO routes every net instead.
-- ``signoff run`` on ``signoff/cre_top_eco.toml``, since the top has no frozen routed database.
+- ``signoff run`` on ``signoff/cre_top_eco.toml``, since the top's ECO was not run.
 - The repair path of ``5_4_kit`` (nothing was left to repair) and the stages' retry on DRT-1231.

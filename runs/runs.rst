@@ -429,6 +429,16 @@ global route's, DRC the detailed router's violation count.
      - drc 15 rules; lvs 496 shorts
      -
      - signoff-top.rst
+   * - signoff-top-3
+     - cre_top
+     - sign-off of eco-stage-3-top, both modes: SIGNOFF FAIL, 20 pass, 4 failed (routing, drc and lvs on pending rows they no longer need; constrained), 5 open
+     - -1.8 (sign-off)
+     -
+     - -24.6 (func FF), -299.7 (shift)
+     -
+     - drc, lvs and routing pass
+     -
+     - signoff-top.rst
    * - cts-5-top, cts-6-top
      - cre_top
      - clock tree (stopped; failed)

@@ -19,17 +19,18 @@ the outcome wherever requests meet), `integration.rst`, `handoff.rst`, `design_r
 The design is **not signed off**. The slice is routed and signed off in both modes at every
 corner (signoff-slice-5, SIGNOFF PASS, runs/signoff-slice.rst), and so is the slice after the
 kit-update ECO (signoff-slice-eco-3, SIGNOFF PASS, runs/eco.rst), whose `--release` run passes
-too (runs/release.rst). The top has no routed second pass yet. Its placement holds partial
-blockages over the south band, where the scheduler shadow's read logic gathers, and the two rows
-above it during global placement (place-37-top: at most 707 signal pins a 10 x 5 um tile, +42.3
-ps at SS). The tree stage gives every net that must go round a slice a buffer in a strip and
-moves the tree buffers that the builder left in a slice or its channels to their loads, and the
-flow's global route (grt-15-top) now has no overflow, at -3.8 ps of setup at SS and -18.9 ps of
-hold at FF, and its detailed route (route-8-top) converges to no violations after nine
-iterations, in 66 minutes. Its ECO stage did not finish (its route of the changed nets did not
-converge: 112 violations after 38 iterations), so the final database and sign-off of that route are next; the
-first, dirty pass (route-1-top) is still the top's last GDS and sign-off run. Figures come from the run named in each row, at or before commit `d399923`; the
-records are in `runs/` (`runs/runs.rst` has a row for each run).
+too (runs/release.rst). The top has a routed second pass to GDS (eco-stage-3-top: place-37-top,
+cts-18-top, grt-15-top with no overflow, route-8-top with no router violations after nine
+iterations, and the ECO stage, which routes every net again from its guides and converges after
+eleven iterations). Its sign-off (signoff-top-3, runs/signoff-top.rst) ends SIGNOFF FAIL: routing,
+DRC and LVS now pass, and fail only because their pending rows are no longer needed (removed);
+the shift constraints' hold cut left 47 APB inputs timed for setup alone (constrained; mended in
+the constraints, not yet run through sign-off); electrical (58 slew pins, most behind the
+netlist's one tie cell), slack (hold -22 to -25 ps on the scheduler's request inputs, setup -1.8
+ps, output setup -11.3 ps), clocks (one port register 50.5 ps from the mean against 47.15 ps;
+clock slew up to 146.8 ps at TT), IR (VSS 12.3% in a channel between slices) and mutants stay
+open in `signoff/pending`. Figures come from the run named in each row, at or before commit
+`c28966b`; the records are in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -72,22 +73,33 @@ Closed:
   handoff-eco-cre_slice`, each with its manifest).
 - Hand-off targets per level, frozen and post-ECO, with manifests (`flow/handoff.mk`), and the
   hand-off notes (`doc/handoff.rst`).
+- `cre_top` ECO stage and final database (eco-stage-3-top, runs/top-route.rst): the repair on
+  the routed database's extraction (154 cells), then every net routed again from its guides
+  (48,353 ... 1, 1, 1, 0 violations after iterations 0 to 11, 59 minutes at fourteen threads).
+  The routed database's extraction and the ECO stage now rename the 394 tree nets named after
+  their buffers, whose parasitics a SPEF reader did not take back (the ECO had timed the south
+  trunk 124 ps early and left -75.2 ps of setup, eco-stage-2-top). Final timing: SS setup -4.0
+  ps, hold -10.7 ps SS, -9.1 ps TT, -13.5 ps FF. Routing, DRC and LVS pass at sign-off
+  (signoff-top-3).
 
 Open:
 
-- `cre_top` after the detailed route: the ECO stage, the final database, extraction and GDS,
-  flat timing, the target scripts and the top's sign-off. On route-8-top's extracted parasitics
-  setup is -39.5 ps at SS and hold -64.1 ps (SS) and -57.0 ps (FF), with 95 slew, capacitance and
-  fanout violations. The ECO stage's repair (eco-stage-1-top: 912 cells added or resized) was
-  followed by a route of the changed nets against the held wires of all others, which did not
-  converge (58 violations after 24 iterations, 112 after 38) and was stopped (runs/top-route.rst); the stage is to route
-  more nets again, or all of them as the slice's kit ECO does.
-- `cre_top` clock tree budget (specification, Clock tree budget) on global-route parasitics
-  (grt-15-top): mean latency 723.0 ps and port registers -33.0 to +19.6 ps from the mean are within
-  it, the top's registers (-37.3 to +94.6 ps from the mean, skew 131.9 ps at SS) are not; it is
-  judged on the routed database.
-- `cre_top` sign-off (signoff-top-2 on the first pass, runs/signoff-top.rst): SIGNOFF FAIL, with
-  every miss in `signoff/pending` (lvs, drc, routing, electrical, slack, clocks, ir, mutants).
+- `cre_top` sign-off (signoff-top-3 on eco-stage-3-top, runs/signoff-top.rst): SIGNOFF FAIL;
+  open in `signoff/pending`: electrical, slack, clocks, ir, mutants, and constrained (mended in the
+  shift constraints at `c28966b`, not yet run through sign-off). The next ECO stage run gives each
+  load of a constant its own tie cell and keeps a 20% slew margin (flow since `2321440`; its repair
+  alone, eco-stage-4-top, was stopped before its route).
+- `cre_top` clock tree budget (specification, Clock tree budget) on the routed database
+  (eco-stage-3-top at SS): mean latency 711.8 ps, registers 634.1 to 839.3 ps (skew 205.1 ps),
+  port registers -37.6 to +50.5 ps from the mean; the latest registers are the scheduler shadow's
+  entries, each behind a four-register clock gate with two buffer levels under it. The 5% derates
+  over this tree take the hold margin of the request inputs, whose setup budget leaves the repair
+  no room.
+- Flat timing on the second pass (`make flat-timing`, eco-stage-3-top): func SS setup -2.4 ps,
+  hold -8.0 ps SS, -55.2 ps TT, -59.8 ps FF (the request inputs); shift hold +28.5 ps SS, +10.6
+  ps TT, -2.4 ps FF. Port-register skew by edge (`make report-cre_top`): fails at SS (north -48.5
+  ps, west +53.1 ps against 47.15 ps), passes at TT and FF.
+- IR: VSS drop 12.3% at a tree buffer in the channel between slices 1 and 2, against 2%.
 - Mutants at the top: 24 of 30 in the all-module draw against 26; the six survivors change
   nothing seen at the ports (runs/mutants.rst).
 - The top's kit-update ECO and its sign-off, the hand-off folders of the top, frozen and
@@ -97,7 +109,7 @@ Open:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 14 of 14 items (top), 12 of 12 (slice) | CI in a clean clone at `2373cc4`, 18 min 4 s on a loaded machine |
+| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 14 of 14 items (top), 12 of 12 (slice) | CI in a clean clone at `d180307`, HOME empty, 7 of 7 steps, 27 min 54 s beside the top's sign-off run |
 | FP32 beats per cycle per lane (block) | at least 0.975 | 0.9987 (1.9973 for the block at 2 lanes) | runs/signoff.csv, signoff-slice-4 |
 | BF16 beats per cycle per lane (block) | at least 0.4875 | 0.496 (0.992 for the block) | runs/signoff.csv |
 | grant latency | at most 4 cycles | 3 cycles | runs/signoff.csv |
@@ -107,7 +119,7 @@ Open:
 | adder lanes per slice | 2 or 4, nearest 24,000 cells | 2 | runs/synthesis-lanes.rst |
 | cre_slice cells | about 24,000 | 25,116 | synthesis, route-3 |
 | cre_top cells (slices excluded) | planned 170,000 from the count at RTL freeze; size bar 255,000 | 84,891 | synthesis at `ec75bd5` |
-| SLVT share | at most 32% | slice 12.2% synthesis, 6.21% final; top 10.5% synthesis, 4.92% final (route-1-top) | runs/targets.rst, runs/top-route.rst |
+| SLVT share | at most 32% | slice 12.2% synthesis, 6.21% final; top 10.5% synthesis, 5.68% final (eco-stage-3-top) | runs/targets.rst, runs/top-route.rst |
 | banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 79; top 56 + 0 + 411 (synthesis) | `make report-LEVEL` |
 | cre_slice outline | 2.4 tall to 1 wide at 54% | 89.424 x 211.68 um (2.37 to 1), 54.05% at the start | runs/placement.rst |
 | cre_top outline | 1.4 wide to 1 tall | 416.448 x 298.08 um (1.40 to 1) | runs/placement.rst |
@@ -115,23 +127,25 @@ Open:
 | cre_slice utilization, fillers excluded | about 54% at the start | 58.8% final | runs/routing.rst |
 | cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
+| cre_top power, IR drop | IR at most 2.0% | 137.24 mW with the sustained workload (slices included); VSS drop **12.3%** (86.2 mV) in the channel between slices 1 and 2 | signoff-top-3, runs/signoff.csv |
 | cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +42.3 ps, TNS 0 (place-37-top, the flow's since `380b8cb`) | runs/placement.rst, runs/top-route.rst |
-| cre_top routed | no violations, timing met | 0 router violations after iteration 9 (route-8-top); timing on its extracted parasitics not yet read; first pass (route-1-top): 22,339 router violations, SS setup **-120.8 ps**, hold **-72.2 ps** | runs/top-route.rst |
+| cre_top routed | no violations, timing met | 0 router violations (route-8-top after iteration 9; the ECO's route of every net after iteration 11); final SS setup **-4.0 ps**, hold **-10.7 ps** SS, **-9.1 ps** TT, **-13.5 ps** FF (eco-stage-3-top); sign-off: routing, DRC and LVS pass, setup **-1.8 ps**, hold **-24.6 ps** FF (signoff-top-3) | runs/top-route.rst, runs/signoff-top.rst |
 | cre_top global route | no overflow | 0 in every round (grt-15-top on place-37-top; 1,401 on the first pass); after its repairs SS setup -3.8 ps, hold -6.4 ps SS and **-18.9 ps** FF | runs/top-route.rst |
-| cre_top clock tree | budget in the specification (Clock tree budget) | cts-18-top at SS: mean latency 698.4 ps, skew 92.7 ps, port registers -27.6 to +20.9 ps; with global-route parasitics (grt-15-top) mean 723.0 ps, skew **131.9 ps**, port registers -33.0 to +19.6 ps | runs/top-route.rst |
-| cre_top utilization, slices excluded | at most 70% | 41.25% final (cells and SRAMs over the core less the slices) | runs/top-route.rst |
-| flat timing across the hierarchy | met in both modes | first pass (route-1-top): func SS setup **-207.0 ps**, hold **-113.0 ps**; shift SS hold **-518.0 ps**; not yet run on the second pass | runs/top-route.rst |
+| cre_top clock tree | budget in the specification (Clock tree budget) | cts-18-top at SS: mean latency 698.4 ps, skew 92.7 ps, port registers -27.6 to +20.9 ps; final (eco-stage-3-top) mean 711.8 ps, skew **205.1 ps**, port registers -37.6 to **+50.5 ps**; clock slew up to **146.8 ps** at TT (signoff-top-3) | runs/top-route.rst |
+| cre_top utilization, slices excluded | at most 70% | 37.52% final (cells and SRAMs over the core less the slices; eco-stage-3-top) | runs/top-route.rst |
+| flat timing across the hierarchy | met in both modes | eco-stage-3-top: func SS setup **-2.4 ps**, hold **-8.0 ps** SS, **-55.2 ps** TT, **-59.8 ps** FF; shift hold +28.5 ps SS, +10.6 ps TT, **-2.4 ps** FF (first pass: func SS setup -207.0 ps) | runs/top-route.rst |
 | scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (route-1-top) | runs/top-route.rst |
 | kit-update ECO, slice | under 10% of instances changed, no banned cell left | 91 banned cells replaced, 0.81% of instances changed, 0 left; SS setup +20.4, +8.4 after the update, +6.7 ps after the ECO; FF hold +4.4 ps | runs/eco.rst (eco-4) |
+| kit-update cost, top (frozen database timed on the derived rules and RC) | 40 ps kept at SS on the lower-metal paths | SS setup -4.0 ps before the update, **-25.2 ps** after it (66 endpoints); the top's replacement and repair not yet run | runs/eco.rst |
 | kit-update ECO sign-off, slice | SIGNOFF PASS | **PASS** (29 checks, both modes, every corner); `--release` PASS (30 checks) | runs/eco.rst (signoff-slice-eco-3), runs/release.rst |
 
 Open items with a figure that sign-off judges stand in `signoff/pending`, each with its cause.
 
-The top after its first pass (route-1-top), drawn by OpenROAD without the supply nets:
+The top's second pass (eco-stage-3-top's final database), drawn by OpenROAD without the supply nets:
 
-![cre_top routed, first pass](doc/images/cre_top_route.png)
+![cre_top routed, second pass](doc/images/cre_top_route.png)
 
-Congestion of the last global route (grt-9-top; macros in grey, overflow in orange: one gcell at one over its capacity, at x = 244 um, y = 34.8 um):
+Congestion of the last global route (grt-15-top; macros in grey, overflow in orange: none):
 
 ![cre_top congestion](doc/images/cre_top_congestion.png)
 
