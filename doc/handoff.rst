@@ -6,11 +6,9 @@ Eucalyptus-CRE is handed over as the hardened top ``cre_top``, which contains fo
 of the hardened partition ``cre_slice`` (``u_slice0`` to ``u_slice3``), built in ASAP7 for a 943 ps
 core clock at the SS corner. The slice is routed and signed off in both modes at every corner
 (signoff-slice-5, SIGNOFF PASS). The top is not signed off. Its last GDS and its last sign-off run
-are those of the first pass (route-1-top and signoff-top-2), whose detailed route was stopped with
-22,339 violations. A detailed route of the second pass (route-3-top) was stopped at 2,035
-violations after iteration 8, over the scheduler shadow's read multiplexer; the placement now
-spreads it (place-22-top), and the clock tree and global route on it (cts-10-top, grt-8-top) have
-no overflow in the global route's first round, so the top's final figures are not known yet. The slice after the kit-update ECO
+are those of the second pass (eco-stage-3-top and signoff-top-3): the detailed route and the ECO
+stage's route end without violations, and routing, DRC and LVS pass at sign-off, while slew,
+timing, the clock tree, the IR drop and the mutant score stay open (see Open items). The slice after the kit-update ECO
 (eco-4) is signed off in both modes at every corner (signoff-slice-eco-3, SIGNOFF PASS).
 
 Each figure below names the run that made it, and the records in ``runs/`` hold the tool's own
@@ -39,10 +37,10 @@ Databases
      - route-1-top
      - detailed route stopped after iteration 1, sign-off fails (signoff-top-2)
    * - ``cre_top``, second pass
-     - placement, clock tree and global route
-     - place-22-top, cts-10-top, grt-8-top
-     - global route without overflow in its first round, SS setup -47.0 ps, FF hold -33.1 ps;
-       detailed route (route-4-top) stopped after iteration 2 at 23,945 violations
+     - final database, GDS, netlist and SPEF
+     - place-37-top, cts-18-top, grt-15-top, route-8-top, eco-stage-3-top
+     - no router violations; sign-off fails on electrical, slack, clocks, IR, mutants and
+       constrained (signoff-top-3)
    * - ``cre_slice`` after the kit update
      - final database, GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF
      - eco-4
@@ -50,7 +48,8 @@ Databases
    * - ``cre_top`` after the kit update
      - none yet
      -
-     - waits for the top's routed database
+     - the frozen database is timed on the derived rules (runs/eco.rst); the replacement and
+       repair wait for the top's sign-off
 
 
 Interface
@@ -171,10 +170,25 @@ Timing results
      - -207.0 ps
      - -113.0 ps in ``func``, -518.0 ps in ``shift``
      - extracted
+   * - ``cre_top``, second pass
+     - eco-stage-3-top
+     - -4.0 ps
+     - -10.7 ps at SS, -9.1 ps at TT, -13.5 ps at FF
+     - extracted
+   * - ``cre_top``, second pass, sign-off
+     - signoff-top-3
+     - -1.8 ps, output setup -11.3 ps
+     - -22.8 ps (SS), -22.2 ps (TT), -24.6 ps (FF) in ``func``
+     - extracted
+   * - both levels, flat, second pass
+     - eco-stage-3-top
+     - -2.4 ps
+     - -8.0 ps (SS), -55.2 ps (TT), -59.8 ps (FF) in ``func``; -2.4 ps at FF in ``shift``
+     - extracted
 
-The 58 endpoints that miss hold at FF in the second pass are registers of the scheduler's request
-stage fed from the ``sched_req_*`` inputs (see Open items). The worst output of the first pass is
-``sched_gnt_handle[54]``.
+The endpoints that miss hold in the second pass are registers of the scheduler's request stage fed
+from the ``sched_req_*`` inputs (see Open items). The worst output of the second pass's sign-off is
+``scan_out[16]``, behind slice 3's scan output.
 
 
 Floorplan
@@ -197,8 +211,8 @@ Floorplan
    * - ``cre_top``
      - 416.448 x 298.08 um
      - 1.40 wide to 1 tall
-     - 41.25% final, cells and SRAMs over the core less the slices
-     - route-1-top
+     - 37.52% final, cells and SRAMs over the core less the slices
+     - eco-stage-3-top
 
 Both cores are inset 1.08 um from the die. The slice's outline was fixed at RTL freeze from its
 measured cell area, and the top's follows from the slices and the channels (specification, Slice
@@ -415,8 +429,11 @@ of the top's registers. The budget of the tree is given in the specification (Cl
      - 117.5 ps at TT
 
 The slices' middles lie within 9 ps of the top's mean in cts-8-top, and the top's three SRAMs are
-clocked 33 to 62 ps after the mean. The second pass's tree has not yet been measured on a routed
-database.
+clocked 33 to 62 ps after the mean. On the second pass's final database (eco-stage-3-top) the tree
+reaches the registers at 634.1 to 839.3 ps at SS (mean 711.8 ps, skew 205.1 ps), the port
+registers lie -37.6 to +50.5 ps from the mean, and clock slew reaches 146.8 ps at TT on 43 pins
+(signoff-top-3); the latest registers are the scheduler shadow's entries, each behind a
+four-register clock gate with two buffer levels under it.
 
 
 Resets
@@ -614,18 +631,18 @@ is split into 1.0% in a slice and 2.0% at the top. The analysis takes 2.0 mW per
      - signoff-slice-4 on route-3, passed again in signoff-slice-5
    * - ``cre_top``
      - 2.0%
-     - Not measured on the second pass. The first pass read 17.9% (125 mV) on VSS, which is not a
-       figure of the grid.
-     - signoff-top-2 on route-1-top
+     - 12.3% (86.2 mV) on VSS at a tree buffer in the channel between slices 1 and 2,
+       (242.1, 49.7) um
+     - signoff-top-3 on eco-stage-3-top
    * - together
      - 3%
-     - not known until the top is measured
-     -
+     - 12.8% on VSS, over the budget
+     - signoff-slice-4, signoff-top-3
 
 The first pass's drop sits at a delay buffer of the clock tree at (151.6, 49.7) um, on the row
 under slice 1, and the layout then held 496 shorts, one of them between VDD and VSS. The slice
-draws 27.8 mW at TT, 23.8 mW of it in the SRAMs (route-3). The top's sign-off reported 138.84 mW
-with the sustained workload on the first pass (signoff-top-2). Both figures are estimates, since
+draws 27.8 mW at TT, 23.8 mW of it in the SRAMs (route-3). The top's sign-off reported 137.24 mW
+with the sustained workload on the second pass (signoff-top-3). Both figures are estimates, since
 the SRAMs have only a typical view.
 
 
@@ -707,7 +724,7 @@ Open items
 ==========
 
 The design is not signed off. The items below stand open, each with its last figure and the
-reason. The misses that sign-off judged on the first pass are listed in ``signoff/pending``.
+reason. The misses that sign-off judged on the second pass are listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -716,65 +733,44 @@ reason. The misses that sign-off judged on the first pass are listed in ``signof
    * - item
      - last figure and run
      - reason
-   * - top detailed route, second pass
-     - 53,227, 16,205, 14,232, 4,989, 3,646, 2,974, 2,660, 2,382 and 2,035 violations after
-       iterations 0 to 8, most at x = 220 to 260 um, y = 10 to 20 um (route-3-top, place-15)
-     - The scheduler shadow's read multiplexer stood at up to 125 many-input cells per
-       10 x 5 um tile. place-22-top spreads it (at most 101 a tile); its detailed route
-       (route-4-top) had more violations than route-3-top after iterations 0 to 2 (23,945 after
-       iteration 2) and was stopped.
-   * - top timing and skew after the global route
-     - SS setup -47.0 ps (ingress link 0's read pointer, the request stage), hold -33.1 ps at FF
-       on the scheduler's request inputs, skew 144.1 ps at SS (grt-8-top)
-     - The ECO stage on the routed database is to repair setup and hold; the skew is over the
-       specification's clock tree budget. grt-7-top had stopped at -98.8 ps behind a 136 um input
-       wire detoured after the stage's last incremental route, which the stage now repairs.
-   * - top routing (``cre_top:routing``)
-     - 22,339 router violations, 18,000 of them in the south strip at x = 200 to 300 um
-       (route-1-top)
-     - The first pass stopped its detailed route after iteration 1, where its global route had
-       1,401 overflow.
-   * - top LVS (``cre_top:lvs``)
-     - 496 shorts (signoff-top-2)
-     - They come from the first pass's router violations, and no ECO ran.
-   * - top DRC (``cre_top:drc``)
-     - 15 rules on M3 to M7 and V3, every place in the south strip (signoff-top-2)
-     - They come from the detailed route stopped after iteration 1.
    * - top electrical (``cre_top:electrical``)
-     - 259 pins over the 320 ps slew limit at SS, worst 616.5 ps at a clock gate's tree in the
-       scheduler's issue stage (signoff-top-2)
-     - The pins lie in the congested south strip, and the ECO stage that repairs them after
-       routing was not run.
+     - 58 pins over the 320 ps slew limit at SS, 32 at TT and FF, worst 557.5 ps (signoff-top-3)
+     - Synthesis maps every constant to one tie cell, and the repair buffers no net a tie cell
+       drives; 15 output buffers of the result header's zero bits hang on it. The other pins lie
+       on nets that the ECO's route of every net lengthened after its repair. The ECO stage now
+       places a tie cell beside each load and keeps a 20% slew margin; not yet run to its end.
    * - top timing (``cre_top:slack``)
-     - ``func`` setup -111.3 ps and output setup -150.0 ps at SS, ``func`` hold -64.4 to -65.2 ps
-       at every corner, ``shift`` removal -2.5 ps at FF (signoff-top-2). ``shift`` hold -647.8 ps
-       there, -11.8 ps on the same database once the scan flops' data pins have no hold check from
-       ``apb_clk``.
-     - The inputs stand behind hold buffers, and the port registers were clocked up to 163 ps off
-       the tree's mean after routing. No ECO ran.
+     - ``func`` setup -1.8 ps and output setup -11.3 ps at SS, ``func`` hold -22.8 ps (SS),
+       -22.2 ps (TT) and -24.6 ps (FF), ``shift`` hold -299.7 ps (signoff-top-3)
+     - The hold misses are the scheduler's request inputs: the 5% derates over a 450 to 712 ps
+       tree take their margin, and their setup budget leaves the repair no room. The ``shift``
+       miss runs from the APB register ``hold_write`` into clock-gate enables, which decide nothing
+       in shift (every gate's SE is ``scan_en``); the shift constraints no longer check it.
+   * - top constraints (``cre_top:constrained``)
+     - 47 APB inputs timed for setup alone in ``shift`` (signoff-top-3)
+     - The shift constraints cut hold from ``apb_clk`` into every scan flop's D pin; the cut now
+       covers only the core clock's flops, not yet run through sign-off.
    * - top clocks (``cre_top:clocks``)
-     - port registers up to 157.8 ps from the mean at SS (267 of 1,442 over 47.2 ps), clock slew up
-       to 117.5 ps at TT on 26 pins (signoff-top-2)
-     - The two strips' trees were balanced on placement parasitics and parted on the routed
-       database, the latest under the congested south strip.
+     - port registers -37.6 to +50.5 ps from the mean at SS (one of 1,443 over 47.15 ps), clock
+       slew up to 146.8 ps at TT on 43 pins (signoff-top-3)
+     - The scheduler shadow's entries sit behind four-register gates with two buffer levels; the
+       tree's skew is 205.1 ps at SS against the specification's clock tree budget.
    * - top IR drop (``cre_top:ir``)
-     - 17.9% (125 mV) on VSS at (151.6, 49.7) um (signoff-top-2)
-     - The drop has not been examined. The layout holds 496 shorts, one of them between VDD and
-       VSS.
+     - 12.3% (86.2 mV) on VSS at (242.1, 49.7) um (signoff-top-3)
+     - The worst point is a tree buffer in a channel between slices; the channels' rails and their
+       connection to the straps have not been examined.
    * - top mutants (``cre_top:mutants:all``)
      - 24 of 30 in the all-module draw against 26 needed, 17 of 20 in control logic
        (``--only mutants`` on the top, runs/mutants.rst)
      - The six survivors change nothing seen at the ports.
-   * - top sign-off, second pass
-     - not run
-     - The detailed route has not finished.
-   * - flat timing, port skew, scan shift and IR on the second pass
-     - Not run. The first pass read ``func`` setup -207.0 ps and hold -113.0 ps and ``shift`` hold
-       -518.0 ps at SS in flat timing (route-1-top).
-     - They need the second pass's final database.
+   * - flat timing and port skew on the second pass
+     - flat ``func`` hold -59.8 ps at FF; port skew fails at SS (north -48.5 ps, west +53.1 ps),
+       passes at TT and FF (eco-stage-3-top)
+     - the request inputs and the tree, as above
    * - top kit-update ECO
-     - not run
-     - The ECO starts from the top's routed database, which does not exist yet.
+     - the frozen database's SS setup goes from -4.0 ps to -25.2 ps on the derived rules
+       (runs/eco.rst); replacement and repair not run
+     - The ECO starts from the top's signed-off database.
    * - hand-off views of the top, frozen and after the ECO, the hand-off manifest, and the release
      - the slice's two folders are made (``make handoff-frozen-cre_slice handoff-eco-cre_slice``)
      - They follow the top's sign-off and its ECO.
