@@ -182,9 +182,11 @@ Review of the plan
        mean clock arrival, and ``clocks`` check of each port register's skew from the mean, both modes
        at every corner. ``make report-cre_top`` measures the same skew by edge.
      - Open. The slice passes both (signoff-slice-4, port registers within 21.0 ps of the mean). The top
-       fails both on signoff-top-2, with port registers up to 157.8 ps from the mean against 47.15 ps
-       (267 of 1,442 over) and output setup -150.0 ps at ``sched_gnt_handle[54]``. A passing run of the
-       top is missing.
+       failed both on signoff-top-2, with port registers up to 157.8 ps from the mean against 47.15 ps
+       (267 of 1,442 over) and output setup -150.0 ps at ``sched_gnt_handle[54]``. On the second pass
+       (signoff-top-3) one port register of 1,443 stands 50.5 ps from the mean, output setup misses
+       by 11.3 ps at ``scan_out[16]``, and ``make report-cre_top`` fails at SS (north -48.5 ps, west
+       +53.1 ps) and passes at TT and FF. A passing run of the top is missing.
    * - R11
      - high
      - The single-cycle arbitration loop has about 26 gate levels (tenant select, conditions, the
@@ -196,9 +198,10 @@ Review of the plan
      - Setup timing of the top at SS, after placement (runs/placement.rst, runs/top-route.rst) and in
        the sign-off ``slack`` check.
      - Open. Placement meets every path of the top with +42.3 ps at SS and ideal clocks (place-15-top at
-       ``96f65c9``). On the routed first pass, sign-off misses setup by 111.3 ps at 91 endpoints, the
-       worst in a link's ingress (signoff-top-2), and the loop's own slack is not reported. A routed and
-       signed-off slack of at least 40 ps on the loop is missing.
+       ``96f65c9``). On the routed first pass, sign-off missed setup by 111.3 ps at 91 endpoints, the
+       worst in a link's ingress (signoff-top-2); on the second pass it misses by 1.8 ps at one
+       endpoint of the request stage (signoff-top-3), and the loop's own slack is not reported. A
+       routed and signed-off slack of at least 40 ps on the loop is missing.
    * - R12
      - high
      - With every link a FIFO and uniform destinations, head-of-line blocking caps a 4x4 input-queued
