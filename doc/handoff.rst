@@ -538,8 +538,8 @@ The slice chains contain no other inverting cell, and a slice chain of odd lengt
 complement of what was shifted in. The scan shift simulation traces the polarity of every chain
 from the netlist. The second pass orders the flops of each top chain by clock-tree leaf after the
 tree is built, so the order in its final netlist differs from the first pass's while the lengths
-stay. The scan shift simulation passed on route-1-top (20 chains, 5,333 shift cycles) and has not
-been run on the second pass.
+stay. The scan shift simulation passed on route-1-top and on the second pass's final netlist
+(eco-stage-3-top), 20 chains and 5,333 shift cycles each.
 
 
 Power
