@@ -636,6 +636,17 @@ are the request stage's inputs in both, and stand before the update. The top's r
 repair steps (``5_3_kit``, ``5_4_kit``) were not run on this database: the frozen database
 is not signed off (runs/signoff-top.rst).
 
+The top's replacement step (stopped)
+------------------------------------
+
+``make build/eco/cre_top/5_3_kit.odb`` at ``eb4d3ad`` on the same frozen database (with the
+top's main-flow outputs marked old), fourteen threads, as a trial of the step at the top: 467
+banned cells replaced by 934 cells, 1,097 registers, ports and macros behind the replacements
+(the ``[frozen]`` except list), every net routed again from its guides (98,465 nets with wires).
+The router's violations after iterations 0 and 1 were 48,591 and 9,701, as the top's detailed
+route and ECO route run. The step was stopped during iteration 2, at the end of the working
+session on a machine shared with a sign-off run and CI, and wrote no database.
+
 Not run
 -------
 
