@@ -8,7 +8,8 @@ core clock at the SS corner. The slice is routed and signed off in both modes at
 (signoff-slice-5, SIGNOFF PASS). The top is not signed off. Its last GDS and its last sign-off run
 are those of the second pass (eco-stage-3-top and signoff-top-3): the detailed route and the ECO
 stage's route end without violations, and routing, DRC and LVS pass at sign-off, while slew,
-timing, the clock tree, the IR drop and the mutant score stay open (see Open items). The slice after the kit-update ECO
+timing, the clock tree, the IR drop and the mutant score stay open (see Open items); the
+constraints' check passes with the shift constraints mended since that run. The slice after the kit-update ECO
 (eco-4) is signed off in both modes at every corner (signoff-slice-eco-3, SIGNOFF PASS).
 
 Each figure below names the run that made it, and the records in ``runs/`` hold the tool's own
@@ -39,8 +40,8 @@ Databases
    * - ``cre_top``, second pass
      - final database, GDS, netlist and SPEF
      - place-37-top, cts-18-top, grt-15-top, route-8-top, eco-stage-3-top
-     - no router violations; sign-off fails on electrical, slack, clocks, IR, mutants and
-       constrained (signoff-top-3)
+     - no router violations; sign-off fails on electrical, slack, clocks, IR and mutants, and on
+       constrained before the shift constraints were mended (signoff-top-3)
    * - ``cre_slice`` after the kit update
      - final database, GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF
      - eco-4
@@ -746,10 +747,6 @@ reason. The misses that sign-off judged on the second pass are listed in ``signo
        tree take their margin, and their setup budget leaves the repair no room. The ``shift``
        miss runs from the APB register ``hold_write`` into clock-gate enables, which decide nothing
        in shift (every gate's SE is ``scan_en``); the shift constraints no longer check it.
-   * - top constraints (``cre_top:constrained``)
-     - 47 APB inputs timed for setup alone in ``shift`` (signoff-top-3)
-     - The shift constraints cut hold from ``apb_clk`` into every scan flop's D pin; the cut now
-       covers only the core clock's flops, not yet run through sign-off.
    * - top clocks (``cre_top:clocks``)
      - port registers -37.6 to +50.5 ps from the mean at SS (one of 1,443 over 47.15 ps), clock
        slew up to 146.8 ps at TT on 43 pins (signoff-top-3)

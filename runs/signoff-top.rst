@@ -158,3 +158,23 @@ Routing, DRC and LVS pass on the second pass: the rows ``cre_top:routing``, ``cr
 - ir: the VSS drop's worst point is a tree buffer in the channel between slices 1 and 2; the
   channels' rails were not examined.
 - mutants: as in signoff-top-2 (runs/mutants.rst).
+
+The mended shift constraints (``2321440``, ``c28966b``) on the same database:
+``signoff run signoff/cre_top.toml --only slack,constrained,exceptions --out ... -j 10`` at
+``eb4d3ad``, 3,465 s on a loaded machine:
+
+::
+
+    OPEN  slack        37 of 45 items passed
+            fail hold/shift/SS: -0.022765 ns, sched_req_collective[6] to
+            u_scheduler.u_request.g_port[0].collective[6]$_DFF_P_/D (the clock-gate enables no longer)
+    PASS  constrained  19 of 19 items passed, 3465 s
+    PASS  exceptions   3 of 3 items passed, 3465 s
+            note: not proved here, and so in need of the project's proof or assertion: the multicycle
+            paths, or false paths inside one clock, at flow/sdc/cre_top.shift.sdc:76
+    SIGNOFF PARTIAL cre_top (not signed off): 2 passed; open: slack
+
+The row ``cre_top:constrained`` is removed. The note names the hold cut from ``apb_clk`` into the
+clock gates' enables, whose gates the core clock drives; its argument (every gate's SE is
+``scan_en``, and the scan shift simulation of every chain fails if a gate stops a flop's clock)
+stands in the constraints' comment, and no assertion of the bench checks it.

@@ -25,7 +25,9 @@ iterations, and the ECO stage, which routes every net again from its guides and 
 eleven iterations). Its sign-off (signoff-top-3, runs/signoff-top.rst) ends SIGNOFF FAIL: routing,
 DRC and LVS now pass, and fail only because their pending rows are no longer needed (removed);
 the shift constraints' hold cut left 47 APB inputs timed for setup alone (constrained; mended in
-the constraints, not yet run through sign-off); electrical (58 slew pins, most behind the
+the constraints, and `--only slack,constrained,exceptions` on the same database then passes
+constrained and exceptions and reads shift hold -22.8 ps, the request inputs, in place of -299.7
+ps); electrical (58 slew pins, most behind the
 netlist's one tie cell), slack (hold -22 to -25 ps on the scheduler's request inputs, setup -1.8
 ps, output setup -11.3 ps), clocks (one port register 50.5 ps from the mean against 47.15 ps;
 clock slew up to 146.8 ps at TT), IR (VSS 12.3% in a channel between slices) and mutants stay
@@ -85,8 +87,9 @@ Closed:
 Open:
 
 - `cre_top` sign-off (signoff-top-3 on eco-stage-3-top, runs/signoff-top.rst): SIGNOFF FAIL;
-  open in `signoff/pending`: electrical, slack, clocks, ir, mutants, and constrained (mended in the
-  shift constraints at `c28966b`, not yet run through sign-off). The next ECO stage run gives each
+  open in `signoff/pending`: electrical, slack, clocks, ir and mutants. Constrained failed on the
+  shift constraints' hold cut and passes with them mended (`c28966b`, `--only
+  slack,constrained,exceptions` on the same database). The next ECO stage run gives each
   load of a constant its own tie cell and keeps a 20% slew margin (flow since `2321440`; its repair
   alone, eco-stage-4-top, was stopped before its route).
 - `cre_top` clock tree budget (specification, Clock tree budget) on the routed database
