@@ -32,7 +32,7 @@ netlist's one tie cell), slack (hold -22 to -25 ps on the scheduler's request in
 ps, output setup -11.3 ps), clocks (one port register 50.5 ps from the mean against 47.15 ps;
 clock slew up to 146.8 ps at TT), IR (VSS 12.3% in a channel between slices) and mutants stay
 open in `signoff/pending`. Figures come from the run named in each row, at or before commit
-`c28966b`; the records are in `runs/` (`runs/runs.rst` has a row for each run).
+`eb4d3ad`; the records are in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
