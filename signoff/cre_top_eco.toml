@@ -106,29 +106,30 @@ scheme = "qualified"
 from = ["response_data*", "response_error*"]
 reason = "read data and error held from the acknowledge until the request falls"
 
-# Feed points on every M9 strap, in rows 40 um apart centred on the die, as the bumps above the
-# block. The sources are written from the floorplan by flow/scripts/power_sources.tcl
-# (make power-sources).
+# Feed points on every M9 strap, as the bumps above the block: in rows about 40 um apart, each
+# row on the net's own M8 strap nearest to a row centred on the die, so that each point stands on
+# its net's M8-M9 via array. The sources are written from the floorplan by
+# flow/scripts/power_sources.tcl (make power-sources), which generated the lists below.
 [power]
 sources.VDD = [
-["M9", 8.08, 9.04], ["M9", 48.08, 9.04], ["M9", 88.08, 9.04], ["M9", 128.08, 9.04], ["M9", 168.08, 9.04], ["M9", 208.08, 9.04], ["M9", 248.08, 9.04], ["M9", 288.08, 9.04], ["M9", 328.08, 9.04], ["M9", 368.08, 9.04], ["M9", 408.08, 9.04],
-["M9", 8.08, 49.04], ["M9", 48.08, 49.04], ["M9", 88.08, 49.04], ["M9", 128.08, 49.04], ["M9", 168.08, 49.04], ["M9", 208.08, 49.04], ["M9", 248.08, 49.04], ["M9", 288.08, 49.04], ["M9", 328.08, 49.04], ["M9", 368.08, 49.04], ["M9", 408.08, 49.04],
-["M9", 8.08, 89.04], ["M9", 48.08, 89.04], ["M9", 88.08, 89.04], ["M9", 128.08, 89.04], ["M9", 168.08, 89.04], ["M9", 208.08, 89.04], ["M9", 248.08, 89.04], ["M9", 288.08, 89.04], ["M9", 328.08, 89.04], ["M9", 368.08, 89.04], ["M9", 408.08, 89.04],
-["M9", 8.08, 129.04], ["M9", 48.08, 129.04], ["M9", 88.08, 129.04], ["M9", 128.08, 129.04], ["M9", 168.08, 129.04], ["M9", 208.08, 129.04], ["M9", 248.08, 129.04], ["M9", 288.08, 129.04], ["M9", 328.08, 129.04], ["M9", 368.08, 129.04], ["M9", 408.08, 129.04],
-["M9", 8.08, 169.04], ["M9", 48.08, 169.04], ["M9", 88.08, 169.04], ["M9", 128.08, 169.04], ["M9", 168.08, 169.04], ["M9", 208.08, 169.04], ["M9", 248.08, 169.04], ["M9", 288.08, 169.04], ["M9", 328.08, 169.04], ["M9", 368.08, 169.04], ["M9", 408.08, 169.04],
-["M9", 8.08, 209.04], ["M9", 48.08, 209.04], ["M9", 88.08, 209.04], ["M9", 128.08, 209.04], ["M9", 168.08, 209.04], ["M9", 208.08, 209.04], ["M9", 248.08, 209.04], ["M9", 288.08, 209.04], ["M9", 328.08, 209.04], ["M9", 368.08, 209.04], ["M9", 408.08, 209.04],
-["M9", 8.08, 249.04], ["M9", 48.08, 249.04], ["M9", 88.08, 249.04], ["M9", 128.08, 249.04], ["M9", 168.08, 249.04], ["M9", 208.08, 249.04], ["M9", 248.08, 249.04], ["M9", 288.08, 249.04], ["M9", 328.08, 249.04], ["M9", 368.08, 249.04], ["M9", 408.08, 249.04],
-["M9", 8.08, 289.04], ["M9", 48.08, 289.04], ["M9", 88.08, 289.04], ["M9", 128.08, 289.04], ["M9", 168.08, 289.04], ["M9", 208.08, 289.04], ["M9", 248.08, 289.04], ["M9", 288.08, 289.04], ["M9", 328.08, 289.04], ["M9", 368.08, 289.04], ["M9", 408.08, 289.04],
+["M9", 8.08, 8.08], ["M9", 48.08, 8.08], ["M9", 88.08, 8.08], ["M9", 128.08, 8.08], ["M9", 168.08, 8.08], ["M9", 208.08, 8.08], ["M9", 248.08, 8.08], ["M9", 288.08, 8.08], ["M9", 328.08, 8.08], ["M9", 368.08, 8.08], ["M9", 408.08, 8.08],
+["M9", 8.08, 48.08], ["M9", 48.08, 48.08], ["M9", 88.08, 48.08], ["M9", 128.08, 48.08], ["M9", 168.08, 48.08], ["M9", 208.08, 48.08], ["M9", 248.08, 48.08], ["M9", 288.08, 48.08], ["M9", 328.08, 48.08], ["M9", 368.08, 48.08], ["M9", 408.08, 48.08],
+["M9", 8.08, 88.08], ["M9", 48.08, 88.08], ["M9", 88.08, 88.08], ["M9", 128.08, 88.08], ["M9", 168.08, 88.08], ["M9", 208.08, 88.08], ["M9", 248.08, 88.08], ["M9", 288.08, 88.08], ["M9", 328.08, 88.08], ["M9", 368.08, 88.08], ["M9", 408.08, 88.08],
+["M9", 8.08, 128.08], ["M9", 48.08, 128.08], ["M9", 88.08, 128.08], ["M9", 128.08, 128.08], ["M9", 168.08, 128.08], ["M9", 208.08, 128.08], ["M9", 248.08, 128.08], ["M9", 288.08, 128.08], ["M9", 328.08, 128.08], ["M9", 368.08, 128.08], ["M9", 408.08, 128.08],
+["M9", 8.08, 168.08], ["M9", 48.08, 168.08], ["M9", 88.08, 168.08], ["M9", 128.08, 168.08], ["M9", 168.08, 168.08], ["M9", 208.08, 168.08], ["M9", 248.08, 168.08], ["M9", 288.08, 168.08], ["M9", 328.08, 168.08], ["M9", 368.08, 168.08], ["M9", 408.08, 168.08],
+["M9", 8.08, 208.08], ["M9", 48.08, 208.08], ["M9", 88.08, 208.08], ["M9", 128.08, 208.08], ["M9", 168.08, 208.08], ["M9", 208.08, 208.08], ["M9", 248.08, 208.08], ["M9", 288.08, 208.08], ["M9", 328.08, 208.08], ["M9", 368.08, 208.08], ["M9", 408.08, 208.08],
+["M9", 8.08, 248.08], ["M9", 48.08, 248.08], ["M9", 88.08, 248.08], ["M9", 128.08, 248.08], ["M9", 168.08, 248.08], ["M9", 208.08, 248.08], ["M9", 248.08, 248.08], ["M9", 288.08, 248.08], ["M9", 328.08, 248.08], ["M9", 368.08, 248.08], ["M9", 408.08, 248.08],
+["M9", 8.08, 288.08], ["M9", 48.08, 288.08], ["M9", 88.08, 288.08], ["M9", 128.08, 288.08], ["M9", 168.08, 288.08], ["M9", 208.08, 288.08], ["M9", 248.08, 288.08], ["M9", 288.08, 288.08], ["M9", 328.08, 288.08], ["M9", 368.08, 288.08], ["M9", 408.08, 288.08],
 ]
 sources.VSS = [
-["M9", 6.08, 9.04], ["M9", 46.08, 9.04], ["M9", 86.08, 9.04], ["M9", 126.08, 9.04], ["M9", 166.08, 9.04], ["M9", 206.08, 9.04], ["M9", 246.08, 9.04], ["M9", 286.08, 9.04], ["M9", 326.08, 9.04], ["M9", 366.08, 9.04], ["M9", 406.08, 9.04],
-["M9", 6.08, 49.04], ["M9", 46.08, 49.04], ["M9", 86.08, 49.04], ["M9", 126.08, 49.04], ["M9", 166.08, 49.04], ["M9", 206.08, 49.04], ["M9", 246.08, 49.04], ["M9", 286.08, 49.04], ["M9", 326.08, 49.04], ["M9", 366.08, 49.04], ["M9", 406.08, 49.04],
-["M9", 6.08, 89.04], ["M9", 46.08, 89.04], ["M9", 86.08, 89.04], ["M9", 126.08, 89.04], ["M9", 166.08, 89.04], ["M9", 206.08, 89.04], ["M9", 246.08, 89.04], ["M9", 286.08, 89.04], ["M9", 326.08, 89.04], ["M9", 366.08, 89.04], ["M9", 406.08, 89.04],
-["M9", 6.08, 129.04], ["M9", 46.08, 129.04], ["M9", 86.08, 129.04], ["M9", 126.08, 129.04], ["M9", 166.08, 129.04], ["M9", 206.08, 129.04], ["M9", 246.08, 129.04], ["M9", 286.08, 129.04], ["M9", 326.08, 129.04], ["M9", 366.08, 129.04], ["M9", 406.08, 129.04],
-["M9", 6.08, 169.04], ["M9", 46.08, 169.04], ["M9", 86.08, 169.04], ["M9", 126.08, 169.04], ["M9", 166.08, 169.04], ["M9", 206.08, 169.04], ["M9", 246.08, 169.04], ["M9", 286.08, 169.04], ["M9", 326.08, 169.04], ["M9", 366.08, 169.04], ["M9", 406.08, 169.04],
-["M9", 6.08, 209.04], ["M9", 46.08, 209.04], ["M9", 86.08, 209.04], ["M9", 126.08, 209.04], ["M9", 166.08, 209.04], ["M9", 206.08, 209.04], ["M9", 246.08, 209.04], ["M9", 286.08, 209.04], ["M9", 326.08, 209.04], ["M9", 366.08, 209.04], ["M9", 406.08, 209.04],
-["M9", 6.08, 249.04], ["M9", 46.08, 249.04], ["M9", 86.08, 249.04], ["M9", 126.08, 249.04], ["M9", 166.08, 249.04], ["M9", 206.08, 249.04], ["M9", 246.08, 249.04], ["M9", 286.08, 249.04], ["M9", 326.08, 249.04], ["M9", 366.08, 249.04], ["M9", 406.08, 249.04],
-["M9", 6.08, 289.04], ["M9", 46.08, 289.04], ["M9", 86.08, 289.04], ["M9", 126.08, 289.04], ["M9", 166.08, 289.04], ["M9", 206.08, 289.04], ["M9", 246.08, 289.04], ["M9", 286.08, 289.04], ["M9", 326.08, 289.04], ["M9", 366.08, 289.04], ["M9", 406.08, 289.04],
+["M9", 6.08, 6.08], ["M9", 46.08, 6.08], ["M9", 86.08, 6.08], ["M9", 126.08, 6.08], ["M9", 166.08, 6.08], ["M9", 206.08, 6.08], ["M9", 246.08, 6.08], ["M9", 286.08, 6.08], ["M9", 326.08, 6.08], ["M9", 366.08, 6.08], ["M9", 406.08, 6.08],
+["M9", 6.08, 46.08], ["M9", 46.08, 46.08], ["M9", 86.08, 46.08], ["M9", 126.08, 46.08], ["M9", 166.08, 46.08], ["M9", 206.08, 46.08], ["M9", 246.08, 46.08], ["M9", 286.08, 46.08], ["M9", 326.08, 46.08], ["M9", 366.08, 46.08], ["M9", 406.08, 46.08],
+["M9", 6.08, 86.08], ["M9", 46.08, 86.08], ["M9", 86.08, 86.08], ["M9", 126.08, 86.08], ["M9", 166.08, 86.08], ["M9", 206.08, 86.08], ["M9", 246.08, 86.08], ["M9", 286.08, 86.08], ["M9", 326.08, 86.08], ["M9", 366.08, 86.08], ["M9", 406.08, 86.08],
+["M9", 6.08, 126.08], ["M9", 46.08, 126.08], ["M9", 86.08, 126.08], ["M9", 126.08, 126.08], ["M9", 166.08, 126.08], ["M9", 206.08, 126.08], ["M9", 246.08, 126.08], ["M9", 286.08, 126.08], ["M9", 326.08, 126.08], ["M9", 366.08, 126.08], ["M9", 406.08, 126.08],
+["M9", 6.08, 166.08], ["M9", 46.08, 166.08], ["M9", 86.08, 166.08], ["M9", 126.08, 166.08], ["M9", 166.08, 166.08], ["M9", 206.08, 166.08], ["M9", 246.08, 166.08], ["M9", 286.08, 166.08], ["M9", 326.08, 166.08], ["M9", 366.08, 166.08], ["M9", 406.08, 166.08],
+["M9", 6.08, 206.08], ["M9", 46.08, 206.08], ["M9", 86.08, 206.08], ["M9", 126.08, 206.08], ["M9", 166.08, 206.08], ["M9", 206.08, 206.08], ["M9", 246.08, 206.08], ["M9", 286.08, 206.08], ["M9", 326.08, 206.08], ["M9", 366.08, 206.08], ["M9", 406.08, 206.08],
+["M9", 6.08, 246.08], ["M9", 46.08, 246.08], ["M9", 86.08, 246.08], ["M9", 126.08, 246.08], ["M9", 166.08, 246.08], ["M9", 206.08, 246.08], ["M9", 246.08, 246.08], ["M9", 286.08, 246.08], ["M9", 326.08, 246.08], ["M9", 366.08, 246.08], ["M9", 406.08, 246.08],
+["M9", 6.08, 286.08], ["M9", 46.08, 286.08], ["M9", 86.08, 286.08], ["M9", 126.08, 286.08], ["M9", 166.08, 286.08], ["M9", 206.08, 286.08], ["M9", 246.08, 286.08], ["M9", 286.08, 286.08], ["M9", 326.08, 286.08], ["M9", 366.08, 286.08], ["M9", 406.08, 286.08],
 ]
 
 # The functional mode budgets of the scan, clock and reset pins, which the specification gives
