@@ -16,6 +16,15 @@ set block [ord::get_db_block]
 source flow/scripts/eco_rc.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
+# The parasitics come first: the constraints' port budgets count from the mean clock arrival
+# that the constraints measure as they are read (with the constraints read before the
+# parasitics, the ECO stage and the final report took a reference register 12 ps later than
+# signoff-top-3 did, and read the request inputs' hold 12 ps better). The timer keeps each net's
+# reduced model from that measurement, which the constraints' later set_load does not reach, so
+# the parasitics are read once more after the constraints.
+foreach corner $repair_corners {
+  read_spef -corner $corner $out_dir/5_3_kit_$corner.spef
+}
 read_constraints flow/sdc/$level.func.sdc
 foreach corner $repair_corners {
   read_spef -corner $corner $out_dir/5_3_kit_$corner.spef
