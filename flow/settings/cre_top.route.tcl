@@ -99,11 +99,34 @@ set kit_route_all 1
 # output buffers of them at 557 ps of slew at SS).
 set eco_tie_cells {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 # Routing every net again after the repair left 58 pins over the slew limit at SS (signoff-top-3,
-# worst 383 ps beside the tie nets); the repair keeps the margin of the global route's repair.
-set eco_repair_margin $repair_slew_margin
+# worst 383 ps beside the tie nets). A 20% slew and capacitance margin in the ECO's repair
+# (eco_repair_margin) buffered 138 nets with 89 buffers against 33 nets with 9, and that stage's
+# route (eco-stage-4-top) took 32 iterations and 2 h 6 min to converge against 11 iterations and
+# 59 min for eco-stage-3-top, its last violations in one 15 um box of the south band; the ECO
+# keeps no margin.
 # Each flavour's rows take their own fillers.
 set fill_cells {}
 foreach flavour {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 set report_corners {SS TT FF}
+# The scheduler shadow's entries are four registers under a clock gate with two levels of BUFx4
+# under it (the tree stage sizes the buffers under gates of at most eight registers to BUFx4).
+# The four registers lie up to 66 um apart, the two levels took 117 ps at SS on signoff-top-3's
+# layout, and the entries were the tree's latest registers (up to 896 ps against a mean of 712 ps;
+# g_entry[27].format_q 50.5 ps over the mean against the port registers' 47.15 ps). An own timing
+# of that layout with those 768 buffers sized to BUFx12f read the latest register at 842 ps and
+# g_entry[27].format_q 32 ps over the mean. In the ECO stage (eco_clock_resize, eco-stage-5-top)
+# the incremental global route of the changed nets had not finished after 46 minutes (the shadow
+# stands in the south band), and the stage was stopped; the ECO sizes no tree buffer.
+# The floorplan cuts the rows and the grid's straps one macro halo (2.16 um) from each macro, so
+# the rail on the cut met no strap and was fed along M1 and M2 alone (signoff-top-3: VSS 12.3% on
+# the rows under and over the slices). The ECO stage builds the grid again with a halo of seven
+# rows: an own drop analysis of signoff-top-3's layout with that grid read VSS 1.77% in place of
+# 11.0% (both with the feed points on the M8-M9 crossings).
+set eco_grid_halo 1.89
+# Four leaves of the north strip's register tree stood 80 to 106 um from their registers, which the
+# placement put in the channel between slices 0 and 1 (signoff-top-3: 33 of the 43 register clock
+# pins over 60 ps of slew at TT, up to 146.8 ps). The ECO stage moves a leaf farther than this from
+# the centre of its loads to that centre; the next leaves on that layout stand 36 um or less away.
+set eco_clock_leaf_distance 50
