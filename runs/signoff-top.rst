@@ -178,3 +178,69 @@ The row ``cre_top:constrained`` is removed. The note names the hold cut from ``a
 clock gates' enables, whose gates the core clock drives; its argument (every gate's SE is
 ``scan_en``, and the scan shift simulation of every chain fails if a gate stops a flop's clock)
 stands in the constraints' comment, and no assertion of the bench checks it.
+
+Causes read on signoff-top-3's layout (after the run)
+------------------------------------------------------
+
+The figures below come from own OpenROAD sessions on signoff-top-3's layout
+(``build/signoff/cre_top/layout/final.odb``) and its SS, TT and FF parasitics; they are
+diagnostics, not sign-off figures.
+
+VSS drop. The grid's geometry is the same for both nets (strap, via and cut counts per layer
+within 3%), yet signoff-top-3 read VSS 12.3% against VDD 1.6%. Two causes:
+
+- The feed points. The rows of ``power.sources`` were centred on the die at y = 9.04 + 40k um,
+  which put each VDD point on a VDD M8 strap (7.28 to 8.88 um) and each VSS point 2.2 um off the
+  nearest VSS M8 strap (5.28 to 6.88 um). In signoff-top-3's current file the VSS current ran
+  along the whole M9 straps (2.2 to 2.8 mA along most of the VSS strap at x 246 um, in place of currents that change
+  direction at each feed point). An
+  own drop analysis (``analyze_power_grid`` at TT, activity 0.1, the same 88 points a net) read
+  VDD 1.76%, VSS 14.5% with the old points, and VSS 11.0% worst, 4.4 mV average (VDD 4.2 mV)
+  with the VSS points on the VSS M8-M9 crossings. ``power_sources.tcl`` now puts each row on the
+  net's own M8 strap (``353b6b1``).
+- The rail on the halo's edge. The floorplan cuts the rows one macro halo (2.16 um) from each
+  macro and pdngen cuts the core grid's straps one halo from it too, so the rail at the top of
+  the south strip (y 49.68 um, the row under the slices) and the rail at the bottom of the north
+  strip met no M5 strap; they were fed along M1 and M2 from the channels between the slices, and
+  the drop peaked midway between channels (86.2 mV at x 242 um). With the grid built again at a
+  halo of 1.89 um (seven rows) on the same layout, the own analysis read VSS 1.77% (1.70% at a
+  halo of 1.08 um). The ECO stage now builds the grid again with that halo (``eco_grid_halo``).
+
+Reference register of the port budgets. The constraints count port budgets from the mean clock
+arrival, measured as the constraints are read. The flow's ECO stage and final report read the
+constraints before the parasitics, so they took a reference register 12 ps later
+(``u_scheduler.u_tenant.deficit_flat[120]``, early arrival 673.8 ps at SS) than sign-off, which
+reads the parasitics first (``u_merge.g_buffer[3].u_buffer.capture_data[89]``, 661.7 ps): the
+final report read the request inputs' hold at -10.7 ps where sign-off read -22.8 ps. With the
+parasitics read first, the own session took sign-off's register and read -22.8 ps. The ECO stage
+and the final report now read the parasitics, the constraints, and the parasitics once more
+(the timer keeps each net's reduced model from the constraints' own timing, which a later
+set_load does not reach).
+
+The request inputs' hold window. The scheduler's request pins stand on the south edge at x 84,
+186, 215 and 320 um, one group a port, and their port registers in the request stage at x 170
+to 290 um: port 0's inputs cross 112 um behind chains of hold buffers. With 5% derates on a
+tree of about 700 ps, the window between the inputs' setup at SS and their hold at FF is narrow;
+taking out the first buffer under each request port's clock gate (an own session, four buffers)
+moved those registers 16 to 41 ps earlier and read hold at SS +13.7 ps at port 0, but setup at
+SS -30.6 ps (``u_scheduler.port_tenant[13]``) and -23.0 ps (port 2's ``collective[3]``). That
+change is not in the flow; port registers beside their pins would take the crossing out of the
+inputs' budget.
+
+Shadow entries. Each of the scheduler shadow's 256 entries is four registers under a clock gate
+with two levels of BUFx4 under it; the four registers lie up to 66 um apart and the two buffers'
+cells took 117 ps at SS (entry 61: gate output at 1576.4 ps, register at 1725.7 ps, period
+included), which
+made them the tree's latest registers (896 ps against the mean 712). With those 768 buffers
+sized to BUFx12f in an own session, the latest register read 842 ps and entry 27's
+``format_q`` 32 ps after the mean, worst setup and hold unchanged. In the ECO stage that sizing
+kept the incremental global route from finishing (eco-stage-5-top, runs/top-route.rst), and it is
+not in the flow's settings; the tree stage is the place for it.
+
+Clock slew at TT. 33 of the 43 register clock pins over 60 ps hang on four leaves of the north
+strip's register tree (``clkbuf_4_{0,1,4,5}_0_strip_north_trunk_4_regs``, BUFx12f) that stand 80
+to 106 um from their registers, which the placement put in the channel between slices 0 and 1
+(u_merge's buffers 0 and 1, up to 146.8 ps). The next leaves stand 36 um or less from their
+loads' centre. The ECO stage now moves a leaf farther than 50 um to that centre
+(``eco_clock_leaf_distance``). The other ten pins (64 to 66 ps) hang on the configuration
+block's field-clock leaves, whose loads spread 78 to 84 um.
