@@ -439,6 +439,16 @@ global route's, DRC the detailed router's violation count.
      - drc, lvs and routing pass
      -
      - signoff-top.rst
+   * - signoff-top-4
+     - cre_top
+     - sign-off of eco-stage-6-top, both modes: SIGNOFF FAIL, 24 pass, 1 failed (ir, on its pending row alone: VDD 1.62%, VSS 1.66%), 4 open
+     - -5.3 (sign-off)
+     -
+     - -27.2 (func FF)
+     -
+     - drc, lvs and routing pass
+     -
+     - signoff-top.rst
    * - cts-5-top, cts-6-top
      - cre_top
      - clock tree (stopped; failed)
@@ -1088,4 +1098,34 @@ global route's, DRC the detailed router's violation count.
      -
      - 0 (after iteration 11)
      - 93,305, 76%
+     - top-route.rst
+   * - eco-stage-4-top
+     - cre_top
+     - the ECO stage with tie cells beside each load and a 20% repair margin, the flow at 2321440; route converged, no database (the stage's script was edited while it ran)
+     -
+     -
+     - -14.9 (repair)
+     -
+     - 0 (after iteration 32, 2 h 6 min)
+     -
+     - top-route.rst
+   * - eco-stage-5-top
+     - cre_top
+     - the ECO stage with the shadow's 768 entry buffers sized up (stopped in the incremental global route after 46 min)
+     - +3.1 (repair)
+     -
+     - -26.1 (repair)
+     -
+     -
+     -
+     - top-route.rst
+   * - eco-stage-6-top
+     - cre_top
+     - the ECO stage of 4103c0f (tie cells, far leaves moved, the grid again at a halo of 1.89 um, parasitics before constraints) and the final database
+     - -8.9 (final, extracted)
+     - -23.7
+     - -26.4 (FF)
+     -
+     - 0 (after iteration 8, 1 h 20 min)
+     - 93,309, 76%
      - top-route.rst

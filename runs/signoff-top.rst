@@ -244,3 +244,46 @@ to 106 um from their registers, which the placement put in the channel between s
 loads' centre. The ECO stage now moves a leaf farther than 50 um to that centre
 (``eco_clock_leaf_distance``). The other ten pins (64 to 66 ps) hang on the configuration
 block's field-clock leaves, whose loads spread 78 to 84 um.
+
+Sign-off of the third pass (signoff-top-4)
+------------------------------------------
+
+signoff-top-4: ``signoff run signoff/cre_top.toml -j 13 --record`` at ``df0476a`` on
+eco-stage-6-top's final database and GDS (runs/top-route.rst: route-8-top's database through the
+ECO stage of ``4103c0f``), both modes, every corner, with the feed points on each net's M8-M9
+crossings (``353b6b1``). The checks, in the order they ended:
+
+::
+
+    PASS  lock, size, structure, design, bench, grid, placement, equiv, coverage, crossings,
+          gatesim (20 of 20), rtl, lvs, power, macros, parasitics, corners, drc, exceptions,
+          constrained, sdc
+    OPEN  mutants      24 of 30 caught (80%, 85% needed), as in signoff-top-3
+    FAIL  ir           2 of 3 items passed: nothing fails under the pending row cre_top:ir,
+                       which is to be removed
+    OPEN  electrical   slew at SS: 46 pins over, worst _099047_/Y 377.5 ps (at most 320);
+                       TT and FF: 18 pins over, worst _136834_/A2 359.3 and 360.4 ps
+    OPEN  slack        setup/func/SS -5.3 ps (contrib_data[177] to
+                       g_link[1].u_ingress.port_data[49]), output_setup/func/SS -9.1 ps
+                       (sched_gnt_handle[48]), hold -16.7 ps SS, -18.5 ps TT, -27.2 ps FF in both
+                       modes (sched_req_collective[20] and [21] into port 2's registers)
+    OPEN  clocks       port_skew/func/SS/core_clk 50.5 ps (at most 47.15), 2 of 1,443 port
+                       registers (u_scheduler.u_request.u_shadow.g_entry[27].format_q);
+                       clock slew at TT 74.8 ps (at most 60) on 8 of 20,824 pins
+                       (u_merge.g_buffer[1].u_buffer.write_pointer[0])
+    PASS  routing      6 of 6 items passed (no opens, shorts or rule violations; 992,946 um of
+                       signal wire, 1,236,400 vias)
+    PASS  levels, goals
+    SIGNOFF FAIL cre_top (not signed off): 24 passed; failed: ir; open: mutants, slack,
+                 clocks, electrical (5,606 s)
+
+IR passes at both nets: VDD 1.62% (11.3 mV) and VSS 1.66% (11.6 mV), both at u_slice2, against
+2% (signoff-top-3: VSS 12.3%); the check fails only on its pending row, which is removed. Power
+with the sustained workload: 137.23 mW. The slew misses that remain are on nets that the ECO's
+route of every net lengthened after its repair: the worst at SS is an INVx2 that drives the 180
+um net ``in_data[180]`` along the south strip's top edge, the worst at TT and FF a 20-pin net in
+the request stage. Of the eight clock pins over 60 ps at TT (up to 74.8 ps, against 146.8 ps on
+43 pins in signoff-top-3) the worst is ``u_merge.g_buffer[1].u_buffer.write_pointer[0]``; the
+eight were not traced to their leaves. The pending rows are rewritten with these
+figures, and ``cre_top:ir`` is removed.
+

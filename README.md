@@ -19,20 +19,19 @@ the outcome wherever requests meet), `integration.rst`, `handoff.rst`, `design_r
 The design is **not signed off**. The slice is routed and signed off in both modes at every
 corner (signoff-slice-5, SIGNOFF PASS, runs/signoff-slice.rst), and so is the slice after the
 kit-update ECO (signoff-slice-eco-3, SIGNOFF PASS, runs/eco.rst), whose `--release` run passes
-too (runs/release.rst). The top has a routed second pass to GDS (eco-stage-3-top: place-37-top,
-cts-18-top, grt-15-top with no overflow, route-8-top with no router violations after nine
-iterations, and the ECO stage, which routes every net again from its guides and converges after
-eleven iterations). Its sign-off (signoff-top-3, runs/signoff-top.rst) ends SIGNOFF FAIL: routing,
-DRC and LVS now pass, and fail only because their pending rows are no longer needed (removed);
-the shift constraints' hold cut left 47 APB inputs timed for setup alone (constrained; mended in
-the constraints, and `--only slack,constrained,exceptions` on the same database then passes
-constrained and exceptions and reads shift hold -22.8 ps, the request inputs, in place of -299.7
-ps); electrical (58 slew pins, most behind the
-netlist's one tie cell), slack (hold -22 to -25 ps on the scheduler's request inputs, setup -1.8
-ps, output setup -11.3 ps), clocks (one port register 50.5 ps from the mean against 47.15 ps;
-clock slew up to 146.8 ps at TT), IR (VSS 12.3% in a channel between slices) and mutants stay
-open in `signoff/pending`. Figures come from the run named in each row, at or before commit
-`eb4d3ad`; the records are in `runs/` (`runs/runs.rst` has a row for each run).
+too (runs/release.rst). The top has a routed third pass to GDS (eco-stage-6-top: place-37-top,
+cts-18-top, grt-15-top, route-8-top, and the ECO stage of `4103c0f`, which gives each load of a
+constant its own tie cell, moves four tree leaves that stood 80 to 106 um from their registers,
+builds the power grid again with the straps across the rail on the macro halo's edge, and routes
+every net again; no router violations after eight iterations). Its sign-off (signoff-top-4,
+runs/signoff-top.rst) ends SIGNOFF FAIL only because IR now passes and its pending row is to be
+removed (removed); routing, DRC and LVS pass. Open in `signoff/pending`: electrical (46 slew pins
+at SS up to 377.5 ps, on nets that the ECO's route lengthened after its repair), slack (hold -16.7
+to -27.2 ps on the scheduler's request inputs, whose pins stand up to 112 um from their port
+registers; setup -5.3 ps and output setup -9.1 ps after the ECO's route), clocks (two shadow
+entries' registers 50.5 ps from the mean against 47.15 ps; clock slew up to 74.8 ps at TT on 8
+pins) and mutants. Figures come from the run named in each row, at or before commit `df0476a`;
+the records are in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -83,26 +82,39 @@ Closed:
   trunk 124 ps early and left -75.2 ps of setup, eco-stage-2-top). Final timing: SS setup -4.0
   ps, hold -10.7 ps SS, -9.1 ps TT, -13.5 ps FF. Routing, DRC and LVS pass at sign-off
   (signoff-top-3).
+- The top's IR drop (signoff-top-4 on eco-stage-6-top): the feed points stand on each net's
+  M8-M9 crossings (the VSS points had stood 2.2 um off their M8 straps, `353b6b1`), and the ECO
+  stage builds the grid again at a macro halo of seven rows, so that the rail on the halo's edge
+  under and over the slices meets the straps (signoff-top-3: VSS 12.3% along those rails). The
+  row `cre_top:ir` is removed.
+- The ECO stage, the final report and the flat timing read the parasitics before the
+  constraints and once more after them, so that the port budgets count from the same reference
+  register as at sign-off (`4d3bd2a`): the final report's hold now reads what sign-off reads, and
+  the flat run's request-input hold at TT and FF (-55.2 and -59.8 ps on eco-stage-3-top) came
+  from that reference.
 
 Open:
 
-- `cre_top` sign-off (signoff-top-3 on eco-stage-3-top, runs/signoff-top.rst): SIGNOFF FAIL;
-  open in `signoff/pending`: electrical, slack, clocks, ir and mutants. Constrained failed on the
-  shift constraints' hold cut and passes with them mended (`c28966b`, `--only
-  slack,constrained,exceptions` on the same database). The next ECO stage run gives each
-  load of a constant its own tie cell and keeps a 20% slew margin (flow since `2321440`; its repair
-  alone, eco-stage-4-top, was stopped before its route).
+- `cre_top` sign-off (signoff-top-4 on eco-stage-6-top, runs/signoff-top.rst): SIGNOFF FAIL on
+  the IR row alone (removed); open in `signoff/pending`: electrical, slack, clocks and mutants.
 - `cre_top` clock tree budget (specification, Clock tree budget) on the routed database
-  (eco-stage-3-top at SS): mean latency 711.8 ps, registers 634.1 to 839.3 ps (skew 205.1 ps),
-  port registers -37.6 to +50.5 ps from the mean; the latest registers are the scheduler shadow's
-  entries, each behind a four-register clock gate with two buffer levels under it. The 5% derates
-  over this tree take the hold margin of the request inputs, whose setup budget leaves the repair
-  no room.
-- Flat timing on the second pass (`make flat-timing`, eco-stage-3-top): func SS setup -2.4 ps,
-  hold -8.0 ps SS, -55.2 ps TT, -59.8 ps FF (the request inputs); shift hold +28.5 ps SS, +10.6
-  ps TT, -2.4 ps FF. Port-register skew by edge (`make report-cre_top`): fails at SS (north -48.5
-  ps, west +53.1 ps against 47.15 ps), passes at TT and FF.
-- IR: VSS drop 12.3% at a tree buffer in the channel between slices 1 and 2, against 2%.
+  (eco-stage-6-top at SS): mean latency 711.8 ps, registers 633.7 to 838.6 ps (skew 204.9 ps),
+  port registers -36.1 to +50.5 ps from the mean; the latest registers are the scheduler shadow's
+  entries, each behind a four-register clock gate with two levels of BUFx4 under it. Sizing those
+  768 buffers up in the ECO stage kept its incremental global route from finishing
+  (eco-stage-5-top); the tree stage is the place for it.
+- The request inputs' hold (-16.7 to -27.2 ps): their pins stand on the south edge up to 112 um
+  from their port registers in the request stage, and with 5% derates over a tree of about 700
+  ps the window between their setup at SS and their hold at FF is narrower than the corners'
+  spread. Port registers beside their pins (placement) are the cause fix; not yet done.
+- Flat timing on the third pass (`make flat-timing`, eco-stage-6-top, at `df0476a` with the
+  parasitics read before the constraints): func SS setup -9.0 ps, hold -17.1 ps SS, -16.7 ps TT,
+  -19.9 ps FF (the request inputs); shift hold +26.7 ps SS, +7.9 ps TT, -3.3 ps FF. Port-register
+  skew by edge (`make report-cre_top`): fails at SS (north -49.1 ps, west +53.1 ps against 47.15
+  ps), passes at TT and FF.
+- Slew after the ECO's route (46 pins at SS): the ECO repairs on the routed database's
+  parasitics and then routes every net again; a repair margin cost the route 32 iterations
+  (eco-stage-4-top) and was taken out.
 - Mutants at the top: 24 of 30 in the all-module draw against 26; the six survivors change
   nothing seen at the ports (runs/mutants.rst).
 - The top's kit-update ECO and its sign-off, the hand-off folders of the top, frozen and
@@ -112,7 +124,7 @@ Open:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 14 of 14 items (top), 12 of 12 (slice) | CI in a clean clone at `d758e5c`, HOME empty, 7 of 7 steps, 33 min 57 s on a machine loaded with a sign-off run and a detailed route |
+| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 14 of 14 items (top), 12 of 12 (slice) | CI in a clean clone at `df0476a`, HOME empty, 7 of 7 steps, about 13 min 20 s (the longest step, the top's mutants, 803 s) beside the top's final stage |
 | FP32 beats per cycle per lane (block) | at least 0.975 | 0.9987 (1.9973 for the block at 2 lanes) | runs/signoff.csv, signoff-slice-4 |
 | BF16 beats per cycle per lane (block) | at least 0.4875 | 0.496 (0.992 for the block) | runs/signoff.csv |
 | grant latency | at most 4 cycles | 3 cycles | runs/signoff.csv |
@@ -122,7 +134,7 @@ Open:
 | adder lanes per slice | 2 or 4, nearest 24,000 cells | 2 | runs/synthesis-lanes.rst |
 | cre_slice cells | about 24,000 | 25,116 | synthesis, route-3 |
 | cre_top cells (slices excluded) | planned 170,000 from the count at RTL freeze; size bar 255,000 | 84,891 | synthesis at `ec75bd5` |
-| SLVT share | at most 32% | slice 12.2% synthesis, 6.21% final; top 10.5% synthesis, 5.68% final (eco-stage-3-top) | runs/targets.rst, runs/top-route.rst |
+| SLVT share | at most 32% | slice 12.2% synthesis, 6.21% final; top 10.5% synthesis, 5.67% final (eco-stage-6-top) | runs/targets.rst, runs/top-route.rst |
 | banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 79; top 56 + 0 + 411 (synthesis) | `make report-LEVEL` |
 | cre_slice outline | 2.4 tall to 1 wide at 54% | 89.424 x 211.68 um (2.37 to 1), 54.05% at the start | runs/placement.rst |
 | cre_top outline | 1.4 wide to 1 tall | 416.448 x 298.08 um (1.40 to 1) | runs/placement.rst |
@@ -130,23 +142,23 @@ Open:
 | cre_slice utilization, fillers excluded | about 54% at the start | 58.8% final | runs/routing.rst |
 | cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
-| cre_top power, IR drop | IR at most 2.0% | 137.24 mW with the sustained workload (slices included); VSS drop **12.3%** (86.2 mV) in the channel between slices 1 and 2 | signoff-top-3, runs/signoff.csv |
+| cre_top power, IR drop | IR at most 2.0% | 137.23 mW with the sustained workload (slices included); VDD 1.62% (11.3 mV), VSS 1.66% (11.6 mV), both at u_slice2 (signoff-top-3: VSS 12.3%) | signoff-top-4, runs/signoff.csv |
 | cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +42.3 ps, TNS 0 (place-37-top, the flow's since `380b8cb`) | runs/placement.rst, runs/top-route.rst |
-| cre_top routed | no violations, timing met | 0 router violations (route-8-top after iteration 9; the ECO's route of every net after iteration 11); final SS setup **-4.0 ps**, hold **-10.7 ps** SS, **-9.1 ps** TT, **-13.5 ps** FF (eco-stage-3-top); sign-off: routing, DRC and LVS pass, setup **-1.8 ps**, hold **-24.6 ps** FF (signoff-top-3) | runs/top-route.rst, runs/signoff-top.rst |
+| cre_top routed | no violations, timing met | 0 router violations (route-8-top after iteration 9; the ECO's route of every net after iteration 8); final SS setup **-8.9 ps**, hold **-16.4 ps** SS, **-18.5 ps** TT, **-26.4 ps** FF (eco-stage-6-top, with sign-off's reference register); sign-off: routing, DRC and LVS pass, setup **-5.3 ps**, output setup **-9.1 ps**, hold **-27.2 ps** FF (signoff-top-4) | runs/top-route.rst, runs/signoff-top.rst |
 | cre_top global route | no overflow | 0 in every round (grt-15-top on place-37-top; 1,401 on the first pass); after its repairs SS setup -3.8 ps, hold -6.4 ps SS and **-18.9 ps** FF | runs/top-route.rst |
-| cre_top clock tree | budget in the specification (Clock tree budget) | cts-18-top at SS: mean latency 698.4 ps, skew 92.7 ps, port registers -27.6 to +20.9 ps; final (eco-stage-3-top) mean 711.8 ps, skew **205.1 ps**, port registers -37.6 to **+50.5 ps**; clock slew up to **146.8 ps** at TT (signoff-top-3) | runs/top-route.rst |
-| cre_top utilization, slices excluded | at most 70% | 37.52% final (cells and SRAMs over the core less the slices; eco-stage-3-top) | runs/top-route.rst |
-| flat timing across the hierarchy | met in both modes | eco-stage-3-top: func SS setup **-2.4 ps**, hold **-8.0 ps** SS, **-55.2 ps** TT, **-59.8 ps** FF; shift hold +28.5 ps SS, +10.6 ps TT, **-2.4 ps** FF (first pass: func SS setup -207.0 ps) | runs/top-route.rst |
-| scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (eco-stage-3-top; route-1-top the same) | runs/top-route.rst |
+| cre_top clock tree | budget in the specification (Clock tree budget) | cts-18-top at SS: mean latency 698.4 ps, skew 92.7 ps, port registers -27.6 to +20.9 ps; final (eco-stage-6-top) mean 711.8 ps, skew **204.9 ps**, port registers -36.1 to **+50.5 ps**; clock slew up to **74.8 ps** at TT on 8 pins (signoff-top-4; 146.8 ps on 43 pins before the ECO moved four far leaves) | runs/top-route.rst |
+| cre_top utilization, slices excluded | at most 70% | 37.53% final (cells and SRAMs over the core less the slices; eco-stage-6-top) | runs/top-route.rst |
+| flat timing across the hierarchy | met in both modes | eco-stage-6-top (`df0476a`, parasitics read before the constraints): func SS setup **-9.0 ps**, hold **-17.1 ps** SS, **-16.7 ps** TT, **-19.9 ps** FF; shift hold +26.7 ps SS, +7.9 ps TT, **-3.3 ps** FF (first pass: func SS setup -207.0 ps) | runs/top-route.rst |
+| scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (eco-stage-3-top; route-1-top the same); not run on eco-stage-6-top's netlist | runs/top-route.rst |
 | kit-update ECO, slice | under 10% of instances changed, no banned cell left | 91 banned cells replaced, 0.81% of instances changed, 0 left; SS setup +20.4, +8.4 after the update, +6.7 ps after the ECO; FF hold +4.4 ps | runs/eco.rst (eco-4) |
 | kit-update cost, top (frozen database timed on the derived rules and RC) | 40 ps kept at SS on the lower-metal paths | SS setup -4.0 ps before the update, **-25.2 ps** after it (66 endpoints); the top's replacement and repair not yet run | runs/eco.rst |
 | kit-update ECO sign-off, slice | SIGNOFF PASS | **PASS** (29 checks, both modes, every corner); `--release` PASS (30 checks) | runs/eco.rst (signoff-slice-eco-3), runs/release.rst |
 
 Open items with a figure that sign-off judges stand in `signoff/pending`, each with its cause.
 
-The top's second pass (eco-stage-3-top's final database), drawn by OpenROAD without the supply nets:
+The top's third pass (eco-stage-6-top's final database), drawn by OpenROAD without the supply nets:
 
-![cre_top routed, second pass](doc/images/cre_top_route.png)
+![cre_top routed, third pass](doc/images/cre_top_route.png)
 
 Congestion of the last global route (grt-15-top; macros in grey, overflow in orange: none):
 
