@@ -63,11 +63,32 @@ if {[llength $slices] != 4} {
   fail "[llength $slices] slice instances, not 4"
 }
 
-# The loads of the constraints stand before the parasitics, which a later set_load would
-# leave timed wrongly.
+# The parasitics come first, then the constraints, then the parasitics once more: the constraints'
+# port budgets count from the mean clock arrival that they measure as they are read, which needs
+# the parasitics, and the timer keeps each net's reduced model from that measurement, which the
+# constraints' later set_load does not reach (as sign-off reads them).
+proc read_parasitics {} {
+  global top_spef slice_spef corner slices
+  if {$top_spef eq "" || $slice_spef eq ""} {
+    fail "parasitics: no SPEF given, so nets carry their pin loads only and no wire delay"
+    return 0
+  }
+  set top_file [string map [list "{corner}" $corner] $top_spef]
+  set slice_file [string map [list "{corner}" $corner] $slice_spef]
+  if {![file readable $top_file] || ![file readable $slice_file]} {
+    fail "parasitics: cannot read $top_file or $slice_file"
+    return 0
+  }
+  read_spef $top_file
+  foreach instance $slices {
+    read_spef -path $instance $slice_file
+  }
+  return 1
+}
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
+set parasitics_read [read_parasitics]
 read_sdc flow/sdc/cre_top.$mode.sdc
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
@@ -75,22 +96,8 @@ if {$clocks eq "propagated"} {
 } else {
   note "clocks: ideal, since this netlist has no clock tree"
 }
-
-# parasitics of each level
-if {$top_spef eq "" || $slice_spef eq ""} {
-  fail "parasitics: no SPEF given, so nets carry their pin loads only and no wire delay"
-} else {
-  set top_file [string map [list "{corner}" $corner] $top_spef]
-  set slice_file [string map [list "{corner}" $corner] $slice_spef]
-  if {![file readable $top_file] || ![file readable $slice_file]} {
-    fail "parasitics: cannot read $top_file or $slice_file"
-  } else {
-    read_spef $top_file
-    foreach instance $slices {
-      read_spef -path $instance $slice_file
-    }
-    note "parasitics: $top_file, and $slice_file in each slice"
-  }
+if {$parasitics_read && [read_parasitics]} {
+  note "parasitics: [string map [list "{corner}" $corner] $top_spef], and [string map [list "{corner}" $corner] $slice_spef] in each slice, read before and after the constraints"
 }
 
 # A report that cannot be read counts as a failure, and so does its command's error.
