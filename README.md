@@ -30,7 +30,7 @@ at SS up to 377.5 ps, on nets that the ECO's route lengthened after its repair),
 to -27.2 ps on the scheduler's request inputs, whose pins stand up to 112 um from their port
 registers; setup -5.3 ps and output setup -9.1 ps after the ECO's route), clocks (two shadow
 entries' registers 50.5 ps from the mean against 47.15 ps; clock slew up to 74.8 ps at TT on 8
-pins) and mutants. Figures come from the run named in each row, at or before commit `df0476a`;
+pins) and mutants. Figures come from the run named in each row, at or before commit `4e72a09`;
 the records are in `runs/` (`runs/runs.rst` has a row for each run).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
@@ -87,9 +87,9 @@ Closed:
   stage builds the grid again at a macro halo of seven rows, so that the rail on the halo's edge
   under and over the slices meets the straps (signoff-top-3: VSS 12.3% along those rails). The
   row `cre_top:ir` is removed.
-- The ECO stage, the final report and the flat timing read the parasitics before the
-  constraints and once more after them, so that the port budgets count from the same reference
-  register as at sign-off (`4d3bd2a`): the final report's hold now reads what sign-off reads, and
+- The ECO stage, the final report (`4d3bd2a`) and the flat timing (`4e72a09`) read the
+  parasitics before the constraints and once more after them, so that the port budgets count from
+  the same reference register as at sign-off: the final report's hold now reads what sign-off reads, and
   the flat run's request-input hold at TT and FF (-55.2 and -59.8 ps on eco-stage-3-top) came
   from that reference.
 
@@ -107,8 +107,7 @@ Open:
   from their port registers in the request stage, and with 5% derates over a tree of about 700
   ps the window between their setup at SS and their hold at FF is narrower than the corners'
   spread. Port registers beside their pins (placement) are the cause fix; not yet done.
-- Flat timing on the third pass (`make flat-timing`, eco-stage-6-top, at `df0476a` with the
-  parasitics read before the constraints): func SS setup -9.0 ps, hold -17.1 ps SS, -16.7 ps TT,
+- Flat timing on the third pass (`make flat-timing`, eco-stage-6-top, the script of `4e72a09`): func SS setup -9.0 ps, hold -17.1 ps SS, -16.7 ps TT,
   -19.9 ps FF (the request inputs); shift hold +26.7 ps SS, +7.9 ps TT, -3.3 ps FF. Port-register
   skew by edge (`make report-cre_top`): fails at SS (north -49.1 ps, west +53.1 ps against 47.15
   ps), passes at TT and FF.
@@ -148,7 +147,7 @@ Open:
 | cre_top global route | no overflow | 0 in every round (grt-15-top on place-37-top; 1,401 on the first pass); after its repairs SS setup -3.8 ps, hold -6.4 ps SS and **-18.9 ps** FF | runs/top-route.rst |
 | cre_top clock tree | budget in the specification (Clock tree budget) | cts-18-top at SS: mean latency 698.4 ps, skew 92.7 ps, port registers -27.6 to +20.9 ps; final (eco-stage-6-top) mean 711.8 ps, skew **204.9 ps**, port registers -36.1 to **+50.5 ps**; clock slew up to **74.8 ps** at TT on 8 pins (signoff-top-4; 146.8 ps on 43 pins before the ECO moved four far leaves) | runs/top-route.rst |
 | cre_top utilization, slices excluded | at most 70% | 37.53% final (cells and SRAMs over the core less the slices; eco-stage-6-top) | runs/top-route.rst |
-| flat timing across the hierarchy | met in both modes | eco-stage-6-top (`df0476a`, parasitics read before the constraints): func SS setup **-9.0 ps**, hold **-17.1 ps** SS, **-16.7 ps** TT, **-19.9 ps** FF; shift hold +26.7 ps SS, +7.9 ps TT, **-3.3 ps** FF (first pass: func SS setup -207.0 ps) | runs/top-route.rst |
+| flat timing across the hierarchy | met in both modes | eco-stage-6-top (the script of `4e72a09`, parasitics read before the constraints): func SS setup **-9.0 ps**, hold **-17.1 ps** SS, **-16.7 ps** TT, **-19.9 ps** FF; shift hold +26.7 ps SS, +7.9 ps TT, **-3.3 ps** FF (first pass: func SS setup -207.0 ps) | runs/top-route.rst |
 | scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (eco-stage-3-top; route-1-top the same); not run on eco-stage-6-top's netlist | runs/top-route.rst |
 | kit-update ECO, slice | under 10% of instances changed, no banned cell left | 91 banned cells replaced, 0.81% of instances changed, 0 left; SS setup +20.4, +8.4 after the update, +6.7 ps after the ECO; FF hold +4.4 ps | runs/eco.rst (eco-4) |
 | kit-update cost, top (frozen database timed on the derived rules and RC) | 40 ps kept at SS on the lower-metal paths | SS setup -4.0 ps before the update, **-25.2 ps** after it (66 endpoints); the top's replacement and repair not yet run | runs/eco.rst |
