@@ -148,7 +148,7 @@ Open:
 | cre_top clock tree | budget in the specification (Clock tree budget) | cts-18-top at SS: mean latency 698.4 ps, skew 92.7 ps, port registers -27.6 to +20.9 ps; final (eco-stage-6-top) mean 711.8 ps, skew **204.9 ps**, port registers -36.1 to **+50.5 ps**; clock slew up to **74.8 ps** at TT on 8 pins (signoff-top-4; 146.8 ps on 43 pins before the ECO moved four far leaves) | runs/top-route.rst |
 | cre_top utilization, slices excluded | at most 70% | 37.53% final (cells and SRAMs over the core less the slices; eco-stage-6-top) | runs/top-route.rst |
 | flat timing across the hierarchy | met in both modes | eco-stage-6-top (the script of `4e72a09`, parasitics read before the constraints): func SS setup **-9.0 ps**, hold **-17.1 ps** SS, **-16.7 ps** TT, **-19.9 ps** FF; shift hold +26.7 ps SS, +7.9 ps TT, **-3.3 ps** FF (first pass: func SS setup -207.0 ps) | runs/top-route.rst |
-| scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (eco-stage-3-top; route-1-top the same); not run on eco-stage-6-top's netlist | runs/top-route.rst |
+| scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (eco-stage-6-top's netlist, at `cc8e53b`; eco-stage-3-top and route-1-top the same) | runs/top-route.rst |
 | kit-update ECO, slice | under 10% of instances changed, no banned cell left | 91 banned cells replaced, 0.81% of instances changed, 0 left; SS setup +20.4, +8.4 after the update, +6.7 ps after the ECO; FF hold +4.4 ps | runs/eco.rst (eco-4) |
 | kit-update cost, top (frozen database timed on the derived rules and RC) | 40 ps kept at SS on the lower-metal paths | SS setup -4.0 ps before the update, **-25.2 ps** after it (66 endpoints); the top's replacement and repair not yet run | runs/eco.rst |
 | kit-update ECO sign-off, slice | SIGNOFF PASS | **PASS** (29 checks, both modes, every corner); `--release` PASS (30 checks) | runs/eco.rst (signoff-slice-eco-3), runs/release.rst |
