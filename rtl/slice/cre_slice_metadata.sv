@@ -112,9 +112,11 @@ module cre_slice_metadata (
   // back in d+3, so the port is free in d+1 unless a read made in d-1 is
   // being decided now. Only one access is decided per cycle, with the
   // contribution first.
-  // An abort closes an open slot and holds it out of its pool, and only a
-  // release of the held slot returns it, so that no contribution of the
-  // aborted chunk can reach a reissue of its handle.
+  // An abort closes a slot open with the command's epoch and holds it out of
+  // its pool, and only a release with that epoch returns the held slot, so
+  // that no contribution of the aborted chunk can reach a reissue of its
+  // handle, and no abort or release meant for a chunk that has completed
+  // reaches the next chunk granted the slot.
   logic       execute_valid;
   logic       execute_read;
   logic       execute_release;
@@ -126,6 +128,8 @@ module cre_slice_metadata (
   logic       decide_abort;
   logic       decide_release;
   logic [7:0] decide_slot;
+  logic [5:0] decide_epoch;
+  logic       command_match;
   logic       write_valid;
   logic [7:0] write_slot;
   logic [31:0] write_word;
@@ -150,13 +154,22 @@ module cre_slice_metadata (
                          || (execute_valid && execute_slot == head_slot);
 
   // slot returns in flight
+  // The slot-return FIFO holds four returns. A contribution starts only while
+  // three of them would hold every return in flight, so one place stays for
+  // a release: with at most one release outstanding, a release at the head of
+  // the queue waits only for returns already in flight, never for free_ready,
+  // and the commands behind it keep draining.
   logic [2:0] returns_pending;
+  logic [3:0] returns_total;
+  logic       release_room;
 
   assign returns_pending = 3'(contribution_read) + 3'(execute_valid && execute_release)
                          + 3'(decide_contribution) + 3'(decide_release) + 3'(free_push);
-  assign free_room = free_count + returns_pending <= 3'd3;
+  assign returns_total = 4'(free_count) + 4'(returns_pending);
+  assign free_room = returns_total <= 4'd2;
+  assign release_room = returns_total <= 4'd3;
 
-  assign issue = queue_valid[0] && port_ready && !start && (free_room || !queue_code[0][1]);
+  assign issue = queue_valid[0] && port_ready && !start && (release_room || !queue_code[0][1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -289,20 +302,27 @@ module cre_slice_metadata (
       decide_abort <= execute_valid && execute_read && !execute_release;
       decide_release <= execute_valid && execute_release;
       decided <= decide_contribution;
-      write_valid <= (decide_contribution && accept) || (decide_abort && slot_open) || (decide_release && slot_held);
-      event_valid <= (decide_contribution && !accept) || (decide_abort && !slot_open) || (decide_release && !slot_held);
+      write_valid <= (decide_contribution && accept) || (decide_abort && slot_open && command_match)
+                  || (decide_release && slot_held && command_match);
+      event_valid <= (decide_contribution && !accept) || (decide_abort && !(slot_open && command_match))
+                  || (decide_release && !(slot_held && command_match));
       event_code <= decide_abort ? 3'd4 : decide_release ? 3'd5 : drop_code;
-      free_push <= (decide_contribution && complete) || (decide_release && slot_held);
+      free_push <= (decide_contribution && complete) || (decide_release && slot_held && command_match);
       clear_valid <= decide_contribution && accept && first;
       complete_valid <= decide_contribution && complete;
-      abort_valid <= decide_abort && slot_open;
+      abort_valid <= decide_abort && slot_open && command_match;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (execute_valid && execute_read)
+    if (execute_valid && execute_read) begin
       decide_slot <= execute_slot;
+      decide_epoch <= execute_epoch;
+    end
   end
+
+  // an abort or a release acts only on the chunk its command names
+  assign command_match = slot_epoch == decide_epoch;
 
   logic decide_clk;
 
