@@ -447,7 +447,7 @@ reset it must keep ``clk`` running or hold ``rst_n`` low. Because each reset may
 or overlapping the other, the block needs no order of release.
 
 After ``rst_n`` rises, the block leaves reset in the order below. The cycle counts are those of the
-RTL simulation given in the specification (Resets and initialization).
+RTL simulation, counted as in the specification (Resets and initialization).
 
 .. list-table::
    :header-rows: 1
@@ -462,14 +462,14 @@ RTL simulation given in the specification (Resets and initialization).
    * - slices' metadata sweep and the top's table and bitmap sweep, in parallel
      - 256 cycles long
    * - slice ``in_ready`` rises
-     - 259
-   * - ``core_ready`` rises, ``STATUS[0]`` reads 1, contribution and request ports ready
-     - 345
+     - 261
+   * - contribution and request ports ready
+     - 265
 
-Until ``STATUS[0]`` reads 1, every APB access to a core register ends with ``apb_pslverr``. The
-software's bring-up then follows the integration notes (Bring-up). The flops of the reset
-synchronizers are not scan flops and are on no chain. In ``test_mode`` the synchronizers are
-bypassed and each reset pin drives its domain directly.
+``STATUS[0]`` reads 1 once the APB side's synchronizer has passed ``core_ready``, and until then every
+APB access to a core register ends with ``apb_pslverr``. The software's bring-up then follows the
+integration notes (Bring-up). The flops of the reset synchronizers are not scan flops and are on no
+chain. In ``test_mode`` the synchronizers are bypassed and each reset pin drives its domain directly.
 
 
 Scan

@@ -90,8 +90,9 @@ block's own synchronizers.
      - ``apb_pclk`` running, and ``clk`` running or ``rst_n`` low
 
 The resets may be applied alone or together. After the core reset is released the block sweeps its
-memories for 256 cycles, and the contribution and request ports stay not ready until ``STATUS[0]``
-reads 1, which took 345 cycles in simulation. An APB reset alone leaves the configuration and
+memories for 256 cycles, and the contribution and request ports become ready 265 cycles after the
+release in simulation. ``STATUS[0]`` reads 1 once the APB side has seen the core ready. An APB reset
+alone leaves the configuration and
 traffic untouched. A core reset alone loses all configuration and voids every handle granted before
 it. During scan shift ``test_mode`` connects the reset pins straight to the flops, so both must be
 held high while the chains shift.
@@ -147,8 +148,8 @@ The scheduler answers every accepted request exactly three cycles after the edge
 request was registered. The result links are plain valid/ready links: a beat transfers at an
 edge where ``result_valid`` and ``result_ready`` are both 1, and egress may hold ``result_ready`` low for
 any number of cycles. The APB master must accept any number of wait states. An access to a core
-register takes 5 in simulation, and an access to ``ABORT`` or ``RELEASE`` lasts until its command is
-issued.
+register takes exactly 5 at the rated clocks, except that one to the table or bitmap can wait for the
+lookup turn and one to ``ABORT`` or ``RELEASE`` lasts until its command is issued.
 
 
 Software and ingress rules

@@ -260,8 +260,9 @@ the answer. The handle is 0 unless the request is granted.
        ahead took the same slice or tenant, but the tenant's deficit is not positive
    * - 2
      - busy
-     - the tenant is at its quota, the pool has no free slot, the slice or the tenant was granted
-       in the previous cycle, or a lane ahead in this cycle's order took the same slice or tenant
+     - the tenant is at its quota, the pool has no free slot in its prefetch buffer, the slice or
+       the tenant was granted in the previous cycle, or a lane ahead in this cycle's order took the
+       same slice or tenant
    * - 3
      - disabled
      - the collective is not enabled
@@ -280,14 +281,15 @@ APB port
 
 The APB port follows APB3 with wait states (``apb_pready``) and errors (``apb_pslverr``). An access
 ends in the access-phase cycle in which ``apb_pready`` is 1. ``apb_prdata`` is valid in that cycle of a
-read and is 0 for writes and for accesses that end with an error. An address whose bits [1:0]
+read, is 0 for accesses that end with an error, and undefined for writes. An address whose bits [1:0]
 are not 0 is not in the register map.
 
-An access to a core register crosses to the core clock and back, so it ends after several wait
-states (5 in simulation, see the specification, Configuration path). Their number depends on the
-phase between the clocks, on the lookup turn for the table and bitmap, and on the issue of the
-command for ``ABORT`` and ``RELEASE``, and the requester must accept any number. The ``STATUS`` register is held in the
-APB domain and answers without a crossing, with 2 wait states.
+An access to a core register crosses to the core clock and back. At the rated clocks (943 ps and
+10 ns) every such access other than one to the table, the bitmap, ``ABORT`` and ``RELEASE`` takes
+exactly 5 wait states, whatever the phase between the clocks. An access to the table or bitmap can
+wait for the lookup turn, and one to ``ABORT`` or ``RELEASE`` for the issue of its command, so the
+requester must accept any number. The ``STATUS`` register is held in the APB domain and answers
+without a crossing, with 2 wait states.
 
 An access ends with ``apb_pslverr`` = 1, no effect and read data 0 when its address is not in the
 register map, or when it is an access to a core register while the core is not ready. The APB side
@@ -403,7 +405,8 @@ slot must be freed with an abort and a release.
 
 A bitmap word is written with two accesses, ``BITMAP_LO[c]`` and then ``BITMAP_HI[c]``. The staging
 register is shared by all collectives, so a write to ``BITMAP_HI[c]`` takes the low half from the last
-write to any ``BITMAP_LO``. Bit n of the 64-bit word is 1 when participant n is a member.
+write to any ``BITMAP_LO``. After a core reset the staged low half is undefined until ``BITMAP_LO`` is
+written. Bit n of the 64-bit word is 1 when participant n is a member.
 
 Tenant configuration
 --------------------
@@ -414,7 +417,9 @@ meaningful up to 256. ``QUANTUM[t]`` is 0 to 1023.
 A refill adds every tenant's quantum to its deficit and never raises a deficit above the quantum.
 It follows a decision that granted nothing and refused a request for deficit alone, when either no
 active tenant has a positive deficit or the refused request's pool has no open slot (``FREE[p]``
-reads 256). A tenant is active from its grant until 1024 to 2048 cycles after its last grant. A
+reads 256). The pool is judged as it stood two cycles before the decision, with the grants decided
+up to three cycles before it and the returns that arrived up to two cycles before it. A tenant is
+active from its grant until 1024 to 2048 cycles after its last grant. A
 refill never follows another in the next cycle. An idle tenant's deficit is refilled like any
 other, so it holds at most one quantum when the tenant returns.
 
@@ -735,8 +740,9 @@ wire stage on the way to the slice, so ``in_*`` has five transfers in flight, an
 allocator). A sender that follows the rule is unaffected.
 
 The top sends a contribution's four beats to a slice in consecutive cycles unless its copy of
-``in_ready`` falls. A slice sends the four beats of a result in consecutive cycles unless its copy of
-``out_ready`` falls.
+``in_ready`` falls. A slice sends the beats of a result in order, each as its adders produce it. Once
+the slice's ``out_ready`` or ``free_ready`` pin is 0, the slice sends on that channel in that cycle and
+the next at most.
 
 Commands
 --------
@@ -815,8 +821,9 @@ Through the whole block, with slice i's contributions on link i, the workload (`
 measures 1.997 FP32 and 0.992 BF16 beats per cycle at two lanes over its window of 1,500 cycles.
 The ports accept BF16 beats in bursts that follow the slices' ready, and this window ends 12 beats
 short of the mean. Built at four lanes, the same run measures 4.000 FP32 and 2.003 BF16 beats per
-cycle. With uniform destinations over the links (``+test=uniform``), head-of-line blocking in the
-crossbar holds the block to 1.65 FP32 beats per cycle at two lanes and 2.75 at four.
+cycle. With single-contribution FP32 chunks, each on a random link (``+test=uniform``),
+head-of-line blocking in the crossbar holds the block to 1.65 FP32 beats per cycle at two lanes and
+2.75 at four.
 
 
 Contention and ordering
@@ -998,7 +1005,8 @@ No port accepts a transfer while the logic behind it is in reset.
    * - APB, core register, core in reset or sweeping
      - The access ends with ``apb_pslverr`` = 1, no effect and read data 0. ``STATUS`` reads 0.
    * - APB, during the APB reset
-     - ``apb_pready`` and ``apb_pslverr`` are 0 and no access is taken. An access that starts in the
+     - ``apb_pready`` and ``apb_pslverr`` are 0 from the first ``apb_pclk`` edge after ``apb_presetn``
+       falls, and no access is taken. An access that starts in the
        first cycles after ``apb_presetn`` rises is held with ``apb_pready`` = 0 until the APB
        synchronizer releases, two ``apb_pclk`` edges after the rise, and is then served.
    * - slice ``in_ready``

@@ -81,13 +81,15 @@ granted in the next covers the cycle in which they are not yet updated. No count
 sits in the arbitration loop, and no decision can miss an earlier grant.
 
 The same rule limits the grant rate. Four grants in one cycle are possible only in alternate
-cycles, and the sustained rate is about two grants per cycle (1.614 measured by the bench in
-bursts of four requests per cycle with completions). A chunk needs one grant, and the block completes at most one
+cycles, and the sustained rate is about two grants per cycle. The bench measures 1.614 with lane i
+asking pool i for four tenants in turn, each grant followed by a one-contribution chunk, and that
+figure is no limit. A chunk needs one grant, and the block completes at most one
 chunk per cycle (P = 1, FP32, four lanes), so two grants per cycle are enough.
 
 A refused request gets one of three reasons, taken in this order of precedence: disabled (the
-collective is not enabled), busy (the tenant is at its quota, the pool has no free slot, the slice
-or tenant was granted in the previous cycle, or a lane ahead took the same slice or tenant), and
+collective is not enabled), busy (the tenant is at its quota, the pool has no free slot in its
+prefetch buffer, the slice or tenant was granted in the previous cycle, or a lane ahead took the
+same slice or tenant), and
 deficit (the request would have been granted but for a deficit that is not positive).
 
 Other inputs reach the decisions after the delays below, measured on the RTL. A decision in cycle
@@ -433,7 +435,7 @@ stages.
 
 **Reset sweep.** After the core reset the slice writes all 256 metadata words closed, not held and
 with epoch 0, one per cycle, and ``in_ready`` stays low until the sweep ends. In simulation ``in_ready`` rises 259
-cycles after the release of ``rst_n``.
+cycles after the release of the slice's ``rst_n``, which is 261 after that of the top's.
 
 
 Arithmetic
@@ -474,7 +476,8 @@ written in two accesses, the low half into a staging register and then the high 
 the whole SRAM word. One staging register serves all collectives. An abort or release written over
 APB is held until the scheduler issues it, and the APB access ends after that.
 
-An access to a core register takes 7 ``apb_pclk`` cycles, which is 5 wait states, in simulation.
+At the rated clocks an access to a core register other than the table, the bitmap, ``ABORT`` and
+``RELEASE`` takes exactly 7 ``apb_pclk`` cycles (5 wait states), whatever the phase between the clocks.
 ``STATUS`` is answered in the APB domain, and a ``STATUS`` access or an access refused because the core
 is not ready takes 4 cycles (2 wait states). An access to ``ABORT`` or ``RELEASE`` lasts until its
 command is issued,
@@ -492,9 +495,11 @@ synchronizer, and the slice synchronizes it again, so a slice leaves reset two c
 
 After the core reset is released, the slices sweep their metadata and the top writes zero to all
 256 words of the collective table and the participant bitmap, in 256 cycles and in parallel.
-``core_ready`` rises when the top's sweep has ended and ``in_ready`` has been seen from every slice,
-345 cycles after the release of ``rst_n`` in simulation. Until then the contribution and request
-ports are not ready and every APB access to a core register ends with an error.
+``core_ready`` rises when the top's sweep has ended and ``in_ready`` has been seen from every slice.
+Until then the contribution and request ports are not ready and every APB access to a core register
+ends with an error. In simulation ``contrib_ready`` and ``sched_req_ready`` rise 265 cycles after the
+release of ``rst_n``. This figure and those of the slice's reset sweep count from the first ``clk``
+cycle in which ``rst_n`` is 1 to the first cycle in which the output is 1.
 
 The minimum length of each reset with its reason, what a reset of one domain alone does, and what
 the ports show during and after a reset are given in the interface specification, Resets.
@@ -775,8 +780,9 @@ at most 0.5 reads and 0.25 writes per cycle, 0.75 of its capacity.
 The prefetch buffer asks for a word when it has five free places, that is with three slots or fewer
 left. Eight places are the four that the landing word fills, one for a return that lands in the same
 cycle and the three slots that the pool can be granted while the read waits for its turn at the
-port. When the pool's turn goes to its own push-buffer write first, the read waits longer, and one
-grant can find the buffer empty and be refused as busy.
+port. When the pool's turn goes to its own push-buffer write first, the read waits longer and the
+buffer can run empty, so a request to a pool with free slots may be refused as busy and must be
+retried.
 
 The push buffer holds two words. One word waits for the port while returns keep arriving, and
 ``free_ready`` needs five free places (see Slot allocator), so a buffer of one word could never raise
