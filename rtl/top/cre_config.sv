@@ -40,6 +40,7 @@ module cre_config (
   output logic        abort_release,
   output logic [1:0]  abort_slice,
   output logic [7:0]  abort_slot,
+  output logic [5:0]  abort_epoch,
   input  logic        abort_accept,
 
   output logic [5:0]  counter_clear,
@@ -351,6 +352,7 @@ module cre_config (
     abort_release <= target == REG_RELEASE;
     abort_slice <= hold_wdata[9:8];
     abort_slot <= hold_wdata[7:0];
+    abort_epoch <= hold_wdata[15:10];
   end
 
 endmodule

@@ -14,6 +14,7 @@ module cre_sched_issue (
   input  logic        abort_release,
   input  logic [1:0]  abort_slice,
   input  logic [7:0]  abort_slot,
+  input  logic [5:0]  abort_epoch,
   output logic        abort_accept,
   output logic [3:0]  abort_block,
   output logic [3:0]  sched_gnt_valid,
@@ -120,7 +121,7 @@ module cre_sched_issue (
     always_ff @(posedge command_clk) begin
       code_q <= abort_issue ? {abort_release, !abort_release} : 2'd0;
       slot_q <= pool_grant[p] ? head_slot[8*p +: 8] : abort_slot;
-      epoch_q <= pool_grant[p] ? epoch[6*p +: 6] : 6'd0;
+      epoch_q <= pool_grant[p] ? epoch[6*p +: 6] : abort_epoch;
       tenant_q <= pool_grant[p] ? tenant : 5'd0;
     end
 

@@ -220,6 +220,7 @@ module cre_top (
   logic        abort_release;
   logic [1:0]  abort_slice;
   logic [7:0]  abort_slot;
+  logic [5:0]  abort_epoch;
   logic        abort_accept;
   logic [3:0]  command_valid;
   logic [7:0]  command_code;
@@ -262,6 +263,7 @@ module cre_top (
     .abort_release        (abort_release),
     .abort_slice          (abort_slice),
     .abort_slot           (abort_slot),
+    .abort_epoch          (abort_epoch),
     .abort_accept         (abort_accept),
     .charge_valid         (charge_valid),
     .charge_tenant        (charge_tenant),
@@ -398,6 +400,7 @@ module cre_top (
     .abort_release    (abort_release),
     .abort_slice      (abort_slice),
     .abort_slot       (abort_slot),
+    .abort_epoch      (abort_epoch),
     .abort_accept     (abort_accept),
     .counter_clear    (counter_clear),
     .counts           (counts)
