@@ -24,20 +24,71 @@ module cre_sched_issue (
   output logic [7:0]  cmd_code,
   output logic [31:0] cmd_slot,
   output logic [23:0] cmd_epoch,
-  output logic [19:0] cmd_tenant
+  output logic [19:0] cmd_tenant,
+  input  logic [3:0]  free_valid,
+  input  logic [31:0] free_slot,
+  input  logic [3:0]  event_valid,
+  input  logic [11:0] event_code
 );
+
+  // releases outstanding
+  // A release is outstanding from its issue until a return of its slot or an event 5 comes
+  // back from its slice. No abort or release goes to that slice meanwhile, so the slice's
+  // slot-return place kept for a release is always free when the next one arrives.
+  logic [3:0] release_outstanding;
+
+  for (genvar p = 0; p < 4; p++) begin : g_release
+    logic       release_clk;
+    logic       release_issue;
+    logic       release_event;
+    logic [7:0] release_slot;
+
+    assign release_issue = abort_accept & abort_release & (abort_slice == p);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        release_event <= 1'b0;
+      end else begin
+        release_event <= event_valid[p] & (event_code[3*p +: 3] == 3'd5);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        release_outstanding[p] <= 1'b0;
+      end else if (release_issue) begin
+        release_outstanding[p] <= 1'b1;
+      end else if (release_event || (free_valid[p] && free_slot[8*p +: 8] == release_slot)) begin
+        release_outstanding[p] <= 1'b0;
+      end
+    end
+
+    cre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (release_issue),
+      .test_enable (scan_en),
+      .gated_clk   (release_clk)
+    );
+
+    always_ff @(posedge release_clk) begin
+      release_slot <= abort_slot;
+    end
+  end
 
   // An abort waits three cycles with its slice held out of arbitration. An open decided
   // just before that still goes out at least two cycles ahead of the abort, so the slice
   // never sees two commands in consecutive cycles.
+  logic       abort_ready;
   logic [1:0] abort_stage;
+
+  assign abort_ready = abort_valid & ~release_outstanding[abort_slice];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       abort_stage <= '0;
     end else if (abort_stage != 2'd0) begin
       abort_stage <= abort_stage + 2'd1;
-    end else if (abort_valid) begin
+    end else if (abort_ready) begin
       abort_stage <= 2'd1;
     end
   end
@@ -45,7 +96,7 @@ module cre_sched_issue (
   assign abort_accept = (abort_stage == 2'd3);
 
   for (genvar p = 0; p < 4; p++) begin : g_block
-    assign abort_block[p] = abort_valid & (abort_slice == p);
+    assign abort_block[p] = abort_ready & (abort_slice == p);
   end
 
   // grant port flops

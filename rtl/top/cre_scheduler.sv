@@ -42,7 +42,9 @@ module cre_scheduler (
   input  logic [3:0]  free_valid,
   input  logic [31:0] free_slot,
   input  logic [19:0] free_tenant,
-  output logic [3:0]  free_ready
+  output logic [3:0]  free_ready,
+  input  logic [3:0]  event_valid,
+  input  logic [11:0] event_code
 );
 
   // request port flops and shadow lookup
@@ -267,7 +269,11 @@ module cre_scheduler (
     .cmd_code         (cmd_code),
     .cmd_slot         (cmd_slot),
     .cmd_epoch        (cmd_epoch),
-    .cmd_tenant       (cmd_tenant)
+    .cmd_tenant       (cmd_tenant),
+    .free_valid       (free_valid),
+    .free_slot        (free_slot),
+    .event_valid      (event_valid),
+    .event_code       (event_code)
   );
 
 endmodule

@@ -231,6 +231,8 @@ module cre_top (
   logic [31:0] return_slot;
   logic [19:0] return_tenant;
   logic [3:0]  return_ready;
+  logic [3:0]  event_valid;
+  logic [11:0] event_code;
 
   cre_scheduler u_scheduler (
     .clk                  (clk),
@@ -276,7 +278,9 @@ module cre_top (
     .free_valid           (return_valid),
     .free_slot            (return_slot),
     .free_tenant          (return_tenant),
-    .free_ready           (return_ready)
+    .free_ready           (return_ready),
+    .event_valid          (event_valid),
+    .event_code           (event_code)
   );
 
   // open, abort and return registers at the slices
@@ -315,8 +319,6 @@ module cre_top (
   );
 
   // drop counters
-  logic [3:0]  event_valid;
-  logic [11:0] event_code;
   logic [5:0]  counter_clear;
   logic [95:0] counts;
 
