@@ -51,19 +51,22 @@ module cre_apb_bridge (
   end
 
   // synchronizers from the core domain
+  // The APB reset leaves both alone. Their inputs are core flops that it does not touch, so
+  // they already hold the core's values when it is released, and an access that starts at
+  // once finds the core ready.
   logic core_ready_synced;
   logic ack_synced;
 
   cre_sync2 u_ready_sync (
     .clk (apb_pclk),
-    .rst (apb_rst),
+    .rst (1'b0),
     .d   (core_ready),
     .q   (core_ready_synced)
   );
 
   cre_sync2 u_ack_sync (
     .clk (apb_pclk),
-    .rst (apb_rst),
+    .rst (1'b0),
     .d   (ack),
     .q   (ack_synced)
   );
