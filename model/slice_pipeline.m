@@ -269,7 +269,7 @@ begin
       if commands[0].abort then
         abort_slot := s;
         abort_age := 0;
-        abort_found_open := metadata[s].open;
+        abort_found_open := metadata[s].open & metadata[s].epoch = commands[0].epoch;
       else
         assert !metadata[s].open "open of an open slot";
         metadata[s].open := true;
@@ -571,6 +571,7 @@ begin
       ingress[s].opens_left := ingress[s].opens_left - 1;
     else
       commands[command_count].abort := true;
+      commands[command_count].epoch := ingress[s].epoch;
       abort_outstanding := true;
       aborts_left := aborts_left - 1;
     end;

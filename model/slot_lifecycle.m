@@ -32,6 +32,12 @@ const
   -- contribution that carries the aborted handle.
   RELEASE_GUARD: true;
 
+  -- An abort or a release acts only on the chunk whose epoch it carries.
+  -- With false, it acts on whatever chunk holds the slot, and the checker
+  -- finds an abort written for a completed chunk that closes the next chunk
+  -- granted the slot.
+  ABORT_EPOCH: true;
+
 type
   slot_t: scalarset(SLOT_COUNT);
   stale_t: scalarset(STALE_COUNT);
@@ -223,8 +229,8 @@ begin
   assert command_count < QUEUE_DEPTH "command queue overflow";
   commands[command_count].kind := kind;
   commands[command_count].slot := s;
+  commands[command_count].epoch := e;
   if kind = open_command then
-    commands[command_count].epoch := e;
     commands[command_count].tenant := t;
   end;
   command_count := command_count + 1;
@@ -258,16 +264,19 @@ end;
 
 -- The chunk ends: ingress still holds its unsent contributions, which are
 -- now stragglers. Whatever does not fit in the straggler table is dropped
--- by ingress. A held slot keeps its tenant for the release.
+-- by ingress. A held slot keeps its tenant and epoch for the release.
 procedure end_chunk(s: slot_t; aborted: boolean; hold: boolean);
 var t: tenant_t;
+var e: epoch_t;
 begin
   t := metadata[s].tenant;
+  e := metadata[s].epoch;
   undefine metadata[s];
   metadata[s].open := false;
   metadata[s].held := hold;
   if hold then
     metadata[s].tenant := t;
+    metadata[s].epoch := e;
   else
     push_return(s, t);
   end;
@@ -372,14 +381,17 @@ ruleset s: slot_t; t: tenant_t; collective: tenant_t do
   end;
 end;
 
--- software abort of a slot that is not free, and release of any slot, at
--- most one of them outstanding
-ruleset s: slot_t do
+-- Software aborts an open slot with any epoch, its chunk's or that of an
+-- earlier chunk of the slot, or a held slot with its epoch. It releases a
+-- held slot with its epoch or another, and any other slot with epoch 0. At
+-- most one abort or release is outstanding.
+ruleset s: slot_t; e: epoch_t do
   rule "abort"
-    !free[s] & !software_queued()
+    !software_queued()
+    & (owned(s) & e != 0 | metadata[s].held & e = metadata[s].epoch)
   ==>
   begin
-    push_command(abort_command, s, 0, 0);
+    push_command(abort_command, s, e, 0);
   end;
 end;
 
@@ -388,7 +400,18 @@ ruleset s: slot_t do
     !software_queued() & (!RELEASE_GUARD | !aborted_stale_held(s))
   ==>
   begin
-    push_command(release_command, s, 0, 0);
+    if metadata[s].held then
+      push_command(release_command, s, metadata[s].epoch, 0);
+    else
+      push_command(release_command, s, 0, 0);
+    end;
+  end;
+
+  rule "release with another epoch"
+    metadata[s].held & !software_queued()
+  ==>
+  begin
+    push_command(release_command, s, next_epoch(metadata[s].epoch), 0);
   end;
 end;
 
@@ -408,14 +431,16 @@ begin
     metadata[s].epoch := commands[0].epoch;
     metadata[s].arrivals := 0;
   case abort_command:
-    -- abort of a closed slot only raises event 4
-    if metadata[s].open then
+    -- any other abort only raises event 4
+    if metadata[s].open & (!ABORT_EPOCH | metadata[s].epoch = commands[0].epoch) then
       assert owned(s) "abort of an open slot without owner";
+      assert chunk[s].epoch = commands[0].epoch "abort closed a chunk that it did not name";
       end_chunk(s, true, ABORT_HOLD);
     end;
   case release_command:
-    -- release of a slot that is not held only raises event 5
-    if metadata[s].held then
+    -- any other release only raises event 5
+    if metadata[s].held & (!ABORT_EPOCH | metadata[s].epoch = commands[0].epoch) then
+      assert metadata[s].epoch = commands[0].epoch "release returned a chunk that it did not name";
       push_return(s, metadata[s].tenant);
       undefine metadata[s];
       metadata[s].open := false;
