@@ -21,7 +21,7 @@ signoff-top-2 (at ``bef7830``) and by the gate-level run on route-1-top. The cas
 at ``28ea87f``, after signoff-top-2, so the top's bench figures of signoff-top-2 are for the
 earlier cases; the RTL has not changed since ``ec75bd5``. A pass in the last
 column means that the case passed there, and a figure is the one that the run wrote to
-``runs/signoff.csv``. A pass of the model stands for the ``make model`` run at ``c382865``. The
+``runs/signoff.csv``. A pass of the model stands for the ``make model`` run at ``f5ebffa``. The
 block is built with two adder lanes (``LANES`` = 2), so every bench figure is for two lanes.
 
 .. list-table::
@@ -46,9 +46,9 @@ block is built with two adder lanes (``LANES`` = 2), so every bench figure is fo
    * - signoff-slice-4, ``gatesim``
      - nine bench runs with the slice's netlists inside the top's RTL
      - Pass, 18 of 18 items.
-   * - ``make model`` at ``c382865``
+   * - ``make model`` at ``f5ebffa``
      - both protocol models and the one-slot copy of the pipeline model
-     - No error, in 2,978,016, 1,467,595 and 310,378 states.
+     - No error, in 4,770,939, 1,467,595 and 310,378 states.
    * - signoff-top-2 and signoff-slice-4, ``slack`` and ``clocks``
      - timing and clocks of each level in both modes at every corner
      - The top fails both (runs/signoff-top.rst). The slice passes both.
@@ -291,7 +291,9 @@ Later changes
        use it in cycles t and t + 2. Grants to one slice in every cycle, with aborts among them, fill
        any command queue.
      - The top sends at most one command to a slice in any two consecutive cycles and has at most one
-       abort outstanding per slice. A queue of four then never overflows.
+       abort or release outstanding per slice, a release until its slot return leaves the slice or
+       its event 5 is raised. The slice keeps one slot-return place for that release, so the release
+       never waits for ``free_ready``. A queue of four then never overflows.
      - Slice pipeline model at four lanes, with the top under the command spacing rule, which fails on a
        command queue overflow. ``+test=coverage``, four aborts to slice 0 while four lanes ask for it in
        every cycle, with the 160 grants and the counters checked.
@@ -447,7 +449,7 @@ Protocol model counterexamples
 ==============================
 
 The models and their results are described in the protocol model document. Every counterexample
-below is repeated by a bench case in ``+test=models``, and M7 in ``+test=review``.
+below but M8 is repeated by a bench case in ``+test=models``, and M7 in ``+test=review``.
 
 .. list-table::
    :header-rows: 1
@@ -529,3 +531,12 @@ below is repeated by a bench case in ``+test=models``, and M7 in ``+test=review`
        ``+test=review``, a late contribution after 63 further grants of its pool.
      - Pass. Without ``ABORT_HOLD`` the model finds it in 457,965 states and without ``RELEASE_GUARD``
        in 213,656, and with both it ends with no error (``c382865``). The case passed in signoff-top-2.
+   * - M8
+     - high
+     - An abort written for a chunk that has completed reaches the slice after the slot has been
+       granted to the next chunk, and closes that chunk, which then never completes.
+     - ``ABORT`` and ``RELEASE`` carry the epoch of the chunk's handle, and the slice acts only on a
+       slot open or held with that epoch.
+     - Slot lifecycle model, which finds it without ``ABORT_EPOCH``.
+     - Open. Pass, model (``f5ebffa``), and without ``ABORT_EPOCH`` the model finds it in 386 states.
+       No bench case of it has been through a sign-off run.

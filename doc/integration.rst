@@ -196,12 +196,15 @@ Stuck slots
 -----------
 
 A chunk that cannot complete holds its slot and one quota of its tenant until it is aborted and
-released. The software writes the slot and slice from the chunk's handle to ``ABORT``. The slice
-closes the slot and holds it, and drops every later contribution to it as closed. Ingress then
-discards the rest of the chunk's contributions, and once none of them can still reach the engine,
-the software writes the same slot and slice to ``RELEASE``. The slice returns the slot to its pool
-and the quota is released. An abort of a slot that has already completed is harmless and is counted
-in ``CNT_ABORT_CLOSED``, and the release that follows it is counted in ``CNT_RELEASE_NOT_HELD``.
+released. The software writes the slot, slice and epoch of the chunk's handle to ``ABORT``. The
+slice closes the slot and holds it, and drops every later contribution to it as closed. Ingress
+then discards the rest of the chunk's contributions, and once none of them can still reach the
+engine, the software writes the same slot, slice and epoch to ``RELEASE``. The slice returns the
+slot to its pool and the quota is released. An abort of a chunk that has already completed is
+harmless, also when its slot has been granted to another chunk meanwhile, and is counted in
+``CNT_ABORT_CLOSED``, and the release that follows it is counted in ``CNT_RELEASE_NOT_HELD``. An
+abort or release for a chunk that ended long before can meet its handle reissued (interface,
+Limits).
 
 The drop counters show contributions that arrived for a closed slot, with a stale epoch or with
 another tenant, and contributions from non-members.

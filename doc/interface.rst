@@ -380,7 +380,8 @@ over collectives 0 to 255, t over tenants 0 to 31 and p over pools 0 to 3.
    * - 0xF00
      - ``ABORT``
      - wo
-     - [7:0] slot, [9:8] slice. A write issues an abort command.
+     - [7:0] slot, [9:8] slice, [15:10] epoch, the fields of the chunk's handle. A write issues an
+       abort command for that chunk.
    * - 0xF04
      - ``STATUS``
      - ro
@@ -388,7 +389,8 @@ over collectives 0 to 255, t over tenants 0 to 31 and p over pools 0 to 3.
    * - 0xF08
      - ``RELEASE``
      - wo
-     - [7:0] slot, [9:8] slice. A write issues a release command.
+     - [7:0] slot, [9:8] slice, [15:10] epoch, the fields of the aborted chunk's handle. A write
+       issues a release command for that chunk.
 
 The counters (rc) count up to 0xFFFF and stay there. Any write to a counter clears it, whatever
 the data. Events in the cycle of the clear are kept and counted after it.
@@ -429,22 +431,27 @@ one of its tenant's quota.
 Abort and release
 -----------------
 
-A chunk that cannot complete is ended in two steps. A write to ``ABORT`` asks for an abort of the
-given slot in the given slice. The slice closes the slot if it is open, with any tenant and epoch,
-and holds it. A held slot stays out of its pool and keeps one quota of the tenant recorded at the
-open, and every contribution that reaches it is dropped as to a closed slot (event 1). Once ingress
-has discarded every contribution that carries the aborted handle, software writes the same slot
-and slice to ``RELEASE``. The slice then returns the held slot to its pool, which releases the
-quota. The slot can be granted again only after the release, so no late contribution of the
-aborted chunk can meet a reissue of its handle while it is held.
+A chunk that cannot complete is ended in two steps, each naming the chunk by the slot, slice and
+epoch of its handle. A write to ``ABORT`` asks for an abort of that chunk. The slice closes the slot
+if it is open with the given epoch, whatever its tenant, and holds it. A held slot stays out of its
+pool and keeps one quota of the tenant recorded at the open, and every contribution that reaches it
+is dropped as to a closed slot (event 1). Once ingress has discarded every contribution that
+carries the aborted handle, software writes the same handle to ``RELEASE``. The slice then returns
+the slot to its pool if it is held with the given epoch, which releases the quota. The slot can be
+granted again only after the release, so no late contribution of the aborted chunk can meet a
+reissue of its handle while it is held.
 
-An abort of a slot that is not open changes nothing and raises event 4 (``CNT_ABORT_CLOSED``), and
-this includes a held slot. A release of a slot that is not held changes nothing and raises event 5
-(``CNT_RELEASE_NOT_HELD``), whether the slot is free, open or already released.
+An abort that finds the slot closed, held ones included, or open with another epoch changes
+nothing and raises event 4 (``CNT_ABORT_CLOSED``). A release that finds the slot not held, or held
+with another epoch, changes nothing and raises event 5 (``CNT_RELEASE_NOT_HELD``). A chunk that has
+completed, or been aborted and released, may have its slot granted again before an abort or
+release written for it reaches the slice. The command then finds the next chunk's epoch and leaves
+that chunk alone. Epoch 0 is never issued, so a command with epoch 0 acts on no chunk.
 
 Each access ends when its command is issued to the slice, which may take several core cycles while
-commands to that slice are spaced out. An abort followed at once by a release of the same slot is
-served in that order, and the slot is held and then returned.
+commands to that slice are spaced out or a release to that slice is outstanding (see Commands). An
+abort followed at once by a release of the same chunk is served in that order, and the slot is
+held and then returned.
 
 
 Formats
@@ -663,7 +670,7 @@ there are two register stages in each direction between a slice and the logic of
      - in
      - 6
      - south
-     - epoch of an open
+     - epoch of an open, or of the chunk that an abort or release names
    * - ``cmd_tenant``
      - in
      - 5
@@ -693,8 +700,7 @@ there are two register stages in each direction between a slice and the logic of
      - out
      - 1
      - south
-     - one event per dropped contribution, abort of a slot that is not open, or release of a slot
-       that is not held
+     - one event per dropped contribution, and per abort or release that finds no chunk to act on
    * - ``event_code``
      - out
      - 3
@@ -741,19 +747,27 @@ The top sends a contribution's four beats to a slice in consecutive cycles unles
 Commands
 --------
 
-A command is one cycle with ``cmd_valid`` = 1. There is no ready. The top sends at most one command to
-a slice in any two consecutive cycles and has at most one abort or release outstanding per slice,
-and the slice's queue of four commands then never overflows. An open (``cmd_code`` = 0) opens
+A command is one cycle with ``cmd_valid`` = 1. There is no ready. An open (``cmd_code`` = 0) opens
 ``cmd_slot`` for ``cmd_tenant`` with ``cmd_epoch`` and no arrivals. An abort (``cmd_code`` = 1) and a
-release (``cmd_code`` = 2) use ``cmd_slot`` only and act as described under Abort and release.
-Commands take effect in the order sent. The top sends an open only for a slot that its pool holds
-as free, and sends no command while the core is not ready.
+release (``cmd_code`` = 2) name the chunk by ``cmd_slot`` and ``cmd_epoch`` and act as described
+under Abort and release. Commands take effect in the order sent. The top sends an open only for a
+slot that its pool holds as free, and sends no command while the core is not ready.
+
+An abort is outstanding only until it is sent. A release is outstanding from the cycle in which it
+is sent until its slot return leaves the slice (``free_valid`` with its ``free_slot``) or its event 5
+is raised (``event_valid`` with ``event_code`` 5). The top sends at most one command to a slice in any
+two consecutive cycles and has at most one abort or release outstanding per slice. The slice keeps
+one place of its slot-return FIFO for the outstanding release, so a release never waits for
+``free_ready``, and under these two rules the queue of four commands never overflows, whatever
+``free_ready`` does. The top keeps the second rule by holding an abort or a release for a slice from
+the issue of a release to that slice until a return of the release's slot or an event 5 from that
+slice has reached it.
 
 Slot return and events
 ----------------------
 
 The slice returns {``free_slot``, ``free_tenant``} once for each completed chunk and once for each
-release of a held slot. ``event_valid`` is 1 for one cycle for each event, with no flow control, and the top
+release that finds its chunk held. ``event_valid`` is 1 for one cycle for each event, with no flow control, and the top
 counts every event.
 
 .. list-table::
@@ -769,9 +783,9 @@ counts every event.
    * - 3
      - contribution dropped because its slot is open with its epoch but another tenant
    * - 4
-     - abort of a slot that is not open
+     - abort that finds its slot not open with the command's epoch
    * - 5
-     - release of a slot that is not held
+     - release that finds its slot not held with the command's epoch
 
 Rates
 -----
@@ -864,14 +878,17 @@ of the scheduler and the slice pipeline are those of the specification.
      - A contribution that started before the abort is judged on the slot as it was, and the abort
        then reads the word that contribution wrote. A contribution that starts after the abort
        finds the slot held and is dropped with event 1. If the earlier contribution completed the
-       chunk, its result is sent and the slot returned, the abort finds the slot closed and raises
-       event 4, and the release that follows finds it not held and raises event 5. Otherwise the
-       slot is held and the release returns it. The slot is returned exactly once.
+       chunk, its result is sent and the slot returned, the abort raises event 4, and the release
+       that follows raises event 5. This holds also when the slot has been granted to another
+       chunk before the abort reaches the slice, which then goes on undisturbed. Otherwise the slot
+       is held and the release returns it. The slot is returned exactly once.
    * - an abort or a release against a free slot or a slot being opened
      - Commands to a slice take effect in order. An abort that reaches the slice before the slot's
        open raises event 4 and the open then proceeds. An abort after the open closes and holds the
-       slot. A release of a free or open slot raises event 5 and changes nothing. An abort or release
-       raised in cycle a holds its slice out of arbitration in cycles a + 1 to a + 4.
+       slot when it names the opened chunk's epoch. A release of a free or open slot raises event 5
+       and changes nothing. An abort or release raised in cycle a holds its slice out of arbitration
+       in cycles a + 1 to a + 4. It is raised once the APB write has reached the core and no release
+       to its slice is outstanding.
    * - four requests for one tenant or one slice in a cycle
      - At most one is granted, the first in the cycle's rotating lane order that meets every
        condition. The others are answered busy, or disabled when their collective is not enabled.
@@ -905,7 +922,9 @@ of the scheduler and the slice pipeline are those of the specification.
        count closes no slot and refuses new requests as busy until enough slots return. A new
        quantum applies at the next refill.
    * - two APB aborts or releases
-     - The second access waits until the command of the first has been issued.
+     - The second access waits until the command of the first has been issued. When the first is a
+       release and the second is for the same slice, the second command also waits until the
+       release is no longer outstanding (see Commands).
    * - an event and a counter clear in one cycle
      - The clear keeps the events of that cycle, and the counter afterwards holds their number.
    * - results of several slices for the result links
@@ -940,9 +959,10 @@ Minimum lengths
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles, with ``apb_pclk`` running
      - One edge clears the APB half of the handshake and lowers ``req``. The core half sees ``req`` low
-       within four ``clk`` cycles (3.8 ns) and lowers ``ack``, and the APB side's synchronizers of
-       ``ack`` and ``core_ready`` then hold settled values when the reset is released. Four cycles
-       (40 ns) cover this with margin. ``clk`` must run, or ``rst_n`` be low, during an APB reset.
+       within four ``clk`` cycles (3.8 ns) and lowers ``ack``, once an access that it has taken is
+       done. The APB side's synchronizers of ``ack`` and ``core_ready`` are not reset and keep
+       sampling, so they hold settled values when the reset is released. Four cycles (40 ns) cover
+       this with margin. ``clk`` must run, or ``rst_n`` be low, during an APB reset.
 
 The synchronizers add two cycles of their own clock to each release. A slice's reset is released
 two ``clk`` cycles after the top's. In ``test_mode`` the synchronizers are bypassed and each reset
@@ -974,7 +994,9 @@ APB reset alone
 ---------------
 
 An APB reset returns the APB half of the handshake to idle. The core half completes the access in
-flight or never starts it, and performs a write at most once. All core state and traffic are
+flight or never starts it, and performs a write at most once. The APB side's copies of ``ack`` and
+``core_ready`` follow the core through the reset, so an access that starts at once after it finds the
+core as it is. All core state and traffic are
 unaffected, and so are the collective table, bitmap, quotas, quanta and counters. An abort or a
 release that was already passed to the core is issued.
 
@@ -1017,7 +1039,7 @@ its first grant (see Tenant configuration).
 Limits
 ======
 
-The engine tells the chunks of a slot apart only by epoch and tenant. It cannot detect the three
+The engine tells the chunks of a slot apart only by epoch and tenant. It cannot detect the four
 cases below, and the rules that keep them out belong to ingress and software.
 
 A contribution held back while its pool makes 62 further grants can meet its {slot, epoch}
@@ -1026,6 +1048,12 @@ it. A contribution must therefore never be sent after its chunk has completed. A
 held until software releases it, so the late contributions of an aborted chunk are dropped for as
 long as the slot is held, however many grants its pool makes. A release written while ingress can
 still send one of them reopens this case.
+
+An abort or a release names its chunk by slot and epoch, not by tenant. One that reaches the slice
+after its chunk has ended and its pool has made 62 further grants can meet the same {slot, epoch}
+reissued to another chunk of any tenant, and act on that chunk. A pool needs at least 126 cycles
+(119 ns) for 62 grants. Software must therefore write ``ABORT`` only for a chunk that it holds to be
+stuck, not for one that may have ended long before.
 
 A core reset restarts every epoch counter at 1, so the first grants after the reset repeat handles
 granted before it. A contribution with a pre-reset handle that meets the same handle reissued to

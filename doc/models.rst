@@ -21,8 +21,8 @@ Results
 =======
 
 Every model ends with no error. The figures come from ``make model`` runs on the project's build
-machine, the last with the held slot and the release in the slot lifecycle model, and the whole
-target then took 2.5 minutes while other jobs shared the machine.
+machine, the last with the epoch carried by aborts and releases. That run used two threads
+(``THREADS=2``) while a layout run shared the machine, and the whole target took 8 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -33,20 +33,20 @@ target then took 2.5 minutes while other jobs shared the machine.
      - run time
    * - ``slot_lifecycle.m``
      - one pool, 2 slots, 2 tenants
-     - 2,978,016
-     - 96 to 101 s
+     - 4,770,939
+     - 208 s
    * - ``slice_pipeline.m``
      - 2 slots, 4 banks
      - 1,467,595
-     - 27 to 41 s
+     - 61 s
    * - ``slice_pipeline.m``, one-slot copy
      - 1 slot, 4 banks, 3 opens, 1 stale contribution
      - 310,378
-     - 7 to 10 s
+     - 15 s
 
-The first runs found six counterexamples, and a later change of the abort added a seventh. Each
-led to a rule of the design, which the models now hold as a switch or in their rules, and each is
-repeated by a bench case in ``+test=models`` or ``+test=review``.
+The first runs found six counterexamples, and later changes of the abort added a seventh and an
+eighth. Each led to a rule of the design, which the models now hold as a switch or in their rules,
+and each is repeated by a bench case.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +97,12 @@ repeated by a bench case in ``+test=models`` or ``+test=review``.
        release written while such a contribution is held does the same.
      - The abort closes and holds the slot, and software releases it only after ingress has
        dropped the aborted handle's contributions.
+   * - 8
+     - slot lifecycle
+     - An abort written for a chunk that has completed reaches the slice after the slot has been
+       granted to the next chunk, and closes that chunk.
+     - An abort or a release carries the epoch of the chunk that it names, and acts only on a slot
+       open or held with that epoch.
 
 
 Slot lifecycle model
@@ -127,9 +133,11 @@ free slot or a quota released to another tenant.
      - 4 entries
 
 The model grants and opens slots without a bound on reuse, sends member and stale contributions,
-completes chunks, returns slots and releases quotas, scrubs, aborts and releases (at most one of
-them outstanding, a release of any slot, held or not) and resets the core, with one contribution of
-a pre-reset handle still on its way. A late contribution of an aborted chunk is kept as a
+completes chunks, returns slots and releases quotas, scrubs, aborts and releases, and resets the
+core, with one contribution of a pre-reset handle still on its way. Software has at most one abort
+or release outstanding. It aborts an open slot with the epoch of its chunk or of any other, or a
+held slot with its own epoch, and releases a held slot with its epoch or the next one, or any other
+slot with epoch 0. A late contribution of an aborted chunk is kept as a
 straggler of that chunk.
 
 It checks the following.
@@ -144,14 +152,15 @@ It checks the following.
   the free channel never overflow.
 - Deadlock. From every state every slot can return to its pool.
 
-Four switches record decisions. With ``ALIAS_GUARD`` the pool does not reissue a slot and epoch while
+Five switches record decisions. With ``ALIAS_GUARD`` the pool does not reissue a slot and epoch while
 ingress still holds a contribution of a completed chunk with the old handle, which stands for the
 two ingress rules of counterexamples 1 and 2. Without it the checker finds the straggler that joins
 the new chunk. ``RESET_STRAGGLER`` lets one contribution of a voided handle reach the slice after a
 core reset. ``ABORT_HOLD`` makes the abort hold its slot until a release, and ``RELEASE_GUARD`` lets
 software release a slot only when ingress holds no late contribution of its aborted chunk. The
 alias guard does not cover those late contributions, so without either of the two the checker
-finds counterexample 7.
+finds counterexample 7. ``ABORT_EPOCH`` makes an abort or a release act only on a slot open or held
+with its epoch. Without it the checker finds counterexample 8 in 386 states.
 
 The model leaves out the deficits, the round-robin order and the refusal status, cycle timing, the
 lookup and non-member drops, the other three pools, the APB reset, beats, event counting and egress.
@@ -198,7 +207,8 @@ each of its four bank words, so a correct sum is the chunk's arrival count modul
        opens, 1 abort and 1 stale contribution
 
 Ingress may send the next member or a stale contribution in any cycle, the top may send an open or
-an abort under the command spacing rule, and egress may stall. The model's abort closes the slot
+an abort under the command spacing rule, and egress may stall. The model's abort carries the epoch
+of the slot's open chunk and acts only on a slot open with that epoch. It closes the slot
 and returns it at its metadata write, which the design does in two commands, an abort that holds
 the slot and a release that returns it. Each of the two reads and writes the metadata word as the
 model's abort does, and the hold itself is checked in the slot lifecycle model.

@@ -116,6 +116,12 @@ An abort or release raised by the configuration path in cycle a holds its slice 
 in cycles a + 1 to a + 4. The scheduler accepts it in cycle a + 3 and the command leaves it in cycle
 a + 4, so an open decided just before still reaches the slice at least two cycles ahead of it.
 
+A release is outstanding at the scheduler from the cycle in which it leaves until the scheduler's
+registered copy of a slot return with the release's slot, or of an event 5, arrives from its slice.
+An abort or release written for a slice with a release outstanding waits in the configuration path
+and is raised in the cycle after the release ends, so the slice never holds two releases at once
+(interface, Commands).
+
 Deficit round robin
 -------------------
 
@@ -319,8 +325,8 @@ the following hold:
 - The result FIFO has room for four more beats beyond those held and reserved. Every start
   reserves four places, and the decision in cycle t + 1 releases them unless the contribution
   completes.
-- The slot-return FIFO has room for every return that may come from the contributions and releases
-  in flight.
+- The slot-return FIFO has two free places beyond every return that may come from the contributions
+  and releases in flight, one for this contribution and one kept for a release.
 
 The rule is evaluated in cycle t - 1 from registers, and the decision is registered. A contribution
 that starts then reads its banks without a stall. The steps of one contribution follow, with t_k =
@@ -400,13 +406,16 @@ mark cannot zero the new chunk's data.
 **Commands.** Commands pass an input flop and wait in a four-entry queue, and are served in order.
 The command code is 0 for an open, 1 for an abort and 2 for a release. An open decided in cycle d
 writes the word {open, tenant, epoch, no arrivals} in d + 1, with the held bit clear. An abort or a
-release decided in d reads the word in d + 1, decides in d + 2 and writes in d + 3. When the slot is
-open, with any tenant and epoch, the abort writes it closed and held, keeping its tenant, and
-returns nothing. A held slot is closed, so every contribution to it is dropped with event 1. When
-the slot is held, the release writes it not held and pushes the return, with the tenant recorded at
-the open, at its write. An abort of a slot that is not open, held ones included, raises event 4,
-and a release of a slot that is not held raises event 5, and neither changes the word. A release
-is decided only when the slot-return FIFO has room.
+release carries the epoch of the chunk that it names. Decided in d, it reads the word in d + 1,
+decides in d + 2 and writes in d + 3. When the slot is open with the command's epoch, whatever its
+tenant, the abort writes it closed and held, keeping its tenant and epoch, and returns nothing. A
+held slot is closed, so every contribution to it is dropped with event 1. When the slot is held with
+the command's epoch, the release writes it not held and pushes the return, with the tenant recorded
+at the open, at its write. Any other abort raises event 4 and any other release event 5, and neither
+changes the word. An abort for a chunk that has completed therefore leaves alone the next chunk
+granted the same slot, which has another epoch. A release leaves the queue only while the
+slot-return FIFO has a free place beyond every return in flight, and an abort or open does not
+wait for the FIFO.
 
 The abort does not return the slot because a late contribution of the aborted chunk may still be
 on its way. Were the slot returned at once, the pool could grant it again, and 63 grants after its
@@ -467,7 +476,10 @@ starts a new request only when its synchronized ``ack`` is low.
 
 Only ``req``, ``ack`` and ``core_ready`` cross through synchronizers. The holding flops stay stable
 while the handshake that qualifies them is high, and every path from a holding flop to the other
-domain is bounded by a maximum delay of one core period (943 ps).
+domain is bounded by a maximum delay of one core period (943 ps). The APB reset clears the APB
+half of the handshake but not the synchronizers of ``ack`` and ``core_ready``. Their inputs are core
+flops that it leaves alone, so they keep sampling through the reset, and an access that starts in
+the first cycle after it finds the core's state.
 
 A collective write goes to the SRAM table and the flop shadow in the same cycle. A bitmap word is
 written in two accesses, the low half into a staging register and then the high half, which writes
@@ -746,10 +758,15 @@ flight of beats. Each result has one header, so the header FIFO holds four.
 Slot-return FIFO and command queue
 ----------------------------------
 
-A slot is returned by a completing contribution or by a release of a held slot. A start and a
-release decision each need room in the four-entry slot-return FIFO for every return that the
-contributions and the release already in flight may push, so the FIFO never overflows while
-``free_ready`` is low.
+A slot is returned by a completing contribution or by a release of a held slot. The FIFO holds four
+returns. Counting every return that the contributions and releases in flight may still push, a
+contribution starts only while two places are free and a release leaves the queue only while one
+is free. Contributions therefore never take the fourth place, which stays for a release, and the
+FIFO never overflows while ``free_ready`` is low. A release is outstanding until its return leaves
+the slice or its event 5 is raised, and the top sends no abort or release to a slice while a release
+to it is outstanding (interface, Commands). A release at the head of the queue therefore finds no
+other release's return in the FIFO or in flight, finds its place free and never waits for
+``free_ready``.
 
 The command port has no ready. The arbiter does not grant a slice in two consecutive cycles, and
 an abort or release is not issued to a slice in the cycle after a command, so commands arrive at
