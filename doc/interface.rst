@@ -962,7 +962,9 @@ Minimum lengths
        within four ``clk`` cycles (3.8 ns) and lowers ``ack``, once an access that it has taken is
        done. The APB side's synchronizers of ``ack`` and ``core_ready`` are not reset and keep
        sampling, so they hold settled values when the reset is released. Four cycles (40 ns) cover
-       this with margin. ``clk`` must run, or ``rst_n`` be low, during an APB reset.
+       this with margin, unless the core half holds an abort or release behind a release outstanding
+       to its slice (see Commands), which the reset must then outlast. ``clk`` must run, or ``rst_n``
+       be low, during an APB reset.
 
 The synchronizers add two cycles of their own clock to each release. A slice's reset is released
 two ``clk`` cycles after the top's. In ``test_mode`` the synchronizers are bypassed and each reset
