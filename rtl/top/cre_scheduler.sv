@@ -29,6 +29,7 @@ module cre_scheduler (
   input  logic        abort_release,
   input  logic [1:0]  abort_slice,
   input  logic [7:0]  abort_slot,
+  input  logic [5:0]  abort_epoch,
   output logic        abort_accept,
   input  logic        charge_valid,
   input  logic [4:0]  charge_tenant,
@@ -41,7 +42,9 @@ module cre_scheduler (
   input  logic [3:0]  free_valid,
   input  logic [31:0] free_slot,
   input  logic [19:0] free_tenant,
-  output logic [3:0]  free_ready
+  output logic [3:0]  free_ready,
+  input  logic [3:0]  event_valid,
+  input  logic [11:0] event_code
 );
 
   // request port flops and shadow lookup
@@ -256,6 +259,7 @@ module cre_scheduler (
     .abort_release    (abort_release),
     .abort_slice      (abort_slice),
     .abort_slot       (abort_slot),
+    .abort_epoch      (abort_epoch),
     .abort_accept     (abort_accept),
     .abort_block      (abort_block),
     .sched_gnt_valid  (sched_gnt_valid),
@@ -265,7 +269,11 @@ module cre_scheduler (
     .cmd_code         (cmd_code),
     .cmd_slot         (cmd_slot),
     .cmd_epoch        (cmd_epoch),
-    .cmd_tenant       (cmd_tenant)
+    .cmd_tenant       (cmd_tenant),
+    .free_valid       (free_valid),
+    .free_slot        (free_slot),
+    .event_valid      (event_valid),
+    .event_code       (event_code)
   );
 
 endmodule

@@ -220,6 +220,7 @@ module cre_top (
   logic        abort_release;
   logic [1:0]  abort_slice;
   logic [7:0]  abort_slot;
+  logic [5:0]  abort_epoch;
   logic        abort_accept;
   logic [3:0]  command_valid;
   logic [7:0]  command_code;
@@ -230,6 +231,8 @@ module cre_top (
   logic [31:0] return_slot;
   logic [19:0] return_tenant;
   logic [3:0]  return_ready;
+  logic [3:0]  event_valid;
+  logic [11:0] event_code;
 
   cre_scheduler u_scheduler (
     .clk                  (clk),
@@ -262,6 +265,7 @@ module cre_top (
     .abort_release        (abort_release),
     .abort_slice          (abort_slice),
     .abort_slot           (abort_slot),
+    .abort_epoch          (abort_epoch),
     .abort_accept         (abort_accept),
     .charge_valid         (charge_valid),
     .charge_tenant        (charge_tenant),
@@ -274,7 +278,9 @@ module cre_top (
     .free_valid           (return_valid),
     .free_slot            (return_slot),
     .free_tenant          (return_tenant),
-    .free_ready           (return_ready)
+    .free_ready           (return_ready),
+    .event_valid          (event_valid),
+    .event_code           (event_code)
   );
 
   // open, abort and return registers at the slices
@@ -313,8 +319,6 @@ module cre_top (
   );
 
   // drop counters
-  logic [3:0]  event_valid;
-  logic [11:0] event_code;
   logic [5:0]  counter_clear;
   logic [95:0] counts;
 
@@ -398,6 +402,7 @@ module cre_top (
     .abort_release    (abort_release),
     .abort_slice      (abort_slice),
     .abort_slot       (abort_slot),
+    .abort_epoch      (abort_epoch),
     .abort_accept     (abort_accept),
     .counter_clear    (counter_clear),
     .counts           (counts)
