@@ -909,8 +909,10 @@ of the scheduler and the slice pipeline are those of the specification.
    * - an event and a counter clear in one cycle
      - The clear keeps the events of that cycle, and the counter afterwards holds their number.
    * - results of several slices for the result links
-     - Each link takes whole results, round robin over the slices with a result waiting. The order of
-       results from different slices is free.
+     - Each link takes whole results, round robin over the slices with a result waiting, and only
+       when it has room for all four beats. A link whose ``result_ready`` stays 0 takes at most two
+       results, and the other links go on carrying the results of every slice. The order of results
+       from different slices is free.
 
 
 Resets

@@ -237,24 +237,28 @@ Result path
 -----------
 
 The top captures each slice's result beats in a merge buffer of eight beats (two results), seven in
-storage behind a head register. A result is offered to the merge in the cycle after its last beat
-has entered the buffer. In each cycle the merge gives at most one waiting result to a free link,
-taking the first free link and the first slice with a result waiting, both round robin. A link that
-sends its last beat counts as free. A slice's result goes to one link at a time, and results of
-different chunks may leave in any order. Results are produced at most one per cycle (four slices,
-one result per four cycles each at four lanes) and each occupies a link for four cycles, so one
-choice per cycle keeps up with them.
+storage behind a head register. A result becomes waiting in the cycle after its last beat has
+entered the buffer. In each cycle the merge gives at most one waiting result to a link that has room
+for all four of its beats, taking the first such link and the first slice with a result waiting,
+both round robin. A link has that room when it is not sending a result, or sends the last beat of
+one, and its credits after that cycle number at least four. A slice's result goes to one link at a
+time, and results of different chunks may leave in any order. A link that egress holds takes at most
+two results and then no more, so the results of every slice go on to the other links. Results are
+produced at most one per cycle (four slices, one result per four cycles each at four lanes) and each
+occupies a link for four cycles, so one choice per cycle keeps up with them.
 
-Each link has a wire stage after the merge's selection and, next to its pins, a link buffer of four
-beats (three in storage behind a head register) in front of the result port register. The port
-register loads when it is empty or when its beat transfers, so ``result_ready`` drives only that load
-enable, the head register's enable, the buffer pointers and the credit flop. A beat that leaves the
-link buffer returns a credit to the merge through a flop, and the merge sends a beat on a link only
-while it holds a credit for it. A send in cycle c reaches the wire stage at the end of c, the link
-buffer at the end of c + 1 and the port register at the end of c + 2 at the earliest, and its credit
-is back in the merge's count at the end of c + 3. Four credits therefore keep a link at one beat per
-cycle, and the link buffer never overflows. With ``result_ready`` at 1, result beat 0 is on the result
-port seven cycles after beat 3 of the same result is at the slice pins.
+Each link has a wire stage after the merge's selection and, next to its pins, a link buffer of seven
+beats (six in storage behind a head register) in front of the result port register. The port
+register loads when it is empty or when its beat transfers, so ``result_ready`` drives only that
+load enable, the head register's enable, the buffer pointers and the credit flop. A beat that leaves
+the link buffer returns a credit to the merge through a flop, and the merge sends a beat on a link
+only while it holds a credit for it. A send in cycle c reaches the wire stage at the end of c, the
+link buffer at the end of c + 1 and the port register at the end of c + 2 at the earliest, and its
+credit is back in the merge's count at the end of c + 3. A link that sends a beat in every cycle
+therefore has three credits away when it sends the last beat of a result, and seven credits leave it
+the four that take the next result in that cycle, so a link keeps one beat per cycle. The link
+buffer never overflows. With ``result_ready`` at 1, result beat 0 is on the result port seven cycles
+after beat 3 of the same result is at the slice pins.
 
 Slice pipeline
 --------------
@@ -695,7 +699,7 @@ are estimates until placement, and runs/ records the measured values.
      - 8 beats
    * - top
      - link buffer of each result link
-     - 4 beats
+     - 7 beats
    * - top
      - prefetch buffer of each pool
      - 8 slots
@@ -837,7 +841,7 @@ The outline is about 386 x 276 um (106,500 um2), of which the slices take 63 %. 
 estimated at 4 x 24,000 + 18,000 = 114,000 cells and 23 macros.
 
 The measured top is larger than the estimate, and its merge, with a buffer of eight beats for each
-slice and a wire stage, a link buffer of four beats and the port register for each result link,
+slice and a wire stage, a link buffer of seven beats and the port register for each result link,
 holds 45 % of the top's flops. The floorplan therefore gives the north strip 0.4 of the strip
 height, about the most that keeps the channels within 12 um. From slices of 89.42 x 211.68 um and
 a south strip of at least 50.3 um (the macros and their halos), the strips take 50.3 / 0.6 = 84 um,

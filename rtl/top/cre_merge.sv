@@ -37,14 +37,18 @@ module cre_merge (
   end
 
   // link credits
-  // Each result link has a buffer of four beats next to its port register and returns a
-  // registered credit for every beat that leaves it. The loop from a send to the return
-  // of its credit is four cycles, so four credits keep a link at one beat per cycle.
-  localparam int PLACES = 4;
+  // Each result link has a buffer of seven beats next to its port register and returns a
+  // registered credit for every beat that leaves it. A link is given a result only when its
+  // credits cover all four beats, and three credits are still away on a link's last beat, so
+  // seven places keep it at one beat per cycle.
+  localparam int PLACES = 7;
 
   logic [3:0] credit_return;
   logic [2:0] credit [4];
   logic [3:0] credit_ok;
+  logic [3:0] credit_three;
+  logic [3:0] credit_four;
+  logic [3:0] credit_five;
 
   // link state
   logic [3:0] busy;
@@ -52,12 +56,24 @@ module cre_merge (
   logic [1:0] link_beat [4];
   logic [3:0] send;
   logic [3:0] finishing;
+  logic [3:0] room;
   logic [3:0] free;
 
   for (genvar l = 0; l < 4; l++) begin : g_send
     assign send[l] = busy[l] & credit_ok[l];
     assign finishing[l] = send[l] & (link_beat[l] == 2'd3);
-    assign free[l] = ~busy[l] | finishing[l];
+
+    // credit after this cycle's send and return, at least four
+    always_comb begin
+      case ({send[l], credit_return[l]})
+        2'b00: room[l] = credit_four[l];
+        2'b01: room[l] = credit_three[l];
+        2'b10: room[l] = credit_five[l];
+        default: room[l] = credit_four[l];
+      endcase
+    end
+
+    assign free[l] = (~busy[l] | finishing[l]) & room[l];
   end
 
   always_comb begin
@@ -87,7 +103,8 @@ module cre_merge (
   // allocation
   // At most one result is given to a link in each cycle, to the first free link and from
   // the first slice with a result waiting, both round robin. A link that is sending its
-  // last beat counts as free, and the choice takes effect in the next cycle.
+  // last beat counts as free when its credits allow, and the choice takes effect in the
+  // next cycle.
   logic [1:0] link_pointer;
   logic [1:0] slice_pointer;
   logic       link_found;
@@ -135,6 +152,9 @@ module cre_merge (
       slice_pointer <= 2'd0;
       busy <= 4'd0;
       credit_ok <= 4'hf;
+      credit_three <= 4'hf;
+      credit_four <= 4'hf;
+      credit_five <= 4'hf;
       for (int l = 0; l < 4; l++) begin
         link_select[l] <= 4'd0;
         link_beat[l] <= 2'd0;
@@ -150,6 +170,9 @@ module cre_merge (
         credit_next = credit[l] - 3'(send[l]) + 3'(credit_return[l]);
         credit[l] <= credit_next;
         credit_ok[l] <= credit_next != 3'd0;
+        credit_three[l] <= credit_next >= 3'd3;
+        credit_four[l] <= credit_next >= 3'd4;
+        credit_five[l] <= credit_next >= 3'd5;
         if (allocate && link_choice == 2'(l)) begin
           busy[l] <= 1'b1;
           link_select[l] <= 4'd1 << slice_choice;
@@ -198,13 +221,13 @@ module cre_merge (
       stage_word <= stage_next;
     end
 
-    // link buffer, three entries of storage behind a head register
+    // link buffer, six entries of storage behind a head register
     logic         valid_q;
     logic         returned;
     logic         load;
     logic         take;
-    logic [1:0]   write_pointer;
-    logic [1:0]   read_pointer;
+    logic [2:0]   write_pointer;
+    logic [2:0]   read_pointer;
     logic [2:0]   count;
     logic         present;
     logic         stored;
@@ -227,7 +250,7 @@ module cre_merge (
 
       cre_clock_gate u_gate (
         .clk         (clk),
-        .enable      (store && write_pointer == 2'(i)),
+        .enable      (store && write_pointer == 3'(i)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -255,16 +278,16 @@ module cre_merge (
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        write_pointer <= 2'd0;
-        read_pointer <= 2'd0;
+        write_pointer <= 3'd0;
+        read_pointer <= 3'd0;
         count <= 3'd0;
         returned <= 1'b0;
       end else begin
         if (store) begin
-          write_pointer <= (write_pointer == 2'(PLACES - 2)) ? 2'd0 : write_pointer + 2'd1;
+          write_pointer <= (write_pointer == 3'(PLACES - 2)) ? 3'd0 : write_pointer + 3'd1;
         end
         if (take && stored) begin
-          read_pointer <= (read_pointer == 2'(PLACES - 2)) ? 2'd0 : read_pointer + 2'd1;
+          read_pointer <= (read_pointer == 3'(PLACES - 2)) ? 3'd0 : read_pointer + 3'd1;
         end
         count <= count + 3'(stage_valid) - 3'(take);
         returned <= take;
