@@ -33,6 +33,8 @@
     "rtl/top/cre_sched_list_port.sv",
     "rtl/top/cre_sched_pool.sv",
     "rtl/top/cre_sched_request.sv",
+    "rtl/top/cre_sched_results.sv",
+    "rtl/top/cre_sched_returns.sv",
     "rtl/top/cre_sched_shadow.sv",
     "rtl/top/cre_sched_tenant.sv",
     "rtl/top/cre_scheduler.sv",

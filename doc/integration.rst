@@ -210,9 +210,10 @@ Residual aliasing
 -----------------
 
 A contribution that arrives after its chunk has ended is dropped as long as its {slot, epoch} has
-not been issued again. Each pool's epoch counter repeats after 63 grants, which take at least 126
-cycles (119 ns). A straggler held while its pool makes 62 further grants can meet its slot reissued
-with the same epoch by the next one, and when the new chunk has the same tenant it is added to that
-chunk. The engine cannot tell it apart. The packet buffer must therefore never send a contribution
-after its chunk has completed, and must never hold one across a core reset. An aborted chunk's slot
-stays held until its release, so its late contributions are dropped until then.
+not been issued again. Each pool's epoch counter comes round after 63 grants, which take at least
+126 cycles (119 ns), or after fewer when grants skip epochs that results still in the block hold. A
+straggler held while its pool's counter comes round can meet its slot reissued with the same epoch,
+and when the new chunk has the same tenant it is added to that chunk. The engine cannot tell it
+apart. The packet buffer must therefore never send a contribution after its chunk has completed, and
+must never hold one across a core reset. An aborted chunk's slot stays held until its release, so
+its late contributions are dropped until then.

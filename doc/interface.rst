@@ -260,8 +260,9 @@ the answer. The handle is 0 unless the request is granted.
        ahead took the same slice or tenant, but the tenant's deficit is not positive
    * - 2
      - busy
-     - the tenant is at its quota, the pool has no free slot, the slice or the tenant was granted
-       in the previous cycle, or a lane ahead in this cycle's order took the same slice or tenant
+     - the tenant is at its quota, the pool has no free slot that can be granted yet (see Contention
+       and ordering), the slice or the tenant was granted in the previous cycle, or a lane ahead in
+       this cycle's order took the same slice or tenant
    * - 3
      - disabled
      - the collective is not enabled
@@ -877,8 +878,11 @@ of the scheduler and the slice pipeline are those of the specification.
        condition. The others are answered busy, or disabled when their collective is not enabled.
        The granted tenant and slice are refused as busy in the next cycle.
    * - a grant and a slot return for one pool, or a return and a refill, in one cycle
-     - All take effect. A return that reaches the scheduler in cycle x can be granted by the
-       decision in cycle x + 1.
+     - All take effect. A completed slot can be granted again at the earliest by the decision 23
+       cycles (22 at four lanes) after the completing contribution's last beat transfers at the
+       contribution port, and a released slot 44 cycles after the release command is issued, which
+       is after the ``RELEASE`` access ends. Both wait longer while the slice's results wait for
+       room in the merge (see the specification, Request path).
    * - a grant and a quota release for one tenant in one cycle
      - Both take effect. The release counts from the decision in cycle x + 2 for a return that
        reaches the scheduler in cycle x.
@@ -913,6 +917,11 @@ of the scheduler and the slice pipeline are those of the specification.
        when it has room for all four beats. A link whose ``result_ready`` stays 0 takes at most two
        results, and the other links go on carrying the results of every slice. The order of results
        from different slices is free.
+   * - two results with the same header
+     - Never in the block at once. A slot is granted again only once the result of its last chunk
+       has reached the merge or has left, and then with an epoch that no result of the slot still in
+       the block holds. The epochs of a pool's grants therefore rise by one except where such a
+       result holds the next value, and one grant skips at most ten.
 
 
 Resets
@@ -1022,12 +1031,12 @@ Limits
 The engine tells the chunks of a slot apart only by epoch and tenant. It cannot detect the three
 cases below, and the rules that keep them out belong to ingress and software.
 
-A contribution held back while its pool makes 62 further grants can meet its {slot, epoch}
-reissued by the next grant. If the new chunk has the same tenant, the contribution is accepted into
-it. A contribution must therefore never be sent after its chunk has completed. An aborted slot is
-held until software releases it, so the late contributions of an aborted chunk are dropped for as
-long as the slot is held, however many grants its pool makes. A release written while ingress can
-still send one of them reopens this case.
+A contribution held back while its pool makes 62 further grants, or fewer when grants have skipped
+epochs (see Contention and ordering), can meet its {slot, epoch} reissued by the next grant. If the
+new chunk has the same tenant, the contribution is accepted into it. A contribution must therefore
+never be sent after its chunk has completed. An aborted slot is held until software releases it, so
+the late contributions of an aborted chunk are dropped for as long as the slot is held, however many
+grants its pool makes. A release written while ingress can still send one of them reopens this case.
 
 A core reset restarts every epoch counter at 1, so the first grants after the reset repeat handles
 granted before it. A contribution with a pre-reset handle that meets the same handle reissued to

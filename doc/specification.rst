@@ -81,7 +81,7 @@ granted in the next covers the cycle in which they are not yet updated. No count
 sits in the arbitration loop, and no decision can miss an earlier grant.
 
 The same rule limits the grant rate. Four grants in one cycle are possible only in alternate
-cycles, and the sustained rate is about two grants per cycle (1.614 measured by the bench in
+cycles, and the sustained rate is about two grants per cycle (1.610 measured by the bench in
 bursts of four requests per cycle with completions). A chunk needs one grant, and the block completes at most one
 chunk per cycle (P = 1, FP32, four lanes), so two grants per cycle are enough.
 
@@ -100,7 +100,14 @@ R + 2 decides the requests registered at the end of cycle R.
    * - input in cycle x
      - first decision that sees it
    * - slot return from a slice
-     - x + 1 (the slot can be granted)
+     - m + 4 when the first beat of the chunk's result is in the merge's capture register in
+       cycle m, at x - 1 or later. Otherwise, and for a release, x + 35, one cycle later for each
+       cycle from x - 1 in which the slice's merge buffer is not ready. In both cases no earlier
+       than the slots returned before it (see Slot allocator).
+   * - last beat of a completing contribution at the contribution port
+     - x + 23 at two lanes and x + 22 at four, at the earliest (the slot can be granted)
+   * - release command leaving the scheduler
+     - x + 44 at the earliest (the slot can be granted)
    * - quota release of that return
      - x + 2
    * - lookup charge
@@ -174,22 +181,43 @@ which for an aborted chunk is at the release.
 Slot allocator
 --------------
 
-Each pool has a prefetch buffer of eight slot numbers and a push buffer of eight, both in flops, a
-never-used counter (0 to 256), an epoch counter, and a FIFO list of words in the 256x32 free-list
-SRAM. Pool p owns words 64p to 64p + 63, and each word holds four 8-bit slot numbers. The epoch
-counter starts at 1 and skips 0.
+Each pool has a return queue of sixteen slot numbers, a prefetch buffer of eight and a push buffer
+of eight, all in flops, a never-used counter (0 to 256), an epoch counter, and a FIFO list of words
+in the 256x32 free-list SRAM. Pool p owns words 64p to 64p + 63, and each word holds four 8-bit slot
+numbers. The epoch counter starts at 1 and skips 0.
 
-A returned slot goes into the prefetch buffer whenever that has room, and otherwise into the push
-buffer. The push buffer is written to the SRAM list one word at a time. When the list is empty and
-the prefetch buffer has room, the push buffer moves into the prefetch buffer instead, up to four
-slots per cycle and also when it holds fewer than four. The prefetch buffer reads a word from the
-list when it has five free places, four for the word and one for a return in the same cycle. Slots
-not used since reset come from the never-used counter, one per cycle, when the list and the push
-buffer are empty, so the SRAM needs no clearing.
+A slot returned by the slice waits in the return queue until the first beat of the result of the
+chunk that returned it has reached the slice's merge buffer (see Result path). Every earlier result
+of the slot reached the merge before the slot was last granted, so the first result of the slot to
+reach the merge while it waits is that one. A release has no result, and a result can reach the
+merge before its return reaches the pool, so a slot at the head of the queue also leaves once its
+slice's merge buffer has been ready in 32 cycles since it became the head (see Return queue). The
+queue is in order, and the push buffer takes a slot from it only while it holds at most six.
 
-The pool's ``free_ready`` is 1 while the push buffer has five free places. A return can still arrive
-in each of the five cycles after the cycle that sets the ready flop, across the two register stages
-in each direction, so five places are kept rather than the four of the slice's other ports.
+A slot from the return queue goes into the prefetch buffer whenever that has room, and otherwise
+into the push buffer. The push buffer is written to the SRAM list one word at a time. When the list
+is empty and the prefetch buffer has room, the push buffer moves into the prefetch buffer instead,
+up to four slots per cycle and also when it holds fewer than four. The prefetch buffer reads a word
+from the list when it has five free places, four for the word and one for a return in the same
+cycle. Slots not used since reset come from the never-used counter, one per cycle, when the list and
+the push buffer are empty, so the SRAM needs no clearing.
+
+The pool's ``free_ready`` is 1 while the return queue has five free places. A return can still
+arrive in each of the five cycles after the cycle that sets the ready flop, across the two register
+stages in each direction, so five places are kept rather than the four of the slice's other ports.
+
+A grant takes the value of the epoch counter unless a result of the same slot with that epoch is
+still in the merge or a link, and then the next value, skipping 0, that no such result holds. The
+counter moves on past the value taken, so the epochs of a pool's grants rise by one except where
+such a result holds the next value, and a grant skips at most ten. Each pool keeps the slot and
+epoch of every result of its slice in the merge and the links, at most two not yet given to a link
+and two in each link, from what the merge reports through two registers: the first beat of each
+result to enter a merge buffer, the link each result is given to, and each last beat to leave a
+result port. The head of the prefetch buffer is compared with them in the cycle before a grant. The
+head and the counter change only with a grant or when a slot lands in an empty buffer, and the pool
+is not granted in the next cycle, so the comparison is never stale. With the return queue this keeps
+two results with the same header out of the block, because when a slot can be granted again the
+result of its last chunk is in the merge or a link, where its epoch is skipped, or has left.
 
 The SRAM has one port. Its cycles go round robin over the four pools that ask for one, and within a
 pool a push-buffer write goes ahead of a prefetch read. The requests are formed from registered
@@ -250,15 +278,16 @@ occupies a link for four cycles, so one choice per cycle keeps up with them.
 Each link has a wire stage after the merge's selection and, next to its pins, a link buffer of seven
 beats (six in storage behind a head register) in front of the result port register. The port
 register loads when it is empty or when its beat transfers, so ``result_ready`` drives only that
-load enable, the head register's enable, the buffer pointers and the credit flop. A beat that leaves
-the link buffer returns a credit to the merge through a flop, and the merge sends a beat on a link
-only while it holds a credit for it. A send in cycle c reaches the wire stage at the end of c, the
-link buffer at the end of c + 1 and the port register at the end of c + 2 at the earliest, and its
-credit is back in the merge's count at the end of c + 3. A link that sends a beat in every cycle
-therefore has three credits away when it sends the last beat of a result, and seven credits leave it
-the four that take the next result in that cycle, so a link keeps one beat per cycle. The link
-buffer never overflows. With ``result_ready`` at 1, result beat 0 is on the result port seven cycles
-after beat 3 of the same result is at the slice pins.
+load enable, the head register's enable, the buffer pointers, the credit flop and the flop that
+reports a result's last beat leaving the port. A beat that leaves the link buffer returns a credit
+to the merge through a flop, and the merge sends a beat on a link only while it holds a credit for
+it. A send in cycle c reaches the wire stage at the end of c, the link buffer at the end of c + 1
+and the port register at the end of c + 2 at the earliest, and its credit is back in the merge's
+count at the end of c + 3. A link that sends a beat in every cycle therefore has three credits away
+when it sends the last beat of a result, and seven credits leave it the four that take the next
+result in that cycle, so a link keeps one beat per cycle. The link buffer never overflows. With
+``result_ready`` at 1, result beat 0 is on the result port seven cycles after beat 3 of the same
+result is at the slice pins.
 
 Slice pipeline
 --------------
@@ -701,6 +730,9 @@ are estimates until placement, and runs/ records the measured values.
      - link buffer of each result link
      - 7 beats
    * - top
+     - return queue of each pool
+     - 16 slots
+   * - top
      - prefetch buffer of each pool
      - 8 slots
    * - top
@@ -782,9 +814,27 @@ cycle and the three slots that the pool can be granted while the read waits for 
 port. When the pool's turn goes to its own push-buffer write first, the read waits longer, and one
 grant can find the buffer empty and be refused as busy.
 
-The push buffer holds two words. One word waits for the port while returns keep arriving, and
-``free_ready`` needs five free places (see Slot allocator), so a buffer of one word could never raise
-ready. Ready is 1 while the buffer holds at most three slots.
+The push buffer holds two words. One word waits for the port while the return queue goes on giving
+it slots, one per cycle while it holds at most six, so that the slot given in one cycle still finds
+a place in the next.
+
+Return queue
+------------
+
+A returned slot leaves the queue once the first beat of its chunk's result has reached the merge, or
+once its slice's merge buffer has been ready in 32 cycles since the slot became the head of the
+queue. The second rule covers a release and a result that reached the merge first, and it must also
+hold for a result still in the slice. The return of a chunk whose last contribution starts in cycle
+t reaches the queue in t + 5, and the first result beat enters the slice's result FIFO in t + s + 4,
+at most t + 8 (BF16 at two lanes). The count starts in the cycle after the slot arrives and sees the
+merge buffer's ready two cycles late, so at most 4 of the counted cycles come before that beat can
+leave the FIFO. At most 12 beats are ahead of it, so 13 ready cycles take it out of the slice, and 1
+more brings it to the epoch choice before the slot can be granted. That is 18 cycles, and 32 keep 14
+in hand.
+
+At one return every four cycles (FP32 at four lanes with P = 1), 32 cycles hold eight returns, and
+``free_ready`` needs five more places for the returns in flight, so a queue of sixteen has three to
+spare.
 
 Deficit width
 -------------
@@ -800,14 +850,16 @@ addition), which bounds how long one burst can hold it back.
 Epoch width
 -----------
 
-The handle has six epoch bits, and epoch 0 is never issued, so a pool's counter repeats every 63
-grants. A contribution that arrives after its chunk ended is dropped unless its pool has made at
-least 62 further grants, a later grant has reissued the same slot with the same epoch, and the new
+The handle has six epoch bits, and epoch 0 is never issued, so a pool's counter comes round after 63
+grants, or after fewer when grants have skipped values held by results still in the merge or a link
+(see Slot allocator). A contribution that arrives after its chunk ended is dropped unless its pool's
+counter has come round, a later grant has reissued the same slot with the same epoch, and the new
 chunk has the same tenant. An aborted chunk's slot is held until its release and cannot be reissued
 before it, so this needs a completed chunk, or a release written while a late contribution of the
-aborted chunk is still on its way. With at most one grant per pool every other cycle, a pool's epoch comes
-round again no sooner than 126 cycles (119 ns) later. This residual aliasing is a limit of the
-design, and the interface specification (Limits) states the rule that keeps stragglers out.
+aborted chunk is still on its way. With at most one grant per pool every other cycle, a pool's epoch
+comes round again no sooner than 126 cycles (119 ns) later when no value is skipped. This residual
+aliasing is a limit of the design, and the interface specification (Limits) states the rule that
+keeps stragglers out.
 
 Slice outline
 -------------
@@ -842,7 +894,7 @@ estimated at 4 x 24,000 + 18,000 = 114,000 cells and 23 macros.
 
 The measured top is larger than the estimate, and its merge, with a buffer of eight beats for each
 slice and a wire stage, a link buffer of seven beats and the port register for each result link,
-holds 45 % of the top's flops. The floorplan therefore gives the north strip 0.4 of the strip
+holds 47 % of the top's flops. The floorplan therefore gives the north strip 0.4 of the strip
 height, about the most that keeps the channels within 12 um. From slices of 89.42 x 211.68 um and
 a south strip of at least 50.3 um (the macros and their halos), the strips take 50.3 / 0.6 = 84 um,
 of which the north strip is 33.5 um, and the core is 296 um tall and 1.4 x 296 = 414 um wide, with

@@ -11,28 +11,44 @@ module cre_merge (
   output logic [3:0]   result_valid,
   output logic [511:0] result_data,
   output logic [127:0] result_header,
-  input  logic [3:0]   result_ready
+  input  logic [3:0]   result_ready,
+
+  output logic [3:0]   track_ready,
+  output logic [3:0]   track_arrive,
+  output logic [31:0]  track_arrive_slot,
+  output logic [23:0]  track_arrive_epoch,
+  output logic         track_allocate,
+  output logic [1:0]   track_allocate_slice,
+  output logic [1:0]   track_allocate_link,
+  output logic [3:0]   track_depart,
+  output logic [7:0]   track_depart_slice
 );
 
   // slice buffers
   logic [3:0]   complete;
+  logic [3:0]   first;
+  logic [7:0]   first_slot [4];
+  logic [5:0]   first_epoch [4];
   logic [3:0]   pop;
   logic [127:0] buffer_data [4];
   logic [24:0]  buffer_header [4];
 
   for (genvar s = 0; s < 4; s++) begin : g_buffer
     cre_result_buffer u_buffer (
-      .clk         (clk),
-      .rst         (rst),
-      .scan_en     (scan_en),
-      .out_valid   (out_valid[s]),
-      .out_data    (out_data[128*s +: 128]),
-      .out_header  (out_header[32*s +: 32]),
-      .out_ready   (out_ready[s]),
-      .complete    (complete[s]),
-      .pop         (pop[s]),
-      .head_data   (buffer_data[s]),
-      .head_header (buffer_header[s])
+      .clk            (clk),
+      .rst            (rst),
+      .scan_en        (scan_en),
+      .out_valid      (out_valid[s]),
+      .out_data       (out_data[128*s +: 128]),
+      .out_header     (out_header[32*s +: 32]),
+      .out_ready      (out_ready[s]),
+      .complete       (complete[s]),
+      .first          (first[s]),
+      .first_slot     (first_slot[s]),
+      .first_epoch    (first_epoch[s]),
+      .pop            (pop[s]),
+      .head_data      (buffer_data[s]),
+      .head_header    (buffer_header[s])
     );
   end
 
@@ -185,6 +201,49 @@ module cre_merge (
     end
   end
 
+  // results in the merge and the links, for the pools' epoch choice
+  // A result is reported from its first beat in the slice buffer until its last beat leaves
+  // a result port.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      track_ready <= 4'd0;
+      track_arrive <= 4'd0;
+      track_allocate <= 1'b0;
+    end else begin
+      track_ready <= out_ready;
+      track_arrive <= first;
+      track_allocate <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      track_allocate_slice <= slice_choice;
+      track_allocate_link <= link_choice;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_arrive
+    logic       arrive_clk;
+    logic [7:0] slot_q;
+    logic [5:0] epoch_q;
+
+    cre_clock_gate u_arrive_gate (
+      .clk         (clk),
+      .enable      (first[s]),
+      .test_enable (scan_en),
+      .gated_clk   (arrive_clk)
+    );
+
+    always_ff @(posedge arrive_clk) begin
+      slot_q <= first_slot[s];
+      epoch_q <= first_epoch[s];
+    end
+
+    assign track_arrive_slot[8*s +: 8] = slot_q;
+    assign track_arrive_epoch[6*s +: 6] = epoch_q;
+  end
+
   for (genvar l = 0; l < 4; l++) begin : g_port
     // wire stage
     // The word chosen from the slice buffers is registered once on its way along the north
@@ -322,6 +381,21 @@ module cre_merge (
     always_ff @(posedge port_clk) begin
       data_q <= head_q[127:0];
       header_q <= {header_fields[24:17], header_slice, header_fields[16:3], 5'd0, header_fields[2:0]};
+    end
+
+    // last beat of a result leaving the block
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        track_depart[l] <= 1'b0;
+      end else begin
+        track_depart[l] <= valid_q & result_ready[l] & (header_q[1:0] == 2'd3);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (valid_q && result_ready[l]) begin
+        track_depart_slice[2*l +: 2] <= header_q[23:22];
+      end
     end
 
     assign credit_return[l] = returned;

@@ -9,6 +9,9 @@ module cre_result_buffer (
   output logic         out_ready,
 
   output logic         complete,
+  output logic         first,
+  output logic [7:0]   first_slot,
+  output logic [5:0]   first_epoch,
   input  logic         pop,
   output logic [127:0] head_data,
   output logic [24:0]  head_header
@@ -50,6 +53,11 @@ module cre_result_buffer (
       complete <= capture_valid & (capture_header[1:0] == 2'd3);
     end
   end
+
+  // first beat of a result at the capture flops
+  assign first = capture_valid & (capture_header[1:0] == 2'd0);
+  assign first_slot = capture_header[21:14];
+  assign first_epoch = capture_header[13:8];
 
   // buffer
   // Seven entries of storage and a head register hold the eight beats. A beat goes

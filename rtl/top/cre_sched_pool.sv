@@ -5,6 +5,13 @@ module cre_sched_pool (
   input  logic        pop,
   input  logic        return_valid,
   input  logic [7:0]  return_slot,
+  input  logic        merge_ready,
+  input  logic        arrive_valid,
+  input  logic [7:0]  arrive_slot,
+  input  logic [5:0]  arrive_epoch,
+  input  logic        allocate_valid,
+  input  logic [1:0]  allocate_link,
+  input  logic [3:0]  depart,
   input  logic        read_pending,
   input  logic        read_arriving,
   input  logic [31:0] read_data,
@@ -22,10 +29,31 @@ module cre_sched_pool (
   output logic [8:0]  free_count
 );
 
+  // returns wait until their results can be seen by the epoch choice
+  logic       settled_valid;
+  logic [7:0] settled_slot;
+  logic [4:0] queued;
+  logic [3:0] push_count;
+
+  cre_sched_returns u_returns (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .in_valid     (return_valid),
+    .in_slot      (return_slot),
+    .in_ready     (free_ready),
+    .merge_ready  (merge_ready),
+    .arrive_valid (arrive_valid),
+    .arrive_slot  (arrive_slot),
+    .out_room     (push_count <= 4'd6),
+    .out_valid    (settled_valid),
+    .out_slot     (settled_slot),
+    .count        (queued)
+  );
+
   logic [63:0] prefetch;
   logic [3:0]  prefetch_count;
   logic [63:0] push;
-  logic [3:0]  push_count;
   logic [6:0]  list_words;
   logic [8:0]  unused_count;
 
@@ -61,7 +89,7 @@ module cre_sched_pool (
   // Returns bypass the list whenever the prefetch buffer has room, even with words in the
   // list, because sending them through the single port as well saturates it at two grants
   // per cycle and starves the refill reads.
-  assign direct = return_valid & (room > {1'b0, move_count});
+  assign direct = settled_valid & (room > {1'b0, move_count});
   assign fill = list_empty & push_empty & ~unused_count[8] & (room > {3'd0, direct});
 
   // Requests to the list port use registered state only, so the port choice does not wait
@@ -84,7 +112,7 @@ module cre_sched_pool (
       if (j < move_count) begin
         tail_items[8*j +: 8] = push[8*j +: 8];
       end else if (direct && j == move_count) begin
-        tail_items[8*j +: 8] = return_slot;
+        tail_items[8*j +: 8] = settled_slot;
       end else begin
         tail_items[8*j +: 8] = unused_count[7:0];
       end
@@ -128,12 +156,12 @@ module cre_sched_pool (
 
   assign removed = write_grant ? 3'd4 : move_count;
   assign remain = push_count - {1'b0, removed};
-  assign to_push = return_valid & ~direct;
+  assign to_push = settled_valid & ~direct;
   assign push_count_next = remain + {3'd0, to_push};
   assign push_shifted = push >> {removed, 3'b000};
 
   for (genvar e = 0; e < 8; e++) begin : g_push
-    assign push_next[8*e +: 8] = (e < remain) ? push_shifted[8*e +: 8] : return_slot;
+    assign push_next[8*e +: 8] = (e < remain) ? push_shifted[8*e +: 8] : settled_slot;
   end
 
   logic push_clk;
@@ -149,19 +177,15 @@ module cre_sched_pool (
     push <= push_next;
   end
 
-  // A return can still arrive in each of the five cycles after the one that sets the ready
-  // flop (two register stages each way), so ready needs five free places, not four.
   always_ff @(posedge clk) begin
     if (rst) begin
       prefetch_count <= '0;
       room <= 4'd8;
       push_count <= '0;
-      free_ready <= 1'b0;
     end else begin
       prefetch_count <= prefetch_count_next;
       room <= 4'd8 - prefetch_count_next - {read_grant & read_pending, read_grant ^ read_pending, 2'b00};
       push_count <= push_count_next;
-      free_ready <= (push_count_next <= 4'd3);
     end
   end
 
@@ -207,17 +231,37 @@ module cre_sched_pool (
     end
   end
 
-  // epoch 0 is never issued
+  // epoch counter
+  // A grant takes the counter's value, or the next one that no result of the same slot
+  // still in the merge or a link holds, and the counter moves past it. Epoch 0 is never
+  // issued.
+  logic [5:0] counter;
+
+  cre_sched_results u_results (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .arrive_valid   (arrive_valid),
+    .arrive_slot    (arrive_slot),
+    .arrive_epoch   (arrive_epoch),
+    .allocate_valid (allocate_valid),
+    .allocate_link  (allocate_link),
+    .depart         (depart),
+    .head_slot      (prefetch[7:0]),
+    .counter        (counter),
+    .grant_epoch    (epoch)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      epoch <= 6'd1;
+      counter <= 6'd1;
     end else if (pop) begin
-      epoch <= (epoch == 6'd63) ? 6'd1 : epoch + 6'd1;
+      counter <= (epoch == 6'd63) ? 6'd1 : epoch + 6'd1;
     end
   end
 
   assign head_slot = prefetch[7:0];
   assign slot_next = (prefetch_count_next != 4'd0);
-  assign free_count = 9'(10'd256 - {1'b0, unused_count} + {6'd0, prefetch_count} + {6'd0, push_count} + {1'b0, list_words, 2'b00} + {6'd0, reserved});
+  assign free_count = 9'(10'd256 - {1'b0, unused_count} + {6'd0, prefetch_count} + {6'd0, push_count} + {1'b0, list_words, 2'b00} + {6'd0, reserved} + {5'd0, queued});
 
 endmodule

@@ -41,7 +41,16 @@ module cre_scheduler (
   input  logic [3:0]  free_valid,
   input  logic [31:0] free_slot,
   input  logic [19:0] free_tenant,
-  output logic [3:0]  free_ready
+  output logic [3:0]  free_ready,
+  input  logic [3:0]  track_ready,
+  input  logic [3:0]  track_arrive,
+  input  logic [31:0] track_arrive_slot,
+  input  logic [23:0] track_arrive_epoch,
+  input  logic        track_allocate,
+  input  logic [1:0]  track_allocate_slice,
+  input  logic [1:0]  track_allocate_link,
+  input  logic [3:0]  track_depart,
+  input  logic [7:0]  track_depart_slice
 );
 
   // request port flops and shadow lookup
@@ -163,32 +172,46 @@ module cre_scheduler (
   logic [35:0]  free_count;
 
   for (genvar p = 0; p < 4; p++) begin : g_pool
+    // results of slice p leaving the links
+    logic [3:0] depart;
+
+    for (genvar l = 0; l < 4; l++) begin : g_depart
+      assign depart[l] = track_depart[l] & (track_depart_slice[2*l +: 2] == 2'(p));
+    end
+
     cre_sched_pool u_pool (
-      .clk           (clk),
-      .rst           (rst),
-      .scan_en       (scan_en),
-      .pop           (pool_grant[p]),
-      .return_valid  (free_valid[p]),
-      .return_slot   (free_slot[8*p +: 8]),
-      .read_pending  (read_pending[p]),
-      .read_arriving (read_arriving[p]),
-      .read_data     (read_data),
-      .write_grant   (write_grant[p]),
-      .read_grant    (read_grant[p]),
-      .write_request (write_request[p]),
-      .read_request  (read_request[p]),
-      .write_word    (write_word[32*p +: 32]),
-      .list_head     (list_head[6*p +: 6]),
-      .list_tail     (list_tail[6*p +: 6]),
-      .head_slot     (head_slot[8*p +: 8]),
-      .epoch         (epoch[6*p +: 6]),
-      .slot_next     (slot_next[p]),
-      .free_ready    (free_ready[p]),
-      .free_count    (free_count[9*p +: 9])
+      .clk            (clk),
+      .rst            (rst),
+      .scan_en        (scan_en),
+      .pop            (pool_grant[p]),
+      .return_valid   (free_valid[p]),
+      .return_slot    (free_slot[8*p +: 8]),
+      .merge_ready    (track_ready[p]),
+      .arrive_valid   (track_arrive[p]),
+      .arrive_slot    (track_arrive_slot[8*p +: 8]),
+      .arrive_epoch   (track_arrive_epoch[6*p +: 6]),
+      .allocate_valid (track_allocate & (track_allocate_slice == 2'(p))),
+      .allocate_link  (track_allocate_link),
+      .depart         (depart),
+      .read_pending   (read_pending[p]),
+      .read_arriving  (read_arriving[p]),
+      .read_data      (read_data),
+      .write_grant    (write_grant[p]),
+      .read_grant     (read_grant[p]),
+      .write_request  (write_request[p]),
+      .read_request   (read_request[p]),
+      .write_word     (write_word[32*p +: 32]),
+      .list_head      (list_head[6*p +: 6]),
+      .list_tail      (list_tail[6*p +: 6]),
+      .head_slot      (head_slot[8*p +: 8]),
+      .epoch          (epoch[6*p +: 6]),
+      .slot_next      (slot_next[p]),
+      .free_ready     (free_ready[p]),
+      .free_count     (free_count[9*p +: 9])
     );
   end
 
-  // The pool's count is a five-term sum, so the selected count is registered before it
+  // The pool's count is a six-term sum, so the selected count is registered before it
   // travels to the configuration block's response register.
   always_ff @(posedge clk) begin
     cfg_free_count <= free_count[9*cfg_pool_index +: 9];

@@ -185,19 +185,37 @@ module cre_top (
   logic [511:0] out_data;
   logic [127:0] out_header;
   logic [3:0]   out_ready;
+  logic [3:0]   track_ready;
+  logic [3:0]   track_arrive;
+  logic [31:0]  track_arrive_slot;
+  logic [23:0]  track_arrive_epoch;
+  logic         track_allocate;
+  logic [1:0]   track_allocate_slice;
+  logic [1:0]   track_allocate_link;
+  logic [3:0]   track_depart;
+  logic [7:0]   track_depart_slice;
 
   cre_merge u_merge (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .out_valid     (out_valid),
-    .out_data      (out_data),
-    .out_header    (out_header),
-    .out_ready     (out_ready),
-    .result_valid  (result_valid),
-    .result_data   (result_data),
-    .result_header (result_header),
-    .result_ready  (result_ready)
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .out_valid            (out_valid),
+    .out_data             (out_data),
+    .out_header           (out_header),
+    .out_ready            (out_ready),
+    .result_valid         (result_valid),
+    .result_data          (result_data),
+    .result_header        (result_header),
+    .result_ready         (result_ready),
+    .track_ready          (track_ready),
+    .track_arrive         (track_arrive),
+    .track_arrive_slot    (track_arrive_slot),
+    .track_arrive_epoch   (track_arrive_epoch),
+    .track_allocate       (track_allocate),
+    .track_allocate_slice (track_allocate_slice),
+    .track_allocate_link  (track_allocate_link),
+    .track_depart         (track_depart),
+    .track_depart_slice   (track_depart_slice)
   );
 
   // scheduler
@@ -274,7 +292,16 @@ module cre_top (
     .free_valid           (return_valid),
     .free_slot            (return_slot),
     .free_tenant          (return_tenant),
-    .free_ready           (return_ready)
+    .free_ready           (return_ready),
+    .track_ready          (track_ready),
+    .track_arrive         (track_arrive),
+    .track_arrive_slot    (track_arrive_slot),
+    .track_arrive_epoch   (track_arrive_epoch),
+    .track_allocate       (track_allocate),
+    .track_allocate_slice (track_allocate_slice),
+    .track_allocate_link  (track_allocate_link),
+    .track_depart         (track_depart),
+    .track_depart_slice   (track_depart_slice)
   );
 
   // open, abort and return registers at the slices
