@@ -278,7 +278,7 @@ Later changes
      - ``result_ready`` is captured into a port flop and ``result_valid`` comes from a flop. A beat that
        is offered while egress lowers ready cannot be held back without a path from the pin to the
        output flops inside the 470 ps budget.
-     - ``result_ready`` drives the load enable of the result port register, and a link buffer of four
+     - ``result_ready`` drives the load enable of the result port register, and a link buffer of seven
        beats with a registered head sits behind it, so the path from the pin stays inside the budget. A
        beat transfers where valid and ready are both 1, and the merge sends against registered credits
        from the link buffer.
