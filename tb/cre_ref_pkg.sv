@@ -1097,12 +1097,17 @@ package cre_ref_pkg;
         commit_charges(chunk.charges[i]);
     endfunction
 
-    // an abort written over APB closes an open slot and holds it, still charged to its tenant and pool
-    function void abort(int slice, int slot);
+    // An abort written over APB closes a slot open with the handle's epoch and holds it, still charged to its
+    // tenant and pool. A handle of a chunk that has completed names no open slot, whatever was granted since.
+    function void abort(int handle);
       cre_chunk chunk;
+      int slice;
+      int slot;
+      slice = (handle >> 14) & 3;
+      slot = (handle >> 6) & 255;
       chunk = holder[slice][slot];
       abort_cycle[slice] = now;
-      if (chunk == null) begin
+      if (chunk == null || chunk.epoch != (handle & 63)) begin
         count_abort_closed++;
         return;
       end
@@ -1111,12 +1116,16 @@ package cre_ref_pkg;
       held[slice][slot] = chunk;
     endfunction
 
-    // a release written over APB returns a held slot to its pool and its tenant's quota
-    function void release_held(int slice, int slot);
+    // a release written over APB returns a slot held with the handle's epoch to its pool and its tenant's quota
+    function void release_held(int handle);
       cre_chunk chunk;
+      int slice;
+      int slot;
+      slice = (handle >> 14) & 3;
+      slot = (handle >> 6) & 255;
       chunk = held[slice][slot];
       abort_cycle[slice] = now;
-      if (chunk == null) begin
+      if (chunk == null || chunk.epoch != (handle & 63)) begin
         count_release_not_held++;
         return;
       end

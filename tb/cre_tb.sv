@@ -725,24 +725,29 @@ module cre_tb;
     model.quantum[t] = quantum;
   endtask
 
-  task automatic abort_slot(int slice, int slot);
-    apb_write(ADDRESS_ABORT, {22'd0, 2'(slice), 8'(slot)});
+  // ABORT and RELEASE name a chunk by its handle: [7:0] slot, [9:8] slice, [15:10] epoch
+  function automatic logic [31:0] command_word(int handle);
+    return {16'd0, 6'(handle & 63), 2'(handle >> 14), 8'((handle >> 6) & 255)};
+  endfunction
+
+  task automatic abort_chunk(int handle);
+    apb_write(ADDRESS_ABORT, command_word(handle));
     model.now = now;
-    model.abort(slice, slot);
+    model.abort(handle);
   endtask
 
-  task automatic release_slot(int slice, int slot);
-    apb_write(ADDRESS_RELEASE, {22'd0, 2'(slice), 8'(slot)});
+  task automatic release_chunk(int handle);
+    apb_write(ADDRESS_RELEASE, command_word(handle));
     model.now = now;
-    model.release_held(slice, slot);
+    model.release_held(handle);
   endtask
 
   // the software sequence for a stuck chunk: abort, let ingress drain the old handle, release
-  task automatic retire_slot(int slice, int slot, int drain = 40);
-    abort_slot(slice, slot);
+  task automatic retire_chunk(int handle, int drain = 40);
+    abort_chunk(handle);
     wait_links_idle();
     cycles(drain);
-    release_slot(slice, slot);
+    release_chunk(handle);
   endtask
 
   task automatic check_counters(bit clear = 1'b1);
@@ -903,13 +908,26 @@ module cre_tb;
 
   // main
 
+  // +test= takes one test or several separated by commas, each after a core reset of its own
+  function automatic void split_names(string text, ref string names [$]);
+    int start;
+    start = 0;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == ",") begin
+        names.push_back(text.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+  endfunction
+
   initial begin
     int failures;
+    string names [$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    model.context_name = test_name;
     model.trace = $test$plusargs("trace");
+    split_names(test_name, names);
 
     failures = fp_known_values(0);
     if (failures != 0)
@@ -917,18 +935,23 @@ module cre_tb;
 
     initial_reset();
 
-    case (test_name)
-      "directed": fork test_directed(); join
-      "review": fork test_review(); join
-      "models": fork test_models(); join
-      "reset": fork test_reset(); join
-      "random": fork test_random(); join
-      "workload": fork test_workload(); join
-      "uniform": fork test_uniform(); join
-      "mixed": fork test_mixed(); join
-      "coverage": fork test_coverage(); join
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[k]) begin
+      model.context_name = names[k];
+      if (k != 0)
+        fresh_start();
+      case (names[k])
+        "directed": fork test_directed(); join
+        "review": fork test_review(); join
+        "models": fork test_models(); join
+        "reset": fork test_reset(); join
+        "random": fork test_random(); join
+        "workload": fork test_workload(); join
+        "uniform": fork test_uniform(); join
+        "mixed": fork test_mixed(); join
+        "coverage": fork test_coverage(); join
+        default: fail($sformatf("unknown test %s", names[k]));
+      endcase
+    end
 
     $display("cycles %0d, contributions %0d, results %0d, grants %0d, refusals %0d/%0d/%0d, refills %0d, APB accesses %0d",
              now, model.contribution_count, model.results, model.chunk_count, model.refusals[1], model.refusals[2],

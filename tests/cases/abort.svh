@@ -42,7 +42,7 @@ task automatic abort_late_contribution();
   open_chunk(0, 7, 60, aborted);
   void'(send(1, 60, aborted, 0, exact_data(1'b0, 3)));
   wait_quiet();
-  abort_slot(aborted >> 14, (aborted >> 6) & 255);
+  abort_chunk(aborted);
   cycles(40);
   check_state(32'h180);
 
@@ -84,7 +84,7 @@ task automatic abort_late_contribution();
   check_state(32'h180);
 
   // the release returns the slot, which is then granted and completes as any other
-  release_slot(aborted >> 14, (aborted >> 6) & 255);
+  release_chunk(aborted);
   cycles(40);
   check_state(32'h180);
   reissued = 0;
@@ -107,28 +107,28 @@ task automatic release_not_held();
   set_collective(62, 1'b1, 2, 1'b1, 9, 2);
   set_tenant(9, 1, 1023);
 
-  release_slot(2, 200);
+  release_chunk((2 << 14) | (200 << 6) | 1);
   cycles(40);
   check_state(32'h200);
 
   open_chunk(1, 9, 62, chunk);
   send_chunk(62, chunk, 1, 2);
   wait_quiet();
-  release_slot(chunk >> 14, (chunk >> 6) & 255);
+  release_chunk(chunk);
   cycles(40);
   check_state(32'h200);
 
   // the quota of 1 stays taken through the abort and comes back with the release
-  abort_slot(chunk >> 14, (chunk >> 6) & 255);
+  abort_chunk(chunk);
   cycles(40);
   check_state(32'h200);
   wait_answer(request(3, 9, 62), status, handle);
   if (status != STATUS_BUSY)
     fail($sformatf("tenant at its quota with a held slot answered %0d, expected busy", status));
-  release_slot(chunk >> 14, (chunk >> 6) & 255);
+  release_chunk(chunk);
   cycles(40);
   check_state(32'h200);
-  release_slot(chunk >> 14, (chunk >> 6) & 255);
+  release_chunk(chunk);
   cycles(40);
   check_state(32'h200);
   cycle_chunk(0, 9, 62, chunk);
@@ -148,10 +148,10 @@ task automatic abort_release_back_to_back();
   send_chunk(63, first, 1, 3);
   send_chunk(63, second, 2, 3);
   wait_quiet();
-  abort_slot(first >> 14, (first >> 6) & 255);
-  release_slot(first >> 14, (first >> 6) & 255);
-  abort_slot(second >> 14, (second >> 6) & 255);
-  release_slot(second >> 14, (second >> 6) & 255);
+  abort_chunk(first);
+  release_chunk(first);
+  abort_chunk(second);
+  release_chunk(second);
   cycles(40);
   check_state(32'h400);
 endtask
@@ -164,7 +164,7 @@ task automatic abort_then_core_reset();
   set_collective(64, 1'b1, 1, 1'b0, 11, 2);
   set_tenant(11, 4, 1023);
   open_chunk(2, 11, 64, chunk);
-  abort_slot(chunk >> 14, (chunk >> 6) & 255);
+  abort_chunk(chunk);
   cycles(40);
   check_state(32'h800);
   core_reset();
@@ -173,7 +173,7 @@ task automatic abort_then_core_reset();
   set_bitmap(64, 64'h3);
   set_collective(64, 1'b1, 1, 1'b0, 11, 2);
   set_tenant(11, 4, 1023);
-  release_slot(chunk >> 14, (chunk >> 6) & 255);
+  release_chunk(chunk);
   cycles(40);
   check_state(32'h800);
   cycle_chunk(1, 11, 64, chunk);
@@ -204,12 +204,12 @@ task automatic abort_completion_sweep();
     model.now = now;
     if (model.outstanding_results() == 0) begin
       completed.push_back(delay);
-      model.abort(chunk >> 14, (chunk >> 6) & 255);
+      model.abort(chunk);
     end else begin
       aborted.push_back(delay);
       abort_before_completion(chunk);
     end
-    release_slot(chunk >> 14, (chunk >> 6) & 255);
+    release_chunk(chunk);
     cycles(30);
     expect_drops(6'b110010, $sformatf("abort and release against the completing contribution at delay %0d", delay));
     expect_slots(1, 12, $sformatf("abort and release against the completing contribution at delay %0d", delay));
@@ -218,7 +218,7 @@ task automatic abort_completion_sweep();
            delay_list(completed), delay_list(aborted));
   if (completed.size() == 0 || aborted.size() == 0)
     fail("the abort sweep over the last contribution did not reach both orders");
-  retire_slot(keeper >> 14, (keeper >> 6) & 255);
+  retire_chunk(keeper);
   wait_quiet();
   check_state(32'h1000);
 endtask

@@ -29,7 +29,7 @@ task automatic coverage_aborts_in_grants();
   // arbitration from the raise, which comes earlier, so the date is set at the start as well.
   for (int k = 0; k < 4; k++) begin
     model.abort_cycle[0] = now;
-    abort_slot(0, 250 + k);
+    abort_chunk(((250 + k) << 6) | 1);
     cycles(k);
   end
 

@@ -225,17 +225,17 @@ task automatic directed_aborts();
   send_chunk(1, chunk, 1, 1);
   wait_quiet();
   check_state(32'h2);
-  abort_slot(chunk >> 14, (chunk >> 6) & 255);
+  abort_chunk(chunk);
   cycles(40);
   check_state(32'h2);
-  abort_slot(chunk >> 14, (chunk >> 6) & 255);
+  abort_chunk(chunk);
   void'(send(1, 1, chunk, 5, random_data(1'b0)));
   wait_quiet();
   check_state(32'h2);
-  release_slot(chunk >> 14, (chunk >> 6) & 255);
+  release_chunk(chunk);
   cycles(40);
   check_state(32'h2);
-  release_slot(chunk >> 14, (chunk >> 6) & 255);
+  release_chunk(chunk);
   cycles(40);
   check_state(32'h2);
 endtask
@@ -465,6 +465,7 @@ endtask
 task automatic directed_live_neighbours();
   int held [$];
   int live [$];
+  int aborted [$];
   int chunk;
   int stale;
 
@@ -484,6 +485,8 @@ task automatic directed_live_neighbours();
     for (int slot = 32; slot < 64; slot++)
       if ($countones(slot) % 2 == p)
         live.push_back(held[slot]);
+      else
+        aborted.push_back(held[slot]);
   end
   wait_quiet();
 
@@ -496,10 +499,8 @@ task automatic directed_live_neighbours();
     void'(send(chunk >> 14, 154 + (chunk >> 14), chunk, 1, random_data(1'b0)));
   end
   wait_links_idle();
-  for (int p = 0; p < 2; p++)
-    for (int slot = 32; slot < 64; slot++)
-      if ($countones(slot) % 2 != p)
-        abort_slot(p, slot);
+  foreach (aborted[k])
+    abort_chunk(aborted[k]);
   cycles(60);
 
   foreach (live[k])

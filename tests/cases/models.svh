@@ -311,7 +311,7 @@ task automatic race_abort(int collective, int handle, int participant, int delay
   @(posedge apb_pclk);
   fork
     begin
-      apb_write(ADDRESS_ABORT, {22'd0, 2'(handle >> 14), 8'((handle >> 6) & 255)});
+      apb_write(ADDRESS_ABORT, command_word(handle));
       race_written = 1'b1;
     end
   join_none
@@ -358,7 +358,7 @@ task automatic models_abort_open();
     open_chunk(step % 4, 20, 185, chunk);
     race_abort(185, chunk, 0, delay);
     model.now = now;
-    model.abort(chunk >> 14, (chunk >> 6) & 255);
+    model.abort(chunk);
 
     // after the abort the old handle finds the slot closed
     void'(send(step % 4, 185, chunk, 2, random_data(1'b0)));
@@ -374,7 +374,7 @@ task automatic models_abort_open();
     expect_drops(6'b010010, $sformatf("abort of open handle %h, contribution %0d cycles after the APB edge", chunk,
                                       delay));
     expect_slots(1, 20, $sformatf("abort of open handle %h, contribution at delay %0d", chunk, delay));
-    release_slot(chunk >> 14, (chunk >> 6) & 255);
+    release_chunk(chunk);
     cycles(30);
     expect_drops(6'b110000, $sformatf("release of aborted handle %h", chunk));
     expect_slots(1, 20, $sformatf("release of aborted handle %h, contribution at delay %0d", chunk, delay));
@@ -384,7 +384,7 @@ task automatic models_abort_open();
   if (accepted.size() == 0 || dropped.size() == 0)
     fail($sformatf("the abort sweep of an open slot over delays %0d to %0d reached one order only",
                    race_first, race_first + race_steps - 1));
-  retire_slot(keeper >> 14, (keeper >> 6) & 255);
+  retire_chunk(keeper);
   wait_quiet();
   check_state(32'h10_0000);
 endtask
@@ -429,7 +429,7 @@ task automatic models_abort_completing();
     model.now = now;
     if (model.outstanding_results() == 0) begin
       completed.push_back(delay);
-      model.abort(chunk >> 14, (chunk >> 6) & 255);
+      model.abort(chunk);
     end else begin
       aborted.push_back(delay);
       abort_before_completion(chunk);
@@ -443,7 +443,7 @@ task automatic models_abort_completing();
     expect_slots(1, 21, $sformatf("abort of completing handle %h, contribution at delay %0d", chunk, delay));
 
     // the release returns the slot only when the abort closed it, and otherwise finds it not held
-    release_slot(chunk >> 14, (chunk >> 6) & 255);
+    release_chunk(chunk);
     cycles(30);
     expect_drops(6'b110000, $sformatf("release after the abort of completing handle %h", chunk));
     expect_slots(1, 21, $sformatf("release after the abort of completing handle %h, contribution at delay %0d", chunk,
@@ -454,7 +454,7 @@ task automatic models_abort_completing();
   if (completed.size() == 0 || aborted.size() == 0)
     fail($sformatf("the abort sweep of a completing slot over delays %0d to %0d reached one order only",
                    race_first, race_first + race_steps - 1));
-  retire_slot(keeper >> 14, (keeper >> 6) & 255);
+  retire_chunk(keeper);
   wait_quiet();
   check_state(32'h20_0000);
 endtask
@@ -609,7 +609,7 @@ task automatic return_setup(int trials);
   return_held.delete();
   hold_slots(2, 29, 174, trials, return_held);
   foreach (return_held[k])
-    abort_slot(2, (return_held[k] >> 6) & 255);
+    abort_chunk(return_held[k]);
   wait_quiet();
 
   // Four returns go to the list, one goes straight to the prefetch buffer and one waits in the push
@@ -644,7 +644,7 @@ task automatic return_trial(int phase, int start);
   apb_edge = now;
   fork
     begin
-      release_slot(2, (held >> 6) & 255);
+      release_chunk(held);
       race_written = 1'b1;
     end
   join_none

@@ -91,12 +91,12 @@ task automatic random_round(int clients, int chunks);
 
   // slots left open by stray tenants or missing contributions are aborted, then released
   foreach (stuck_chunks[k])
-    abort_slot(stuck_chunks[k] >> 14, (stuck_chunks[k] >> 6) & 255);
+    abort_chunk(stuck_chunks[k]);
   cycles(60);
   wait_quiet();
   check_state(32'h7e);
   foreach (stuck_chunks[k])
-    release_slot(stuck_chunks[k] >> 14, (stuck_chunks[k] >> 6) & 255);
+    release_chunk(stuck_chunks[k]);
   stuck_chunks.delete();
   cycles(60);
   wait_quiet();

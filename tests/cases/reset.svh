@@ -175,7 +175,6 @@ task automatic reset_during_transfer();
   int length;
   int chunk;
   int free_before;
-  int slot;
 
   reset_configure();
   measure_apb_write(length);
@@ -189,10 +188,9 @@ task automatic reset_during_transfer();
       void'(send(0, 150, chunk, 0, random_data(1'b0)));
       wait_quiet(8);
     end
-    slot = (chunk >> 6) & 255;
     free_before = model.free_exact(0);
     fork
-      apb_access(1'b1, ADDRESS_ABORT, {22'd0, 2'd0, 8'(slot)}, data, slverr, completed);
+      apb_access(1'b1, ADDRESS_ABORT, command_word(chunk), data, slverr, completed);
     join_none
     wait (apb_psel === 1'b1);
     cycles(offset);
@@ -205,16 +203,16 @@ task automatic reset_during_transfer();
     cycles(30);
 
     // a release then returns the slot only if the abort took effect
-    apb_write(ADDRESS_RELEASE, {22'd0, 2'd0, 8'(slot)});
+    apb_write(ADDRESS_RELEASE, command_word(chunk));
     cycles(30);
     apb_read(ADDRESS_FREE, data);
     model.now = now;
     if (int'(data[8:0]) == free_before + 1) begin
-      model.abort(0, slot);
-      model.release_held(0, slot);
+      model.abort(chunk);
+      model.release_held(chunk);
       chunk = -1;
     end else if (int'(data[8:0]) == free_before) begin
-      model.release_held(0, slot);
+      model.release_held(chunk);
     end else begin
       fail($sformatf("APB reset at cycle %0d of an abort write: %0d free slots, expected %0d or %0d", offset,
                      data[8:0], free_before, free_before + 1));
@@ -222,7 +220,7 @@ task automatic reset_during_transfer();
     apb_expect(ADDRESS_ABORT_CLOSED, 32'd0, 32'hffff, "aborts of a closed slot");
   end
   if (chunk >= 0)
-    retire_slot(0, (chunk >> 6) & 255);
+    retire_chunk(chunk);
   wait_quiet();
   check_state(32'h1e);
 
