@@ -85,7 +85,8 @@
       "+test=workload",
       "+test=uniform",
       "+test=mixed",
-      "+test=coverage"
+      "+test=coverage",
+      "+test=stale_abort"
     ],
     "timescale": "1ns/1ps"
   },

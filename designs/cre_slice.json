@@ -73,7 +73,8 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=workload",
       "+test=uniform",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=stale_abort"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

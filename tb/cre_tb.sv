@@ -892,6 +892,7 @@ module cre_tb;
   `include "workload.svh"
   `include "coverage.svh"
   `include "abort.svh"
+  `include "stale_abort.svh"
 
   // watchdog
 
@@ -949,6 +950,7 @@ module cre_tb;
         "uniform": fork test_uniform(); join
         "mixed": fork test_mixed(); join
         "coverage": fork test_coverage(); join
+        "stale_abort": fork test_stale_abort(); join
         default: fail($sformatf("unknown test %s", names[k]));
       endcase
     end
