@@ -86,7 +86,7 @@
       "+test=uniform",
       "+test=mixed",
       "+test=coverage",
-      "+test=stale_abort"
+      "+test=stale_abort,apb_reset_edge"
     ],
     "timescale": "1ns/1ps"
   },

@@ -74,7 +74,7 @@
       "+test=workload",
       "+test=uniform",
       "+test=mixed",
-      "+test=stale_abort"
+      "+test=stale_abort,apb_reset_edge"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

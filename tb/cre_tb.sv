@@ -574,7 +574,6 @@ module cre_tb;
   bit apb_start = 1'b0;
   bit apb_write_request = 1'b0;
   bit apb_checked = 1'b0;
-  realtime apb_called = 0.0;
   logic [11:0] apb_address = 12'd0;
   logic [31:0] apb_wdata = 32'd0;
   logic [31:0] apb_rdata = 32'd0;
@@ -582,11 +581,9 @@ module cre_tb;
   bit apb_completed = 1'b0;
 
   // Keep the caller's part of an access short: Verilator inlines it at every call site into the test's process,
-  // so the repeat after an APB reset and the error report of a checked access are made by the master.
+  // so the error report of a checked access is made by the master.
   task automatic apb_request(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit checked,
                              output logic [31:0] rdata, output bit slverr, output bit completed);
-    realtime called;
-    called = $realtime;
     while (apb_busy)
       @(posedge apb_pclk);
     apb_busy = 1'b1;
@@ -594,7 +591,6 @@ module cre_tb;
     apb_address = address;
     apb_wdata = wdata;
     apb_checked = checked;
-    apb_called = called;
     apb_start = 1'b1;
     wait (!apb_start);
     rdata = apb_rdata;
@@ -648,29 +644,10 @@ module cre_tb;
     apb_accesses++;
   endtask
 
-  // the APB side learns that the core is ready through a synchronizer that its own reset clears
-  realtime apb_release = -1000.0;
-
-  always @(posedge apb_presetn)
-    apb_release = $realtime;
-
-  function automatic bit apb_just_reset(realtime start);
-    return start - apb_release < 40.0;
-  endfunction
-
   initial begin
     forever begin
       wait (apb_start);
       apb_transfer();
-      if (apb_checked && apb_completed && apb_slverr && apb_just_reset(apb_called)) begin
-        if (apb_write_request)
-          $display("note: write to %h in the first APB cycles after an APB reset ended with pslverr, repeated",
-                   apb_address);
-        else
-          $display("note: read of %h in the first APB cycles after an APB reset ended with pslverr, repeated",
-                   apb_address);
-        apb_transfer();
-      end
       if (apb_checked && (!apb_completed || apb_slverr)) begin
         if (apb_write_request)
           fail($sformatf("APB write %h to %h ended with pslverr %0d, completed %0d", apb_wdata, apb_address,
@@ -893,6 +870,7 @@ module cre_tb;
   `include "coverage.svh"
   `include "abort.svh"
   `include "stale_abort.svh"
+  `include "apb_reset_edge.svh"
 
   // watchdog
 
@@ -951,6 +929,7 @@ module cre_tb;
         "mixed": fork test_mixed(); join
         "coverage": fork test_coverage(); join
         "stale_abort": fork test_stale_abort(); join
+        "apb_reset_edge": fork test_apb_reset_edge(); join
         default: fail($sformatf("unknown test %s", names[k]));
       endcase
     end
