@@ -86,7 +86,8 @@
       "+test=uniform",
       "+test=mixed",
       "+test=coverage",
-      "+test=stale_abort,apb_reset_edge"
+      "+test=stale_abort,apb_reset_edge",
+      "+test=held_link"
     ],
     "timescale": "1ns/1ps"
   },

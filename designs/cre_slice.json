@@ -74,7 +74,8 @@
       "+test=workload",
       "+test=uniform",
       "+test=mixed",
-      "+test=stale_abort,apb_reset_edge"
+      "+test=stale_abort,apb_reset_edge",
+      "+test=held_link"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

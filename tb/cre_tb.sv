@@ -871,6 +871,7 @@ module cre_tb;
   `include "abort.svh"
   `include "stale_abort.svh"
   `include "apb_reset_edge.svh"
+  `include "held_link.svh"
 
   // watchdog
 
@@ -930,6 +931,7 @@ module cre_tb;
         "coverage": fork test_coverage(); join
         "stale_abort": fork test_stale_abort(); join
         "apb_reset_edge": fork test_apb_reset_edge(); join
+        "held_link": fork test_held_link(); join
         default: fail($sformatf("unknown test %s", names[k]));
       endcase
     end
