@@ -87,7 +87,7 @@
       "+test=mixed",
       "+test=coverage",
       "+test=stale_abort,apb_reset_edge",
-      "+test=held_link"
+      "+test=held_link,same_header"
     ],
     "timescale": "1ns/1ps"
   },

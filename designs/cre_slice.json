@@ -75,7 +75,7 @@
       "+test=uniform",
       "+test=mixed",
       "+test=stale_abort,apb_reset_edge",
-      "+test=held_link"
+      "+test=held_link,same_header"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

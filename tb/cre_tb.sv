@@ -872,6 +872,7 @@ module cre_tb;
   `include "stale_abort.svh"
   `include "apb_reset_edge.svh"
   `include "held_link.svh"
+  `include "same_header.svh"
 
   // watchdog
 
@@ -932,6 +933,7 @@ module cre_tb;
         "stale_abort": fork test_stale_abort(); join
         "apb_reset_edge": fork test_apb_reset_edge(); join
         "held_link": fork test_held_link(); join
+        "same_header": fork test_same_header(); join
         default: fail($sformatf("unknown test %s", names[k]));
       endcase
     end
