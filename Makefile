@@ -193,6 +193,7 @@ $(eval $(call stage,cre_top,3_place,2_floorplan.odb,place.tcl,$(slice_lef),$(sli
 $(eval $(call later_stages,cre_top,$(slice_lef),$(slice_libs),$(slice)/6_final.gds))
 
 -include tb/xcheck.mk
+include tb/slice_bench.mk
 include flow/targets.mk
 include flow/eco.mk
 include flow/handoff.mk

@@ -46,6 +46,7 @@ step top-function function_checks cre_top &
 step slice-flow slice_flow &
 step top-early top_early &
 step xcheck make xcheck &
+step slice-bench make slice-bench &
 step top-mutants mutants &
 step top-coverage coverage &
 wait
