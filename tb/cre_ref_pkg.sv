@@ -905,6 +905,33 @@ package cre_ref_pkg;
       end
     endfunction
 
+    // a completed chunk whose result is still in the block, or left it in the last cycles
+    function bit result_pending(int slice, int slot, int epoch);
+      int key;
+      key = (slice << 14) | (slot << 6) | epoch;
+      if (awaiting.exists(key) && awaiting[key].size() != 0)
+        return 1;
+      foreach (released[i])
+        if (released[i].delivered && released[i].handle() == key)
+          return 1;
+      return 0;
+    endfunction
+
+    // A grant takes the pool's next epoch, or a later one when each epoch passed over belongs to a result of
+    // the same slot still in the block, so that no two results with one header are in the block together.
+    function bit epoch_expected(int slice, int slot, int epoch);
+      int candidate;
+      candidate = next_epoch[slice];
+      for (int k = 0; k < 63; k++) begin
+        if (candidate == epoch)
+          return 1;
+        if (!result_pending(slice, slot, candidate))
+          return 0;
+        candidate = candidate == 63 ? 1 : candidate + 1;
+      end
+      return 0;
+    endfunction
+
     // answers of one cycle, sampled at edge cycle, for requests registered four edges earlier
     function void answers(int cycle, bit valid [4], int status [4], logic [15:0] handle [4], int tenant [4],
                           int collective [4]);
@@ -944,9 +971,9 @@ package cre_ref_pkg;
           if (slice != pool)
             fail($sformatf("lane %0d handle %h names slice %0d, collective %0d is in pool %0d", lane, handle[lane],
                            slice, collective[lane], pool));
-          if (epoch != next_epoch[slice])
-            fail($sformatf("lane %0d handle %h has epoch %0d, expected %0d", lane, handle[lane], epoch,
-                           next_epoch[slice]));
+          if (!epoch_expected(slice, slot, epoch))
+            fail($sformatf("lane %0d handle %h has epoch %0d, expected %0d or one past the slot's results in the block",
+                           lane, handle[lane], epoch, next_epoch[slice]));
           if (holder[slice][slot] != null)
             fail($sformatf("lane %0d handle %h: slot %0d of slice %0d is still open (chunk %0d)", lane, handle[lane],
                            slot, slice, holder[slice][slot].id));
@@ -977,7 +1004,7 @@ package cre_ref_pkg;
           chunk.collective = collective[lane];
           chunk.grant_cycle = cycle;
           holder[slice][slot] = chunk;
-          next_epoch[slice] = next_epoch[slice] == 63 ? 1 : next_epoch[slice] + 1;
+          next_epoch[slice] = epoch == 63 ? 1 : epoch + 1;
           open_lower[t]++;
           pool_open[slice]++;
           deficit_low[t] = floor_deficit(deficit_low[t] - (coll_format[collective[lane]] ? 8 : 4));
