@@ -87,7 +87,9 @@
       "+test=workload",
       "+test=uniform",
       "+test=mixed",
-      "+test=coverage"
+      "+test=coverage",
+      "+test=stale_abort,apb_reset_edge",
+      "+test=held_link,same_header"
     ],
     "timescale": "1ns/1ps"
   },

@@ -75,7 +75,9 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=workload",
       "+test=uniform",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=stale_abort,apb_reset_edge",
+      "+test=held_link,same_header"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -574,7 +574,6 @@ module cre_tb;
   bit apb_start = 1'b0;
   bit apb_write_request = 1'b0;
   bit apb_checked = 1'b0;
-  realtime apb_called = 0.0;
   logic [11:0] apb_address = 12'd0;
   logic [31:0] apb_wdata = 32'd0;
   logic [31:0] apb_rdata = 32'd0;
@@ -582,11 +581,9 @@ module cre_tb;
   bit apb_completed = 1'b0;
 
   // Keep the caller's part of an access short: Verilator inlines it at every call site into the test's process,
-  // so the repeat after an APB reset and the error report of a checked access are made by the master.
+  // so the error report of a checked access is made by the master.
   task automatic apb_request(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit checked,
                              output logic [31:0] rdata, output bit slverr, output bit completed);
-    realtime called;
-    called = $realtime;
     while (apb_busy)
       @(posedge apb_pclk);
     apb_busy = 1'b1;
@@ -594,7 +591,6 @@ module cre_tb;
     apb_address = address;
     apb_wdata = wdata;
     apb_checked = checked;
-    apb_called = called;
     apb_start = 1'b1;
     wait (!apb_start);
     rdata = apb_rdata;
@@ -648,29 +644,10 @@ module cre_tb;
     apb_accesses++;
   endtask
 
-  // the APB side learns that the core is ready through a synchronizer that its own reset clears
-  realtime apb_release = -1000.0;
-
-  always @(posedge apb_presetn)
-    apb_release = $realtime;
-
-  function automatic bit apb_just_reset(realtime start);
-    return start - apb_release < 40.0;
-  endfunction
-
   initial begin
     forever begin
       wait (apb_start);
       apb_transfer();
-      if (apb_checked && apb_completed && apb_slverr && apb_just_reset(apb_called)) begin
-        if (apb_write_request)
-          $display("note: write to %h in the first APB cycles after an APB reset ended with pslverr, repeated",
-                   apb_address);
-        else
-          $display("note: read of %h in the first APB cycles after an APB reset ended with pslverr, repeated",
-                   apb_address);
-        apb_transfer();
-      end
       if (apb_checked && (!apb_completed || apb_slverr)) begin
         if (apb_write_request)
           fail($sformatf("APB write %h to %h ended with pslverr %0d, completed %0d", apb_wdata, apb_address,
@@ -725,24 +702,29 @@ module cre_tb;
     model.quantum[t] = quantum;
   endtask
 
-  task automatic abort_slot(int slice, int slot);
-    apb_write(ADDRESS_ABORT, {22'd0, 2'(slice), 8'(slot)});
+  // ABORT and RELEASE name a chunk by its handle: [7:0] slot, [9:8] slice, [15:10] epoch
+  function automatic logic [31:0] command_word(int handle);
+    return {16'd0, 6'(handle & 63), 2'(handle >> 14), 8'((handle >> 6) & 255)};
+  endfunction
+
+  task automatic abort_chunk(int handle);
+    apb_write(ADDRESS_ABORT, command_word(handle));
     model.now = now;
-    model.abort(slice, slot);
+    model.abort(handle);
   endtask
 
-  task automatic release_slot(int slice, int slot);
-    apb_write(ADDRESS_RELEASE, {22'd0, 2'(slice), 8'(slot)});
+  task automatic release_chunk(int handle);
+    apb_write(ADDRESS_RELEASE, command_word(handle));
     model.now = now;
-    model.release_held(slice, slot);
+    model.release_held(handle);
   endtask
 
   // the software sequence for a stuck chunk: abort, let ingress drain the old handle, release
-  task automatic retire_slot(int slice, int slot, int drain = 40);
-    abort_slot(slice, slot);
+  task automatic retire_chunk(int handle, int drain = 40);
+    abort_chunk(handle);
     wait_links_idle();
     cycles(drain);
-    release_slot(slice, slot);
+    release_chunk(handle);
   endtask
 
   task automatic check_counters(bit clear = 1'b1);
@@ -887,6 +869,10 @@ module cre_tb;
   `include "workload.svh"
   `include "coverage.svh"
   `include "abort.svh"
+  `include "stale_abort.svh"
+  `include "apb_reset_edge.svh"
+  `include "held_link.svh"
+  `include "same_header.svh"
 
   // watchdog
 
@@ -903,13 +889,26 @@ module cre_tb;
 
   // main
 
+  // +test= takes one test or several separated by commas, each after a core reset of its own
+  function automatic void split_names(string text, ref string names [$]);
+    int start;
+    start = 0;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == ",") begin
+        names.push_back(text.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+  endfunction
+
   initial begin
     int failures;
+    string names [$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    model.context_name = test_name;
     model.trace = $test$plusargs("trace");
+    split_names(test_name, names);
 
     failures = fp_known_values(0);
     if (failures != 0)
@@ -917,18 +916,27 @@ module cre_tb;
 
     initial_reset();
 
-    case (test_name)
-      "directed": fork test_directed(); join
-      "review": fork test_review(); join
-      "models": fork test_models(); join
-      "reset": fork test_reset(); join
-      "random": fork test_random(); join
-      "workload": fork test_workload(); join
-      "uniform": fork test_uniform(); join
-      "mixed": fork test_mixed(); join
-      "coverage": fork test_coverage(); join
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[k]) begin
+      model.context_name = names[k];
+      if (k != 0)
+        fresh_start();
+      case (names[k])
+        "directed": fork test_directed(); join
+        "review": fork test_review(); join
+        "models": fork test_models(); join
+        "reset": fork test_reset(); join
+        "random": fork test_random(); join
+        "workload": fork test_workload(); join
+        "uniform": fork test_uniform(); join
+        "mixed": fork test_mixed(); join
+        "coverage": fork test_coverage(); join
+        "stale_abort": fork test_stale_abort(); join
+        "apb_reset_edge": fork test_apb_reset_edge(); join
+        "held_link": fork test_held_link(); join
+        "same_header": fork test_same_header(); join
+        default: fail($sformatf("unknown test %s", names[k]));
+      endcase
+    end
 
     $display("cycles %0d, contributions %0d, results %0d, grants %0d, refusals %0d/%0d/%0d, refills %0d, APB accesses %0d",
              now, model.contribution_count, model.results, model.chunk_count, model.refusals[1], model.refusals[2],
