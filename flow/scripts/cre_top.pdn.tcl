@@ -24,14 +24,23 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# The rows stop one macro halo from each macro, and the straps stop one row closer
+# (pdn_grid_halo), so that they cross the rail of the last row beside the macro. Cut at the same
+# halo as the rows, that rail met no strap under and over the slices and was fed along M1 and M2
+# alone (VSS 12.3% there at sign-off of an earlier layout).
+set grid_halo $macro_halo
+if {[info exists pdn_grid_halo]} {
+  set grid_halo $pdn_grid_halo
+}
+
 # Slices bring their grid up to M6 pins, met by the M7 straps.
 define_pdn_grid -name slices -voltage_domains Core -macro -cells cre_slice \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # The SRAMs' supply pins run across them on M4 and meet the M5 straps.
 define_pdn_grid -name sram -voltage_domains Core -macro -cells $macro_names \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

@@ -1,5 +1,5 @@
-# Contribution link i, scheduler lane i and slice i's scan chains enter on the south edge under
-# slice i, result link i leaves on the north edge above it. APB, clock and reset use the west edge.
+# Contribution link i and slice i's scan chains enter on the south edge under slice i, result
+# link i leaves on the north edge above it. APB, clock and reset use the west edge.
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "cre_slice"} {
@@ -9,7 +9,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set box [$inst getBBox]
   set span [format "%.3f-%.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
 
-  set south [list contrib_valid\[$index\] contrib_ready\[$index\] sched_req_valid\[$index\] sched_gnt_valid\[$index\]]
+  set south [list contrib_valid\[$index\] contrib_ready\[$index\]]
   set north [list result_valid\[$index\] result_ready\[$index\]]
   for {set bit 0} {$bit < 128} {incr bit} {
     lappend south contrib_data\[[expr {128 * $index + $bit}]\]
@@ -18,14 +18,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   for {set bit 0} {$bit < 32} {incr bit} {
     lappend south contrib_header\[[expr {32 * $index + $bit}]\]
     lappend north result_header\[[expr {32 * $index + $bit}]\]
-  }
-  foreach {bus width} {sched_req_tenant 5 sched_req_collective 8 sched_gnt_status 2 sched_gnt_handle 16} {
-    for {set bit 0} {$bit < $width} {incr bit} {
-      lappend south $bus\[[expr {$width * $index + $bit}]\]
-    }
-  }
-  if {$index == 0} {
-    lappend south sched_req_ready
   }
 
   # The slice's chains enter and leave at the west end of its south edge, so their top ports
@@ -37,6 +29,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   set_io_pin_constraint -pin_names $south -region bottom:$span
   set_io_pin_constraint -pin_names $north -region top:$span
 }
+
+# The scheduler's ports may stand anywhere on the south edge, so that each pin is placed under
+# its port register in the request stage or the grant flops. Kept under slice i, lane 0's request
+# pins stood up to 112 um from their registers, and the wire took the window between setup at SS
+# and hold at FF (hold -27.2 ps at FF at sign-off of the third pass).
+set scheduler_pins {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match sched_* [$bterm getName]]} {
+    lappend scheduler_pins [$bterm getName]
+  }
+}
+set_io_pin_constraint -pin_names $scheduler_pins -region bottom:*
 
 # The top's own chains run from south to north through the core, so their inputs enter at the
 # south end of the west edge, beside the south strip.

@@ -265,6 +265,48 @@ if {[info exists cts_pull_distance]} {
   pull_tree_out_of_blocks $cts_pull_distance
 }
 
+# Leaves far from their registers
+# A leaf buffer whose registers' centre stands more than cts_leaf_distance um away moves to that
+# centre, or where that is inside a block, to the nearest point outside it. The builder left four
+# leaves of the north strip 80 to 106 um from registers that the placement had put in the channel
+# between slices 0 and 1, and their clock pins reached 146.8 ps of slew at TT.
+if {[info exists cts_leaf_distance]} {
+  set boxes [block_boxes]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set count 0
+        break
+      }
+      lassign [[$iterm getInst] getLocation] lx ly
+      incr sum_x $lx
+      incr sum_y $ly
+      incr count
+    }
+    if {!$count} continue
+    lassign [$inst getLocation] x y
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set distance [expr {double(abs($centre_x - $x) + abs($centre_y - $y)) / $dbu}]
+    if {$distance > $cts_leaf_distance} {
+      lassign [outside_blocks $centre_x $centre_y $boxes [expr {2 * $dbu}]] x y
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+      puts [format "cts: leaf %s moved %.1f um to the centre of its %d loads" [$inst getName] $distance $count]
+      incr moved
+    }
+  }
+  puts "cts: $moved leaves moved to their loads"
+}
+
 # SRAM clocks
 # Each SRAM gets a buffer of its own beside the leaf buffer of the register tree nearest to its
 # clock pin, on a branch without a clock gate, and fed from the same net as that leaf. The SRAM

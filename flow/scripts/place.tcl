@@ -62,6 +62,14 @@ source flow/scripts/scan_stitch.tcl
 # port buffers
 buffer_ports -inputs -outputs
 
+# Synthesis maps every constant of a kind to one tie cell, and the repair buffers no net that a
+# tie cell drives, so each load gets a tie cell of its own beside it (place_tie_cells).
+if {[info exists place_tie_cells]} {
+  foreach tie_port $place_tie_cells {
+    repair_tie_fanout -separation 1 $tie_port
+  }
+}
+
 # electrical repair and legal placement
 estimate_parasitics -placement
 repair_design

@@ -41,6 +41,9 @@ set small_gate_buffer BUFx4_ASAP7_75t_L
 # Tree buffers that the builder places in a slice, and leaf buffers in a channel with loads further
 # away than this (um), move to their loads (cts.tcl).
 set cts_pull_distance 40
+# Leaves farther than this (um) from their registers' centre move to it (cts.tcl); on
+# signoff-top-3's layout the next leaves after the four far ones stood 36 um or less away.
+set cts_leaf_distance 50
 # Clock gates with few registers keep the tree the builder gives them: without it
 # (cts_gate_min_tree_sinks 9, cts-7-top) the builder did not count the gates' own delay, and the
 # shadow's and request stage's registers were clocked up to 69 ps after the mean, port
@@ -95,9 +98,6 @@ set eco_route_all 1
 # The kit update's replacement and repair steps route every net again too, for the corner spacing
 # that the router does not check against held wires (the slice's kit ECO, signoff-slice-eco-1).
 set kit_route_all 1
-# Each load of a constant gets a tie cell beside it (signoff-top-3: one TIELO drove 29 loads, 15
-# output buffers of them at 557 ps of slew at SS).
-set eco_tie_cells {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 # Routing every net again after the repair left 58 pins over the slew limit at SS (signoff-top-3,
 # worst 383 ps beside the tie nets). A 20% slew and capacitance margin in the ECO's repair
 # (eco_repair_margin) buffered 138 nets with 89 buffers against 33 nets with 9, and that stage's
@@ -119,14 +119,3 @@ set report_corners {SS TT FF}
 # g_entry[27].format_q 32 ps over the mean. In the ECO stage (eco_clock_resize, eco-stage-5-top)
 # the incremental global route of the changed nets had not finished after 46 minutes (the shadow
 # stands in the south band), and the stage was stopped; the ECO sizes no tree buffer.
-# The floorplan cuts the rows and the grid's straps one macro halo (2.16 um) from each macro, so
-# the rail on the cut met no strap and was fed along M1 and M2 alone (signoff-top-3: VSS 12.3% on
-# the rows under and over the slices). The ECO stage builds the grid again with a halo of seven
-# rows: an own drop analysis of signoff-top-3's layout with that grid read VSS 1.77% in place of
-# 11.0% (both with the feed points on the M8-M9 crossings).
-set eco_grid_halo 1.89
-# Four leaves of the north strip's register tree stood 80 to 106 um from their registers, which the
-# placement put in the channel between slices 0 and 1 (signoff-top-3: 33 of the 43 register clock
-# pins over 60 ps of slew at TT, up to 146.8 ps). The ECO stage moves a leaf farther than this from
-# the centre of its loads to that centre; the next leaves on that layout stand 36 um or less away.
-set eco_clock_leaf_distance 50

@@ -37,6 +37,8 @@ set pdn_top_layer M9
 set pdn_pin_layer M9
 set pdn_strap_pitch 5.4
 set pdn_feed_pitch 40.0
+# The straps stop seven rows from each macro, one row closer than the rows (cre_top.pdn.tcl).
+set pdn_grid_halo 1.89
 
 # placement
 # The target density stays at 0.62, and the channels between the slices stay open to cells.
@@ -75,6 +77,9 @@ set place_pad_sites 3
 # logic back into the band, 800 pins, -29.0 ps, place-36-top).
 set place_partial_blockages {{205 1.08 295 21 65} {205 21 295 30 85} {205 30 295 40 85}}
 set max_utilization 0.70
+# One TIELO drove 29 loads, 15 of them output buffers along the north edge at 557 ps of slew at
+# SS (signoff-top-3).
+set place_tie_cells {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 
 # routing
 set min_routing_layer M2
