@@ -1,13 +1,20 @@
-# Contribution link i, scheduler lane i and slice i's scan chains enter on the south edge under
-# slice i, result link i leaves on the north edge above it. APB, clock and reset use the west edge.
+# Contribution link i and scheduler lane i enter on the south edge under slice i, and result link
+# i leaves on the north edge above it. APB, clocks, resets, test and every scan pin use the west
+# edge.
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set slice_count 0
+set slice_bottom inf
+set slice_top 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "cre_slice"} {
     continue
   }
   regexp {(\d+)$} [$inst getName] -> index
+  incr slice_count
   set box [$inst getBBox]
   set span [format "%.3f-%.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  set slice_bottom [expr {min($slice_bottom, [$box yMin] / double($dbu))}]
+  set slice_top [expr {max($slice_top, [$box yMax] / double($dbu))}]
 
   set south [list contrib_valid\[$index\] contrib_ready\[$index\] sched_req_valid\[$index\] sched_gnt_valid\[$index\]]
   set north [list result_valid\[$index\] result_ready\[$index\]]
@@ -27,44 +34,46 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$index == 0} {
     lappend south sched_req_ready
   }
-
-  # The slice's chains enter and leave at the west end of its south edge, so their top ports
-  # stand on the south edge under it.
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set port [expr {$scan_chains * ($index + 1) + $chain}]
-    lappend south scan_in\[$port\] scan_out\[$port\]
-  }
   set_io_pin_constraint -pin_names $south -region bottom:$span
   set_io_pin_constraint -pin_names $north -region top:$span
 }
 
-# The top's own chains run from south to north through the core, so their inputs enter at the
-# south end of the west edge, beside the south strip.
-set south_top [expr {[$box yMin] / double($dbu)}]
-set top_scan_inputs {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  lappend top_scan_inputs scan_in\[$chain\]
-}
-set_io_pin_constraint -pin_names $top_scan_inputs -region [format "left:0-%.3f" $south_top]
-
-# The top's own chains each take a quarter of the flops, west to east, and end in the north
-# strip, so their outputs leave on the north edge over the middle of each quarter, found from
-# the flops' first placement. From the west edge, the east chain's last flop was 370 um away.
-# The floorplan has no placed flops yet and leaves these pins free.
-set flop_x {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [$inst isPlaced]} {
-    lappend flop_x [lindex [$inst getLocation] 0]
+# west edge, south to north
+# APB, resets and test face the APB logic in the south strip. The scan pins follow in port order,
+# each in a region of its own: the top chains' inputs, then the slices' chains at the foot of the
+# slice row, where their wires turn east under the slices. The top chains end in the north strip
+# (scan_loops), and the clock port stays at the north end, where the strip trees start. Ordered
+# pin groups are not used, since the placement would give them a second time (PPL-0104).
+set die_top [expr {[[[ord::get_db_block] getDieArea] yMax] / double($dbu)}]
+set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
+set scan_pin_step 0.5
+proc stack_pins {names bottom} {
+  global scan_pin_step
+  foreach name $names {
+    set_io_pin_constraint -pin_names [list $name] \
+      -region [format "left:%.3f-%.3f" $bottom [expr {$bottom + $scan_pin_step}]]
+    set bottom [expr {$bottom + $scan_pin_step}]
   }
 }
-set flop_x [lsort -integer $flop_x]
-set quarter [expr {([llength $flop_x] + $scan_chains - 1) / $scan_chains}]
-for {set chain 0} {[llength $flop_x] && $chain < $scan_chains} {incr chain} {
-  set middle [lindex $flop_x [expr {min($chain * $quarter + $quarter / 2, [llength $flop_x] - 1)}]]
-  set middle [expr {$middle / double($dbu)}]
-  set_io_pin_constraint -pin_names [list scan_out\[$chain\]] \
-    -region [format "top:%.3f-%.3f" [expr {$middle - 4.0}] [expr {$middle + 4.0}]]
+
+set top_chain_inputs {}
+set top_chain_outputs {}
+set slice_chain_pins {}
+for {set port 0} {$port < (1 + $slice_count) * $scan_chains} {incr port} {
+  if {$port < $scan_chains} {
+    lappend top_chain_inputs scan_in\[$port\]
+    lappend top_chain_outputs scan_out\[$port\]
+  } else {
+    lappend slice_chain_pins scan_in\[$port\] scan_out\[$port\]
+  }
 }
-set_io_pin_constraint -pin_names {apb_* clk rst_n test_mode scan_en} -region left:*
+set slice_chain_bottom [expr {$slice_bottom - [llength $slice_chain_pins] * $scan_pin_step / 2}]
+set top_chain_bottom [expr {$slice_chain_bottom - 2.0 - [llength $top_chain_inputs] * $scan_pin_step}]
+set_io_pin_constraint -pin_names {apb_* rst_n test_mode scan_en} \
+  -region [format "left:%.3f-%.3f" $core_bottom [expr {$top_chain_bottom - 2.0}]]
+stack_pins $top_chain_inputs $top_chain_bottom
+stack_pins $slice_chain_pins $slice_chain_bottom
+stack_pins $top_chain_outputs $slice_top
+set_io_pin_constraint -pin_names clk -region [format "left:%.3f-%.3f" [expr {$die_top - 4.0}] $die_top]
 place_pins -hor_layers $pin_layer_vertical_edges -ver_layers $pin_layer_horizontal_edges \
   -corner_avoidance 2 -min_distance 0.096

@@ -4,7 +4,10 @@
 # stands, each chain keeps its flops and takes them leaf by leaf: from the last element, the
 # nearest flop left decides the next leaf, whose flops follow nearest first. A leaf on another
 # parent counts as farther by the stray penalty (um), since pairs across sibling leaves needed
-# almost no buffers. The head of a chain up to its lockup latch stays as it is.
+# almost no buffers. The head of a chain up to its lockup latch stays as it is. With a window of
+# n leaves (scan_reorder_window), the next leaf is chosen only among the first n left in the
+# order of their middle place in the stitched chain, so that the chain keeps the stitched
+# course and still ends beside its output pin.
 
 proc scan_driver {net} {
   foreach iterm [$net getITerms] {
@@ -153,7 +156,7 @@ proc nearest_tour {previous members} {
   return $tour
 }
 
-proc reorder_chain {index never_last stray_penalty} {
+proc reorder_chain {index never_last stray_penalty window} {
   set elements [chain_elements $index]
   set head_length 0
   foreach element $elements {
@@ -174,6 +177,16 @@ proc reorder_chain {index never_last stray_penalty} {
     dict lappend groups [[$element findITerm CLK] getNet] [list $rank $element]
     incr rank
   }
+  set leaf_order {}
+  dict for {branch members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend leaf_order [list [expr {double($sum) / [llength $members]}] $branch]
+  }
+  set leaf_order [lmap item [lsort -real -index 0 $leaf_order] {lindex $item 1}]
+
   set order {}
   set previous [lindex $head end]
   if {$previous eq ""} {
@@ -191,7 +204,11 @@ proc reorder_chain {index never_last stray_penalty} {
     set parent [clock_branch [[$previous findITerm CLK] getNet] 1]
     set distance inf
     set branch ""
+    set allowed [lrange $leaf_order 0 [expr {$window - 1}]]
     foreach item $remaining {
+      if {$window && [lindex $item 1] ni $allowed} {
+        continue
+      }
       lassign [[lindex $item 0] getLocation] mx my
       set d [expr {abs($mx - $x) + abs($my - $y)}]
       if {[clock_branch [lindex $item 1] 1] ne $parent} {
@@ -212,6 +229,7 @@ proc reorder_chain {index never_last stray_penalty} {
       }
     }
     set remaining $others
+    set leaf_order [lsearch -all -inline -not -exact $leaf_order $branch]
     foreach element [nearest_tour $previous $members] {
       lappend order $element
       set previous $element
@@ -255,9 +273,11 @@ proc reorder_chain {index never_last stray_penalty} {
 }
 
 proc reorder_scan_chains {chains never_last stray_penalty} {
+  global scan_reorder_window
+  set window [expr {[info exists scan_reorder_window] ? $scan_reorder_window : 0}]
   set counts {}
   for {set index 0} {$index < $chains} {incr index} {
-    lappend counts [reorder_chain $index $never_last $stray_penalty]
+    lappend counts [reorder_chain $index $never_last $stray_penalty $window]
   }
   puts "scan reorder: [remove_dangling_buffers] buffers left without loads removed"
   for {set index 0} {$index < $chains} {incr index} {

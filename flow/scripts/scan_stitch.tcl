@@ -1,6 +1,7 @@
 # Chains are stitched after global placement, in the order of the placed flops. Each chain
 # takes one vertical strip of the core and runs through it in horizontal bands, alternating
-# direction. The SDFH output is inverted, so every stage inverts the shifted data.
+# direction, or with scan_loops goes out from the west edge and back (loops below). The SDFH
+# output is inverted, so every stage inverts the shifted data.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -74,6 +75,70 @@ proc strips {flops sizes} {
   foreach size $sizes {
     lappend result [serpentine [lrange $sorted $start [expr {$start + $size - 1}]]]
     incr start $size
+  }
+  return $result
+}
+
+# Flops in columns of band_height, west to east or east to west, each column in turn upward
+# and downward so that the last runs upward, towards the next band or the chain's north pins.
+proc columns {flops eastward} {
+  global band_height
+  if {![llength $flops]} {
+    return {}
+  }
+  set columns {}
+  foreach inst $flops {
+    set column [expr {int([lindex [$inst getLocation] 0] / $band_height)}]
+    lappend columns [expr {$eastward ? $column : -$column}]
+  }
+  set last [tcl::mathfunc::max {*}$columns]
+  set keyed {}
+  foreach inst $flops column $columns {
+    set y [lindex [$inst getLocation] 1]
+    lappend keyed [list $column [expr {($last - $column) % 2 ? -$y : $y}] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Cut flops into loops of the given sizes that start and end at the west edge. The flops below
+# the middle of the core and those above it are each cut into bands by height, chain 0 taking
+# the lowest band of each half. A chain runs east through its south band and back west through
+# its north band, in columns, so that a band's flops in the channels between hardened blocks
+# are taken on the way past.
+proc loops {flops sizes} {
+  set core [[ord::get_db_block] getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set south {}
+  set north {}
+  foreach inst $flops {
+    set y [lindex [$inst getLocation] 1]
+    if {$y < $middle} {
+      lappend south [list $y $inst]
+    } else {
+      lappend north [list $y $inst]
+    }
+  }
+  set south [lmap item [lsort -integer -index 0 $south] {lindex $item 1}]
+  set north [lmap item [lsort -integer -index 0 $north] {lindex $item 1}]
+  set result {}
+  set south_start 0
+  set north_start 0
+  foreach size $sizes {
+    if {[llength $result] == [llength $sizes] - 1} {
+      set south_size [expr {[llength $south] - $south_start}]
+    } else {
+      set south_size [expr {round($size * [llength $south] / double([llength $flops]))}]
+    }
+    set north_size [expr {$size - $south_size}]
+    set outward [lrange $south $south_start [expr {$south_start + $south_size - 1}]]
+    set inward [lrange $north $north_start [expr {$north_start + $north_size - 1}]]
+    lappend result [concat [columns $outward 1] [columns $inward 0]]
+    incr south_start $south_size
+    incr north_start $north_size
   }
   return $result
 }
@@ -154,7 +219,11 @@ for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
   lappend sizes $length
 }
 lappend sizes [expr {[llength $core_flops] - $length * ($scan_chains - 1)}]
-set chains [strips $core_flops $sizes]
+if {[info exists scan_loops] && $scan_loops} {
+  set chains [loops $core_flops $sizes]
+} else {
+  set chains [strips $core_flops $sizes]
+}
 
 if {[llength $head_flops]} {
   set last_head [lindex $head_flops end]

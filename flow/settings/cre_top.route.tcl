@@ -33,9 +33,11 @@ set leaf_pad_buffer BUFx4_ASAP7_75t_L
 set leaf_pad_delay 12
 set leaf_balance_passes 3
 # Chains taken leaf by leaf once the tree stands (scan_reorder.tcl); a leaf on another parent
-# counts as 10 um farther.
+# counts as 10 um farther. The next leaf is the nearest of the first four left in the stitched
+# order, so that each chain still ends at the west end of the north strip, beside its pin.
 set scan_reorder_by_leaf 1
 set scan_reorder_stray_penalty 10
+set scan_reorder_window 4
 set small_gate_sinks 8
 set small_gate_buffer BUFx4_ASAP7_75t_L
 # Tree buffers that the builder places in a slice, and leaf buffers in a channel with loads further

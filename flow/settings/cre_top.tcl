@@ -24,12 +24,10 @@ set macro_orientation {
 }
 set pin_layer_horizontal_edges M5
 set pin_layer_vertical_edges M6
-# The last matching pattern gives a pin's edge. The slices' chains (ports 4 to 19) stand under
-# their slices, the top chains' inputs on the west edge and their outputs on the north edge.
 set pin_sides {
-  south {contrib_* sched_* scan_*}
-  north {result_* {scan_out\[[0-3]\]}}
-  west {apb_* clk rst_n test_mode scan_en {scan_in\[[0-3]\]}}
+  south {contrib_* sched_*}
+  north {result_*}
+  west {apb_* clk rst_n test_mode scan_*}
 }
 
 # power grid
@@ -84,3 +82,6 @@ set max_routing_layer M7
 set scan_chains 4
 set scan_head_clock apb_pclk
 set scan_never_last {*meta*}
+# Each chain runs east through a band of the south strip and back west through a band of the
+# north strip, so that both its ends lie beside its pins on the west edge.
+set scan_loops 1
