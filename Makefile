@@ -53,7 +53,7 @@ later_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/reports.tcl f
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final \
 	slice-gds slice-views slice-handoff top-synth top-floorplan top-place top-final top-handoff \
-	ci-flow check-floorplan early-slice early-top power-sources model FORCE
+	ci-flow check-floorplan check-floorplan-top early-slice early-top power-sources model FORCE
 .DELETE_ON_ERROR:
 
 all: top-place
@@ -80,6 +80,11 @@ ci-flow: $(slice)/3_place.odb
 CHECK_SETTINGS ?= flow/settings/cre_slice.tcl
 check-floorplan: $(slice)/3_place.odb
 	env LEVEL=cre_slice ODB=$< SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+# the same for the top, on its placement (outside CI, which does not build the slice's views)
+CHECK_SETTINGS_TOP ?= flow/settings/cre_top.tcl
+check-floorplan-top: $(top)/3_place.odb
+	env LEVEL=cre_top ODB=$< SETTINGS=$(CHECK_SETTINGS_TOP) $(OPENROAD) flow/scripts/check_floorplan.tcl
 
 early-slice: $(slice)/3_place.odb
 	$(SIGNOFF) run signoff/cre_slice.toml --early $<

@@ -193,7 +193,7 @@ flat-timing:
 # every target above; each runs, and the whole fails when any fails
 targets:
 	@failed=""; \
-	for target in report-cre_slice report-cre_top grant-latency scan-shift flat-timing; do \
+	for target in report-cre_slice report-cre_top check-floorplan-top grant-latency scan-shift flat-timing; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "targets failed:$$failed"; exit 1; fi; \

@@ -243,6 +243,17 @@ Failing once
    * - flat_timing.tcl
      - placed netlists without SPEF
      - ``FAIL parasitics: no SPEF given``, exit 1
+   * - check_floorplan.tcl
+     - the top's trial placement (runs/placement.rst, West-edge scan pins) with its pins placed by
+       the pin script before the move
+     - 36 lines such as ``FAIL scan_out[0] is on the north edge, not the west edge``, exit 1 (the
+       check before the change passed the same placement)
+   * - check_floorplan.tcl
+     - the top's settings with ``scan_in[7]`` added to the south edge
+     - ``FAIL the settings put scan_in[7] on the south and west edges, not the west edge``, exit 1
+   * - check_floorplan.tcl
+     - a copy of the top's trial placement with ``scan_in[7]`` moved to the south edge
+     - ``FAIL scan_in[7] is on the south edge, not the west edge``, exit 1
 
 Not tested yet
 --------------

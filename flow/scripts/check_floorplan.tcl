@@ -87,6 +87,36 @@ dict for {pattern orientation} $macro_orientation {
 puts "macros [llength $macros] checked against keep-outs of $macro_halo um"
 
 # pin sides and layers
+# The edges of each level's ports are fixed here rather than taken from the settings, so that the
+# settings are held to them as well as the placed pins.
+set level $::env(LEVEL)
+set required_sides [dict create \
+  cre_top {
+    south {contrib_* sched_*}
+    north {result_*}
+    west {apb_* clk rst_n test_mode scan_*}
+  } \
+  cre_slice {
+    south {in_* cmd_* free_* event_* clk rst_n test_mode scan_*}
+    north {out_*}
+  }]
+if {![dict exists $required_sides $level]} {
+  fail "no pin edges are given for $level"
+  set required_sides [dict create $level {}]
+}
+
+proc sides_of {name table} {
+  set sides {}
+  dict for {side patterns} $table {
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && $side ni $sides} {
+        lappend sides $side
+      }
+    }
+  }
+  return $sides
+}
+
 set die [$block getDieArea]
 set counts {}
 foreach bterm [$block getBTerms] {
@@ -94,13 +124,15 @@ foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
     continue
   }
-  set wanted ""
-  dict for {side patterns} $pin_sides {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set wanted $side
-      }
-    }
+  set wanted [sides_of $name [dict get $required_sides $level]]
+  if {[llength $wanted] != 1} {
+    fail "$name has [expr {[llength $wanted] ? "the edges $wanted" : "no edge"}] in the pin edges of $level"
+    continue
+  }
+  set set_sides [sides_of $name $pin_sides]
+  if {$set_sides ne $wanted} {
+    set given [expr {[llength $set_sides] > 1 ? "[join $set_sides " and "] edges" : "[expr {[llength $set_sides] ? $set_sides : "no"}] edge"}]
+    fail "the settings put $name on the $given, not the $wanted edge"
   }
   set pins [$bterm getBPins]
   if {![llength $pins]} {
@@ -115,12 +147,14 @@ foreach bterm [$block getBTerms] {
     set side north
   } elseif {[$box xMin] == [$die xMin]} {
     set side west
-  } else {
+  } elseif {[$box xMax] == [$die xMax]} {
     set side east
+  } else {
+    set side inside
   }
   set wanted_layer [expr {$side in {south north} ? $pin_layer_horizontal_edges : $pin_layer_vertical_edges}]
   if {$side ne $wanted} {
-    fail "$name is on the $side edge, not the ${wanted} edge"
+    fail "$name is on the $side edge, not the $wanted edge"
   } elseif {$layer ne $wanted_layer} {
     fail "$name is on $layer, not $wanted_layer"
   }
