@@ -82,36 +82,37 @@ Port timing).
      - 133
      - 613 ps
      - lane i under slice i, ``sched_req_ready`` with lane 0
-   * - slice scan chains
-     - south
-     - 32
-     - 471.5 ps
-     - ``scan_in[4+4*i +: 4]`` and ``scan_out[4+4*i +: 4]`` under slice i
    * - result links
      - north
      - 648
      - 470 ps
      - link i over slice i
-   * - top scan outputs
-     - north
-     - 4
-     - 471.5 ps
-     - ``scan_out[c]`` over the middle of chain c's flops
    * - APB
      - west
      - 83
      - 5 ns against ``apb_clk``
-     - anywhere on the edge
+     - beside the south strip
    * - clock, reset and test
      - west
      - 4
      - see below
-     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - ``clk`` at the north end, ``rst_n``, ``test_mode`` and ``scan_en`` beside the south strip
    * - top scan inputs
      - west
      - 4
      - 471.5 ps
-     - south end of the edge, below the slice row
+     - ``scan_in[3:0]`` in order, 10 to 12 um below the slice row
+   * - slice scan chains
+     - west
+     - 32
+     - 471.5 ps
+     - ``scan_in[4]``, ``scan_out[4]`` to ``scan_in[19]``, ``scan_out[19]`` in order, within 8 um
+       of the slice row's lower edge
+   * - top scan outputs
+     - west
+     - 4
+     - 471.5 ps
+     - ``scan_out[3:0]`` in order, within 2 um above the slice row
 
 The minimum delay of every input and output is 0. The functional constraints also hold the
 following, which the tables of the integration notes do not list:
@@ -493,37 +494,37 @@ enable of every clock gate, so that every flop shifts.
      - lockup latches
    * - top 0
      - ``scan_in[0]``, west
-     - ``scan_out[0]``, north
+     - ``scan_out[0]``, west
      - ``core_clk``
      - 5,205
      - none
    * - top 1
      - ``scan_in[1]``, west
-     - ``scan_out[1]``, north
+     - ``scan_out[1]``, west
      - ``core_clk``
      - 5,205
      - none
    * - top 2
      - ``scan_in[2]``, west
-     - ``scan_out[2]``, north
+     - ``scan_out[2]``, west
      - ``core_clk``
      - 5,205
      - none
    * - top 3
      - ``scan_in[3]``, west
-     - ``scan_out[3]``, north
+     - ``scan_out[3]``, west
      - ``apb_clk`` for the first 134 flops, then ``core_clk``
      - 5,204
      - one, ``scan_lockup`` (``DLLx1_ASAP7_75t_R``) on ``apb_clk``
    * - slice i, chain c < 3
-     - ``scan_in[4+4*i+c]``, south
-     - ``scan_out[4+4*i+c]``, south
+     - ``scan_in[4+4*i+c]``, west
+     - ``scan_out[4+4*i+c]``, west
      - ``core_clk``
      - 1,449
      - none
    * - slice i, chain 3
-     - ``scan_in[7+4*i]``, south
-     - ``scan_out[7+4*i]``, south
+     - ``scan_in[7+4*i]``, west
+     - ``scan_out[7+4*i]``, west
      - ``core_clk``
      - 1,446
      - none

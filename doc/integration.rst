@@ -24,19 +24,20 @@ the chip grid must reach M9 over the whole outline.
      - ports
      - signal pins
    * - south
-     - contribution links, scheduler request and grant, the slices' scan chains
-     - 813 (648, 133 and 32)
+     - contribution links, scheduler request and grant
+     - 781 (648 and 133)
    * - north
-     - result links, the top chains' scan outputs
-     - 652 (648 and 4)
+     - result links
+     - 648
    * - west
-     - APB, clocks, resets, test, the top chains' scan inputs
-     - 91 (83, 4 and 4)
+     - APB, clocks, resets, test, scan
+     - 127 (83, 4 and 40)
 
-Link i of the contribution and result buses is aligned with slice i. The scan ports of slice i
-(``scan_in[4+4*i +: 4]`` and ``scan_out[4+4*i +: 4]``) are on the south edge under it. The top
-chains enter on ``scan_in[3:0]`` at the south end of the west edge and leave on ``scan_out[3:0]``
-on the north edge.
+Link i of the contribution and result buses is aligned with slice i. Every scan port is on the
+west edge. From the south, the APB, reset and test pins face the south strip, followed by
+``scan_in[3:0]`` and then the slices' chains (``scan_in[4]``, ``scan_out[4]`` to ``scan_in[19]``,
+``scan_out[19]``) at the lower edge of the slice row. ``scan_out[3:0]`` are just above the slice
+row, and ``clk`` is at the north end.
 
 The static IR drop inside the block is budgeted at 2.0 % at the top level and 1.0 % in a slice, out
 of 3 % per rail. Power at full SRAM access uses 2.0 mW per 256x128 macro, 1.2 mW per 256x64 and

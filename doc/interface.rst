@@ -196,13 +196,13 @@ which drives the load enable of the result port registers (see Result links).
      - in
      - 20
      - ``clk``
-     - west (3:0), south (19:4)
+     - west
      - chain inputs
    * - ``scan_out``
      - out
      - 20
      - ``clk``
-     - north (3:0), south (19:4)
+     - west
      - chain outputs, 0 in the RTL
 
 Contribution links

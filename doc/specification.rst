@@ -650,13 +650,39 @@ north strip holds the merge and the result port flops and takes 0.4 of the strip
 the south strip is 50.76 um and the north strip 33.48 um (place-5-top), where the first estimate
 gave 52 um and 23 um.
 
-The contribution and scheduler ports are on the south edge, the result ports on the north edge, and
-APB, clock, reset and test pins on the west edge. The top chains run from south to north, so their
-inputs (``scan_in[3:0]``) sit at the south end of the west edge and their outputs
-(``scan_out[3:0]``) on the north edge. The slices' chains (``scan_in[19:4]`` and ``scan_out[19:4]``)
-are on the south edge under their slices. Top signals route on M2 to M7, over the slices on M7 only,
-and clock nets on M4 to M7, while M1 holds the cells' pins. M8 and M9 carry power only, and the grid
-is fed on M9 at a pitch of about 40 um.
+The contribution and scheduler ports are on the south edge and the result ports on the north edge.
+APB, clock, reset, test and every scan pin are on the west edge, in this order from the south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - pins
+     - place on the west edge
+     - reason
+   * - APB, ``rst_n``, ``test_mode``, ``scan_en``
+     - beside the south strip, up to 14 um below the slice row
+     - the APB logic and the top memories are at the west end of the south strip
+   * - ``scan_in[3:0]``
+     - in order, 10 to 12 um below the slice row
+     - the top chains start at the west end of the south strip
+   * - ``scan_in[4]``, ``scan_out[4]`` to ``scan_in[19]``, ``scan_out[19]``
+     - in that order, within 8 um of the slice row's lower edge
+     - the slices' chains enter and leave at the west end of each slice's south edge, and their
+       wires run east below the slice row
+   * - ``scan_out[3:0]``
+     - in order, within 2 um above the slice row's upper edge
+     - the top chains end at the west end of the north strip
+   * - ``clk``
+     - the north end
+     - the strip trees start at the clock port (Clock tree budget)
+
+Each top chain runs east through a band of the south strip and comes back west through a band of
+the north strip, taking its band's flops in the channels on the way, so both of its ends lie next
+to its pins. The wire from a slice chain's pins to the slice runs from about 20 um for slice 0 to
+about 330 um for slice 3. Top signals route on M2 to M7, over the slices on M7 only, and clock
+nets on M4 to M7, while M1 holds the cells' pins. M8 and M9 carry power only, and the grid is fed
+on M9 at a pitch of about 40 um.
 
 
 Derived sizes and margins

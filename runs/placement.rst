@@ -326,3 +326,67 @@ own insertion delay (315 ps at SS) while placement keeps the clocks ideal. It re
 south edge and crossed the die to the north end of the west edge behind five BUFx16f repeaters.
 Commit ``2964cbb`` puts each slice's chain ports on the south edge under the slice. Place-11
 then met every path at +42.3 ps, TNS 0, 91,702 um2 at 75%.
+
+West-edge scan pins (pins-trial-top)
+------------------------------------
+
+The pin script now places every scan pin on the west edge, beside the APB and clock pins, and the
+stitch runs each top chain east through a band of the south strip and back west through a band of
+the north strip (``scan_loops``), so that it starts and ends beside its pins. The slice's views
+were being rebuilt at the time, so the scripts were tried on the top's synthesized netlist (84,891
+cells, 20,819 flops, the RTL of ``194e412``) with a stand-in abstract of the slice, written by hand
+outside the project from the slice's outline and the pin positions of the handoff notes (Pins by
+edge). The floorplan script ran as it stands (die 416.448 x 298.08 um, channels 11.318 um, strips
+50.76 and 33.48 um). The placement was a stand-in too: the first global placement of
+``place.tcl`` (pins skipped, partial blockages in place), the pin script, the stitch, the port
+buffers and a legal placement, without the timing-driven second pass and the repair. The same
+placement was stitched with the scripts before and after the change, and the clock-tree stage's
+reorder was run on it with the clock gates' nets standing in for the tree's leaves.
+
+The first version of the pin script placed the scan pins in ordered pin groups. The floorplan
+stored the groups in its database, and the placement's second pass of the same script stopped::
+
+    [ERROR PPL-0104] Pins  scan_in[0] scan_in[10] ... scan_out[9] are assigned to multiple groups.
+
+``clear_io_pin_constraints`` left the groups in place, so each scan pin now has a region of its
+own, 0.5 um long, which both passes give alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins-trial-top
+     - before
+     - after
+   * - signal pins on the west, south and north edges
+     - 91, 813, 652
+     - 127, 781, 648
+   * - length between the elements of the four top chains
+     - 37.1 mm
+     - 37.0 mm
+   * - ``scan_in[c]`` to its chain's first element
+     - 58 to 314 um
+     - 14 to 48 um
+   * - a chain's last element to ``scan_out[c]``
+     - 10 to 54 um (pins on the north edge over the chains)
+     - 48 to 106 um
+   * - longest step in a top chain
+     - 70 to 305 um
+     - 243 to 285 um, from the south band to the north band
+   * - farthest scan pin of slice 0, 1, 2 and 3 from the slice's south-west corner
+     - 70 um each (pins under the slice)
+     - 20, 117, 217 and 322 um
+   * - reorder of the new chains by clock gate, four chains
+     - without a window: 79.5 mm; last elements 55 to 342 um from ``scan_out[c]``, two of them over
+       300 um
+     - window of four leaves: 83.5 mm; last elements 44 to 160 um from ``scan_out[c]``
+
+The floorplan check passes the new placement (``pins by edge: west 127 south 781 north 648``,
+chains 5,205, 5,205, 5,205 and 5,204 scan flops) and fails the placement with the old pins on 36
+pins (runs/targets.rst, Failing once).
+
+Not run: the timing-driven placement, repair and timing of any of this, the real slice views,
+the clock tree and its reorder, and the scan shift simulation. The functional constraints give
+the scan ports half the period (471.5 ps). In place-10-top the slices' chain outputs, which then
+crossed the die to the north end of the west edge, missed that budget by up to 394.6 ps, and
+signoff-top-3 read -11.3 ps at ``scan_out[16]`` with the pin under slice 3; the new pins stand
+about 330 um of wire from slice 3's chain ends.

@@ -1129,3 +1129,13 @@ global route's, DRC the detailed router's violation count.
      - 0 (after iteration 8, 1 h 20 min)
      - 93,309, 76%
      - top-route.rst
+   * - pins-trial-top
+     - cre_top
+     - floorplan, and a stand-in placement and stitch on a hand-made slice abstract, before and after the west-edge scan pins (trial, timing not run)
+     -
+     -
+     -
+     -
+     -
+     -
+     - placement.rst

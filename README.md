@@ -137,6 +137,7 @@ Open:
 | banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 79; top 56 + 0 + 411 (synthesis) | `make report-LEVEL` |
 | cre_slice outline | 2.4 tall to 1 wide at 54% | 89.424 x 211.68 um (2.37 to 1), 54.05% at the start | runs/placement.rst |
 | cre_top outline | 1.4 wide to 1 tall | 416.448 x 298.08 um (1.40 to 1) | runs/placement.rst |
+| cre_top pin edges | APB, scan and clocks west; contributions and scheduler south; results north | **missed** by the built top (place-37-top to eco-stage-6-top): `scan_in[19:4]` and `scan_out[19:4]` south, `scan_out[3:0]` north, the other 1,520 pins on their edges. The flow now places every scan pin on the west edge, and `make check-floorplan-top` holds every pin to its edge; both ran only on a trial placement with a stand-in slice abstract (pins-trial-top: west 127, south 781, north 648), not yet on a layout of the top | runs/placement.rst |
 | cre_slice routed (route-3) | no violations, timing met | 0 router violations, DRC 0; SS setup +20.4 ps, FF hold +3.4 ps | runs/routing.rst |
 | cre_slice utilization, fillers excluded | about 54% at the start | 58.8% final | runs/routing.rst |
 | cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
@@ -202,6 +203,7 @@ there), and `ODB_LEVEL`, `NETLIST_LEVEL` and `SPEF_LEVEL` can name others (runs/
 | target | what it checks |
 |---|---|
 | `make report-LEVEL` | utilization, SLVT share and banned-class cells (`BANNED=zero` after the kit update), port-register skew by edge |
+| `make check-floorplan-top` | the top's placement and settings against the floorplan and scan targets: utilization, keep-outs, macro orientation, the pin edge of every port (APB, scan and clocks west, contributions and scheduler south, results north), pin and supply layers, and the chains (`make check-floorplan` does the same for the slice in CI) |
 | `make grant-latency` | the workload run's grant latency, at most 4 cycles |
 | `make scan-shift` | a pattern shifted through every chain of both levels' netlists |
 | `make flat-timing` | setup and hold of both levels' netlists together, per mode and corner |
