@@ -100,24 +100,25 @@ Port timing).
    * - top scan inputs
      - west
      - 4
-     - 471.5 ps
+     - 200 ps
      - ``scan_in[3:0]`` in order, 10 to 12 um below the slice row
    * - slice scan chains
      - west
      - 32
-     - 471.5 ps
+     - 200 ps
      - ``scan_in[4]``, ``scan_out[4]`` to ``scan_in[19]``, ``scan_out[19]`` in order, within 8 um
        of the slice row's lower edge
    * - top scan outputs
      - west
      - 4
-     - 471.5 ps
+     - 200 ps
      - ``scan_out[3:0]`` in order, within 2 um above the slice row
 
 The minimum delay of every input and output is 0. The functional constraints also hold the
 following, which the tables of the integration notes do not list:
 
-- The scan ports have half the period (471.5 ps) in the functional mode. ``scan_in[3]`` counts from
+- The scan ports carry nothing that functional operation uses, and have a nominal 200 ps outside
+  the block in the functional mode. ``scan_in[3]`` counts from
   ``apb_clk``, because top chain 3 starts with the APB flops, and the other scan ports from
   ``core_clk``.
 - ``rst_n`` and ``apb_presetn`` reach only their reset synchronizers. Each has a maximum delay of

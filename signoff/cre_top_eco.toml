@@ -133,13 +133,14 @@ sources.VSS = [
 ]
 
 # The functional mode budgets of the scan, clock and reset pins, which the specification gives
-# for the shift mode only: scan data and the slices' chains get half the period, like the
-# partition ports, and the clock and reset pins get the same driver as every other port.
+# for the shift mode only: the scan pins, which carry nothing that functional operation uses,
+# get a nominal 200 ps outside the block, and the clock and reset pins get the same driver as
+# every other port.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4715]
-output_ns = [0.0, 0.4715]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -50,7 +50,11 @@ set_input_delay {*}$core_outside -min 0 [get_ports {sched_req_valid* sched_req_t
 set_output_delay {*}$core_outside -max 613 [get_ports {sched_req_ready sched_gnt_*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {sched_req_ready sched_gnt_*}]
 
-# scan data, half the period
+# scan data
+# The scan pins carry nothing that functional operation uses, since scan_en and test_mode are low,
+# so their budget here is a nominal 200 ps outside the block. It leaves the slices' chain ends the
+# wire to their pins on the west edge, 330 um from slice 3.
+set scan_outside 200
 # Top chain 3 starts at the APB flops, so its input counts from the APB clock.
 set core_scan_inputs {}
 foreach port [get_ports scan_in*] {
@@ -58,11 +62,11 @@ foreach port [get_ports scan_in*] {
     lappend core_scan_inputs $port
   }
 }
-set_input_delay {*}$core_outside -max [expr {$period / 2.0}] $core_scan_inputs
+set_input_delay {*}$core_outside -max $scan_outside $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_input_delay {*}$apb_outside -max [expr {$period / 2.0}] [get_ports {scan_in[3]}]
+set_input_delay {*}$apb_outside -max $scan_outside [get_ports {scan_in[3]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$core_outside -max [expr {$period / 2.0}] [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # APB
