@@ -24,12 +24,10 @@ set macro_orientation {
 }
 set pin_layer_horizontal_edges M5
 set pin_layer_vertical_edges M6
-# The last matching pattern gives a pin's edge. The slices' chains (ports 4 to 19) stand under
-# their slices, the top chains' inputs on the west edge and their outputs on the north edge.
 set pin_sides {
-  south {contrib_* sched_* scan_*}
-  north {result_* {scan_out\[[0-3]\]}}
-  west {apb_* clk rst_n test_mode scan_en {scan_in\[[0-3]\]}}
+  south {contrib_* sched_*}
+  north {result_*}
+  west {apb_* clk rst_n test_mode scan_*}
 }
 
 # power grid
@@ -37,6 +35,8 @@ set pdn_top_layer M9
 set pdn_pin_layer M9
 set pdn_strap_pitch 5.4
 set pdn_feed_pitch 40.0
+# The straps stop seven rows from each macro, one row closer than the rows (cre_top.pdn.tcl).
+set pdn_grid_halo 1.89
 
 # placement
 # The target density stays at 0.62, and the channels between the slices stay open to cells.
@@ -75,6 +75,9 @@ set place_pad_sites 3
 # logic back into the band, 800 pins, -29.0 ps, place-36-top).
 set place_partial_blockages {{205 1.08 295 21 65} {205 21 295 30 85} {205 30 295 40 85}}
 set max_utilization 0.70
+# One TIELO drove 29 loads, 15 of them output buffers along the north edge at 557 ps of slew at
+# SS (signoff-top-3).
+set place_tie_cells {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 
 # routing
 set min_routing_layer M2
@@ -84,3 +87,6 @@ set max_routing_layer M7
 set scan_chains 4
 set scan_head_clock apb_pclk
 set scan_never_last {*meta*}
+# Each chain runs east through a band of the south strip and back west through a band of the
+# north strip, so that both its ends lie beside its pins on the west edge.
+set scan_loops 1
