@@ -81,7 +81,7 @@ Port timing).
      - south
      - 133
      - 613 ps
-     - lane i under slice i, ``sched_req_ready`` with lane 0
+     - each pin under its port flop, anywhere along the edge
    * - result links
      - north
      - 648

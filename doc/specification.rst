@@ -701,6 +701,8 @@ the south strip is 50.76 um and the north strip 33.48 um (place-5-top), where th
 gave 52 um and 23 um.
 
 The contribution and scheduler ports are on the south edge and the result ports on the north edge.
+Contribution link i enters under slice i and result link i leaves over it. The scheduler's pins
+may stand anywhere along the south edge and are placed under their port flops.
 APB, clock, reset, test and every scan pin are on the west edge, in this order from the south:
 
 .. list-table::
