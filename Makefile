@@ -177,8 +177,10 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/scripts/gds.py
 
 # Each timing view is written in a session of its own, since with several corners loaded
 # every view would get the slow corner's clock-to-output.
+# The final stage's parasitics are named outright: a wildcard, taken as make starts, left them out
+# of the stamp in a run that built them, and the next run wrote the views again.
 $(BUILD)/$(1)/views.hash: private hash_inputs = $(BUILD)/$(1)/$(SLICE_VIEW_STAGE).odb flow/scripts/views.tcl \
-	$(views_scripts) flow/sdc/$(1).func.sdc $(wildcard $(BUILD)/$(1)/$(SLICE_VIEW_STAGE)_SS.spef)
+	$(views_scripts) flow/sdc/$(1).func.sdc $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(BUILD)/$(1)/6_final_SS.spef)
 $(BUILD)/$(1)/views.hash: private hash_values =
 $(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/$(SLICE_VIEW_STAGE).odb \
 	$(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(BUILD)/$(1)/6_final_SS.spef)

@@ -173,3 +173,56 @@ meet timing.
 
 The whole sign-off of route-3 (``signoff run signoff/cre_slice.toml --record``) is recorded in
 signoff-slice.rst.
+
+route-4: the slice at commit ``194e412``
+-----------------------------------------
+
+The slice was built again from its RTL at ``194e412``, in which an abort or a release acts only
+on the chunk whose epoch its command carries and a contribution starts only while one slot-return
+place stays free for a release. Synthesis gives 25,028 cells (5,801 flops), 88 fewer than route-3.
+The stages ran on eight threads, with the times of ``reports/times.txt``:
+
+::
+
+    1_synth.v 71 s, 2_floorplan.odb 49 s, 3_place.odb 232 s, 4_cts.odb 308 s
+    cts: [INFO RSZ-0032] Inserted 7552 hold buffers.
+    5_1_grt.odb 412 s: SS setup wns 10.9 ps, FF hold wns 11.8 ps, overflow 0
+    5_2_route.odb 3083 s: 9,381, 1,425, 1,006, 29, 5, 5, 0 violations after iterations 0 to 6
+    eco: setup wns 5.1 ps, hold wns 0.8 ps, 90 slew, capacitance and fanout violations
+    eco: 5 cells added or resized, 38 nets routed again, 0 violations
+    6_final.odb 89 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-3
+     - route-4
+   * - setup WNS at SS (final report)
+     - +20.4 ps
+     - +4.9 ps
+   * - hold WNS at FF (final report)
+     - +3.4 ps
+     - +7.2 ps
+   * - hold buffers at the clock tree
+     - 7,841
+     - 7,555
+   * - router violations
+     - 0
+     - 0
+   * - wire
+     - 226,304 um (route-1)
+     - 255,155 um
+   * - utilization (final report)
+     - 58.8%, fillers excluded
+     - 59%
+   * - clock tree at SS: mean, skew, port registers from the mean
+     - 283.1 ps, 38.6 ps, within 12.9 ps
+     - 296.6 ps, 50.7 ps, -2.6 to +13.0 ps
+
+Banks 1 and 3's SRAMs are again clocked late (76.4 and 63.3 ps after the mean at SS), and their
+paths meet timing. The views for the top were written from this database, one corner a session.
+The flow's later changes to the placement, clock tree and scan scripts are gated by top settings:
+the slice's placement and clock tree built again with them in a side folder at eight threads
+wrote the same DEF as route-4's. In the build folder the placement then ran again as its stamp
+was recomputed, and the clock tree's stamp was recomputed without running the stage.
