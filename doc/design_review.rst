@@ -444,6 +444,62 @@ Later changes
      - Both elaborations stopped with the error at ``c3fd6b7``. That run is recorded in the commit's
        message only, and no make target repeats it. Two lanes gave 25,136 cells against 28,976 at four
        (runs/synthesis-lanes.rst).
+   * - R31
+     - high
+     - An abort or a release written for a chunk that completes meanwhile reaches the slice after its
+       slot has been granted to the next chunk, and closes and holds that chunk, whose contributions
+       are then dropped as closed.
+     - ``ABORT`` and ``RELEASE`` carry the handle's epoch, and the slice acts only on a slot open or
+       held with it (M8).
+     - ``+test=stale_abort``, an abort started 0 to 36 cycles after the completing contribution and a
+       release 400 cycles later, then the next chunk of the slot, and aborts and releases naming the
+       right and a wrong epoch of an open chunk.
+     - Pass, bench at ``6d69d70`` (``--only lock,design,bench``, 16 of 16). Failed at ``8b766b9``.
+   * - R32
+     - high
+     - A result link that egress holds still counts as free and is given the next result, which
+       cannot move, so its slice sends nothing more and the crossbar stops every link behind it.
+     - A link is given a result only while it has room for all four beats, and its buffer holds seven
+       beats so that it still sends one beat per cycle (Result path).
+     - ``+test=held_link``, four slices' traffic on random links with one result link held for 8,000
+       cycles, at least 300 results meanwhile.
+     - Pass, bench at ``6d69d70``. Failed at ``8b766b9`` (28 results).
+   * - R33
+     - high
+     - A slot returned at completion is granted again with the same epoch 63 grants later while the
+       first chunk's result still waits in a held link, and the two results, with one header, leave
+       in the opposite order.
+     - A returned slot waits in its pool's return queue until its result has reached the merge, and
+       a grant skips each epoch that a result of that slot still in the block holds (Slot allocator).
+     - ``+test=same_header``, one slot cycling per pool while each result link in turn is held for
+       3,000 cycles, every sum checked against its chunk.
+     - Pass, bench at ``6d69d70``. Failed at ``8b766b9``.
+   * - R34
+     - medium
+     - An APB access that starts in the first ``apb_pclk`` cycle after an APB reset finds the APB
+       copy of ``core_ready`` reset to 0 and ends with an error.
+     - The synchronizers of ``ack`` and ``core_ready`` are outside the APB reset.
+     - ``+test=apb_reset_edge``, reads and writes starting one to three cycles after the release at
+       three phases of the release, and the ``reset`` test without its retry of such accesses.
+     - Pass, bench at ``6d69d70`` and ``make xcheck``. Failed at ``8b766b9``.
+   * - R35
+     - medium
+     - A release at the head of a slice's command queue waits for room in the slot-return FIFO while
+       ``free_ready`` is 0, and the opens behind it overflow the queue.
+     - A contribution starts only while one slot-return place stays free for a release, and the top
+       sends no abort or release to a slice while a release to it is outstanding (Commands).
+     - ``make slice-bench``, the slice alone at its ports at four and two lanes, with ``free_ready``
+       held at 0 behind a full FIFO.
+     - Pass at ``6d69d70``. Failed at ``8b766b9`` (three opens lost).
+   * - R36
+     - medium
+     - 36 of the 40 scan pins stood on the south and north edges, where the requirements put scan on
+       the west edge.
+     - Every scan pin is placed on the west edge, and ``make check-floorplan-top`` holds every port to
+       its edge. The scan pins carry nothing in functional operation and have a nominal 200 ps
+       outside the block in that mode.
+     - ``make check-floorplan-top`` on the top's placement.
+     - Pass on trial placements (runs/placement.rst); the laid-out top still has the old pins.
 
 Protocol model counterexamples
 ==============================
@@ -538,5 +594,5 @@ below but M8 is repeated by a bench case in ``+test=models``, and M7 in ``+test=
      - ``ABORT`` and ``RELEASE`` carry the epoch of the chunk's handle, and the slice acts only on a
        slot open or held with that epoch.
      - Slot lifecycle model, which finds it without ``ABORT_EPOCH``.
-     - Open. Pass, model (``f5ebffa``), and without ``ABORT_EPOCH`` the model finds it in 386 states.
-       No bench case of it has been through a sign-off run.
+     - Pass, model (``f5ebffa``), and without ``ABORT_EPOCH`` the model finds it in 386 states.
+       ``+test=stale_abort`` (R31) passes in the bench at ``6d69d70``.
