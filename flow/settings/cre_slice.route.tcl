@@ -28,6 +28,10 @@ set antenna_diode ""
 # routed database
 set eco_setup_margin 2
 set eco_hold_margin 5
+# The ECO's repair routes every net again from its guides: with the others held, its route of the
+# 38 changed nets left corner-spacing markers against held wires on M2 and M3 (route-4, 3 and 9
+# in the sign-off's 40 DRC windows), which the router does not check.
+set eco_route_all 1
 # The kit update's route: every net is routed again from its guides, since with the other wires
 # held the router checked no corner spacing against them (53/39/5 on M2/M3/M4 at sign-off,
 # signoff-slice-eco-1), and routing their neighbours too only moved the border (96/132/6,
