@@ -204,3 +204,33 @@ mutants argued there. The figures written to ``runs/signoff.csv`` equal the earl
 sign-off samples them. Since ``signoff-slice-4`` the slice's clock-tree stamp was computed again
 twice for scripts that only the top's settings use, and the stage itself ran once, by make, with
 a result identical byte for byte to an earlier copy (runs/top-route.rst, cts-5-top to cts-7-top).
+
+Sign-off of route-4 (signoff-slice-6)
+-------------------------------------
+
+``signoff run signoff/cre_slice.toml -j 4`` at ``d01336c`` on route-4 (the slice of ``194e412``
+with the bench of the mended top), both modes and every corner, about 47 minutes on a shared
+machine:
+
+::
+
+    FAIL  routing      5 of 7 items passed, 1803 s
+            fail rules/Corner_Spacing/M2: 8 ... _14206_ and net2597 at 48.593 103.815 um ...
+            fail rules/Corner_Spacing/M3: 16 ... _13700_ and net11261 at 41.895 100.891 um ...
+    FAIL  drc          3 of 5 items passed, 2240 s
+            fail rule/M2.S.6: 3 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 9 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+    PASS  mutants      2 of 2 items passed, 2752 s
+    FAIL  record       24 of 25 items passed
+            fail wire_length_um: 2.542e+05, recorded as 2.2663e+05 (within 4.53e+03)
+    SIGNOFF FAIL cre_slice (not signed off): 26 passed; failed: routing, drc, record
+
+Route-3 had left the ECO stage nothing to repair. Route-4's ECO repaired 90 slew, capacitance and
+fanout violations with five cells and routed the 38 changed nets against the other 34,420 held
+as special wiring, against which the router checks no corner spacing: the markers lie between a
+routed net and a held one (net11260, net11261, net2597). The slice's ECO now routes every net
+again from its guides (``eco_route_all``), as the top's ECO and both kit updates do, and the
+stage was run again from route-4's routed database. The record check compares with route-3's
+figures: the mended slice's wire is 12% longer, and a recording run on the new layout replaces
+them. Bench, gatesim (22 of 22), equivalence, timing at every corner, IR, power (27.876 mW) and
+mutants (the four survivors of signoff-slice-5) pass.
