@@ -53,6 +53,14 @@ global_placement -timing_driven {*}$place_options -density $place_density -pad_l
 foreach blockage $partial_blockages {
   odb::dbBlockage_destroy $blockage
 }
+
+# The timing-driven pass starts from a placement of its own and can take a port flop far from the
+# pin that the first pass put beside it (place_pins_again places the pins once more, before the
+# port buffers). At the top the scheduler's request flops moved 117 to 136 um west of their pins,
+# to the shadow they read (place-40-top).
+if {[info exists place_pins_again] && $place_pins_again} {
+  source flow/scripts/$level.pins.tcl
+}
 if {[info exists place_spread_limit]} {
   source flow/scripts/place_spread.tcl
   spread_dense_cells $place_spread_pins $place_spread_limit $place_spread_factor $place_spread_tile

@@ -74,6 +74,7 @@ set place_pad_sites 3
 # most 707 pins, 3 tiles over 700, at +42.3 ps (place-37-top; 75% on the second box moved the
 # logic back into the band, 800 pins, -29.0 ps, place-36-top).
 set place_partial_blockages {{205 1.08 295 21 65} {205 21 295 30 85} {205 30 295 40 85}}
+set place_pins_again 1
 set max_utilization 0.70
 # One TIELO drove 29 loads, 15 of them output buffers along the north edge at 557 ps of slew at
 # SS (signoff-top-3).
