@@ -390,3 +390,29 @@ the scan ports half the period (471.5 ps). In place-10-top the slices' chain out
 crossed the die to the north end of the west edge, missed that budget by up to 394.6 ps, and
 signoff-top-3 read -11.3 ps at ``scan_out[16]`` with the pin under slice 3; the new pins stand
 about 330 um of wire from slice 3's chain ends.
+
+Placements of the new pins and the mended RTL (place-38-top to place-40-top)
+----------------------------------------------------------------------------
+
+These trials ran in side folders with four threads, against slice views written from the slice's
+placement (place-38-top, place-39-top) or from route-4 (place-40-top). The scan ports now have a
+nominal 200 ps outside the block in the functional mode (``628ef41``), since they carry nothing
+that functional operation uses.
+
+- place-38-top (the flow of ``571b3d2``: scheduler pins free along the south edge, tie cells at
+  placement) ended at -280.8 ps, with a flop output at 495 ps of slew. The scan scripts were
+  replaced under the running stage, which read the new stitch with the old settings, so its
+  result is discarded.
+- place-39-top (the flow of ``628ef41``, the RTL of ``194e412``) ended at +44.6 ps, TNS 0, and
+  ``check_floorplan`` passes it (``pins by edge: west 127 south 781 north 648``). The scheduler's
+  input pins stand 18.4 um on average from their first loads, 67.6 um at most
+  (``sched_req_tenant[18]``), against up to 112 um on place-37-top.
+- place-40-top (the mended RTL: 100,196 cells and 24,250 flops at synthesis, 15,305 and 3,427
+  more than before, most of them the seven-beat link buffers and the pools' result lists) ended
+  at +49.9 ps, TNS 0, 77% of the core with the slices, in 4,054 s on a loaded machine, and
+  ``check_floorplan`` passes it. Port 0's collective pins, placed after the first pass beside
+  their flops, stood 117 to 136 um from them after the timing-driven pass, which put the flops
+  next to the shadow they read. The placement now places the pins once more after that pass
+  (``place_pins_again``, ``5062b09``). Slice 3's chain output ``scan_out[17]``, 652.7 ps after
+  the clock through three BUFx16f across the south strip, meets the 200 ps budget by 62.3 ps
+  (ideal clocks).

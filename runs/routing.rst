@@ -226,3 +226,11 @@ The flow's later changes to the placement, clock tree and scan scripts are gated
 the slice's placement and clock tree built again with them in a side folder at eight threads
 wrote the same DEF as route-4's. In the build folder the placement then ran again as its stamp
 was recomputed, and the clock tree's stamp was recomputed without running the stage.
+
+The ECO stage of route-4 was run again with ``eco_route_all`` (``a1295d0``), after signoff-slice-6
+found corner-spacing markers between the 38 nets it had routed and the held ones: the same five
+cells, and every net routed again from its guides, 9,667, 1,523, 971, 43, 5, 5, 1 and 0
+violations after iterations 0 to 7 (3,011 s for the stage at eight threads). The final report
+reads SS setup +5.9 ps, FF hold +7.5 ps, TT hold +14.9 ps. The stamps of the clock tree, global
+route and detailed route were recomputed for the new setting, which only the ECO stage reads,
+without running those stages again.

@@ -1139,3 +1139,53 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - placement.rst
+   * - route-4
+     - cre_slice
+     - final, GDS, views (the RTL of 194e412); ECO stage run again with every net routed (a1295d0)
+     - +5.9
+     - 0
+     - +7.5 at FF
+     - 0
+     - 0 (ECO after iteration 7)
+     - 18,929 die, 59%
+     - routing.rst
+   * - signoff-slice-6
+     - cre_slice
+     - whole sign-off of route-4 before its ECO was run again: SIGNOFF FAIL (routing, drc: corner spacing after the ECO's partial route; record)
+     - +5.9
+     - 0
+     - +7.2 at FF
+     - 0
+     - 3 + 9 corner-spacing markers
+     - 18,929 die
+     - signoff-slice.rst
+   * - place-38-top
+     - cre_top
+     - detailed placement (trial, RTL of 194e412, flow of 571b3d2; the scan scripts were changed under the running stage, result discarded)
+     - -280.8
+     - -1,105.4
+     - not run
+     - not run
+     - not run
+     -
+     - placement.rst
+   * - place-39-top
+     - cre_top
+     - detailed placement (trial, RTL of 194e412, flow of 628ef41: scan pins west, scheduler pins free on the south edge, tie cells; slice views from its placement)
+     - +44.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 84,891 cells at synthesis
+     - placement.rst
+   * - place-40-top
+     - cre_top
+     - detailed placement (trial, the mended RTL and flow of d01336c, slice views of route-4)
+     - +49.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 100,196 cells at synthesis, 77% (slices included)
+     - placement.rst
