@@ -873,6 +873,7 @@ module cre_tb;
   `include "apb_reset_edge.svh"
   `include "held_link.svh"
   `include "same_header.svh"
+  `include "result_epoch.svh"
 
   // watchdog
 
@@ -934,6 +935,7 @@ module cre_tb;
         "apb_reset_edge": fork test_apb_reset_edge(); join
         "held_link": fork test_held_link(); join
         "same_header": fork test_same_header(); join
+        "result_epoch": fork test_result_epoch(); join
         default: fail($sformatf("unknown test %s", names[k]));
       endcase
     end
