@@ -918,13 +918,16 @@ package cre_ref_pkg;
     endfunction
 
     // A grant takes the pool's next epoch, or a later one when each epoch passed over belongs to a result of
-    // the same slot still in the block, so that no two results with one header are in the block together.
+    // the same slot still in the block, so that no two results with one header are in the block together. The
+    // epoch taken never belongs to a result that has not left the result port.
     function bit epoch_expected(int slice, int slot, int epoch);
       int candidate;
+      int key;
       candidate = next_epoch[slice];
       for (int k = 0; k < 63; k++) begin
+        key = (slice << 14) | (slot << 6) | candidate;
         if (candidate == epoch)
-          return 1;
+          return !(awaiting.exists(key) && awaiting[key].size() != 0);
         if (!result_pending(slice, slot, candidate))
           return 0;
         candidate = candidate == 63 ? 1 : candidate + 1;
@@ -972,7 +975,7 @@ package cre_ref_pkg;
             fail($sformatf("lane %0d handle %h names slice %0d, collective %0d is in pool %0d", lane, handle[lane],
                            slice, collective[lane], pool));
           if (!epoch_expected(slice, slot, epoch))
-            fail($sformatf("lane %0d handle %h has epoch %0d, expected %0d or one past the slot's results in the block",
+            fail($sformatf("lane %0d handle %h has epoch %0d, expected the first from %0d that no result of the slot in the block holds",
                            lane, handle[lane], epoch, next_epoch[slice]));
           if (holder[slice][slot] != null)
             fail($sformatf("lane %0d handle %h: slot %0d of slice %0d is still open (chunk %0d)", lane, handle[lane],

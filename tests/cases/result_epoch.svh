@@ -1,9 +1,10 @@
 // Each pool grants a slot again while egress still holds the slot's earlier result, distance[p] grants after the
-// result's own grant. The counter has passed the result's epoch and the step from the counter to that epoch,
-// taken round the wrap, is a power of two above 0, so the grant must take the counter's value.
+// result's own grant. At 63 the counter has come round to the result's epoch and the grant must skip it. At 31, 55
+// and 47 the counter has passed it, and the step from the counter to that epoch, taken round the wrap, is 32, 8 and
+// 16, each a single bit away from a held step of 0, so the grant must take the counter's value.
 
 task automatic test_result_epoch();
-  int distance [4] = '{31, 55, 59, 47};
+  int distance [4] = '{31, 55, 63, 47};
   int first [4];
   int last [4];
   int handles [4][$];
@@ -12,7 +13,7 @@ task automatic test_result_epoch();
   for (int p = 0; p < 4; p++) begin
     set_bitmap(40 + p, 64'h1);
     set_collective(40 + p, 1'b1, p, 1'b0, 8 + p, 1);
-    set_tenant(8 + p, 64, 1023);
+    set_tenant(8 + p, 80, 1023);
   end
   for (int l = 0; l < 4; l++)
     ready_low_left[l] = 100000;
@@ -56,7 +57,9 @@ task automatic test_result_epoch();
 
   for (int p = 0; p < 4; p++) begin
     int epoch;
-    epoch = (first[p] & 63) + distance[p];
+    epoch = ((first[p] & 63) + distance[p] - 1) % 63 + 1;
+    if (epoch == (first[p] & 63))
+      epoch = epoch % 63 + 1;
     if (((last[p] ^ first[p]) >> 6) != 0)
       fail($sformatf("pool %0d granted %h at distance %0d, expected slot %0d of %h again", p, last[p], distance[p],
                      (first[p] >> 6) & 255, first[p]));
