@@ -472,8 +472,10 @@ Later changes
      - A returned slot waits in its pool's return queue until its result has reached the merge, and
        a grant skips each epoch that a result of that slot still in the block holds (Slot allocator).
      - ``+test=same_header``, one slot cycling per pool while each result link in turn is held for
-       3,000 cycles, every sum checked against its chunk.
-     - Pass, bench at ``6d69d70``. Failed at ``8b766b9``.
+       3,000 cycles, every sum checked against its chunk. ``+test=result_epoch``, each pool's slot
+       granted again 31, 55, 63 and 47 grants after its own result, which a held link keeps, with
+       the model refusing an epoch that such a result holds.
+     - Pass, bench at ``6d69d70``. Failed at ``8b766b9``. ``result_epoch`` passes at ``9abdff1``.
    * - R34
      - medium
      - An APB access that starts in the first ``apb_pclk`` cycle after an APB reset finds the APB

@@ -316,3 +316,99 @@ and 18.8 s after. The simulated cycles, which do not depend on the machine's loa
 reset from 77,536 to 78,173. ``signoff run signoff/cre_top.toml --only lock,design,bench --out
 /var/cache/cre/bench-work/bench -j 4`` passed, with 14 of 14 bench items in 170 s including the
 build.
+
+Draw with the pools' result lists
+---------------------------------
+
+The pools' result lists (``cre_sched_results``), which let a grant skip the epochs of the slot's
+results still in the merge or a link, changed the top's RTL, and with it the draw. The CI check on
+the bench of ``a1295d0`` (``signoff run signoff/cre_top.toml --only mutants -j 3``) caught 23 of 30
+and 17 of 20:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1000 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+Five survivors of the all-module draw repeat changes argued above: 3 (slice 1's reset
+synchronizer), 9 (the inverted clock at slice 2's input-buffer entry 3, mutant 8 above), 20 (the
+scrubber's slot kept only in a clear of it, mutant 18 above), 21 (the free-list SRAM's enable,
+mutant 19 above) and 22 (slice 1's BF16 write-back reservations, mutant 20 above). The other two are
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - what the ports show
+   * - 24
+     - pool 3, bit 4 of the wrapped step in ``ahead`` (``step + 7'd63``) inverted
+     - The wrapped step is the distance from the counter to a result's epoch when the counter has
+       passed that epoch. A result 47 grants behind the counter then reads as step 0, so a grant of
+       its slot skips the counter's value and the handle's epoch is one too high. No run granted a
+       slot 47 grants after its own result while that result was still in the block.
+   * - 6
+     - slice 3's bank 2 seen as busy in every cycle (mutant 5 above, drawn again)
+     - Nothing. ``bank_busy`` feeds only the bank's enable and the scrubber. Bank 2 then reads the
+       scrub slot in every idle cycle, and the operand register loads only in the cycle after a
+       beat's own read, so those reads reach no flop. Bank 2 is never zeroed and the scrubber holds
+       its slot until a first contribution clears it, but a first contribution adds to -0 and every
+       later one reads words that the chunk itself wrote. No register or port reports the dirty
+       slots, and ``scan_out`` is tied to 0 in the RTL.
+
+The new case ``result_epoch`` runs after ``held_link`` and ``same_header`` in the run
+``+test=held_link,same_header,result_epoch``, which grows from 36,402 to 41,195 cycles. Every
+result link is held while each pool grants a slot, 22 to 54 more slots held open and, once its prefetch buffer is full again,
+the first chunk's only contribution. The slot then settles in the push buffer and is the ninth
+grant after it, at a distance of 31, 55, 63 and 47 grants from its first grant in pools 0 to 3. At
+63 the counter has come round to the held result's epoch and the grant must skip it, and at the
+others the wrapped step is 32, 8 and 16, so the grant must take the counter's value. The case checks
+that the second grant names the same slot and epoch, and the model now also refuses a grant whose
+epoch a result of its slot still in the block holds. Before, it accepted the counter's value in
+every case, so no run could see a grant that failed to skip.
+
+Each case was run against a copy of the RTL, kept outside the repository, with the change written
+in by hand:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - RTL
+     - ``result_epoch``
+     - first report
+   * - as committed
+     - pass
+     -
+   * - bit 4 inverted in all ten wrapped steps of pool 3
+     - fail
+     - ``pool 3 granted 0000c031 at distance 47 from 0000c001, expected epoch 48``
+   * - pool 2's skip mask held at 0
+     - fail
+     - ``pool 2 granted 00008001 at distance 63 from 00008001, expected epoch 2``
+   * - mutant 6 (slice 3)
+     - pass
+     -
+
+The model reported both failing grants one cycle earlier as well. The mutation check on ``9abdff1``
+(``signoff run signoff/cre_top.toml --only mutants -j 3``, 1,645 s) still counted 23 of 30 and 17
+of 20, with mutant 24 among the survivors:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1645 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+The loop in ``ahead`` gives each of the ten places of the result lists (two in the merge and two in
+each link) its own step adder, and the drawn mutant inverts bit 4 in one of them. The copy above
+inverted it in all ten, while the case holds each pool's result in one place only, which in pool 3
+is not the drawn one. Mutant 24 therefore needs a case that holds pool 3's result in each of the ten
+places at the distance of 47 grants, with up to nine results of other pools ahead of it. That case
+is not written yet.
+
+For mutant 6, eight runs (directed, review, workload, uniform, mixed, models, random with seed 1
+and the run above) wrote every output port in every cycle, data included while valid is low. The
+traces of the copy with mutant 6 and of the committed RTL were identical over 422,921 cycles, while
+the scrub writes to slice 3's bank 2 fell from 9,184 to 0.
