@@ -401,12 +401,14 @@ of 20, with mutant 24 among the survivors:
    OPEN  mutants      1 of 2 items passed, 1645 s
            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
 
-The loop in ``ahead`` gives each of the ten places of the result lists (two in the merge and two in
-each link) its own step adder, and the drawn mutant inverts bit 4 in one of them. The copy above
-inverted it in all ten, while the case holds each pool's result in one place only, which in pool 3
-is not the drawn one. Mutant 24 therefore needs a case that holds pool 3's result in each of the ten
-places at the distance of 47 grants, with up to nine results of other pools ahead of it. That case
-is not written yet.
+The loop in ``ahead`` gives each of the ten places of a pool's result lists (two in its slice's
+merge buffer and two in each link) a step adder of its own, and the drawn mutant inverts bit 4 in
+one of them. The copy above inverted it in all ten. Copies with the bit inverted in one place of
+pool 3 at a time fail the case only at the first place of link 1, where pool 3's result waits in
+this case, and pass at the other nine. Mutant 24 therefore needs a case that holds pool 3's result
+at every place at the distance of 47 grants. Second in a link needs an earlier result of pool 3 in
+the same link, and a place in the merge needs the links that it could take to be full. That case is
+not written yet.
 
 For mutant 6, eight runs (directed, review, workload, uniform, mixed, models, random with seed 1
 and the run above) wrote every output port in every cycle, data included while valid is low. The
