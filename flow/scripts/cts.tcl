@@ -582,10 +582,16 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 repair_reset_hold $async_resets $hold_margin $setup_margin $hold_buffer_percent $hold_cells
-detour_block_crossings $detour_buffer detour_cts_c
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
+# Legalization can take a repair buffer to the far side of a block, so the last detours follow
+# it and their buffers are legalized in turn (two such nets stopped the global route of
+# cts-19-top, whose detours came before the legalization).
+if {$detour_buffer ne ""} {
+  detour_block_crossings $detour_buffer detour_cts_c
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
