@@ -1189,3 +1189,23 @@ global route's, DRC the detailed router's violation count.
      - not run
      - 100,196 cells at synthesis, 77% (slices included)
      - placement.rst
+   * - signoff-slice-7
+     - cre_slice
+     - whole sign-off of route-4 after its ECO, --record: SIGNOFF PASS, 28 checks
+     - +6.2
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 18,929 die
+     - signoff-slice.rst
+   * - cts-19-top
+     - cre_top
+     - clock tree (trial, place-40-top); its global route stopped at the crossing check on two repair nets moved across a slice by the legalization
+     - -31.5
+     - -282.0
+     - -54.8 at FF
+     - not run
+     - not run
+     - mean latency 780.3 ps, skew 192.2 ps at SS
+     - top-route.rst

@@ -234,3 +234,22 @@ stage was run again from route-4's routed database. The record check compares wi
 figures: the mended slice's wire is 12% longer, and a recording run on the new layout replaces
 them. Bench, gatesim (22 of 22), equivalence, timing at every corner, IR, power (27.876 mW) and
 mutants (the four survivors of signoff-slice-5) pass.
+
+Sign-off of route-4 after its ECO (signoff-slice-7)
+---------------------------------------------------
+
+``signoff run signoff/cre_slice.toml --record -j 4`` at ``5062b09`` on route-4 with its ECO stage
+routing every net again, both modes and every corner, about 50 minutes beside two top trials:
+
+::
+
+    PASS  routing, drc (3 of 3), lvs (7 of 7), slack (45 of 45), electrical (13 of 13), ir (0.49%)
+    PASS  mutants      2 of 2 items passed, 2689 s
+    PASS  bench        14 of 14 items passed
+    PASS  gatesim      22 of 22 items passed
+    SIGNOFF PASS cre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Routing the ECO's nets with all others took the corner-spacing markers out. The run wrote 23
+figures to ``runs/signoff.csv`` in place of route-3's: SS setup slack 6.2 ps, hold 7.5 ps, power
+27.876 mW, wire 254,152 um, 25,028 cells. The mutants' survivors are the four of
+signoff-slice-5.

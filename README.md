@@ -16,35 +16,49 @@ the outcome wherever requests meet), `integration.rst`, `handoff.rst`, `design_r
 
 ## Status
 
-The design is **not signed off**. The slice is routed and signed off in both modes at every
-corner (signoff-slice-5, SIGNOFF PASS, runs/signoff-slice.rst), and so is the slice after the
-kit-update ECO (signoff-slice-eco-3, SIGNOFF PASS, runs/eco.rst), whose `--release` run passes
-too (runs/release.rst). The top has a routed third pass to GDS (eco-stage-6-top: place-37-top,
-cts-18-top, grt-15-top, route-8-top, and the ECO stage of `4103c0f`, which gives each load of a
-constant its own tie cell, moves four tree leaves that stood 80 to 106 um from their registers,
-builds the power grid again with the straps across the rail on the macro halo's edge, and routes
-every net again; no router violations after eight iterations). Its sign-off (signoff-top-4,
-runs/signoff-top.rst) ends SIGNOFF FAIL only because IR now passes and its pending row is to be
-removed (removed); routing, DRC and LVS pass. Open in `signoff/pending`: electrical (46 slew pins
-at SS up to 377.5 ps, on nets that the ECO's route lengthened after its repair), slack (hold -16.7
-to -27.2 ps on the scheduler's request inputs, whose pins stand up to 112 um from their port
-registers; setup -5.3 ps and output setup -9.1 ps after the ECO's route), clocks (two shadow
-entries' registers 50.5 ps from the mean against 47.15 ps; clock slew up to 74.8 ps at TT on 8
-pins) and mutants. Figures come from the run named in each row, at or before commit `4e72a09`;
-the records are in `runs/` (`runs/runs.rst` has a row for each run).
+The design is **not signed off**. Five faults at the ports were mended in the RTL after the last
+layout of the top: an abort or release naming a chunk that had completed closed the next chunk of
+its slot, a result link held by egress stopped the whole block, two results with one header could
+leave in the opposite order, the first APB access after an APB reset was refused, and a slice's
+command queue could overflow behind a release (design review, R31 to R35). Every scan pin now
+stands on the west edge (R36), and the scheduler's pins under their port flops. The mended RTL
+passes the whole bench (16 of 16 items) and the slice's port bench, and the slice is laid out
+again on it (route-4) and signed off in both modes at every corner (signoff-slice-7, SIGNOFF PASS). The top is **not yet laid out on the mended RTL**:
+its trial placements (place-40-top, +49.9 ps at SS, TNS 0, 100,196 cells) are the furthest it
+has gone. The top's routed passes and sign-offs listed below (place-37-top to eco-stage-6-top,
+signoff-top-4) are of the RTL before the mends (`8b766b9`) and of the earlier pin sides; they are
+kept as the record of the flow's closure steps, and none of their figures describes the current
+design. Figures name their run; the records are in `runs/` (`runs/runs.rst` has a row for each
+run), and this README's figures come from commits up to `FIGURES_COMMIT`.
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
 
 Closed:
 
+- The five port faults (design review, R31 to R35), each with a test that failed on `8b766b9`
+  and passes now: `+test=stale_abort`, `+test=held_link`, `+test=same_header`,
+  `+test=apb_reset_edge` in the bench, and `make slice-bench` at the slice's ports. `ABORT` and
+  `RELEASE` take the handle's epoch ([15:10]); a link takes a result only with room for all of
+  it, behind a link buffer of seven beats; a returned slot waits for its result to reach the
+  merge, and a grant skips the epochs of the slot's results still in the block; the APB side's
+  synchronizers are outside the APB reset; a slice keeps one slot-return place for a release, and
+  the top sends no abort or release to a slice while a release to it is outstanding. The
+  interface, specification and integration notes state the mended behaviour, and the result
+  rates are unchanged at both `LANES` settings.
+- The documents' reset figures (265 cycles to the ports' ready, counted from the first cycle with
+  `rst_n` at 1), APB read data and wait states, result-beat timing, refill and busy rules.
+- `cre_slice` on the mended RTL (route-4, runs/routing.rst): 25,028 cells, detailed route with
+  no violations, its ECO stage routing every net again, final SS setup +5.9 ps and FF hold +7.5 ps,
+  GDS and views. Its whole sign-off (signoff-slice-7, `--record` at `5062b09`) ends SIGNOFF PASS:
+  28 checks, mutants 26 of 30 and 16 of 20, DRC on the sampled windows, IR 0.49%.
 - Full-size RTL of both levels, its testbench, the protocol models, the reference model, the
   mutants and coverage in CI.
-- `cre_slice` from RTL to GDS and hand-off views (route-3): clock tree, global and detailed route
+- Before the mends: `cre_slice` from RTL to GDS and hand-off views (route-3): clock tree, global and detailed route
   with no router violations, final timing met at every corner, GDS, and LEF and Liberty views
   written one corner a session. Its whole sign-off (signoff-slice-5, `--record`) ends SIGNOFF PASS:
   28 checks pass in both modes at every corner, mutants 26 of 30 and 16 of 20.
-- `cre_top` placed within the placement target (place-15 on the frozen RTL, +42.3 ps at SS, TNS 0;
+- Before the mends, of the top's RTL at `8b766b9`: `cre_top` placed within the placement target (place-15 on the frozen RTL, +42.3 ps at SS, TNS 0;
   place-37-top, the flow's placement since `380b8cb`, with partial blockages over the south band
   and the two rows above it during global placement: +42.3 ps, TNS 0, at most 707 signal pins a
   10 x 5 um tile).
@@ -95,6 +109,19 @@ Closed:
 
 Open:
 
+- `cre_top` on the mended RTL: clock tree, global and detailed route, ECO stage, final database,
+  sign-off, flat timing, scan shift and `make check-floorplan-top` on its placement, then the
+  kit-update ECO of both levels on the new databases (the slice's kit ECO of route-3 is of the
+  RTL before the mends) and their sign-offs, the hand-off folders and the release. The flow for it
+  carries the fixes read on the earlier layout: scheduler pins placed under their port flops,
+  once more after the timing-driven pass; tie cells at placement; far clock leaves moved in the
+  tree stage; the straps one row closer to the macros than the rows.
+- Mutants at the top: 23 of 30 in the all-module draw with the mended bench (`9abdff1`,
+  runs/mutants.rst). Of the two survivors in changed logic, slice 3's bank 2 held busy changes no
+  port over 422,921 traced cycles, and the epoch-skip step of one place of pool 3's result list
+  survives `+test=result_epoch`, which holds the result in one place only (`signoff/pending`).
+- The rows below on the top's earlier layout stay open in `signoff/pending` until the new layout
+  replaces them.
 - `cre_top` sign-off (signoff-top-4 on eco-stage-6-top, runs/signoff-top.rst): SIGNOFF FAIL on
   the IR row alone (removed); open in `signoff/pending`: electrical, slack, clocks and mutants.
 - `cre_top` clock tree budget (specification, Clock tree budget) on the routed database
@@ -114,8 +141,6 @@ Open:
 - Slew after the ECO's route (46 pins at SS): the ECO repairs on the routed database's
   parasitics and then routes every net again; a repair margin cost the route 32 iterations
   (eco-stage-4-top) and was taken out.
-- Mutants at the top: 24 of 30 in the all-module draw against 26; the six survivors change
-  nothing seen at the ports (runs/mutants.rst).
 - The top's kit-update ECO and its sign-off, the hand-off folders of the top, frozen and
   post-ECO, `handoff/MANIFEST.txt` (which needs all four folders), the `--release` runs of both top
   configurations, and the release. Both slice configurations' `--release` runs pass
@@ -123,27 +148,27 @@ Open:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, both levels (`signoff --only lock,design,bench`) | pass | PASS, 14 of 14 items (top), 12 of 12 (slice) | CI in a clean clone at `df0476a`, HOME empty, 7 of 7 steps, about 13 min 20 s (the longest step, the top's mutants, 803 s) beside the top's final stage |
-| FP32 beats per cycle per lane (block) | at least 0.975 | 0.9987 (1.9973 for the block at 2 lanes) | runs/signoff.csv, signoff-slice-4 |
+| bench, both levels (`signoff --only lock,design,bench`) and the slice's port bench | pass | PASS, 16 of 16 items (top), 14 of 14 (slice); `make slice-bench` PASS | CI in a clean clone at `a1295d0`, HOME empty, 8 of 8 steps, the longest the top's mutants (1,005 s) on a machine shared with two layout runs |
+| FP32 beats per cycle per lane (block) | at least 0.975 | 0.9987 (1.9973 for the block at 2 lanes) | runs/signoff.csv, signoff-slice-7 |
 | BF16 beats per cycle per lane (block) | at least 0.4875 | 0.496 (0.992 for the block) | runs/signoff.csv |
 | grant latency | at most 4 cycles | 3 cycles | runs/signoff.csv |
 | tenant shares on a saturated slice (quanta 1 to 3) | 3 to 1 within 10% | 3.085 to 1 | runs/signoff.csv |
-| line and branch coverage | at least 90% each | slice 99.36% and 98.86% | slice sign-off of route-3 |
-| mutants (top bench) | 85% of 30, 70% of 20 | top **24 of 30**, 17 of 20; slice 26 of 30, 16 of 20 | runs/mutants.rst (`--only mutants` runs on this bench), pending |
+| line and branch coverage | at least 90% each | slice 99.36% and 98.86% (route-3's sign-off); the coverage check passes again in signoff-slice-7 (3 of 3 items) | runs/signoff-slice.rst |
+| mutants (top bench) | 85% of 30, 70% of 20 | top **23 of 30**, 17 of 20 (`--only mutants` at `9abdff1`; CI pre-check at `a1295d0` the same); slice 26 of 30, 16 of 20 (signoff-slice-6) | runs/mutants.rst, pending |
 | adder lanes per slice | 2 or 4, nearest 24,000 cells | 2 | runs/synthesis-lanes.rst |
-| cre_slice cells | about 24,000 | 25,116 | synthesis, route-3 |
-| cre_top cells (slices excluded) | planned 170,000 from the count at RTL freeze; size bar 255,000 | 84,891 | synthesis at `ec75bd5` |
+| cre_slice cells | about 24,000 | 25,028 (route-4; 25,116 before the mends) | synthesis |
+| cre_top cells (slices excluded) | planned 170,000 from the count at RTL freeze; size bar 255,000 | 100,196 (84,891 before the mends) | synthesis at `d01336c` (place-40-top) |
 | SLVT share | at most 32% | slice 12.2% synthesis, 6.21% final; top 10.5% synthesis, 5.67% final (eco-stage-6-top) | runs/targets.rst, runs/top-route.rst |
 | banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 79; top 56 + 0 + 411 (synthesis) | `make report-LEVEL` |
 | cre_slice outline | 2.4 tall to 1 wide at 54% | 89.424 x 211.68 um (2.37 to 1), 54.05% at the start | runs/placement.rst |
 | cre_top outline | 1.4 wide to 1 tall | 416.448 x 298.08 um (1.40 to 1) | runs/placement.rst |
-| cre_top pin edges | APB, scan and clocks west; contributions and scheduler south; results north | **missed** by the built top (place-37-top to eco-stage-6-top): `scan_in[19:4]` and `scan_out[19:4]` south, `scan_out[3:0]` north, the other 1,520 pins on their edges. The flow now places every scan pin on the west edge, and `make check-floorplan-top` holds every pin to its edge; both ran only on a trial placement with a stand-in slice abstract (pins-trial-top: west 127, south 781, north 648), not yet on a layout of the top | runs/placement.rst |
-| cre_slice routed (route-3) | no violations, timing met | 0 router violations, DRC 0; SS setup +20.4 ps, FF hold +3.4 ps | runs/routing.rst |
+| cre_top pin edges | APB, scan and clocks west; contributions and scheduler south; results north | **missed** by the built top (place-37-top to eco-stage-6-top): `scan_in[19:4]` and `scan_out[19:4]` south, `scan_out[3:0]` north, the other 1,520 pins on their edges. The flow now places every scan pin on the west edge, and `make check-floorplan-top` holds every pin to its edge; the check passes the trial placements place-39-top and place-40-top (west 127, south 781, north 648), not yet a routed top | runs/placement.rst |
+| cre_slice routed (route-4) | no violations, timing met | 0 router violations; SS setup +5.9 ps, FF hold +7.5 ps (route-3 before the mends: +20.4, +3.4) | runs/routing.rst |
 | cre_slice utilization, fillers excluded | about 54% at the start | 58.8% final | runs/routing.rst |
-| cre_slice clock tree | skew, port registers near the mean | 38.6 ps skew, 283 ps latency at SS; port registers within 12.9 ps | runs/routing.rst |
-| cre_slice power, IR drop | IR at most 1.0% | 27.8 mW at TT; 0.511% (3.6 mV) | slice sign-off of route-3 |
+| cre_slice clock tree | skew, port registers near the mean | route-4 at SS: 50.7 ps skew, 296.6 ps mean latency, port registers -2.6 to +13.0 ps from the mean (route-3: 38.6 ps, 283 ps, within 12.9 ps) | runs/routing.rst |
+| cre_slice power, IR drop | IR at most 1.0% | 27.876 mW at TT; 0.49% (3.4 mV) (route-3: 27.8 mW, 0.511%) | signoff-slice-7 |
 | cre_top power, IR drop | IR at most 2.0% | 137.23 mW with the sustained workload (slices included); VDD 1.62% (11.3 mV), VSS 1.66% (11.6 mV), both at u_slice2 (signoff-top-3: VSS 12.3%) | signoff-top-4, runs/signoff.csv |
-| cre_top placed setup WNS at SS | at least -47 ps | +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +42.3 ps, TNS 0 (place-37-top, the flow's since `380b8cb`) | runs/placement.rst, runs/top-route.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | mended RTL: +49.9 ps, TNS 0 (place-40-top, trial); before the mends: +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +42.3 ps, TNS 0 (place-37-top, the flow's since `380b8cb`) | runs/placement.rst, runs/top-route.rst |
 | cre_top routed | no violations, timing met | 0 router violations (route-8-top after iteration 9; the ECO's route of every net after iteration 8); final SS setup **-8.9 ps**, hold **-16.4 ps** SS, **-18.5 ps** TT, **-26.4 ps** FF (eco-stage-6-top, with sign-off's reference register); sign-off: routing, DRC and LVS pass, setup **-5.3 ps**, output setup **-9.1 ps**, hold **-27.2 ps** FF (signoff-top-4) | runs/top-route.rst, runs/signoff-top.rst |
 | cre_top global route | no overflow | 0 in every round (grt-15-top on place-37-top; 1,401 on the first pass); after its repairs SS setup -3.8 ps, hold -6.4 ps SS and **-18.9 ps** FF | runs/top-route.rst |
 | cre_top clock tree | budget in the specification (Clock tree budget) | cts-18-top at SS: mean latency 698.4 ps, skew 92.7 ps, port registers -27.6 to +20.9 ps; final (eco-stage-6-top) mean 711.8 ps, skew **204.9 ps**, port registers -36.1 to **+50.5 ps**; clock slew up to **74.8 ps** at TT on 8 pins (signoff-top-4; 146.8 ps on 43 pins before the ECO moved four far leaves) | runs/top-route.rst |
@@ -177,8 +202,8 @@ The test command, which CI runs, is:
 It runs, side by side, `signoff run --only lock,design,bench` at both levels, the mutants of the
 top's bench, the flow through placement of `cre_slice` with `check-floorplan` and
 `signoff run --early` on the placed slice, the top's synthesis with `signoff run --early` on its
-netlist, the sign-off's coverage check of the top's bench, and the four-state reset check in
-Icarus (`make xcheck`). Other targets:
+netlist, the sign-off's coverage check of the top's bench, the four-state reset check in
+Icarus (`make xcheck`), and the slice's port bench (`make slice-bench`). Other targets:
 
 | target | what it builds |
 |---|---|
@@ -193,6 +218,7 @@ Icarus (`make xcheck`). Other targets:
 | `make power-sources` | the M9 feed points of the top's sign-off configuration, written from the floorplan |
 | `make model` | both Murphi models (outside CI) |
 | `make xcheck` | the four-state reset simulation |
+| `make slice-bench` | `cre_slice` alone at its ports in Verilator (four lanes; `SLICE_BENCH_LANES=2` for two): a release behind a slot-return FIFO held full with `free_ready` at 0, then opens behind it; fails unless the log ends with SLICE BENCH PASS |
 | `make picture` | the layout pictures and the top's congestion map in `doc/images/` |
 
 The targets that sign-off does not measure have scripts of their own, which write their reports
