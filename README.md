@@ -29,7 +29,7 @@ has gone. The top's routed passes and sign-offs listed below (place-37-top to ec
 signoff-top-4) are of the RTL before the mends (`8b766b9`) and of the earlier pin sides; they are
 kept as the record of the flow's closure steps, and none of their figures describes the current
 design. Figures name their run; the records are in `runs/` (`runs/runs.rst` has a row for each
-run), and this README's figures come from commits up to `FIGURES_COMMIT`.
+run), and this README's figures come from commits up to `c1ee08b`.
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
