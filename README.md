@@ -79,12 +79,12 @@ Closed:
   pins capture nothing while `scan_en` is high, and the shift constraints say so.
 - The models test reaches both orders of its abort races at RTL and on route-1-top's final
   netlist (`--only gatesim`, 20 of 20, runs/gatesim.rst).
-- The kit-update ECO's scripts (`flow/eco.mk`, runs/eco.rst) and the slice's ECO (eco-4): 91
+- The kit-update ECO's scripts (`flow/eco.mk`, runs/eco.rst), and before the mends the slice's ECO (eco-4, of route-3): 91
   banned cells replaced, 0.81% of instances changed, none left, every net routed again from its
   guides (the router checks no corner spacing against wires held as special wiring), SS setup
   +6.7 ps, FF hold +4.4 ps. Its sign-off (signoff-slice-eco-3, `--record`) ends SIGNOFF PASS, 29
   checks; its `--release` run ends SIGNOFF PASS, 30 checks with the record's.
-- Hand-off folders of the slice, frozen and post-ECO (`make handoff-frozen-cre_slice
+- Before the mends: hand-off folders of the slice, frozen and post-ECO (`make handoff-frozen-cre_slice
   handoff-eco-cre_slice`, each with its manifest).
 - Hand-off targets per level, frozen and post-ECO, with manifests (`flow/handoff.mk`), and the
   hand-off notes (`doc/handoff.rst`).
