@@ -416,3 +416,11 @@ that functional operation uses.
   (``place_pins_again``, ``5062b09``). Slice 3's chain output ``scan_out[17]``, 652.7 ps after
   the clock through three BUFx16f across the south strip, meets the 200 ps budget by 62.3 ps
   (ideal clocks).
+
+place-41-top (the flow of ``5062b09``, the same RTL) places the pins once more after the
+timing-driven pass: the scheduler's input pins now stand at most 24.1 um from their first loads
+(``sched_req_collective[31]``), 11.7 um on average over the 56 inputs, against 136 um on
+place-40-top. Setup is the same, +49.9 ps and TNS 0 at SS (4,175 s on a loaded machine), and
+``check_floorplan`` passes it (west 127, south 781, north 648; chains of 6,062, 6,062, 6,062 and
+6,060 scan flops). Fourteen pins stay over the slew limit at placement (worst 428 ps), for the
+tree stage's repair.

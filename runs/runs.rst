@@ -1209,3 +1209,13 @@ global route's, DRC the detailed router's violation count.
      - not run
      - mean latency 780.3 ps, skew 192.2 ps at SS
      - top-route.rst
+   * - place-41-top
+     - cre_top
+     - detailed placement (trial, the flow of 5062b09: pins placed again after the timing-driven pass)
+     - +49.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 100,196 cells at synthesis
+     - placement.rst

@@ -24,12 +24,12 @@ command queue could overflow behind a release (design review, R31 to R35). Every
 stands on the west edge (R36), and the scheduler's pins under their port flops. The mended RTL
 passes the whole bench (16 of 16 items) and the slice's port bench, and the slice is laid out
 again on it (route-4) and signed off in both modes at every corner (signoff-slice-7, SIGNOFF PASS). The top is **not yet laid out on the mended RTL**:
-its trial placements (place-40-top, +49.9 ps at SS, TNS 0, 100,196 cells) are the furthest it
-has gone. The top's routed passes and sign-offs listed below (place-37-top to eco-stage-6-top,
+its trial placements (place-41-top, +49.9 ps at SS, TNS 0, 100,196 cells, the scheduler's input
+pins within 24.1 um of their flops) and a trial tree (cts-19-top) are the furthest it has gone. The top's routed passes and sign-offs listed below (place-37-top to eco-stage-6-top,
 signoff-top-4) are of the RTL before the mends (`8b766b9`) and of the earlier pin sides; they are
 kept as the record of the flow's closure steps, and none of their figures describes the current
 design. Figures name their run; the records are in `runs/` (`runs/runs.rst` has a row for each
-run), and this README's figures come from commits up to `c1ee08b`.
+run), and this README's figures come from commits up to `326b5c9` and the records of place-41-top.
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -162,13 +162,13 @@ Open:
 | banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 79; top 56 + 0 + 411 (synthesis) | `make report-LEVEL` |
 | cre_slice outline | 2.4 tall to 1 wide at 54% | 89.424 x 211.68 um (2.37 to 1), 54.05% at the start | runs/placement.rst |
 | cre_top outline | 1.4 wide to 1 tall | 416.448 x 298.08 um (1.40 to 1) | runs/placement.rst |
-| cre_top pin edges | APB, scan and clocks west; contributions and scheduler south; results north | **missed** by the built top (place-37-top to eco-stage-6-top): `scan_in[19:4]` and `scan_out[19:4]` south, `scan_out[3:0]` north, the other 1,520 pins on their edges. The flow now places every scan pin on the west edge, and `make check-floorplan-top` holds every pin to its edge; the check passes the trial placements place-39-top and place-40-top (west 127, south 781, north 648), not yet a routed top | runs/placement.rst |
+| cre_top pin edges | APB, scan and clocks west; contributions and scheduler south; results north | **missed** by the built top (place-37-top to eco-stage-6-top): `scan_in[19:4]` and `scan_out[19:4]` south, `scan_out[3:0]` north, the other 1,520 pins on their edges. The flow now places every scan pin on the west edge, and `make check-floorplan-top` holds every pin to its edge; the check passes the trial placements place-39-top to place-41-top (west 127, south 781, north 648), not yet a routed top | runs/placement.rst |
 | cre_slice routed (route-4) | no violations, timing met | 0 router violations; SS setup +5.9 ps, FF hold +7.5 ps (route-3 before the mends: +20.4, +3.4) | runs/routing.rst |
 | cre_slice utilization, fillers excluded | about 54% at the start | 58.8% final | runs/routing.rst |
 | cre_slice clock tree | skew, port registers near the mean | route-4 at SS: 50.7 ps skew, 296.6 ps mean latency, port registers -2.6 to +13.0 ps from the mean (route-3: 38.6 ps, 283 ps, within 12.9 ps) | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.876 mW at TT; 0.49% (3.4 mV) (route-3: 27.8 mW, 0.511%) | signoff-slice-7 |
 | cre_top power, IR drop | IR at most 2.0% | 137.23 mW with the sustained workload (slices included); VDD 1.62% (11.3 mV), VSS 1.66% (11.6 mV), both at u_slice2 (signoff-top-3: VSS 12.3%) | signoff-top-4, runs/signoff.csv |
-| cre_top placed setup WNS at SS | at least -47 ps | mended RTL: +49.9 ps, TNS 0 (place-40-top, trial); before the mends: +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +42.3 ps, TNS 0 (place-37-top, the flow's since `380b8cb`) | runs/placement.rst, runs/top-route.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | mended RTL: +49.9 ps, TNS 0 (place-40-top and place-41-top, trials); before the mends: +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +42.3 ps, TNS 0 (place-37-top, the flow's since `380b8cb`) | runs/placement.rst, runs/top-route.rst |
 | cre_top routed | no violations, timing met | 0 router violations (route-8-top after iteration 9; the ECO's route of every net after iteration 8); final SS setup **-8.9 ps**, hold **-16.4 ps** SS, **-18.5 ps** TT, **-26.4 ps** FF (eco-stage-6-top, with sign-off's reference register); sign-off: routing, DRC and LVS pass, setup **-5.3 ps**, output setup **-9.1 ps**, hold **-27.2 ps** FF (signoff-top-4) | runs/top-route.rst, runs/signoff-top.rst |
 | cre_top global route | no overflow | 0 in every round (grt-15-top on place-37-top; 1,401 on the first pass); after its repairs SS setup -3.8 ps, hold -6.4 ps SS and **-18.9 ps** FF | runs/top-route.rst |
 | cre_top clock tree | budget in the specification (Clock tree budget) | cts-18-top at SS: mean latency 698.4 ps, skew 92.7 ps, port registers -27.6 to +20.9 ps; final (eco-stage-6-top) mean 711.8 ps, skew **204.9 ps**, port registers -36.1 to **+50.5 ps**; clock slew up to **74.8 ps** at TT on 8 pins (signoff-top-4; 146.8 ps on 43 pins before the ECO moved four far leaves) | runs/top-route.rst |
