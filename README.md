@@ -29,7 +29,7 @@ pins within 24.1 um of their flops) and a trial tree (cts-19-top) are the furthe
 signoff-top-4) are of the RTL before the mends (`8b766b9`) and of the earlier pin sides; they are
 kept as the record of the flow's closure steps, and none of their figures describes the current
 design. Figures name their run; the records are in `runs/` (`runs/runs.rst` has a row for each
-run), and this README's figures come from commits up to `326b5c9` and the records of place-41-top.
+run), and this README's figures come from runs of the code at or before commit `5062b09` (CI pre-check: `326b5c9`).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
