@@ -29,7 +29,7 @@ pins within 24.1 um of their flops) and a trial tree (cts-19-top) are the furthe
 signoff-top-4) are of the RTL before the mends (`8b766b9`) and of the earlier pin sides; they are
 kept as the record of the flow's closure steps, and none of their figures describes the current
 design. Figures name their run; the records are in `runs/` (`runs/runs.rst` has a row for each
-run), and this README's figures come from runs of the code at or before commit `5062b09` (CI pre-check: `326b5c9`).
+run), and this README's figures come from runs of the code at or before commit `5062b09` (CI pre-check: `f83c4ba`, 8 of 8 steps; later commits change only the README and records).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -148,7 +148,7 @@ Open:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, both levels (`signoff --only lock,design,bench`) and the slice's port bench | pass | PASS, 16 of 16 items (top), 14 of 14 (slice); `make slice-bench` PASS | CI in a clean clone at `a1295d0`, HOME empty, 8 of 8 steps, the longest the top's mutants (1,005 s) on a machine shared with two layout runs |
+| bench, both levels (`signoff --only lock,design,bench`) and the slice's port bench | pass | PASS, 16 of 16 items (top), 14 of 14 (slice); `make slice-bench` PASS | CI in a clean clone at `f83c4ba`, HOME empty, 8 of 8 steps, the longest the top's mutants (958 s) on a machine shared with a layout run |
 | FP32 beats per cycle per lane (block) | at least 0.975 | 0.9987 (1.9973 for the block at 2 lanes) | runs/signoff.csv, signoff-slice-7 |
 | BF16 beats per cycle per lane (block) | at least 0.4875 | 0.496 (0.992 for the block) | runs/signoff.csv |
 | grant latency | at most 4 cycles | 3 cycles | runs/signoff.csv |
