@@ -89,7 +89,7 @@
       "+test=mixed",
       "+test=coverage",
       "+test=stale_abort,apb_reset_edge",
-      "+test=held_link,same_header,result_epoch"
+      "+test=held_link,same_header,result_epoch,result_places"
     ],
     "timescale": "1ns/1ps"
   },

@@ -874,6 +874,7 @@ module cre_tb;
   `include "held_link.svh"
   `include "same_header.svh"
   `include "result_epoch.svh"
+  `include "result_places.svh"
 
   // watchdog
 
@@ -936,6 +937,7 @@ module cre_tb;
         "held_link": fork test_held_link(); join
         "same_header": fork test_same_header(); join
         "result_epoch": fork test_result_epoch(); join
+        "result_places": fork test_result_places(); join
         default: fail($sformatf("unknown test %s", names[k]));
       endcase
     end
