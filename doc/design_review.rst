@@ -474,8 +474,10 @@ Later changes
      - ``+test=same_header``, one slot cycling per pool while each result link in turn is held for
        3,000 cycles, every sum checked against its chunk. ``+test=result_epoch``, each pool's slot
        granted again 31, 55, 63 and 47 grants after its own result, which a held link keeps, with
-       the model refusing an epoch that such a result holds.
-     - Pass, bench at ``6d69d70``. Failed at ``8b766b9``. ``result_epoch`` passes at ``9abdff1``.
+       the model refusing an epoch that such a result holds. ``+test=result_places``, a result of
+       each pool in every place of its result lists while its slot is granted again 47 grants later.
+     - Pass, bench at ``6d69d70``. Failed at ``8b766b9``. ``result_epoch`` passes at ``9abdff1``
+       and ``result_places`` at ``18fa3bb``.
    * - R34
      - medium
      - An APB access that starts in the first ``apb_pclk`` cycle after an APB reset finds the APB

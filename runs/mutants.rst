@@ -414,3 +414,149 @@ For mutant 6, eight runs (directed, review, workload, uniform, mixed, models, ra
 and the run above) wrote every output port in every cycle, data included while valid is low. The
 traces of the copy with mutant 6 and of the committed RTL were identical over 422,921 cycles, while
 the scrub writes to slice 3's bank 2 fell from 9,184 to 0.
+
+Every place of the result lists
+-------------------------------
+
+The case ``result_places`` runs last in ``+test=held_link,same_header,result_epoch,result_places``
+and takes that run from 41,195 to 47,992 cycles. Each pool in turn is granted ten chunks, 29 more
+held open and, once its prefetch buffer is full again, the ten chunks' contributions, while all four
+result links are held. The merge gives the results to links 0 to 3 and then 0 to 3 again, and the
+last two wait in the slice's buffer, so the pool's ten places hold one result each. The prefetch
+buffer's eight slots are granted next, and then the ten slots come back, each 47 grants after its
+own first grant. The first grants took epochs 1 to 10, so the counter has not wrapped and the step
+to the held epoch is 16 at every second grant, which must take the counter's value. The case checks
+the slot and epoch of each second grant. When the links are let go it also checks that every
+result left from the place that it was meant to hold. Link 3 is let go first and takes the two
+results from the merge, which leaves the merge's link pointer at link 0 for the next pool.
+
+The ten slots return through the free list as two words and two slots in the push buffer. The
+second word is read with one place to spare in the prefetch buffer, which the oldest slot of the
+push buffer takes ahead of that word. The chunks therefore complete in the order of grants 0 to 3,
+5 to 8, 4 and 9, so that the slots come back in the order of their first grants. If the list port
+changes, the slot check fails and that order must be set again.
+
+The loop in ``ahead`` runs over ``record[r][k]``, where r = 0 is the slice's buffer in the merge,
+r = l + 1 is result link l, and k = 0 is the older result of a list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - ``record``
+     - result of the first grant
+   * - first in the merge
+     - [0][0]
+     - 4
+   * - second in the merge
+     - [0][1]
+     - 9
+   * - first in link l
+     - [l + 1][0]
+     - l
+   * - second in link l
+     - [l + 1][1]
+     - l + 5
+
+Each place of pool 3 was tried in a copy of the RTL, kept outside the repository, with
+``step[4]`` inverted after ``step = step + 7'd63`` in that place alone (a pool parameter was added
+to the copy to select pool 3). Each copy ran the whole run of the case. The model reports each
+failing grant first, and the second line comes from the case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - RTL
+     - run
+     - first report
+   * - as committed
+     - pass
+     -
+   * - [0][0]
+     - fail
+     - ``lane 3 handle c135 has epoch 53, expected the first from 52 that no result of the slot in
+       the block holds``, ``pool 3 granted 0000c135 at distance 47 from 0000c105, whose result is
+       first in the merge, expected epoch 52``
+   * - [0][1]
+     - fail
+     - ``lane 3 handle c27a has epoch 58, expected the first from 57 ...``, ``... whose result is
+       second in the merge, expected epoch 57``
+   * - [1][0]
+     - fail
+     - ``lane 3 handle c031 has epoch 49, expected the first from 48 ...``, ``... whose result is
+       first in link 0, expected epoch 48``
+   * - [1][1]
+     - fail
+     - ``lane 3 handle c176 has epoch 54, expected the first from 53 ...``, ``... whose result is
+       second in link 0, expected epoch 53``
+   * - [2][0]
+     - fail
+     - ``lane 3 handle c072 has epoch 50, expected the first from 49 ...``, ``... whose result is
+       first in link 1, expected epoch 49``
+   * - [2][1]
+     - fail
+     - ``lane 3 handle c1b7 has epoch 55, expected the first from 54 ...``, ``... whose result is
+       second in link 1, expected epoch 54``
+   * - [3][0]
+     - fail
+     - ``lane 3 handle c0b3 has epoch 51, expected the first from 50 ...``, ``... whose result is
+       first in link 2, expected epoch 50``
+   * - [3][1]
+     - fail
+     - ``lane 3 handle c1f8 has epoch 56, expected the first from 55 ...``, ``... whose result is
+       second in link 2, expected epoch 55``
+   * - [4][0]
+     - fail
+     - ``result_epoch: lane 3 handle c031 has epoch 49, expected the first from 48 ...``, and in
+       ``result_places`` ``... whose result is first in link 3, expected epoch 51``
+   * - [4][1]
+     - fail
+     - ``lane 3 handle c239 has epoch 57, expected the first from 56 ...``, ``... whose result is
+       second in link 3, expected epoch 56``
+
+In that run ``result_epoch`` holds pool 3's result first in link 3, so it fails only on [4][0].
+Run alone it holds it first in link 1 instead ([2][0]), as found before. A second copy selects the
+pool and place by plusargs, and ``+test=result_places`` failed for each of the 40 places of the four
+pools with the case's report naming the place, and passed with none selected. A copy whose merge
+keeps its link pointer at the chosen link failed the place check, first with ``pool 0: result
+000000c4, meant to be first in link 3, had not left when result link 3 was let go``.
+
+``signoff run signoff/cre_top.toml --only bench --out /var/cache/cre/mutants/sb-1 -j 2`` passed 16
+of 16 items in 147 s, and the twelve runs took 27.0 s of wall time together, 2.35 s for this one.
+The mutation check on ``18fa3bb`` caught mutant 24, which is ``record[1][0]`` of pool 3:
+
+.. code-block:: text
+
+   24,all,caught,"test=held_link,same_header,result_epoch,result_places","rtl/top/cre_sched_results.sv:139:
+     bit 4 of 'step + 7'd63' inverted, in the logic of u_scheduler.g_pool[3].u_pool.u_results.ahead"
+   MISMATCH cycle 45657 result_places: pool 3 granted 0000c031 at distance 47 from 0000c001, whose
+     result is first in link 0, expected epoch 48
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1341 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules (bar 26 of 30)
+     - control (bar 14 of 20)
+     - time
+   * - ``9abdff1`` with ``result_epoch``
+     - 23
+     - 17
+     - 1,645 s at -j 3
+   * - ``18fa3bb`` with ``result_places``
+     - 24
+     - 17
+     - 1,341 s at -j 3
+
+The command was ``signoff run signoff/cre_top.toml --only mutants --out
+/var/cache/cre/mutants/mut-1 -j 3``. The survivors are 3, 6, 9, 20, 21 and 22 of the all-module
+draw and 98, 99 and 106 of the control draw, each argued above, none of which changes a port. The
+case holds every place at a distance of 47 grants, which tests bit 4 of the wrapped step. Bits 5
+and 3 are tested only in the one place where ``result_epoch`` holds pool 0's result (31 grants)
+and pool 1's (55 grants), and the other bits in none.

@@ -116,10 +116,10 @@ Open:
   carries the fixes read on the earlier layout: scheduler pins placed under their port flops,
   once more after the timing-driven pass; tie cells at placement; far clock leaves moved in the
   tree stage; the straps one row closer to the macros than the rows.
-- Mutants at the top: 23 of 30 in the all-module draw with the mended bench (`9abdff1`,
-  runs/mutants.rst). Of the two survivors in changed logic, slice 3's bank 2 held busy changes no
-  port over 422,921 traced cycles, and the epoch-skip step of one place of pool 3's result list
-  survives `+test=result_epoch`, which holds the result in one place only (`signoff/pending`).
+- Mutants at the top: 24 of 30 in the all-module draw with the bench of `18fa3bb`
+  (runs/mutants.rst). `+test=result_places` catches the epoch-skip step of pool 3's result
+  list, and slice 3's bank 2 held busy, the one survivor in changed logic, changes no port over
+  422,921 traced cycles (`signoff/pending`).
 - The rows below on the top's earlier layout stay open in `signoff/pending` until the new layout
   replaces them.
 - `cre_top` sign-off (signoff-top-4 on eco-stage-6-top, runs/signoff-top.rst): SIGNOFF FAIL on
@@ -154,7 +154,7 @@ Open:
 | grant latency | at most 4 cycles | 3 cycles | runs/signoff.csv |
 | tenant shares on a saturated slice (quanta 1 to 3) | 3 to 1 within 10% | 3.085 to 1 | runs/signoff.csv |
 | line and branch coverage | at least 90% each | slice 99.36% and 98.86% (route-3's sign-off); the coverage check passes again in signoff-slice-7 (3 of 3 items) | runs/signoff-slice.rst |
-| mutants (top bench) | 85% of 30, 70% of 20 | top **23 of 30**, 17 of 20 (`--only mutants` at `9abdff1`; CI pre-check at `a1295d0` the same); slice 26 of 30, 16 of 20 (signoff-slice-6) | runs/mutants.rst, pending |
+| mutants (top bench) | 85% of 30, 70% of 20 | top **24 of 30**, 17 of 20 (`--only mutants` at `18fa3bb`); slice 26 of 30, 16 of 20 (signoff-slice-6) | runs/mutants.rst, pending |
 | adder lanes per slice | 2 or 4, nearest 24,000 cells | 2 | runs/synthesis-lanes.rst |
 | cre_slice cells | about 24,000 | 25,028 (route-4; 25,116 before the mends) | synthesis |
 | cre_top cells (slices excluded) | planned 170,000 from the count at RTL freeze; size bar 255,000 | 100,196 (84,891 before the mends) | synthesis at `d01336c` (place-40-top) |
