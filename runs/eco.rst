@@ -601,6 +601,91 @@ the scrubber's abort-keep term (``clear_valid`` stuck at 0), one propagate bit o
 compare (``propagate_bits[55]``) and the scrubber's dirty clear, among those already listed for
 the slice in runs/mutants.rst.
 
+The slice's update on route-4 (eco-5)
+-------------------------------------
+
+``make eco-cre_slice`` at ``b2a629f`` on the slice's route-4 database (the mended RTL,
+``build/cre_slice/6_final.odb``, sha1 ``dedafc72``), the replacement and repair steps on eight
+threads, the others on four, beside the top's placement:
+
+::
+
+    eco: 89 banned cells replaced by 178 cells
+    eco: every net routed again from its guides (34118 nets with wires)
+    [INFO DRT-0199]   Number of violations = 9463.   (iterations 0 to 6: 9463, 1376, 903, 38, 2, 2, 0)
+    eco: setup wns -5.1 ps, hold wns 8.0 ps, 1 slew, capacitance and fanout violations   (5_4_kit)
+    eco: 26 cells added or resized
+    [INFO DRT-0199]   Number of violations = 9416.   (iterations 0 to 6: 9416, 1492, 984, 36, 9, 9, 0)
+
+    added 179 (178 replacement cells, 1 from repair)
+    removed 89 (89 banned cells)
+    resized 25
+    changed 293 of 33730 instances, 0.87% (limit 10%)
+    banned cells left 0
+    count cre_slice: PASS
+
+Unlike eco-4, the replaced database left 5.1 ps of setup at SS, so the repair step sized 25 cells,
+added one buffer and routed every net again. Each step took about 39 minutes. Worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - check
+     - before the update
+     - after the update
+     - after the ECO (eco-5)
+   * - SS
+     - setup
+     - 5.9
+     - -8.2
+     - 7.7
+   * - SS
+     - hold
+     - 22.3
+     - 21.8
+     - 18.4
+   * - TT
+     - setup
+     - 155.3
+     - 144.8
+     - 145.2
+   * - TT
+     - hold
+     - 14.9
+     - 14.6
+     - 13.6
+   * - FF
+     - setup
+     - 217.8
+     - 209.1
+     - 209.3
+   * - FF
+     - hold
+     - 7.5
+     - 7.9
+     - 6.8
+
+signoff-slice-eco-4: ``signoff run signoff/cre_slice_eco.toml --record -j 3`` on eco-5 at
+``b2a629f`` ended SIGNOFF PASS in 2,290 s:
+
+::
+
+    PASS  frozen       7 of 7 items passed       note: logic: frozen.except allows 486 changes
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS cre_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Recorded figures (``runs/signoff.csv``): setup slack 7.698 ps, hold slack 6.834 ps, power
+27.95 mW, IR drop 0.51%, cell area 4,727.40 um2, wire length 254,196 um, mutants 86.7% and 80%.
+The hand-off folders of the slice on route-4, frozen and post-ECO, were written by
+``make handoff-frozen-cre_slice handoff-eco-cre_slice``.
+
 The top's timing before and after the update
 --------------------------------------------
 

@@ -1219,3 +1219,33 @@ global route's, DRC the detailed router's violation count.
      - not run
      - 100,196 cells at synthesis
      - placement.rst
+   * - eco-5
+     - cre_slice
+     - kit-update ECO of route-4 with every net routed again: repair of 25 cells and 1 buffer after the replacement, final, GDS, views, 293 of 33,730 instances changed
+     - +7.7 (+5.9 before the update, -8.2 after it)
+     - 0
+     - +6.8 at FF
+     - not reported (incremental)
+     - 0 (router)
+     - 4,727 cells
+     - eco.rst
+   * - signoff-slice-eco-4
+     - cre_slice
+     - sign-off of eco-5, --record: SIGNOFF PASS, 29 passed
+     - +7.7
+     - 0
+     - +6.8 at FF
+     -
+     - 0 (routing and DRC pass)
+     - 18,929 die
+     - eco.rst
+   * - place-42-top
+     - cre_top
+     - detailed placement in the build (the flow of b2a629f, slice views of route-4 after its ECO stage)
+     - +51.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 94,192, 77%
+     - placement.rst
