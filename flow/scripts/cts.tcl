@@ -377,6 +377,122 @@ foreach {iterm net} $sram_clock_pins {
   incr index
 }
 
+# Clock gates with a late enable
+# The builder hangs each gate at the root of a subtree of its own, so that the gate's clock pin
+# is reached the subtree's depth ahead of its registers. A request port's gate drives 13
+# registers along 180 um of the south edge through a BUFx16f and two BUFx12f, and its clock pin
+# stood 160 ps before them, so that the enable from sched_req_valid missed its setup by 37.2 ps
+# at SS (cts-20-top). Each gate that cts_clone_gates names is replaced by one copy for each group
+# of its registers within cts_clone_radius um, fed like an SRAM from the net of the nearest leaf
+# of the plain tree, and its subtree is removed. Copies at the subtree's leaves instead, each
+# driving registers 90 um apart, clocked them up to 98 ps after the mean.
+proc compare_x {a b} {
+  expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+}
+
+if {[info exists cts_clone_gates]} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    foreach pattern $cts_clone_gates {
+      if {[string match $pattern [$inst getName]]} {
+        lappend gates $inst
+        break
+      }
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set root [branch_root [[$gate findITerm CLK] getNet]]
+    if {$root eq ""} {
+      error "cts: [$gate getName] is behind another clock gate"
+    }
+    set buffers {}
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set load [$iterm getInst]
+          if {[string match BUF* [[$load getMaster] getName]]} {
+            lappend buffers $load
+            lappend next [[$load findITerm Y] getNet]
+          } else {
+            lappend sinks $iterm
+          }
+        }
+      }
+      set nets $next
+    }
+    set enable [[$gate findITerm ENA] getNet]
+    set test_enable [[$gate findITerm SE] getNet]
+    set dbu [$block getDbUnitsPerMicron]
+    set clusters {}
+    foreach sink [lsort -command compare_x $sinks] {
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      set placed 0
+      for {set i 0} {$i < [llength $clusters]} {incr i} {
+        lassign [lindex $clusters $i] first_x first_y members
+        if {abs($sink_x - $first_x) + abs($sink_y - $first_y) <= $cts_clone_radius * $dbu} {
+          lset clusters $i 2 [concat $members [list $sink]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend clusters [list $sink_x $sink_y [list $sink]]
+      }
+    }
+    foreach cluster $clusters {
+      set members [lindex $cluster 2]
+      set sum_x 0
+      set sum_y 0
+      foreach sink $members {
+        lassign [[$sink getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set centre_x [expr {$sum_x / [llength $members]}]
+      set centre_y [expr {$sum_y / [llength $members]}]
+      set nearest ""
+      set distance inf
+      foreach {buffer buffer_root} $plain_leaves {
+        if {$buffer_root ne $root} continue
+        lassign [$buffer getLocation] x y
+        set d [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$d < $distance} {
+          set distance $d
+          set nearest $buffer
+        }
+      }
+      set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$copies]
+      set output [odb::dbNet_create $block clock_gate_copy_$copies]
+      $output setSigType CLOCK
+      [$copy findITerm ENA] connect $enable
+      [$copy findITerm SE] connect $test_enable
+      [$copy findITerm CLK] connect [[$nearest findITerm A] getNet]
+      [$copy findITerm GCLK] connect $output
+      foreach sink $members {
+        $sink disconnect
+        $sink connect $output
+      }
+      $copy setLocation $centre_x $centre_y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $output
+  }
+  puts "cts: [llength $gates] clock gates replaced by $copies copies beside their registers"
+}
+
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints flow/sdc/$level.func.sdc

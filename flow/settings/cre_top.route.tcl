@@ -46,6 +46,11 @@ set cts_pull_distance 40
 # Leaves farther than this (um) from their registers' centre move to it (cts.tcl); on
 # signoff-top-3's layout the next leaves after the four far ones stood 36 um or less away.
 set cts_leaf_distance 50
+# The request ports' clock gates take a copy beside each group of their registers (cts.tcl). The
+# merge's gates stay: copies of them, fed from the north strip's leaf nets, clocked their
+# registers 120 ps after the mean on average.
+set cts_clone_gates {u_scheduler.u_request.g_port*.u_gate.u_icg}
+set cts_clone_radius 20
 # Clock gates with few registers keep the tree the builder gives them: without it
 # (cts_gate_min_tree_sinks 9, cts-7-top) the builder did not count the gates' own delay, and the
 # shadow's and request stage's registers were clocked up to 69 ps after the mean, port
