@@ -424,3 +424,10 @@ place-40-top. Setup is the same, +49.9 ps and TNS 0 at SS (4,175 s on a loaded m
 ``check_floorplan`` passes it (west 127, south 781, north 648; chains of 6,062, 6,062, 6,062 and
 6,060 scan flops). Fourteen pins stay over the slew limit at placement (worst 428 ps), for the
 tree stage's repair.
+
+place-42-top (the build, the flow of ``b2a629f``) is place-41-top's flow against the slice views
+written after route-4's ECO stage (place-41-top read the views of the slice's detailed route).
+Synthesis gives 100,196 cells, 24,250 flops and 9,966 SLVT cells (9.9%), as before. The placement
+took 2,947 s on four threads and ends at +51.4 ps, TNS 0 at SS, 94,192 um2 (77% of the core with
+the slices). ``check_floorplan`` passes it (west 127, south 781, north 648; chains of 6,062,
+6,062, 6,062 and 6,060 scan flops).
