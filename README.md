@@ -79,12 +79,12 @@ Closed:
   pins capture nothing while `scan_en` is high, and the shift constraints say so.
 - The models test reaches both orders of its abort races at RTL and on route-1-top's final
   netlist (`--only gatesim`, 20 of 20, runs/gatesim.rst).
-- The kit-update ECO's scripts (`flow/eco.mk`, runs/eco.rst), and before the mends the slice's ECO (eco-4, of route-3): 91
-  banned cells replaced, 0.81% of instances changed, none left, every net routed again from its
-  guides (the router checks no corner spacing against wires held as special wiring), SS setup
-  +6.7 ps, FF hold +4.4 ps. Its sign-off (signoff-slice-eco-3, `--record`) ends SIGNOFF PASS, 29
-  checks; its `--release` run ends SIGNOFF PASS, 30 checks with the record's.
-- Before the mends: hand-off folders of the slice, frozen and post-ECO (`make handoff-frozen-cre_slice
+- The kit-update ECO's scripts (`flow/eco.mk`, runs/eco.rst) and the slice's ECO on route-4
+  (eco-5): 89 banned cells replaced, 0.87% of instances changed, none left, every net routed
+  again from its guides in the replacement and in the repair that followed it, SS setup +5.9 ps
+  before the update, -8.2 ps after it and +7.7 ps after the ECO, FF hold +6.8 ps. Its sign-off
+  (signoff-slice-eco-4, `--record` at `b2a629f`) ends SIGNOFF PASS, 29 checks.
+- The slice's hand-off folders on route-4, frozen and post-ECO (`make handoff-frozen-cre_slice
   handoff-eco-cre_slice`, each with its manifest).
 - Hand-off targets per level, frozen and post-ECO, with manifests (`flow/handoff.mk`), and the
   hand-off notes (`doc/handoff.rst`).
@@ -110,9 +110,8 @@ Closed:
 Open:
 
 - `cre_top` on the mended RTL: clock tree, global and detailed route, ECO stage, final database,
-  sign-off, flat timing, scan shift and `make check-floorplan-top` on its placement, then the
-  kit-update ECO of both levels on the new databases (the slice's kit ECO of route-3 is of the
-  RTL before the mends) and their sign-offs, the hand-off folders and the release. The flow for it
+  sign-off, flat timing and scan shift, then the top's kit-update ECO on its new database and
+  its sign-off, the top's hand-off folders and the release. The flow for it
   carries the fixes read on the earlier layout: scheduler pins placed under their port flops,
   once more after the timing-driven pass; tie cells at placement; far clock leaves moved in the
   tree stage; the straps one row closer to the macros than the rows.
@@ -175,9 +174,9 @@ Open:
 | cre_top utilization, slices excluded | at most 70% | 37.53% final (cells and SRAMs over the core less the slices; eco-stage-6-top) | runs/top-route.rst |
 | flat timing across the hierarchy | met in both modes | eco-stage-6-top (the script of `4e72a09`, parasitics read before the constraints): func SS setup **-9.0 ps**, hold **-17.1 ps** SS, **-16.7 ps** TT, **-19.9 ps** FF; shift hold +26.7 ps SS, +7.9 ps TT, **-3.3 ps** FF (first pass: func SS setup -207.0 ps) | runs/top-route.rst |
 | scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (eco-stage-6-top's netlist, at `cc8e53b`; eco-stage-3-top and route-1-top the same) | runs/top-route.rst |
-| kit-update ECO, slice | under 10% of instances changed, no banned cell left | 91 banned cells replaced, 0.81% of instances changed, 0 left; SS setup +20.4, +8.4 after the update, +6.7 ps after the ECO; FF hold +4.4 ps | runs/eco.rst (eco-4) |
+| kit-update ECO, slice | under 10% of instances changed, no banned cell left | 89 banned cells replaced, 0.87% of instances changed, 0 left; SS setup +5.9, -8.2 after the update, +7.7 ps after the ECO; FF hold +6.8 ps | runs/eco.rst (eco-5, route-4) |
 | kit-update cost, top (frozen database timed on the derived rules and RC) | 40 ps kept at SS on the lower-metal paths | SS setup -4.0 ps before the update, **-25.2 ps** after it (66 endpoints); the top's replacement and repair not yet run | runs/eco.rst |
-| kit-update ECO sign-off, slice | SIGNOFF PASS | **PASS** (29 checks, both modes, every corner); `--release` PASS (30 checks) | runs/eco.rst (signoff-slice-eco-3), runs/release.rst |
+| kit-update ECO sign-off, slice | SIGNOFF PASS | **PASS** on eco-5 (29 checks, both modes, every corner, mutants 86.7% and 80%); the `--release` run (30 checks) passed on eco-4 of route-3 and is not yet repeated | runs/eco.rst (signoff-slice-eco-4), runs/release.rst |
 
 Open items with a figure that sign-off judges stand in `signoff/pending`, each with its cause.
 
