@@ -384,8 +384,11 @@ foreach {iterm net} $sram_clock_pins {
 # stood 160 ps before them, so that the enable from sched_req_valid missed its setup by 37.2 ps
 # at SS (cts-20-top). Each gate that cts_clone_gates names is replaced by one copy for each group
 # of its registers within cts_clone_radius um, fed like an SRAM from the net of the nearest leaf
-# of the plain tree, and its subtree is removed. Copies at the subtree's leaves instead, each
-# driving registers 90 um apart, clocked them up to 98 ps after the mean.
+# of the plain tree, and its subtree is removed. Where that net's driver stands more than
+# cts_clone_feed_distance um away, the copy takes the driver's input net instead: the collective
+# registers' copies, 60 um from the driver of their leaf's net, clocked them 19 ps after the
+# mean, and 37 ps before it from the level above (cts-21-top). Copies at the subtree's leaves,
+# each driving registers 90 um apart, clocked them up to 98 ps after the mean.
 proc compare_x {a b} {
   expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
 }
@@ -466,12 +469,19 @@ if {[info exists cts_clone_gates]} {
           set nearest $buffer
         }
       }
+      set feed [[$nearest findITerm A] getNet]
+      set driver [[net_driver $feed] getInst]
+      lassign [$driver getLocation] x y
+      if {[string match BUF* [[$driver getMaster] getName]] &&
+          abs($x - $centre_x) + abs($y - $centre_y) > $cts_clone_feed_distance * $dbu} {
+        set feed [[$driver findITerm A] getNet]
+      }
       set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$copies]
       set output [odb::dbNet_create $block clock_gate_copy_$copies]
       $output setSigType CLOCK
       [$copy findITerm ENA] connect $enable
       [$copy findITerm SE] connect $test_enable
-      [$copy findITerm CLK] connect [[$nearest findITerm A] getNet]
+      [$copy findITerm CLK] connect $feed
       [$copy findITerm GCLK] connect $output
       foreach sink $members {
         $sink disconnect

@@ -51,6 +51,7 @@ set cts_leaf_distance 50
 # registers 120 ps after the mean on average.
 set cts_clone_gates {u_scheduler.u_request.g_port*.u_gate.u_icg}
 set cts_clone_radius 20
+set cts_clone_feed_distance 40
 # Clock gates with few registers keep the tree the builder gives them: without it
 # (cts_gate_min_tree_sinks 9, cts-7-top) the builder did not count the gates' own delay, and the
 # shadow's and request stage's registers were clocked up to 69 ps after the mean, port
