@@ -1249,3 +1249,23 @@ global route's, DRC the detailed router's violation count.
      - not run
      - 94,192, 77%
      - placement.rst
+   * - cts-20-top
+     - cre_top
+     - clock tree of place-42-top (the flow of b2a629f); its global route (grt-16-top) was stopped in its last repair after -65.0 ps of setup at the request ports' clock-gate enables
+     - -37.2
+     - -864.4
+     - -66.1 at FF
+     - not run
+     - not run
+     - mean latency 811.6 ps, skew 180.1 ps at SS
+     - top-route.rst
+   * - cts-21-top
+     - cre_top
+     - clock tree with the request ports' gates copied beside their registers (a2951b2)
+     - -29.9
+     - -173.0
+     - -75.4 at FF
+     - not run
+     - not run
+     - port registers -39.8 to +28.0 ps at SS
+     - top-route.rst
