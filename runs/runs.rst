@@ -1269,3 +1269,13 @@ global route's, DRC the detailed router's violation count.
      - not run
      - port registers -39.8 to +28.0 ps at SS
      - top-route.rst
+   * - cts-22-top
+     - cre_top
+     - clock tree with the collective registers' gate copies fed from the level above (50527ad)
+     - -29.9
+     - -424.1
+     - -34.5 at FF
+     - not run
+     - not run
+     - port registers -39.7 to +27.5 ps at SS
+     - top-route.rst
