@@ -470,11 +470,12 @@ if {[info exists cts_clone_gates]} {
         }
       }
       set feed [[$nearest findITerm A] getNet]
-      set driver [[net_driver $feed] getInst]
-      lassign [$driver getLocation] x y
-      if {[string match BUF* [[$driver getMaster] getName]] &&
-          abs($x - $centre_x) + abs($y - $centre_y) > $cts_clone_feed_distance * $dbu} {
-        set feed [[$driver findITerm A] getNet]
+      set driver [net_driver $feed]
+      if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lassign [[$driver getInst] getLocation] x y
+        if {abs($x - $centre_x) + abs($y - $centre_y) > $cts_clone_feed_distance * $dbu} {
+          set feed [[[$driver getInst] findITerm A] getNet]
+        }
       }
       set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$copies]
       set output [odb::dbNet_create $block clock_gate_copy_$copies]
