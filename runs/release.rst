@@ -3,8 +3,9 @@ Release runs
 
 ``signoff run CONFIG --release`` applies the release bars, under which an open item fails, and
 compares the run's figures with those recorded in ``runs/signoff.csv`` (the check ``record``). A
-release run cannot record, so each follows the recorded run of the same database. Each ran with
-``-j 4`` and its own ``--out`` folder under ``build/signoff/``.
+release run cannot record, so each follows the recorded run of the same database. The slice's two runs ran side by side with
+``-j 3``, each with its own ``--out`` folder under ``build/signoff/``; the earlier runs on route-3
+and its ECO (eco-4) passed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -14,13 +15,15 @@ release run cannot record, so each follows the recorded run of the same database
      - commit
      - result
    * - ``signoff/cre_slice_eco.toml``
-     - eco-4 (``build/eco/cre_slice/6_final.odb``), as recorded by signoff-slice-eco-3
-     - ``4282c6a``
-     - SIGNOFF PASS, 30 checks passed (``record`` 25 of 25), 2,666 s
+     - eco-5 (``build/eco/cre_slice/6_final.odb``, the kit ECO of route-4), as recorded by
+       signoff-slice-eco-4
+     - ``9fe1df0``
+     - SIGNOFF PASS, 30 checks passed (``record`` 25 of 25), mutants 2 of 2 in 3,103 s
    * - ``signoff/cre_slice.toml``
-     - route-3 (``build/cre_slice/6_final.odb``, sha1 ``3b30e8dc``), as recorded by signoff-slice-5
-     - ``660fda7``
-     - SIGNOFF PASS, 29 checks passed (``record`` 25 of 25), mutants 2 of 2 in 2,463 s
+     - route-4 (``build/cre_slice/6_final.odb``, sha1 ``dedafc72``), as recorded by
+       signoff-slice-7
+     - ``9fe1df0``
+     - SIGNOFF PASS, 29 checks passed (``record`` 25 of 25), mutants 2 of 2 in 3,102 s
    * - ``signoff/cre_top.toml``
      - not run: the top has no signed-off database
      -

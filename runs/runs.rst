@@ -1279,3 +1279,13 @@ global route's, DRC the detailed router's violation count.
      - not run
      - port registers -39.7 to +27.5 ps at SS
      - top-route.rst
+   * - grt-18-top
+     - cre_top
+     - global route of cts-22-top, stopped in its last repair
+     - -27.9 after the setup repair
+     - -54.6
+     - -40.5 after the hold repair
+     - 812 (first round), 1,029 in 845 gcells after the repairs
+     - not run
+     -
+     - top-route.rst

@@ -22,14 +22,20 @@ its slot, a result link held by egress stopped the whole block, two results with
 leave in the opposite order, the first APB access after an APB reset was refused, and a slice's
 command queue could overflow behind a release (design review, R31 to R35). Every scan pin now
 stands on the west edge (R36), and the scheduler's pins under their port flops. The mended RTL
-passes the whole bench (16 of 16 items) and the slice's port bench, and the slice is laid out
-again on it (route-4) and signed off in both modes at every corner (signoff-slice-7, SIGNOFF PASS). The top is **not yet laid out on the mended RTL**:
-its trial placements (place-41-top, +49.9 ps at SS, TNS 0, 100,196 cells, the scheduler's input
-pins within 24.1 um of their flops) and a trial tree (cts-19-top) are the furthest it has gone. The top's routed passes and sign-offs listed below (place-37-top to eco-stage-6-top,
+passes the whole bench (16 of 16 items) and the slice's port bench. The slice is laid out again
+on it (route-4) and signed off in both modes at every corner (signoff-slice-7, SIGNOFF PASS), and
+so is its kit-update ECO (eco-5, signoff-slice-eco-4, SIGNOFF PASS); both slice configurations'
+`--release` runs pass (runs/release.rst). The top on the mended RTL is
+placed (place-42-top, +51.4 ps at SS, TNS 0) and has a clock tree (cts-22-top) in the build; its
+global route (grt-18-top) is the furthest it has gone, with 1,029 gcells of overflow in the
+south strip's request band and -27.9 ps of setup at the merge's clock-gate enables from
+`result_ready`. The top's routed passes and sign-offs listed below (place-37-top to eco-stage-6-top,
 signoff-top-4) are of the RTL before the mends (`8b766b9`) and of the earlier pin sides; they are
 kept as the record of the flow's closure steps, and none of their figures describes the current
 design. Figures name their run; the records are in `runs/` (`runs/runs.rst` has a row for each
-run), and this README's figures come from runs of the code at or before commit `5062b09` (CI pre-check: `f83c4ba`, 8 of 8 steps; later commits change only the README and records).
+run), and this README's figures come from runs of the code at or before commit `9fe1df0` (CI
+pre-check: `2b5f64f`, 8 of 8 steps in 13.5 minutes; later commits change only the top's tree
+stage, which CI does not run, the README and records).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -109,12 +115,15 @@ Closed:
 
 Open:
 
-- `cre_top` on the mended RTL: clock tree, global and detailed route, ECO stage, final database,
-  sign-off, flat timing and scan shift, then the top's kit-update ECO on its new database and
-  its sign-off, the top's hand-off folders and the release. The flow for it
-  carries the fixes read on the earlier layout: scheduler pins placed under their port flops,
-  once more after the timing-driven pass; tie cells at placement; far clock leaves moved in the
-  tree stage; the straps one row closer to the macros than the rows.
+- `cre_top` on the mended RTL (runs/top-route.rst): the tree stage now copies each request port's
+  clock gate beside each group of its registers, which took those enables (from `sched_req_valid`,
+  -37.2 ps in cts-20-top) out of the worst paths, and the request inputs' hold from -66.1 to -34.5 ps at FF
+  (cts-22-top). Left after grt-18-top's repairs: overflow in 845 gcells (1,029), 779 of them in
+  the south strip at x = 250 to 300 um where the request stage and shadow stand; setup -27.9 ps
+  at the worst of 16 endpoints, a merge entry gate, whose enables depend on `result_ready` through four levels of
+  logic; hold -40.5 ps at port 2's collective registers. Then the detailed route, ECO stage,
+  final database, sign-off, flat timing and scan shift, the top's kit-update ECO and its
+  sign-off, the top's hand-off folders and the release.
 - Mutants at the top: 24 of 30 in the all-module draw with the bench of `18fa3bb`
   (runs/mutants.rst). `+test=result_places` catches the epoch-skip step of pool 3's result
   list, and slice 3's bank 2 held busy, the one survivor in changed logic, changes no port over
@@ -167,7 +176,7 @@ Open:
 | cre_slice clock tree | skew, port registers near the mean | route-4 at SS: 50.7 ps skew, 296.6 ps mean latency, port registers -2.6 to +13.0 ps from the mean (route-3: 38.6 ps, 283 ps, within 12.9 ps) | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.876 mW at TT; 0.49% (3.4 mV) (route-3: 27.8 mW, 0.511%) | signoff-slice-7 |
 | cre_top power, IR drop | IR at most 2.0% | 137.23 mW with the sustained workload (slices included); VDD 1.62% (11.3 mV), VSS 1.66% (11.6 mV), both at u_slice2 (signoff-top-3: VSS 12.3%) | signoff-top-4, runs/signoff.csv |
-| cre_top placed setup WNS at SS | at least -47 ps | mended RTL: +49.9 ps, TNS 0 (place-40-top and place-41-top, trials); before the mends: +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +42.3 ps, TNS 0 (place-37-top, the flow's since `380b8cb`) | runs/placement.rst, runs/top-route.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | mended RTL: +51.4 ps, TNS 0 (place-42-top, the build; place-40-top and place-41-top, trials, +49.9 ps); before the mends: +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +42.3 ps, TNS 0 (place-37-top, the flow's since `380b8cb`) | runs/placement.rst, runs/top-route.rst |
 | cre_top routed | no violations, timing met | 0 router violations (route-8-top after iteration 9; the ECO's route of every net after iteration 8); final SS setup **-8.9 ps**, hold **-16.4 ps** SS, **-18.5 ps** TT, **-26.4 ps** FF (eco-stage-6-top, with sign-off's reference register); sign-off: routing, DRC and LVS pass, setup **-5.3 ps**, output setup **-9.1 ps**, hold **-27.2 ps** FF (signoff-top-4) | runs/top-route.rst, runs/signoff-top.rst |
 | cre_top global route | no overflow | 0 in every round (grt-15-top on place-37-top; 1,401 on the first pass); after its repairs SS setup -3.8 ps, hold -6.4 ps SS and **-18.9 ps** FF | runs/top-route.rst |
 | cre_top clock tree | budget in the specification (Clock tree budget) | cts-18-top at SS: mean latency 698.4 ps, skew 92.7 ps, port registers -27.6 to +20.9 ps; final (eco-stage-6-top) mean 711.8 ps, skew **204.9 ps**, port registers -36.1 to **+50.5 ps**; clock slew up to **74.8 ps** at TT on 8 pins (signoff-top-4; 146.8 ps on 43 pins before the ECO moved four far leaves) | runs/top-route.rst |
@@ -176,7 +185,7 @@ Open:
 | scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (eco-stage-6-top's netlist, at `cc8e53b`; eco-stage-3-top and route-1-top the same) | runs/top-route.rst |
 | kit-update ECO, slice | under 10% of instances changed, no banned cell left | 89 banned cells replaced, 0.87% of instances changed, 0 left; SS setup +5.9, -8.2 after the update, +7.7 ps after the ECO; FF hold +6.8 ps | runs/eco.rst (eco-5, route-4) |
 | kit-update cost, top (frozen database timed on the derived rules and RC) | 40 ps kept at SS on the lower-metal paths | SS setup -4.0 ps before the update, **-25.2 ps** after it (66 endpoints); the top's replacement and repair not yet run | runs/eco.rst |
-| kit-update ECO sign-off, slice | SIGNOFF PASS | **PASS** on eco-5 (29 checks, both modes, every corner, mutants 86.7% and 80%); the `--release` run (30 checks) passed on eco-4 of route-3 and is not yet repeated | runs/eco.rst (signoff-slice-eco-4), runs/release.rst |
+| kit-update ECO sign-off, slice | SIGNOFF PASS | **PASS** on eco-5 (29 checks, both modes, every corner, mutants 86.7% and 80%); `--release` PASS on eco-5 (30 checks); the slice's own `--release` PASS on route-4 (29 checks) | runs/eco.rst (signoff-slice-eco-4), runs/release.rst |
 
 Open items with a figure that sign-off judges stand in `signoff/pending`, each with its cause.
 
