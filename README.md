@@ -27,9 +27,9 @@ on it (route-4) and signed off in both modes at every corner (signoff-slice-7, S
 so is its kit-update ECO (eco-5, signoff-slice-eco-4, SIGNOFF PASS); both slice configurations'
 `--release` runs pass (runs/release.rst). The top on the mended RTL is
 placed (place-42-top, +51.4 ps at SS, TNS 0) and has a clock tree (cts-22-top) in the build; its
-global route (grt-18-top) is the furthest it has gone, with 1,029 gcells of overflow in the
-south strip's request band and -27.9 ps of setup at the merge's clock-gate enables from
-`result_ready`. The top's routed passes and sign-offs listed below (place-37-top to eco-stage-6-top,
+global route (grt-18-top) is the furthest it has gone, with an overflow of 1,029 in 845
+gcells, most of them in the south strip's request band, and -27.9 ps of setup at the worst of
+the merge's clock-gate enables from `result_ready`. The top's routed passes and sign-offs listed below (place-37-top to eco-stage-6-top,
 signoff-top-4) are of the RTL before the mends (`8b766b9`) and of the earlier pin sides; they are
 kept as the record of the flow's closure steps, and none of their figures describes the current
 design. Figures name their run; the records are in `runs/` (`runs/runs.rst` has a row for each
