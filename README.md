@@ -34,8 +34,8 @@ signoff-top-4) are of the RTL before the mends (`8b766b9`) and of the earlier pi
 kept as the record of the flow's closure steps, and none of their figures describes the current
 design. Figures name their run; the records are in `runs/` (`runs/runs.rst` has a row for each
 run), and this README's figures come from runs of the code at or before commit `9fe1df0` (CI
-pre-check: `2b5f64f`, 8 of 8 steps in 13.5 minutes; later commits change only the top's tree
-stage, which CI does not run, the README and records).
+pre-check in a clean clone with HOME empty: `d56fc14`, 8 of 8 steps in 14 minutes; the later
+commit changes only this README).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
