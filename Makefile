@@ -53,7 +53,7 @@ later_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/reports.tcl f
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final \
 	slice-gds slice-views slice-handoff top-synth top-floorplan top-place top-final top-handoff \
-	ci-flow check-floorplan check-floorplan-top early-slice early-top power-sources model FORCE
+	ci-flow check-floorplan check-floorplan-top early-slice early-top power-sources model merge-proof FORCE
 .DELETE_ON_ERROR:
 
 all: top-place
@@ -94,6 +94,10 @@ early-top: $(top)/3_place.odb
 
 model:
 	$(MAKE) -C model
+
+# equivalence of the merge with its form before the gate enables were registered (about 10 minutes)
+merge-proof:
+	formal/merge_proof.sh $(BUILD)/formal/merge
 
 # feed points of the top's grid, written from its floorplan for the sign-off configuration
 power-sources: $(top)/2_floorplan.odb flow/scripts/power_sources.tcl

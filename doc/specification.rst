@@ -287,7 +287,9 @@ Each link has a wire stage after the merge's selection and, next to its pins, a 
 beats (six in storage behind a head register) in front of the result port register. The port
 register loads when it is empty or when its beat transfers, so ``result_ready`` drives only that
 load enable, the head register's enable, the buffer pointers, the credit flop and the flop that
-reports a result's last beat leaving the port. A beat that leaves the link buffer returns a credit
+reports a result's last beat leaving the port. The clock gates of the storage entries and the head
+register take their enables from flops that hold, one cycle ahead, the enable for each value of
+``result_ready``, so the pin passes one AND-OR gate on its way to each gate's enable. A beat that leaves the link buffer returns a credit
 to the merge through a flop, and the merge sends a beat on a link only while it holds a credit for
 it. A send in cycle c reaches the wire stage at the end of c, the link buffer at the end of c + 1
 and the port register at the end of c + 2 at the earliest, and its credit is back in the merge's

@@ -294,8 +294,7 @@ module cre_merge (
     logic         store;
     logic [154:0] entry [PLACES - 1];
 
-    // An empty port register or a transfer at this edge loads the next beat. Only this
-    // enable, the head and the credit depend on result_ready, so its input path stays short.
+    // An empty port register or a transfer at this edge loads the next beat.
     assign load = ~valid_q | result_ready[l];
     assign present = count != 3'd0;
     assign stored = count > 3'd1;
@@ -303,13 +302,59 @@ module cre_merge (
     assign to_head = stage_valid & ((take & ~stored) | ~present);
     assign store = stage_valid & ~to_head;
 
+    // next buffer state
+    logic [2:0]   count_next;
+    logic [2:0]   write_next;
+    logic         valid_next;
+    logic         present_next;
+    logic         stored_next;
+
+    assign count_next = count + 3'(stage_valid) - 3'(take);
+    assign valid_next = load ? present : valid_q;
+    assign present_next = count_next != 3'd0;
+    assign stored_next = count_next > 3'd1;
+
+    always_comb begin
+      write_next = write_pointer;
+      if (store) begin
+        write_next = (write_pointer == 3'(PLACES - 2)) ? 3'd0 : write_pointer + 3'd1;
+      end
+    end
+
+    // gate enables for either value of result_ready
+    // The storage and head gates are enabled from flops loaded from the next state, one for each
+    // value of result_ready, because a gate's enable is checked ahead of its registers by the
+    // clock tree below it, and synthesis folds a combinational select back into the count decode.
+    // A write with result_ready high is also one with it low, and a head load the reverse, so
+    // result_ready passes one AND-OR. The flops must follow store and to_head.
+    logic [PLACES - 2:0] entry_ready;
+    logic [PLACES - 2:0] entry_stall;
+    logic                head_ready;
+    logic                head_stall;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_ready <= '0;
+        entry_stall <= '0;
+        head_ready <= 1'b0;
+        head_stall <= 1'b0;
+      end else begin
+        for (int i = 0; i < PLACES - 1; i++) begin
+          entry_ready[i] <= send[l] & stored_next & (write_next == 3'(i));
+          entry_stall[i] <= send[l] & (valid_next ? present_next : stored_next) & (write_next == 3'(i));
+        end
+        head_ready <= send[l] | stored_next;
+        head_stall <= valid_next ? send[l] & ~present_next : send[l] | stored_next;
+      end
+    end
+
     for (genvar i = 0; i < PLACES - 1; i++) begin : g_entry
       logic         entry_clk;
       logic [154:0] entry_q;
 
       cre_clock_gate u_gate (
         .clk         (clk),
-        .enable      (store && write_pointer == 3'(i)),
+        .enable      (entry_stall[i] & (entry_ready[i] | ~result_ready[l])),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -326,7 +371,7 @@ module cre_merge (
 
     cre_clock_gate u_head_gate (
       .clk         (clk),
-      .enable      ((take && stored) || to_head),
+      .enable      (head_stall | (head_ready & result_ready[l])),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
@@ -342,13 +387,11 @@ module cre_merge (
         count <= 3'd0;
         returned <= 1'b0;
       end else begin
-        if (store) begin
-          write_pointer <= (write_pointer == 3'(PLACES - 2)) ? 3'd0 : write_pointer + 3'd1;
-        end
+        write_pointer <= write_next;
         if (take && stored) begin
           read_pointer <= (read_pointer == 3'(PLACES - 2)) ? 3'd0 : read_pointer + 3'd1;
         end
-        count <= count + 3'(stage_valid) - 3'(take);
+        count <= count_next;
         returned <= take;
       end
     end
@@ -366,8 +409,8 @@ module cre_merge (
     always_ff @(posedge clk) begin
       if (rst) begin
         valid_q <= 1'b0;
-      end else if (load) begin
-        valid_q <= present;
+      end else begin
+        valid_q <= valid_next;
       end
     end
 
@@ -402,6 +445,26 @@ module cre_merge (
     assign result_valid[l] = valid_q;
     assign result_data[128*l +: 128] = data_q;
     assign result_header[32*l +: 32] = header_q;
+
+`ifdef FORMAL
+    // gate enables against the store and head decode
+    logic formal_started;
+
+    initial formal_started = 1'b0;
+
+    always_ff @(posedge clk) begin
+      formal_started <= 1'b1;
+    end
+
+    always_comb begin
+      if (formal_started) begin
+        assert ((head_stall | (head_ready & result_ready[l])) == ((take && stored) || to_head));
+        for (int i = 0; i < PLACES - 1; i++) begin
+          assert ((entry_stall[i] & (entry_ready[i] | ~result_ready[l])) == (store && write_pointer == 3'(i)));
+        end
+      end
+    end
+`endif
   end
 
 endmodule
