@@ -88,7 +88,7 @@
       "+test=uniform",
       "+test=mixed",
       "+test=coverage",
-      "+test=stale_abort,apb_reset_edge",
+      "+test=stale_abort,apb_reset_edge,apb_reset_hold",
       "+test=held_link,same_header,result_epoch,result_places"
     ],
     "timescale": "1ns/1ps"

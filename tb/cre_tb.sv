@@ -871,6 +871,7 @@ module cre_tb;
   `include "abort.svh"
   `include "stale_abort.svh"
   `include "apb_reset_edge.svh"
+  `include "apb_reset_hold.svh"
   `include "held_link.svh"
   `include "same_header.svh"
   `include "result_epoch.svh"
@@ -934,6 +935,7 @@ module cre_tb;
         "coverage": fork test_coverage(); join
         "stale_abort": fork test_stale_abort(); join
         "apb_reset_edge": fork test_apb_reset_edge(); join
+        "apb_reset_hold": fork test_apb_reset_hold(); join
         "held_link": fork test_held_link(); join
         "same_header": fork test_same_header(); join
         "result_epoch": fork test_result_epoch(); join
