@@ -504,6 +504,21 @@ Later changes
        outside the block in that mode.
      - ``make check-floorplan-top`` on the top's placement.
      - Pass on trial placements (runs/placement.rst); the laid-out top still has the old pins.
+   * - R37
+     - high
+     - Egress holds every result link, so a release to slice 0 stays outstanding and the next
+       ``RELEASE`` access waits in the configuration path. An APB reset of 4 ``apb_pclk`` cycles
+       ends that access, and a read of ``QUOTA[5]`` starts in the first cycle after it. When the
+       links move, the held release is issued and its ``ack`` ends the read with data 0. The read
+       is never performed, and a write in its place is lost.
+     - The scheduler flags a command that it holds behind an outstanding release, and the
+       configuration path withdraws such a command, never to be issued, when ``req`` falls before
+       ``ack``. A command already raised is issued within three cycles, so 4 ``apb_pclk`` cycles
+       are a fixed minimum for ``apb_presetn`` (Resets).
+     - ``+test=apb_reset_hold``, the case above with a read of ``QUOTA[5]`` and again with a write
+       of 77, the access checked to end long before the links move and every held chunk then
+       released once against the drop counters.
+     - Pass, bench with the mend (``--only lock,design,bench``). Failed at ``271a16b``.
 
 Protocol model counterexamples
 ==============================

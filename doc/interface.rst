@@ -453,10 +453,11 @@ completed, or been aborted and released, may have its slot granted again before 
 release written for it reaches the slice. The command then finds the next chunk's epoch and leaves
 that chunk alone. Epoch 0 is never issued, so a command with epoch 0 acts on no chunk.
 
-Each access ends when its command is issued to the slice, which may take several core cycles while
-commands to that slice are spaced out or a release to that slice is outstanding (see Commands). An
-abort followed at once by a release of the same chunk is served in that order, and the slot is
-held and then returned.
+Each access ends when its command is issued to the slice. That takes several core cycles while
+commands to that slice are spaced out, and lasts while a release to that slice is outstanding (see
+Commands), which can be as long as egress holds the result links. An APB reset in that wait
+withdraws the command (see APB reset alone). An abort followed at once by a release of the same chunk is
+served in that order, and the slot is held and then returned.
 
 
 Formats
@@ -934,7 +935,8 @@ of the scheduler and the slice pipeline are those of the specification.
    * - two APB aborts or releases
      - The second access waits until the command of the first has been issued. When the first is a
        release and the second is for the same slice, the second command also waits until the
-       release is no longer outstanding (see Commands).
+       release is no longer outstanding (see Commands). An APB reset during that wait withdraws the
+       second command, which is then never issued.
    * - an event and a counter clear in one cycle
      - The clear keeps the events of that cycle, and the counter afterwards holds their number.
    * - results of several slices for the result links
@@ -976,12 +978,14 @@ Minimum lengths
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles, with ``apb_pclk`` running
      - One edge clears the APB half of the handshake and lowers ``req``. The core half sees ``req`` low
-       within four ``clk`` cycles (3.8 ns) and lowers ``ack``, once an access that it has taken is
-       done. The APB side's synchronizers of ``ack`` and ``core_ready`` are not reset and keep
-       sampling, so they hold settled values when the reset is released. Four cycles (40 ns) cover
-       this with margin, unless the core half holds an abort or release behind a release outstanding
-       to its slice (see Commands), which the reset must then outlast. ``clk`` must run, or ``rst_n``
-       be low, during an APB reset.
+       within four ``clk`` cycles (3.8 ns). It then withdraws at once an abort or a release that it
+       still holds behind a release outstanding to its slice (see Commands). Any other access that
+       it has taken, an abort or release already passed to the scheduler included, is done within
+       seven more cycles. ``ack`` is therefore low for good within eleven cycles (10.4 ns) of
+       the fall of ``req``, whatever egress does. The APB side's synchronizers of ``ack`` and
+       ``core_ready`` are not reset and keep sampling, so they hold settled values when the reset is
+       released. Four cycles (40 ns) cover this with margin. ``clk`` must run, or ``rst_n`` be low,
+       during an APB reset.
 
 The synchronizers add two cycles of their own clock to each release. A slice's reset is released
 two ``clk`` cycles after the top's. In ``test_mode`` the synchronizers are bypassed and each reset
@@ -1013,11 +1017,18 @@ APB reset alone
 ---------------
 
 An APB reset returns the APB half of the handshake to idle. The core half completes the access in
-flight or never starts it, and performs a write at most once. The APB side's copies of ``ack`` and
-``core_ready`` follow the core through the reset, so an access that starts at once after it finds the
-core as it is. All core state and traffic are
-unaffected, and so are the collective table, bitmap, quotas, quanta and counters. An abort or a
-release that was already passed to the core is issued.
+flight or never starts it, and performs a write at most once. An abort or a release whose command
+the core half has already passed to the scheduler is issued within a few cycles. One that the core
+half still holds behind a release outstanding to its slice (see Commands) is withdrawn and never
+issued, however long egress holds the results. Software that cannot tell which of the two happened
+may write the command again, because an abort or a release that repeats one already issued changes
+nothing and raises event 4 or 5.
+
+The APB side's copies of ``ack`` and ``core_ready`` follow the core through the reset, so an access
+that starts at once after it finds the core as it is. It gets its own response, with the wait
+states of an access at any other time: a read returns the register's value and a write takes
+effect. All core state and traffic are unaffected, and so are the collective table, bitmap, quotas,
+quanta and counters.
 
 Ports during and after a reset
 ------------------------------

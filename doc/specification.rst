@@ -129,7 +129,10 @@ A release is outstanding at the scheduler from the cycle in which it leaves unti
 registered copy of a slot return with the release's slot, or of an event 5, arrives from its slice.
 An abort or release written for a slice with a release outstanding waits in the configuration path
 and is raised in the cycle after the release ends, so the slice never holds two releases at once
-(interface, Commands).
+(interface, Commands). The scheduler flags such a waiting command to the configuration path
+(``abort_held``). When the synchronized ``req`` falls meanwhile, which only an APB reset can cause,
+the configuration path withdraws the command and returns to idle with ``ack`` low, and the command
+is never raised. A raised command is always issued, and the access then ends as usual.
 
 Deficit round robin
 -------------------
@@ -519,7 +522,8 @@ the first cycle after it finds the core's state.
 A collective write goes to the SRAM table and the flop shadow in the same cycle. A bitmap word is
 written in two accesses, the low half into a staging register and then the high half, which writes
 the whole SRAM word. One staging register serves all collectives. An abort or release written over
-APB is held until the scheduler issues it, and the APB access ends after that.
+APB is held until the scheduler issues it, and the APB access ends after that. An APB reset during
+that hold withdraws a command that the scheduler has not yet raised (see Request path and arbiter).
 
 At the rated clocks an access to a core register other than the table, the bitmap, ``ABORT`` and
 ``RELEASE`` takes exactly 7 ``apb_pclk`` cycles (5 wait states), whatever the phase between the clocks.

@@ -42,6 +42,7 @@ module cre_config (
   output logic [7:0]  abort_slot,
   output logic [5:0]  abort_epoch,
   input  logic        abort_accept,
+  input  logic        abort_held,
 
   output logic [5:0]  counter_clear,
   input  logic [95:0] counts
@@ -279,10 +280,16 @@ module cre_config (
         READ_DATA: begin
           state <= RELEASE;
         end
+        // Only an APB reset lowers req before ack. A command still held behind a release
+        // outstanding to its slice is then withdrawn and never issued, so its ack cannot answer
+        // the next access. Once raised it is issued within three cycles and acknowledged.
         ABORT_WAIT: begin
           if (abort_accept) begin
             abort_valid <= 1'b0;
             state <= RELEASE;
+          end else if (!request_synced && abort_held) begin
+            abort_valid <= 1'b0;
+            state <= IDLE;
           end
         end
         default: begin

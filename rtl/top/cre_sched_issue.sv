@@ -16,6 +16,7 @@ module cre_sched_issue (
   input  logic [7:0]  abort_slot,
   input  logic [5:0]  abort_epoch,
   output logic        abort_accept,
+  output logic        abort_held,
   output logic [3:0]  abort_block,
   output logic [3:0]  sched_gnt_valid,
   output logic [7:0]  sched_gnt_status,
@@ -82,6 +83,7 @@ module cre_sched_issue (
   logic [1:0] abort_stage;
 
   assign abort_ready = abort_valid & ~release_outstanding[abort_slice];
+  assign abort_held = abort_valid & release_outstanding[abort_slice];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -240,6 +240,7 @@ module cre_top (
   logic [7:0]  abort_slot;
   logic [5:0]  abort_epoch;
   logic        abort_accept;
+  logic        abort_held;
   logic [3:0]  command_valid;
   logic [7:0]  command_code;
   logic [31:0] command_slot;
@@ -285,6 +286,7 @@ module cre_top (
     .abort_slot           (abort_slot),
     .abort_epoch          (abort_epoch),
     .abort_accept         (abort_accept),
+    .abort_held           (abort_held),
     .charge_valid         (charge_valid),
     .charge_tenant        (charge_tenant),
     .charge_format        (charge_format),
@@ -431,6 +433,7 @@ module cre_top (
     .abort_slot       (abort_slot),
     .abort_epoch      (abort_epoch),
     .abort_accept     (abort_accept),
+    .abort_held       (abort_held),
     .counter_clear    (counter_clear),
     .counts           (counts)
   );
