@@ -518,7 +518,7 @@ Later changes
      - ``+test=apb_reset_hold``, the case above with a read of ``QUOTA[5]`` and again with a write
        of 77, the access checked to end long before the links move and every held chunk then
        released once against the drop counters.
-     - Pass, bench with the mend (``--only lock,design,bench``). Failed at ``271a16b``.
+     - Pass, bench at ``fc42a46`` (``--only lock,design,bench``, 16 of 16). Failed at ``271a16b``.
 
 Protocol model counterexamples
 ==============================
