@@ -280,9 +280,9 @@ module cre_config (
         READ_DATA: begin
           state <= RELEASE;
         end
-        // Only an APB reset lowers req before ack. A command still held behind a release
-        // outstanding to its slice is then withdrawn and never issued, so its ack cannot answer
-        // the next access. Once raised it is issued within three cycles and acknowledged.
+        // An APB reset drops req while a command waits behind a release outstanding to its
+        // slice. The command is withdrawn before it is raised, so the next access is served at
+        // once and never takes this command's ack.
         ABORT_WAIT: begin
           if (abort_accept) begin
             abort_valid <= 1'b0;
