@@ -122,10 +122,14 @@ clock_tree_synthesis \
 # The builder roots every gate's tree with the root buffer and balances its levels, so each of the
 # scheduler shadow's 256 gates of four registers got three BUFx16f buffers, a third of the cell
 # area where the second pass's detailed route failed (runs/top-route.rst). Trees under gates of
-# few registers take the settings' smaller buffer.
+# few registers take the settings' smaller buffer. With small_gate_bypass_root the gate also drives
+# the leaves itself: the root, placed midway between a shadow entry's registers about 55 um
+# apart, put a second clock net across the south band for each of the 256 gates, where
+# grt-18-top left 779 of its 1,029 overflow (runs/top-route.rst).
 if {[info exists small_gate_sinks]} {
   set small_buffer [[ord::get_db] findMaster $small_gate_buffer]
   set resized 0
+  set bypassed 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -160,8 +164,51 @@ if {[info exists small_gate_sinks]} {
         incr resized
       }
     }
+
+    # root bypass
+    if {![info exists small_gate_bypass_root] || !$small_gate_bypass_root} {
+      continue
+    }
+    set gate_net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} {
+      continue
+    }
+    set root_net [[$root findITerm Y] getNet]
+    set leaves {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend leaves $iterm
+      }
+    }
+    set all_buffers 1
+    foreach iterm $leaves {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set all_buffers 0
+      }
+    }
+    if {!$all_buffers} {
+      continue
+    }
+    foreach iterm $leaves {
+      $iterm disconnect
+      $iterm connect $gate_net
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    incr bypassed
   }
   puts "cts: $resized tree buffers under gates of at most $small_gate_sinks sinks resized to $small_gate_buffer"
+  puts "cts: $bypassed root buffers under such gates taken out"
 }
 
 # Tree buffers beside the hardened blocks

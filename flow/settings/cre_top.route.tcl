@@ -40,6 +40,7 @@ set scan_reorder_stray_penalty 10
 set scan_reorder_window 4
 set small_gate_sinks 8
 set small_gate_buffer BUFx4_ASAP7_75t_L
+set small_gate_bypass_root 1
 # Tree buffers that the builder places in a slice, and leaf buffers in a channel with loads further
 # away than this (um), move to their loads (cts.tcl).
 set cts_pull_distance 40
