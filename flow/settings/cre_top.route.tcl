@@ -77,8 +77,12 @@ set detour_buffer BUFx8_ASAP7_75t_L
 set min_clock_routing_layer M4
 set routing_layer_adjustment 0.25
 # The overflow left in the south strip is on the horizontal layers (cts-7-top: M2 26, M4 55,
-# M6 12 of 93), while M5 and M7 are 9% and 1% used; the upper layers keep less in reserve.
-set routing_layer_adjustments {M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+# M6 12 of 93), while M5 and M7 are 9% and 1% used; the upper layers keep less in reserve. The
+# shadow's clock nets cross the strip's middle on M4 and M6, the clock layers, and a reserve of
+# 0.05 there left a first-round overflow of 145 against 359 at 0.10 (trials on place-42-top's
+# tree with the gates' roots taken out; clock nets on M2 and M3 too left 56, but took 38,000 um
+# of the tree's wire off M4 and M5).
+set routing_layer_adjustments {M4 0.05 M5 0.10 M6 0.05 M7 0.10}
 # The global route goes on with overflow, so that its database and congestion map can be
 # judged; the detailed route is started only from a global route without overflow, and then
 # runs to convergence.
