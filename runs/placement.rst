@@ -431,3 +431,12 @@ Synthesis gives 100,196 cells, 24,250 flops and 9,966 SLVT cells (9.9%), as befo
 took 2,947 s on four threads and ends at +51.4 ps, TNS 0 at SS, 94,192 um2 (77% of the core with
 the slices). ``check_floorplan`` passes it (west 127, south 781, north 648; chains of 6,062,
 6,062, 6,062 and 6,060 scan flops).
+
+place-43-top (the build, ``1e7ecb1``) places the RTL with the merge's registered gate enables
+and the configuration path's withdrawal of a held abort or release. Synthesis gives 99,719 cells,
+24,306 flops (+56 in the merge) and 13,470 SLVT cells (13.5%). The placement took 3,822 s on four
+threads, part of it beside other runs, and ends at -10.3 ps, TNS -10.3 ps at SS with ideal clocks,
+one endpoint: pool 3's return queue read pointer, eleven cells from its own read pointer
+(``u_scheduler.g_pool[3].u_pool.u_returns.read_pointer[0]`` to ``[3]``). The area is 94,163 um2
+(77% of the core with the slices). ``check_floorplan`` passes it (west 127, south 781, north 648;
+chains of 6,076, 6,076, 6,076 and 6,074 scan flops).

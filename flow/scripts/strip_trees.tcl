@@ -20,6 +20,17 @@
 # Uses from cts.tcl: net_driver, add_clock_buffer. Settings: clock_port, strip_trunk_x (um),
 # strip_trunk_segment (um), strip_trunk_buffer, strip_pad_delay (ps), strip_trunk_to_middle.
 
+# Channel trees
+# Loads that the placement put in the channels between the slices widen a strip's sink region
+# into the slice row. The builder then puts branch points of the strip's H-tree inside the
+# slices and moves them to the channels beside them: on place-43-top the south tree's branches
+# went up to 187 um high in the channel between slices 1 and 2 and back across slice 2, and the
+# links' ingress registers were clocked 300 ps after the mean at SS. With strip_channel_trees,
+# each channel's loads in each half of the slice row get a net of their own, driven by a buffer
+# at the channel's mouth in their strip and fed from the net ahead of the strip's root, so that
+# their tree stays in the channel. Those registers then stand early, and the leaf balancing pads
+# them.
+
 # the middle of the slice row, from the hardened blocks' outlines
 proc slice_row_middle {} {
   set low inf
@@ -77,17 +88,24 @@ proc split_clock_by_strip {} {
     error "strip trees: no master $strip_trunk_buffer"
   }
   lassign [slice_row_middle] row_low row_high middle
+  global strip_channel_trees
+  set channels [expr {[info exists strip_channel_trees] && $strip_channel_trees}]
+  set edges [channel_edges]
   set north {}
   set south {}
+  set channel_loads {}
   foreach iterm [$port_net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set box [[$iterm getInst] getBBox]
-    if {([$box yMin] + [$box yMax]) / 2 > $middle} {
-      lappend north $iterm
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set strip [expr {$y > $middle ? "north" : "south"}]
+    if {$channels && $y > $row_low && $y < $row_high} {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      dict lappend channel_loads [list $strip [channel_of $x $edges]] $iterm
     } else {
-      lappend south $iterm
+      lappend $strip $iterm
     }
   }
   lassign [$bterm getBBox] found
@@ -121,7 +139,59 @@ proc split_clock_by_strip {} {
   }
   puts [format "strip trees: %d loads north, %d south (slice row %.2f to %.2f um), south trunk of %d buffers" \
     [llength $north] [llength $south] [expr {$row_low / double($dbu)}] [expr {$row_high / double($dbu)}] $steps]
+
+  # channels: a buffer at each channel's mouth, fed from the net ahead of its strip's root
+  set feeds [dict create north [net_driver_input $north_net] south [net_driver_input $feed]]
+  dict for {key iterms} $channel_loads {
+    lassign $key strip gap
+    set x [expr {([lindex $edges [expr {2 * $gap}]] + [lindex $edges [expr {2 * $gap + 1}]]) / 2}]
+    set y [expr {$strip eq "north" ? $row_high + $dbu : $row_low - $dbu}]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    set net [add_clock_buffer $master strip_${strip}_channel_$gap [dict get $feeds $strip] $x $y]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    puts [format "strip trees: %d loads in the %s half of channel %d, fed at (%.1f, %.1f) um" [llength $iterms] \
+      $strip $gap [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
   return [list [$north_net getName] [$feed getName]]
+}
+
+# the x edges of the gaps between the hardened blocks, the die's edges included, in pairs
+proc channel_edges {} {
+  set block [ord::get_db_block]
+  set edges [list 0 [[$block getDieArea] xMax]]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+      set box [$inst getBBox]
+      lappend edges [$box xMin] [$box xMax]
+    }
+  }
+  return [lsort -integer $edges]
+}
+
+# the gap that holds x, or the nearest one
+proc channel_of {x edges} {
+  set best 0
+  set distance inf
+  for {set gap 0} {2 * $gap + 1 < [llength $edges]} {incr gap} {
+    set low [lindex $edges [expr {2 * $gap}]]
+    set high [lindex $edges [expr {2 * $gap + 1}]]
+    set d [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $gap
+    }
+  }
+  return $best
+}
+
+# the input net of the buffer that drives a net
+proc net_driver_input {net} {
+  return [[[[net_driver $net] getInst] findITerm A] getNet]
 }
 
 # mean register latency of each strip at a corner, in ps

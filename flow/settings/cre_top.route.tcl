@@ -18,6 +18,7 @@ set block_pad_delay 15
 # first pass: with the rules the global router, short of capacity, took them off round after
 # round (GRT-0273) and did not finish (runs/top-route.rst).
 set clock_strip_trees 1
+set strip_channel_trees 1
 set strip_trunk_to_middle 1
 set clock_port clk
 set strip_trunk_x 6.0
