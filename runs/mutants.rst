@@ -553,6 +553,10 @@ The mutation check on ``18fa3bb`` caught mutant 24, which is ``record[1][0]`` of
      - 24
      - 17
      - 1,341 s at -j 3
+   * - ``c22bd04`` (registered merge gate enables, ``apb_reset_hold``)
+     - 24
+     - 17
+     - 874 s at -j 6; 717 s at -j 8 in the CI pre-check
 
 The command was ``signoff run signoff/cre_top.toml --only mutants --out
 /var/cache/cre/mutants/mut-1 -j 3``. The survivors are 3, 6, 9, 20, 21 and 22 of the all-module
@@ -560,3 +564,10 @@ draw and 98, 99 and 106 of the control draw, each argued above, none of which ch
 case holds every place at a distance of 47 grants, which tests bit 4 of the wrapped step. Bits 5
 and 3 are tested only in the one place where ``result_epoch`` holds pool 0's result (31 grants)
 and pool 1's (55 grants), and the other bits in none.
+
+At ``c22bd04`` (``--only mutants -j 6``, and the CI pre-check in a clean clone) the draw and its
+six survivors are the same. No mutant of the draw falls in the merge's new enable flops or in the
+configuration path's withdrawal of a held command, so neither is tested by the draw. A mutant that
+holds ``abort_held`` at 1 would act only when an APB reset falls inside a raised abort's three
+cycles, and ``+test=reset`` accepts either outcome of an abort write cut by a reset there, so it
+would likely survive (reasoned, not run).

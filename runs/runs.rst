@@ -1289,3 +1289,43 @@ global route's, DRC the detailed router's violation count.
      - not run
      -
      - top-route.rst
+   * - trial-grt-1 to trial-grt-7
+     - cre_top
+     - global route without repair on place-42-top's tree with the shadow gates' roots taken out, and layer and clock-layer variants (side folder)
+     -
+     -
+     -
+     - 359 (roots out), 145 (and M4/M6 reserve 0.05), 56 and 36 with clock nets on M2 and M3
+     - not run
+     -
+     - top-route.rst
+   * - place-43-top
+     - cre_top
+     - placement of the RTL with the merge's registered gate enables and the withdrawn held command (1e7ecb1)
+     - -10.3
+     - -10.3
+     -
+     -
+     -
+     - 94,163 (77% of the core with the slices)
+     - placement.rst
+   * - cts-23-top
+     - cre_top
+     - clock tree of place-43-top (c22bd04): the south strip's H-tree went through the channels
+     - -212.1
+     - -18,000.6
+     - -80.5 at FF
+     -
+     -
+     - registers 726.9 to 1,099.4 ps at SS
+     - top-route.rst
+   * - cts-24-top
+     - cre_top
+     - clock tree of place-43-top with channel trees (70b6fa6)
+     - -148.7
+     - -7,231.9
+     - -50.3 at FF
+     -
+     -
+     - registers 787.4 to 898.8 ps at SS (skew 111.4), port registers -41.8 to +69.6 ps
+     - top-route.rst
