@@ -440,3 +440,11 @@ one endpoint: pool 3's return queue read pointer, eleven cells from its own read
 (``u_scheduler.g_pool[3].u_pool.u_returns.read_pointer[0]`` to ``[3]``). The area is 94,163 um2
 (77% of the core with the slices). ``check_floorplan`` passes it (west 127, south 781, north 648;
 chains of 6,076, 6,076, 6,076 and 6,074 scan flops).
+
+A trial of place-43-top's flow with the channels between the slices closed to cells from 92 to
+223 um high (partial blockages at 0% during the global placement; side folder, four threads, not
+committed) ended at -322.6 ps, TNS -5,752.5 ps at SS with ideal clocks: pool 1's return queue
+then stretched along the strips, its worst path through six buffers with three wire stages of 162
+to 175 ps (``queued[3]`` to ``u_returns.age[1]``). The pools' logic is kept where the channels
+give it room; the channel trees of the tree stage and the detours of the global route take its
+wires.

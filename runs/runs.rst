@@ -1329,3 +1329,33 @@ global route's, DRC the detailed router's violation count.
      -
      - registers 787.4 to 898.8 ps at SS (skew 111.4), port registers -41.8 to +69.6 ps
      - top-route.rst
+   * - grt-19-top
+     - cre_top
+     - global route of cts-24-top (70b6fa6); stopped with GRT-0232 in the route after the last slew repair
+     - -38.0 after the setup repair
+     - -56.0
+     - -127.9 after the hold repair
+     - 38 (first round); 61 in 55 gcells in the last report
+     - not run
+     -
+     - top-route.rst
+   * - trial-lift
+     - cre_top
+     - cts-24-top's flow with late leaves fed from their parents' inputs (side folder, not committed)
+     - -160.5
+     - -7,450.6
+     - -109.9 at SS
+     -
+     -
+     - registers 787.4 to 929.4 ps at SS (skew 142.0)
+     - top-route.rst
+   * - trial-channels
+     - cre_top
+     - place-43-top's flow with the channels closed to cells from 92 to 223 um (side folder, not committed)
+     - -322.6
+     - -5,752.5
+     -
+     -
+     -
+     - 94,195
+     - placement.rst
