@@ -16,26 +16,31 @@ the outcome wherever requests meet), `integration.rst`, `handoff.rst`, `design_r
 
 ## Status
 
-The design is **not signed off**. Five faults at the ports were mended in the RTL after the last
+The design is **not signed off**. Six faults at the ports were mended in the RTL after the last
 layout of the top: an abort or release naming a chunk that had completed closed the next chunk of
 its slot, a result link held by egress stopped the whole block, two results with one header could
-leave in the opposite order, the first APB access after an APB reset was refused, and a slice's
-command queue could overflow behind a release (design review, R31 to R35). Every scan pin now
-stands on the west edge (R36), and the scheduler's pins under their port flops. The mended RTL
-passes the whole bench (16 of 16 items) and the slice's port bench. The slice is laid out again
-on it (route-4) and signed off in both modes at every corner (signoff-slice-7, SIGNOFF PASS), and
-so is its kit-update ECO (eco-5, signoff-slice-eco-4, SIGNOFF PASS); both slice configurations'
-`--release` runs pass (runs/release.rst). The top on the mended RTL is
-placed (place-42-top, +51.4 ps at SS, TNS 0) and has a clock tree (cts-22-top) in the build; its
-global route (grt-18-top) is the furthest it has gone, with an overflow of 1,029 in 845
-gcells, most of them in the south strip's request band, and -27.9 ps of setup at the worst of
-the merge's clock-gate enables from `result_ready`. The top's routed passes and sign-offs listed below (place-37-top to eco-stage-6-top,
-signoff-top-4) are of the RTL before the mends (`8b766b9`) and of the earlier pin sides; they are
-kept as the record of the flow's closure steps, and none of their figures describes the current
-design. Figures name their run; the records are in `runs/` (`runs/runs.rst` has a row for each
-run), and this README's figures come from runs of the code at or before commit `9fe1df0` (CI
-pre-check in a clean clone with HOME empty: `d56fc14`, 8 of 8 steps in 14 minutes; the later
-commit changes only this README).
+leave in the opposite order, the first APB access after an APB reset was refused, a slice's
+command queue could overflow behind a release, and an access after an APB reset could take the
+answer of an abort or release held behind an outstanding release (design review, R31 to R35 and
+R37). Every scan pin now stands on the west edge (R36), and the scheduler's pins under their port
+flops. The merge's storage and head clock gates now take their enables from registered next
+state, proved equivalent to the earlier module (`make merge-proof`). The RTL passes the whole
+bench (16 of 16 items) and the slice's port bench. The slice is laid out again on the mended RTL
+(route-4; its RTL is unchanged since) and signed off in both modes at every corner (signoff-slice-7,
+SIGNOFF PASS), and so is its kit-update ECO (eco-5, signoff-slice-eco-4, SIGNOFF PASS); both slice
+configurations' `--release` runs pass (runs/release.rst). The top on the current RTL is placed
+(place-43-top, -10.3 ps at SS with ideal clocks), has a clock tree (cts-24-top, registers within
+111.4 ps at SS, setup -148.7 ps after its repair) and was routed globally (grt-19-top): the
+first round's overflow fell to 38 (grt-18-top: 812), but the route after the repairs stopped
+with routing congestion in the south strip, where the hold buffers of the input ports stand, and
+the hold repair left -127.9 ps at a request input. The top's
+routed passes and sign-offs listed below (place-37-top to eco-stage-6-top, signoff-top-4) are of
+the RTL before the mends (`8b766b9`) and of the earlier pin sides; they are kept as the record of
+the flow's closure steps, and none of their figures describes the current design. Figures name
+their run; the records are in `runs/` (`runs/runs.rst` has a row for each run), and this README's
+figures come from runs of the code at or before commit `70b6fa6` (CI pre-check in a clean clone
+with HOME empty: `c22bd04`, 8 of 8 steps in 13 minutes; the later commits change the tree
+stage, which CI does not run, the records, the pending rows and this README).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -52,6 +57,16 @@ Closed:
   the top sends no abort or release to a slice while a release to it is outstanding. The
   interface, specification and integration notes state the mended behaviour, and the result
   rates are unchanged at both `LANES` settings.
+- An access after an APB reset took the answer of an abort or release held behind an outstanding
+  release, for as long as egress held the result links (design review, R37). The configuration
+  path now withdraws such a held command when the APB side drops its request, so `apb_presetn`
+  has a fixed minimum of four `apb_pclk` cycles. `+test=apb_reset_hold` (a read and a write after
+  the reset) failed on `271a16b` and passes now.
+- The merge's storage and head gate enables come from flops that hold the next enable for either
+  value of `result_ready` (the worst setup paths of cts-22-top and grt-18-top were those enables).
+  `make merge-proof` (formal/merge_proof.sh) proves the module against its form at `22b61fa`: eqy
+  on every partition but the 28 enables, SymbiYosys k-induction on those; it passes in about ten
+  minutes, and fails on an edited enable and on an edited pointer wrap.
 - The documents' reset figures (265 cycles to the ports' ready, counted from the first cycle with
   `rst_n` at 1), APB read data and wait states, result-beat timing, refill and busy rules.
 - `cre_slice` on the mended RTL (route-4, runs/routing.rst): 25,028 cells, detailed route with
@@ -115,17 +130,21 @@ Closed:
 
 Open:
 
-- `cre_top` on the mended RTL (runs/top-route.rst): the tree stage now copies each request port's
-  clock gate beside each group of its registers, which took those enables (from `sched_req_valid`,
-  -37.2 ps in cts-20-top) out of the worst paths, and the request inputs' hold from -66.1 to -34.5 ps at FF
-  (cts-22-top). Left after grt-18-top's repairs: overflow in 845 gcells (1,029), 779 of them in
-  the south strip at x = 250 to 300 um where the request stage and shadow stand; setup -27.9 ps
-  at the worst of 16 endpoints, a merge entry gate, whose enables depend on `result_ready` through four levels of
-  logic; hold -40.5 ps at port 2's collective registers. Then the detailed route, ECO stage,
-  final database, sign-off, flat timing and scan shift, the top's kit-update ECO and its
-  sign-off, the top's hand-off folders and the release.
-- Mutants at the top: 24 of 30 in the all-module draw with the bench of `18fa3bb`
-  (runs/mutants.rst). `+test=result_places` catches the epoch-skip step of pool 3's result
+- `cre_top` on the current RTL (runs/top-route.rst, runs/placement.rst). The tree stage now
+  drives the leaves of clock gates with few registers from the gate itself (the root the builder
+  put between the shadow's register groups doubled their clock nets across the south strip's
+  middle) and gives the loads that stand in the channels between the slices trees of their own
+  (the south strip's tree otherwise ran up the channels and across slice 2, cts-23-top); M4 and
+  M6 keep a reserve of 0.05. Left on cts-24-top and grt-19-top: port registers up to 69.6 ps after
+  the tree's mean at SS (the merge's port 1 among them), the input ports' hold window (with 5%
+  derates on a tree of about 830 ps every input of minimum delay 0 needs about 50 ps of delay at
+  FF), whose hold buffers fill the south band again and stopped the global route after its
+  repairs; pool 2's return queue spread over three channels, whose nets go round the slices
+  through detour buffers (-38.0 ps after the global route's setup repair). Then the detailed
+  route, ECO stage, final database, sign-off, flat timing and scan shift, the top's kit-update
+  ECO and its sign-off, the top's hand-off folders and the release.
+- Mutants at the top: 24 of 30 in the all-module draw with the bench and RTL of `c22bd04`, the
+  same six survivors as with the bench of `18fa3bb` (runs/mutants.rst). `+test=result_places` catches the epoch-skip step of pool 3's result
   list, and slice 3's bank 2 held busy, the one survivor in changed logic, changes no port over
   422,921 traced cycles (`signoff/pending`).
 - The rows below on the top's earlier layout stay open in `signoff/pending` until the new layout
@@ -156,18 +175,18 @@ Open:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, both levels (`signoff --only lock,design,bench`) and the slice's port bench | pass | PASS, 16 of 16 items (top), 14 of 14 (slice); `make slice-bench` PASS | CI in a clean clone at `f83c4ba`, HOME empty, 8 of 8 steps, the longest the top's mutants (958 s) on a machine shared with a layout run |
+| bench, both levels (`signoff --only lock,design,bench`) and the slice's port bench | pass | PASS, 16 of 16 items (top), 14 of 14 (slice); `make slice-bench` PASS | CI pre-check in a clean clone at `c22bd04`, HOME empty, 8 of 8 steps, the longest the top's mutants (719 s) on a machine shared with a layout run |
 | FP32 beats per cycle per lane (block) | at least 0.975 | 0.9987 (1.9973 for the block at 2 lanes) | runs/signoff.csv, signoff-slice-7 |
 | BF16 beats per cycle per lane (block) | at least 0.4875 | 0.496 (0.992 for the block) | runs/signoff.csv |
 | grant latency | at most 4 cycles | 3 cycles | runs/signoff.csv |
 | tenant shares on a saturated slice (quanta 1 to 3) | 3 to 1 within 10% | 3.085 to 1 | runs/signoff.csv |
 | line and branch coverage | at least 90% each | slice 99.36% and 98.86% (route-3's sign-off); the coverage check passes again in signoff-slice-7 (3 of 3 items) | runs/signoff-slice.rst |
-| mutants (top bench) | 85% of 30, 70% of 20 | top **24 of 30**, 17 of 20 (`--only mutants` at `18fa3bb`); slice 26 of 30, 16 of 20 (signoff-slice-6) | runs/mutants.rst, pending |
+| mutants (top bench) | 85% of 30, 70% of 20 | top **24 of 30**, 17 of 20 (`--only mutants` at `c22bd04`); slice 26 of 30, 16 of 20 (signoff-slice-6) | runs/mutants.rst, pending |
 | adder lanes per slice | 2 or 4, nearest 24,000 cells | 2 | runs/synthesis-lanes.rst |
 | cre_slice cells | about 24,000 | 25,028 (route-4; 25,116 before the mends) | synthesis |
-| cre_top cells (slices excluded) | planned 170,000 from the count at RTL freeze; size bar 255,000 | 100,196 (84,891 before the mends) | synthesis at `d01336c` (place-40-top) |
-| SLVT share | at most 32% | slice 12.2% synthesis, 6.21% final; top 10.5% synthesis, 5.67% final (eco-stage-6-top) | runs/targets.rst, runs/top-route.rst |
-| banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 79; top 56 + 0 + 411 (synthesis) | `make report-LEVEL` |
+| cre_top cells (slices excluded) | planned 170,000 from the count at RTL freeze; size bar 255,000 | 99,719 (84,891 before the mends) | synthesis at `1e7ecb1` (place-43-top) |
+| SLVT share | at most 32% | slice 12.2% synthesis, 6.21% final; top 13.5% synthesis at `1e7ecb1`; 5.67% final on the RTL before the mends (eco-stage-6-top) | runs/targets.rst, runs/top-route.rst |
+| banned-class cells (AOI/OAI 5+, FA, MAJ) | counted | slice 12 + 0 + 79; top 44 + 0 + 559 (synthesis at `1e7ecb1`) | `make report-LEVEL` |
 | cre_slice outline | 2.4 tall to 1 wide at 54% | 89.424 x 211.68 um (2.37 to 1), 54.05% at the start | runs/placement.rst |
 | cre_top outline | 1.4 wide to 1 tall | 416.448 x 298.08 um (1.40 to 1) | runs/placement.rst |
 | cre_top pin edges | APB, scan and clocks west; contributions and scheduler south; results north | **missed** by the built top (place-37-top to eco-stage-6-top): `scan_in[19:4]` and `scan_out[19:4]` south, `scan_out[3:0]` north, the other 1,520 pins on their edges. The flow now places every scan pin on the west edge, and `make check-floorplan-top` holds every pin to its edge; the check passes the trial placements place-39-top to place-41-top (west 127, south 781, north 648), not yet a routed top | runs/placement.rst |
@@ -176,10 +195,10 @@ Open:
 | cre_slice clock tree | skew, port registers near the mean | route-4 at SS: 50.7 ps skew, 296.6 ps mean latency, port registers -2.6 to +13.0 ps from the mean (route-3: 38.6 ps, 283 ps, within 12.9 ps) | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.876 mW at TT; 0.49% (3.4 mV) (route-3: 27.8 mW, 0.511%) | signoff-slice-7 |
 | cre_top power, IR drop | IR at most 2.0% | 137.23 mW with the sustained workload (slices included); VDD 1.62% (11.3 mV), VSS 1.66% (11.6 mV), both at u_slice2 (signoff-top-3: VSS 12.3%) | signoff-top-4, runs/signoff.csv |
-| cre_top placed setup WNS at SS | at least -47 ps | mended RTL: +51.4 ps, TNS 0 (place-42-top, the build; place-40-top and place-41-top, trials, +49.9 ps); before the mends: +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +42.3 ps, TNS 0 (place-37-top, the flow's since `380b8cb`) | runs/placement.rst, runs/top-route.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | current RTL: -10.3 ps, TNS -10.3 ps (place-43-top, the build); mended RTL before the merge's registered enables: +51.4 ps, TNS 0 (place-42-top; place-40-top and place-41-top, trials, +49.9 ps); before the mends: +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +42.3 ps, TNS 0 (place-37-top, the flow's since `380b8cb`) | runs/placement.rst, runs/top-route.rst |
 | cre_top routed | no violations, timing met | 0 router violations (route-8-top after iteration 9; the ECO's route of every net after iteration 8); final SS setup **-8.9 ps**, hold **-16.4 ps** SS, **-18.5 ps** TT, **-26.4 ps** FF (eco-stage-6-top, with sign-off's reference register); sign-off: routing, DRC and LVS pass, setup **-5.3 ps**, output setup **-9.1 ps**, hold **-27.2 ps** FF (signoff-top-4) | runs/top-route.rst, runs/signoff-top.rst |
-| cre_top global route | no overflow | 0 in every round (grt-15-top on place-37-top; 1,401 on the first pass); after its repairs SS setup -3.8 ps, hold -6.4 ps SS and **-18.9 ps** FF | runs/top-route.rst |
-| cre_top clock tree | budget in the specification (Clock tree budget) | cts-18-top at SS: mean latency 698.4 ps, skew 92.7 ps, port registers -27.6 to +20.9 ps; final (eco-stage-6-top) mean 711.8 ps, skew **204.9 ps**, port registers -36.1 to **+50.5 ps**; clock slew up to **74.8 ps** at TT on 8 pins (signoff-top-4; 146.8 ps on 43 pins before the ECO moved four far leaves) | runs/top-route.rst |
+| cre_top global route | no overflow | current RTL: **38** in the first round, and the route after the repairs stopped with congestion (grt-19-top; grt-18-top on the mended RTL before the tree changes: 812); before the mends: 0 in every round (grt-15-top on place-37-top; 1,401 on the first pass), after its repairs SS setup -3.8 ps, hold -6.4 ps SS and **-18.9 ps** FF | runs/top-route.rst |
+| cre_top clock tree | budget in the specification (Clock tree budget) | current RTL, cts-24-top at SS: mean latency 829.2 ps, skew 111.4 ps, port registers -41.8 to **+69.6 ps**; before the mends, cts-18-top at SS: mean latency 698.4 ps, skew 92.7 ps, port registers -27.6 to +20.9 ps; final (eco-stage-6-top) mean 711.8 ps, skew **204.9 ps**, port registers -36.1 to **+50.5 ps**; clock slew up to **74.8 ps** at TT on 8 pins (signoff-top-4; 146.8 ps on 43 pins before the ECO moved four far leaves) | runs/top-route.rst |
 | cre_top utilization, slices excluded | at most 70% | 37.53% final (cells and SRAMs over the core less the slices; eco-stage-6-top) | runs/top-route.rst |
 | flat timing across the hierarchy | met in both modes | eco-stage-6-top (the script of `4e72a09`, parasitics read before the constraints): func SS setup **-9.0 ps**, hold **-17.1 ps** SS, **-16.7 ps** TT, **-19.9 ps** FF; shift hold +26.7 ps SS, +7.9 ps TT, **-3.3 ps** FF (first pass: func SS setup -207.0 ps) | runs/top-route.rst |
 | scan shift, both levels | every chain shifts | top 20 chains, 5,333 shift cycles: PASS (eco-stage-6-top's netlist, at `cc8e53b`; eco-stage-3-top and route-1-top the same) | runs/top-route.rst |
@@ -218,6 +237,7 @@ Icarus (`make xcheck`), and the slice's port bench (`make slice-bench`). Other t
 | `make slice-place`, `make top-place` | synthesis, scan, floorplan and placement of each level, in `build/LEVEL/` |
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco` | clock tree, global route, detailed route and the ECO on the routed database |
 | `make slice-final`, `make top-final` | filled database, DEF, netlist, SPEF per corner, final timing report and GDS |
+| `make merge-proof` | the equivalence proof of the merge against its form before the registered gate enables (eqy and SymbiYosys, about ten minutes; not in CI) |
 | `make slice-views` | the slice's LEF and Liberty views for the top, from the final database |
 | `make eco-kit`, `make eco-LEVEL` | the kit update's derived files (banned cells from the Liberty, their replacements, layer RC and extraction rules with the pitch walk) in `build/eco/kit/`, and each level's kit-update ECO from its frozen routed database to GDS and views in `build/eco/LEVEL/`, with the count of changed instances and the banned-cell census |
 | `make handoff`, `make handoff-frozen-LEVEL`, `make handoff-eco-LEVEL` | GDS, LEF, Liberty, netlist and SPEF per corner, and SDC per mode, of each level, frozen and post-ECO, in `build/handoff/{frozen,eco}/LEVEL/`, each folder with its manifest |
