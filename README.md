@@ -212,7 +212,10 @@ The top's third pass (eco-stage-6-top's final database), drawn by OpenROAD witho
 
 ![cre_top routed, third pass](doc/images/cre_top_route.png)
 
-Congestion of the last global route (grt-15-top; macros in grey, overflow in orange: none):
+Congestion left by the last global route, grt-19-top, on the current RTL (macros in grey, overflow
+in orange; 55 gcells, overflow 61, in the south strip under slice 2). The picture is written by
+`flow/scripts/congestion_picture.py` from that run's congestion report and the macro boxes of
+cts-24-top's database, since grt-19-top wrote none (grt-15-top before the mends had no overflow):
 
 ![cre_top congestion](doc/images/cre_top_congestion.png)
 
