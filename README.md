@@ -39,8 +39,8 @@ the RTL before the mends (`8b766b9`) and of the earlier pin sides; they are kept
 the flow's closure steps, and none of their figures describes the current design. Figures name
 their run; the records are in `runs/` (`runs/runs.rst` has a row for each run), and this README's
 figures come from runs of the code at or before commit `70b6fa6` (CI pre-check in a clean clone
-with HOME empty: `c22bd04`, 8 of 8 steps in 13 minutes; the later commits change the tree
-stage, which CI does not run, the records, the pending rows and this README).
+with HOME empty: `f70a3a7`, 8 of 8 steps in 13 minutes, and `c22bd04` the same; the later
+commits change this README and its congestion picture).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -175,7 +175,7 @@ Open:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, both levels (`signoff --only lock,design,bench`) and the slice's port bench | pass | PASS, 16 of 16 items (top), 14 of 14 (slice); `make slice-bench` PASS | CI pre-check in a clean clone at `c22bd04`, HOME empty, 8 of 8 steps, the longest the top's mutants (719 s) on a machine shared with a layout run |
+| bench, both levels (`signoff --only lock,design,bench`) and the slice's port bench | pass | PASS, 16 of 16 items (top), 14 of 14 (slice); `make slice-bench` PASS | CI pre-check in a clean clone at `f70a3a7`, HOME empty, 8 of 8 steps in 13 minutes, the longest the top's mutants (757 s) |
 | FP32 beats per cycle per lane (block) | at least 0.975 | 0.9987 (1.9973 for the block at 2 lanes) | runs/signoff.csv, signoff-slice-7 |
 | BF16 beats per cycle per lane (block) | at least 0.4875 | 0.496 (0.992 for the block) | runs/signoff.csv |
 | grant latency | at most 4 cycles | 3 cycles | runs/signoff.csv |
