@@ -71,11 +71,15 @@ global_route -end_incremental {*}$congestion_options \
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-  -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
-repair_reset_hold $async_resets $hold_margin $setup_margin $hold_buffer_percent $hold_cells
+# A level's settings may leave hold to the routed database's ECO stage (route_repair_hold 0).
+set repair_hold [expr {![info exists route_repair_hold] || $route_repair_hold}]
+if {$repair_hold} {
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+  set_dont_use $hold_cells
+  repair_reset_hold $async_resets $hold_margin $setup_margin $hold_buffer_percent $hold_cells
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$congestion_options \
@@ -115,7 +119,7 @@ write_db $out_dir/5_1_grt.odb
 set setup [lindex [slack_summary [lindex $repair_corners 0] max] 0]
 set hold [tcl::mathfunc::min {*}[lmap corner $repair_corners {lindex [slack_summary $corner min] 0}]]
 puts "global route: setup wns $setup ps, hold wns $hold ps"
-if {$setup < -$route_setup_allowance || $hold < -$route_hold_allowance} {
+if {$setup < -$route_setup_allowance || ($repair_hold && $hold < -$route_hold_allowance)} {
   file rename -force $out_dir/5_1_grt.odb $out_dir/5_1_grt_failed.odb
   error "global route: timing not met closely enough for detailed routing"
 }

@@ -94,7 +94,12 @@ set route_setup_allowance 60
 # registers' clocks carry the derate on over 500 ps of tree while the setup budget of those
 # ports leaves the repair no room; the routed database's ECO stage takes them.
 set route_hold_allowance 40
-set route_final_repair_design 1
+# Hold is repaired on the routed database alone. The hold repair here put its buffers into the
+# south strip, and the incremental routes after it and after the last slew repair ran over two
+# hours in that strip's congestion before GRT-0232 stopped the stage (grt-19-top). The ECO stage
+# repairs slew, capacitance, setup and hold on the extracted parasitics.
+set route_repair_hold 0
+set route_final_repair_design 0
 # The detailed route ends after iteration 30. route-3-top's violations fell by 10 to 15% an
 # iteration from iteration 5 on (2,974 to 2,035 by iteration 8), so the router's later iterations
 # are left to the routed database's ECO stage.
