@@ -89,7 +89,10 @@ set routing_layer_adjustments {M4 0.05 M5 0.10 M6 0.05 M7 0.10}
 # runs to convergence.
 set route_overflow_allowed 1
 set route_congestion_iterations 10
-set route_setup_allowance 60
+# Pool 2's return queue (10 endpoints on grt-20-top) is timed through three detour buffers round
+# the slices, with its launch 96 ps after its capture; its last -65.5 ps go to the routed
+# database and its ECO stage.
+set route_setup_allowance 70
 # grt-4-top ended at -36.4 ps of hold at FF on 58 of the scheduler's request inputs, whose
 # registers' clocks carry the derate on over 500 ps of tree while the setup budget of those
 # ports leaves the repair no room; the routed database's ECO stage takes them.
