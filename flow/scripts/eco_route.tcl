@@ -154,7 +154,13 @@ proc route_changes {before report {route_all 0}} {
     }
   }
   puts "eco: [dict size $rerouted] nets routed again"
-  global_route -end_incremental -congestion_report_file ${report}_congestion.rpt
+  # A level whose global route may end with overflow (route_overflow_allowed) lets this route
+  # end with it too, for the detailed route to resolve.
+  set congestion_options {}
+  if {[info exists ::route_overflow_allowed] && $::route_overflow_allowed} {
+    set congestion_options -allow_congestion
+  }
+  global_route -end_incremental {*}$congestion_options -congestion_report_file ${report}_congestion.rpt
 
   # The detailed router routes again every net that has a wire, and keeps no wire that it did
   # not route. Every net that the ECO left alone is therefore held out of the route: its wire is
