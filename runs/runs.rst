@@ -1359,3 +1359,13 @@ global route's, DRC the detailed router's violation count.
      -
      - 94,195
      - placement.rst
+   * - grt-20-top
+     - cre_top
+     - global route of cts-24-top without hold repair (b3f5292); passed on to the detailed route with the gate at 70 ps (2d38bb1)
+     - -65.5
+     - -492.7
+     - -127.9 at SS, no hold repair
+     - 38 (first round); 16 after the repair's route
+     -
+     - 96,526
+     - top-route.rst
