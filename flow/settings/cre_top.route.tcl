@@ -84,16 +84,6 @@ set routing_layer_adjustment 0.25
 # tree with the gates' roots taken out; clock nets on M2 and M3 too left 56, but took 38,000 um
 # of the tree's wire off M4 and M5).
 set routing_layer_adjustments {M4 0.05 M5 0.10 M6 0.05 M7 0.10}
-# The shadow's read multiplexer in the south strip (x = 285 to 305 um, 13 to 31 um high: 335 OA22
-# and 220 OA33 cells on select nets of 17 to 36 pins, under the shadow's rows) is only 26 to 45%
-# filled, but route-9-top left 5,516 of its 5,682 violations after iteration 7 within x = 260 to
-# 320 um, y = 10 to 40 um (of all 5,682, 2,359 on M2 and 1,459 on M3), where the global route had
-# found room. The global route keeps more of M2 and M3 free there, so that the box's nets climb
-# to M4 and above.
-set routing_region_adjustments {
-  {258 8 322 40} M2 0.55
-  {258 8 322 40} M3 0.55
-}
 # The global route goes on with overflow, so that its database and congestion map can be
 # judged; the detailed route is started only from a global route without overflow, and then
 # runs to convergence.

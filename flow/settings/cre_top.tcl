@@ -72,8 +72,11 @@ set place_pad_sites 3
 # The detailed route of that placement then found its densest tiles in the rows above the band
 # (route-7-top, y = 20 to 30 um), and a third box over y = 30 to 40 um at 85% takes them to at
 # most 707 pins, 3 tiles over 700, at +42.3 ps (place-37-top; 75% on the second box moved the
-# logic back into the band, 800 pins, -29.0 ps, place-36-top).
-set place_partial_blockages {{205 1.08 295 21 65} {205 21 295 30 85} {205 30 295 40 85}}
+# logic back into the band, 800 pins, -29.0 ps, place-36-top). On the mended RTL the multiplexer
+# stood east of the boxes (place-43-top: 11 tiles over 700, the densest 820 at x = 300 to 310 um,
+# y = 20 to 25 um, the five densest within x = 290 to 320 um), and route-9-top left 5,516 of
+# its 5,682 violations after iteration 7 in x = 260 to 320 um; the boxes now reach x = 325 um.
+set place_partial_blockages {{205 1.08 325 21 65} {205 21 325 30 85} {205 30 325 40 85}}
 set place_pins_again 1
 set max_utilization 0.70
 # One TIELO drove 29 loads, 15 of them output buffers along the north edge at 557 ps of slew at
