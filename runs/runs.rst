@@ -1369,3 +1369,23 @@ global route's, DRC the detailed router's violation count.
      -
      - 96,526
      - top-route.rst
+   * - route-9-top
+     - cre_top
+     - detailed route of grt-20-top (3abe72d), stopped after iteration 7
+     -
+     -
+     -
+     -
+     - 5,682 after iteration 7 (5,516 in x = 260 to 320 um, y = 10 to 40 um)
+     -
+     - top-route.rst
+   * - grt-21-top
+     - cre_top
+     - grt-20-top's flow with M2 and M3 held at 0.55 over the multiplexer's box (d1636e8), stopped after the first round
+     -
+     -
+     -
+     - 1,879 (first round)
+     -
+     -
+     - top-route.rst
