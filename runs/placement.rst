@@ -448,3 +448,17 @@ then stretched along the strips, its worst path through six buffers with three w
 to 175 ps (``queued[3]`` to ``u_returns.age[1]``). The pools' logic is kept where the channels
 give it room; the channel trees of the tree stage and the detours of the global route take its
 wires.
+
+place-44-top (the build, ``847f46b``) is place-43-top's flow with the three partial blockages
+over the south band reaching x = 325 um instead of 295 um, since the shadow's read multiplexer
+had moved east of them on the mended RTL (route-9-top, runs/top-route.rst). The placement took
+3,353 s on four threads and ends at +16.0 ps, TNS 0 at SS with ideal clocks, 94,172 um2 (77% of
+the core with the slices). The densest 10 x 5 um tile holds 722 signal pins (place-43-top: 820),
+6 tiles hold more than 700 (place-43-top: 11), none of them in the multiplexer, whose densest
+tile now holds 690 (x = 240 to 250 um, y = 20 to 25 um). ``check_floorplan`` passes it (west 127,
+south 781, north 648; chains of 6,076, 6,076, 6,076 and 6,074 scan flops).
+
+A trial beside it with the boxes reaching x = 345 um (side folder, four threads, not committed)
+ended at -1,025.8 ps, TNS -118,965.5 ps at SS: the merge's buffer 3 read path then ran through
+ten wire buffers of 114 to 152 ps each (``u_merge.g_buffer[3].u_buffer.read_pointer[1]`` to
+``u_merge.buffer_data[64]``). It was not taken further.

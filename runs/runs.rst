@@ -1389,3 +1389,23 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - top-route.rst
+   * - place-44-top
+     - cre_top
+     - place-43-top's flow with the south band's partial blockages to x = 325 um (847f46b)
+     - +16.0
+     - 0
+     -
+     -
+     -
+     - 94,172 (77% of the core with the slices)
+     - placement.rst
+   * - trial-blockages-345
+     - cre_top
+     - place-44-top's flow with the blockages to x = 345 um (side folder, not committed)
+     - -1,025.8
+     - -118,965.5
+     -
+     -
+     -
+     - 95,620
+     - placement.rst
