@@ -1409,3 +1409,23 @@ global route's, DRC the detailed router's violation count.
      -
      - 95,620
      - placement.rst
+   * - cts-25-top
+     - cre_top
+     - clock tree of place-44-top (847f46b); 13,521 hold buffers
+     - -678.8
+     - -15,623.7
+     - -68.1 at SS
+     -
+     -
+     - registers 827.9 to 910.3 ps at SS (skew 82.4), port registers -26.1 to +34.5 ps
+     - top-route.rst
+   * - grt-22-top
+     - cre_top
+     - global route of cts-25-top, stopped in its first slew repair
+     -
+     -
+     -
+     - 0 (first round)
+     -
+     -
+     - top-route.rst
