@@ -462,3 +462,13 @@ A trial beside it with the boxes reaching x = 345 um (side folder, four threads,
 ended at -1,025.8 ps, TNS -118,965.5 ps at SS: the merge's buffer 3 read path then ran through
 ten wire buffers of 114 to 152 ps each (``u_merge.g_buffer[3].u_buffer.read_pointer[1]`` to
 ``u_merge.buffer_data[64]``). It was not taken further.
+
+Two trials of place-44-top's flow fenced each pool's named cells (567 a pool, the registers and
+their own named cells) into one channel between y = 70 and 245 um during the global placement,
+the fences removed before repair and legalization (``place_global_fences``; side folders, four
+threads, not committed). With pools 0 to 3 in the channels at x = 1, 102, 203 and 303 um the
+placement ended at -604.1 ps, TNS -53,163.6 ps with ideal clocks, 329 nets across a slice; with
+pools 2 and 3 swapped, at -786.0 ps, TNS -53,463.6 ps, 367 nets across. Synthesis names the
+gates without their module, so the fences held the registers and left their logic outside: pool
+0's worst path ran from ``counter[3]`` in the fence to ``u_results.ahead_q[5]`` through nine wire
+buffers. A fence must carry the gates too.
