@@ -28,19 +28,22 @@ state, proved equivalent to the earlier module (`make merge-proof`). The RTL pas
 bench (16 of 16 items) and the slice's port bench. The slice is laid out again on the mended RTL
 (route-4; its RTL is unchanged since) and signed off in both modes at every corner (signoff-slice-7,
 SIGNOFF PASS), and so is its kit-update ECO (eco-5, signoff-slice-eco-4, SIGNOFF PASS); both slice
-configurations' `--release` runs pass (runs/release.rst). The top on the current RTL is placed
-(place-43-top, -10.3 ps at SS with ideal clocks), has a clock tree (cts-24-top, registers within
-111.4 ps at SS, setup -148.7 ps after its repair) and was routed globally (grt-19-top): the
-first round's overflow fell to 38 (grt-18-top: 812), but the route after the repairs stopped
-with routing congestion in the south strip, where the hold buffers of the input ports stand, and
-the hold repair left -127.9 ps at a request input. The top's
+configurations' `--release` runs pass (runs/release.rst). The top on the current RTL is not yet
+routed. Its detailed route from place-43-top (route-9-top, after a global route with hold left to
+the routed database, grt-20-top) did not converge: 5,682 violations after iteration 7, nearly all
+round the shadow's read multiplexer, which stood east of the placement's partial blockages. With
+the blockages extended (place-44-top, +16.0 ps at SS with ideal clocks, at most 722 signal pins a
+tile) the tree is the closest yet (cts-25-top, registers within 82.4 ps at SS, port registers
+within +34.5 ps of the mean) and the global route's first round has no overflow (grt-22-top), but
+pool 2's return queue, whose cells the placement spreads over two channels and both strips, goes
+round the slices through six detour buffers (-678.8 ps at SS after the tree's repair). The top's
 routed passes and sign-offs listed below (place-37-top to eco-stage-6-top, signoff-top-4) are of
 the RTL before the mends (`8b766b9`) and of the earlier pin sides; they are kept as the record of
 the flow's closure steps, and none of their figures describes the current design. Figures name
 their run; the records are in `runs/` (`runs/runs.rst` has a row for each run), and this README's
-figures come from runs of the code at or before commit `70b6fa6` (CI pre-check in a clean clone
-with HOME empty: `f70a3a7`, 8 of 8 steps in 13 minutes, and `c22bd04` the same; the later
-commits change this README and its congestion picture).
+figures come from runs of the code at or before commit `847f46b`, and from placement trials in
+side folders that runs/placement.rst describes (CI pre-check in a clean clone with HOME empty:
+`1648227`, 8 of 8 steps in 13 minutes; the later commits change records and this README).
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -130,19 +133,21 @@ Closed:
 
 Open:
 
-- `cre_top` on the current RTL (runs/top-route.rst, runs/placement.rst). The tree stage now
-  drives the leaves of clock gates with few registers from the gate itself (the root the builder
-  put between the shadow's register groups doubled their clock nets across the south strip's
-  middle) and gives the loads that stand in the channels between the slices trees of their own
-  (the south strip's tree otherwise ran up the channels and across slice 2, cts-23-top); M4 and
-  M6 keep a reserve of 0.05. Left on cts-24-top and grt-19-top: port registers up to 69.6 ps after
-  the tree's mean at SS (the merge's port 1 among them), the input ports' hold window (with 5%
-  derates on a tree of about 830 ps every input of minimum delay 0 needs about 50 ps of delay at
-  FF), whose hold buffers fill the south band again and stopped the global route after its
-  repairs; pool 2's return queue spread over three channels, whose nets go round the slices
-  through detour buffers (-38.0 ps after the global route's setup repair). Then the detailed
-  route, ECO stage, final database, sign-off, flat timing and scan shift, the top's kit-update
-  ECO and its sign-off, the top's hand-off folders and the release.
+- `cre_top` on the current RTL (runs/top-route.rst, runs/placement.rst). The global route now
+  leaves hold to the routed database's ECO stage (its hold buffers had filled the south strip and
+  stopped grt-19-top), and the placement's partial blockages reach x = 325 um over the shadow's
+  read multiplexer, whose pins stopped route-9-top's convergence. Left on place-44-top and
+  cts-25-top: the pools' cells spread over the channels and both strips, so that a pool's own
+  paths go round the slices (pool 2's return queue through six detour buffers, -678.8 ps at SS
+  after the tree's repair, with 13,521 hold buffers). Fencing the pools' registers into single
+  channels during the global placement made it worse (-604.1 and -786.0 ps), since the gates,
+  which synthesis does not name after their module, stayed outside; a fence that carries the
+  gates is the next trial. The request inputs' hold window (a port register in the south strip's
+  east end is 38 ps later than the reference register at FF but level with it at SS, since its
+  branch is wire-heavy and the reference's is padded with buffers) wants a tree whose branches
+  scale alike between the corners. Then the detailed route, ECO stage, final database,
+  sign-off, flat timing and scan shift, the top's kit-update ECO and its sign-off, the top's
+  hand-off folders and the release.
 - Mutants at the top: 24 of 30 in the all-module draw with the bench and RTL of `c22bd04`, the
   same six survivors as with the bench of `18fa3bb` (runs/mutants.rst). `+test=result_places` catches the epoch-skip step of pool 3's result
   list, and slice 3's bank 2 held busy, the one survivor in changed logic, changes no port over
@@ -195,9 +200,9 @@ Open:
 | cre_slice clock tree | skew, port registers near the mean | route-4 at SS: 50.7 ps skew, 296.6 ps mean latency, port registers -2.6 to +13.0 ps from the mean (route-3: 38.6 ps, 283 ps, within 12.9 ps) | runs/routing.rst |
 | cre_slice power, IR drop | IR at most 1.0% | 27.876 mW at TT; 0.49% (3.4 mV) (route-3: 27.8 mW, 0.511%) | signoff-slice-7 |
 | cre_top power, IR drop | IR at most 2.0% | 137.23 mW with the sustained workload (slices included); VDD 1.62% (11.3 mV), VSS 1.66% (11.6 mV), both at u_slice2 (signoff-top-3: VSS 12.3%) | signoff-top-4, runs/signoff.csv |
-| cre_top placed setup WNS at SS | at least -47 ps | current RTL: -10.3 ps, TNS -10.3 ps (place-43-top, the build); mended RTL before the merge's registered enables: +51.4 ps, TNS 0 (place-42-top; place-40-top and place-41-top, trials, +49.9 ps); before the mends: +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +42.3 ps, TNS 0 (place-37-top, the flow's since `380b8cb`) | runs/placement.rst, runs/top-route.rst |
+| cre_top placed setup WNS at SS | at least -47 ps | current RTL: +16.0 ps, TNS 0 (place-44-top, the build; place-43-top -10.3 ps); mended RTL before the merge's registered enables: +51.4 ps, TNS 0 (place-42-top; place-40-top and place-41-top, trials, +49.9 ps); before the mends: +42.3 ps, TNS 0 (place-11; place-15 on the frozen RTL, place-17-top padded and place-22-top spread the same); +42.3 ps, TNS 0 (place-37-top, the flow's since `380b8cb`) | runs/placement.rst, runs/top-route.rst |
 | cre_top routed | no violations, timing met | 0 router violations (route-8-top after iteration 9; the ECO's route of every net after iteration 8); final SS setup **-8.9 ps**, hold **-16.4 ps** SS, **-18.5 ps** TT, **-26.4 ps** FF (eco-stage-6-top, with sign-off's reference register); sign-off: routing, DRC and LVS pass, setup **-5.3 ps**, output setup **-9.1 ps**, hold **-27.2 ps** FF (signoff-top-4) | runs/top-route.rst, runs/signoff-top.rst |
-| cre_top global route | no overflow | current RTL: **38** in the first round, and the route after the repairs stopped with congestion (grt-19-top; grt-18-top on the mended RTL before the tree changes: 812); before the mends: 0 in every round (grt-15-top on place-37-top; 1,401 on the first pass), after its repairs SS setup -3.8 ps, hold -6.4 ps SS and **-18.9 ps** FF | runs/top-route.rst |
+| cre_top global route | no overflow | current RTL: 0 in the first round (grt-22-top on place-44-top, stopped in its repairs at -678.8 ps of setup); 38 in the first round and 16 after the repairs on place-43-top (grt-20-top), whose detailed route did not converge (route-9-top); grt-18-top on the mended RTL before the tree changes: 812; before the mends: 0 in every round (grt-15-top on place-37-top; 1,401 on the first pass), after its repairs SS setup -3.8 ps, hold -6.4 ps SS and **-18.9 ps** FF | runs/top-route.rst |
 | cre_top clock tree | budget in the specification (Clock tree budget) | current RTL, cts-24-top at SS: mean latency 829.2 ps, skew 111.4 ps, port registers -41.8 to **+69.6 ps**; before the mends, cts-18-top at SS: mean latency 698.4 ps, skew 92.7 ps, port registers -27.6 to +20.9 ps; final (eco-stage-6-top) mean 711.8 ps, skew **204.9 ps**, port registers -36.1 to **+50.5 ps**; clock slew up to **74.8 ps** at TT on 8 pins (signoff-top-4; 146.8 ps on 43 pins before the ECO moved four far leaves) | runs/top-route.rst |
 | cre_top utilization, slices excluded | at most 70% | 37.53% final (cells and SRAMs over the core less the slices; eco-stage-6-top) | runs/top-route.rst |
 | flat timing across the hierarchy | met in both modes | eco-stage-6-top (the script of `4e72a09`, parasitics read before the constraints): func SS setup **-9.0 ps**, hold **-17.1 ps** SS, **-16.7 ps** TT, **-19.9 ps** FF; shift hold +26.7 ps SS, +7.9 ps TT, **-3.3 ps** FF (first pass: func SS setup -207.0 ps) | runs/top-route.rst |
@@ -212,10 +217,11 @@ The top's third pass (eco-stage-6-top's final database), drawn by OpenROAD witho
 
 ![cre_top routed, third pass](doc/images/cre_top_route.png)
 
-Congestion left by the last global route, grt-19-top, on the current RTL (macros in grey, overflow
-in orange; 55 gcells, overflow 61, in the south strip under slice 2). The picture is written by
-`flow/scripts/congestion_picture.py` from that run's congestion report and the macro boxes of
-cts-24-top's database, since grt-19-top wrote none (grt-15-top before the mends had no overflow):
+Congestion left by grt-20-top's global route on place-43-top, the last one on the current RTL
+to end with overflow (macros in grey, overflow in orange; 16 gcells of overflow 1 in the south
+strip at x = 271 and 276 um). The picture is written by `flow/scripts/congestion_picture.py`
+(`make doc/images/cre_top_congestion.png`) from that stage's congestion report and database;
+grt-22-top on place-44-top had no overflow in its first round:
 
 ![cre_top congestion](doc/images/cre_top_congestion.png)
 
