@@ -472,3 +472,12 @@ pools 2 and 3 swapped, at -786.0 ps, TNS -53,463.6 ps, 367 nets across. Synthesi
 gates without their module, so the fences held the registers and left their logic outside: pool
 0's worst path ran from ``counter[3]`` in the fence to ``u_results.ahead_q[5]`` through nine wire
 buffers. A fence must carry the gates too.
+
+A third trial grew each fence over the unnamed gates: a gate joined a pool's fence when every
+named or fenced cell that it shares a net of at most 12 pins with belongs to that pool, for three
+steps, which gave 3,906 to 4,080 cells a fence. The registers then stood in their channels (pool
+0: 560 of 567 in the west channel, pool 2: 548 in the channel at x = 203 um), but the placement
+ended at -573.7 ps, TNS -144,510.5 ps with ideal clocks, and 416 nets crossed a slice: pool 0's
+``counter[2]`` to ``u_results.ahead_q[1]`` still ran through wire buffers, since a channel 11 um
+wide stretches a pool of some 4,000 cells over 175 um of height. The channels are no home for a
+whole pool; none of the three trials was committed.

@@ -1429,3 +1429,33 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - top-route.rst
+   * - trial-fences
+     - cre_top
+     - place-44-top's flow with the pools' registers fenced into single channels during the global placement (side folder, not committed)
+     - -604.1
+     - -53,163.6
+     -
+     -
+     -
+     - 94,906
+     - placement.rst
+   * - trial-fences-swapped
+     - cre_top
+     - the same with pools 2 and 3 swapped (side folder, not committed)
+     - -786.0
+     - -53,463.6
+     -
+     -
+     -
+     - 94,914
+     - placement.rst
+   * - trial-fences-gates
+     - cre_top
+     - the fences grown over the unnamed gates, three steps (side folder, not committed)
+     - -573.7
+     - -144,510.5
+     -
+     -
+     -
+     - 94,436
+     - placement.rst

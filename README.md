@@ -139,10 +139,11 @@ Open:
   read multiplexer, whose pins stopped route-9-top's convergence. Left on place-44-top and
   cts-25-top: the pools' cells spread over the channels and both strips, so that a pool's own
   paths go round the slices (pool 2's return queue through six detour buffers, -678.8 ps at SS
-  after the tree's repair, with 13,521 hold buffers). Fencing the pools' registers into single
-  channels during the global placement made it worse (-604.1 and -786.0 ps), since the gates,
-  which synthesis does not name after their module, stayed outside; a fence that carries the
-  gates is the next trial. The request inputs' hold window (a port register in the south strip's
+  after the tree's repair, with 13,521 hold buffers). Fencing each pool into one channel during
+  the global placement made it worse (-573.7 to -786.0 ps with ideal clocks, up to 416 nets across
+  a slice): with the registers alone the gates stayed outside, and with the gates a channel 11 um
+  wide stretches a pool over 175 um. A home for each pool in a strip, which the strips' room
+  decides, is the next step. The request inputs' hold window (a port register in the south strip's
   east end is 38 ps later than the reference register at FF but level with it at SS, since its
   branch is wire-heavy and the reference's is padded with buffers) wants a tree whose branches
   scale alike between the corners. Then the detailed route, ECO stage, final database,
