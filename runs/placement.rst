@@ -480,4 +480,7 @@ steps, which gave 3,906 to 4,080 cells a fence. The registers then stood in thei
 ended at -573.7 ps, TNS -144,510.5 ps with ideal clocks, and 416 nets crossed a slice: pool 0's
 ``counter[2]`` to ``u_results.ahead_q[1]`` still ran through wire buffers, since a channel 11 um
 wide stretches a pool of some 4,000 cells over 175 um of height. The channels are no home for a
-whole pool; none of the three trials was committed.
+whole pool; none of the three trials was committed. On place-44-top the cells fill 44.6% of the
+south strip's rows (7,982 of 17,883 um2), 47.0% of the north strip's and 31.0% of the channels';
+after cts-25-top's tree and repairs, 51.4%, 54.1% and 34.6%. By area the strips can hold a pool;
+their wires decide where.
