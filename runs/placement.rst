@@ -484,3 +484,10 @@ whole pool; none of the three trials was committed. On place-44-top the cells fi
 south strip's rows (7,982 of 17,883 um2), 47.0% of the north strip's and 31.0% of the channels';
 after cts-25-top's tree and repairs, 51.4%, 54.1% and 34.6%. By area the strips can hold a pool;
 their wires decide where.
+
+A fourth trial held the pools, grown over their gates for two steps (3,477 to 3,518 cells a pool),
+in soft fences in the south strip (``INCLUSIVE`` regions at x = 66 to 204 um and 326 to 372 um,
+removed before repair; side folder, four threads, not committed). It ended at -423.4 ps, TNS
+-37,935.6 ps with ideal clocks, with 1,275 nets across a slice; its worst path runs from
+``result_ready[0]`` to the merge's ``g_port[0].count[2]`` in the north strip. The pools' links to
+the merge and the slices then cross the slice row instead.

@@ -1459,3 +1459,13 @@ global route's, DRC the detailed router's violation count.
      -
      - 94,436
      - placement.rst
+   * - trial-fences-south
+     - cre_top
+     - the pools with their gates in soft fences in the south strip during the global placement (side folder, not committed)
+     - -423.4
+     - -37,935.6
+     -
+     -
+     -
+     - 94,818
+     - placement.rst
