@@ -143,8 +143,10 @@ Open:
   the global placement made it worse (-573.7 to -786.0 ps with ideal clocks, up to 416 nets across
   a slice): with the registers alone the gates stayed outside, and with the gates a channel 11 um
   wide stretches a pool over 175 um. The pools talk mostly to the scheduler in the south strip,
-  whose room over x = 205 to 325 um the multiplexer's blockages take; room for the pools there
-  is the next step. The request inputs' hold window (a port register in the south strip's
+  whose room over x = 205 to 325 um the multiplexer's blockages take, but held in soft fences
+  there their links to the merge and the slices crossed the slice row instead (-423.4 ps, 1,275
+  nets across a slice). Each pool's split between the strips, chosen from its links, is the next
+  step. The request inputs' hold window (a port register in the south strip's
   east end is 38 ps later than the reference register at FF but level with it at SS, since its
   branch is wire-heavy and the reference's is padded with buffers) wants a tree whose branches
   scale alike between the corners. Then the detailed route, ECO stage, final database,
