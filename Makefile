@@ -46,7 +46,7 @@ common_scripts := flow/scripts/libraries.tcl flow/scripts/checks.tcl
 floorplan_scripts = $(common_scripts) flow/scripts/scan_swap.tcl flow/scripts/$(1).floorplan.tcl \
 	flow/scripts/$(1).pins.tcl flow/scripts/$(1).pdn.tcl
 place_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/scan_stitch.tcl flow/scripts/$(1).pins.tcl \
-	flow/scripts/place_spread.tcl
+	flow/scripts/place_spread.tcl flow/scripts/place_groups.tcl
 views_scripts = $(common_scripts) flow/scripts/rc.tcl
 later_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/reports.tcl flow/scripts/repair.tcl \
 	flow/settings/$(1).route.tcl
