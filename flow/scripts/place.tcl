@@ -38,13 +38,6 @@ if {[info exists place_partial_blockages]} {
 global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
 source flow/scripts/$level.pins.tcl
 
-# Placement groups (place_groups) are moved into their boxes and held through the second pass.
-set held_groups {}
-if {[info exists place_groups]} {
-  source flow/scripts/place_groups.tcl
-  set held_groups [move_groups $place_groups]
-}
-
 # A level whose wires crowd its horizontal layers spreads the crowded cells further
 # (place_routability_driven).
 set place_options {}
@@ -60,8 +53,11 @@ global_placement -timing_driven {*}$place_options -density $place_density -pad_l
 foreach blockage $partial_blockages {
   odb::dbBlockage_destroy $blockage
 }
-if {[llength $held_groups]} {
-  release_groups $held_groups
+
+# Placement groups (place_groups) are moved into their boxes before the pins and the repairs.
+if {[info exists place_groups]} {
+  source flow/scripts/place_groups.tcl
+  move_groups $place_groups
 }
 
 # The timing-driven pass starts from a placement of its own and can take a port flop far from the

@@ -2,11 +2,11 @@
 # A group holds the registers whose names match the pattern (a regular expression) and every
 # combinational cell whose output reaches, through combinational cells, only those registers
 # (synthesis names gates without their module, so a gate belongs to the registers it feeds).
-# After the first global placement pass each group is moved into its box, keeping the cells'
-# order in x and y, and held there (FIRM) through the timing-driven pass, so that the other cells
-# are placed round it; release_groups makes the cells movable again for repair and legalization.
-# Region fences in the global placement were tried first: each region then kept every other cell
-# out of its boxes, and boxes sized to the groups made the placement diverge (runs/placement.rst).
+# After the global placement each group is moved into its box, its cells keeping their order in
+# x and in y, spread evenly over the box; the repairs and the legalization follow. Region fences
+# in the global placement kept every other cell out of their boxes, boxes sized to the groups
+# made it diverge, and so did groups held FIRM in their boxes through the timing-driven pass
+# (GPL-0305; runs/placement.rst).
 
 proc group_sequential {master} {
   if {[$master isBlock] || [string match fakeram* [$master getName]]} { return 1 }
@@ -80,7 +80,6 @@ proc move_groups {groups} {
   set patterns {}
   foreach {name pattern box} $groups { lappend patterns $pattern }
   set members [group_members $patterns]
-  set held {}
   set index 0
   foreach {name pattern box} $groups {
     set list [lindex $members $index]
@@ -112,19 +111,10 @@ proc move_groups {groups} {
       set x [expr {$bx1 + round(($bx2 - $bx1 - [$master getWidth]) * ($rank_x($inst) + 0.5) / $count)}]
       set y [expr {$by1 + round(($by2 - $by1 - [$master getHeight]) * ($rank_y($inst) + 0.5) / $count)}]
       $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-      lappend held $inst
     }
     set box_area [expr {double($bx2 - $bx1) * ($by2 - $by1)}]
-    puts [format "placement: group %s, %d cells, %.1f um2, held in %s (%.0f%% of the box)" $name $count \
+    puts [format "placement: group %s, %d cells, %.1f um2, moved into %s (%.0f%% of the box)" $name $count \
       [expr {$area / [ord::microns_to_dbu 1] ** 2}] $box [expr {100.0 * $area / $box_area}]]
-  }
-  return $held
-}
-
-proc release_groups {held} {
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
   }
 }
