@@ -491,3 +491,80 @@ removed before repair; side folder, four threads, not committed). It ended at -4
 -37,935.6 ps with ideal clocks, with 1,275 nets across a slice; its worst path runs from
 ``result_ready[0]`` to the merge's ``g_port[0].count[2]`` in the north strip. The pools' links to
 the merge and the slices then cross the slice row instead.
+
+Pool placement trials on the slice's placement views
+-----------------------------------------------------
+
+The build folder of a new machine started empty, so the slice was built again (runs/routing.rst)
+and, while it routed, the top's placement trials ran in side folders against views written from
+the slice's placement (``3_place``, one corner a session, parasitics estimated from the
+placement), four threads each, on the RTL and flow of ``adf2261`` with only the changes named.
+Their figures compare with one another, not with the build's: place-44-top's flow there ends at
++32.5 ps (the build: +16.0 ps). Pool membership is read from the netlist: a pool holds its
+registers and every gate whose output cone reaches only that pool's registers (3,563 to 3,640
+cells, about 510 um2 a pool; the diagnostic reads these zones from the database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - SS setup, ideal clocks
+     - nets across a slice
+     - note
+   * - side-base
+     - none (place-44-top's flow)
+     - +32.5 ps, TNS 0
+     - 167
+     - pool 0: 2,103 of its 3,605 cells in the west channel; pool 1: 2,148 in the channel at
+       x = 102 um; pool 2: 1,348 and 836 in the channels at x = 102 and 303 um; pool 3: 1,295
+       and 855 in those at x = 203 and 303 um. Rows filled: south strip 44.5%, north 46.8%,
+       channels 12.0 to 39.9%, nearly all of it pool cells
+   * - side-fence-1
+     - each pool in an ``INCLUSIVE`` region of the south strip during the global placement
+       (x = 66-135, 135-204, 326-368 and 368-415 um, the strip's height)
+     - -249.8 ps, TNS -9,992.1 ps
+     - 1,450
+     - the regions kept all other cells out: south strip 30.5%, channels 45.6 to 54.1%; worst
+       path from the APB side's ``hold_write`` to ``counter_clear[1]``
+   * - side-fence-2
+     - side-fence-1 with the channels closed (0%, y = 60-255 um) during the global placement
+     - not reached
+     -
+     - GPL-0305, the global placement diverged
+   * - side-fence-3
+     - regions of 36 x 25.8 um in the strip's upper half
+     - stopped
+     -
+     - the global placement diverged without an error, and the first repair inserted 320,506
+       buffers in 73,110 nets
+   * - side-fence-4
+     - side-fence-3 with the channels closed
+     - not reached
+     -
+     - GPL-0305
+   * - side-fence-5
+     - side-fence-3's regions in the strip's lower half
+     - stopped
+     -
+     - stopped with side-fence-3, its step lengths growing alike
+   * - side-fence-6
+     - side-fence-3 at a density of 0.66
+     - not reached
+     -
+     - GPL-0307, divergence
+   * - side-group-1, side-group-2
+     - each pool moved after the first pass into a 44 x 25 um box (lower and upper half of the
+       strip) and held ``FIRM`` through the timing-driven pass
+     - not reached
+     -
+     - GPL-0305 in the timing-driven pass, as in the build's run of the same flow (place-45-top)
+   * - side-move-1
+     - each pool moved after the global placement into the south strip (x = 66-132, 138-204,
+       326-370 and 370-414 um, the strip's height), flow of ``7166a3d``
+     - -566.4 ps, TNS -205,282.0 ps
+     - 208
+     - pools in the south strip (channels 1.4 to 28.1%, south strip 55.6%); the worst paths are
+       the APB side's ``hold_address`` and ``hold_write`` to the configuration registers, pushed
+       from the strip's west end. The build's placement of the flow of ``7166a3d``
+       (place-46-top) was stopped before its end at the session's end.

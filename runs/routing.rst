@@ -234,3 +234,15 @@ violations after iterations 0 to 7 (3,011 s for the stage at eight threads). The
 reads SS setup +5.9 ps, FF hold +7.5 ps, TT hold +14.9 ps. The stamps of the clock tree, global
 route and detailed route were recomputed for the new setting, which only the ECO stage reads,
 without running those stages again.
+
+route-4 built again on a new machine
+------------------------------------
+
+The build folder of a new machine starts empty, so the slice was built again from the commit
+``adf2261`` (``make slice-views``, eight threads, the slice's flow and RTL unchanged since
+route-4's ECO stage). The run repeats route-4 exactly: synthesis gives 25,028 cells and 5,801
+flops, the detailed route leaves 9,381, 1,425, 1,006, 29, 5, 5 and 0 violations after iterations
+0 to 6, the ECO stage 9,667, 1,523, 971, 43, 5, 5, 1 and 0, and ``6_final.odb`` has the sha1
+``dedafc72`` that runs/release.rst records for route-4. The stages took 38, 24, 99, 147, 207,
+2,694, 2,819 and 53 s (synthesis to final, from ``reports/times.txt``), part of the time beside
+the top's placement trials. The views for the top were written from it, one corner a session.
