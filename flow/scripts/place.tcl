@@ -54,12 +54,6 @@ foreach blockage $partial_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
-# Placement groups (place_groups) are moved into their boxes before the pins and the repairs.
-if {[info exists place_groups]} {
-  source flow/scripts/place_groups.tcl
-  move_groups $place_groups
-}
-
 # The timing-driven pass starts from a placement of its own and can take a port flop far from the
 # pin that the first pass put beside it (place_pins_again places the pins once more, before the
 # port buffers). At the top the scheduler's request flops moved 117 to 136 um west of their pins,

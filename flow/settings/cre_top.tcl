@@ -78,21 +78,6 @@ set place_pad_sites 3
 # its 5,682 violations after iteration 7 in x = 260 to 320 um; the boxes now reach x = 325 um.
 set place_partial_blockages {{205 1.08 325 21 65} {205 21 325 30 85} {205 30 325 40 85}}
 set place_pins_again 1
-# Each scheduler pool (its registers and the gates that feed only them, about 3,600 cells and
-# 550 um2) talks to the scheduler and the free list in the south strip, to its slice's slot
-# returns on the slice's south edge, and to the merge's registered tracking signals in the north
-# strip. Left free, the placement put most of each pool in a channel between two slices (2,100 of
-# pool 0's 3,600 cells in the west channel on a side placement of place-44-top's flow), so that
-# its own paths went round the slices through detour buffers (cts-25-top: -678.8 ps on pool 2's
-# return queue). After the global placement each pool moves into the south strip
-# (place_groups.tcl): pools 0 and 1 into its upper half below their slices' returns, pools 2 and 3
-# east of the multiplexer's boxes over the strip's height.
-set place_groups {
-  pool0 {^u_scheduler\.g_pool\\?\[0\\?\]\.} {66 24.6 132 49.6}
-  pool1 {^u_scheduler\.g_pool\\?\[1\\?\]\.} {138 24.6 204 49.6}
-  pool2 {^u_scheduler\.g_pool\\?\[2\\?\]\.} {326 1.08 370 49.6}
-  pool3 {^u_scheduler\.g_pool\\?\[3\\?\]\.} {370 1.08 414 49.6}
-}
 set max_utilization 0.70
 # One TIELO drove 29 loads, 15 of them output buffers along the north edge at 557 ps of slew at
 # SS (signoff-top-3).
