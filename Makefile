@@ -46,7 +46,7 @@ common_scripts := flow/scripts/libraries.tcl flow/scripts/checks.tcl
 floorplan_scripts = $(common_scripts) flow/scripts/scan_swap.tcl flow/scripts/$(1).floorplan.tcl \
 	flow/scripts/$(1).pins.tcl flow/scripts/$(1).pdn.tcl
 place_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/scan_stitch.tcl flow/scripts/$(1).pins.tcl \
-	flow/scripts/place_spread.tcl flow/scripts/place_groups.tcl
+	flow/scripts/place_spread.tcl
 views_scripts = $(common_scripts) flow/scripts/rc.tcl
 later_scripts = $(common_scripts) flow/scripts/rc.tcl flow/scripts/reports.tcl flow/scripts/repair.tcl \
 	flow/settings/$(1).route.tcl
@@ -215,14 +215,18 @@ include flow/handoff.mk
 ci:
 	bash tests/ci.sh
 
-# Both levels from the RTL to GDS and hand-off views, the sign-off of each level (the slice's
+# Both levels from the RTL to GDS and hand-off views, each followed by its sign-off (the slice
 # first, since the top's levels check reads its report), then the targets that signoff does not
 # measure, then the kit-update ECO of each level (the slice first, since the top's is built on the
 # post-ECO slice) with its hand-off folder and sign-off, and the hand-off manifest of all four
-# folders. Each step runs, and the whole fails when any fails.
-signoff: slice-handoff slice-views top-handoff
+# folders. Every step runs whatever the steps before it gave, so that a level whose build stops
+# leaves the other level's sign-off standing; a sign-off or target whose files were not built
+# fails on them. The whole fails when any step fails, and names the steps that failed.
+signoff:
 	@failed=""; \
+	$(MAKE) --no-print-directory slice-handoff slice-views || failed="$$failed cre_slice-build"; \
 	$(SIGNOFF) run signoff/cre_slice.toml || failed="$$failed cre_slice"; \
+	$(MAKE) --no-print-directory top-handoff || failed="$$failed cre_top-build"; \
 	$(SIGNOFF) run signoff/cre_top.toml || failed="$$failed cre_top"; \
 	$(MAKE) --no-print-directory targets || failed="$$failed targets"; \
 	$(MAKE) --no-print-directory eco-report-cre_slice handoff-eco-cre_slice || failed="$$failed eco-cre_slice"; \
