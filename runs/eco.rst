@@ -740,3 +740,16 @@ Not run
   spacing against wires held as special wiring, and the slice's ECO routes every net instead.
 - ``signoff run`` on ``signoff/cre_top_eco.toml``, since the top's ECO was not run.
 - The repair path of ``5_4_kit`` (nothing was left to repair) and the stages' retry on DRT-1231.
+
+The slice's update built again (eco-6)
+--------------------------------------
+
+``make eco-report-cre_slice handoff-eco-cre_slice`` at ``c605bbe`` (the step of ``make signoff``)
+on route-4 built again in an empty build folder (``build/cre_slice/6_final.odb``, sha1
+``dedafc72``), the replacement and repair steps on eight threads, beside the top's placement and
+tree stage and the slice's sign-off; 77 minutes in all (replacement 1,855 s, repair 2,246 s). It
+repeats eco-5: the replacement's route left 9,463, 1,376, 903, 38, 2, 2 and 0 violations after
+iterations 0 to 6 and the repair's 9,416, 1,492, 984, 36, 9, 9 and 0, as eco-5's did; SS setup
++5.9 ps before the update, -8.2 ps after it and +7.7 ps after the ECO, FF hold +6.8 ps; the count
+passes (293 of 33,730 instances changed, 0.87%, 89 banned cells replaced, none left). The post-ECO
+database's sha1 is ``b125e88b``. The post-ECO hand-off folder was written with its manifest.

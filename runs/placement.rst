@@ -568,3 +568,29 @@ cells, about 510 um2 a pool; the diagnostic reads these zones from the database)
        the APB side's ``hold_address`` and ``hold_write`` to the configuration registers, pushed
        from the strip's west end. The build's placement of the flow of ``7166a3d``
        (place-46-top) was stopped before its end at the session's end.
+
+The tree stage on side-move-1's placement
+-----------------------------------------
+
+side-move-1's flow (``7166a3d``, the flow at ``5a5ba32``) was taken on to the tree stage in its
+side folder (``cts.tcl``, eight threads) against the same placement views of the slice. The
+placement ended at -565.6 ps, TNS -217,982.2 ps at SS with ideal clocks (worst path
+``hold_address[11]`` to ``cfg_tenant_index[2]``, APB clock to core clock), and the tree stage
+stopped at the legalization after the slices' clock feeds, as a clean checkout's ``make
+signoff`` did:
+
+::
+
+    [INFO DPL-0034] Detailed placement failed on the following 52 instances:
+    [INFO DPL-0035]  clkbuf_4_10__f_g_link\[1\].u_ingress.g_beat\[2\].entry_clk
+    [INFO DPL-0035]  g_link\[1\].u_ingress.beat_data\[78\]$_DFF_P_
+    ...
+    [INFO DPL-0035]  u_scheduler.g_pool\[3\].u_pool.push\[62\]$_DFF_P_
+    [ERROR DPL-0036] Detailed placement failed.
+    Error: cts.tcl, 649 DPL-0036
+
+The 52 cells it could not place are link 1's ingress beat and port registers, link 3's ingress
+tree buffers and pool 3's registers; the 18 of them found in the placement's database stand at
+x = 359 to 365 um, y = 1 to 5 um, by the south edge inside pool 2's box (x = 326 to 370 um),
+into which the move had put the pool's cells over the cells already there. The pool groups
+are taken out of the flow (``07903e2``), which is place-44-top's again.

@@ -1469,3 +1469,93 @@ global route's, DRC the detailed router's violation count.
      -
      - 94,818
      - placement.rst
+   * - route-4-again
+     - cre_slice
+     - route-4's flow built again on a new machine (adf2261), final and views; 6_final.odb sha1 dedafc72 as route-4's
+     - +5.9
+     - 0
+     - +7.5 at FF
+     - 0
+     - 0
+     - 18,929 die, 59%
+     - routing.rst
+   * - side-base
+     - cre_top
+     - place-44-top's flow against the slice's placement views (side folder, adf2261)
+     - +32.5
+     - 0
+     -
+     -
+     -
+     -
+     - placement.rst
+   * - side-fence-1
+     - cre_top
+     - each pool in an INCLUSIVE region of the south strip during the global placement (side folder, not committed)
+     - -249.8
+     - -9,992.1
+     -
+     -
+     -
+     -
+     - placement.rst
+   * - side-fence-2 to side-fence-6
+     - cre_top
+     - smaller regions, closed channels or density 0.66 (side folders, not committed): global placement diverged or stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - placement.rst
+   * - side-group-1, side-group-2
+     - cre_top
+     - pools held FIRM in boxes through the timing-driven pass (side folders): GPL-0305
+     -
+     -
+     -
+     -
+     -
+     -
+     - placement.rst
+   * - place-45-top
+     - cre_top
+     - the build's placement of e98fd0c (pools held FIRM): GPL-0305 in the timing-driven pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - placement.rst
+   * - side-move-1
+     - cre_top
+     - pools moved into the south strip after the global placement, flow of 7166a3d (side folder)
+     - -566.4
+     - -205,282.0
+     -
+     -
+     -
+     -
+     - placement.rst
+   * - place-46-top
+     - cre_top
+     - the build's placement of 7166a3d, stopped unfinished
+     -
+     -
+     -
+     -
+     -
+     -
+     - placement.rst
+   * - side-move-1-cts
+     - cre_top
+     - the tree stage on side-move-1's flow (5a5ba32, side folder): DPL-0036 at the legalization after the slices' clock feeds, 52 cells; placement -565.6 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - placement.rst

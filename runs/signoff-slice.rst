@@ -253,3 +253,29 @@ Routing the ECO's nets with all others took the corner-spacing markers out. The 
 figures to ``runs/signoff.csv`` in place of route-3's: SS setup slack 6.2 ps, hold 7.5 ps, power
 27.876 mW, wire 254,152 um, 25,028 cells. The mutants' survivors are the four of
 signoff-slice-5.
+
+Sign-off of route-4 built again (signoff-slice-8)
+-------------------------------------------------
+
+``signoff run signoff/cre_slice.toml -j 3`` at ``c605bbe`` (the run that ``make signoff`` makes,
+without ``--record``) on route-4 built again from the RTL in an empty build folder
+(``6_final.odb`` sha1 ``dedafc72``, runs/routing.rst), both modes, every corner, with the bench of
+the current RTL, 2,025 s beside the top's placement and the slice's kit-update ECO:
+
+::
+
+    PASS  lock, size, structure, design, placement, crossings, lvs, equiv, parasitics,
+          electrical, slack, corners, grid, macros, routing, bench (14 of 14), exceptions,
+          constrained, clocks, sdc, coverage, power, ir, rtl, gatesim (22 of 22), drc,
+          mutants, goals, record (25 of 25)
+    N/A   rebuilt, frozen, antenna, levels, faults
+    SIGNOFF PASS cre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures (``report.json``): setup slack 6.182 ps, hold slack 7.498 ps, power 27.876 mW, IR drop
+0.488%, lines 99.36% and branches 99.43% covered, mutants 86.7% (26 of 30) and 80% (16 of 20), wire
+254,152 um; the record check finds every main figure within 2% of ``runs/signoff.csv``. The
+survivors (the run's notes) are, in all modules, the scrubber's abort-keep term held at 0 and
+inverted, its dirty clear held at 0 and a propagate bit of lane 1's prefix compare; in control
+logic, bank 1's scrub write held at 0 in the bank enable, lane 0's adder reset in the metadata's
+contribution decision, the scrubber's clear-slot compare held at 0 and its first-one select's
+found output held at 0.
