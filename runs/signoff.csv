@@ -45,28 +45,3 @@ cre_slice_eco,setup_slack_ns,0.007698
 cre_slice_eco,synth_cells,25028
 cre_slice_eco,timed_endpoints,24855
 cre_slice_eco,wire_length_um,254196
-cre_top,bench_adder_lanes,2
-cre_top,bench_bf16_beats_per_cycle,0.992
-cre_top,bench_burst_grants_per_cycle,1.614
-cre_top,bench_cycles,9657
-cre_top,bench_fp32_beats_per_cycle,1.9973
-cre_top,bench_grant_latency_cycles,3
-cre_top,bench_mixed_fp32_beats_per_cycle,2
-cre_top,bench_one_collective_beats_per_cycle,0.502
-cre_top,bench_saturated_share_ratio,3.085
-cre_top,bench_uniform_fp32_beats_per_cycle,1.65
-cre_top,bf16_beats_per_lane,0.496
-cre_top,cell_area_um2,15504
-cre_top,core_area_um2,122596
-cre_top,die_area_um2,124135
-cre_top,excepted_endpoints,479
-cre_top,exceptions,12
-cre_top,fp32_beats_per_lane,0.99865
-cre_top,hold_slack_ns,-0.027211
-cre_top,max_delays_ns,0.943
-cre_top,period_ns,0.943
-cre_top,power_mw,137.227
-cre_top,setup_slack_ns,-0.009079
-cre_top,synth_cells,84891
-cre_top,timed_endpoints,87768
-cre_top,wire_length_um,992946
