@@ -236,9 +236,10 @@ signoff:
 	$(MAKE) --no-print-directory handoff-manifest || failed="$$failed handoff-manifest"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
-# Layout pictures of the placed and the routed levels, rendered by KLayout from DEFs of the databases.
-picture: doc/images/cre_slice_place.png doc/images/cre_slice_route.png doc/images/cre_top_route.png \
-	doc/images/cre_top_congestion.png
+# Layout pictures of the placed and the routed slice, rendered by KLayout from DEFs of its
+# databases, and the top's placement density. The top's routed picture, drawn by OpenROAD, and its
+# congestion map have targets of their own, for a top that the flow has routed.
+picture: doc/images/cre_slice_place.png doc/images/cre_slice_route.png doc/images/cre_top_place.png
 
 # overflow left by the top's global route, over the die and its macros
 doc/images/cre_top_congestion.png: $(top)/5_1_grt.odb flow/scripts/congestion_picture.py flow/scripts/macro_boxes.tcl
@@ -256,7 +257,13 @@ doc/images/cre_slice_route.png: $(slice)/6_final.def flow/scripts/layout_picture
 	@mkdir -p doc/images
 	$(PYTHON_EXE) flow/scripts/layout_picture.py $< $@ 300 680 $(PLATFORM_DIR)/lef
 
-# The top's picture comes from OpenROAD's own renderer, which can leave the power grid out.
+# the top's placement density (OpenROAD's heat map: the share of each tile that cells cover)
+doc/images/cre_top_place.png: $(top)/3_place.odb flow/scripts/layout_image.tcl
+	@mkdir -p doc/images
+	env ODB=$< PNG=$@ RESOLUTION=0.5 HEAT_MAP="Placement Density" QT_QPA_PLATFORM=offscreen $(OPENROAD) \
+		flow/scripts/layout_image.tcl > $(top)/reports/picture_place.log 2>&1
+
+# The top's routed picture comes from OpenROAD's own renderer, which can leave the power grid out.
 doc/images/cre_top_route.png: $(top)/6_final.odb flow/scripts/layout_image.tcl
 	@mkdir -p doc/images
 	env ODB=$< PNG=$@ RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/layout_image.tcl > $(top)/reports/picture.log 2>&1
