@@ -15,13 +15,14 @@ Runs behind the results
 =======================
 
 Bench cases are named by their plusargs and by the title that the run prints for the case (case R2
-is ``case R2: stale handles``). The bench was last run in full by the slice's sign-off, signoff-slice-5
-(``signoff run signoff/cre_slice.toml --record`` at ``c8ec66a``), and at the top by
-signoff-top-2 (at ``bef7830``) and by the gate-level run on route-1-top. The cases were widened
-at ``28ea87f``, after signoff-top-2, so the top's bench figures of signoff-top-2 are for the
-earlier cases; the RTL has not changed since ``ec75bd5``. A pass in the last
-column means that the case passed there, and a figure is the one that the run wrote to
-``runs/signoff.csv``. A pass of the model stands for the ``make model`` run at ``f5ebffa``. The
+is ``case R2: stale handles``). On the current RTL the whole bench passes: 16 of 16 items at the
+top (``signoff run signoff/cre_top.toml --only lock,design,bench``, in CI at every commit) and 14
+of 14 in the slice's sign-off signoff-slice-8 (at ``c605bbe``), whose gate-level check with the
+slice's netlists inside the top's RTL passes 22 of 22. The top's gate-level runs (signoff-top-2 at
+``bef7830`` and the run on route-1-top) were of the RTL before the port mends (R31 to R37); the
+current top has no final netlist, so no gate-level run of it exists. A row's last column names
+the run where its case last passed or failed, and a figure is the one that the run recorded
+(``runs/``). A pass of the model stands for the ``make model`` run at ``f5ebffa``. The
 block is built with two adder lanes (``LANES`` = 2), so every bench figure is for two lanes.
 
 .. list-table::
@@ -49,9 +50,10 @@ block is built with two adder lanes (``LANES`` = 2), so every bench figure is fo
    * - ``make model`` at ``f5ebffa``
      - both protocol models and the one-slot copy of the pipeline model
      - No error, in 4,770,939, 1,467,595 and 310,378 states.
-   * - signoff-top-2 and signoff-slice-4, ``slack`` and ``clocks``
+   * - signoff-slice-8, ``slack`` and ``clocks``; the top's flow at ``c605bbe``
      - timing and clocks of each level in both modes at every corner
-     - The top fails both (runs/signoff-top.rst). The slice passes both.
+     - The slice passes both. The top on the current RTL has no routed database: its flow stops
+       at the global route's timing gate (runs/top-route.rst).
 
 The rows that name ``+test=models`` take their gate-level result on the top from the gatesim run
 on route-1-top.

@@ -753,3 +753,9 @@ iterations 0 to 6 and the repair's 9,416, 1,492, 984, 36, 9, 9 and 0, as eco-5's
 +5.9 ps before the update, -8.2 ps after it and +7.7 ps after the ECO, FF hold +6.8 ps; the count
 passes (293 of 33,730 instances changed, 0.87%, 89 banned cells replaced, none left). The post-ECO
 database's sha1 is ``b125e88b``. The post-ECO hand-off folder was written with its manifest.
+
+``signoff run signoff/cre_slice_eco.toml -j 3`` on eco-6 at ``c605bbe`` (signoff-slice-eco-5, the
+step of ``make signoff``, no ``--record``) ended ``SIGNOFF PASS cre_slice_eco: 30 passed; not
+applicable: antenna, rebuilt, levels, faults`` in 2,228 s: frozen (7 of 7), lvs, slack (45 of 45),
+electrical, clocks, routing, drc, ir, gatesim (22 of 22), bench (14 of 14), mutants, record and the
+rest pass.

@@ -1559,3 +1559,93 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - placement.rst
+   * - route-4-again-2
+     - cre_slice
+     - route-4's flow built again in an empty build folder (c605bbe); 6_final.odb sha1 dedafc72 as route-4's
+     - +5.9
+     - 0
+     - +7.5 at FF
+     - 0
+     - 0
+     - 18,929 die, 59%
+     - routing.rst
+   * - signoff-slice-8
+     - cre_slice
+     - sign-off of route-4-again-2 (c605bbe, no --record): SIGNOFF PASS, 29 passed, record 25 of 25
+     - +6.2
+     -
+     - +7.5
+     -
+     -
+     -
+     - signoff-slice.rst
+   * - eco-6
+     - cre_slice
+     - kit-update ECO of route-4-again-2 (c605bbe), eco-5 repeated; 0.87% of instances changed
+     - +7.7
+     - 0
+     - +6.8 at FF
+     -
+     - 0
+     -
+     - eco.rst
+   * - signoff-slice-eco-5
+     - cre_slice
+     - sign-off of eco-6 (c605bbe, no --record): SIGNOFF PASS, 30 passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco.rst
+   * - merge-proof-1
+     - cre_top
+     - make merge-proof (c605bbe): PASS; probes: pointer wrap caught, head gate pin edit passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - formal.rst
+   * - place-47-top
+     - cre_top
+     - the top's placement at c605bbe (place-44-top's flow), from an empty build folder
+     - +16.0
+     - 0
+     -
+     -
+     -
+     - 94,172 (77% of the core with the slices)
+     - top-route.rst
+   * - cts-26-top
+     - cre_top
+     - clock tree of place-47-top; 13,521 hold buffers, 174 detours
+     - -678.8
+     - -15,627.9
+     - -68.1 at SS
+     -
+     -
+     - registers 827.9 to 910.3 ps at SS (skew 82.4), port registers -26.1 to +34.5 ps
+     - top-route.rst
+   * - grt-23-top
+     - cre_top
+     - global route of cts-26-top, stopped by its timing gate after the setup repair
+     - -438.2
+     - -4,291.4
+     - -109.9 at SS (left to the ECO stage)
+     - 0 (first round)
+     -
+     -
+     - top-route.rst
+   * - signoff-top-5
+     - cre_top
+     - sign-off at c605bbe with no top layout: SIGNOFF FAIL (5 passed; the layout checks fail on the missing database, mutants open at 24 of 30)
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff-top.rst

@@ -287,3 +287,26 @@ the request stage. Of the eight clock pins over 60 ps at TT (up to 74.8 ps, agai
 eight were not traced to their leaves. The pending rows are rewritten with these
 figures, and ``cre_top:ir`` is removed.
 
+
+Sign-off with no layout of the current top (signoff-top-5)
+----------------------------------------------------------
+
+``signoff run signoff/cre_top.toml -j 3`` at ``c605bbe`` (the step of ``make signoff``, no
+``--record``), after the top's flow had stopped at its global route (grt-23-top), so that
+``build/cre_top/6_final.odb`` and the GDS do not exist; 29 minutes:
+
+::
+
+    PASS  lock, size, design, bench (16 of 16), coverage
+    OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught [open: cre_top:mutants:all]
+    ERROR gatesim      12 of 13 items passed; final/build: there is no file build/cre_top/6_final.odb
+    ERROR equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir,
+          drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, exceptions, constrained,
+          levels (22 checks): there is no file build/cre_top/6_final.odb
+    ERROR goals        2 of 3 items passed; this run measured no figure die_area_um2
+    ERROR record       runs/signoff.csv has no row for cre_top: run once with --record
+    SIGNOFF FAIL cre_top (not signed off): 5 passed
+
+A first start of the same run was stopped after two minutes: the pending rows of eco-stage-6-top
+(electrical, slack, clocks) marked the missing-file errors of those checks open, and were taken
+out of ``signoff/pending`` before this run, as were the top's figures of ``runs/signoff.csv``.
