@@ -5,12 +5,16 @@ Eucalyptus-CRE hand-off notes
 Eucalyptus-CRE is handed over as the hardened top ``cre_top``, which contains four placed copies
 of the hardened partition ``cre_slice`` (``u_slice0`` to ``u_slice3``), built in ASAP7 for a 943 ps
 core clock at the SS corner. The slice is routed and signed off in both modes at every corner
-(signoff-slice-5, SIGNOFF PASS). The top is not signed off. Its last GDS and its last sign-off run
-are those of the second pass (eco-stage-3-top and signoff-top-3): the detailed route and the ECO
-stage's route end without violations, and routing, DRC and LVS pass at sign-off, while slew,
-timing, the clock tree, the IR drop and the mutant score stay open (see Open items); the
-constraints' check passes with the shift constraints mended since that run. The slice after the kit-update ECO
-(eco-4) is signed off in both modes at every corner (signoff-slice-eco-3, SIGNOFF PASS).
+(route-4, signoff-slice-8, SIGNOFF PASS), and so is the slice after the kit-update ECO (eco-6,
+signoff-slice-eco-5, SIGNOFF PASS). The top on the current RTL is not laid out: its flow stops at
+the end of its global route, whose timing gate it does not pass (grt-23-top, SS setup -438.2 ps),
+so there is no top database, GDS or sign-off to hand over, and no top kit-update ECO.
+
+The top's figures in the sections below (timing, clocks, scan totals, IR drop and power) are of
+the top's earlier layouts, route-1-top and eco-stage-3-top, of the RTL before the port mends
+(design review, R31 to R37), and none describes the current design; they stand until a routed
+top on the current RTL replaces them. The slice's figures
+that name route-3 are of the slice before the mends; route-4 replaces it (runs/routing.rst).
 
 Each figure below names the run that made it, and the records in ``runs/`` hold the tool's own
 lines for each run. Figures that depend on the SRAM macros rest on their typical-only timing view
@@ -31,26 +35,21 @@ Databases
      - state
    * - ``cre_slice``
      - final database, GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF
-     - route-3
-     - signed off (signoff-slice-5)
-   * - ``cre_top``, first pass
-     - final database, GDS, netlist and SPEF
-     - route-1-top
-     - detailed route stopped after iteration 1, sign-off fails (signoff-top-2)
-   * - ``cre_top``, second pass
-     - final database, GDS, netlist and SPEF
-     - place-37-top, cts-18-top, grt-15-top, route-8-top, eco-stage-3-top
-     - no router violations; sign-off fails on electrical, slack, clocks, IR and mutants, and on
-       constrained before the shift constraints were mended (signoff-top-3)
+     - route-4
+     - signed off (signoff-slice-8); hand-off folder ``build/handoff/frozen/cre_slice``
    * - ``cre_slice`` after the kit update
      - final database, GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF
-     - eco-4
-     - signed off (signoff-slice-eco-3)
+     - eco-6
+     - signed off (signoff-slice-eco-5); hand-off folder ``build/handoff/eco/cre_slice``
+   * - ``cre_top``
+     - placement and clock tree only
+     - place-47-top, cts-26-top, grt-23-top
+     - not routed: the global route's timing gate stops the flow (SS setup -438.2 ps); no
+       sign-off, no hand-off folder
    * - ``cre_top`` after the kit update
-     - none yet
+     - none
      -
-     - the frozen database is timed on the derived rules (runs/eco.rst); the replacement and
-       repair wait for the top's sign-off
+     - waits for a routed and frozen top
 
 
 Interface
