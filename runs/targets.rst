@@ -264,3 +264,25 @@ the final netlist and the banned-class bar of zero after the kit update all wait
 stages. The SPEF names in ``flow/targets.mk`` (``STAGE.CORNER.spef``) are a guess, to be set
 with ``SPEF_LEVEL`` once the route stage writes them. The grant latency figure is the bench's
 first answer only; the bench itself holds every answer to the same four edges.
+
+``make targets`` with no top layout (targets-1)
+-----------------------------------------------
+
+``make targets`` at ``c605bbe`` (the step of ``make signoff``), after the top's flow had stopped
+at its global route, 28 min 35 s:
+
+::
+
+    utilization cre_slice: PASS (58.83% final, 54.08% at the start)
+    cells cre_slice: PASS;  port skew cre_slice SS, TT, FF: PASS
+    utilization cre_top: FAIL (no database build/cre_top/6_final.odb)
+    cells cre_top: FAIL (no build/cre_top/6_final.v);  port skew cre_top SS, TT, FF: FAIL
+    check_floorplan: pass (on build/cre_top/3_place.odb; pins west 127, south 781, north 648;
+                     chains 6076 6076 6076 6074)
+    grant latency 3 cycles, at most 4: PASS
+    scan shift: reference and cre_slice PASS; cre_top: its netlist's prerequisites ran the top's
+                global route again, which stopped at its timing gate (-438.2 ps, as in grt-23-top)
+    flat timing func and shift, SS, TT, FF: FAIL (no final netlists of the top)
+    targets failed: report-cre_top scan-shift flat-timing
+
+The global route run again by the scan shift's prerequisites repeated grt-23-top's result.
