@@ -759,3 +759,19 @@ step of ``make signoff``, no ``--record``) ended ``SIGNOFF PASS cre_slice_eco: 3
 applicable: antenna, rebuilt, levels, faults`` in 2,228 s: frozen (7 of 7), lvs, slack (45 of 45),
 electrical, clocks, routing, drc, ir, gatesim (22 of 22), bench (14 of 14), mutants, record and the
 rest pass.
+
+The top's kit-update steps with no frozen top (eco-top-none)
+------------------------------------------------------------
+
+At ``c605bbe``, with the top's flow stopped at its global route (runs/top-route.rst, grt-23-top),
+the last three steps of ``make signoff`` were run with the target's own commands:
+
+::
+
+    make eco-report-cre_top handoff-eco-cre_top
+      [ERROR ORD-0007] build/cre_top/6_final.odb does not exist.
+      make: *** [flow/eco.mk:169: build/eco/cre_top/frozen_derived_SS.spef] Error 1
+    signoff run signoff/cre_top_eco.toml -j 3
+      SIGNOFF ERROR: build/eco/cre_top/frozen_except.toml: [Errno 2] No such file or directory
+    make handoff-manifest
+      handoff_manifest: build/handoff/frozen/cre_top: no such folder (make handoff builds it)

@@ -1649,3 +1649,23 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - signoff-top.rst
+   * - targets-1
+     - both
+     - make targets at c605bbe with no top layout: fails on report-cre_top, scan-shift (top) and flat-timing; the slice's, the floorplan check and grant latency pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - targets.rst
+   * - eco-top-none
+     - cre_top
+     - the top's kit-update ECO, its sign-off and the manifest at c605bbe with no frozen top: fail (ORD-0007), SIGNOFF ERROR (no frozen_except.toml), fail (no folder)
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco.rst

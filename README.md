@@ -23,7 +23,8 @@ allowed), so the top has no routed database, no sign-off, no kit-update ECO and 
 folders, and `make signoff` fails on the top's steps. The figures below come from runs of commit
 `c605bbe` in an empty build folder (the later commits change records, documents, this README and
 the layout pictures) and each names its run; the records are in `runs/`, and `runs/runs.rst` has
-a row for each run.
+a row for each run. CI pre-check in a clean clone with HOME empty at `22b2202`: 8 of 8 steps in
+12 minutes.
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
@@ -40,9 +41,9 @@ by side rather than in one `make signoff`:
 | `make targets` | **fails** on `report-cre_top`, `scan-shift` and `flat-timing`: no final top database or netlist (its scan shift ran the top's global route again, which stopped at -438.2 ps as before); `report-cre_slice`, `check-floorplan-top` (on the placement), `grant-latency` (3 cycles) and the slice's and reference scan shifts pass | targets-1 (runs/targets.rst) |
 | `make eco-report-cre_slice handoff-eco-cre_slice` | built; 0.87% of instances changed, no banned cell left | eco-6 |
 | `signoff run signoff/cre_slice_eco.toml` | **SIGNOFF PASS**, 30 checks | signoff-slice-eco-5 |
-| `make eco-report-cre_top handoff-eco-cre_top` | **fails**: no frozen top database to extract | this step's log |
-| `signoff run signoff/cre_top_eco.toml` | **SIGNOFF ERROR**: the configuration's `build/eco/cre_top/frozen_except.toml`, written by the top's kit-update ECO, does not exist | this step's log |
-| `make handoff-manifest` | **fails**: `build/handoff/frozen/cre_top: no such folder` | this step's log |
+| `make eco-report-cre_top handoff-eco-cre_top` | **fails**: no frozen top database to extract | eco-top-none (runs/eco.rst) |
+| `signoff run signoff/cre_top_eco.toml` | **SIGNOFF ERROR**: the configuration's `build/eco/cre_top/frozen_except.toml`, written by the top's kit-update ECO, does not exist | eco-top-none |
+| `make handoff-manifest` | **fails**: `build/handoff/frozen/cre_top: no such folder` | eco-top-none |
 
 Closed:
 
