@@ -205,6 +205,7 @@ $(eval $(call later_stages,cre_top,$(slice_lef),$(slice_libs),$(slice)/6_final.g
 
 -include tb/xcheck.mk
 include tb/slice_bench.mk
+include tb/pool_bench.mk
 include flow/targets.mk
 include flow/eco.mk
 include flow/handoff.mk

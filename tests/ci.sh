@@ -47,6 +47,7 @@ step slice-flow slice_flow &
 step top-early top_early &
 step xcheck make xcheck &
 step slice-bench make slice-bench &
+step pool-bench make pool-bench &
 step top-mutants mutants &
 step top-coverage coverage &
 wait

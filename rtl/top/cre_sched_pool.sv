@@ -45,7 +45,7 @@ module cre_sched_pool (
     .merge_ready  (merge_ready),
     .arrive_valid (arrive_valid),
     .arrive_slot  (arrive_slot),
-    .out_room     (push_count <= 4'd6),
+    .out_count    (push_count),
     .out_valid    (settled_valid),
     .out_slot     (settled_slot),
     .count        (queued)
@@ -187,6 +187,23 @@ module cre_sched_pool (
       room <= 4'd8 - prefetch_count_next - {read_grant & read_pending, read_grant ^ read_pending, 2'b00};
       push_count <= push_count_next;
     end
+  end
+
+  // push buffer check
+  // The returns' head goes only while the buffer's count of the cycle before was at most 5
+  // (cre_sched_returns), which keeps the buffer within its 8 places; a count beyond them stops
+  // a simulation. The check waits for the first reset, as the slot ownership check does.
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !rst)
+      assert ({1'b0, remain} + {4'd0, to_push} <= 5'd8)
+      else $error("pool push buffer would hold %0d slots", {1'b0, remain} + {4'd0, to_push});
   end
 
   // list pointers

@@ -8,7 +8,7 @@ module cre_sched_returns (
   input  logic       merge_ready,
   input  logic       arrive_valid,
   input  logic [7:0] arrive_slot,
-  input  logic       out_room,
+  input  logic [3:0] out_count,
   output logic       out_valid,
   output logic [7:0] out_slot,
   output logic [4:0] count
@@ -22,6 +22,38 @@ module cre_sched_returns (
   // after SETTLE cycles in which the merge could take its slice's beats, enough to bring that
   // beat out of the slice.
   localparam int SETTLE = 32;
+
+  // The merge's events take a second register here on their way from the north strip, as in
+  // the epoch choice, and the head logic reads the pool only through registers. The room in
+  // the pool's push buffer is judged from its count of the cycle before: the head goes only
+  // while that count was at most 5, since up to three returns (this one, the one in the
+  // output register and the one the pool is taking) can reach the buffer of 8 before a
+  // count that shows this one.
+  logic       arrive_q;
+  logic [7:0] arrive_slot_q;
+  logic       room_q;
+  logic       arrive_clk;
+
+  cre_clock_gate u_arrive_gate (
+    .clk         (clk),
+    .enable      (arrive_valid),
+    .test_enable (scan_en),
+    .gated_clk   (arrive_clk)
+  );
+
+  always_ff @(posedge arrive_clk) begin
+    arrive_slot_q <= arrive_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrive_q <= 1'b0;
+      room_q <= 1'b1;
+    end else begin
+      arrive_q <= arrive_valid;
+      room_q <= out_count <= 4'd5;
+    end
+  end
 
   // queue of returns, and whether each slot's result has come
   logic [3:0]       write_pointer;
@@ -54,8 +86,8 @@ module cre_sched_returns (
       if (rst) begin
         seen_q <= 1'b0;
       end else if (write) begin
-        seen_q <= arrive_valid && arrive_slot == in_slot;
-      end else if (arrive_valid && arrive_slot == entry_q) begin
+        seen_q <= arrive_q && arrive_slot_q == in_slot;
+      end else if (arrive_q && arrive_slot_q == entry_q) begin
         seen_q <= 1'b1;
       end
     end
@@ -71,7 +103,7 @@ module cre_sched_returns (
   logic       settled;
 
   assign settled = (count != 5'd0) & (seen[read_pointer] | (age == 6'(SETTLE)));
-  assign pop = settled & out_room;
+  assign pop = settled & room_q;
   assign count_next = count + 5'(in_valid) - 5'(pop);
 
   always_ff @(posedge clk) begin
