@@ -1669,3 +1669,43 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - eco.rst
+   * - pool-bench-1
+     - cre_top
+     - make pool-bench at e86778c: passes (23 returns held, push buffer 8); with the room test taken out, or at most 6 on the registered count, the pool's assertion stops it
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - place-48-top
+     - cre_top
+     - the top's placement at e86778c (return queue's head on registers)
+     - +34.2
+     - 0
+     -
+     -
+     -
+     - 94,245 (77% of the core with the slices)
+     - top-route.rst
+   * - cts-27-top
+     - cre_top
+     - clock tree of place-48-top; 10,772 hold buffers, 188 detours
+     - -129.4
+     - -7,457.9
+     - -96.9 at SS
+     -
+     -
+     - registers 824.3 to 907.9 ps at SS (skew 83.5), port registers -23.9 to +36.9 ps
+     - top-route.rst
+   * - grt-24-top
+     - cre_top
+     - global route of cts-27-top; passes its timing gate
+     - -3.6
+     - -3.6
+     - -105.1 at SS (left to the ECO stage)
+     - 162 (two nets over slices 1 and 2)
+     -
+     -
+     - top-route.rst
