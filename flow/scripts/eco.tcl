@@ -156,6 +156,15 @@ set_dont_use $hold_cells
 repair_reset_hold $async_resets $eco_hold_margin $eco_setup_margin $hold_buffer_percent $hold_cells
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# The global route's repairs and those above can take out a buffer that carries a net round a
+# hardened block (detour.tcl); each net left across a block gets its way round again here, and
+# its buffer is legalized and routed with the other changed cells. A level without hardened
+# blocks has no detour_buffer.
+if {[info exists detour_buffer]} {
+  source flow/scripts/detour.tcl
+  detour_block_crossings $detour_buffer detour_eco
+}
+
 # The power grid built again with another macro halo (eco_grid_halo), before the route. The
 # floorplan cuts the rows one macro halo from each macro and the grid's straps one halo from it
 # too, so the rail along the cut, on the row next to the macro, met no strap and was fed only
