@@ -557,6 +557,10 @@ The mutation check on ``18fa3bb`` caught mutant 24, which is ``record[1][0]`` of
      - 24
      - 17
      - 874 s at -j 6; 717 s at -j 8 in the CI pre-check
+   * - ``e86778c`` (return queue's head on registers)
+     - 24
+     - 17
+     - 857 s at -j 6
 
 The command was ``signoff run signoff/cre_top.toml --only mutants --out
 /var/cache/cre/mutants/mut-1 -j 3``. The survivors are 3, 6, 9, 20, 21 and 22 of the all-module
@@ -571,3 +575,7 @@ configuration path's withdrawal of a held command, so neither is tested by the d
 holds ``abort_held`` at 1 would act only when an APB reset falls inside a raised abort's three
 cycles, and ``+test=reset`` accepts either outcome of an abort write cut by a reset there, so it
 would likely survive (reasoned, not run).
+
+At ``e86778c`` (``--only mutants -j 6``, mutants-s20) the draw and its survivors are again 3, 6,
+9, 20, 21 and 22 and 98, 99 and 106. No mutant of the draw falls in the return queue's new
+registers or the pool's push buffer check.

@@ -1709,3 +1709,23 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - top-route.rst
+   * - bench-s20
+     - cre_top
+     - signoff run --only lock,design,bench at e86778c: 16 of 16 items, grant latency 3 cycles, the figures of signoff-top-5
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - mutants-s20
+     - cre_top
+     - signoff run --only mutants at e86778c: 24 of 30, 17 of 20, the same survivors
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
