@@ -1729,3 +1729,33 @@ global route's, DRC the detailed router's violation count.
      -
      -
      - mutants.rst
+   * - route-10-top
+     - cre_top
+     - detailed route of grt-24-top, to iteration 30 (6,372 s, 14 threads); on extracted parasitics
+     - -63.1
+     - -1,153.9
+     - -126.1 at SS, -101.6 at FF (before the ECO stage)
+     -
+     - 32 (31 on three nets across slices)
+     -
+     - top-route.rst
+   * - place-49-top
+     - cre_top
+     - placement trial at b2a85ee with the partial blockages over x = 105 to 325 um; stopped in its repair, not judged
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - eco-stage-7-top
+     - cre_top
+     - ECO stage of route-10-top with b2a85ee's eco.tcl: 38 electrical violations repaired, 5 detours, 1,537 cells changed, every net routed again; not ended when recorded
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-route.rst

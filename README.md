@@ -17,26 +17,28 @@ the outcome wherever requests meet), `integration.rst`, `handoff.rst`, `design_r
 ## Status
 
 The design is **not signed off**. The slice is laid out and signed off, and so is its kit-update
-ECO. The top on the current RTL is placed and has its clock tree, but its flow stops at the end of
-its global route, whose timing gate it does not pass (SS setup -438.2 ps against the 70 ps
-allowed), so the top has no routed database, no sign-off, no kit-update ECO and no hand-off
-folders, and `make signoff` fails on the top's steps. The figures below come from runs of commit
-`c605bbe` in an empty build folder (the later commits change records, documents, this README and
-the layout pictures) and each names its run; the records are in `runs/`, and `runs/runs.rst` has
-a row for each run. CI pre-check in a clean clone with HOME empty at `22b2202`: 8 of 8 steps in
-12 minutes.
+ECO. The top on the current RTL (`e86778c`) and flow (`b2a85ee`) is placed, has its clock tree,
+passes its global route's timing gate and is routed in detail; its ECO stage on the routed
+database had not ended when these figures were written, so the top has no final database, no
+sign-off, no kit-update ECO and no hand-off folders yet, and `make signoff` fails on the top's
+steps. The top's figures below come from one `make top-final` at `e86778c` whose ECO stage runs
+`b2a85ee`'s script (place-48-top, cts-27-top, grt-24-top, route-10-top, eco-stage-7-top in
+`runs/top-route.rst`); the slice's from runs of `c605bbe` in an empty build folder, whose slice
+RTL and flow are those of the head. Each figure names its run, and `runs/runs.rst` has a row for
+each run. CI pre-check in a clean clone with HOME empty at `0063eef`: 9 of 9 steps in 12 minutes.
 
 **RTL freeze.** The RTL is frozen at commit `ec75bd5`. From there on an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
 
-What the steps of `make signoff` gave at `c605bbe`, each run with the target's own command, side
-by side rather than in one `make signoff`:
+What the steps of `make signoff` gave, each run with the target's own command, side by side rather
+than in one `make signoff` (at `c605bbe`, but for the top's build, which is of `e86778c`; the
+top's sign-off, targets, ECO and manifest rows are of `c605bbe`'s top, which had no layout):
 
 | step | result | run |
 |---|---|---|
 | `make slice-handoff slice-views` | built; `6_final.odb` equal byte for byte to route-4's (sha1 `dedafc72`) | route-4-again-2 |
 | `signoff run signoff/cre_slice.toml` | **SIGNOFF PASS**, 29 checks, the record's 25 figures within 2% | signoff-slice-8 |
-| `make top-handoff` | **fails**: `global route: timing not met closely enough for detailed routing` (SS setup -438.2 ps) | place-47-top, cts-26-top, grt-23-top |
+| `make top-handoff` (at `e86778c`, ECO stage at `b2a85ee`) | **not finished**: global route passes its gate (SS setup -3.6 ps), the detailed route ends with 32 violations, 31 of them on three nets that the global route's repair left across a slice; the ECO stage, which gives those nets their way round and routes every net again, was still routing | place-48-top, cts-27-top, grt-24-top, route-10-top, eco-stage-7-top |
 | `signoff run signoff/cre_top.toml` | **SIGNOFF FAIL**: 5 checks pass (bench 16 of 16, coverage); 22 checks fail on the missing `6_final.odb`, record has no row for the top, mutants open at 24 of 30 | signoff-top-5 |
 | `make targets` | **fails** on `report-cre_top`, `scan-shift` and `flat-timing`: no final top database or netlist (its scan shift ran the top's global route again, which stopped at -438.2 ps as before); `report-cre_slice`, `check-floorplan-top` (on the placement), `grant-latency` (3 cycles) and the slice's and reference scan shifts pass | targets-1 (runs/targets.rst) |
 | `make eco-report-cre_slice handoff-eco-cre_slice` | built; 0.87% of instances changed, no banned cell left | eco-6 |
@@ -55,6 +57,9 @@ Closed:
   its mend and passes now: `+test=stale_abort`, `+test=held_link`, `+test=same_header`,
   `+test=apb_reset_edge` and `+test=apb_reset_hold` in the bench, and `make slice-bench` at the
   slice's ports. Every scan pin stands on the west edge (R36).
+- Each pool's return queue meets the merge and its pool only at registers; `make pool-bench`
+  (also in CI) holds one pool's push buffer full and passes, and fails on copies with the room
+  test taken out or one cycle short (pool-bench-1, runs/top-route.rst).
 - The merge's storage and head gate enables come from flops that hold the next enable for either
   value of `result_ready`; `make merge-proof` passes (merge-proof-1, runs/formal.rst), with the
   limit given under Open.
@@ -72,21 +77,21 @@ Closed:
 
 Open:
 
-- `cre_top` on the current RTL (runs/top-route.rst, runs/placement.rst). Its placement meets the
-  placement target (place-47-top: +16.0 ps at SS with ideal clocks, TNS 0), but each scheduler
-  pool's cells stand in the channels between the slices and in both strips, so that a pool's
-  own paths go round the slices through detour buffers. The tree (cts-26-top) is within its
-  budget's shape (registers 827.9 to 910.3 ps at SS, skew 82.4 ps, port registers -26.1 to +34.5
-  ps from the mean), but its repairs add 13,521 hold buffers and leave SS setup at -678.8 ps; the
-  global route (grt-23-top) has no overflow and its setup repair reaches -438.2 ps at SS (TNS
-  -4,291.4 ps, 16 endpoints; FF -134.0 ps; hold, left to the ECO stage, -109.9 ps), on pool 2's
-  return queue through six detour buffers. The pools talk mostly to the scheduler in the south
-  strip, whose room over x = 205 to 325 um the partial blockages of the shadow's read multiplexer
-  take; every way of holding the pools there tried so far made the placement worse or stopped
-  the flow: region fences (-249.8 ps, or divergence), groups held through the timing-driven pass
-  (divergence), and groups moved after the placement (-566.4 ps, then a tree stage that could not
-  legalize 52 cells, DPL-0036).
-- Everything after the top's global route: detailed route, ECO stage, final database, the top's
+- `cre_top` on the current RTL (runs/top-route.rst). The return queue of each scheduler pool
+  reads the merge's arrivals and its pool's push count through registers (`e86778c`), so that a
+  queue standing in a channel apart from its pool no longer times logic across the slices: the
+  top's placement meets its target (place-48-top: +34.2 ps at SS with ideal clocks, TNS 0), the
+  tree's repairs leave SS setup at -129.4 ps with 10,772 hold buffers (cts-27-top), and the global
+  route's repair reaches -3.6 ps (grt-24-top, one endpoint; hold -105.1 ps, left to the ECO
+  stage), which passes the stage's gate. That repair took out detour buffers, so that three nets
+  stand across a slice, and the detailed route (route-10-top) ends after iteration 30 with 32
+  violations, 31 of them on those nets, and SS setup -63.1 ps, hold -126.1 ps at SS and -101.6 ps
+  at FF on its extracted parasitics. The ECO stage gives such nets their way round after its
+  repairs (`b2a85ee`) and routes every net again; it had not ended when these figures were
+  written. The shadow's read multiplexer, which the placement's partial blockages spread, now
+  stands west of them (21 tiles of 10 x 5 um over 700 signal pins on place-48-top); the router
+  cleared its violations by iteration 30.
+- Everything after the top's detailed route: ECO stage, final database, the top's
   sign-off, flat timing and scan shift of the top, the top's kit-update ECO and its sign-off, the
   top's hand-off folders, `handoff/MANIFEST.txt`, and the `--release` runs of both top
   configurations. `runs/signoff.csv` has no figures of the top until a sign-off of the current
@@ -117,14 +122,15 @@ Open:
 | cre_slice routed | no violations, timing met | 0 router violations; sign-off setup +6.2 ps, hold +7.5 ps | signoff-slice-8 |
 | cre_slice power, IR drop | IR at most 1.0% | 27.876 mW; 0.49% | signoff-slice-8 |
 | kit-update ECO, slice | under 10% of instances changed, no banned cell left | 0.87%, 0 left | eco-6 |
-| cre_top placed setup WNS at SS | at least -47 ps | +16.0 ps, TNS 0 | place-47-top |
-| cre_top clock tree | budget in the specification (Clock tree budget) | registers 827.9 to 910.3 ps at SS (skew 82.4 ps), port registers -26.1 to **+34.5 ps** from the mean; SS setup **-678.8 ps** after the tree's repairs | cts-26-top |
-| cre_top global route | no overflow, timing near met | 0 overflow; SS setup **-438.2 ps**, hold **-109.9 ps** (left to the ECO stage): stopped by the stage's gate | grt-23-top |
-| cre_top routed, signed off, its ECO, flat timing, scan shift, power, IR | the specification's | **not reached**: no routed database | |
+| cre_top placed setup WNS at SS | at least -47 ps | +34.2 ps, TNS 0 | place-48-top |
+| cre_top clock tree | budget in the specification (Clock tree budget) | registers 824.3 to 907.9 ps at SS (skew 83.5 ps), port registers -23.9 to **+36.9 ps** from the mean; SS setup **-129.4 ps** after the tree's repairs | cts-27-top |
+| cre_top global route | no overflow, timing near met | **162 overflow**, on two nets over slices; SS setup -3.6 ps, hold **-105.1 ps** (left to the ECO stage): passes the stage's gate | grt-24-top |
+| cre_top detailed route | no violations, timing met | **32 violations** (31 on three nets across slices); SS setup **-63.1 ps**, hold **-126.1 ps** SS, **-101.6 ps** FF on extracted parasitics, before the ECO stage | route-10-top |
+| cre_top ECO stage, final, signed off, its ECO, flat timing, scan shift, power, IR | the specification's | **not reached**: the ECO stage had not ended | eco-stage-7-top |
 
 Open items with a figure that sign-off judges stand in `signoff/pending`, each with its cause.
 
-The top's placement density (place-47-top; OpenROAD's heat map over the die, the slices and
+The top's placement density (place-48-top; OpenROAD's heat map over the die, the slices and
 SRAMs drawn as macros), written by `make picture`:
 
 ![cre_top placement density](doc/images/cre_top_place.png)
@@ -143,7 +149,8 @@ It runs, side by side, `signoff run --only lock,design,bench` at both levels, th
 top's bench, the flow through placement of `cre_slice` with `check-floorplan` and
 `signoff run --early` on the placed slice, the top's synthesis with `signoff run --early` on its
 netlist, the sign-off's coverage check of the top's bench, the four-state reset check in
-Icarus (`make xcheck`), and the slice's port bench (`make slice-bench`). Other targets:
+Icarus (`make xcheck`), the slice's port bench (`make slice-bench`) and the pool bench (`make
+pool-bench`). Other targets:
 
 | target | what it builds |
 |---|---|
@@ -160,6 +167,7 @@ Icarus (`make xcheck`), and the slice's port bench (`make slice-bench`). Other t
 | `make model` | both Murphi models (outside CI) |
 | `make xcheck` | the four-state reset simulation |
 | `make slice-bench` | `cre_slice` alone at its ports in Verilator (four lanes; `SLICE_BENCH_LANES=2` for two): a release behind a slot-return FIFO held full with `free_ready` at 0, then opens behind it; fails unless the log ends with SLICE BENCH PASS |
+| `make pool-bench` | one scheduler pool alone in Verilator, its list port never granted and a return in every cycle it is ready: the push buffer must stay within its 8 places (the pool's assertion), every slot taken must be held and counted free; fails unless the log ends with POOL BENCH PASS |
 | `make picture` | the slice's placement and route pictures and the top's placement density in `doc/images/` (the top's routed picture and congestion map have targets of their own, `doc/images/cre_top_route.png` and `doc/images/cre_top_congestion.png`, for a routed top) |
 
 The targets that sign-off does not measure have scripts of their own, which write their reports
