@@ -1751,11 +1751,11 @@ global route's, DRC the detailed router's violation count.
      - top-route.rst
    * - eco-stage-7-top
      - cre_top
-     - ECO stage of route-10-top with b2a85ee's eco.tcl: 38 electrical violations repaired, 5 detours, 1,537 cells changed, every net routed again; not ended when recorded
+     - ECO stage of route-10-top with b2a85ee's eco.tcl (38 electrical violations repaired, 5 detours, 1,537 cells changed, every net routed again) and the final database; final report
+     - -125.7
+     - -778.8
+     - -125.0 at SS, -100.8 at FF
      -
-     -
-     -
-     -
-     -
-     -
+     - 0
+     - 96,694 (79%)
      - top-route.rst

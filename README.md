@@ -17,12 +17,11 @@ the outcome wherever requests meet), `integration.rst`, `handoff.rst`, `design_r
 ## Status
 
 The design is **not signed off**. The slice is laid out and signed off, and so is its kit-update
-ECO. The top on the current RTL (`e86778c`) and flow (`b2a85ee`) is placed, has its clock tree,
-passes its global route's timing gate and is routed in detail; its ECO stage on the routed
-database had not ended when these figures were written, so the top has no final database, no
-sign-off, no kit-update ECO and no hand-off folders yet, and `make signoff` fails on the top's
-steps. The top's figures below come from one `make top-final` at `e86778c` whose ECO stage runs
-`b2a85ee`'s script (place-48-top, cts-27-top, grt-24-top, route-10-top, eco-stage-7-top in
+ECO. The top on the current RTL (`e86778c`) and flow (`b2a85ee`) is laid out to its final
+database and GDS with no router violations, but misses timing (SS setup -125.7 ps, hold -125.0 ps
+at SS and -100.8 ps at FF in the flow's final report) and has no sign-off run, no kit-update ECO
+and no hand-off folders, so `make signoff` fails on the top's steps. The top's figures below come from one `make top-final` at
+`e86778c` whose ECO stage runs `b2a85ee`'s script (place-48-top, cts-27-top, grt-24-top, route-10-top, eco-stage-7-top in
 `runs/top-route.rst`); the slice's from runs of `c605bbe` in an empty build folder, whose slice
 RTL and flow are those of the head. Each figure names its run, and `runs/runs.rst` has a row for
 each run. CI pre-check in a clean clone with HOME empty at `0063eef`: 9 of 9 steps in 12 minutes.
@@ -38,7 +37,7 @@ top's sign-off, targets, ECO and manifest rows are of `c605bbe`'s top, which had
 |---|---|---|
 | `make slice-handoff slice-views` | built; `6_final.odb` equal byte for byte to route-4's (sha1 `dedafc72`) | route-4-again-2 |
 | `signoff run signoff/cre_slice.toml` | **SIGNOFF PASS**, 29 checks, the record's 25 figures within 2% | signoff-slice-8 |
-| `make top-handoff` (at `e86778c`, ECO stage at `b2a85ee`) | **not finished**: global route passes its gate (SS setup -3.6 ps), the detailed route ends with 32 violations, 31 of them on three nets that the global route's repair left across a slice; the ECO stage, which gives those nets their way round and routes every net again, was still routing | place-48-top, cts-27-top, grt-24-top, route-10-top, eco-stage-7-top |
+| `make top-handoff` (at `e86778c`, ECO stage at `b2a85ee`) | final database and GDS built, 0 router violations after the ECO stage; final report SS setup **-125.7 ps**, hold **-125.0 ps** (SS), **-100.8 ps** (FF); the hand-off folder of this top was not made | place-48-top, cts-27-top, grt-24-top, route-10-top, eco-stage-7-top |
 | `signoff run signoff/cre_top.toml` | **SIGNOFF FAIL**: 5 checks pass (bench 16 of 16, coverage); 22 checks fail on the missing `6_final.odb`, record has no row for the top, mutants open at 24 of 30 | signoff-top-5 |
 | `make targets` | **fails** on `report-cre_top`, `scan-shift` and `flat-timing`: no final top database or netlist (its scan shift ran the top's global route again, which stopped at -438.2 ps as before); `report-cre_slice`, `check-floorplan-top` (on the placement), `grant-latency` (3 cycles) and the slice's and reference scan shifts pass | targets-1 (runs/targets.rst) |
 | `make eco-report-cre_slice handoff-eco-cre_slice` | built; 0.87% of instances changed, no banned cell left | eco-6 |
@@ -87,12 +86,17 @@ Open:
   stand across a slice, and the detailed route (route-10-top) ends after iteration 30 with 32
   violations, 31 of them on those nets, and SS setup -63.1 ps, hold -126.1 ps at SS and -101.6 ps
   at FF on its extracted parasitics. The ECO stage gives such nets their way round after its
-  repairs (`b2a85ee`) and routes every net again; it had not ended when these figures were
-  written. The shadow's read multiplexer, which the placement's partial blockages spread, now
-  stands west of them (21 tiles of 10 x 5 um over 700 signal pins on place-48-top); the router
+  repairs (`b2a85ee`), routes every net again to 0 violations, and the final report reads SS
+  setup -125.7 ps (35 endpoints) and hold -125.0 ps at SS, -100.8 ps at FF (eco-stage-7-top). The
+  worst setup path is pool 2's queue read pointer, through the queue's output multiplexer, to the
+  output slot register beside the push buffer, round slice 1 through three buffers; the queue's
+  output still reaches the pool's logic in one cycle. The hold misses are on `sched_req_valid`
+  into the request port registers, and the tree's skew grew from 103.4 ps to 161.1 ps when the
+  ECO stage routed every net again (port registers -37.0 to +65.0 ps from the mean). The
+  shadow's read multiplexer, which the placement's partial blockages spread, now stands west of
+  them (21 tiles of 10 x 5 um over 700 signal pins on place-48-top); the router
   cleared its violations by iteration 30.
-- Everything after the top's detailed route: ECO stage, final database, the top's
-  sign-off, flat timing and scan shift of the top, the top's kit-update ECO and its sign-off, the
+- Everything after the top's final database: the top's sign-off, flat timing and scan shift of the top, the top's kit-update ECO and its sign-off, the
   top's hand-off folders, `handoff/MANIFEST.txt`, and the `--release` runs of both top
   configurations. `runs/signoff.csv` has no figures of the top until a sign-off of the current
   top is recorded.
@@ -126,7 +130,8 @@ Open:
 | cre_top clock tree | budget in the specification (Clock tree budget) | registers 824.3 to 907.9 ps at SS (skew 83.5 ps), port registers -23.9 to **+36.9 ps** from the mean; SS setup **-129.4 ps** after the tree's repairs | cts-27-top |
 | cre_top global route | no overflow, timing near met | **162 overflow**, on two nets over slices; SS setup -3.6 ps, hold **-105.1 ps** (left to the ECO stage): passes the stage's gate | grt-24-top |
 | cre_top detailed route | no violations, timing met | **32 violations** (31 on three nets across slices); SS setup **-63.1 ps**, hold **-126.1 ps** SS, **-101.6 ps** FF on extracted parasitics, before the ECO stage | route-10-top |
-| cre_top ECO stage, final, signed off, its ECO, flat timing, scan shift, power, IR | the specification's | **not reached**: the ECO stage had not ended | eco-stage-7-top |
+| cre_top ECO stage and final | no violations, timing met | 0 router violations; SS setup **-125.7 ps** (TNS -778.8), hold **-125.0 ps** SS, **-100.8 ps** FF; registers 829.6 to 990.6 ps at SS (skew **161.1 ps**), port registers -37.0 to **+65.0 ps** | eco-stage-7-top |
+| cre_top signed off, its ECO, flat timing, scan shift, power, IR | the specification's | **not run** | |
 
 Open items with a figure that sign-off judges stand in `signoff/pending`, each with its cause.
 
@@ -134,6 +139,11 @@ The top's placement density (place-48-top; OpenROAD's heat map over the die, the
 SRAMs drawn as macros), written by `make picture`:
 
 ![cre_top placement density](doc/images/cre_top_place.png)
+
+The top's final database (eco-stage-7-top, timing not met; OpenROAD's renderer, written by
+`make doc/images/cre_top_route.png`):
+
+![cre_top routed](doc/images/cre_top_route.png)
 
 ## Building and testing
 
