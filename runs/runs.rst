@@ -1759,3 +1759,13 @@ global route's, DRC the detailed router's violation count.
      - 0
      - 96,694 (79%)
      - top-route.rst
+   * - signoff-top-slack-1
+     - cre_top
+     - signoff run --only slack at 519c9fa on eco-stage-7-top's final: FAIL, setup -125.75 ps, hold -125.04 ps (equal to the flow's final report)
+     - -125.8
+     - -778.8
+     - -125.0 at SS, -101.2 at FF
+     -
+     -
+     -
+     - signoff-top.rst

@@ -310,3 +310,11 @@ Sign-off with no layout of the current top (signoff-top-5)
 A first start of the same run was stopped after two minutes: the pending rows of eco-stage-6-top
 (electrical, slack, clocks) marked the missing-file errors of those checks open, and were taken
 out of ``signoff/pending`` before this run, as were the top's figures of ``runs/signoff.csv``.
+
+signoff-top-slack-1: ``signoff run signoff/cre_top.toml --only slack -j 8`` at ``519c9fa`` on
+eco-stage-7-top's final database (726 s): FAIL, 38 of 45 items passed. Setup in func at SS
+-125.75 ps (pool 2's queue ``read_pointer[1]`` to ``settled_slot[6]``, 35 of 50,298 endpoints,
+778.8 ps in all); hold -125.04 ps at SS, -110.88 ps at TT and -101.23 ps at FF from
+``sched_req_valid[2]`` to ``u_scheduler.u_request.port_valid[2]`` (62, 62 and 79 endpoints), in
+both modes. These equal the flow's final report to 0.1 ps. No other check was run, and the
+record was not written.

@@ -19,7 +19,8 @@ the outcome wherever requests meet), `integration.rst`, `handoff.rst`, `design_r
 The design is **not signed off**. The slice is laid out and signed off, and so is its kit-update
 ECO. The top on the current RTL (`e86778c`) and flow (`b2a85ee`) is laid out to its final
 database and GDS with no router violations, but misses timing (SS setup -125.7 ps, hold -125.0 ps
-at SS and -100.8 ps at FF in the flow's final report) and has no sign-off run, no kit-update ECO
+at SS and -100.8 ps at FF in the flow's final report, and the same to 0.1 ps in sign-off's slack
+check run alone, signoff-top-slack-1) and has no full sign-off run, no kit-update ECO
 and no hand-off folders, so `make signoff` fails on the top's steps. The top's figures below come from one `make top-final` at
 `e86778c` whose ECO stage runs `b2a85ee`'s script (place-48-top, cts-27-top, grt-24-top, route-10-top, eco-stage-7-top in
 `runs/top-route.rst`); the slice's from runs of `c605bbe` in an empty build folder, whose slice
